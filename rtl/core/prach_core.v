@@ -1,0 +1,268 @@
+// ---------------------------------------------------------------------------
+// prach_core.v : core-domain detection path
+// ---------------------------------------------------------------------------
+`include "prach_defs.vh"
+
+module prach_core #(
+    parameter ENGINES = 7
+) (
+    input  wire                   clk,
+    input  wire                   rst,
+
+    input  wire                   lw_valid,
+    output wire                   lw_ready,
+    input  wire [`LW_WIDTH-1:0]   lw_data,
+
+    input  wire                   link_lost,
+    input  wire [`CFG_WIDTH-1:0]  cfg,
+    input  wire [15:0]            time_us,
+
+    output wire                   tx_valid,
+    input  wire                   tx_ready,
+    output wire [8:0]             tx_data,
+
+    output wire [31:0]            cnt_late,
+    output wire [31:0]            cnt_crc,
+    output wire [31:0]            cnt_overrun,
+    output wire [31:0]            cnt_header,
+    output wire [31:0]            cnt_occasions,
+    output wire [31:0]            cnt_drops,
+
+    output wire                   profile_valid,
+    output wire [7:0]             profile_index,
+    output wire [47:0]            profile_data
+);
+
+    // -----------------------------------------------------------------------
+    // Occasion store
+    // -----------------------------------------------------------------------
+    wire [ENGINES*12-1:0]  store_rd_addr;
+    wire [ENGINES-1:0]     store_rd_buf;
+    wire [ENGINES*32-1:0]  store_rd_data;
+
+    wire                   occ_valid;
+    wire                   occ_buffer;
+    wire [7:0]             occ_tag;
+    wire [15:0]            occ_seq;
+    wire [`CFG_WIDTH-1:0]  occ_cfg;
+    wire [15:0]            occ_time;
+    wire                   occ_take;
+    wire                   occ_release;
+    wire                   occ_release_buffer;
+
+    wire                   drop_valid;
+    wire                   drop_ready;
+    wire [7:0]             drop_tag;
+    wire [15:0]            drop_seq;
+    wire [7:0]             drop_reason;
+    wire [15:0]            drop_time;
+    wire [13:0]            drop_hdr;
+
+    occasion_store #(
+        .E (ENGINES)
+    ) store (
+        .clk                (clk),
+        .rst                (rst),
+        .lw_valid           (lw_valid),
+        .lw_ready           (lw_ready),
+        .lw_data            (lw_data),
+        .link_lost          (link_lost),
+        .cfg                (cfg),
+        .time_us            (time_us),
+        .rd_addr            (store_rd_addr),
+        .rd_buf             (store_rd_buf),
+        .rd_data            (store_rd_data),
+        .occ_valid          (occ_valid),
+        .occ_buffer         (occ_buffer),
+        .occ_tag            (occ_tag),
+        .occ_seq            (occ_seq),
+        .occ_cfg            (occ_cfg),
+        .occ_time           (occ_time),
+        .occ_take           (occ_take),
+        .occ_release        (occ_release),
+        .occ_release_buffer (occ_release_buffer),
+        .drop_valid         (drop_valid),
+        .drop_ready         (drop_ready),
+        .drop_tag           (drop_tag),
+        .drop_seq           (drop_seq),
+        .drop_reason        (drop_reason),
+        .drop_time          (drop_time),
+        .drop_hdr           (drop_hdr),
+        .cnt_late           (cnt_late),
+        .cnt_crc            (cnt_crc),
+        .cnt_overrun        (cnt_overrun),
+        .cnt_header         (cnt_header)
+    );
+
+    // -----------------------------------------------------------------------
+    // Dispatcher
+    // -----------------------------------------------------------------------
+    wire [ENGINES-1:0]     slice_start;
+    wire                   slice_buffer;
+    wire [7:0]             slice_inverse;
+    wire                   slice_bank;
+    wire [ENGINES*5-1:0]   slice_jobs;
+    wire [ENGINES-1:0]     slice_done;
+
+    wire                   red_start;
+    wire                   red_bank;
+    wire [ENGINES-1:0]     red_active;
+    wire [2:0]             red_root;
+    wire                   red_busy;
+
+    wire [1:0]             ps_start;
+    wire [2:0]             ps_root;
+    wire [`CFG_WIDTH-1:0]  ps_cfg;
+    wire [1:0]             ps_busy;
+
+    wire                   begin_pulse;
+    wire [7:0]             begin_tag;
+    wire [15:0]            begin_seq;
+    wire [`CFG_WIDTH-1:0]  begin_cfg;
+    wire [15:0]            begin_time;
+
+    dispatcher #(
+        .E (ENGINES)
+    ) dispatch (
+        .clk                (clk),
+        .rst                (rst),
+        .occ_valid          (occ_valid),
+        .occ_buffer         (occ_buffer),
+        .occ_tag            (occ_tag),
+        .occ_seq            (occ_seq),
+        .occ_cfg            (occ_cfg),
+        .occ_time           (occ_time),
+        .occ_take           (occ_take),
+        .occ_release        (occ_release),
+        .occ_release_buffer (occ_release_buffer),
+        .slice_start        (slice_start),
+        .slice_buffer       (slice_buffer),
+        .slice_inverse      (slice_inverse),
+        .slice_bank         (slice_bank),
+        .slice_jobs         (slice_jobs),
+        .slice_done         (slice_done),
+        .red_start          (red_start),
+        .red_bank           (red_bank),
+        .red_active         (red_active),
+        .red_root           (red_root),
+        .red_busy           (red_busy),
+        .ps_start           (ps_start),
+        .ps_root            (ps_root),
+        .ps_cfg             (ps_cfg),
+        .ps_busy            (ps_busy),
+        .begin_pulse        (begin_pulse),
+        .begin_tag          (begin_tag),
+        .begin_seq          (begin_seq),
+        .begin_cfg          (begin_cfg),
+        .begin_time         (begin_time)
+    );
+
+    // -----------------------------------------------------------------------
+    // Engine slices
+    // -----------------------------------------------------------------------
+    wire                   acc_rd_bank;
+    wire [7:0]             acc_rd_addr;
+    wire [ENGINES*48-1:0]  acc_rd_data;
+
+    genvar e;
+    generate
+        for (e = 0; e < ENGINES; e = e + 1) begin : slice
+            engine_slice engine_slice (
+                .clk          (clk),
+                .rst          (rst),
+                .start        (slice_start[e]),
+                .buffer       (slice_buffer),
+                .inverse      (slice_inverse),
+                .bank         (slice_bank),
+                .jobs         (slice_jobs[e*5 +: 5]),
+                .done         (slice_done[e]),
+                .rd_addr      (store_rd_addr[e*12 +: 12]),
+                .rd_buf       (store_rd_buf[e]),
+                .rd_data      (store_rd_data[e*32 +: 32]),
+                .acc_rd_bank  (acc_rd_bank),
+                .acc_rd_addr  (acc_rd_addr),
+                .acc_rd_data  (acc_rd_data[e*48 +: 48])
+            );
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Reducer
+    // -----------------------------------------------------------------------
+    reducer #(
+        .E (ENGINES)
+    ) reduce (
+        .clk          (clk),
+        .rst          (rst),
+        .red_start    (red_start),
+        .red_bank     (red_bank),
+        .red_active   (red_active),
+        .red_busy     (red_busy),
+        .acc_rd_bank  (acc_rd_bank),
+        .acc_rd_addr  (acc_rd_addr),
+        .acc_rd_data  (acc_rd_data),
+        .out_valid    (profile_valid),
+        .out_index    (profile_index),
+        .out_data     (profile_data),
+        .out_last     ()
+    );
+
+    // -----------------------------------------------------------------------
+    // Peak search units
+    // -----------------------------------------------------------------------
+    wire [1:0]    res_valid;
+    wire [1:0]    res_ready;
+    wire [1:0]    res_last;
+    wire [127:0]  res_data;
+
+    genvar u;
+    generate
+        for (u = 0; u < 2; u = u + 1) begin : search
+            peak_search peak_search (
+                .clk        (clk),
+                .rst        (rst),
+                .start      (ps_start[u]),
+                .root       (ps_root),
+                .cfg        (ps_cfg),
+                .in_valid   (profile_valid),
+                .in_index   (profile_index),
+                .in_data    (profile_data),
+                .busy       (ps_busy[u]),
+                .res_valid  (res_valid[u]),
+                .res_ready  (res_ready[u]),
+                .res_last   (res_last[u]),
+                .res_data   (res_data[u*64 +: 64])
+            );
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Report builder
+    // -----------------------------------------------------------------------
+    report_builder build (
+        .clk          (clk),
+        .rst          (rst),
+        .occ_begin    (begin_pulse),
+        .occ_tag      (begin_tag),
+        .occ_seq      (begin_seq),
+        .occ_cfg      (begin_cfg),
+        .occ_time     (begin_time),
+        .res_valid    (res_valid),
+        .res_ready    (res_ready),
+        .res_last     (res_last),
+        .res_data     (res_data),
+        .drop_valid   (drop_valid),
+        .drop_ready   (drop_ready),
+        .drop_tag     (drop_tag),
+        .drop_seq     (drop_seq),
+        .drop_reason  (drop_reason),
+        .drop_time    (drop_time),
+        .drop_hdr     (drop_hdr),
+        .tx_valid     (tx_valid),
+        .tx_ready     (tx_ready),
+        .tx_data      (tx_data),
+        .cnt_occasions(cnt_occasions),
+        .cnt_drops    (cnt_drops)
+    );
+
+endmodule

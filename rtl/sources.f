@@ -1,0 +1,3 @@
+# Synthesis sources, include path rtl/include
+rtl/top/clock_gen.v
+rtl/core/prach_core.v
