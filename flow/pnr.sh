@@ -14,6 +14,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" \
     --json "$json" --lpf constraints/prach_top.lpf \
     --placer static --seed "$seed" \
     --textcfg "$out/prach_top.config" \
+    --write "$out/routed.json" \
     --report "$out/report.json" \
     --detailed-timing-report \
     --log "$out/nextpnr.log"

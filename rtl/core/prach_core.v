@@ -150,7 +150,7 @@ module prach_core #(
         .ps_root            (ps_root),
         .ps_cfg             (ps_cfg),
         .ps_busy            (ps_busy),
-        .begin_pulse        (begin_pulse),
+        .occ_begin          (begin_pulse),
         .begin_tag          (begin_tag),
         .begin_seq          (begin_seq),
         .begin_cfg          (begin_cfg),
@@ -160,6 +160,7 @@ module prach_core #(
     // -----------------------------------------------------------------------
     // Engine slices
     // -----------------------------------------------------------------------
+    wire                   profile_last;
     wire                   acc_rd_bank;
     wire [7:0]             acc_rd_addr;
     wire [ENGINES*48-1:0]  acc_rd_data;
@@ -204,7 +205,7 @@ module prach_core #(
         .out_valid    (profile_valid),
         .out_index    (profile_index),
         .out_data     (profile_data),
-        .out_last     ()
+        .out_last     (profile_last)
     );
 
     // -----------------------------------------------------------------------
@@ -227,6 +228,7 @@ module prach_core #(
                 .in_valid   (profile_valid),
                 .in_index   (profile_index),
                 .in_data    (profile_data),
+                .in_last    (profile_last),
                 .busy       (ps_busy[u]),
                 .res_valid  (res_valid[u]),
                 .res_ready  (res_ready[u]),

@@ -74,7 +74,8 @@ def run(mutant):
     subprocess.run(["iverilog", "-g2005", "-o", binary, "-I", os.path.join(ROOT, "tb", "unit"),
                     "-I", os.path.join(ROOT, "rtl", "include"),
                     os.path.join(ROOT, "tb", "unit", "eth_ctrl_tb.v"),
-                    os.path.join(ROOT, "tb", "unit", "eth_ddr_models.v")] + sources + cdc,
+                    os.path.join(ROOT, "sim", "ecp5", "iddrx1f.v"),
+                    os.path.join(ROOT, "sim", "ecp5", "oddrx1f.v")] + sources + cdc,
                    check=True, capture_output=True)
     result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=900)
     fails = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
