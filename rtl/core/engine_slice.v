@@ -1,0 +1,104 @@
+// ---------------------------------------------------------------------------
+// engine_slice.v : correlator lane, IDFT engine and accumulator
+// ---------------------------------------------------------------------------
+module engine_slice #(
+    parameter TABLE_FILE = "rtl/core/zc_table.hex"
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        start,
+    input  wire        buffer,
+    input  wire [7:0]  inverse,
+    input  wire        bank,
+    input  wire [4:0]  jobs,
+    output wire        done,
+
+    output wire [11:0] rd_addr,
+    output wire        rd_buf,
+    input  wire [31:0] rd_data,
+
+    input  wire        acc_rd_bank,
+    input  wire [7:0]  acc_rd_addr,
+    output wire [47:0] acc_rd_data
+);
+
+    // -----------------------------------------------------------------------
+    // Correlator lane
+    // -----------------------------------------------------------------------
+    wire        lane_done;
+    wire        product_valid;
+    wire        product_ready;
+    wire [17:0] product_re;
+    wire [17:0] product_im;
+    wire        product_last;
+
+    corr_lane #(
+        .TABLE_FILE (TABLE_FILE)
+    ) lane (
+        .clk          (clk),
+        .rst          (rst),
+        .job_start    (start),
+        .buffer       (buffer),
+        .job_count    (jobs),
+        .root_inverse (inverse),
+        .done         (lane_done),
+        .rd_addr      (rd_addr),
+        .rd_buf       (rd_buf),
+        .rd_data      (rd_data),
+        .out_valid    (product_valid),
+        .out_ready    (product_ready),
+        .out_re       (product_re),
+        .out_im       (product_im),
+        .out_last     (product_last)
+    );
+
+    // -----------------------------------------------------------------------
+    // IDFT engine
+    // -----------------------------------------------------------------------
+    wire        sample_valid;
+    wire [7:0]  sample_index;
+    wire [17:0] sample_re;
+    wire [17:0] sample_im;
+    wire        sample_last;
+
+    idft_engine engine (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (product_valid),
+        .in_ready  (product_ready),
+        .in_re     (product_re),
+        .in_im     (product_im),
+        .in_last   (product_last),
+        .out_valid (sample_valid),
+        .out_index (sample_index),
+        .out_re    (sample_re),
+        .out_im    (sample_im),
+        .out_last  (sample_last)
+    );
+
+    // -----------------------------------------------------------------------
+    // Profile accumulator
+    // -----------------------------------------------------------------------
+    wire        acc_done;
+
+    profile_acc accumulator (
+        .clk       (clk),
+        .rst       (rst),
+        .start     (start),
+        .bank      (bank),
+        .job_count (jobs),
+        .done      (acc_done),
+        .in_valid  (sample_valid),
+        .in_index  (sample_index),
+        .in_re     (sample_re),
+        .in_im     (sample_im),
+        .in_last   (sample_last),
+        .rd_bank   (acc_rd_bank),
+        .rd_addr   (acc_rd_addr),
+        .rd_data   (acc_rd_data)
+    );
+
+    assign done = lane_done && acc_done;
+
+endmodule
