@@ -47,7 +47,11 @@ flash_miso        in     1      LVCMOS33      Flash data in
 led               out    4      LVCMOS33      Status, active high
 ================  =====  =====  ============  ==================================
 
-The flash clock leaves through ``USRMCLK`` and has no port.
+The flash clock leaves through ``USRMCLK`` and has no port. The MDIO and
+flash masters are not built yet, so ``mdc`` is held low, ``mdio`` is
+released, ``flash_cs_n`` is held high and the flash clock and
+``flash_mosi`` are held low. ``phy_rst_n`` is held low for 10 ms after
+power-up and is not affected by soft resets.
 
 2. Link
 =======
@@ -75,9 +79,13 @@ K27.7      0xFB    Start of frame
 K29.7      0xFD    End of frame
 =========  ======  ============================
 
-The running disparity of each lane starts negative after alignment. A code
-group that is not in the table, or that violates running disparity, is a
-code error.
+Only these three control characters are valid, and every other K code
+group is a code error, as is a group that is not the encoding of a byte
+for the current running disparity. The running disparity after any group,
+an invalid one included, is positive when the group has more than five
+ones, negative when it has fewer, and unchanged otherwise. A lane locks
+its word alignment on a K28.5 sent at negative disparity (bits ``a`` to
+``j`` 0011111010), so the running disparity after that comma is positive.
 
 2.3 Frame
 ---------
@@ -109,6 +117,13 @@ payload bytes as in an Ethernet FCS. Stream ``s`` is always sent on lane
 sequence, as the front end demaps it. Frames are separated by at least 8
 idle characters.
 
+A frame ends good only with a K29.7 after exactly 568 bytes and a correct
+CRC. A code error, a K28.5, a K27.7, a K29.7 before byte 568, or a data
+byte where the K29.7 is due ends the open frame as bad at once. After a
+code error the lane ignores characters until the next K27.7, and a K27.7
+inside a frame opens a new frame after the bad one. Characters outside
+frames are ignored.
+
 The format codes are listed below.
 
 =====  ========
@@ -129,13 +144,25 @@ Code   Format
 --------------------------
 
 After its reset, and after each loss of alignment, a lane sweeps its input
-delay over every tap while it receives idles, records the widest run of taps
-on which commas are found at one fixed bit position, and settles in the
-middle of that run. The lane then locks word alignment to the comma and
-reports itself aligned. A lane loses alignment after 4 code errors within
-256 characters or a comma found at another bit position. Frames are
-accepted only on an aligned lane. Every lane is trained on its own and a
-lane that loses alignment retrains without disturbing the others.
+delay over all 128 taps. On each tap it waits 16 link cycles, looks for a
+comma at any bit position for up to 2,600 cycles (longer than a frame and
+its gap), and decodes 64 characters there. A tap is good when every
+character is a valid code group for either disparity and no comma appears
+at another position. The lane keeps the widest run of good taps with one
+comma position, the first one on a tie, settles on tap
+``start + (length - 1) / 2`` of that run, locks word alignment to the
+comma and reports itself aligned. When no tap is good the sweep is
+repeated. Training takes about 160 us on idles and about 220 us while
+frames are sent.
+
+A lane loses alignment when it finds a K28.5 of either form at another bit
+position, or when a code error is the fourth within any 256 consecutive
+characters (errors at characters 0, 85, 170 and 255 lose alignment, at 0,
+85, 170 and 256 they do not). The character that completes the condition
+is not passed on. Frames are accepted only on an aligned lane, and code
+errors are counted only while the lane is aligned. Every lane is trained
+on its own and a lane that loses alignment retrains without disturbing the
+others.
 
 3. Registers
 ============
@@ -188,6 +215,10 @@ Address  Name                Access  Reset         Fields
 0x0124   CNT_REQUESTS        RO      0             Register requests executed
 =======  ==================  ======  ============  ================================================
 
+CNT_CODE_ERRORS and CNT_ALIGN_LOSSES step by at most one per link cycle.
+Events of several lanes in one cycle wait in a backlog of 63 code errors
+and 15 losses, and events beyond a full backlog are not counted.
+
 CFG_FORMAT resets to S = 16, R = 12, format B4, 15 kHz PRACH spacing and
 uplink numerology 0. CFG_SEARCH resets to NCS = 13 and 8 roots. C1 resets
 to 2.0 and C2 to 1.5. CFG_ROOT0 to CFG_ROOT7 reset to the roots 1, 138, 2,
@@ -200,9 +231,14 @@ to 2.0 and C2 to 1.5. CFG_ROOT0 to CFG_ROOT7 reset to the roots 1, 138, 2,
 Writing 1 to CONTROL bit 0 copies every staged register of Section 3.2 from
 0x0010 to 0x003C into the committed set and computes the inverse of each
 root modulo 139. The committed set reaches the core domain through a
-handshake and STATUS bit 14 reads 1 until the core has taken it. A commit
-written while one is pending is applied after the pending one, with the
-staged values at the time of the second write. The committed set is copied
+handshake and STATUS bit 14 reads 1 from the commit write until the core
+holds the set. The inverses are found in at most 138 ctrl cycles, and a
+root of 0 or above 138 is given the inverse 0. A commit written while one
+is pending is applied after the pending one. When several commits are
+written while one is pending, the staged values at the last of them are
+applied. At power-up the reset values are committed once, and the core
+holds the default set about 3 us after the ctrl reset ends. The committed
+set is copied
 into an occasion when its first frame opens it, so an occasion never sees a
 commit that arrives while it is filling or being processed.
 
@@ -210,8 +246,15 @@ commit that arrives while it is filling or being processed.
 ---------------
 
 Writing 1 to one of CONTROL bits 12:8 pulses the reset of that domain for
-16 cycles of the ctrl clock. The reply to the request that writes the bit
-is sent before the reset is applied (Section 4.4).
+16 cycles of the ctrl clock. The soft-reset bits written by all operations
+of one request are collected and applied together after the reply has been
+sent, which is when its last FCS byte has left the MAC, or 1 ms after it
+was queued if the MAC has not sent it by then. The commit bit takes effect
+in operation order. The next request is executed after the 16-cycle pulse
+has ended. A retried request is answered from the reply cache and never
+applies its soft resets again. A ctrl soft reset restores the RW registers,
+CNT_LINK_LOSSES and CNT_REQUESTS, and keeps the reply cache, the committed
+set, the time base and the clock monitor.
 
 4. Ethernet Frames
 ==================
@@ -224,7 +267,18 @@ with EtherType 0x88B5 and a correct FCS, and frames are padded to the
 64-byte minimum. Received frames with another EtherType, a bad FCS, or a
 destination that is neither the board MAC nor broadcast are dropped.
 Transmitted frames use the host MAC as destination and the board MAC as
-source. Multi-byte payload fields are big-endian.
+source. Multi-byte payload fields are big-endian. Frames are separated by
+at least 12 idle byte times, and the preamble of a received frame may have
+any number of 0x55 bytes before 0xD5.
+
+The PHY must be set to RGMII with an internal receive clock delay and no
+internal transmit delay, because TXC leaves 90 degrees after the data. The
+link state is taken from the RGMII in-band status (RXD[0] while RX_CTL is
+low on both edges), so the PHY must send in-band status. The state is held
+between idle periods and reads down after an eth reset until the first
+idle period. Until the MAC addresses have first arrived from the ctrl
+domain after power-up, the MAC neither accepts nor sends frames, and
+through an eth reset it keeps the last addresses it received.
 
 4.2 Report Header
 -----------------
@@ -273,17 +327,17 @@ Offset  Bytes  Field
 
 The drop reasons are listed below.
 
-======  ===================================================================
+======  ==================================================================================================
 Reason  Cause
-======  ===================================================================
+======  ==================================================================================================
 1       Timeout, the occasion was not complete one slot after its first frame
 2       A frame of a newer occasion arrived before the occasion was complete
-3       Link clock lost or a lane lost alignment while the occasion was filling
+3       Link clock lost while the occasion was filling, or a lane lost alignment inside one of its frames
 4       A header disagrees with the occasion's configuration
 5       Overrun, no store buffer was free when the occasion opened
 6       A frame of the occasion failed its CRC
 7       Replay in progress, live occasion not processed
-======  ===================================================================
+======  ==================================================================================================
 
 4.4 Register Request and Reply
 ------------------------------
@@ -307,12 +361,36 @@ is reserved, bytes 2 and 3 the register address and bytes 4 to 7 the write
 data. The reply has message type 0x11, the same sequence number and count,
 byte 5 holds the status (0 done, 1 malformed request), and each operation is
 returned with its read data in bytes 4 to 7 (writes return the written
-value). Operations execute in order. A request whose sequence number equals
-that of the last executed request is not executed again, and the last
-reply is sent once more. A request with a bad count or an unknown opcode
-is answered with status 1 and executes nothing. A new request that arrives
-while one is executing waits in a 2-frame receive buffer, and requests
-beyond that are dropped.
+value). Bytes 0 to 3 of every returned operation repeat the request,
+reserved byte included. Operations execute in order. Register addresses
+are decoded on all 16 bits, so an address that is not a multiple of 4 is
+an unused address.
+
+A request is checked in the order below, and the first rule that applies
+decides the outcome.
+
+=====  ==============================================================  ==========================================
+Step   Condition                                                       Outcome
+=====  ==============================================================  ==========================================
+1      Sequence number equals that of the last executed request        Cached reply sent again, nothing executed
+2      Version not 0x01, count 0 or above 16, payload shorter than     Status 1, nothing executed
+       8 + 8n bytes, or an opcode above 1
+3      Otherwise                                                       Operations executed in order, status 0
+=====  ==============================================================  ==========================================
+
+A malformed-request reply carries the 8-byte header only (type 0x11,
+version, the request's sequence number and count byte, status 1). It is
+not cached, does not change the last executed sequence number and is not
+counted in CNT_REQUESTS, and retries are not counted either. After
+power-up there is no last executed request, so the first request executes
+whatever its sequence number.
+
+The MAC keeps two receive slots of 256 payload bytes. A slot is taken at
+the start frame delimiter of a frame and held until the ctrl domain has
+read the last byte of that frame. A frame that starts while both slots are
+held is dropped. Payload bytes beyond 256 are not stored, and the frame is
+passed on with its first 256 bytes. Frames whose first payload byte is not
+0x10 are dropped by the MAC and take no slot.
 
 4.5 Frame Priority
 ------------------
@@ -322,7 +400,10 @@ register reply or capture readout frame. A frame is never interrupted once
 started. The core never waits for the MAC. While the PHY reports the link
 down, and when a report would start more than one slot (500 us at 30 kHz,
 1 ms at 15 kHz) after its occasion's last bin, the report is discarded and
-CNT_DISCARDED and the header count advance.
+CNT_DISCARDED and the header count advance. Register replies are sent
+while the PHY link is down. Because a report ready at the end of a frame
+goes first, an unbroken stream of reports could delay replies without
+limit, which one report per slot never causes.
 
 5. SRAM Slot Layout
 ===================
@@ -343,3 +424,148 @@ A bin word holds I in bits 31:16 and Q in bits 15:0. A profile word holds
 bits 35:0 of the float format of Section 4.2 with the exponent limited to 4
 bits. Capture, readout and replay are not yet built, and the SRAM pins are
 held idle.
+
+6. Pin and Bank Plan
+====================
+
+6.1 Banks
+---------
+
+The pins are placed by bank, and each bank's VCCIO follows from the I/O
+standard of its pins. The link is placed in left bank 6 at 2.5 V, which
+the LVDS inputs and their on-chip 100 ohm differential termination
+require. The SRAM fills right banks 2 and 3 at 3.3 V and takes 66 of their
+67 balls. RGMII, MDIO, the PHY reset, the oscillator and the LEDs are
+placed in top banks 0 and 1 at 3.3 V. Bank 8 holds the configuration
+flash on its dedicated pins at 3.3 V, and bank 7 is spare. The banks are
+listed below.
+
+======  ======  ==============  ======================================================
+Bank    VCCIO   Balls used      Use
+======  ======  ==============  ======================================================
+0       3.3 V   8 of 27         Oscillator on ULC_GPLL1T_IN, MDC, MDIO, PHY reset, LEDs
+1       3.3 V   12 of 33        RGMII, RXC on PCLKT1_0
+2       3.3 V   33 of 34        SRAM data 0 to 32
+3       3.3 V   33 of 33        SRAM address, clock, control, data 33 to 35
+6       2.5 V   18 of 33        8 LVDS lanes and the forwarded clock on PCLKT6_0
+7       3.3 V   0 of 32         Spare
+8       3.3 V   3 of 13         Configuration flash, SN/CSN, D0/MOSI, D1/MISO
+======  ======  ==============  ======================================================
+
+A differential pair occupies its true ball and the complement ball of the
+same PIO site, and only the true ball is named in the LPF. The flash clock
+is the dedicated configuration clock, driven through ``USRMCLK``.
+
+6.2 Pins
+--------
+
+The table below is generated from the pin plan in ``tools/gen_lpf.py`` by
+``python3 tools/gen_lpf.py --table``, which also writes
+``constraints/prach_top.lpf``. The balls, banks and pairs come from the
+Trellis database of the LFE5U-85F in the CABGA381 package.
+
+==============  =====  ======  ========  ========  ==================================
+Port            Ball   Bank    Pair      Standard  Note
+==============  =====  ======  ========  ========  ==================================
+link_clk_p      H2     6       G1        LVDS      Forwarded link clock on PCLKT6_0
+link_data_p[0]  J4     6       J5        LVDS      Lane 0
+link_data_p[1]  J3     6       K3        LVDS      Lane 1
+link_data_p[2]  K2     6       J1        LVDS      Lane 2
+link_data_p[3]  H1     6       K1        LVDS      Lane 3
+link_data_p[4]  K4     6       K5        LVDS      Lane 4
+link_data_p[5]  L4     6       L5        LVDS      Lane 5
+link_data_p[6]  M4     6       N5        LVDS      Lane 6
+link_data_p[7]  N4     6       P5        LVDS      Lane 7
+sram_dq[0]      C18    2       \-        LVCMOS33  \-
+sram_dq[1]      D17    2       \-        LVCMOS33  \-
+sram_dq[2]      E16    2       \-        LVCMOS33  \-
+sram_dq[3]      F16    2       \-        LVCMOS33  \-
+sram_dq[4]      D18    2       \-        LVCMOS33  \-
+sram_dq[5]      E17    2       \-        LVCMOS33  \-
+sram_dq[6]      E18    2       \-        LVCMOS33  \-
+sram_dq[7]      F18    2       \-        LVCMOS33  \-
+sram_dq[8]      F17    2       \-        LVCMOS33  \-
+sram_dq[9]      G18    2       \-        LVCMOS33  \-
+sram_dq[10]     G16    2       \-        LVCMOS33  \-
+sram_dq[11]     H16    2       \-        LVCMOS33  \-
+sram_dq[12]     H18    2       \-        LVCMOS33  \-
+sram_dq[13]     H17    2       \-        LVCMOS33  \-
+sram_dq[14]     J17    2       \-        LVCMOS33  \-
+sram_dq[15]     J16    2       \-        LVCMOS33  \-
+sram_dq[16]     K16    2       \-        LVCMOS33  \-
+sram_dq[17]     K17    2       \-        LVCMOS33  \-
+sram_dq[18]     C20    2       \-        LVCMOS33  \-
+sram_dq[19]     D19    2       \-        LVCMOS33  \-
+sram_dq[20]     D20    2       \-        LVCMOS33  \-
+sram_dq[21]     E19    2       \-        LVCMOS33  \-
+sram_dq[22]     E20    2       \-        LVCMOS33  \-
+sram_dq[23]     F19    2       \-        LVCMOS33  \-
+sram_dq[24]     F20    2       \-        LVCMOS33  \-
+sram_dq[25]     G20    2       \-        LVCMOS33  \-
+sram_dq[26]     G19    2       \-        LVCMOS33  \-
+sram_dq[27]     H20    2       \-        LVCMOS33  \-
+sram_dq[28]     J18    2       \-        LVCMOS33  \-
+sram_dq[29]     K18    2       \-        LVCMOS33  \-
+sram_dq[30]     J19    2       \-        LVCMOS33  \-
+sram_dq[31]     K19    2       \-        LVCMOS33  \-
+sram_dq[32]     J20    2       \-        LVCMOS33  \-
+sram_addr[0]    L20    3       \-        LVCMOS33  \-
+sram_addr[1]    M20    3       \-        LVCMOS33  \-
+sram_addr[2]    L19    3       \-        LVCMOS33  \-
+sram_addr[3]    M19    3       \-        LVCMOS33  \-
+sram_addr[4]    L16    3       \-        LVCMOS33  \-
+sram_addr[5]    L17    3       \-        LVCMOS33  \-
+sram_addr[6]    L18    3       \-        LVCMOS33  \-
+sram_addr[7]    M18    3       \-        LVCMOS33  \-
+sram_addr[8]    N16    3       \-        LVCMOS33  \-
+sram_addr[9]    M17    3       \-        LVCMOS33  \-
+sram_addr[10]   N18    3       \-        LVCMOS33  \-
+sram_addr[11]   P17    3       \-        LVCMOS33  \-
+sram_addr[12]   N17    3       \-        LVCMOS33  \-
+sram_addr[13]   P16    3       \-        LVCMOS33  \-
+sram_addr[14]   R16    3       \-        LVCMOS33  \-
+sram_addr[15]   R17    3       \-        LVCMOS33  \-
+sram_addr[16]   T16    3       \-        LVCMOS33  \-
+sram_addr[17]   N19    3       \-        LVCMOS33  \-
+sram_addr[18]   N20    3       \-        LVCMOS33  \-
+sram_addr[19]   P19    3       \-        LVCMOS33  \-
+sram_clk        P18    3       \-        LVCMOS33  \-
+sram_ce_n       P20    3       \-        LVCMOS33  \-
+sram_we_n       R20    3       \-        LVCMOS33  \-
+sram_oe_n       T20    3       \-        LVCMOS33  \-
+sram_adv_n      U20    3       \-        LVCMOS33  \-
+sram_bw_n[0]    T19    3       \-        LVCMOS33  \-
+sram_bw_n[1]    R18    3       \-        LVCMOS33  \-
+sram_bw_n[2]    U19    3       \-        LVCMOS33  \-
+sram_bw_n[3]    T18    3       \-        LVCMOS33  \-
+sram_zz         U18    3       \-        LVCMOS33  \-
+sram_dq[33]     U17    3       \-        LVCMOS33  \-
+sram_dq[34]     U16    3       \-        LVCMOS33  \-
+sram_dq[35]     T17    3       \-        LVCMOS33  \-
+osc_50m         A6     0       \-        LVCMOS33  Board oscillator on ULC_GPLL1T_IN
+rgmii_rxc       B12    1       \-        LVCMOS33  PHY receive clock on PCLKT1_0
+rgmii_rx_ctl    A12    1       \-        LVCMOS33  \-
+rgmii_rxd[0]    A13    1       \-        LVCMOS33  \-
+rgmii_rxd[1]    B13    1       \-        LVCMOS33  \-
+rgmii_rxd[2]    C13    1       \-        LVCMOS33  \-
+rgmii_rxd[3]    D13    1       \-        LVCMOS33  \-
+rgmii_txc       A14    1       \-        LVCMOS33  \-
+rgmii_tx_ctl    C14    1       \-        LVCMOS33  \-
+rgmii_txd[0]    D14    1       \-        LVCMOS33  \-
+rgmii_txd[1]    A15    1       \-        LVCMOS33  \-
+rgmii_txd[2]    B15    1       \-        LVCMOS33  \-
+rgmii_txd[3]    C15    1       \-        LVCMOS33  \-
+mdc             A7     0       \-        LVCMOS33  \-
+mdio            A8     0       \-        LVCMOS33  \-
+phy_rst_n       B8     0       \-        LVCMOS33  \-
+led[0]          C8     0       \-        LVCMOS33  \-
+led[1]          D8     0       \-        LVCMOS33  \-
+led[2]          E8     0       \-        LVCMOS33  \-
+led[3]          D9     0       \-        LVCMOS33  \-
+flash_cs_n      T2     8       \-        LVCMOS33  Configuration flash select, SN/CSN
+flash_mosi      W2     8       \-        LVCMOS33  Configuration flash D0/MOSI
+flash_miso      V2     8       \-        LVCMOS33  Configuration flash D1/MISO
+==============  =====  ======  ========  ========  ==================================
+
+Every LVCMOS33 output and bidirectional pin has ``DRIVE=8`` and
+``SLEWRATE=FAST``.

@@ -17,12 +17,16 @@ squared profiles over every vector of the occasion, searches each
 cyclic-shift window against a floor estimated from the same profile, and
 sends one report frame per occasion over RGMII. The device is an LFE5U-85F
 in the CABGA381 package. The grade-8 build has E = 7 engine slices and a
-125 MHz core clock, and the grade-7 build has E = 8 and 100 MHz.
+125 MHz core clock, and the grade-7 build has E = 8 and 100 MHz. E and the
+core PLL setting are the only differences between the two builds.
 
 An occasion holds S streams (1 to 16) by R repetitions (1 to 12) of 139
 bins. Vector ``j = p * S + s`` is repetition ``p`` of stream ``s``. It is
 stored in group ``j mod E`` and processed by engine slice ``j mod E``. One
-job is one vector correlated with one root.
+job is one vector correlated with one root. The detector sustains one
+occasion per slot, which is 500 us at 30 kHz PRACH spacing and 1 ms at
+15 kHz, and every report leaves the Ethernet port within one slot of the
+occasion's last bin.
 
 2. Sizing
 =========
@@ -30,28 +34,249 @@ job is one vector correlated with one root.
 2.1 Workload
 ------------
 
-The worst-case occasion is 16 streams by 12 repetitions with 8 roots. Its
-work is given below.
+The worst-case occasion is format B4 with 16 streams, 12 repetitions and 8
+roots. Its work is given below.
 
-===========================================  ===========
+===========================================  ============
 Quantity                                     Per occasion
-===========================================  ===========
-Vectors                                      192
+===========================================  ============
+Vectors, 16 x 12                             192
 Jobs, vectors x roots                        1,536
 Complex products, jobs x 139                 213,504
 192-point IDFTs                              1,536
 Profile accumulations, jobs x 192            294,912
-===========================================  ===========
+===========================================  ============
 
-2.2 Cycles Per Job and Core Clock
----------------------------------
+2.2 Transform Size
+------------------
+
+The IDFT has N = 192 = 3 x 4^3 points, and the 139 products are
+zero-padded to that length. A short-format PRACH symbol lasts
+``T = 2048 * 64 Tc / 2^mu`` and the timing advance step of the same
+numerology is ``16 * 64 Tc / 2^mu = T / 128``. A profile sample lasts
+``T / 192``, so it is 2/3 of a TA step at every numerology when the uplink
+and PRACH numerologies are equal, and 1/3 of a step when the uplink
+numerology is one below.
+
+A peak that falls between two samples loses power. For a flat 139-bin
+spectrum the response at ``x`` samples from the true delay is
+``(sin(139 pi x / N) / (139 sin(pi x / N)))^2``, and the loss is worst at
+``x = 1/2``. The candidate sizes are compared below.
+
+=====  ===============  =========  =====================  =============
+N      Radices          Cycles     Sample in TA steps     Straddle loss
+=====  ===============  =========  =====================  =============
+144    3, 3, 4, 4       168        0.89                   3.6 dB
+192    3, 4, 4, 4       208        0.67                   2.0 dB
+256    4, 4, 4, 4       256        0.50                   1.1 dB
+=====  ===============  =========  =====================  =============
+
+The cycle column counts butterflies per job at one butterfly per cycle.
+At 144 points a sample is nearly a whole TA step and the loss is 1.7 dB
+worse than at 192.
+
+N = 256 takes 23% more engine cycles and a third more accumulations than
+N = 192. With the same 7.7% cycle margin as Section 2.3 (C = 276), the
+grade-8 build with E = 7 would spend ``224 * 276 / 125 MHz = 495 us`` on
+processing alone, which leaves 5 us of the 30 kHz slot for the link, the
+search and two Ethernet frames. Grade 7 at 100 MHz would need E = 10
+(``160 * 276 / 100 MHz = 442 us``), and 10 slices use 180 multipliers
+against the 156 of the device. 192 is therefore the largest size that fits
+both grades.
+
+2.3 Cycles Per Job and Engine Count
+-----------------------------------
 
 An engine runs one butterfly per cycle, 64 radix-3 butterflies and three
-stages of 48 radix-4 butterflies, 208 cycles per job. The budget is C = 224
-cycles per job sustained. The busiest engine runs ``8 * ceil(192 / E)``
-jobs, which is 224 jobs at E = 7 and 192 at E = 8. Processing takes
-``224 * 224 / 125 MHz = 401 us`` at grade 8 and
-``192 * 224 / 100 MHz = 430 us`` at grade 7.
+stages of 48 radix-4 butterflies, which is 208 cycles per job. The budget
+is C = 224 cycles per job sustained over the whole occasion, a margin of
+7.7%. The busiest slice runs ``ceil(192 / E)`` jobs per root and
+``8 * ceil(192 / E)`` jobs per occasion.
+
+A root of J jobs takes ``208 J + 378`` to ``208 J + 570`` cycles from
+``start`` to ``done`` in the slice testbench with the real engine (24 jobs
+in 5,370 and 5,562 cycles, 28 jobs in 6,202). The extra cycles are the
+engine's latency, which is paid once per root when a slice finishes a root
+before it starts the next. The two builds are compared below.
+
+==========================================  ==============  ==============
+Quantity                                    Grade 8         Grade 7
+==========================================  ==============  ==============
+Engine slices E                             7               8
+Core clock                                  125 MHz         100 MHz
+Jobs per root on the busiest slice          28              24
+Cycles per root, budget 224 J               6,272           5,376
+Cycles per root, measured, worst            6,394           5,562
+Processing of 8 roots, budget               401.4 us        430.1 us
+Processing, roots one after another         409.2 us        445.0 us
+Processing, roots overlapped                377.3 us        405.1 us
+==========================================  ==============  ==============
+
+Roots run one after another exceed the budget by 8 and 15 us, and at
+grade 7 that alone breaks the latency of Section 2.4. A slice must
+therefore take the products of the next root while the previous root is
+still draining into the other accumulator bank, so that the engine latency
+is paid once per occasion. The slice rule of Section 7.5 accepts
+``start`` only while ``done`` is high, which does not allow this yet. The
+slice needs a second status that is high when its lane and engine input
+can take a new root, and the dispatcher must start the next root on it.
+
+The 12-bit store read address limits a buffer of a group to 4,096 words.
+``139 ceil(192 / E)`` words fit for E of 7 and above, so E = 7 is also the
+smallest engine count that the store supports.
+
+Grade-7 delays are about 16% longer than grade-8 delays in the nextpnr
+timing data. 100 MHz at grade 7 therefore asks as much of the fabric as
+116 MHz at grade 8, which is less than the 125 MHz of the grade-8
+build.
+
+2.4 Report Latency
+------------------
+
+A detection report must leave the Ethernet port within one slot of the
+occasion's last bin. The latency is counted to the last byte of the report
+frame, because the MAC's deadline test of Section 6 only decides whether a
+frame may start. The budget at 30 kHz is given below.
+
+=====================================================  ============  ============
+Item                                                   Grade 8       Grade 7
+=====================================================  ============  ============
+Last frame through the lane, merge and link FIFO       1.0 us        1.0 us
+Processing of 8 roots, budget                          401.4 us      430.1 us
+Last root, reduction and search, 3,200 cycles          25.6 us       32.0 us
+Report record into the MAC buffer, 1,074 bytes         8.6 us        10.7 us
+Maximum-size frame already on the wire, 1,538 bytes    12.3 us       12.3 us
+Report frame with 128 entries, 1,110 bytes             8.9 us        8.9 us
+Total                                                  457.8 us      495.0 us
+Margin against 500 us                                  42.2 us       5.0 us
+=====================================================  ============  ============
+
+The record is written through the core to eth_tx FIFO at one byte per
+core cycle and is stored whole before it is sent. The frame lengths
+include preamble, FCS and the inter-frame gap. The report is sized for 128
+entries, which is the two-peak search. At 15 kHz the processing is the
+same and the slot is 1 ms, so the margin is 542 us at grade 8 and 505 us
+at grade 7.
+
+Grade 7 sets the limit on the last root. From the cycle in which every
+slice is done with the last root to the acceptance of that root's final
+search record, at most 3,200 core cycles may pass, of which the reducer
+takes 200. The peak search of one root must therefore end within 3,000
+cycles of its start at every setting, 64 candidates included. The search
+testbench has measured up to 6,037 cycles, which gives 525 us at grade 7.
+With the roots also run one after another (Section 2.3), the totals are
+490 us at grade 8 and 540 us at grade 7, so the grade-7 latency is not met
+until both the search and the root overlap are fixed.
+
+2.5 Link Bandwidth
+------------------
+
+A lane frame is 570 characters: the start character, 564 header and bin
+bytes, 4 CRC bytes and the end character. It lasts
+``570 * 10 / 480 Mb/s = 11.875 us``, and 12.04 us with the minimum gap of
+8 idles. Stream ``s`` is sent on lane ``s mod 8``, so 16 streams place two
+frames of each repetition on every lane. Each repetition must be sent
+within its own symbol time, 33.3 us at 30 kHz and 66.7 us at 15 kHz, so
+the two frames load a lane to 72% at 30 kHz and 36% at 15 kHz.
+
+A lane yields one link word per four characters, at most 12 Mword/s, and a
+frame gives 142 words. The eight lanes offer at most 96 Mword/s against
+one word per core cycle taken by the store (125 or 100 Mword/s). The merge
+serves each lane on every eighth link cycle, 15 Mword/s per lane. The
+512-word link FIFO holds 5.4 us of the 8-lane peak.
+
+2.6 Store and SRAM Bandwidth
+----------------------------
+
+The store writes one link word per core cycle into the group of its
+vector, and each slice reads its own group through a second port, 139
+words per job of at least 208 cycles, so the read side never waits. One
+buffer of a group holds ``ceil(192 / E)`` slots of 139 words, 3,892 words
+at E = 7 and 3,336 at E = 8.
+
+An SRAM slot holds 28,233 words of 36 bits (slot header, 26,688 bin words,
+1,536 profile words, 8 report words) and the SRAM holds 32 slots of 32,768
+words. Recording every occasion at 30 kHz averages 56.5 Mword/s, and the
+bins arrive at up to 93.6 Mword/s while all eight lanes send. Profiles add
+about 3.6 Mword/s during processing. The 100 Mword/s of the SRAM leaves
+43.5 Mword/s on average for host readout, more than the 27.8 Mword/s that
+1000 Mb/s Ethernet can carry.
+
+2.7 Device Resources
+--------------------
+
+The block RAM users are listed below. A DP16KD holds 512 words of 36 bits
+at most, so a 48-bit or 70-bit word takes two blocks side by side.
+
+=============================================  ========  ========  =============================
+Memory                                         Grade 8   Grade 7   Organization
+=============================================  ========  ========  =============================
+Store groups                                   112       112       16 per group at E = 7, 14 at E = 8
+Store drop queue                               2         2         64 x 57
+Conjugate tables, 1 per slice                  7         8         139 x 32
+Engine banks and twiddles, 5 per slice         35        40        4 banks, 256 x 36 twiddle lane
+Accumulators, 4 per slice                      28        32        2 banks of 192 x 48
+Peak search profile memories, 2 per unit       4         4         512 x 70
+Link FIFO                                      2         2         512 x 40
+Report builder entries                         1         1         measured
+MAC report, reply and receive buffers          3         3         report buffer 2048 x 9
+Total of 208                                   194       204
+=============================================  ========  ========  =============================
+
+Each accumulator has two banks so that the reducer reads the finished root
+in one bank while the slice writes the next root into the other. One
+36-bit block per bank, 2 EBR per slice, is not enough, because a 48-bit
+partial needs two blocks per bank. The 97-entry leakage table is a
+LUT ROM, as are two of the three twiddle lanes of each engine, and the
+report FIFO to eth_tx is 32 words of distributed RAM. The grade-7 count
+leaves 4 blocks spare and depends on the packed store layout of Section
+7.7, because a group sized for 4,096 words per buffer takes 16 blocks at
+E = 8 and brings the total to 220.
+
+The multipliers and LUT4 are given below. The slice figures are
+out-of-context results at speed 8, and the capture unit, which is not yet
+built, is counted at its estimate.
+
+=============================================  ========  ========  ========
+Resource                                       Grade 8   Grade 7   Device
+=============================================  ========  ========  ========
+MULT18X18D, 18 per slice, 3 per search unit    132       150       156
+LUT4, 5,061 per slice                          35,427    40,488
+LUT4, rest of the design                       16,144    16,330
+LUT4 total                                     51,571    56,818    83,640
+=============================================  ========  ========  ========
+
+The slice figure holds the lane, the engine with its per-bank write queues
+and output FIFO, and the accumulator. The rest of the design is the link
+receiver (4,719), the store (2,217 at
+E = 7, 2,353 at E = 8), the dispatcher (426), the reducer (321 or 371), two
+search units (1,908 each), the report builder (839), the MAC (1,220), the
+ctrl domain (586) and capture (2,000). Grade 7 uses 68% of the LUT4 and
+96% of the multipliers.
+
+2.8 Clock Margins
+-----------------
+
+Every unit is placed out of context at speed 8 with a target of 4/3 of its
+clock, which leaves a quarter of the period for the routing of the full
+device. The core target is 167 MHz at grade 8, and 155 MHz at speed 8
+covers the 100 MHz of grade 7. The results are given below.
+
+======================================  ===========  ====================
+Unit, out of context, speed 8           Target       Fmax, nextpnr seeds
+======================================  ===========  ====================
+Correlator lane with ZC generator       167 MHz      174.9 to 178.4 MHz
+Profile accumulator                     167 MHz      179.9 to 181.4 MHz
+Reducer, E = 7                          167 MHz      278 to 290 MHz
+Engine slice with the real engine       167 MHz      159 to 163 MHz
+Occasion store                          167 MHz      178.9 MHz
+Ethernet, eth_rx                        167 MHz      175.7 MHz
+Ethernet, eth_tx                        167 MHz      151 MHz
+ctrl                                    67 MHz       127 MHz
+======================================  ===========  ====================
+
+The engine slice and eth_tx miss the grade-8 target, and the slice meets
+the 155 MHz that grade 7 needs.
 
 3. Data Path Arithmetic
 =======================
@@ -96,7 +321,11 @@ evaluates ``phi`` by the recursion below, all modulo 139.
    phi(k+1) = phi(k) + step(k)
    step(k+1) = step(k) + v
 
-The inverse ``v`` is computed in the ctrl domain at the commit.
+The inverse ``v`` is computed in the ctrl domain at the commit. A root of
+0 or above 138 has no inverse modulo 139 and is given the inverse 0. The
+table is held in one EBR per slice and loaded from
+``rtl/core/zc_table.hex``, a path relative to the repository root (the
+parameter ``TABLE_FILE`` overrides it).
 
 3.3 Product
 -----------
@@ -142,7 +371,9 @@ accumulates the squares of its vectors into a 48-bit partial profile per
 root. The first job of a root overwrites the partial and later jobs add to
 it. The reducer adds the partials of the engines that hold at least one
 vector of the occasion and leaves out the others, so a slice that had no
-vector never contributes a stale partial. Every addition is exact.
+vector never contributes a stale partial. Every addition is exact. A
+square is below 2^34, the partial of 28 jobs below 2^38 and the sum over
+192 vectors below 2^41, so 48 bits never overflow.
 
 4. Peak Search
 ==============
@@ -214,20 +445,49 @@ that occasion. Otherwise the outcomes are as below, tested in order.
 =====================================================  ==========================================
 Case                                                   Outcome
 =====================================================  ==========================================
-X equals the last closed number                        Frame discarded, late frame counted
+X equals the last closed number, flag clear            Frame discarded, late frame counted
 X older than the last closed number, flag clear        Frame discarded, late frame counted
 A filling occasion exists                              Filling occasion dropped (reason 2), X opens
 No filling occasion                                    X opens, flag cleared
 =====================================================  ==========================================
 
 ``X`` is older than ``L`` when ``(L - X) mod 65536`` is from 1 to 32767.
-When ``X`` opens and both store buffers are held by earlier occasions,
-``X`` is dropped at once with reason 5 and becomes the last closed number.
-An opening occasion copies the committed configuration into its buffer.
+While the flag is set no number counts as closed, so a front end that
+restarts after link loss is accepted at its next occasion whatever its
+number, including the number of the occasion that was lost. A core reset
+clears the last closed number and sets the flag. Frames of a closed
+occasion are discarded without a header check.
+
+An occasion opens only on a frame that ends with a good CRC (END_OK), so a
+corrupted header can never open, drop or close an occasion. An opening
+occasion copies the committed configuration into its buffer and takes the
+next 8-bit tag, which is 0 after reset. Every opened occasion leaves
+exactly one outcome, a drop or a hand-over to processing.
+
+The first frame is checked against the committed configuration in the
+same way as later frames are checked against the copy. A first frame that
+disagrees still opens its occasion, which is then dropped at once with
+reason 4. When ``X`` opens and both store buffers are held by earlier
+occasions, ``X`` is dropped at once with reason 5 and becomes the last
+closed number. The header check comes first, so an occasion that disagrees
+and finds no free buffer is dropped with reason 4.
+
+A header agrees with the occasion's copy when format, spacing, S and R are
+equal, ``p < R``, ``s < S``, S is at most 16, R is at most 12 and the
+frame arrived on lane ``s mod 8``.
 
 An occasion is complete when each of its ``S R`` vectors has ended with a
 good CRC. It is then closed and waits for processing. A vector received
-twice with a good CRC is ignored after the first.
+twice with a good CRC is ignored after the first. An END_OK frame that did
+not carry exactly 139 bins after its header is treated as END_BAD.
+
+The bins of a frame are written as they arrive into the buffer that the
+frame will use. This is the filling occasion's buffer when the header's
+number equals it, and otherwise the spare buffer, a free buffer that stays
+chosen until an occasion opens in it. When no buffer is free the writes go
+nowhere and the open becomes an overrun. An END_OK frame of the filling
+occasion whose bins could not be written drops it with reason 5. The
+valid bits of a buffer are clear whenever no occasion fills it.
 
 5.2 Drops
 ---------
@@ -235,21 +495,79 @@ twice with a good CRC is ignored after the first.
 A filling occasion is dropped and closed, with one drop report, on the
 first of: a frame with a bad CRC or code error (reason 6), a header whose
 format, spacing, S or R differs from the occasion's copy or whose indices
-are out of range (reason 4), link clock loss or loss of alignment on a
-lane (reason 3), a newer occasion (reason 2), and one slot (500 us at
-30 kHz, 1 ms at 15 kHz) after its first frame (reason 1). After link clock
-loss the flag of Section 5.1 is set, so a restarted front end that numbers
-its occasions from any value is accepted at its next occasion.
+are out of range (reason 4), link clock loss or a loss of alignment that
+cuts one of its frames (reason 3), a newer occasion (reason 2), and one
+slot (500 us at 30 kHz, 1 ms at 15 kHz) after it opened (reason 1).
+
+An END_BAD frame drops the filling occasion only when it carries the
+filling occasion's number. Any other END_BAD frame is discarded, and
+every END_BAD frame is counted in CNT_CRC_ERRORS. The timeout uses the
+spacing of the occasion's copy and is measured on ``time_us`` with a
+wrap-safe 16-bit difference.
+
+While ``link_lost`` is high the store accepts no link word, drops the
+filling occasion with reason 3, cuts every open frame and sets the flag of
+Section 5.1. A LOSS word cuts the open
+frame of its lane and drops the filling occasion with reason 3 when that
+frame belonged to it. A lane that loses alignment between frames loses no
+data of the occasion, and if the lane then misses a later frame the
+occasion times out with reason 1. A LOSS word never sets the flag.
+
+The drop queue holds 64 events. An occasion opens only while the queue has
+room for its own outcome and, when it replaces a filling occasion, for that
+occasion's drop as well. Otherwise the frame is discarded and counted in
+CNT_OVERRUNS and no tag is taken, so the tag sequence has no gap.
+
+A core reset drops the filling, complete and processing occasions and
+every queued drop event without a report. Tags and the next report tag
+restart at 0, and the host sees the gap in occasion numbers.
+
+5.3 Store Counters
+------------------
+
+The store counts the events below in the core domain.
+
+=============  =============================================================
+Counter        Event
+=============  =============================================================
+cnt_late       END_OK frame of the last closed or an older occasion
+cnt_crc        END_BAD frame, or END_OK frame without 139 bins
+cnt_overrun    Reason 5 drop, or frame discarded for a full drop queue
+cnt_header     Reason 4 drop
+=============  =============================================================
 
 6. Reports
 ==========
 
 Each occasion gives exactly one report, a detection report when it is
 processed and a drop report otherwise, and reports leave in occasion
-order. A drop report of a newer occasion waits until the older occasion
-in processing has built its report. The report carries a deadline of one
-slot after the occasion's last bin, or after the drop, and the MAC
-discards it rather than start it past the deadline.
+order. The report builder keeps the next tag to report (0 after reset) and
+emits either the drop event at the head of the drop queue when it carries
+that tag, or the detection report of that tag once all of its roots are
+in. A drop report of a newer occasion therefore waits until the older
+occasion in processing has built its report.
+
+A detection report gives the number of configured roots as roots
+searched, and a threshold for each of them, including a root whose
+ordinal leaves it no window (root 7 at NCS = 13). A number of roots above
+8 is taken as 8. A drop report carries the format code, spacing, S and R
+of the occasion's copy (of the committed configuration for an overrun),
+zero roots searched, zero entries and zero thresholds.
+
+Each report is passed to the MAC as a record of two deadline bytes, most
+significant first, followed by the payload from the message type on. The
+deadline is one slot after the occasion's last bin, or after the drop,
+that is ``time_us`` of that event plus 500 at 30 kHz or plus 1000 at
+15 kHz, modulo 65536. Payload bytes 4 and 5 are written as 0 and the MAC
+fills in the discarded count, and the MAC pads the frame.
+
+The record is stored whole in a 2048-byte buffer in the eth_tx domain
+before it is sent. The MAC decides when the record reaches the head of
+the buffer and no frame is being sent. It discards the record when the
+PHY link is down or when ``time_us - deadline``, taken as a signed 16-bit
+value, is above 0. A discarded record is read out at one byte per cycle. A
+record that a core reset cuts short is dropped by the MAC and is not
+counted as discarded.
 
 7. Internal Interfaces
 ======================
@@ -281,6 +599,19 @@ Bits      Field
 A frame is HDR0, HDR1, 139 BIN words and one END word. END_BAD ends a frame
 that failed its CRC, held a code error, or was cut. LOSS reports that the
 lane lost alignment and cuts any open frame on that lane.
+
+The data field of HDR0, HDR1 and BIN words holds four consecutive frame
+bytes, the first in bits 31:24, so HDR0 carries the sequence number in
+bits 31:16. Every frame opened by a start character gives exactly one
+END_OK, END_BAD or LOSS word, even when it ends before its header words
+are complete.
+
+When a lane FIFO of the merge is full, the incoming word and the rest of
+its frame are dropped, and the frame is closed with END_BAD once there is
+room. A LOSS word is never dropped. It waits for room and replaces a
+pending END_BAD. A frame whose HDR0 was dropped gives no word, so the
+store ignores HDR1, BIN and END words on a lane with no open frame, which
+also covers the first words after a flush of the link FIFO.
 
 7.3 Committed Configuration
 ---------------------------
@@ -325,8 +656,428 @@ peak_search        core    root stream in; root ordinal, cfg copy; entry_valid, 
 report_builder     core    entries and root_done; drop events; frame stream to eth
 =================  ======  ====================================================================
 
-The engine takes 139 products per job, ended by ``in_last``, and emits the
-192 samples of each job in one fixed order, at most one per cycle, each
-with its index ``n``. Because the order is the same for every job, one
-accumulator address recurs no less than 192 cycles apart, and the
-accumulator's read-modify-write pipeline needs no forwarding.
+The engine takes exactly 139 products per job, with ``in_last`` on the
+139th and on no other, and a job of another length is not supported. It
+emits the 192 samples of each job on 192 consecutive cycles in one fixed
+order, each with its index ``n``. Sample ``4 i + q`` of the stream, for
+block ``i = 16 a + 4 b + c`` from 0 to 47 and ``q`` from 0 to 3, carries
+``n = a + 3 b + 12 c + 48 q``, so the stream starts with the indices 0,
+48, 96, 144, 12 and 60. Jobs leave at least 208 cycles apart. Because the order is the same for
+every job, one accumulator address recurs no less than 192 cycles apart,
+and the accumulator's read-modify-write pipeline needs no forwarding.
+
+7.5 Engine Slice
+----------------
+
+A slice registers ``start`` on the clock edge where it is high. When
+``jobs`` is not 0, ``done`` falls after that edge, so it still shows the
+old state in the cycle of ``start``. With ``jobs`` = 0 it stays high.
+``done`` rises after the last sample of the last job has been written into
+its bank, and ``start`` may be given only while ``done`` is high. Engine
+samples that arrive while no job is open are dropped.
+
+The lane reads ``rd_addr`` from 0 up to ``139 jobs - 1`` in one linear
+count, because slot ``s`` bin ``k`` lies at ``139 s + k``. The 12-bit
+address limits ``jobs`` to 29, above the 28 needed at E = 7.
+
+Each accumulator bank has one read port. It belongs to the accumulator
+while the slice works in that bank and to the reducer otherwise, so the
+reducer must never read the bank of a root that is still being
+accumulated. While the slice is idle both banks can be read.
+
+7.6 Reducer
+-----------
+
+The reducer reads address ``n`` of every slice in cycle ``n + 1`` after
+``red_start`` and emits sample ``n`` with ``out_valid`` exactly ``8 + n``
+cycles after ``red_start``, for E from 5 to 8. ``red_busy`` is high from
+the cycle after ``red_start`` up to and including the cycle of
+``out_last``.
+
+7.7 Store Layout and Timing
+---------------------------
+
+Group ``e`` holds both buffers in one memory. Buffer ``b`` starts at word
+``b D`` with ``D = 512 ceil(139 ceil(192 / E) / 512)``, which is 4,096 at
+E = 7 and 3,584 at E = 8, and vector ``j`` bin ``k`` lies at
+``D b + 139 (j div E) + k``. Rounding each buffer to whole blocks and no
+further keeps a group at 16 EBR for E = 7 and 14 EBR for E = 8 (Section
+2.7).
+
+The store accepts one link word on every cycle while ``link_lost`` is low.
+Read data appears exactly two cycles after ``rd_addr`` and ``rd_buf``. A
+complete occasion is shown on ``occ_valid`` from the second cycle after
+its last frame is decided, and the oldest complete occasion is shown
+first.
+
+7.8 Dispatcher
+--------------
+
+The dispatcher takes an occasion while it is idle and one of its two
+configuration slots is free. A slot is held until the reducer has started
+on the last root of its occasion. ``occ_begin`` is asserted in the cycle
+of ``occ_take``, and ``begin_tag``, ``begin_seq``, ``begin_cfg`` and
+``begin_time`` carry the fields of the occasion. An occasion with 0 roots
+is taken and released at once and reaches no slice, reducer or search
+unit.
+
+The accumulator bank and the search unit each alternate on every root
+processed, across occasions, starting from 0 after reset. A root starts on
+the slices only when its bank is not waiting for or being read by the
+reducer. The reducer starts a root when every slice is done with it, the
+reducer is idle and the root's search unit is idle. The store buffer is
+released when the last root's jobs have finished on every slice.
+
+``slice_buffer``, ``slice_inverse``, ``slice_bank`` and ``slice_jobs`` are
+valid with ``slice_start`` and held until the next start. ``ps_root`` and
+``ps_cfg`` are valid with ``ps_start``, and each search unit must capture
+``ps_cfg``, because the two units may work on roots of different
+occasions. The dispatcher ignores ``slice_done``, ``red_busy`` and
+``ps_busy`` for three cycles after its own start pulse, so these signals
+must reflect a start from its third cycle on.
+
+8. Clocks
+=========
+
+The clocks are listed below. The ctrl clock and both PLLs take the 50 MHz
+board oscillator on ball A6.
+
+=============  ==========================  ==================================================
+Clock          Frequency                   Source
+=============  ==========================  ==================================================
+ctrl           50 MHz                      osc_50m directly
+core           125 MHz, grade 8            Core PLL, 625 MHz VCO, divided by 2, 5 and 5
+core           100 MHz, grade 7            Core PLL, 600 MHz VCO, divided by 1, 2 and 6
+sram           100 MHz                     io PLL CLKOP, 500 MHz VCO divided by 5
+eth_tx         125 MHz                     io PLL CLKOS, VCO divided by 4
+eth_txc        125 MHz, 90 degrees         io PLL CLKOS2, one VCO period after CLKOS
+link_eclk      240 MHz                     Forwarded link clock on PCLKT6_0 through ECLKSYNCB
+link_sclk      120 MHz                     link_eclk through CLKDIVF, divided by 2
+eth_rx         125 MHz                     PHY RXC on PCLKT1_0
+=============  ==========================  ==================================================
+
+The core PLL dividers are CLKI_DIV, CLKFB_DIV and CLKOP_DIV in that order.
+Both PLLs feed back from CLKOP. The 90-degree TXC is one 2 ns VCO step of
+CLKOS2 (CPHASE 3 against 2) and leaves the device through an output DDR
+register, so the PHY must add no transmit delay. The SRAM clock leaves
+through an ODDRX1F clocked by sram. The eth_rx data are sampled with the
+received clock, and the PHY must add its internal receive delay.
+
+The link data are sampled in IDDRX2F on link_eclk and delivered to the
+fabric on link_sclk, four bits per lane and cycle. The link_sclk domain
+stops when the forwarded clock stops. The clock monitor of Section 9.2
+detects this, and the crossings out of the link domain are cleared
+without that clock (Section 9.1).
+
+9. Resets
+=========
+
+9.1 Domain Resets
+-----------------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously to its own clock through ``cdc_reset_sync``. The sources
+are listed below. Soft resets are the CONTROL bits 12:8 of the interface
+guide, each a pulse of 16 ctrl cycles.
+
+=========  ==========================================  ============================================================
+Domain     Asserted by                                 Cleared
+=========  ==========================================  ============================================================
+ctrl       Power-on counter, soft bit 12               Registers and counters of Section 9.3
+link       link_lost, soft bit 8                       Lane training, decode and merge, link counters
+core       Core PLL unlock, soft bit 9                 Store, tags and last closed number, dispatcher, slices,
+                                                       reducer, search units, report builder, core counters
+eth_rx     io PLL unlock, soft bit 10, ctrl power-on   Receive slots, Ethernet link state
+eth_tx     io PLL unlock, soft bit 10, ctrl power-on   Report and reply buffers, CNT_DISCARDED, frame on the wire
+sram       io PLL unlock, soft bit 11                  SRAM interface, pins idle
+=========  ==========================================  ============================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+write side of a ``cdc_fifo`` is not ready and the source of a
+``cdc_handshake`` is not ready until the other side has left reset, the
+store accepts no link word while ``link_lost`` is high, and the MAC
+neither accepts nor sends frames until its MAC addresses have arrived.
+
+A reset of either side of a ``cdc_fifo`` or ``cdc_handshake`` clears both
+sides. The OR of the two resets is asserted asynchronously on both sides,
+so a side whose clock has stopped is cleared too, and each side releases
+it in its own clock. A reset therefore never leaves a stale word or a
+phantom transfer. A handshake destination returns to its initial value,
+and a transfer in flight at the reset is lost, so a source that must not
+lose its value offers it again. The ctrl domain offers the committed set
+to the core continuously, and a core reset clears ``cfg_valid`` until the
+set has arrived again a few ctrl cycles after the reset ends. A
+``cdc_gray`` destination is cleared with its source, and a reset of the
+destination alone picks up the source count again within three cycles.
+
+A core reset empties the link FIFO and the report FIFO on both sides and
+also resets the link merge, so no cut frame reaches the store after it and
+the MAC drops a record that was cut short. An eth reset flushes the
+report, request and reply FIFOs, empties the report buffer, the reply
+buffer and both receive slots, clears CNT_DISCARDED and cuts a frame on
+the wire. ``time_us`` in the core
+and eth_tx domains reads 0 for about three cycles after a reset of that
+domain.
+
+9.2 Link Loss
+-------------
+
+The link domain toggles a heartbeat every 8 link_sclk cycles, outside the
+link reset, and the toggle crosses into ctrl through a two-flop
+synchronizer. The link clock is declared lost after 50 ctrl cycles (1 us)
+without a change, and present again after 64 consecutive changes each
+within 1 us of the one before. ``link_lost`` is high from power-up until
+the clock is first present. CNT_LINK_LOSSES counts transitions from
+present to lost.
+
+While ``link_lost`` is high the link domain is held in reset and the store
+drops the filling occasion (Section 5.2). When the clock returns, the
+lanes train again and the next occasion whose first frame arrives on
+aligned lanes is processed. No host action is needed. A lane that loses
+alignment alone retrains alone and disturbs no other lane.
+
+9.3 ctrl Reset
+--------------
+
+The ctrl domain has a power-on reset and the soft reset of CONTROL bit 12,
+with the scopes below.
+
+==========================================  ================  ===============
+Logic                                       Power-on reset    Soft reset
+==========================================  ================  ===============
+RW registers 0x0010 to 0x0054               yes               yes
+CNT_LINK_LOSSES, CNT_REQUESTS               yes               yes
+Request path, reply cache, last sequence    yes               no
+Commit logic and committed set              yes               no
+Time base                                   yes               no
+Clock monitor                               yes               no
+PHY reset timer, MDIO and flash masters     yes               no
+==========================================  ================  ===============
+
+A ctrl soft reset therefore restores the register values and the two ctrl
+counters and disturbs no other domain. The reply to the request that
+writes a soft-reset bit is sent before any reset is applied, and the
+reply cache survives a ctrl soft reset, so a retry of that request is
+answered from the cache and never applies its resets again.
+
+10. Clock-Domain Crossings
+==========================
+
+Every signal that passes from one domain to another uses one of the
+modules ``cdc_fifo`` (Gray-pointer FIFO), ``cdc_handshake`` (toggle request
+and acknowledge), ``cdc_gray`` (Gray-coded count), ``cdc_sync`` (two-flop
+level) or ``cdc_reset_sync``. Every crossing is listed below. The bound is
+the largest routed delay allowed on the crossing paths, one period of the
+faster clock, and it is checked on the routed design at release.
+
+=========================  ========  ========  ==============================  =====  ==========
+Signal                     From      To        Synchronizer                    Width  Bound
+=========================  ========  ========  ==============================  =====  ==========
+Link words                 link      core      cdc_fifo, 512 words             40     8.0 ns
+Link heartbeat             link      ctrl      cdc_sync                        1      8.3 ns
+Lane aligned               link      ctrl      cdc_sync                        8      8.3 ns
+Link counters (2)          link      ctrl      cdc_gray                        32     8.3 ns
+Committed set              ctrl      core      cdc_handshake, continuous       188    8.0 ns
+time_us                    ctrl      core      cdc_gray                        16     8.0 ns
+link_lost                  ctrl      core      cdc_sync, reset value 1         1      8.0 ns
+Core counters (5)          core      ctrl      cdc_gray                        32     8.0 ns
+Report records             core      eth_tx    cdc_fifo, 32 words              10     8.0 ns
+Request bytes              eth_rx    ctrl      cdc_fifo, 16 words              10     8.0 ns
+Reply bytes                ctrl      eth_tx    cdc_fifo, 16 words              11     8.0 ns
+Board MAC                  ctrl      eth_rx    cdc_handshake, continuous       48     8.0 ns
+Host and board MAC         ctrl      eth_tx    cdc_handshake, continuous       96     8.0 ns
+time_us                    ctrl      eth_tx    cdc_gray                        16     8.0 ns
+CNT_DISCARDED              eth_tx    ctrl      cdc_gray                        32     8.0 ns
+Ethernet link up           eth_rx    eth_tx    cdc_sync                        1      8.0 ns
+Ethernet link up           eth_rx    ctrl      cdc_sync                        1      8.0 ns
+Reply sent toggle          eth_tx    ctrl      cdc_sync                        1      8.0 ns
+PLL locked                 PLLs      ctrl      cdc_sync                        4      none
+Link reset                 ctrl      link      cdc_reset_sync                  1      none
+Merge reset, core reset    core      link      cdc_reset_sync                  1      none
+Core reset                 ctrl      core      cdc_reset_sync                  1      none
+eth resets                 ctrl      eth_rx    cdc_reset_sync                  1      none
+eth resets                 ctrl      eth_tx    cdc_reset_sync                  1      none
+ctrl power-on reset        ctrl      eth_rx    cdc_reset_sync                  1      none
+ctrl power-on reset        ctrl      eth_tx    cdc_reset_sync                  1      none
+SRAM reset                 ctrl      sram      cdc_reset_sync                  1      none
+=========================  ========  ========  ==============================  =====  ==========
+
+The bounds are for grade 8. At grade 7 the core period is 10 ns, so the
+link to core crossing is bounded by the 8.3 ns link period and the
+crossings between core and ctrl by 10 ns. Reset synchronizers and the PLL
+lock inputs have no bound, because their inputs are asynchronous by design
+and only the synchronous release is timed.
+
+The bounded paths are those into the first synchronizer flop
+``sync_meta_q``, from the FIFO memory to ``rd_data_q``, and from
+``src_hold`` to ``dst_data`` in ``cdc_handshake``. A Gray pointer must
+never be sampled across two steps, and a FIFO word must be written before
+its pointer arrives, which one period of the faster clock guarantees. The
+handshake data are held for two destination cycles before they are
+taken.
+
+The sram domain has no data crossing until capture and replay are built.
+They will add core to sram (bins and profiles), sram to core (replay) and
+sram to eth_tx (readout), each through a ``cdc_fifo``.
+
+11. Ownership Protocol
+======================
+
+11.1 Messages
+-------------
+
+The two store buffers and the SRAM capture slots pass between the store,
+the dispatcher, the report builder and the capture unit. The slot table
+is held by the capture unit in the sram domain, so a core reset leaves
+kept slots in place. The core drives the capture unit through one ordered
+FIFO and the capture unit answers through a second FIFO. The messages are
+listed below.
+
+==========  ==========  =====================================================
+Message     Direction   Meaning
+==========  ==========  =====================================================
+Open        to sram     Occasion with tag ``t`` opened, record it if possible
+Bin         to sram     One vector of the filling occasion
+Decide      to sram     Keep or free the slot of tag ``t``, sent with its report
+Flush       to sram     Core reset, free every recording slot
+Replay go   to sram     Start streaming the offered slot, with the offer number
+Status      to core     Tag ``t`` is recorded or not
+Flush done  to core     Every message sent before the flush has been answered
+Offer       to core     A kept slot is ready to replay, with a one-bit number
+Replay bin  to core     One vector of the replayed slot
+==========  ==========  =====================================================
+
+An occasion that opens with a free store buffer sends Open and then its
+vectors. The capture unit records it when at least two slots are free and
+answers with Status. The report builder emits the report of tag ``t`` only
+after the Status of ``t`` has arrived, and sends Decide when the occasion
+was recorded. Bit 0 of the report flags (captured) is set when the
+occasion was recorded and its trigger fired. Open, Bin and Decide travel
+in one FIFO, so no vector can reach a slot after the slot was freed or
+kept, and the capture unit writes a Bin only into the slot of the filling
+occasion.
+
+11.2 Rules
+----------
+
+The rules below complete Sections 5 and 6 for capture and replay.
+
+1. After a core reset the core sends Flush. The capture unit frees every
+   recording slot, abandons an offered or running replay and answers
+   Flush done. From the reset itself until Flush done arrives, the core
+   discards Status, Offer and Replay bin messages.
+2. An occasion dropped at open (reason 5 or 7) takes a tag and gives one
+   drop report, but sends no capture message and is never recorded.
+3. A dropped occasion that was recorded gets its keep or free decision
+   with its drop report, so the drop trigger can keep it. Such a slot can
+   be read out but not replayed. Only a processed occasion can be
+   replayed.
+4. One replay is offered at a time, and a replay request is refused while
+   another is offered or running. A replay starts at an occasion
+   boundary, when no occasion is filling and a store buffer is free.
+5. The replayed occasion takes a tag and gives one report with flag bit 1
+   set. It is not recorded again, it leaves the last closed number and the
+   link-loss flag unchanged, link loss does not drop it, and it times out
+   like a live occasion.
+6. A live occasion that opens while a replayed occasion is filling is
+   dropped at once with reason 7 and becomes the last closed number.
+7. An Offer that arrives while an earlier one is pending replaces it.
+   Replay go carries the number of the offer it answers, and the capture
+   unit starts streaming only when that number matches its current offer.
+8. The host releases a kept slot by request, and a release of a slot under
+   readout or replay is refused.
+9. The store holds off link words while the capture FIFO lacks room for
+   two messages. The FIFO drains without link activity, so the hold-off
+   cannot deadlock.
+10. A bad frame of the filling occasion drops it with reason 6 even when
+    its vector was already received. A repeated good vector is not passed
+    to the capture unit.
+11. When both buffers hold complete occasions, the older tag is handed to
+    the dispatcher first.
+
+11.3 Model Check
+----------------
+
+``protocol/ownership.m`` models the messages of Section 11.1, and any
+message that a state does not expect is an error. The sizes are the
+smallest at which an overrun, a reason-2 drop behind a processing
+occasion, a kept slot with a new recording, and a replay against live
+traffic can all occur together. They are given below.
+
+=============================  ======
+Parameter                      Value
+=============================  ======
+Store buffers                  2
+SRAM slots                     3
+Vectors per occasion           2
+Occasion numbers, modulo       3
+Tags, modulo                   3
+Drop event queue               2
+FIFO to sram, entries          3
+FIFO to core, entries          2
+=============================  ======
+
+The link sends any occasion number and vector with a good or bad CRC in
+any order and can be lost at any time, and the timeout can fire at any
+time while an occasion fills. The host can start and end a readout,
+request a replay, release a kept slot and reset the core domain. The
+checked properties are listed below.
+
+==============================================  ==================================
+Property                                        Checked by
+==============================================  ==================================
+One owner per buffer (filling or processing)    Invariants
+Buffers and recording slots of distinct tags    Invariants
+A slot in readout or replay is kept             Invariant
+A kept or free slot is never written            Assertion on every slot write
+Slot data belongs to the slot's occasion        Assertion on every slot write
+Buffer data belongs to the processed occasion   Assertion at release
+Exactly one report per opened occasion          Assertions at open and report
+Reports in tag order                            Report builder assertion
+No unexpected message                           Assertions on every message
+No deadlock                                     Stuttering deadlock detection
+Restarted link accepted after link loss         Assertion on the late-frame test
+==============================================  ==================================
+
+``protocol/run.sh`` compiles the model with rumur, builds the verifier
+with ``cc -O2 -mcx16``, and fails on any error, on a missing summary and
+on a run longer than 300 s. The final run explored 12,760,928 states and
+fired 107,891,228 rules in 250 s without an error.
+
+The model leaves out the items below, to finish within 300 s.
+
+* The sram domain reset. The counterexamples CE3 and CE4 were found with
+  it, but that run did not finish, so rule 7 is not covered by the final
+  run.
+* A second core reset while a flush is outstanding.
+* Liveness. Only deadlock freedom is checked, because the liveness proof
+  did not finish.
+* Slot contents, which are covered by the ownership assertion on every
+  slot write instead.
+* The write of a first frame before its CRC is known, because frames are
+  atomic in the model.
+* Drop reasons, the occasion numbers of kept slots and timers.
+* The cycle-level pipelines of the store, the dispatcher and the report
+  builder.
+
+11.4 Counterexamples
+--------------------
+
+Each counterexample found by the model is closed by a rule and gives one
+testbench case. The cases are listed below.
+
+===========  =================================================================================
+Case         Failing sequence and expected result
+===========  =================================================================================
+ce1_restart  Link lost in occasion 0 and the front end restarts at 0. One reason-3 drop report
+             and one detection report for the new occasion 0, CNT_LATE_FRAMES unchanged
+             (Section 5.1).
+ce2_status   Core reset between the first frame of an occasion and its capture status, then a
+             whole occasion with the immediate trigger. Its report says captured and its slot
+             reads back the new bins (rule 1).
+ce3_offer    sram reset with a replay offered, then a new occasion captured and replayed.
+             Exactly one replayed report, equal to that of the new occasion (rule 7).
+ce4_go       sram reset between the replay start and its first vector, then a reason-1 drop,
+             then a new capture and replay. The replayed report equals the original and every
+             vector arrives once (rule 7).
+===========  =================================================================================

@@ -47,10 +47,11 @@ module ctrl_commit (
     // steps. A root outside 1 to 138 has no inverse and gets 0.
     reg  [8:0]   step_sum [0:7];
     integer      i;
+    integer      k;
 
     always @(*) begin
-        for (i = 0; i < 8; i = i + 1)
-            step_sum[i] = {1'b0, product[i]} + {1'b0, work[60 + 8 * i +: 8]};
+        for (k = 0; k < 8; k = k + 1)
+            step_sum[k] = {1'b0, product[k]} + {1'b0, work[60 + 8 * k +: 8]};
     end
 
     always @(posedge clk or posedge rst) begin

@@ -55,6 +55,11 @@ module clock_gen #(
         .PHASELOADREG (1'b1),
         .PLLWAKESYNC  (1'b0),
         .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .INTLOCK      (),
+        .REFCLK       (),
         .LOCK         (core_locked)
     );
 
@@ -105,6 +110,11 @@ module clock_gen #(
         .PHASELOADREG (1'b1),
         .PLLWAKESYNC  (1'b0),
         .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .INTLOCK      (),
+        .REFCLK       (),
         .LOCK         (io_locked)
     );
 

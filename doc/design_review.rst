@@ -1,0 +1,185 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+=======================
+PRACH Detector Review
+=======================
+
+1. Plan Review
+==============
+
+The plan was checked by working concrete cases through it and by
+recomputing its rates, buffer depths, crossings, resources and pins. Every
+fault below was shown by a failing case and fixed in the plan before
+design work started. Status is ``open`` until the named test exists and
+passes.
+
+The faults of the first pass are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 14 7
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - B4 at 30 kHz. A commit made while occasion n is processed changes
+       the roots, NCS and thresholds for the rest of n, or, applied later,
+       has n+1 checked against the old S and R and dropped.
+     - High
+     - The committed set is copied into the store buffer at the first
+       frame of each occasion, and every unit reads the copy of its own
+       occasion (specification 5.1).
+     - Top-level case ``commit_in_flight``
+     - open
+   * - R2
+     - The capture trigger of n is decided with its report, about 412 us
+       after its last bin. By then n+1 has overwritten 20,016 of the
+       26,688 bin words of the same slot, and a replay mixes two
+       occasions.
+     - High
+     - Every occasion opens its own SRAM slot. Keep or free is decided
+       with the report, and recording needs two free slots, otherwise the
+       report says the occasion was not captured.
+     - Top-level case ``capture_replay``
+     - open
+   * - R3
+     - The last frame of n fails its CRC and the front end then pauses for
+       10 ms, so n is never closed. Or one lane loses alignment, n is
+       dropped, and the next of the other lanes' frames reopens n, which
+       then gets a second report.
+     - High
+     - An occasion times out one slot after it opens, and the last closed
+       number is kept so that late frames are discarded and counted
+       (specification 5.1 and 5.2).
+     - Top-level cases ``bad_crc`` and ``lane_loss``
+     - open
+   * - R4
+     - The link clock stops mid-frame. Clearing the link FIFO write
+       pointer makes the core read stale words, keeping it leaves a cut
+       frame, and a monitor divider inside the held reset never sees the
+       clock return. A request that resets ctrl also clears the reply
+       cache, so its retry resets ctrl again and no reply arrives.
+     - High
+     - The monitor divider is outside the link reset, a reset of either
+       side of a crossing FIFO clears both sides, and the reply to a
+       control-reset request is sent before the reset (specification 9).
+     - Top-level case ``link_loss``, ``cdc_tests.sh``, ``eth_ctrl_tb``
+     - open
+   * - R5
+     - NCS = 13, v = 1, zero delay. The preamble peaks at sample 174.04,
+       not at +Cv, so upward windows report preamble 9 with TA 8, and
+       rounded window starts give a wrong TA or window in 373 of 1,104
+       cases at NCS = 15.
+     - High
+     - Window v starts at ``cv = (139 - v NCS) mod 139``, its start rounds
+       down from ``192 cv / 139``, and TA is taken from the exact origin
+       (specification 4.2 and 4.4).
+     - Top-level case ``shift_sweep``
+     - open
+   * - R6
+     - PRACH at 30 kHz with the first uplink at 15 kHz. A 1.0 us round
+       trip is 6 profile samples and should give TA 2, not 4.
+     - Medium
+     - The uplink numerology is a configuration field and scales TA by
+       ``2^(mu_UL - mu_PRACH)`` (specification 4.4).
+     - Top-level case ``uplink_spacing``
+     - open
+   * - R7
+     - A 2 s Ethernet renegotiation spans 4,000 occasions. The MAC buffers
+       fill in about 8 ms, after which back-pressure turns every occasion
+       into an overrun or reports are lost without a count.
+     - Medium
+     - The MAC never stalls the core. A report is discarded and counted
+       while the PHY link is down or when it would start past its
+       deadline, and every report carries the discarded count.
+     - Top-level case ``phy_link_down``
+     - open
+   * - R8
+     - Whole-job ping-pong buffers of 4 x 192 x 36 bits per engine in
+       distributed RAM take 2,592 LUT4 sites each, and grade 7 then needs
+       83,736 LUT4 against 83,640.
+     - High
+     - Products enter the engine banks through short per-bank write
+       queues, and outputs drain through a short FIFO. The budget counts
+       4,000 LUT4 per engine with its queues.
+     - Out-of-context synthesis of ``engine_slice`` and
+       ``idft_engine_tb`` cycles per job
+     - open
+   * - R9
+     - Speed-7 delays are about 16% longer than speed-8 delays, so the
+       planned 110 MHz at grade 7 asks as much as 127.6 MHz at grade 8,
+       more than the grade-8 build itself.
+     - Medium
+     - The grade-7 core clock is 100 MHz, worth 116 MHz at grade 8, with
+       E = 8 (specification 2.3).
+     - Grade-7 release run at 100 MHz and the full-length latency run
+       with E = 8
+     - open
+   * - R10
+     - NCS = 0 is a legal setting, and ``floor(139 / NCS)`` divides by
+       zero.
+     - Low
+     - NCS = 0 gives one window per root over the whole profile
+       (specification 4.2).
+     - Top-level case ``ncs_zero``
+     - open
+
+2. Second Review
+================
+
+A second pass over the fixed plan found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 14 7
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - A strong preamble leaks through the sidelobes of the zero-padded
+       IDFT into the neighbouring windows, and each leak above the
+       threshold is reported as a further preamble.
+     - High
+     - A candidate is dropped when a stronger candidate of the same root
+       is close enough to have leaked it, by the table of specification
+       4.3.
+     - Search testbench leakage cases and top-level case
+       ``strong_neighbour``
+     - open
+   * - S2
+     - After link loss the front end restarts and numbers its occasions
+       from 0, which is older than the last closed number, so every
+       occasion is discarded as late.
+     - High
+     - Link clock loss sets an ordering flag, and the next occasion is
+       accepted whatever its number (specification 5.1 and 5.2).
+     - Top-level case ``link_loss``
+     - open
+   * - S3
+     - In an occasion with fewer vectors than slices, the slices without
+       a vector keep the partial profile of an earlier root, which the
+       reducer adds in.
+     - High
+     - The reducer sums only the slices that hold at least one vector
+       of the occasion (specification 3.5).
+     - Top-level case ``idle_slices``
+     - open
+   * - S4
+     - A reset of one domain alone clears its own side of a crossing FIFO
+       or toggle handshake, and the other side delivers a stale word or a
+       phantom transfer.
+     - High
+     - A reset of either side clears both sides of every crossing FIFO
+       and handshake (specification 9.1).
+     - ``cdc_tests.sh`` and top-level case ``soft_resets``
+     - open

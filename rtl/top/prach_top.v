@@ -1,0 +1,316 @@
+// ---------------------------------------------------------------------------
+// prach_top.v : PRACH detector device top level
+// ---------------------------------------------------------------------------
+`include "prach_defs.vh"
+
+module prach_top #(
+    parameter GRADE = 8
+) (
+    input  wire         osc_50m,
+
+    input  wire         link_clk_p,
+    input  wire [7:0]   link_data_p,
+
+    input  wire         rgmii_rxc,
+    input  wire [3:0]   rgmii_rxd,
+    input  wire         rgmii_rx_ctl,
+    output wire         rgmii_txc,
+    output wire [3:0]   rgmii_txd,
+    output wire         rgmii_tx_ctl,
+    output wire         mdc,
+    inout  wire         mdio,
+    output wire         phy_rst_n,
+
+    output wire         sram_clk,
+    output wire [19:0]  sram_addr,
+    inout  wire [35:0]  sram_dq,
+    output wire         sram_ce_n,
+    output wire         sram_we_n,
+    output wire         sram_oe_n,
+    output wire         sram_adv_n,
+    output wire [3:0]   sram_bw_n,
+    output wire         sram_zz,
+
+    output wire         flash_cs_n,
+    output wire         flash_mosi,
+    input  wire         flash_miso,
+
+    output wire [3:0]   led
+);
+
+    localparam ENGINES  = (GRADE == 7) ? 8 : 7;
+    localparam CORE_MHZ = (GRADE == 7) ? 100 : 125;
+
+    // -----------------------------------------------------------------------
+    // Clocks
+    // -----------------------------------------------------------------------
+    wire core_clk;
+    wire core_locked;
+    wire eth_tx_clk;
+    wire eth_txc_clk;
+    wire sram_domain_clk;
+    wire io_locked;
+
+    clock_gen #(
+        .CORE_MHZ (CORE_MHZ)
+    ) clocks (
+        .osc_50m      (osc_50m),
+        .core_clk     (core_clk),
+        .core_locked  (core_locked),
+        .eth_tx_clk   (eth_tx_clk),
+        .eth_txc_clk  (eth_txc_clk),
+        .sram_clk     (sram_domain_clk),
+        .io_locked    (io_locked)
+    );
+
+    // -----------------------------------------------------------------------
+    // Resets
+    // -----------------------------------------------------------------------
+    // The ctrl domain starts from the configuration's register init, so a
+    // short counter gives its power-on reset.
+    reg [3:0] power_on_count = 4'd0;
+    wire      ctrl_rst = ~&power_on_count;
+
+    always @(posedge osc_50m)
+        if (ctrl_rst)
+            power_on_count <= power_on_count + 4'd1;
+
+    wire [4:0] soft_reset;
+    wire       link_lost;
+    wire       core_rst;
+    wire       sram_rst;
+
+    cdc_reset_sync core_reset (
+        .clk     (core_clk),
+        .rst_in  (~core_locked | soft_reset[1]),
+        .rst_out (core_rst)
+    );
+
+    cdc_reset_sync sram_reset (
+        .clk     (sram_domain_clk),
+        .rst_in  (~io_locked | soft_reset[3]),
+        .rst_out (sram_rst)
+    );
+
+    // -----------------------------------------------------------------------
+    // Link
+    // -----------------------------------------------------------------------
+    wire                  link_sclk;
+    wire                  link_rst;
+    wire                  link_heartbeat;
+    wire [7:0]            lane_aligned;
+    wire [31:0]           cnt_code_errors;
+    wire [31:0]           cnt_align_losses;
+    wire                  lw_valid;
+    wire                  lw_ready;
+    wire [`LW_WIDTH-1:0]  lw_data;
+
+    link_rx link (
+        .link_clk         (link_clk_p),
+        .link_data        (link_data_p),
+        .rst              (link_lost | soft_reset[0]),
+        .link_sclk        (link_sclk),
+        .link_rst         (link_rst),
+        .heartbeat        (link_heartbeat),
+        .lane_aligned     (lane_aligned),
+        .cnt_code_errors  (cnt_code_errors),
+        .cnt_align_losses (cnt_align_losses),
+        .core_clk         (core_clk),
+        .core_rst         (core_rst),
+        .lw_valid         (lw_valid),
+        .lw_ready         (lw_ready),
+        .lw_data          (lw_data)
+    );
+
+    // -----------------------------------------------------------------------
+    // Core
+    // -----------------------------------------------------------------------
+    wire [`CFG_WIDTH-1:0] cfg;
+    wire [15:0]           core_time_us;
+    wire                  core_link_lost;
+    wire                  report_valid;
+    wire                  report_ready;
+    wire [8:0]            report_data;
+    wire [31:0]           cnt_late;
+    wire [31:0]           cnt_crc;
+    wire [31:0]           cnt_overrun;
+    wire [31:0]           cnt_header;
+    wire [31:0]           cnt_occasions;
+    wire [31:0]           cnt_drops;
+
+    prach_core #(
+        .ENGINES (ENGINES)
+    ) core (
+        .clk            (core_clk),
+        .rst            (core_rst),
+        .lw_valid       (lw_valid),
+        .lw_ready       (lw_ready),
+        .lw_data        (lw_data),
+        .link_lost      (core_link_lost),
+        .cfg            (cfg),
+        .time_us        (core_time_us),
+        .tx_valid       (report_valid),
+        .tx_ready       (report_ready),
+        .tx_data        (report_data),
+        .cnt_late       (cnt_late),
+        .cnt_crc        (cnt_crc),
+        .cnt_overrun    (cnt_overrun),
+        .cnt_header     (cnt_header),
+        .cnt_occasions  (cnt_occasions),
+        .cnt_drops      (cnt_drops),
+        .profile_valid  (),
+        .profile_index  (),
+        .profile_data   ()
+    );
+
+    // -----------------------------------------------------------------------
+    // Ethernet
+    // -----------------------------------------------------------------------
+    wire        request_valid;
+    wire        request_ready;
+    wire        request_first;
+    wire        request_last;
+    wire [7:0]  request_data;
+    wire        reply_valid;
+    wire        reply_ready;
+    wire        reply_first;
+    wire        reply_last;
+    wire        reply_ack;
+    wire [7:0]  reply_data;
+    wire        reply_sent_toggle;
+    wire [47:0] host_mac;
+    wire [47:0] board_mac;
+    wire [15:0] time_us;
+    wire        eth_link_up;
+    wire [31:0] cnt_discarded;
+
+    eth_top eth (
+        .rgmii_rxc          (rgmii_rxc),
+        .rgmii_rxd          (rgmii_rxd),
+        .rgmii_rx_ctl       (rgmii_rx_ctl),
+        .rgmii_txc          (rgmii_txc),
+        .rgmii_txd          (rgmii_txd),
+        .rgmii_tx_ctl       (rgmii_tx_ctl),
+        .tx_clk             (eth_tx_clk),
+        .tx_clk90           (eth_txc_clk),
+        .eth_reset          (~io_locked | soft_reset[2]),
+        .core_clk           (core_clk),
+        .core_rst           (core_rst),
+        .report_valid       (report_valid),
+        .report_ready       (report_ready),
+        .report_data        (report_data),
+        .ctrl_clk           (osc_50m),
+        .ctrl_rst           (ctrl_rst),
+        .request_valid      (request_valid),
+        .request_ready      (request_ready),
+        .request_first      (request_first),
+        .request_last       (request_last),
+        .request_data       (request_data),
+        .reply_valid        (reply_valid),
+        .reply_ready        (reply_ready),
+        .reply_first        (reply_first),
+        .reply_last         (reply_last),
+        .reply_ack          (reply_ack),
+        .reply_data         (reply_data),
+        .reply_sent_toggle  (reply_sent_toggle),
+        .host_mac           (host_mac),
+        .board_mac          (board_mac),
+        .time_us            (time_us),
+        .link_up            (eth_link_up),
+        .cnt_discarded      (cnt_discarded)
+    );
+
+    // -----------------------------------------------------------------------
+    // Control
+    // -----------------------------------------------------------------------
+    wire mdio_out;
+    wire mdio_oe;
+    wire flash_sck;
+
+    ctrl_top ctrl (
+        .clk                (osc_50m),
+        .rst                (ctrl_rst),
+        .request_valid      (request_valid),
+        .request_ready      (request_ready),
+        .request_first      (request_first),
+        .request_last       (request_last),
+        .request_data       (request_data),
+        .reply_valid        (reply_valid),
+        .reply_ready        (reply_ready),
+        .reply_first        (reply_first),
+        .reply_last         (reply_last),
+        .reply_ack          (reply_ack),
+        .reply_data         (reply_data),
+        .reply_sent_toggle  (reply_sent_toggle),
+        .host_mac           (host_mac),
+        .board_mac          (board_mac),
+        .time_us            (time_us),
+        .eth_link_up        (eth_link_up),
+        .cnt_discarded      (cnt_discarded),
+        .soft_reset         (soft_reset),
+        .link_clk           (link_sclk),
+        .link_rst           (link_rst),
+        .link_heartbeat     (link_heartbeat),
+        .lane_aligned       (lane_aligned),
+        .cnt_code_errors    (cnt_code_errors),
+        .cnt_align_losses   (cnt_align_losses),
+        .link_lost          (link_lost),
+        .pll_locked         ({~link_lost, io_locked, io_locked, core_locked}),
+        .core_clk           (core_clk),
+        .core_rst           (core_rst),
+        .cfg                (cfg),
+        .cfg_valid          (),
+        .core_time_us       (core_time_us),
+        .core_link_lost     (core_link_lost),
+        .cnt_occasions      (cnt_occasions),
+        .cnt_drops          (cnt_drops),
+        .cnt_late_frames    (cnt_late),
+        .cnt_crc_errors     (cnt_crc),
+        .cnt_overruns       (cnt_overrun),
+        .capture_mode       (),
+        .capture_enable     (),
+        .capture_arg        (),
+        .mdc                (mdc),
+        .mdio_out           (mdio_out),
+        .mdio_oe            (mdio_oe),
+        .mdio_in            (mdio),
+        .phy_rst_n          (phy_rst_n),
+        .flash_cs_n         (flash_cs_n),
+        .flash_sck          (flash_sck),
+        .flash_mosi         (flash_mosi),
+        .flash_miso         (flash_miso)
+    );
+
+    assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+    USRMCLK flash_clock (
+        .USRMCLKI  (flash_sck),
+        .USRMCLKTS (flash_cs_n)
+    );
+
+    // -----------------------------------------------------------------------
+    // SRAM, held idle until capture is built
+    // -----------------------------------------------------------------------
+    ODDRX1F sram_clock (
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .SCLK (sram_domain_clk),
+        .RST  (sram_rst),
+        .Q    (sram_clk)
+    );
+
+    assign sram_addr  = 20'd0;
+    assign sram_dq    = 36'bz;
+    assign sram_ce_n  = 1'b1;
+    assign sram_we_n  = 1'b1;
+    assign sram_oe_n  = 1'b1;
+    assign sram_adv_n = 1'b0;
+    assign sram_bw_n  = 4'hf;
+    assign sram_zz    = 1'b0;
+
+    // -----------------------------------------------------------------------
+    // Status LEDs
+    // -----------------------------------------------------------------------
+    assign led = {core_locked & io_locked, ~link_lost, eth_link_up, &lane_aligned};
+
+endmodule

@@ -1,0 +1,764 @@
+// ===========================================================================
+// store_tb.v : occasion_store unit testbench
+// ===========================================================================
+`timescale 1ns/1ps
+`include "prach_defs.vh"
+
+module store_tb;
+
+    parameter E    = 7;
+    parameter SEED = 1;
+
+    localparam QD      = 16384;
+    localparam TICK    = 125;
+    localparam FMT_B4  = 4'd6;
+
+    // -----------------------------------------------------------------------
+    // Clock, reset and DUT
+    // -----------------------------------------------------------------------
+    reg clk = 1'b0;
+    always #4 clk = ~clk;
+
+    reg              rst = 1'b1;
+    reg              lw_valid = 1'b0;
+    reg  [39:0]      lw_data = 40'd0;
+    wire             lw_ready;
+    reg              link_lost = 1'b0;
+    reg  [187:0]     cfg = 188'd0;
+    reg  [15:0]      time_us = 16'd0;
+    reg  [E*12-1:0]  rd_addr = 0;
+    reg  [E-1:0]     rd_buf = 0;
+    wire [E*32-1:0]  rd_data;
+    wire             occ_valid;
+    wire             occ_buffer;
+    wire [7:0]       occ_tag;
+    wire [15:0]      occ_seq;
+    wire [187:0]     occ_cfg;
+    wire [15:0]      occ_time;
+    reg              occ_take = 1'b0;
+    reg              occ_release = 1'b0;
+    reg              occ_release_buffer = 1'b0;
+    wire             drop_valid;
+    reg              drop_ready = 1'b1;
+    wire [7:0]       drop_tag;
+    wire [15:0]      drop_seq;
+    wire [7:0]       drop_reason;
+    wire [15:0]      drop_time;
+    wire [13:0]      drop_hdr;
+    wire [31:0]      cnt_late;
+    wire [31:0]      cnt_crc;
+    wire [31:0]      cnt_overrun;
+    wire [31:0]      cnt_header;
+
+    occasion_store #(.E(E)) dut (
+        .clk (clk), .rst (rst),
+        .lw_valid (lw_valid), .lw_ready (lw_ready), .lw_data (lw_data),
+        .link_lost (link_lost), .cfg (cfg), .time_us (time_us),
+        .rd_addr (rd_addr), .rd_buf (rd_buf), .rd_data (rd_data),
+        .occ_valid (occ_valid), .occ_buffer (occ_buffer), .occ_tag (occ_tag),
+        .occ_seq (occ_seq), .occ_cfg (occ_cfg), .occ_time (occ_time),
+        .occ_take (occ_take), .occ_release (occ_release), .occ_release_buffer (occ_release_buffer),
+        .drop_valid (drop_valid), .drop_ready (drop_ready), .drop_tag (drop_tag),
+        .drop_seq (drop_seq), .drop_reason (drop_reason), .drop_time (drop_time), .drop_hdr (drop_hdr),
+        .cnt_late (cnt_late), .cnt_crc (cnt_crc), .cnt_overrun (cnt_overrun), .cnt_header (cnt_header)
+    );
+
+    // -----------------------------------------------------------------------
+    // Result bookkeeping
+    // -----------------------------------------------------------------------
+    integer passed = 0;
+    integer failed = 0;
+
+    task check;
+        input       condition;
+        input [8*72-1:0] message;
+        begin
+            if (condition)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL  %0s  (t=%0t)", message, $time);
+            end
+        end
+    endtask
+
+    integer     n_drop;
+    integer     n_hand;
+    integer     outcome_count [0:255];
+    reg  [7:0]  d_tag    [0:255];
+    reg  [15:0] d_seq    [0:255];
+    reg  [7:0]  d_reason [0:255];
+    reg  [15:0] d_time   [0:255];
+    reg  [13:0] d_hdr    [0:255];
+    reg  [7:0]  h_tag    [0:255];
+    reg  [15:0] h_seq    [0:255];
+    reg  [187:0] h_cfg   [0:255];
+    integer     h_errors [0:255];
+    integer     order_errors;
+    integer     i;
+
+    // -----------------------------------------------------------------------
+    // Time base, 1 us per TICK cycles, with jumps
+    // -----------------------------------------------------------------------
+    integer tick = 0;
+    integer jump = 0;
+
+    always @(posedge clk) begin
+        tick = tick + 1;
+        if (tick == TICK) begin
+            tick = 0;
+            time_us <= time_us + 1 + jump;
+        end else
+            time_us <= time_us + jump;
+        jump = 0;
+    end
+
+    task advance_us;
+        input integer us;
+        begin
+            @(negedge clk);
+            jump = us;
+            repeat (20) @(posedge clk);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Lane queues and word driver
+    // -----------------------------------------------------------------------
+    reg  [39:0] lane_mem [0:8*QD-1];
+    integer     lane_head [0:7];
+    integer     lane_tail [0:7];
+    integer     gap_pct = 10;
+    integer     lockstep = 0;
+    integer     current_lane = 0;
+    reg         flush = 1'b0;
+
+    always @(posedge clk) begin : driver
+        integer n, start, pick;
+        if (flush) begin
+            for (n = 0; n < 8; n = n + 1)
+                lane_head[n] = lane_tail[n];
+            lw_valid <= 1'b0;
+        end else begin
+            if (lw_valid && lw_ready)
+                lane_head[current_lane] = lane_head[current_lane] + 1;
+            if (!lw_valid || lw_ready) begin
+                pick = -1;
+                if (lockstep || ($urandom % 100) >= gap_pct) begin
+                    start = lockstep ? current_lane + 1 : $urandom % 8;
+                    for (n = 0; n < 8; n = n + 1)
+                        if (pick < 0 && lane_head[(start + n) % 8] != lane_tail[(start + n) % 8])
+                            pick = (start + n) % 8;
+                end
+                if (pick >= 0) begin
+                    lw_valid     <= 1'b1;
+                    lw_data      <= lane_mem[pick * QD + lane_head[pick] % QD];
+                    current_lane = pick;
+                end else
+                    lw_valid <= 1'b0;
+            end
+        end
+    end
+
+    function [31:0] bin_value;
+        input [15:0] seq;
+        input [7:0]  p;
+        input [7:0]  s;
+        input [7:0]  k;
+        bin_value = {k, p[3:0], s[3:0], seq};
+    endfunction
+
+    task put;
+        input integer lane;
+        input [2:0]   kind;
+        input [31:0]  data;
+        begin
+            lane_mem[lane * QD + lane_tail[lane] % QD] = {kind, lane[2:0], 2'b00, data};
+            lane_tail[lane] = lane_tail[lane] + 1;
+        end
+    endtask
+
+    // ending: 0 END_OK, 1 END_BAD, 2 LOSS after 50 bins, 3 no end word
+    task frame;
+        input integer lane;
+        input [15:0]  seq;
+        input [3:0]   format;
+        input         scs;
+        input [7:0]   streams;
+        input [7:0]   reps;
+        input [7:0]   p;
+        input [7:0]   s;
+        input integer ending;
+        input [31:0]  flip;
+        integer k;
+        begin
+            put(lane, `LW_HDR0, {seq, format, 3'b000, scs, streams});
+            put(lane, `LW_HDR1, {reps, p, s, 8'd0});
+            for (k = 0; k < ((ending == 2) ? 50 : 139); k = k + 1)
+                put(lane, `LW_BIN, bin_value(seq, p, s, k[7:0]) ^ flip);
+            case (ending)
+                0: put(lane, `LW_END_OK, 32'd0);
+                1: put(lane, `LW_END_BAD, 32'd0);
+                2: put(lane, `LW_LOSS, 32'd0);
+                default: ;
+            endcase
+        end
+    endtask
+
+    // current configuration
+    reg [4:0] cfg_s;
+    reg [3:0] cfg_r;
+    reg [3:0] cfg_format;
+    reg       cfg_scs;
+
+    task set_cfg;
+        input [4:0] s;
+        input [3:0] r;
+        input [3:0] format;
+        input       scs;
+        input [7:0] root_seed;
+        integer n;
+        begin
+            cfg_s = s; cfg_r = r; cfg_format = format; cfg_scs = scs;
+            cfg = 188'd0;
+            cfg[`CFG_S]      = s;
+            cfg[`CFG_R]      = r;
+            cfg[`CFG_FORMAT] = format;
+            cfg[`CFG_SCS]    = scs;
+            cfg[`CFG_NCS]    = 8'd13;
+            cfg[`CFG_NROOTS] = 4'd8;
+            for (n = 0; n < 8; n = n + 1) begin
+                cfg[`CFG_ROOT_BASE + 8 * n +: 8] = root_seed + n;
+                cfg[`CFG_INV_BASE + 8 * n +: 8]  = root_seed ^ n;
+            end
+        end
+    endtask
+
+    // whole occasion in the current configuration; skip and bad select one vector
+    task occasion;
+        input [15:0]  seq;
+        input integer skip;
+        input integer bad;
+        input integer reverse;
+        integer p, s, pp;
+        begin
+            for (pp = 0; pp < cfg_r; pp = pp + 1)
+                for (s = 0; s < cfg_s; s = s + 1) begin
+                    p = reverse ? (cfg_r - 1 - pp) : pp;
+                    if (p * cfg_s + s != skip)
+                        frame(s % 8, seq, cfg_format, cfg_scs, cfg_s, cfg_r, p, s,
+                              (p * cfg_s + s == bad) ? 1 : 0, 32'd0);
+                end
+        end
+    endtask
+
+    function lanes_empty;
+        input dummy;
+        integer n;
+        begin
+            lanes_empty = 1'b1;
+            for (n = 0; n < 8; n = n + 1)
+                if (lane_head[n] != lane_tail[n])
+                    lanes_empty = 1'b0;
+        end
+    endfunction
+
+    task wait_drained;
+        begin
+            while (!lanes_empty(0) || lw_valid)
+                @(posedge clk);
+            repeat (20) @(posedge clk);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Drop event monitor
+    // -----------------------------------------------------------------------
+    integer drop_mode = 0;      // 0 always ready, 1 random, 2 held off
+
+    always @(posedge clk) begin
+        if (!rst && drop_valid && drop_ready) begin
+            d_tag[n_drop]    = drop_tag;
+            d_seq[n_drop]    = drop_seq;
+            d_reason[n_drop] = drop_reason;
+            d_time[n_drop]   = drop_time;
+            d_hdr[n_drop]    = drop_hdr;
+            if (n_drop > 0 && drop_tag <= d_tag[n_drop - 1])
+                order_errors = order_errors + 1;
+            outcome_count[drop_tag] = outcome_count[drop_tag] + 1;
+            n_drop = n_drop + 1;
+        end
+        drop_ready <= (drop_mode == 0) ? 1'b1 : (drop_mode == 1) ? $urandom % 2 : 1'b0;
+    end
+
+    // -----------------------------------------------------------------------
+    // Processing model: take, read every bin back, release
+    // -----------------------------------------------------------------------
+    integer auto_release = 1;
+    integer release_request = 0;
+    integer proc_busy = 0;
+
+    initial begin : processing
+        integer j, k, g, slot, p, s, vectors, errors;
+        reg [187:0] copy;
+        reg [15:0]  seq;
+        reg         buffer;
+        forever begin
+            @(posedge clk);
+            if (!rst && occ_valid) begin
+                proc_busy = 1;
+                copy   = occ_cfg;
+                seq    = occ_seq;
+                buffer = occ_buffer;
+                h_tag[n_hand] = occ_tag;
+                h_seq[n_hand] = occ_seq;
+                h_cfg[n_hand] = occ_cfg;
+                outcome_count[occ_tag] = outcome_count[occ_tag] + 1;
+                occ_take <= 1'b1;
+                @(posedge clk);
+                occ_take <= 1'b0;
+
+                errors  = 0;
+                vectors = copy[`CFG_S] * copy[`CFG_R];
+                for (j = 0; j < vectors; j = j + 1) begin
+                    g    = j % E;
+                    slot = j / E;
+                    p    = j / copy[`CFG_S];
+                    s    = j % copy[`CFG_S];
+                    for (k = 0; k < 142; k = k + 1) begin
+                        @(posedge clk);
+                        if (k >= 3 && rd_data[g * 32 +: 32] !== bin_value(seq, p, s, k - 3))
+                            errors = errors + 1;
+                        if (k < 139) begin
+                            rd_buf[g]                <= buffer;
+                            rd_addr[g * 12 +: 12]    <= slot * 139 + k;
+                        end
+                    end
+                end
+                h_errors[n_hand] = errors;
+                n_hand = n_hand + 1;
+
+                while (!auto_release && !release_request)
+                    @(posedge clk);
+                release_request = 0;
+                repeat (5) @(posedge clk);
+                occ_release        <= 1'b1;
+                occ_release_buffer <= buffer;
+                @(posedge clk);
+                occ_release <= 1'b0;
+                proc_busy = 0;
+            end
+        end
+    end
+
+    task wait_idle;
+        begin
+            wait_drained;
+            while (proc_busy || occ_valid || (drop_valid && drop_mode != 2))
+                @(posedge clk);
+            repeat (20) @(posedge clk);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Scenario helpers
+    // -----------------------------------------------------------------------
+    task start_case;
+        input [8*40-1:0] name;
+        integer n;
+        begin
+            $display("case  %0s", name);
+            rst = 1'b1;
+            link_lost = 1'b0;
+            drop_mode = 0;
+            auto_release = 1;
+            release_request = 0;
+            gap_pct = 10;
+            lockstep = 0;
+            flush = 1'b1;
+            repeat (3) @(posedge clk);
+            flush = 1'b0;
+            for (n = 0; n < 8; n = n + 1) begin
+                lane_head[n] = 0;
+                lane_tail[n] = 0;
+            end
+            for (n = 0; n < 256; n = n + 1)
+                outcome_count[n] = 0;
+            n_drop = 0;
+            n_hand = 0;
+            order_errors = 0;
+            repeat (5) @(posedge clk);
+            rst = 1'b0;
+            repeat (5) @(posedge clk);
+        end
+    endtask
+
+    task expect_hand;
+        input integer index;
+        input [15:0]  seq;
+        input [7:0]   tag;
+        begin
+            check(n_hand > index && h_seq[index] == seq && h_tag[index] == tag, "hand-over number and tag");
+            check(n_hand > index && h_errors[index] == 0, "bins read back through the group ports");
+        end
+    endtask
+
+    task expect_drop;
+        input integer index;
+        input [15:0]  seq;
+        input [7:0]   tag;
+        input [7:0]   reason;
+        begin
+            check(n_drop > index && d_seq[index] == seq && d_tag[index] == tag && d_reason[index] == reason,
+                  "drop event number, tag and reason");
+        end
+    endtask
+
+    task expect_totals;
+        input integer hands;
+        input integer drops;
+        integer n, bad;
+        begin
+            check(n_hand == hands, "number of hand-overs");
+            check(n_drop == drops, "number of drop events");
+            bad = 0;
+            for (n = 0; n < 256; n = n + 1)
+                if ((n < hands + drops) ? (outcome_count[n] != 1) : (outcome_count[n] != 0))
+                    bad = bad + 1;
+            check(bad == 0, "exactly one outcome per tag");
+            check(order_errors == 0, "drop events in tag order");
+        end
+    endtask
+
+    task expect_counters;
+        input integer late;
+        input integer crc;
+        input integer overrun;
+        input integer header;
+        begin
+            check(cnt_late == late,       "late frame counter");
+            check(cnt_crc == crc,         "CRC error counter");
+            check(cnt_overrun == overrun, "overrun counter");
+            check(cnt_header == header,   "header mismatch counter");
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Scenarios
+    // -----------------------------------------------------------------------
+    reg [15:0]  open_time;
+    reg [187:0] old_cfg;
+    integer     n;
+
+    initial begin
+        // complete occasions back to back
+        start_case("back to back");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd10);
+        occasion(16'd10, -1, -1, 0);
+        wait_drained;
+        occasion(16'd11, -1, -1, 0);
+        wait_drained;
+        occasion(16'd12, -1, -1, 0);
+        wait_idle;
+        expect_hand(0, 16'd10, 8'd0);
+        expect_hand(1, 16'd11, 8'd1);
+        expect_hand(2, 16'd12, 8'd2);
+        check(h_cfg[2] == cfg, "configuration copy handed over");
+        expect_totals(3, 0);
+        expect_counters(0, 0, 0, 0);
+
+        // single-vector and full-size occasions
+        start_case("one vector and 16 x 12");
+        set_cfg(5'd1, 4'd1, 4'd0, 1'b1, 8'd20);
+        occasion(16'd5, -1, -1, 0);
+        wait_idle;
+        set_cfg(5'd16, 4'd12, FMT_B4, 1'b1, 8'd30);
+        gap_pct = 0;
+        occasion(16'd6, -1, -1, 0);
+        wait_idle;
+        expect_hand(0, 16'd5, 8'd0);
+        expect_hand(1, 16'd6, 8'd1);
+        expect_totals(2, 0);
+        expect_counters(0, 0, 0, 0);
+
+        // frames of one lane in reverse repetition order, lanes interleaved
+        start_case("out-of-order lanes");
+        set_cfg(5'd12, 4'd4, FMT_B4, 1'b1, 8'd40);
+        gap_pct = 40;
+        occasion(16'd15, -1, -1, 1);
+        wait_idle;
+        expect_hand(0, 16'd15, 8'd0);
+        expect_totals(1, 0);
+
+        // last frame fails its CRC, then silence
+        start_case("bad CRC on the last frame");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd50);
+        occasion(16'd20, 7, -1, 0);
+        wait_drained;
+        frame(3, 16'd20, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd1, 8'd3, 1, 32'd0);
+        wait_idle;
+        advance_us(3000);
+        repeat (50) @(posedge clk);
+        expect_drop(0, 16'd20, 8'd0, `DROP_CRC);
+        check(n_drop == 1, "no second drop after silence");
+        check(d_hdr[0] == {FMT_B4, 1'b1, 5'd4, 4'd2}, "drop header from the occasion copy");
+        occasion(16'd21, -1, -1, 0);
+        wait_idle;
+        expect_hand(0, 16'd21, 8'd1);
+        expect_totals(1, 1);
+        expect_counters(0, 1, 0, 0);
+
+        // a newer occasion arrives before completion
+        start_case("newer occasion");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd60);
+        occasion(16'd30, 5, -1, 0);
+        wait_drained;
+        occasion(16'd31, -1, -1, 0);
+        wait_idle;
+        expect_drop(0, 16'd30, 8'd0, `DROP_NEWER);
+        expect_hand(0, 16'd31, 8'd1);
+        expect_totals(1, 1);
+        expect_counters(0, 0, 0, 0);
+
+        // timeout one slot after the open, at both spacings
+        start_case("timeout");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd70);
+        occasion(16'd40, 5, -1, 0);
+        wait_drained;
+        open_time = dut.fill_time;
+        advance_us(497 - (time_us - open_time));
+        check(n_drop == 0, "no timeout before 500 us");
+        for (n = 0; n < 6 && n_drop == 0; n = n + 1)
+            advance_us(1);
+        expect_drop(0, 16'd40, 8'd0, `DROP_TIMEOUT);
+        check(n_drop == 1 && d_time[0] - open_time >= 500 && d_time[0] - open_time <= 501, "timeout at 500 us");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b0, 8'd70);
+        occasion(16'd41, 5, -1, 0);
+        wait_drained;
+        open_time = dut.fill_time;
+        advance_us(997 - (time_us - open_time));
+        check(n_drop == 1, "no timeout before 1000 us");
+        for (n = 0; n < 6 && n_drop == 1; n = n + 1)
+            advance_us(1);
+        expect_drop(1, 16'd41, 8'd1, `DROP_TIMEOUT);
+        check(n_drop == 2 && d_time[1] - open_time >= 1000 && d_time[1] - open_time <= 1001, "timeout at 1000 us");
+        expect_totals(0, 2);
+
+        // late frames after a completion and after a drop
+        start_case("late frames");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd80);
+        occasion(16'd50, -1, -1, 0);
+        wait_idle;
+        frame(0, 16'd50, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd0, 0, 32'd0);
+        wait_idle;
+        occasion(16'd51, 1, -1, 0);
+        wait_drained;
+        advance_us(600);
+        repeat (20) @(posedge clk);
+        frame(1, 16'd51, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd1, 0, 32'd0);
+        frame(2, 16'd49, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd2, 0, 32'd0);
+        wait_idle;
+        occasion(16'd52, -1, -1, 0);
+        wait_idle;
+        expect_hand(0, 16'd50, 8'd0);
+        expect_drop(0, 16'd51, 8'd1, `DROP_TIMEOUT);
+        expect_hand(1, 16'd52, 8'd2);
+        expect_totals(2, 1);
+        expect_counters(3, 0, 0, 0);
+
+        // link loss mid-occasion, restart numbering from 0
+        start_case("link loss and restart");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd90);
+        occasion(16'd60, -1, -1, 0);
+        wait_idle;
+        occasion(16'd61, -1, -1, 0);
+        while (!dut.fill_valid)
+            @(posedge clk);
+        repeat (300) @(posedge clk);
+        link_lost <= 1'b1;
+        flush = 1'b1;
+        repeat (40) @(posedge clk);
+        flush = 1'b0;
+        link_lost <= 1'b0;
+        repeat (10) @(posedge clk);
+        occasion(16'd0, -1, -1, 0);
+        wait_drained;
+        occasion(16'd1, -1, -1, 0);
+        wait_idle;
+        expect_hand(0, 16'd60, 8'd0);
+        expect_drop(0, 16'd61, 8'd1, `DROP_LINK);
+        expect_hand(1, 16'd0, 8'd2);
+        expect_hand(2, 16'd1, 8'd3);
+        expect_totals(3, 1);
+        expect_counters(0, 0, 0, 0);
+
+        // older number without link loss stays late
+        start_case("older number is late");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd95);
+        occasion(16'd65, -1, -1, 0);
+        wait_idle;
+        occasion(16'd3, -1, -1, 0);
+        wait_idle;
+        expect_hand(0, 16'd65, 8'd0);
+        expect_totals(1, 0);
+        expect_counters(8, 0, 0, 0);
+
+        // lane alignment loss: cut frame of the occasion, and an idle lane
+        start_case("lane loss");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd100);
+        frame(7, 16'd109, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd0, 2, 32'd0);
+        occasion(16'd110, -1, -1, 0);
+        put(7, `LW_LOSS, 32'd0);
+        wait_idle;
+        occasion(16'd111, 2, -1, 0);
+        frame(2, 16'd111, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd2, 2, 32'd0);
+        wait_idle;
+        expect_hand(0, 16'd110, 8'd0);
+        expect_drop(0, 16'd111, 8'd1, `DROP_LINK);
+        expect_totals(1, 1);
+
+        // both buffers held
+        start_case("overrun");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd110);
+        auto_release = 0;
+        occasion(16'd70, -1, -1, 0);
+        wait_drained;
+        occasion(16'd71, -1, -1, 0);
+        wait_drained;
+        occasion(16'd72, -1, -1, 0);
+        wait_drained;
+        check(n_drop == 1 && d_seq[0] == 16'd72 && d_reason[0] == `DROP_OVERRUN, "overrun while both buffers held");
+        release_request = 1;
+        while (n_hand < 2 || !proc_busy)
+            @(posedge clk);
+        release_request = 1;
+        while (proc_busy)
+            @(posedge clk);
+        auto_release = 1;
+        occasion(16'd73, -1, -1, 0);
+        wait_idle;
+        expect_hand(0, 16'd70, 8'd0);
+        expect_hand(1, 16'd71, 8'd1);
+        expect_drop(0, 16'd72, 8'd2, `DROP_OVERRUN);
+        expect_hand(2, 16'd73, 8'd3);
+        expect_totals(3, 1);
+        expect_counters(7, 0, 1, 0);
+
+        // header disagrees with the copy
+        start_case("header mismatch");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd120);
+        for (n = 0; n < 8; n = n + 1)
+            if (n != 3)
+                frame(n % 4, 16'd80, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+        wait_drained;
+        frame(3, 16'd80, FMT_B4, 1'b1, 8'd4, 8'd4, 8'd0, 8'd3, 0, 32'd0);
+        wait_idle;
+        for (n = 0; n < 8; n = n + 1)
+            frame(n % 4, 16'd81, 4'd5, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+        wait_idle;
+        frame(0, 16'd82, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd0, 0, 32'd0);
+        wait_drained;
+        frame(2, 16'd82, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd1, 0, 32'd0);
+        wait_idle;
+        occasion(16'd83, -1, -1, 0);
+        wait_idle;
+        expect_drop(0, 16'd80, 8'd0, `DROP_HEADER);
+        expect_drop(1, 16'd81, 8'd1, `DROP_HEADER);
+        expect_drop(2, 16'd82, 8'd2, `DROP_HEADER);
+        expect_hand(0, 16'd83, 8'd3);
+        expect_totals(1, 3);
+        expect_counters(7, 0, 0, 3);
+
+        // duplicate vector keeps the first copy
+        start_case("duplicate vector");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd130);
+        frame(2, 16'd90, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd2, 0, 32'd0);
+        frame(2, 16'd90, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd2, 0, 32'h00FF_FF00);
+        for (n = 0; n < 8; n = n + 1)
+            if (n != 2)
+                frame(n % 4, 16'd90, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+        wait_idle;
+        expect_hand(0, 16'd90, 8'd0);
+        expect_totals(1, 0);
+        expect_counters(0, 0, 0, 0);
+
+        // commit while filling: the occasion keeps its copy
+        start_case("commit while filling");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd140);
+        old_cfg = cfg;
+        occasion(16'd95, -1, -1, 0);
+        while (!dut.fill_valid)
+            @(posedge clk);
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd150);
+        wait_idle;
+        occasion(16'd96, -1, -1, 0);
+        wait_idle;
+        check(n_hand == 2 && h_cfg[0] == old_cfg && h_cfg[1] == cfg, "copy taken at the open");
+        expect_totals(2, 0);
+
+        // mixed outcomes leave in tag order
+        start_case("tag order");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd160);
+        drop_mode = 1;
+        occasion(16'd100, 6, -1, 0);
+        wait_drained;
+        occasion(16'd101, -1, -1, 0);
+        wait_drained;
+        occasion(16'd102, 0, -1, 0);
+        wait_drained;
+        advance_us(600);
+        occasion(16'd103, -1, 4, 0);
+        wait_drained;
+        occasion(16'd104, -1, -1, 0);
+        wait_idle;
+        expect_drop(0, 16'd100, 8'd0, `DROP_NEWER);
+        expect_hand(0, 16'd101, 8'd1);
+        expect_drop(1, 16'd102, 8'd2, `DROP_TIMEOUT);
+        expect_drop(2, 16'd103, 8'd3, `DROP_CRC);
+        expect_hand(1, 16'd104, 8'd4);
+        expect_totals(2, 3);
+
+        // frame ends in consecutive cycles: open, complete, then a late frame
+        start_case("adjacent frame ends");
+        set_cfg(5'd2, 4'd1, FMT_B4, 1'b1, 8'd180);
+        lockstep = 1;
+        frame(0, 16'd140, FMT_B4, 1'b1, 8'd2, 8'd1, 8'd0, 8'd0, 0, 32'd0);
+        frame(1, 16'd140, FMT_B4, 1'b1, 8'd2, 8'd1, 8'd0, 8'd1, 0, 32'd0);
+        frame(2, 16'd140, FMT_B4, 1'b1, 8'd2, 8'd1, 8'd0, 8'd2, 0, 32'd0);
+        wait_idle;
+        expect_hand(0, 16'd140, 8'd0);
+        expect_totals(1, 0);
+        expect_counters(1, 0, 0, 0);
+
+        // drop queue full: no tag for the discarded occasions
+        start_case("drop queue full");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd170);
+        drop_mode = 2;
+        for (n = 0; n < 70; n = n + 1)
+            frame(0, 16'd200 + n, 4'd1, 1'b1, 8'd4, 8'd2, 8'd0, 8'd0, 0, 32'd0);
+        wait_drained;
+        check(n_drop == 0 && dut.queue_count == 64, "queue holds 64 events");
+        drop_mode = 0;
+        wait_idle;
+        occasion(16'd300, -1, -1, 0);
+        wait_idle;
+        for (n = 0; n < 64; n = n + 1)
+            check(d_tag[n] == n && d_seq[n] == 200 + n && d_reason[n] == `DROP_HEADER, "queued drop event");
+        expect_hand(0, 16'd300, 8'd64);
+        expect_totals(1, 64);
+        expect_counters(0, 0, 6, 64);
+
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "store_tb failed");
+        $finish;
+    end
+
+    // watchdog
+    initial begin
+        #20_000_000;
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "store_tb timed out");
+    end
+
+endmodule
