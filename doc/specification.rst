@@ -415,9 +415,14 @@ p)`` is therefore dropped when another candidate ``(w, m, q)`` of the same
 root is stronger (``q > p``, or ``q = p`` and ``w < v``) and
 ``p * 65536 <= q * L(d)``, with ``d`` the circular distance between ``n``
 and ``m``. ``L`` is a 97-entry table, ``L(0) = L(1) = 65535`` and, for
-``d`` from 2 to 96, ``L(d) = min(65535, ceil(65536 * 2 * e(d - 0.5)))``
+``d`` from 2 to 96, ``L(d) = min(65535, ceil(65536 * 3.2 * e(d - 0.5)))``
 with the worst-case sidelobe ``e(x) = 1 / (139 sin(pi x / 192))^2``. The
-factor 2 is a 3 dB margin for noise on the leaked sidelobe.
+envelope is taken against the true peak, while the test divides by the
+strongest sample, which can lie up to 2.0 dB below it (the straddle loss of
+Section 2). The factor 3.2 covers that 2.0 dB and a further 3 dB for noise
+on the leaked sidelobe. With a factor of 2 the neighbouring window was
+still reported for 29 of 192 single-user occasions whose window origin
+falls between samples (model test ``test_single_strong_user_reports_only_its_own_preamble``).
 
 4.4 Entries
 -----------

@@ -11,7 +11,7 @@ NFFT = 192
 INV2 = 70                       # 2^-1 mod 139
 PROFILE_BITS = 48
 NO_DETECT = (1 << PROFILE_BITS) - 1
-LEAK_MARGIN = 2.0
+LEAK_MARGIN = 3.2
 
 
 def rshift_round(x, s):
