@@ -177,11 +177,13 @@ module EHXPLLL #(
         input integer output_index;
         input         level;
         begin
+            // ENCLKOx act only with dynamic clock enables, which this
+            // design does not configure, so the static enables gate here.
             case (output_index)
-                0: CLKOP  = level & ENCLKOP;
-                1: CLKOS  = level & ENCLKOS;
-                2: CLKOS2 = level & ENCLKOS2;
-                default: CLKOS3 = level & ENCLKOS3;
+                0: CLKOP  = level & (CLKOP_ENABLE  == "ENABLED");
+                1: CLKOS  = level & (CLKOS_ENABLE  == "ENABLED");
+                2: CLKOS2 = level & (CLKOS2_ENABLE == "ENABLED");
+                default: CLKOS3 = level & (CLKOS3_ENABLE == "ENABLED");
             endcase
         end
     endtask
