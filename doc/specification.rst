@@ -1086,3 +1086,138 @@ ce4_go       sram reset between the replay start and its first vector, then a re
              then a new capture and replay. The replayed report equals the original and every
              vector arrives once (rule 7).
 ===========  =================================================================================
+
+11.5 Store Pipeline Model
+-------------------------
+
+``protocol/store_pipeline.m`` models the occasion store one core clock edge
+per rule. Stage 1 reads and writes the per-lane frame state, stage 3 takes
+the number compares and the vector-done bits, stage 4 takes the open,
+close and drop decision with the ``opened_last``, ``closed_last`` and
+``done_cleared`` corrections, and stage 5 and the group write register
+write the bins. Stages 0 and 2 read no shared state and are left out. The
+hand-over to the dispatcher is registered for one cycle, the dispatcher
+takes complete buffers oldest first and releases them in tag order, and
+the report builder sends queued drops in tag order. The sizes are given
+below.
+
+=============================  ======
+Parameter                      Value
+=============================  ======
+Lanes                          2
+Vectors per occasion           2
+Bins per frame                 1
+Store buffers                  2
+Occasion numbers, modulo       3
+Drop queue                     2
+Outstanding tags, at most      6
+=============================  ======
+
+In each cycle one lane sends one word (HDR0, HDR1, BIN, END_OK or
+END_BAD, in frame order), or else one other input changes: link loss, the
+slot timeout, a take or a release. The frames of the two lanes interleave
+freely, and an HDR0 may carry any occasion number. The checked properties
+are listed below.
+
+================================================  =================================
+Property                                          Checked by
+================================================  =================================
+Stage-4 decision equals the decision on the       Assertions on every HDR1 and END
+registers of its own cycle (filling occasion,
+last closed number, vector-done bit)
+No RAM write into a buffer taken by the           Assertion on every RAM write
+dispatcher
+No bin of another occasion over a done vector     Assertion on every RAM write
+Complete buffers handed over oldest first         Assertion at take
+Exactly one outcome per opened occasion           Assertions at open and close
+Outcomes in tag order                             Assertion at close
+One owner per buffer                              Invariant
+Done bits clear outside the filling buffer        Invariant
+Vector count equal to the done bits               Invariant
+No deadlock                                       Stuttering deadlock detection
+================================================  =================================
+
+``protocol/run.sh`` runs the model with the same limits as
+``ownership.m``. The final run is given below.
+
+=======================  ===============
+Result                   Value
+=======================  ===============
+States                   1,811,896
+Rules fired              18,948,887
+Run time                 30 s
+State size               184 bits
+Errors                   none
+=======================  ===============
+
+The run time was measured by ``protocol/run.sh`` on 15 threads at a load
+average of about 14. On a fully loaded machine the verifier explores
+8,000 to 20,000 states per second, so the run can take up to about 230 s,
+which is still within the 300 s limit.
+
+11.5.1 Reductions
+~~~~~~~~~~~~~~~~~
+
+The first version of the model did not finish within 300 s, so the state
+was reduced as below. These steps keep every behaviour of the store.
+
+* Occasion numbers are only compared with each other, so every number is
+  rotated after each cycle until the filling number (or else the last
+  closed number) is 0.
+* Tags are held relative to the next report tag.
+* The two lanes are symmetric and are declared as a scalarset.
+* Every field that no later cycle reads is undefined. This includes the
+  stage-3 compares that the coming stage-4 decision will not select, the
+  corrections when no deciding word is in stage 3, and the timeout flags
+  while no occasion fills.
+* The dispatcher keeps one taken bit per buffer instead of a list,
+  because it releases in tag order.
+* Buffer contents are not stored. Every RAM write into a done vector of
+  the filling or a complete buffer is checked against the owner's number
+  instead. Note that this check does not see a vector that is marked done
+  but never written.
+
+11.5.2 Decisions
+~~~~~~~~~~~~~~~~
+
+The model follows Section 5.1 for late frames. While the flag is set no
+number counts as closed, so a frame equal to the last closed number opens
+after link loss.
+
+The report builder sends the head drop as soon as it carries the next
+report tag, and a processed occasion is reported at its release. A drop
+therefore waits only behind a processing occasion, which is the case that
+fills the drop queue.
+
+11.5.3 Limits
+~~~~~~~~~~~~~
+
+The model leaves out the items below, to finish within 300 s.
+
+* Header mismatches (reason 4). Every header agrees with the copy.
+* LOSS words. Link loss is modelled, but a lane that loses alignment is
+  not.
+* END_BAD before the bin. A bad frame always carries its bin.
+* An input other than the link word in the same cycle as a word.
+* A dispatcher or report builder input in the same cycle as another.
+* Configuration commits while an occasion fills.
+* The vector-done read in stage 1 with set forwarding over the last three
+  decisions. The model reads the done bits at the entry to stage 3 and
+  corrects only for a clear in the previous cycle.
+* Core reset, capture and replay, which ``ownership.m`` covers.
+
+11.5.4 Counterexamples
+~~~~~~~~~~~~~~~~~~~~~~
+
+The final model found no error in the store rules. It fails within 1,778
+states when the ``opened_last`` correction is removed, on the sequence
+below. The case is listed with the testbench case that comes from it.
+
+===============  ==================================================================================
+Case             Failing sequence and expected result
+===============  ==================================================================================
+sp1_open_ahead   Lane 1 sends HDR0 and HDR1 of occasion 0, lane 0 sends HDR0 of 0, lane 1 sends its
+                 bin and END_OK, which opens 0, and the HDR1 of lane 0 enters stage 1 in the next
+                 cycle. The HDR1 of lane 0 must be taken as a frame of the filling occasion, so its
+                 vector is written into the buffer of 0 and 0 completes with one detection report.
+===============  ==================================================================================
