@@ -45,24 +45,14 @@ module occasion_store #(
     output reg  [31:0]       cnt_header
 );
 
-    localparam BINS       = 139;
-    localparam DROP_DEPTH = 1 << DROP_LOG;
+    localparam BINS         = 139;
+    localparam DROP_DEPTH   = 1 << DROP_LOG;
+    localparam SLOTS        = (192 + E - 1) / E;
+    localparam BUFFER_WORDS = 512 * ((BINS * SLOTS + 511) / 512);
 
     // -----------------------------------------------------------------------
     // Helpers
     // -----------------------------------------------------------------------
-    function [8:0] product_4x5;
-        input [3:0] a;
-        input [4:0] b;
-        integer     i;
-        begin
-            product_4x5 = 9'd0;
-            for (i = 0; i < 4; i = i + 1)
-                if (a[i])
-                    product_4x5 = product_4x5 + ({4'd0, b} << i);
-        end
-    endfunction
-
     // x is older than ref when (ref - x) mod 65536 is from 1 to 32767
     function older;
         input [15:0] ref_number;
@@ -160,6 +150,7 @@ module occasion_store #(
     wire [7:0]  in_lane_bins = lane_bins[in_lane];
     wire [3:0]  in_rep       = (in_type == `LW_HDR1) ? in_data[19:16] : lane_rep[in_lane][3:0];
     wire [4:0]  in_streams   = lane_streams[in_lane][4:0];
+    wire [4:0]  in_stream    = (in_type == `LW_HDR1) ? in_data[12:8] : lane_stream[in_lane][4:0];
     integer     l;
 
     // frame state
@@ -227,8 +218,9 @@ module occasion_store #(
         s1_scs      <= lane_scs[in_lane];
         s1_streams  <= lane_streams[in_lane];
 
-        // p * S in two halves, summed in stage 2
-        s1_part_low  <= (in_rep[0] ? {2'd0, in_streams} : 7'd0) + (in_rep[1] ? {1'b0, in_streams, 1'b0} : 7'd0);
+        // p * S + s in two parts, summed in stage 1
+        s1_part_low  <= (in_rep[0] ? {2'd0, in_streams} : 7'd0) + (in_rep[1] ? {1'b0, in_streams, 1'b0} : 7'd0) +
+                        {2'd0, in_stream};
         s1_part_high <= (in_rep[2] ? {2'd0, in_streams} : 7'd0) + (in_rep[3] ? {1'b0, in_streams, 1'b0} : 7'd0);
         if (in_type == `LW_HDR1) begin
             s1_reps   <= in_data[31:24];
@@ -259,8 +251,13 @@ module occasion_store #(
     reg  [7:0]  s2_reps;
     reg  [7:0]  s2_vector;
     reg         s2_sane;
+    reg  [15:0] s2_done0;
+    reg  [15:0] s2_done1;
 
-    wire [8:0]  s1_vector = {2'd0, s1_part_low} + {s1_part_high, 2'd0} + {4'd0, s1_stream[4:0]};
+    reg  [191:0] vector_done0;
+    reg  [191:0] vector_done1;
+
+    wire [8:0]  s1_vector = {2'd0, s1_part_low} + {s1_part_high, 2'd0};
 
     // p < R <= 12 and s < S <= 16 keep the vector index below 192
     wire        s1_sane = (s1_streams <= 8'd16) && (s1_reps <= 8'd12) &&
@@ -287,7 +284,12 @@ module occasion_store #(
         s2_streams  <= s1_streams;
         s2_reps     <= s1_reps;
         s2_vector   <= s1_vector[7:0];
+
         s2_sane     <= s1_sane;
+
+        // done bits in two steps, one 16-bit word here and the bit in stage 3
+        s2_done0    <= vector_done0[{s1_vector[7:4], 4'd0} +: 16];
+        s2_done1    <= vector_done1[{s1_vector[7:4], 4'd0} +: 16];
     end
 
     // =======================================================================
@@ -302,8 +304,8 @@ module occasion_store #(
     reg  [7:0]  fill_tag;
     reg  [13:0] fill_hdr;
     reg  [15:0] fill_time;
-    reg  [8:0]  fill_count;
-    reg  [8:0]  fill_total;
+    reg  [8:0]  fill_left;
+    reg         fill_one_left;
     reg         fill_fresh;
     reg         timeout_seen;
 
@@ -317,7 +319,17 @@ module occasion_store #(
     reg         ready_first;
     reg         spare_valid;
     reg         spare_buffer;
-    reg  [1:0]  done_cleared;
+    reg  [1:0]  done_clear;
+    reg  [1:0]  done_clear_late;
+    reg  [1:0]  done_clear_later;
+    reg  [1:0]  done_clear_window;
+    reg         done_set;
+    reg         done_set_buffer;
+    reg  [7:0]  done_set_vector;
+    reg  [1:0]  done_set_late;
+    reg  [1:0]  done_set_later;
+    reg  [7:0]  done_set_vector_late;
+    reg  [7:0]  done_set_vector_later;
 
     reg  [7:0]  buffer_tag  [0:1];
     reg  [15:0] buffer_seq  [0:1];
@@ -333,21 +345,25 @@ module occasion_store #(
     reg  [11:0] lane_base  [0:7];
 
     reg  [187:0] cfg_qq;
+    reg  [8:0]   cfg_left;
+    reg          cfg_single;
+    reg          cfg_pair;
 
     // =======================================================================
     // Stage 3 : group, slot, vector-done bits and compares
     // =======================================================================
-    reg  [191:0] vector_done0;
-    reg  [191:0] vector_done1;
-
     reg         s3_valid;
-    reg  [2:0]  s3_type;
+    reg         s3_hdr0;
+    reg         s3_hdr1;
+    reg         s3_bin_word;
+    reg         s3_end;
+    reg         s3_good;
+    reg         s3_loss;
     reg  [2:0]  s3_lane;
     reg  [31:0] s3_data;
     reg  [7:0]  s3_bin;
     reg         s3_bin_ok;
     reg         s3_open;
-    reg         s3_shape_ok;
     reg  [15:0] s3_number;
     reg  [7:0]  s3_vector;
     reg  [5:0]  s3_high_rounds;
@@ -355,12 +371,12 @@ module occasion_store #(
     reg  [1:0]  s3_low_rounds;
     reg  [2:0]  s3_low_rest;
     reg  [1:0]  s3_done;
+    reg  [1:0]  s3_set_recent;
     reg         s3_eq_fill;
-    reg         s3_old_fill;
-    reg         s3_eq_last;
-    reg         s3_old_last;
+    reg         s3_not_newer_fill;
+    reg         s3_not_newer_last;
     reg         s3_eq_ahead;
-    reg         s3_old_ahead;
+    reg         s3_not_newer_ahead;
     reg         s3_match_fill;
     reg         s3_match_cfg;
     reg         s3_match_ahead;
@@ -390,30 +406,39 @@ module occasion_store #(
             s3_valid <= s2_valid & ~link_lost;
 
     always @(posedge clk) begin
-        s3_type     <= s2_type;
+        s3_hdr0     <= s2_type == `LW_HDR0;
+        s3_hdr1     <= s2_type == `LW_HDR1;
+        s3_bin_word <= s2_type == `LW_BIN;
+        s3_end      <= (s2_type == `LW_END_OK) | (s2_type == `LW_END_BAD);
+        s3_good     <= (s2_type == `LW_END_OK) & s2_shape_ok;
+        s3_loss     <= s2_type == `LW_LOSS;
         s3_lane     <= s2_lane;
         s3_data     <= s2_data;
         s3_bin      <= s2_bin;
         s3_bin_ok   <= s2_bin_ok;
         s3_open     <= s2_open;
-        s3_shape_ok <= s2_shape_ok;
         s3_number   <= s2_number;
         s3_vector   <= s2_vector;
         {s3_high_rounds, s3_high_rest} <= high_place[s2_vector[7:4]];
         {s3_low_rounds, s3_low_rest}   <= low_place[s2_vector[3:0]];
-        s3_done[0]  <= s2_in_range & vector_done0[s2_vector];
-        s3_done[1]  <= s2_in_range & vector_done1[s2_vector];
+        s3_done[0]  <= s2_in_range & s2_done0[s2_vector[3:0]];
+        s3_done[1]  <= s2_in_range & s2_done1[s2_vector[3:0]];
+
+        // sets decided two to four cycles ahead, which the read has not seen yet
+        s3_set_recent <= ({done_set & done_set_buffer, done_set & ~done_set_buffer} &
+                          {2{done_set_vector == s2_vector}}) |
+                         (done_set_late & {2{done_set_vector_late == s2_vector}}) |
+                         (done_set_later & {2{done_set_vector_later == s2_vector}});
 
         // against the state now and against the word ahead, which may open
-        s3_eq_fill     <= s2_number == fill_number;
-        s3_old_fill    <= older(fill_number, s2_number);
-        s3_eq_last     <= s2_number == last_number;
-        s3_old_last    <= older(last_number, s2_number);
-        s3_eq_ahead    <= s2_number == s3_number;
-        s3_old_ahead   <= older(s3_number, s2_number);
-        s3_match_fill  <= header_match(s2_sane & s2_in_range, s2_format, s2_scs, s2_streams, s2_reps, fill_hdr);
-        s3_match_cfg   <= header_match(s2_sane & s2_in_range, s2_format, s2_scs, s2_streams, s2_reps, header_of(cfg_q[13:0]));
-        s3_match_ahead <= header_match(s2_sane & s2_in_range, s2_format, s2_scs, s2_streams, s2_reps, header_of(cfg_qq[13:0]));
+        s3_eq_fill         <= s2_number == fill_number;
+        s3_not_newer_fill  <= (s2_number == fill_number) | older(fill_number, s2_number);
+        s3_not_newer_last  <= (s2_number == last_number) | older(last_number, s2_number);
+        s3_eq_ahead        <= s2_number == s3_number;
+        s3_not_newer_ahead <= (s2_number == s3_number) | older(s3_number, s2_number);
+        s3_match_fill      <= header_match(s2_sane & s2_in_range, s2_format, s2_scs, s2_streams, s2_reps, fill_hdr);
+        s3_match_cfg       <= header_match(s2_sane & s2_in_range, s2_format, s2_scs, s2_streams, s2_reps, header_of(cfg_q[13:0]));
+        s3_match_ahead     <= header_match(s2_sane & s2_in_range, s2_format, s2_scs, s2_streams, s2_reps, header_of(cfg_qq[13:0]));
     end
 
     // =======================================================================
@@ -421,42 +446,48 @@ module occasion_store #(
     // =======================================================================
 
     wire [DROP_LOG:0] queue_count;
+    reg               drop_pending;
+    reg  [56:0]       drop_pending_word;
 
     // -----------------------------------------------------------------------
     // Word classification
     // -----------------------------------------------------------------------
     wire        word       = s3_valid & ~link_lost;
-    wire        word_hdr0  = word & (s3_type == `LW_HDR0);
-    wire        word_hdr1  = word & (s3_type == `LW_HDR1);
-    wire        word_bin   = word & (s3_type == `LW_BIN);
-    wire        word_end   = word & ((s3_type == `LW_END_OK) | (s3_type == `LW_END_BAD));
-    wire        word_loss  = word & (s3_type == `LW_LOSS);
-    wire        frame_good = (s3_type == `LW_END_OK) & s3_shape_ok;
+    wire        word_hdr0  = word & s3_hdr0;
+    wire        word_hdr1  = word & s3_hdr1;
+    wire        word_bin   = word & s3_bin_word;
+    wire        word_end   = word & s3_end;
+    wire        word_loss  = word & s3_loss;
+    wire        frame_good = s3_good;
 
     // stage-3 compares, corrected for the open and close of last cycle
     reg         opened_last;
     reg         closed_last;
-    wire        eq_fill     = opened_last ? s3_eq_ahead  : s3_eq_fill;
-    wire        old_fill    = opened_last ? s3_old_ahead : s3_old_fill;
-    wire        eq_last     = closed_last ? s3_eq_fill   : s3_eq_last;
-    wire        old_last    = closed_last ? s3_old_fill  : s3_old_last;
-    wire        match_fill  = opened_last ? s3_match_ahead : s3_match_fill;
-    wire        match_cfg   = s3_match_cfg;
-    wire [13:0] cfg_hdr     = header_of(cfg_qq[13:0]);
+    wire        eq_fill        = opened_last ? s3_eq_ahead        : s3_eq_fill;
+    wire        not_newer_fill = opened_last ? s3_not_newer_ahead : s3_not_newer_fill;
+    wire        not_newer_last = closed_last ? s3_not_newer_fill  : s3_not_newer_last;
+    wire        match_fill     = opened_last ? s3_match_ahead     : s3_match_fill;
+    wire        match_cfg      = s3_match_cfg;
+    wire [13:0] cfg_hdr        = header_of(cfg_qq[13:0]);
 
     // a pending close counts as closed for the word in this stage
     wire        fill_live   = fill_valid & ~fill_close;
     wire        fill_ending = fill_valid & fill_close;
     wire        last_known  = last_valid | fill_ending;
     wire        is_fill     = fill_live & eq_fill;
-    wire        is_late     = last_known & (fill_ending ? (eq_fill | (~order_flag & old_fill)) :
-                                                          (eq_last | (~order_flag & old_last)));
+    wire        is_late     = last_known & ~order_flag &
+                              (fill_ending ? not_newer_fill : not_newer_last);
 
     wire        word_write  = lane_write[s3_lane];
     wire        word_target = lane_target[s3_lane];
 
-    // done bits read in stage 3 are stale when the buffer was cleared last cycle
-    wire        dup = s3_done[fill_buffer] & ~done_cleared[fill_buffer];
+    // The done bits are read in stage 1 and an update lands two cycles after its
+    // decision, so the read misses the last four decisions. Recent clears mask
+    // the read and recent sets are forwarded. The set of the last cycle is
+    // left out because the HDR1 of a repeated vector comes at least two words
+    // after the END of the first.
+    wire        dup = (s3_done[fill_buffer] & ~done_clear[fill_buffer] & ~done_clear_window[fill_buffer]) |
+                      s3_set_recent[fill_buffer];
 
     // -----------------------------------------------------------------------
     // Frame outcomes
@@ -468,13 +499,19 @@ module occasion_store #(
     wire        fill_stored   = word_write & (word_target == fill_buffer);
     wire        fill_unstored = fill_new & ~fill_stored;
     wire        fill_mark     = fill_new & fill_stored;
-    wire        fill_complete = fill_mark & (fill_count + 1'b1 == fill_total);
+    wire        fill_complete = fill_mark & fill_one_left;
     wire        loss_fill     = word_loss & s3_open & is_fill;
 
     // a new occasion reserves a queue entry for its own outcome
     wire        open_try      = word_end & frame_good & ~is_fill & ~is_late;
     wire        fill_owes     = fill_valid & ~(fill_close & (fill_close_reason == 3'd0));
-    wire        open_room     = fill_owes ? (queue_count <= DROP_DEPTH - 2) : (queue_count <= DROP_DEPTH - 1);
+    // queue_count never exceeds DROP_DEPTH, so bit tests replace the compares
+    wire        queue_full    = queue_count[DROP_LOG];
+    wire        queue_last    = &queue_count[DROP_LOG-1:0];
+    wire        queue_near    = &queue_count[DROP_LOG-1:1];
+    wire        room_one      = ~queue_full & ~(drop_pending & queue_last);
+    wire        room_two      = ~queue_full & ~(drop_pending ? queue_near : queue_last);
+    wire        open_room     = fill_owes ? room_two : room_one;
     wire        open_now      = open_try & open_room;
     wire        open_full     = open_try & ~open_room;
     wire        target_free   = ~held[word_target] &
@@ -483,7 +520,6 @@ module occasion_store #(
     wire        open_overrun  = open_now & match_cfg & ~(word_write & target_free);
     wire        open_doomed   = open_mismatch | open_overrun;
     wire        open_healthy  = open_now & ~open_doomed;
-    wire [8:0]  cfg_total     = product_4x5(cfg_qq[8:5], cfg_qq[4:0]);
 
     wire        word_close = fill_bad | fill_mismatch | fill_unstored | fill_complete | loss_fill |
                              (open_now & fill_live);
@@ -499,7 +535,7 @@ module occasion_store #(
     wire [2:0]  close_reason = fill_close ? fill_close_reason :
                                link_lost  ? 3'd3 :
                                word_close ? word_reason : 3'd1;
-    wire        complete_now = close_now & (close_reason == 3'd0);
+    wire        complete_now = fill_valid & (fill_close ? (fill_close_reason == 3'd0) : (~link_lost & fill_complete));
     wire        drop_push    = close_now & (close_reason != 3'd0);
 
     // HDR1 target: the filling buffer for its own frames, else the spare
@@ -551,16 +587,23 @@ module occasion_store #(
             ready_first       <= 1'b0;
             spare_valid       <= 1'b0;
             spare_buffer      <= 1'b0;
-            done_cleared      <= 2'b00;
-            vector_done0      <= 192'd0;
-            vector_done1      <= 192'd0;
+            done_clear        <= 2'b00;
+            done_clear_late   <= 2'b00;
+            done_clear_later  <= 2'b00;
+            done_clear_window <= 2'b00;
+            done_set          <= 1'b0;
+            done_set_late     <= 2'b00;
+            done_set_later    <= 2'b00;
         end else begin
             fill_fresh   <= open_now;
             opened_last  <= open_now;
             closed_last  <= close_now;
             handed       <= complete_now;
             timeout_seen <= fill_valid & ((time_us - fill_time) >= slot_us);
-            done_cleared <= 2'b00;
+            done_clear        <= 2'b00;
+            done_clear_late   <= done_clear;
+            done_clear_later  <= done_clear_late;
+            done_clear_window <= done_clear | done_clear_late | done_clear_later;
 
             if (link_lost)
                 order_flag <= 1'b1;
@@ -580,22 +623,21 @@ module occasion_store #(
                 fill_close  <= 1'b0;
                 last_valid  <= 1'b1;
                 last_number <= fill_number;
-                if (fill_has_buffer) begin
-                    done_cleared[fill_buffer] <= 1'b1;
-                    if (fill_buffer)
-                        vector_done1 <= 192'd0;
-                    else
-                        vector_done0 <= 192'd0;
-                end
+                if (fill_has_buffer)
+                    done_clear[fill_buffer] <= 1'b1;
                 if (complete_now)
                     held[fill_buffer] <= 1'b1;
-            end else if (fill_mark) begin
-                fill_count <= fill_count + 1'b1;
-                if (fill_buffer)
-                    vector_done1[s3_vector] <= 1'b1;
-                else
-                    vector_done0[s3_vector] <= 1'b1;
             end
+
+            // vector count and done bit of a new vector, void once closed
+            if (fill_mark) begin
+                fill_left     <= fill_left - 1'b1;
+                fill_one_left <= fill_left == 9'd2;
+            end
+            done_set        <= fill_mark & ~close_now;
+            done_set_late   <= {done_set & done_set_buffer, done_set & ~done_set_buffer};
+            done_set_later  <= done_set_late;
+            done_set_buffer <= is_fill ? fill_buffer : word_target;
 
             // open of a new occasion
             if (open_now) begin
@@ -606,18 +648,13 @@ module occasion_store #(
                 fill_tag          <= next_tag;
                 fill_hdr          <= cfg_hdr;
                 fill_time         <= time_us;
-                fill_total        <= cfg_total;
-                fill_count        <= 9'd1;
+                fill_left         <= cfg_left;
+                fill_one_left     <= cfg_pair;
                 fill_has_buffer   <= open_healthy;
                 fill_buffer       <= word_target;
-                fill_close        <= open_doomed | (cfg_total == 9'd1);
+                fill_close        <= open_doomed | cfg_single;
                 fill_close_reason <= open_mismatch ? 3'd4 : open_overrun ? 3'd5 : 3'd0;
-                if (open_healthy) begin
-                    if (word_target)
-                        vector_done1[s3_vector] <= 1'b1;
-                    else
-                        vector_done0[s3_vector] <= 1'b1;
-                end
+                done_set          <= open_healthy;
             end
 
             // hand-over queue, oldest first
@@ -638,9 +675,46 @@ module occasion_store #(
             endcase
         end
 
+    // -----------------------------------------------------------------------
+    // Vector-done bits
+    // -----------------------------------------------------------------------
+    wire [191:0] done_hit;
+
+    genvar d;
+    generate
+        for (d = 0; d < 192; d = d + 1) begin : hit
+            assign done_hit[d] = done_set & (done_set_vector == d);
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        cfg_q  <= cfg;
-        cfg_qq <= cfg_q;
+        done_set_vector       <= s3_vector;
+        done_set_vector_late  <= done_set_vector;
+        done_set_vector_later <= done_set_vector_late;
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            vector_done0 <= 192'd0;
+            vector_done1 <= 192'd0;
+        end else begin
+            vector_done0 <= (vector_done0 & {192{~done_clear[0]}}) | (done_hit & {192{~done_set_buffer}});
+            vector_done1 <= (vector_done1 & {192{~done_clear[1]}}) | (done_hit & {192{done_set_buffer}});
+        end
+
+    // S * R of the committed set in two steps, in step with cfg_qq
+    reg  [6:0]  cfg_part_low;
+    reg  [6:0]  cfg_part_high;
+
+    always @(posedge clk) begin
+        cfg_q         <= cfg;
+        cfg_qq        <= cfg_q;
+        cfg_part_low  <= (cfg[5] ? {2'd0, cfg[4:0]} : 7'd0) + (cfg[6] ? {1'b0, cfg[4:0], 1'b0} : 7'd0);
+        cfg_part_high <= (cfg[7] ? {2'd0, cfg[4:0]} : 7'd0) + (cfg[8] ? {1'b0, cfg[4:0], 1'b0} : 7'd0);
+        cfg_left      <= {2'd0, cfg_part_low} + {cfg_part_high, 2'd0} - 1'b1;
+        cfg_single    <= (cfg_q[4:0] == 5'd1) & (cfg_q[8:5] == 4'd1);
+        cfg_pair      <= ((cfg_q[4:0] == 5'd1) & (cfg_q[8:5] == 4'd2)) |
+                         ((cfg_q[4:0] == 5'd2) & (cfg_q[8:5] == 4'd1));
 
         handed_buffer <= fill_buffer;
         handed_tag    <= fill_tag;
@@ -730,7 +804,8 @@ module occasion_store #(
     generate
         for (g = 0; g < E; g = g + 1) begin : group
             reg         write_en;
-            reg  [12:0] write_addr;
+            reg         write_buf;
+            reg  [11:0] write_addr;
             reg  [31:0] write_data;
 
             always @(posedge clk or posedge rst)
@@ -741,16 +816,21 @@ module occasion_store #(
 
             always @(posedge clk)
                 if (s4_bin && (bin_group == g)) begin
-                    write_addr <= {bin_target, bin_addr};
+                    write_buf  <= bin_target;
+                    write_addr <= bin_addr;
                     write_data <= s4_data;
                 end
 
-            store_group_ram ram (
+            store_group_ram #(
+                .BUFFER_WORDS (BUFFER_WORDS)
+            ) ram (
                 .clk     (clk),
                 .wr_en   (write_en),
+                .wr_buf  (write_buf),
                 .wr_addr (write_addr),
                 .wr_data (write_data),
-                .rd_addr ({rd_buf[g], rd_addr[g*12 +: 12]}),
+                .rd_buf  (rd_buf[g]),
+                .rd_addr (rd_addr[g*12 +: 12]),
                 .rd_data (rd_data[g*32 +: 32])
             );
         end
@@ -771,14 +851,25 @@ module occasion_store #(
     // -----------------------------------------------------------------------
     wire [56:0] drop_word;
 
+    // The push is registered to keep the queue count adder out of the close
+    // decision, and room_one and room_two count the pending entry instead.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            drop_pending <= 1'b0;
+        else
+            drop_pending <= drop_push;
+
+    always @(posedge clk)
+        drop_pending_word <= {fill_tag, fill_number, close_reason, time_us, fill_hdr};
+
     store_drop_queue #(
         .WIDTH     (57),
         .DEPTH_LOG (DROP_LOG)
     ) drops (
         .clk       (clk),
         .rst       (rst),
-        .push      (drop_push),
-        .push_data ({fill_tag, fill_number, close_reason, time_us, fill_hdr}),
+        .push      (drop_pending),
+        .push_data (drop_pending_word),
         .count     (queue_count),
         .out_valid (drop_valid),
         .out_ready (drop_ready),
@@ -825,7 +916,7 @@ module occasion_store #(
     // -----------------------------------------------------------------------
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (drop_push && queue_count == DROP_DEPTH)
+        if (drop_pending && queue_count == DROP_DEPTH)
             $display("ERROR: occasion_store drop queue overflow at %0t", $time);
 `endif
 

@@ -1,25 +1,86 @@
 // ===========================================================================
 // store_group_ram.v : one store group, both buffers
 // ===========================================================================
-module store_group_ram (
+module store_group_ram #(
+    parameter BUFFER_WORDS = 4096
+) (
     input  wire        clk,
     input  wire        wr_en,
-    input  wire [12:0] wr_addr,
+    input  wire        wr_buf,
+    input  wire [11:0] wr_addr,
     input  wire [31:0] wr_data,
-    input  wire [12:0] rd_addr,
+    input  wire        rd_buf,
+    input  wire [11:0] rd_addr,
     output reg  [31:0] rd_data
 );
 
-    reg [31:0] mem [0:8191];
-    reg [31:0] rd_word;
+    localparam integer BUFFER_BLOCKS = BUFFER_WORDS / 512;
+    localparam GROUP_WORDS   = 2 * BUFFER_WORDS;
+    localparam REGIONS       = (GROUP_WORDS + 2047) / 2048;
 
-    always @(posedge clk)
-        if (wr_en)
-            mem[wr_addr] <= wr_data;
+    // -----------------------------------------------------------------------
+    // Word address
+    // -----------------------------------------------------------------------
+    // Buffer 1 starts on a block boundary, so only the block index is added.
+    localparam [3:0] OFFSET = BUFFER_BLOCKS[3:0];
 
-    always @(posedge clk) begin
-        rd_word <= mem[rd_addr];
-        rd_data <= rd_word;
-    end
+    wire [3:0]  wr_block = {1'b0, wr_addr[11:9]} + (wr_buf ? OFFSET : 4'd0);
+    wire [3:0]  rd_block = {1'b0, rd_addr[11:9]} + (rd_buf ? OFFSET : 4'd0);
+    wire [12:0] wr_word  = {wr_block, wr_addr[8:0]};
+    wire [12:0] rd_word  = {rd_block, rd_addr[8:0]};
+
+    // -----------------------------------------------------------------------
+    // Memory
+    // -----------------------------------------------------------------------
+    generate
+        if (GROUP_WORDS == 8192) begin : whole
+            reg [31:0] mem [0:8191];
+            reg [31:0] read_word;
+
+            always @(posedge clk)
+                if (wr_en)
+                    mem[wr_word] <= wr_data;
+
+            always @(posedge clk) begin
+                read_word <= mem[rd_word];
+                rd_data   <= read_word;
+            end
+
+        end else begin : split
+            // A group of another size is built from 2048-word regions, each
+            // one block deep, so the registered 4-way select is the only mux
+            // between the unregistered block outputs and rd_data.
+            wire [31:0] region_data [0:3];
+            reg  [1:0]  rd_region;
+
+            always @(posedge clk)
+                rd_region <= rd_word[12:11];
+
+            genvar r;
+            for (r = 0; r < 4; r = r + 1) begin : region
+                if (r < REGIONS) begin : used
+                    localparam WORDS = (r == REGIONS - 1) ? GROUP_WORDS - 2048 * r : 2048;
+                    localparam BITS  = (WORDS > 1024) ? 11 : 10;
+
+                    reg [31:0] mem [0:WORDS-1];
+                    reg [31:0] read_word;
+
+                    always @(posedge clk)
+                        if (wr_en && wr_word[12:11] == r)
+                            mem[wr_word[BITS-1:0]] <= wr_data;
+
+                    always @(posedge clk)
+                        read_word <= mem[rd_word[BITS-1:0]];
+
+                    assign region_data[r] = read_word;
+                end else begin : unused
+                    assign region_data[r] = 32'd0;
+                end
+            end
+
+            always @(posedge clk)
+                rd_data <= region_data[rd_region];
+        end
+    endgenerate
 
 endmodule

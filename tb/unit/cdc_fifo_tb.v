@@ -148,7 +148,7 @@ module cdc_fifo_tb;
     end
 
     // -----------------------------------------------------------------------
-    // Reset helpers
+    // Reset tasks
     // -----------------------------------------------------------------------
     // Assert at an arbitrary time, release just after an own clock edge.
     task pulse_wr_reset;

@@ -4,13 +4,17 @@
 # ===========================================================================
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/store/sim
+out=${SIM_DIR:-$root/build/store/sim}
 mkdir -p "$out"
 status=0
 
 verilator --lint-only -Wall -I"$root/rtl/include" --top-module occasion_store \
     "$root/rtl/core/occasion_store.v" "$root/rtl/core/store_group_ram.v" \
     "$root/rtl/core/store_drop_queue.v" || status=1
+
+# packed group of E = 8
+verilator --lint-only -Wall --top-module store_group_ram -GBUFFER_WORDS=3584 \
+    "$root/rtl/core/store_group_ram.v" || status=1
 
 for e in 7 8; do
     log=$out/store_e$e.log

@@ -592,6 +592,42 @@ module store_tb;
         expect_totals(3, 1);
         expect_counters(0, 0, 0, 0);
 
+        // restart at the number of the occasion cut by link loss
+        start_case("ce1_restart");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd92);
+        occasion(16'd0, -1, -1, 0);
+        while (!dut.fill_valid)
+            @(posedge clk);
+        repeat (300) @(posedge clk);
+        link_lost <= 1'b1;
+        flush = 1'b1;
+        repeat (40) @(posedge clk);
+        flush = 1'b0;
+        link_lost <= 1'b0;
+        repeat (10) @(posedge clk);
+        occasion(16'd0, -1, -1, 0);
+        wait_idle;
+        expect_drop(0, 16'd0, 8'd0, `DROP_LINK);
+        expect_hand(0, 16'd0, 8'd1);
+        expect_totals(1, 1);
+        expect_counters(0, 0, 0, 0);
+
+        // the same after a completed occasion, then the flag is clear again
+        occasion(16'd1, -1, -1, 0);
+        wait_idle;
+        link_lost <= 1'b1;
+        repeat (40) @(posedge clk);
+        link_lost <= 1'b0;
+        repeat (10) @(posedge clk);
+        occasion(16'd1, -1, -1, 0);
+        wait_idle;
+        frame(0, 16'd1, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd0, 0, 32'd0);
+        wait_idle;
+        expect_hand(1, 16'd1, 8'd2);
+        expect_hand(2, 16'd1, 8'd3);
+        expect_totals(3, 1);
+        expect_counters(1, 0, 0, 0);
+
         // older number without link loss stays late
         start_case("older number is late");
         set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd95);
@@ -682,6 +718,28 @@ module store_tb;
         expect_totals(1, 0);
         expect_counters(0, 0, 0, 0);
 
+        // repeated vector right behind the first, in buffer 1 while buffer 0 is held
+        start_case("duplicate right behind");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd135);
+        auto_release = 0;
+        occasion(16'd89, -1, -1, 0);
+        wait_drained;
+        lockstep = 1;
+        frame(2, 16'd91, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd2, 0, 32'd0);
+        frame(2, 16'd91, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd2, 0, 32'h00FF_FF00);
+        wait_drained;
+        lockstep = 0;
+        for (n = 0; n < 8; n = n + 1)
+            if (n != 2)
+                frame(n % 4, 16'd91, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+        wait_drained;
+        auto_release = 1;
+        release_request = 1;
+        wait_idle;
+        expect_hand(0, 16'd89, 8'd0);
+        expect_hand(1, 16'd91, 8'd1);
+        expect_totals(2, 0);
+
         // commit while filling: the occasion keeps its copy
         start_case("commit while filling");
         set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd140);
@@ -747,6 +805,31 @@ module store_tb;
         expect_hand(0, 16'd300, 8'd64);
         expect_totals(1, 64);
         expect_counters(0, 0, 6, 64);
+
+        // opens on adjacent cycles with a drop still on its way into the queue
+        start_case("drop queue edge");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd175);
+        drop_mode = 2;
+        for (n = 0; n < 62; n = n + 1)
+            frame(0, 16'd200 + n, 4'd1, 1'b1, 8'd4, 8'd2, 8'd0, 8'd0, 0, 32'd0);
+        wait_drained;
+        lockstep = 1;
+        frame(1, 16'd300, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd1, 0, 32'd0);
+        frame(2, 16'd301, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd2, 0, 32'd0);
+        frame(3, 16'd302, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd3, 0, 32'd0);
+        wait_drained;
+        lockstep = 0;
+        advance_us(600);
+        repeat (20) @(posedge clk);
+        check(n_drop == 0 && dut.queue_count == 64, "queue holds 64 events");
+        drop_mode = 0;
+        while (n_drop < 64)
+            @(posedge clk);
+        wait_idle;
+        expect_drop(62, 16'd300, 8'd62, `DROP_NEWER);
+        expect_drop(63, 16'd301, 8'd63, `DROP_TIMEOUT);
+        expect_totals(0, 64);
+        expect_counters(0, 0, 1, 62);
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
