@@ -3,6 +3,7 @@
 # plant_faults.py : draw planted faults and check that CI catches them
 # ---------------------------------------------------------------------------
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -127,16 +128,11 @@ def run(args):
             checks[name] = command
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
 
-    caught, missed, waived = 0, 0, 0
-    for row in rows:
+    def plant(row):
         if row["status"] == "equivalent":
-            print("WAIVED %s %s %s: shown equivalent" % (row["name"], row["path"], row["operator"]))
-            waived += 1
-            continue
+            return "waived", "WAIVED %s %s %s: shown equivalent" % (row["name"], row["path"], row["operator"])
         if row["check"] not in checks:
-            print("MISSED %s: no check named %s" % (row["name"], row["check"]))
-            missed += 1
-            continue
+            return "missed", "MISSED %s: no check named %s" % (row["name"], row["check"])
         copy = os.path.join("build", "plant", row["name"])
         shutil.rmtree(copy, ignore_errors=True)
         for path in tracked:
@@ -144,9 +140,7 @@ def run(args):
             shutil.copy2(path, os.path.join(copy, path))
         text, problem = mutate(open(row["path"]).read(), row["operator"], row["anchor"])
         if problem:
-            print("MISSED %s: %s in %s" % (row["name"], problem, row["path"]))
-            missed += 1
-            continue
+            return "missed", "MISSED %s: %s in %s" % (row["name"], problem, row["path"])
         with open(os.path.join(copy, row["path"]), "w") as handle:
             handle.write(text)
         os.makedirs(os.path.join(copy, "build"), exist_ok=True)
@@ -158,12 +152,16 @@ def run(args):
             except subprocess.TimeoutExpired:
                 code = "timeout"
         if code == "timeout" or code == 0:
-            print("MISSED %s %s %s: %s passed (%s)" % (row["name"], row["path"], row["operator"],
-                                                      row["check"], code))
-            missed += 1
-        else:
-            print("CAUGHT %s %s %s by %s" % (row["name"], row["path"], row["operator"], row["check"]))
-            caught += 1
+            return "missed", "MISSED %s %s %s: %s passed (%s)" % (row["name"], row["path"], row["operator"],
+                                                                row["check"], code)
+        return "caught", "CAUGHT %s %s %s by %s" % (row["name"], row["path"], row["operator"], row["check"])
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(plant, rows))
+    for _, line in outcomes:
+        print(line)
+    caught = sum(1 for state, _ in outcomes if state == "caught")
+    missed = sum(1 for state, _ in outcomes if state == "missed")
     print("%d passed, %d failed" % (caught, missed))
     sys.exit(1 if missed or caught < 3 else 0)
 
@@ -176,7 +174,8 @@ def main():
     drawing.add_argument("--rtl", type=int, default=3)
     drawing.add_argument("--constraints", type=int, default=1)
     running = sub.add_parser("run")
-    running.add_argument("--timeout", type=int, default=600)
+    running.add_argument("--timeout", type=int, default=900)
+    running.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     draw(args) if args.mode == "draw" else run(args)
 

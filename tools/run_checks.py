@@ -3,6 +3,7 @@
 # run_checks.py : run the CI checks and summarize them
 # ---------------------------------------------------------------------------
 import argparse
+import concurrent.futures
 import os
 import shlex
 import subprocess
@@ -27,10 +28,23 @@ def read_table(path):
     return rows
 
 
+def run_one(name, command, timeout):
+    log = "build/checks/%s.log" % name
+    start = time.time()
+    with open(log, "w") as handle:
+        try:
+            code = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = "timeout"
+    return code, time.time() - start, log
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--jobs", type=int, default=6)
     args = parser.parse_args()
 
     checks = read_table(MANIFEST)
@@ -40,20 +54,13 @@ def main():
         sys.exit("run_checks: known failure without a check: " + " ".join(unknown))
 
     os.makedirs("build/checks", exist_ok=True)
+    selected = [(name, command) for name, command in checks if args.only is None or name in args.only]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_one, name, command, args.timeout) for name, command in selected]
+        results = [future.result() for future in futures]
+
     passed, failed, expected, surprises = [], [], [], []
-    for name, command in checks:
-        if args.only is not None and name not in args.only:
-            continue
-        log = "build/checks/%s.log" % name
-        start = time.time()
-        with open(log, "w") as handle:
-            try:
-                result = subprocess.run(command, shell=True, stdout=handle,
-                                        stderr=subprocess.STDOUT, timeout=args.timeout)
-                code = result.returncode
-            except subprocess.TimeoutExpired:
-                code = "timeout"
-        seconds = time.time() - start
+    for (name, _), (code, seconds, log) in zip(selected, results):
         ok = code == 0
         if name in known:
             state = "XPASS" if ok else "XFAIL"

@@ -44,6 +44,7 @@ module ctrl_request #(
 
     localparam [15:0] CONTROL_ADDR = 16'h0008;
 
+    (* fsm_encoding = "none" *)
     reg  [3:0]  state;
 
     // -----------------------------------------------------------------------

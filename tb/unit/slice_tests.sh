@@ -7,8 +7,8 @@ set -u
 cd "$(dirname "$0")/../.."
 
 engine=${1:-bfm}
-out=build/slice/sim
-vectors=build/slice/vectors
+out=build/slice/sim_$engine
+vectors=build/slice/vectors_$engine
 mkdir -p "$out"
 
 passed=0

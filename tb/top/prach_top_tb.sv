@@ -1,0 +1,822 @@
+// ---------------------------------------------------------------------------
+// prach_top_tb.sv : device-level testbench driven by a case plan
+// ---------------------------------------------------------------------------
+`timescale 1ps / 1ps
+
+module prach_top_tb #(
+    parameter GRADE = 8
+);
+
+    // =======================================================================
+    // Sizes
+    // =======================================================================
+    localparam MAX_RUNS     = 65536;
+    localparam MAX_BYTES    = 1 << 20;
+    localparam MAX_FRAMES   = 1024;
+    localparam MAX_PROFILES = 1 << 16;
+    localparam MAX_RX       = 4096;
+
+    localparam [9:0] COMMA_MINUS = 10'h17C;
+    localparam [9:0] COMMA_PLUS  = 10'h283;
+
+    // =======================================================================
+    // Device under test
+    // =======================================================================
+    reg         osc_50m      = 1'b0;
+    reg         link_clk_p   = 1'b0;
+    reg  [7:0]  link_data_p  = 8'd0;
+    reg         rgmii_rxc    = 1'b0;
+    reg  [3:0]  rgmii_rxd    = 4'b1101;
+    reg         rgmii_rx_ctl = 1'b0;
+    wire        rgmii_txc;
+    wire [3:0]  rgmii_txd;
+    wire        rgmii_tx_ctl;
+    wire        mdc;
+    wire        mdio;
+    wire        phy_rst_n;
+    wire        sram_clk;
+    wire [19:0] sram_addr;
+    wire [35:0] sram_dq;
+    wire        sram_ce_n;
+    wire        sram_we_n;
+    wire        sram_oe_n;
+    wire        sram_adv_n;
+    wire [3:0]  sram_bw_n;
+    wire        sram_zz;
+    wire        flash_cs_n;
+    wire        flash_mosi;
+    wire [3:0]  led;
+
+    // Board pull-up on MDIO
+    assign (weak1, weak0) mdio = 1'b1;
+
+    // the netlist is synthesized for one grade and keeps no parameter
+    prach_top #(
+`ifndef NETLIST
+        .GRADE        (GRADE)
+`endif
+    ) dut (
+        .osc_50m      (osc_50m),
+        .link_clk_p   (link_clk_p),
+        .link_data_p  (link_data_p),
+        .rgmii_rxc    (rgmii_rxc),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_txd    (rgmii_txd),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .mdc          (mdc),
+        .mdio         (mdio),
+        .phy_rst_n    (phy_rst_n),
+        .sram_clk     (sram_clk),
+        .sram_addr    (sram_addr),
+        .sram_dq      (sram_dq),
+        .sram_ce_n    (sram_ce_n),
+        .sram_we_n    (sram_we_n),
+        .sram_oe_n    (sram_oe_n),
+        .sram_adv_n   (sram_adv_n),
+        .sram_bw_n    (sram_bw_n),
+        .sram_zz      (sram_zz),
+        .flash_cs_n   (flash_cs_n),
+        .flash_mosi   (flash_mosi),
+        .flash_miso   (1'b1),
+        .led          (led)
+    );
+
+    // =======================================================================
+    // Results
+    // =======================================================================
+    string  case_name = "unnamed";
+    integer checks_passed = 0;
+    integer checks_failed = 0;
+
+    task automatic pass_check;
+        checks_passed = checks_passed + 1;
+    endtask
+
+    task automatic fail_check(input string text);
+        checks_failed = checks_failed + 1;
+        $display("FAIL %0s at %0t ns: %0s", case_name, $time / 1000, text);
+    endtask
+
+    // =======================================================================
+    // Clocks
+    // =======================================================================
+    always #10000 osc_50m = ~osc_50m;
+    always #4000  rgmii_rxc = ~rgmii_rxc;
+
+    // Device clocks must run once the PLLs have had time to lock
+    integer core_edges = 0;
+    integer txc_edges  = 0;
+
+`ifdef NETLIST
+    always @(posedge rgmii_txc) core_edges = core_edges + 1;
+`else
+    always @(posedge dut.core_clk) core_edges = core_edges + 1;
+`endif
+    always @(posedge rgmii_txc) txc_edges = txc_edges + 1;
+
+    initial begin
+        #20000000;
+        if (core_edges < 1000 || txc_edges < 1000)
+            fail_check($sformatf("clocks not running, %0d core and %0d TXC edges in 20 us",
+                                 core_edges, txc_edges));
+    end
+
+`ifdef TRACE
+    initial begin
+        $dumpfile("build/toptb/trace.vcd");
+        $dumpvars(1, dut);
+`ifndef NETLIST
+        $dumpvars(1, dut.core.store);
+        $dumpvars(1, dut.link);
+`endif
+    end
+`endif
+
+    // =======================================================================
+    // Expected data
+    // =======================================================================
+    reg  [7:0]  request_bytes [0:MAX_BYTES-1];
+    reg  [7:0]  reply_bytes   [0:MAX_BYTES-1];
+    reg  [7:0]  reply_mask    [0:MAX_BYTES-1];
+    reg  [7:0]  report_bytes  [0:MAX_BYTES-1];
+    reg  [7:0]  report_mask   [0:MAX_BYTES-1];
+    reg  [47:0] profiles      [0:MAX_PROFILES-1];
+
+    integer request_offset [0:MAX_FRAMES-1];
+    integer request_length [0:MAX_FRAMES-1];
+    integer reply_offset   [0:MAX_FRAMES-1];
+    integer reply_length   [0:MAX_FRAMES-1];
+    integer report_offset  [0:MAX_FRAMES-1];
+    integer report_length  [0:MAX_FRAMES-1];
+
+    integer replies_expected  = 0;
+    integer reports_expected  = 0;
+    integer profiles_expected = 0;
+
+    // =======================================================================
+    // Link transmitter
+    // =======================================================================
+    // Every lane plays its own run-length character file. Between files a
+    // lane sends K28.5 and starts the next file at negative disparity.
+    reg  [27:0] runs [0:8*MAX_RUNS-1];
+
+    integer     run_count  [0:7];
+    integer     run_index  [0:7];
+    integer     run_left   [0:7];
+    reg  [9:0]  run_code   [0:7];
+    reg  [7:0]  lane_pending = 8'd0;
+    reg  [7:0]  lane_playing = 8'd0;
+    reg  [7:0]  disparity    = 8'd0;
+    reg  [9:0]  lane_shift   [0:7];
+    integer     bit_position = 0;
+    integer     chars_played = 0;
+
+    real        bit_ps         = 1.0e6 / 480.0;
+    real        edge_time      = 0.0;
+    real        stop_until     = 0.0;
+    integer     link_ppm       = 0;
+    integer     marker_errors  = 0;
+
+    function automatic integer ones(input [9:0] code);
+        integer b;
+        ones = 0;
+        for (b = 0; b < 10; b = b + 1)
+            ones = ones + code[b];
+    endfunction
+
+    task automatic next_code(input integer lane, output [9:0] code);
+        reg [27:0] line;
+        if (lane_pending[lane] && !disparity[lane]) begin
+            lane_pending[lane] = 1'b0;
+            lane_playing[lane] = 1'b1;
+            run_index[lane]    = 0;
+            run_left[lane]     = 0;
+        end
+        if (lane_playing[lane] && run_left[lane] == 0) begin
+            if (run_index[lane] >= run_count[lane])
+                lane_playing[lane] = 1'b0;
+            else begin
+                line = runs[lane * MAX_RUNS + run_index[lane]];
+                run_index[lane] = run_index[lane] + 1;
+                if (line[27:26] != 2'd0 || line[25:10] == 16'd0) begin
+                    marker_errors = marker_errors + 1;
+                    lane_playing[lane] = 1'b0;
+                end else begin
+                    run_left[lane] = line[25:10];
+                    run_code[lane] = line[9:0];
+                end
+            end
+        end
+        if (lane_playing[lane]) begin
+            code = run_code[lane];
+            run_left[lane] = run_left[lane] - 1;
+            if (code == COMMA_MINUS || code == COMMA_PLUS)
+                run_code[lane] = code ^ 10'h3FF;
+            if (lane == 0)
+                chars_played = chars_played + 1;
+        end else
+            code = disparity[lane] ? COMMA_PLUS : COMMA_MINUS;
+        if (ones(code) > 5)
+            disparity[lane] = 1'b1;
+        else if (ones(code) < 5)
+            disparity[lane] = 1'b0;
+    endtask
+
+    // Data changes on bit boundaries and the forwarded clock edge sits in
+    // the middle of each bit. Edge times are kept as reals so that a
+    // frequency offset in ppm does not round away.
+    initial begin : link_transmitter
+        integer lane;
+        reg [9:0] code;
+        forever begin
+            edge_time = edge_time + bit_ps * (1.0 - link_ppm * 1.0e-6) / 2.0;
+            #(edge_time - $realtime);
+            if ($realtime >= stop_until) begin
+                for (lane = 0; lane < 8; lane = lane + 1) begin
+                    if (bit_position == 0) begin
+                        next_code(lane, code);
+                        lane_shift[lane] = code;
+                    end
+                    link_data_p[lane] = lane_shift[lane][bit_position];
+                end
+                bit_position = (bit_position == 9) ? 0 : bit_position + 1;
+            end
+            edge_time = edge_time + bit_ps * (1.0 - link_ppm * 1.0e-6) / 2.0;
+            #(edge_time - $realtime);
+            if ($realtime >= stop_until)
+                link_clk_p = ~link_clk_p;
+        end
+    end
+
+    task automatic load_segment(input string folder, input integer segment);
+        integer lane;
+        integer count;
+        integer handle;
+        integer status;
+        reg [27:0] line;
+        string  name;
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            name = $sformatf("%0s/seg%0d_lane%0d.hex", folder, segment, lane);
+            handle = $fopen(name, "r");
+            count = 0;
+            if (handle == 0)
+                fail_check({"missing lane file ", name});
+            else begin
+                while (!$feof(handle) && count < MAX_RUNS) begin
+                    status = $fscanf(handle, "%h\n", line);
+                    if (status == 1) begin
+                        runs[lane * MAX_RUNS + count] = line;
+                        count = count + 1;
+                    end else
+                        status = $fgetc(handle);
+                end
+                $fclose(handle);
+            end
+            run_count[lane] = count;
+        end
+        chars_played = 0;
+        lane_pending = 8'hFF;
+    endtask
+
+    // =======================================================================
+    // CRC-32
+    // =======================================================================
+    function automatic [31:0] crc_byte(input [31:0] state, input [7:0] data);
+        integer b;
+        crc_byte = state;
+        for (b = 0; b < 8; b = b + 1)
+            crc_byte = (crc_byte[0] ^ data[b]) ? (crc_byte >> 1) ^ 32'hEDB88320 : crc_byte >> 1;
+    endfunction
+
+    // =======================================================================
+    // PHY receive side, requests into the device
+    // =======================================================================
+    // Data is centred between RXC edges, as from a PHY with its own RX
+    // delay. The PHY reports link up, 1000 Mb/s, full duplex in band.
+    reg [3:0] idle_status = 4'b1101;
+
+    task automatic send_request(input integer index);
+        integer i;
+        reg [7:0] value;
+        for (i = 0; i < request_length[index]; i = i + 1) begin
+            value = request_bytes[request_offset[index] + i];
+            @(negedge rgmii_rxc);
+            #2000;
+            rgmii_rxd    = value[3:0];
+            rgmii_rx_ctl = 1'b1;
+            @(posedge rgmii_rxc);
+            #2000;
+            rgmii_rxd    = value[7:4];
+        end
+        @(negedge rgmii_rxc);
+        #2000;
+        rgmii_rxd    = idle_status;
+        rgmii_rx_ctl = 1'b0;
+        repeat (12) @(posedge rgmii_rxc);
+    endtask
+
+    // =======================================================================
+    // Latency probes
+    // =======================================================================
+    // Completion and release of each occasion in the store, and the start
+    // of each frame on the pins, for the full-size run
+    localparam MAX_MARKS = 256;
+
+    real    occasion_done  [0:MAX_MARKS-1];
+    real    occasion_taken [0:MAX_MARKS-1];
+    real    occasion_freed [0:MAX_MARKS-1];
+    real    report_time    [0:MAX_MARKS-1];
+    integer completions   = 0;
+    integer takes         = 0;
+    integer releases      = 0;
+    integer report_times  = 0;
+    integer latency_marks = 0;
+
+`ifndef NETLIST
+    always @(posedge dut.core.occ_valid)
+        if (completions < MAX_MARKS) begin
+            occasion_done[completions] = $realtime;
+            completions = completions + 1;
+        end
+
+    // root starts on slice 0, to split processing time into roots
+    real    root_start [0:MAX_MARKS-1];
+    integer root_starts = 0;
+
+    always @(posedge dut.core_clk)
+        if (dut.core.slice_start[0] && root_starts < MAX_MARKS) begin
+            root_start[root_starts] = $realtime;
+            root_starts = root_starts + 1;
+        end
+
+    // product ends of the first jobs on slice 0, for the job period
+    integer job_inputs = 0;
+
+    always @(posedge dut.core_clk)
+        if (dut.core.slice[0].engine_slice.engine.in_valid &&
+            dut.core.slice[0].engine_slice.engine.in_ready &&
+            dut.core.slice[0].engine_slice.engine.in_last) begin
+            job_inputs = job_inputs + 1;
+            if (latency_marks && job_inputs <= 40)
+                $display("slice 0 job %0d products end at %0.3f us", job_inputs, $realtime / 1.0e6);
+        end
+
+    always @(posedge dut.core_clk) begin
+        if (dut.core.occ_take && takes < MAX_MARKS) begin
+            occasion_taken[takes] = $realtime;
+            takes = takes + 1;
+        end
+        if (dut.core.occ_release && releases < MAX_MARKS) begin
+            occasion_freed[releases] = $realtime;
+            releases = releases + 1;
+        end
+    end
+`endif
+
+    // =======================================================================
+    // PHY transmit side, frames out of the device
+    // =======================================================================
+    reg  [7:0]  rx_frame [0:MAX_RX-1];
+    integer     rx_length    = 0;
+    integer     rx_gap       = 1000;
+    reg         rx_error     = 1'b0;
+    reg  [3:0]  rise_nibble  = 4'd0;
+    reg         rise_ctl     = 1'b0;
+    reg         tx_active    = 1'b0;
+    integer     replies_seen = 0;
+    integer     reports_seen = 0;
+    integer     frames_seen  = 0;
+    real        frame_time   = 0.0;
+
+    always @(posedge rgmii_txc) begin
+        rise_nibble <= rgmii_txd;
+        rise_ctl    <= rgmii_tx_ctl;
+    end
+
+    always @(negedge rgmii_txc) begin
+        if (rise_ctl) begin
+            if (!tx_active) begin
+                if (frames_seen > 0 && rx_gap < 12)
+                    fail_check($sformatf("interframe gap of %0d byte times", rx_gap));
+                rx_length  = 0;
+                rx_error   = 1'b0;
+                frame_time = $realtime;
+            end
+            tx_active = 1'b1;
+            if (rx_length < MAX_RX)
+                rx_frame[rx_length] = {rgmii_txd, rise_nibble};
+            rx_length = rx_length + 1;
+            if (rise_ctl ^ rgmii_tx_ctl)
+                rx_error = 1'b1;
+        end else begin
+            if (tx_active) begin
+                tx_active = 1'b0;
+                frames_seen = frames_seen + 1;
+                rx_gap = 0;
+                frame_received();
+            end
+            rx_gap = rx_gap + 1;
+        end
+    end
+
+    task automatic frame_received;
+        integer i;
+        reg [31:0] crc;
+        reg [7:0]  kind;
+        integer    good;
+        good = 1;
+        if (rx_error) begin
+            fail_check("TX_ER asserted in a frame");
+            good = 0;
+        end
+        for (i = 0; i < 8; i = i + 1)
+            if (rx_frame[i] != ((i == 7) ? 8'hD5 : 8'h55))
+                good = 0;
+        if (!good) begin
+            fail_check("bad preamble or SFD");
+            return;
+        end
+        if (rx_length < 72) begin
+            fail_check($sformatf("frame of %0d bytes after the SFD", rx_length - 8));
+            return;
+        end
+        crc = 32'hFFFFFFFF;
+        for (i = 8; i < rx_length - 4; i = i + 1)
+            crc = crc_byte(crc, rx_frame[i]);
+        crc = ~crc;
+        if (crc != {rx_frame[rx_length-1], rx_frame[rx_length-2], rx_frame[rx_length-3],
+                    rx_frame[rx_length-4]}) begin
+            fail_check("bad FCS");
+            return;
+        end
+        kind = rx_frame[22];
+        if (kind == 8'h11)
+            check_reply();
+        else if (kind == 8'h01 || kind == 8'h02)
+            check_report();
+        else
+            fail_check($sformatf("frame with message type %02x", kind));
+    endtask
+
+    task automatic check_reply;
+        integer i;
+        integer first;
+        integer index;
+        index = replies_seen;
+        replies_seen = replies_seen + 1;
+        if (index >= replies_expected) begin
+            fail_check($sformatf("unexpected reply %0d", index));
+            return;
+        end
+        first = -1;
+        if (rx_length != reply_length[index])
+            first = rx_length < reply_length[index] ? rx_length : reply_length[index];
+        for (i = 0; i < rx_length && i < reply_length[index]; i = i + 1)
+            if (first < 0 && ((rx_frame[i] ^ reply_bytes[reply_offset[index] + i])
+                              & reply_mask[reply_offset[index] + i]) != 8'd0)
+                first = i;
+        if (first < 0) begin
+            pass_check();
+            $display("reply %0d at %0t ns", index, $time / 1000);
+        end else
+            fail_check($sformatf("reply %0d differs at byte %0d (%0d bytes, %0d expected), got %02x expected %02x",
+                                 index, first, rx_length, reply_length[index], rx_frame[first],
+                                 reply_bytes[reply_offset[index] + first]));
+    endtask
+
+    task automatic check_report;
+        integer i;
+        integer first;
+        integer index;
+        index = reports_seen;
+        reports_seen = reports_seen + 1;
+        if (report_times < MAX_MARKS) begin
+            report_time[report_times] = frame_time;
+            report_times = report_times + 1;
+        end
+        if (index >= reports_expected) begin
+            fail_check($sformatf("unexpected report %0d, type %02x sequence %0d reason %0d",
+                                 index, rx_frame[22], {rx_frame[24], rx_frame[25]}, rx_frame[29]));
+            return;
+        end
+        first = -1;
+        if (rx_length != report_length[index])
+            first = rx_length < report_length[index] ? rx_length : report_length[index];
+        for (i = 0; i < rx_length && i < report_length[index]; i = i + 1)
+            if (first < 0 && ((rx_frame[i] ^ report_bytes[report_offset[index] + i])
+                              & report_mask[report_offset[index] + i]) != 8'd0)
+                first = i;
+        if (first < 0) begin
+            pass_check();
+            $display("report %0d at %0t ns: type %02x sequence %0d reason %0d entries %0d",
+                     index, $time / 1000, rx_frame[22], {rx_frame[24], rx_frame[25]}, rx_frame[29],
+                     rx_frame[35]);
+        end else
+            fail_check($sformatf("report %0d differs at byte %0d (%0d bytes, %0d expected), got type %02x sequence %0d reason %0d, byte %02x expected %02x",
+                                 index, first, rx_length, report_length[index], rx_frame[22],
+                                 {rx_frame[24], rx_frame[25]}, rx_frame[29], rx_frame[first],
+                                 report_bytes[report_offset[index] + first]));
+    endtask
+
+    // =======================================================================
+    // Summed profiles
+    // =======================================================================
+    integer profiles_seen  = 0;
+    integer profile_errors = 0;
+    real    last_profile_time = 0.0;
+
+`ifndef NETLIST
+    always @(posedge dut.core_clk) begin
+        if (dut.core.profile_valid) begin
+            if (profiles_seen >= profiles_expected)
+                profile_errors = profile_errors + 1;
+            else if (dut.core.profile_index != profiles_seen % 192 ||
+                     dut.core.profile_data != profiles[profiles_seen]) begin
+                if (profile_errors < 8)
+                    $display("FAIL %0s: profile sample %0d (root %0d n %0d): index %0d data %012x expected %012x",
+                             case_name, profiles_seen, profiles_seen / 192, profiles_seen % 192,
+                             dut.core.profile_index, dut.core.profile_data, profiles[profiles_seen]);
+                profile_errors = profile_errors + 1;
+            end
+            profiles_seen = profiles_seen + 1;
+            last_profile_time = $realtime;
+        end
+    end
+`endif
+
+    // =======================================================================
+    // Plan interpreter
+    // =======================================================================
+    task automatic load_bytes(input string name, ref reg [7:0] memory [0:MAX_BYTES-1]);
+        integer handle;
+        integer count;
+        integer status;
+        reg [7:0] value;
+        handle = $fopen(name, "r");
+        count = 0;
+        if (handle == 0) begin
+            fail_check({"missing file ", name});
+            return;
+        end
+        while (!$feof(handle) && count < MAX_BYTES) begin
+            status = $fscanf(handle, "%h\n", value);
+            if (status == 1) begin
+                memory[count] = value;
+                count = count + 1;
+            end else
+                status = $fgetc(handle);
+        end
+        $fclose(handle);
+    endtask
+
+    task automatic load_profiles(input string name);
+        integer handle;
+        integer status;
+        reg [47:0] value;
+        handle = $fopen(name, "r");
+        profiles_expected = 0;
+        if (handle == 0) begin
+            fail_check({"missing file ", name});
+            return;
+        end
+        while (!$feof(handle) && profiles_expected < MAX_PROFILES) begin
+            status = $fscanf(handle, "%h\n", value);
+            if (status == 1) begin
+                profiles[profiles_expected] = value;
+                profiles_expected = profiles_expected + 1;
+            end else
+                status = $fgetc(handle);
+        end
+        $fclose(handle);
+    endtask
+
+    integer aborted = 0;
+
+    task automatic timed_out(input string what);
+        fail_check({"time-out waiting for ", what});
+        aborted = 1;
+    endtask
+
+    initial begin : plan_interpreter
+        string  plan_name;
+        string  folder;
+        string  command;
+        string  text;
+        integer plan;
+        integer status;
+        integer a;
+        integer b;
+        integer c;
+        integer i;
+        real    deadline;
+        real    start_time;
+
+        if (!$value$plusargs("plan=%s", plan_name)) begin
+            $display("FAIL no +plan given");
+            $display("0 passed, 1 failed");
+            $fatal(1);
+        end
+        plan = $fopen(plan_name, "r");
+        if (plan == 0) begin
+            $display("FAIL plan %0s cannot be opened", plan_name);
+            $display("0 passed, 1 failed");
+            $fatal(1);
+        end
+        if (!$value$plusargs("case=%s", case_name))
+            case_name = plan_name;
+        start_time = $realtime;
+
+        while (!aborted && $fscanf(plan, "%s", command) == 1) begin
+            case (command)
+                "folder": status = $fscanf(plan, "%s", folder);
+                "requests": begin
+                    status = $fscanf(plan, "%s", text);
+                    load_bytes(text, request_bytes);
+                end
+                "replies": begin
+                    status = $fscanf(plan, "%s", text);
+                    load_bytes(text, reply_bytes);
+                    status = $fscanf(plan, "%s", text);
+                    load_bytes(text, reply_mask);
+                end
+                "reports": begin
+                    status = $fscanf(plan, "%s", text);
+                    load_bytes(text, report_bytes);
+                    status = $fscanf(plan, "%s", text);
+                    load_bytes(text, report_mask);
+                end
+                // the netlist keeps no profile stream to probe
+                "profiles": begin
+                    status = $fscanf(plan, "%s", text);
+`ifndef NETLIST
+                    load_profiles(text);
+`endif
+                end
+                "request_frame": begin
+                    status = $fscanf(plan, "%d %d %d", a, b, c);
+                    request_offset[a] = b;
+                    request_length[a] = c;
+                end
+                "reply_frame": begin
+                    status = $fscanf(plan, "%d %d %d", a, b, c);
+                    reply_offset[a] = b;
+                    reply_length[a] = c;
+                    replies_expected = a + 1;
+                end
+                "report_frame": begin
+                    status = $fscanf(plan, "%d %d %d", a, b, c);
+                    report_offset[a] = b;
+                    report_length[a] = c;
+                    reports_expected = a + 1;
+                end
+                "latency": latency_marks = 1;
+                "ppm": begin
+                    status = $fscanf(plan, "%d", a);
+                    link_ppm = a;
+                end
+                "wait_us": begin
+                    status = $fscanf(plan, "%d", a);
+                    #(a * 1000000.0);
+                end
+                "wait_aligned": begin
+                    status = $fscanf(plan, "%d", a);
+                    deadline = $realtime + a * 1000000.0;
+                    while (led[0] !== 1'b1 && $realtime < deadline)
+                        #100000;
+                    if (led[0] !== 1'b1)
+                        timed_out("lane alignment");
+                    else
+                        $display("aligned at %0t ns", $time / 1000);
+                end
+                "request": begin
+                    status = $fscanf(plan, "%d", a);
+                    send_request(a);
+                end
+                "wait_replies": begin
+                    status = $fscanf(plan, "%d %d", a, b);
+                    deadline = $realtime + b * 1000000.0;
+                    while (replies_seen < a && $realtime < deadline)
+                        #100000;
+                    if (replies_seen < a)
+                        timed_out($sformatf("reply %0d", a - 1));
+                end
+                "wait_reports": begin
+                    status = $fscanf(plan, "%d %d", a, b);
+                    deadline = $realtime + b * 1000000.0;
+                    while (reports_seen < a && $realtime < deadline)
+                        #100000;
+                    if (reports_seen < a)
+                        timed_out($sformatf("report %0d", a - 1));
+                end
+                "segment": begin
+                    status = $fscanf(plan, "%d", a);
+                    load_segment(folder, a);
+                    $display("segment %0d starts at %0t ns", a, $time / 1000);
+                end
+                // in-band status: link up at 1000 Mb/s full duplex, or link down
+                "phy_link": begin
+                    status = $fscanf(plan, "%d", a);
+                    idle_status = a ? 4'b1101 : 4'b0000;
+                    if (!rgmii_rx_ctl)
+                        rgmii_rxd = idle_status;
+                end
+`ifndef NETLIST
+                "wait_profiles": begin
+                    status = $fscanf(plan, "%d %d", a, b);
+                    deadline = $realtime + b * 1000000.0;
+                    while (profiles_seen < a && $realtime < deadline)
+                        #100000;
+                    if (profiles_seen < a)
+                        timed_out($sformatf("profile sample %0d", a - 1));
+                end
+`endif
+                "wait_chars": begin
+                    status = $fscanf(plan, "%d %d", a, b);
+                    deadline = $realtime + b * 1000000.0;
+                    while (chars_played < a && $realtime < deadline)
+                        #10000;
+                    if (chars_played < a)
+                        timed_out("characters");
+                end
+                "wait_segment": begin
+                    status = $fscanf(plan, "%d", a);
+                    deadline = $realtime + a * 1000000.0;
+                    while ((lane_pending | lane_playing) != 8'd0 && $realtime < deadline)
+                        #100000;
+                    if ((lane_pending | lane_playing) != 8'd0)
+                        timed_out("end of segment");
+                    if (marker_errors != 0)
+                        fail_check("marker lines in a lane file are not supported");
+                end
+                "stop_clock": begin
+                    status = $fscanf(plan, "%d", a);
+                    stop_until = $realtime + a * 1000000.0;
+                    $display("link clock stopped at %0t ns for %0d us", $time / 1000, a);
+                    #(a * 1000000.0);
+                end
+`ifndef NETLIST
+                "wait_soft_reset": begin
+                    status = $fscanf(plan, "%d %d", a, b);
+                    deadline = $realtime + b * 1000000.0;
+                    while (dut.soft_reset[a] !== 1'b1 && $realtime < deadline)
+                        @(posedge osc_50m);
+                    while (dut.soft_reset[a] !== 1'b0 && $realtime < deadline)
+                        @(posedge osc_50m);
+                    if ($realtime >= deadline)
+                        timed_out($sformatf("soft reset %0d", a));
+                    else
+                        $display("soft reset %0d ends at %0t ns", a, $time / 1000);
+                end
+`endif
+                "finish": begin
+                    status = $fscanf(plan, "%d", a);
+                    deadline = $realtime + a * 1000000.0;
+                    while ((replies_seen < replies_expected || reports_seen < reports_expected ||
+                            profiles_seen < profiles_expected) && $realtime < deadline)
+                        #100000;
+                    #20000000;
+                end
+                default: begin
+                    fail_check({"unknown plan command ", command});
+                    aborted = 1;
+                end
+            endcase
+        end
+        $fclose(plan);
+
+        // counts
+        if (replies_seen != replies_expected)
+            fail_check($sformatf("%0d replies, %0d expected", replies_seen, replies_expected));
+        if (reports_seen != reports_expected)
+            fail_check($sformatf("%0d reports, %0d expected", reports_seen, reports_expected));
+`ifndef NETLIST
+        if (profiles_seen != profiles_expected || profile_errors != 0)
+            fail_check($sformatf("%0d profile samples, %0d expected, %0d wrong",
+                                 profiles_seen, profiles_expected, profile_errors));
+        else
+            pass_check();
+        if (latency_marks) begin
+            for (i = 0; i < completions && i < takes && i < releases; i = i + 1)
+                $display("occasion %0d: processing %0.1f us, buffer held %0.1f us",
+                         i, (occasion_freed[i] - occasion_taken[i]) / 1.0e6,
+                         (occasion_freed[i] - occasion_done[i]) / 1.0e6);
+            for (i = 1; i < root_starts; i = i + 1)
+                $display("root %0d: started %0.2f us after the previous root", i,
+                         (root_start[i] - root_start[i-1]) / 1.0e6);
+            for (i = 0; i < completions && i < report_times; i = i + 1)
+                $display("occasion %0d: last bin to report start %0.1f us",
+                         i, (report_time[i] - occasion_done[i]) / 1.0e6);
+        end
+`endif
+        $display("case %0s: %0s, %0d reports, %0d replies, %0d profile samples, %0.1f us simulated",
+                 case_name, checks_failed ? "FAIL" : "PASS", reports_seen, replies_seen,
+                 profiles_seen, ($realtime - start_time) / 1.0e6);
+        $display("%0d passed, %0d failed", checks_passed, checks_failed);
+        if (checks_failed != 0)
+            $fatal(1);
+        $finish;
+    end
+
+endmodule

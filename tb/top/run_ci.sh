@@ -1,0 +1,44 @@
+#!/bin/sh
+# ---------------------------------------------------------------------------
+# run_ci.sh : device-level CI cases, run in parallel
+# ---------------------------------------------------------------------------
+# Usage: tb/top/run_ci.sh [case ...]
+# IDFT=bfm builds with the behavioural IDFT engine, OBJ selects the build
+# folder and BUILD=no reuses an existing binary.
+cd "$(dirname "$0")/../.."
+out=build/toptb
+obj=${OBJ:-$out/obj}
+logs=$out/logs
+mkdir -p "$logs"
+
+python3 tools/top_checks/top_cases.py "$@" > "$out/cases.list" 2> "$out/cases.log" || {
+    cat "$out/cases.log"
+    echo "0 passed, 1 failed"
+    exit 1
+}
+
+if [ "${BUILD:-yes}" = yes ]; then
+    tb/top/build_tb.sh "$obj" ${VFLAGS:-} || { echo "0 passed, 1 failed"; exit 1; }
+fi
+
+start=$(date +%s)
+xargs -P 15 -I{} sh -c "timeout ${CASE_TIMEOUT:-900} $obj/prach_top_tb +plan=$out/plans/{}/plan.txt +case={} > $logs/{}.log 2>&1; echo \$? > $logs/{}.rc" < "$out/cases.list"
+end=$(date +%s)
+
+passed=0
+failed=0
+for name in $(cat "$out/cases.list"); do
+    rc=$(cat "$logs/$name.rc" 2>/dev/null || echo missing)
+    line=$(grep "^case $name: " "$logs/$name.log" | tail -n 1)
+    wall=$(grep -o "walltime [0-9.]* s" "$logs/$name.log" | tail -n 1)
+    if [ "$rc" = 0 ] && echo "$line" | grep -q ": PASS,"; then
+        passed=$((passed + 1))
+        echo "PASS $name ($wall) ${line#*PASS, }"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name (exit $rc) $(grep -m 3 '^FAIL' "$logs/$name.log" | tr '\n' ' ')"
+    fi
+done
+echo "wall time $((end - start)) s for $(wc -l < "$out/cases.list") cases"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

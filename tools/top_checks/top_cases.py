@@ -1,0 +1,568 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# top_cases.py : testbench case set for prach_top
+# ---------------------------------------------------------------------------
+import argparse
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "tools"))
+sys.path.insert(0, HERE)
+
+import gen_cases                                   # noqa: E402
+import top_plan                                    # noqa: E402
+from top_plan import (CNT_ALIGN_LOSSES, CNT_CODE_ERRORS, CNT_DISCARDED, CNT_DROPS,  # noqa: E402
+                      CNT_OCCASIONS, CNT_REQUESTS, CFG_CAPTURE_ARG, CFG_FORMAT, CFG_SEARCH,
+                      CONTROL, HOST_MAC_HI, HOST_SOURCE, ID, STATUS, VERSION, Plan, read,
+                      write)
+from prach_model import ethernet                    # noqa: E402
+from prach_model.generator import User              # noqa: E402
+
+GENERATED = ("short", "shift_sweep", "uplink_spacing", "ncs_zero", "idle_slices", "bad_crc",
+             "link_loss")
+DOMAINS = ("link", "core", "eth", "sram", "ctrl")
+OWN = os.path.join(ROOT, "build", "toptb", "cases")
+PLANS = os.path.join(ROOT, "build", "toptb", "plans")
+
+
+def new_plan(name, folder):
+    return Plan(name, os.path.relpath(folder, ROOT), os.path.join(PLANS, name))
+
+
+def generated(name, ppm=0, source=None):
+    folder = os.path.join(ROOT, "tests", "cases", "top", source or name)
+    plan = new_plan(name, folder)
+    top_plan.play_case(plan, top_plan.load_case(folder), ppm)
+    return plan
+
+
+def write_case(name, description, segments):
+    folder = os.path.join(OWN, name)
+    gen_cases.build_case(name, {"description": description, "segments": segments}, folder)
+    return folder, top_plan.load_case(folder)
+
+
+# ---------------------------------------------------------------------------
+# Soft reset of one domain while an occasion is filling
+# ---------------------------------------------------------------------------
+# Occasion 801 sends lanes 0 to 3 first and lanes 4 to 7 some 40 us later.
+# The reset request goes out while the frames of lanes 0 to 3 are on the
+# link, and a register request follows in the first cycle after the reset.
+SKEW = 2000
+AFTER_RESET = {
+    "link": [read(CNT_CODE_ERRORS, 0), read(CNT_ALIGN_LOSSES, 0), read(STATUS, 0x100, 0x1FF)],
+    "core": [read(CNT_OCCASIONS, 0), read(CNT_DROPS, 0)],
+    "eth":  [read(ID, 0x50524143), read(CNT_DISCARDED, 0)],
+    "sram": [read(ID, 0x50524143), read(VERSION, 0x00010000)],
+    "ctrl": [read(CFG_FORMAT, 0x00060C10), read(CFG_SEARCH, 0x0000080D),
+             read(HOST_MAC_HI, 0x0000FFFF)],
+}
+
+
+def soft_reset(domain):
+    name = "reset_" + domain
+    config = gen_cases.case_config(8, 1, (1, 138), c2=0x0600)
+    folder, case = write_case(name, "Soft reset of the %s domain while occasion 801 fills." % domain, [
+        gen_cases.segment(config, [
+            gen_cases.occasion(800, [User(2, 0.01)], snr_db=0.0, seed=80),
+            gen_cases.occasion(801, [User(9, 0.03)], snr_db=0.0, seed=81, gap=3000,
+                               skews=[0] * 4 + [SKEW] * 4)]),
+        gen_cases.segment(config, [gen_cases.occasion(802, [User(4, 0.02)], snr_db=0.0, seed=82)]),
+    ])
+    plan = new_plan(name, folder)
+    index = DOMAINS.index(domain)
+    reports = case["report_frames"]
+    per_root = 192 * len(config.roots)
+    profiles = case["profile_values"]
+
+    # A link reset cuts the frames of lanes 0 to 3 before their ends, and
+    # the frames of lanes 4 to 7 arrive while the lanes retrain, so 801
+    # never opens and gives no report. A core reset forgets the frames
+    # taken so far, and the frames of lanes 4 to 7 then open 801 afresh,
+    # so it times out.
+    if domain == "link":
+        plan.report(reports[0])
+        plan.report(reports[2])
+        plan.profiles = profiles[:per_root] + profiles[2 * per_root:]
+    elif domain == "core":
+        drop = ethernet.ethernet_frame(ethernet.drop_payload(801, 1, config.format_code, config.scs,
+                                                             config.streams, config.repetitions))
+        plan.report(reports[0])
+        plan.report(drop)
+        plan.report(reports[2])
+        plan.profiles = profiles[:per_root] + profiles[2 * per_root:]
+    else:
+        for frame in reports:
+            plan.report(frame)
+        plan.profiles = list(profiles)
+
+    plan.command("wait_us", 20)
+    top_plan.commit_segment(plan, case, 0)
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 0)
+    first = min(f[1] for f in case["segments"][0]["frames"] if f[3] == 801 and f[0] == 0)
+    plan.command("wait_chars", first + 20, 200)
+    plan.access([write(CONTROL, 1 << (8 + index))], wait=False)
+    plan.command("wait_soft_reset", index, 100)
+    plan.access(AFTER_RESET[domain])
+    plan.command("wait_segment", 200)
+    plan.command("wait_reports", len(plan.reports) - 1, 1500)
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 1)
+    plan.command("wait_segment", 200)
+    plan.command("wait_reports", len(plan.reports), 1000)
+
+    # counters since the last reset of their domain
+    if domain == "core":
+        top_plan.final_counters(plan, 1, 1, 0, 0, 0)
+    elif domain == "link":
+        top_plan.final_counters(plan, 2, 0, 0, 0, 0)
+    else:
+        top_plan.final_counters(plan, 3, 0, 0, 0, 0)
+    plan.command("finish", 1000)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# Register retry and malformed requests
+# ---------------------------------------------------------------------------
+def retry():
+    name = "retry"
+    config = gen_cases.case_config(4, 1, (1, 138), c2=0x0600)
+    folder, case = write_case(name, "Register retry and malformed requests around one occasion.", [
+        gen_cases.segment(config, [gen_cases.occasion(900, [User(6, 0.02)], snr_db=0.0, seed=90)])])
+    plan = new_plan(name, folder)
+    for frame in case["report_frames"]:
+        plan.report(frame)
+    plan.profiles = list(case["profile_values"])
+
+    plan.command("wait_us", 20)
+    top_plan.commit_segment(plan, case, 0)
+
+    # Two requests have executed, so the count reads 2 in the first and
+    # stays at 2 in the repeated reply, which is not executed again.
+    operations = [write(CFG_CAPTURE_ARG, 0x1234), read(CNT_REQUESTS, 2)]
+    sequence = plan.access(operations)
+    plan.access(operations, sequence=sequence)
+    plan.access([read(CFG_CAPTURE_ARG, 0x1234), read(CNT_REQUESTS, 3)])
+
+    # a bad count and an unknown opcode execute nothing
+    plan.access([], status=1)
+    plan.access([(2, CFG_CAPTURE_ARG, 0x5678, 0)], status=1)
+    plan.access([read(CFG_CAPTURE_ARG, 0x1234), read(CNT_REQUESTS, 4)])
+
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 0)
+    plan.command("wait_segment", 200)
+    plan.command("wait_reports", 1, 1000)
+    top_plan.final_counters(plan, 1, 0, 0, 0, 0)
+    plan.command("finish", 1000)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# Full-size occasions
+# ---------------------------------------------------------------------------
+# An occasion of 16 x 12 takes 291 us on the link and 410 us to process,
+# so the second one starts a slot (24,000 characters) after the first, as
+# the front end sends them. Back to back, the second report would start
+# more than a slot after its last bin and the MAC would discard it.
+OCCASION_GAP = 10000
+
+
+def full_size():
+    name = "full_size"
+    config = gen_cases.case_config(16, 12, (1, 138, 2, 137, 3, 136, 4, 135), ncs=13)
+    folder, case = write_case(name, "Two consecutive 16 x 12 occasions on eight roots at 30 kHz.", [
+        gen_cases.segment(config, [
+            gen_cases.occasion(1000, [User(3, 0.02), User(40, 0.05, -6.0)], snr_db=-10.0, seed=100),
+            gen_cases.occasion(1001, [User(17, 0.01)], snr_db=-10.0, seed=101, gap=OCCASION_GAP)])])
+    plan = new_plan(name, folder)
+    plan.command("latency")
+    top_plan.play_case(plan, case)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# Link clock loss, then a front end that numbers from 0
+# ---------------------------------------------------------------------------
+# Number 0 is older than the last closed number 701 and is accepted only
+# because the link was lost.
+def restart_zero():
+    name = "restart_zero"
+    config = gen_cases.case_config(4, 1, (1, 138), c2=0x0600)
+    folder, case = write_case(name, "Link clock stop in occasion 701, restart numbered from 0.", [
+        gen_cases.segment(config, [
+            gen_cases.occasion(700, [User(1, 0.02)], snr_db=0.0, seed=70),
+            gen_cases.occasion(701, [User(1, 0.02)], snr_db=0.0, seed=71,
+                               missing=[(0, 2), (0, 3)])], stop_us=20.0),
+        gen_cases.segment(config, [gen_cases.occasion(0, [User(8, 0.03)], snr_db=0.0, seed=72),
+                                   gen_cases.occasion(1, [], snr_db=0.0, seed=73)])])
+    plan = new_plan(name, folder)
+    top_plan.play_case(plan, case)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# Reports discarded while the PHY reports the link down
+# ---------------------------------------------------------------------------
+def link_down():
+    name = "link_down"
+    config = gen_cases.case_config(4, 1, (1, 138), c2=0x0600)
+    folder, case = write_case(name, "Occasion 1201 is reported while the Ethernet link is down.", [
+        gen_cases.segment(config, [gen_cases.occasion(1200, [User(2, 0.01)], snr_db=0.0, seed=120)]),
+        gen_cases.segment(config, [gen_cases.occasion(1201, [User(5, 0.02)], snr_db=0.0, seed=121)]),
+        gen_cases.segment(config, [gen_cases.occasion(1202, [User(7, 0.03)], snr_db=0.0, seed=122)])])
+    plan = new_plan(name, folder)
+    plan.profiles = list(case["profile_values"])
+    per_root = 192 * len(config.roots)
+
+    # the report after the discarded one carries the discarded count 1
+    reports = case["report_frames"]
+    payload = bytearray(ethernet.parse_frame(reports[2])["payload"])
+    payload[4:6] = (1).to_bytes(2, "big")
+    plan.report(reports[0])
+    plan.report(ethernet.ethernet_frame(bytes(payload)))
+
+    plan.command("wait_us", 20)
+    top_plan.commit_segment(plan, case, 0)
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 0)
+    plan.command("wait_segment", 200)
+    plan.command("wait_reports", 1, 1000)
+    plan.command("phy_link", 0)
+    plan.command("wait_us", 5)
+    plan.command("segment", 1)
+    plan.command("wait_segment", 200)
+    plan.command("wait_profiles", 2 * per_root, 1000)
+    plan.command("wait_us", 50)
+    plan.command("phy_link", 1)
+    plan.command("wait_us", 5)
+    plan.command("segment", 2)
+    plan.command("wait_segment", 200)
+    plan.command("wait_reports", 2, 1000)
+    top_plan.final_counters(plan, 3, 0, 0, 0, 0, discarded=1)
+    plan.command("finish", 1000)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# Stalled lanes, inside and beyond the slot
+# ---------------------------------------------------------------------------
+# Lanes 4 to 7 of 1500 stall for 292 us, so 1500 still completes. Those of
+# 1501 stall for 542 us, so 1501 times out and its last four frames are late.
+def stall():
+    name = "stall"
+    config = gen_cases.case_config(8, 1, (1, 138), c2=0x0600)
+    folder, case = write_case(name, "Lane stalls of 292 us and 542 us inside occasions.", [
+        gen_cases.segment(config, [
+            gen_cases.occasion(1500, [User(4, 0.01)], snr_db=0.0, seed=150,
+                               skews=[0] * 4 + [14000] * 4),
+            gen_cases.occasion(1501, [User(11, 0.02)], snr_db=0.0, seed=151,
+                               skews=[0] * 4 + [26000] * 4),
+            gen_cases.occasion(1502, [User(6, 0.03)], snr_db=0.0, seed=152)])])
+    plan = new_plan(name, folder)
+    top_plan.play_case(plan, case)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# Header that disagrees with the committed configuration
+# ---------------------------------------------------------------------------
+# Occasion 1301 is sent as 2 x 1 while 4 x 1 is committed. Its first frame
+# opens it and drops it with reason 4, and its second frame is late.
+def header():
+    name = "header"
+    committed = gen_cases.case_config(4, 1, (1, 138), c2=0x0600)
+    other = gen_cases.case_config(2, 1, (1, 138), c2=0x0600)
+    folder, case = write_case(name, "Occasion 1301 sent as 2 x 1 while 4 x 1 is committed.", [
+        gen_cases.segment(committed, [gen_cases.occasion(1300, [User(2, 0.01)], snr_db=0.0, seed=130)]),
+        gen_cases.segment(other, [gen_cases.occasion(1301, [User(3, 0.01)], snr_db=0.0, seed=131)]),
+        gen_cases.segment(committed, [gen_cases.occasion(1302, [User(5, 0.02)], snr_db=0.0, seed=132)])])
+    plan = new_plan(name, folder)
+    reports = case["report_frames"]
+    per_root = 192 * len(committed.roots)
+    plan.report(reports[0])
+    plan.report(ethernet.ethernet_frame(ethernet.drop_payload(
+        1301, 4, committed.format_code, committed.scs, committed.streams, committed.repetitions)))
+    plan.report(reports[2])
+    plan.profiles = case["profile_values"][:per_root] + case["profile_values"][2 * per_root:]
+
+    plan.command("wait_us", 20)
+    top_plan.commit_segment(plan, case, 0)
+    for k in range(3):
+        plan.command("wait_aligned", 1500)
+        plan.command("segment", k)
+        plan.command("wait_segment", 200)
+        plan.command("wait_reports", k + 1, 1000)
+    top_plan.final_counters(plan, 2, 1, 1, 0, 0)
+    plan.command("finish", 1000)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# Overrun behind a full-size occasion
+# ---------------------------------------------------------------------------
+# A 1 x 1 configuration is committed while the 16 x 12 occasion 1600 fills,
+# so 1600 keeps its own copy. Then 1601 completes and waits for a buffer
+# while 1600 is processed for about 410 us, and 1602 and 1603 find both
+# buffers held and are dropped at once with reason 5.
+def overrun():
+    name = "overrun"
+    large = gen_cases.case_config(16, 12, (1, 138, 2, 137, 3, 136, 4, 135), ncs=13)
+    small = gen_cases.case_config(1, 1, (1, 138, 2, 137, 3, 136, 4, 135), ncs=13)
+    folder, case = write_case(name, "Commit during a full-size occasion, then two overruns.", [
+        gen_cases.segment(large, [gen_cases.occasion(1600, [User(9, 0.02)], snr_db=-10.0, seed=160)]),
+        gen_cases.segment(small, [gen_cases.occasion(1601 + k, [User(20 + k, 0.01)], snr_db=0.0,
+                                                     seed=161 + k, gap=2000) for k in range(3)])])
+    plan = new_plan(name, folder)
+    reports = case["report_frames"]
+    per_root = 192 * len(large.roots)
+    plan.report(reports[0])
+    plan.report(reports[1])
+    for sequence in (1602, 1603):
+        plan.report(ethernet.ethernet_frame(ethernet.drop_payload(
+            sequence, 5, small.format_code, small.scs, small.streams, small.repetitions)))
+    plan.profiles = case["profile_values"][:2 * per_root]
+
+    plan.command("wait_us", 20)
+    top_plan.commit_segment(plan, case, 0)
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 0)
+    first_end = min(f[2] for f in case["segments"][0]["frames"])
+    plan.command("wait_chars", first_end + 200, 200)
+    top_plan.commit_segment(plan, case, 1)
+    plan.command("wait_segment", 400)
+    plan.command("segment", 1)
+    plan.command("wait_segment", 200)
+    plan.command("wait_reports", 4, 2000)
+    top_plan.final_counters(plan, 2, 2, 0, 0, 2)
+    plan.command("finish", 1000)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# Register map, address filter and MAC addresses
+# ---------------------------------------------------------------------------
+RESET_VALUES = [
+    (ID, 0x50524143), (VERSION, 0x00010000), (CFG_FORMAT, 0x00060C10),
+    (CFG_SEARCH, 0x0000080D), (0x0018, 0x00000200), (0x001C, 0x00000180),
+    (0x0020, 1), (0x0024, 138), (0x0028, 2), (0x002C, 137), (0x0030, 3), (0x0034, 136),
+    (0x0038, 4), (0x003C, 135), (HOST_MAC_HI, 0x0000FFFF), (0x0044, 0xFFFFFFFF),
+    (0x0048, 0x00000200), (0x004C, 0x00000001), (0x0050, 0), (CFG_CAPTURE_ARG, 0),
+    (CNT_OCCASIONS, 0), (CNT_DROPS, 0), (0x0108, 0), (0x010C, 0), (CNT_DISCARDED, 0),
+    (0x0114, 0), (CNT_CODE_ERRORS, 0), (CNT_ALIGN_LOSSES, 0), (0x0120, 0),
+    (0x0058, 0), (0x0200, 0), (0xFFFC, 0),
+]
+NEW_HOST = bytes([0x02, 0x00, 0x00, 0x00, 0x00, 0x99])
+NEW_BOARD = bytes([0x02, 0x00, 0x00, 0x00, 0x00, 0x02])
+
+
+def registers():
+    name = "registers"
+    config = gen_cases.case_config(4, 1, (1, 138), c2=0x0600)
+    folder, case = write_case(name, "Register map, address filter and new MAC addresses.", [
+        gen_cases.segment(config, [gen_cases.occasion(1700, [User(2, 0.01)], snr_db=0.0, seed=170)])])
+    plan = new_plan(name, folder)
+    plan.profiles = list(case["profile_values"])
+    plan.command("wait_us", 20)
+
+    # reset values, 16 operations a request
+    for first in range(0, len(RESET_VALUES), 16):
+        plan.access([read(a, v) for a, v in RESET_VALUES[first:first + 16]])
+
+    # read-only and unused addresses ignore writes, and writes return the value
+    plan.access([write(ID, 0x12345678), write(0x0058, 5), write(CNT_OCCASIONS, 7),
+                 read(ID, 0x50524143), read(0x0058, 0), read(CNT_OCCASIONS, 0),
+                 write(0x0050, 0x105), read(0x0050, 0x105), write(0x0050, 0), read(0x0050, 0),
+                 write(0x0020, 0x1FF), read(0x0020, 0xFF)])
+
+    # frames the MAC must drop: other EtherType, bad FCS, another address
+    payload = ethernet.request_payload(0x0F00, [(0, ID, 0)])
+    plan.dropped(ethernet.ethernet_frame(payload, destination=plan.board_mac, source=HOST_SOURCE,
+                                         ethertype=0x0800))
+    frame = bytearray(ethernet.ethernet_frame(payload, destination=plan.board_mac,
+                                              source=HOST_SOURCE))
+    frame[-1] ^= 0x01
+    plan.dropped(bytes(frame))
+    plan.dropped(ethernet.ethernet_frame(payload, destination=NEW_BOARD, source=HOST_SOURCE))
+
+    # broadcast is accepted
+    plan.access([read(ID, 0x50524143)], destination=bytes([0xFF] * 6))
+
+    # New addresses. The reply to the request that changes them may use
+    # either address, so its header is not compared.
+    plan.access([write(HOST_MAC_HI, 0x0200), write(0x0044, 0x00000099),
+                 write(0x0048, 0x0200), write(0x004C, 0x00000002)], wait=False)
+    reply, mask = plan.replies[-1]
+    plan.replies[-1] = (reply, bytes(8) + bytes(12) + mask[20:-4] + bytes(4))
+    plan.command("wait_replies", len(plan.replies), 200)
+    plan.host_mac, plan.board_mac = NEW_HOST, NEW_BOARD
+    plan.dropped(ethernet.ethernet_frame(payload, destination=ethernet.BOARD_MAC,
+                                         source=HOST_SOURCE))
+    plan.access([read(HOST_MAC_HI, 0x0200), read(0x0044, 0x99), read(0x0048, 0x0200),
+                 read(0x004C, 2)])
+
+    # configuration and one occasion reported to the new host address
+    operations = [write(a, v) for a, v in config.registers()] + [write(CONTROL, 1)]
+    plan.access(operations)
+    plan.command("wait_us", 5)
+    plan.access([read(STATUS, *top_plan.STATUS_SETTLED)])
+    report = ethernet.parse_frame(case["report_frames"][0])["payload"]
+    plan.report(ethernet.ethernet_frame(report, destination=NEW_HOST, source=NEW_BOARD))
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 0)
+    plan.command("wait_segment", 200)
+    plan.command("wait_reports", 1, 1000)
+    top_plan.final_counters(plan, 1, 0, 0, 0, 0)
+    plan.command("finish", 1000)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# Commit written while one is pending, and a duplicate vector
+# ---------------------------------------------------------------------------
+# One request commits a 2 x 6 format and then, while that commit is still
+# crossing to the core, the 4 x 6 format of the case. The occasion is sent
+# as 4 x 6 with a second good copy of vector 0 while it fills, so it must
+# see the second commit and ignore the copy.
+def commit_twice():
+    name = "commit_twice"
+    config = gen_cases.case_config(4, 6, (1, 138, 2), c2=0x0600)
+    first = gen_cases.case_config(2, 6, (1, 138, 2), c2=0x0600)
+    folder, case = write_case(name, "Second commit while one is pending, duplicate vector.", [
+        gen_cases.segment(config, [gen_cases.occasion(
+            1800, [User(2, 0.01), User(25, 0.04)], snr_db=0.0, seed=180,
+            skews=[0, 3000, 3000, 3000, 0, 0, 0, 0],
+            extra=[{"lane": 0, "sequence": 1800, "repetition": 0, "stream": 0, "crc_ok": True}])])])
+    plan = new_plan(name, folder)
+    for frame in case["report_frames"]:
+        plan.report(frame)
+    plan.profiles = list(case["profile_values"])
+    plan.command("wait_us", 20)
+    staged = [write(a, v) for a, v in config.registers()]
+    plan.access(staged)
+    plan.access([write(CFG_FORMAT, dict(first.registers())[CFG_FORMAT]), write(CONTROL, 1),
+                 write(CFG_FORMAT, dict(config.registers())[CFG_FORMAT]), write(CONTROL, 1)])
+    plan.command("wait_us", 5)
+    plan.access([read(STATUS, *top_plan.STATUS_SETTLED)])
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 0)
+    plan.command("wait_segment", 400)
+    plan.command("wait_reports", 1, 1000)
+    top_plan.final_counters(plan, 1, 0, 0, 0, 0)
+    plan.command("finish", 1000)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# Link clock stopped in the middle of frames
+# ---------------------------------------------------------------------------
+# The clock stops inside the second repetition of 1901, after its first
+# repetition has completed, so 1901 is dropped with reason 3. The rest of
+# its frames leave while the lanes retrain and are lost.
+def clock_stop_frame():
+    name = "clock_stop_frame"
+    config = gen_cases.case_config(8, 2, (1, 138), c2=0x0600)
+    folder, case = write_case(name, "Link clock stop in the middle of the frames of 1901.", [
+        gen_cases.segment(config, [
+            gen_cases.occasion(1900, [User(3, 0.02)], snr_db=0.0, seed=190),
+            gen_cases.occasion(1901, [User(8, 0.01)], snr_db=0.0, seed=191, gap=400)],
+            stop_us=20.0),
+        gen_cases.segment(config, [gen_cases.occasion(3, [User(12, 0.03)], snr_db=0.0, seed=192)])])
+    plan = new_plan(name, folder)
+    reports = case["report_frames"]
+    per_root = 192 * len(config.roots)
+    plan.report(reports[0])
+    plan.report(ethernet.ethernet_frame(ethernet.drop_payload(
+        1901, 3, config.format_code, config.scs, config.streams, config.repetitions)))
+    plan.report(reports[2])
+    plan.profiles = case["profile_values"][:per_root] + case["profile_values"][2 * per_root:]
+
+    plan.command("wait_us", 20)
+    top_plan.commit_segment(plan, case, 0)
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 0)
+    second = [f for f in case["segments"][0]["frames"] if f[3] == 1901 and f[4] == 1 and f[0] == 0]
+    plan.command("wait_chars", second[0][1] + 300, 300)
+    plan.command("stop_clock", 20)
+    plan.command("wait_segment", 300)
+    plan.command("wait_reports", 2, 1000)
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 1)
+    plan.command("wait_segment", 200)
+    plan.command("wait_reports", 3, 1000)
+    top_plan.final_counters(plan, 2, 1, 0, 0, 0)
+    plan.command("finish", 1000)
+    return plan
+
+
+# ---------------------------------------------------------------------------
+# One short occasion for the netlist
+# ---------------------------------------------------------------------------
+def smoke():
+    name = "smoke"
+    config = gen_cases.case_config(8, 1, (1, 138), c2=0x0400)
+    folder, case = write_case(name, "One 8 x 1 occasion on two roots.", [
+        gen_cases.segment(config, [gen_cases.occasion(1100, [User(3, 0.02)], snr_db=0.0, seed=110)])])
+    plan = new_plan(name, folder)
+    top_plan.play_case(plan, case)
+    return plan
+
+
+def build(names):
+    plans = []
+    for name in names:
+        if name in GENERATED:
+            plans.append(generated(name))
+        elif name == "short_fast":
+            plans.append(generated(name, ppm=1000, source="short"))
+        elif name == "bad_crc_slow":
+            plans.append(generated(name, ppm=-1000, source="bad_crc"))
+        elif name.startswith("reset_"):
+            plans.append(soft_reset(name[len("reset_"):]))
+        elif name == "retry":
+            plans.append(retry())
+        elif name == "full_size":
+            plans.append(full_size())
+        elif name == "clock_stop_frame":
+            plans.append(clock_stop_frame())
+        elif name == "commit_twice":
+            plans.append(commit_twice())
+        elif name == "registers":
+            plans.append(registers())
+        elif name == "stall":
+            plans.append(stall())
+        elif name == "header":
+            plans.append(header())
+        elif name == "overrun":
+            plans.append(overrun())
+        elif name == "link_down":
+            plans.append(link_down())
+        elif name == "restart_zero":
+            plans.append(restart_zero())
+        elif name == "smoke":
+            plans.append(smoke())
+        else:
+            raise SystemExit("unknown case " + name)
+    for plan in plans:
+        plan.write()
+    return plans
+
+
+CI = list(GENERATED) + ["restart_zero", "clock_stop_frame", "stall", "header", "overrun", "link_down", "short_fast",
+                        "bad_crc_slow", "retry", "registers", "commit_twice"] + ["reset_" + d for d in DOMAINS]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write testbench plans for the top cases")
+    parser.add_argument("names", nargs="*", help="case names, the CI set when none is given")
+    args = parser.parse_args()
+    for plan in build(args.names or CI):
+        print(plan.name)
+
+
+if __name__ == "__main__":
+    main()
