@@ -12,7 +12,7 @@ mkdir -p "$out"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" \
     --json "$json" --lpf constraints/prach_top.lpf \
-    --placer static --seed "$seed" \
+    --placer static --router "${ROUTER:-router1}" --seed "$seed" \
     --textcfg "$out/prach_top.config" \
     --write "$out/routed.json" \
     --report "$out/report.json" \

@@ -12,10 +12,13 @@ sources=$(grep -v '^#' rtl/sources.f | grep -v '^$' | tr '\n' ' ')
 # FSM extraction is off for every register. With it on, Yosys 0.69
 # removed most of the recoded state flops of the register-request sequencer
 # in the flattened top, which left the request path without a driver.
+# Engine slices and lane receivers keep their hierarchy, because merging
+# their identical control flops across instances gave nets that span the die.
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -DSYNTHESIS -Irtl/include -Irtl/core -Irtl/ctrl $sources
     chparam -set GRADE $grade prach_top
-    setattr -set fsm_encoding \"\\\"none\\\"\" w:*
+    setattr -set fsm_encoding \"none\" w:*
+    setattr -mod -set keep_hierarchy 1 engine_slice lane_rx
     synth_ecp5 -top prach_top -json $out/prach_top.json
     write_verilog -noattr $out/prach_top_syn.v
     tee -o $out/utilization.txt stat

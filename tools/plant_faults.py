@@ -148,7 +148,8 @@ def run(args):
         with open(log, "w") as handle:
             try:
                 code = subprocess.run(checks[row["check"]], shell=True, cwd=copy, stdout=handle,
-                                      stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+                                      stderr=subprocess.STDOUT, timeout=args.timeout,
+                                      env=dict(os.environ, CHECK_FAIL_FAST="1")).returncode
             except subprocess.TimeoutExpired:
                 code = "timeout"
         if code == "timeout" or code == 0:

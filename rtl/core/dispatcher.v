@@ -117,7 +117,21 @@ module dispatcher #(
                           (queue_valid[0] &  queue[0][ENTRY-1]) |
                           (queue_valid[1] &  queue[1][ENTRY-1]);
 
-    wire        take_now    = (state == IDLE) & occ_valid & ~(&slot_used);
+    // The vector count is taken from a register of the offered occasion, so
+    // an occasion is taken no earlier than the cycle after it is offered.
+    reg  [8:0]  offered_vectors;
+    reg         offered;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            offered <= 1'b0;
+        else
+            offered <= occ_valid & ~occ_take;
+
+    always @(posedge clk)
+        offered_vectors <= product_5x4(occ_cfg[`CFG_S], occ_cfg[`CFG_R]);
+
+    wire        take_now    = (state == IDLE) & occ_valid & offered & ~(&slot_used);
     wire        take_slot   = slot_used[0];
     wire        start_now   = (state == WAIT) & ~bank_pending[bank_toggle];
     wire        root_done   = (state == RUN) & slices_done;
@@ -214,7 +228,7 @@ module dispatcher #(
         if (take_now) begin
             slot_cfg[take_slot] <= occ_cfg;
             current_buffer      <= occ_buffer;
-            vectors             <= product_5x4(occ_cfg[`CFG_S], occ_cfg[`CFG_R]);
+            vectors             <= offered_vectors;
             begin_tag           <= occ_tag;
             begin_seq           <= occ_seq;
             begin_cfg           <= occ_cfg;
@@ -222,7 +236,7 @@ module dispatcher #(
         end
         if (take_now) begin
             split_rounds <= 5'd0;
-            split_extra  <= product_5x4(occ_cfg[`CFG_S], occ_cfg[`CFG_R]);
+            split_extra  <= offered_vectors;
         end else if (state == JOBS && split_extra >= E) begin
             split_rounds <= split_rounds + 1'b1;
             split_extra  <= split_extra - E[8:0];

@@ -16,6 +16,8 @@ report() {
     else
         echo "$name: FAILED ($(grep 'passed, ' "$log" | tail -n 1 || true))"
         status=1
+        # planted-fault runs only need the first failure
+        [ -n "${CHECK_FAIL_FAST:-}" ] && exit 1
     fi
 }
 
