@@ -13,7 +13,7 @@ The plan was checked by working concrete cases through it and by
 recomputing its rates, buffer depths, crossings, resources and pins. Every
 fault below was shown by a failing case and fixed in the plan before
 design work started. Status is ``open`` until the named test exists and
-passes.
+passes. The statuses are those of commit c9a3c86 and later.
 
 The faults of the first pass are listed below.
 
@@ -35,8 +35,10 @@ The faults of the first pass are listed below.
      - The committed set is copied into the store buffer at the first
        frame of each occasion, and every unit reads the copy of its own
        occasion (specification 5.1).
-     - Top-level case ``commit_in_flight``
-     - open
+     - Store testbench case with a commit while an occasion fills, top-
+       level cases ``overrun`` and ``commit_twice``
+     - partly covered, a commit during processing checked against the
+       model for both occasions is not yet a case
    * - R2
      - The capture trigger of n is decided with its report, about 412 us
        after its last bin. By then n+1 has overwritten 20,016 of the
@@ -47,7 +49,7 @@ The faults of the first pass are listed below.
        with the report, and recording needs two free slots, otherwise the
        report says the occasion was not captured.
      - Top-level case ``capture_replay``
-     - open
+     - open, capture is not built
    * - R3
      - The last frame of n fails its CRC and the front end then pauses for
        10 ms, so n is never closed. Or one lane loses alignment, n is
@@ -57,8 +59,10 @@ The faults of the first pass are listed below.
      - An occasion times out one slot after it opens, and the last closed
        number is kept so that late frames are discarded and counted
        (specification 5.1 and 5.2).
-     - Top-level cases ``bad_crc`` and ``lane_loss``
-     - open
+     - Top-level cases ``bad_crc``, ``stall`` and ``clock_stop_frame``,
+       store testbench cases for bad CRC then silence, late frames and
+       loss on the occasion's lane
+     - passes
    * - R4
      - The link clock stops mid-frame. Clearing the link FIFO write
        pointer makes the core read stale words, keeping it leaves a cut
@@ -69,8 +73,11 @@ The faults of the first pass are listed below.
      - The monitor divider is outside the link reset, a reset of either
        side of a crossing FIFO clears both sides, and the reply to a
        control-reset request is sent before the reset (specification 9).
-     - Top-level case ``link_loss``, ``cdc_tests.sh``, ``eth_ctrl_tb``
-     - open
+     - Top-level cases ``link_loss``, ``clock_stop_frame``,
+       ``reset_link``, ``reset_core``, ``reset_eth``, ``reset_sram``,
+       ``reset_ctrl``, ``cdc_tests.sh``, ``eth_ctrl_tb`` retry after a
+       ctrl reset
+     - passes
    * - R5
      - NCS = 13, v = 1, zero delay. The preamble peaks at sample 174.04,
        not at +Cv, so upward windows report preamble 9 with TA 8, and
@@ -80,16 +87,16 @@ The faults of the first pass are listed below.
      - Window v starts at ``cv = (139 - v NCS) mod 139``, its start rounds
        down from ``192 cv / 139``, and TA is taken from the exact origin
        (specification 4.2 and 4.4).
-     - Top-level case ``shift_sweep``
-     - open
+     - Top-level case ``shift_sweep``, model tests ``test_detection``
+     - passes
    * - R6
      - PRACH at 30 kHz with the first uplink at 15 kHz. A 1.0 us round
        trip is 6 profile samples and should give TA 2, not 4.
      - Medium
      - The uplink numerology is a configuration field and scales TA by
        ``2^(mu_UL - mu_PRACH)`` (specification 4.4).
-     - Top-level case ``uplink_spacing``
-     - open
+     - Top-level case ``uplink_spacing``, model tests ``test_detection``
+     - passes
    * - R7
      - A 2 s Ethernet renegotiation spans 4,000 occasions. The MAC buffers
        fill in about 8 ms, after which back-pressure turns every occasion
@@ -98,8 +105,8 @@ The faults of the first pass are listed below.
      - The MAC never stalls the core. A report is discarded and counted
        while the PHY link is down or when it would start past its
        deadline, and every report carries the discarded count.
-     - Top-level case ``phy_link_down``
-     - open
+     - Top-level case ``link_down``, ``eth_ctrl_tb``
+     - passes
    * - R8
      - Whole-job ping-pong buffers of 4 x 192 x 36 bits per engine in
        distributed RAM take 2,592 LUT4 sites each, and grade 7 then needs
@@ -108,9 +115,9 @@ The faults of the first pass are listed below.
      - Products enter the engine banks through short per-bank write
        queues, and outputs drain through a short FIFO. The budget counts
        4,000 LUT4 per engine with its queues.
-     - Out-of-context synthesis of ``engine_slice`` and
-       ``idft_engine_tb`` cycles per job
-     - open
+     - Out-of-context run of ``idft_engine`` (3,477 LUT4, 208 cycles per
+       job) and ``idft_engine_tb``
+     - passes
    * - R9
      - Speed-7 delays are about 16% longer than speed-8 delays, so the
        planned 110 MHz at grade 7 asks as much as 127.6 MHz at grade 8,
@@ -120,7 +127,7 @@ The faults of the first pass are listed below.
        E = 8 (specification 2.3).
      - Grade-7 release run at 100 MHz and the full-length latency run
        with E = 8
-     - open
+     - open, grade 7 is not closed
    * - R10
      - NCS = 0 is a legal setting, and ``floor(139 / NCS)`` divides by
        zero.
@@ -128,7 +135,7 @@ The faults of the first pass are listed below.
      - NCS = 0 gives one window per root over the whole profile
        (specification 4.2).
      - Top-level case ``ncs_zero``
-     - open
+     - passes
 
 2. Second Review
 ================
@@ -153,9 +160,10 @@ A second pass over the fixed plan found the faults below.
      - A candidate is dropped when a stronger candidate of the same root
        is close enough to have leaked it, by the table of specification
        4.3.
-     - Search testbench leakage cases and top-level case
-       ``strong_neighbour``
-     - open
+     - Model tests
+       ``test_single_strong_user_reports_only_its_own_preamble``, search
+       testbench leakage cases
+     - passes
    * - S2
      - After link loss the front end restarts and numbers its occasions
        from 0, which is older than the last closed number, so every
@@ -163,8 +171,9 @@ A second pass over the fixed plan found the faults below.
      - High
      - Link clock loss sets an ordering flag, and the next occasion is
        accepted whatever its number (specification 5.1 and 5.2).
-     - Top-level case ``link_loss``
-     - open
+     - Store testbench case ``ce1_restart``, top-level cases
+       ``restart_zero`` and ``link_loss``
+     - passes
    * - S3
      - In an occasion with fewer vectors than slices, the slices without
        a vector keep the partial profile of an earlier root, which the
@@ -172,8 +181,9 @@ A second pass over the fixed plan found the faults below.
      - High
      - The reducer sums only the slices that hold at least one vector
        of the occasion (specification 3.5).
-     - Top-level case ``idle_slices``
-     - open
+     - Top-level case ``idle_slices``, reducer and dispatcher testbenches
+       with a 2 x 2 occasion
+     - passes
    * - S4
      - A reset of one domain alone clears its own side of a crossing FIFO
        or toggle handshake, and the other side delivers a stale word or a
@@ -181,5 +191,6 @@ A second pass over the fixed plan found the faults below.
      - High
      - A reset of either side clears both sides of every crossing FIFO
        and handshake (specification 9.1).
-     - ``cdc_tests.sh`` and top-level case ``soft_resets``
-     - open
+     - ``cdc_tests.sh`` and top-level cases ``reset_link`` to
+       ``reset_ctrl``
+     - passes

@@ -56,3 +56,73 @@ Stages rerun when the content of their inputs changes (`tools/stage.py`).
 | `runs/` | records of runs that decided something |
 
 ## Status
+
+Figures below come from commit c9a3c86 and later, each naming its run.
+`runs/` holds the records: `pnr-grade8.md` (place and route),
+`ooc-idft-engine.md` (the engine out of context) and `model-figures.md`
+(detection and false alarms).
+
+### Met
+
+| Item | Evidence |
+|---|---|
+| Bit-exact model, stage by stage, with generator, link stimulus and expected frames | `model/`, 301 pytest cases written from the specification |
+| Detection and false-alarm figures at 16 x 12 x 8 roots and at 2 x 1 | `runs/model-figures.md`: C2 = 1.5 gives 0 false alarms in 10,000 noise occasions at 16 x 12 and 99 % detection at -21.4 dB per bin |
+| Whole detection path at full width (8 lanes, 7 slices, 192-point IDFT, 2 peak search units, report builder, MAC, register access) | RTL under `rtl/`, all unit testbenches pass |
+| RTL matches the model bit for bit at the profiles and frames | top-level testbench, 23 CI cases through the real pins |
+| Report within one slot at 30 kHz, full size | `tb/top/run_full.sh`: two 16 x 12 x 8 occasions, last bin to report 415.2 us, processing 409.7 us per occasion (grade 8 build, 125 MHz) |
+| IDFT engine budget | 208 cycles per job against 224, 3,477 LUT4 against 4,000, 12 multipliers, 172 to 175 MHz out of context against 167 |
+| Device resources at grade 8 | run 2: 47,203 LUT4 sites, 194 of 208 EBR, 132 of 156 multipliers |
+| Protocol models | `make model`: store and slot ownership (12.8 M states) and the store pipeline cycle by cycle (1.8 M states), no error |
+| Every port has its ball and I/O standard | `tools/check_constraints.py` |
+| Line coverage of the RTL by the CI cases | 97.5 % (`tb/top/run_coverage.sh`, run on the tree before commit c9a3c86) |
+| Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` |
+| Planted faults caught by CI | `tests/planted_faults.txt`, 4 of 4 |
+
+### Known issues
+
+1. Timing at grade 8 is not met. Run 2 reached 110.9 MHz on the core
+   clock (target 125) and 74.4 MHz on the link clock (target 120). Yosys
+   merged identical control flops across engine slices and across lane
+   receivers, and the shared flops spread each instance over the die. The
+   fix (hierarchy kept for those units) is in run 3, see
+   `runs/pnr-grade8.md`.
+2. Hold is not checked. nextpnr 0.11 reports no hold analysis for the
+   ECP5, and no other timer is set up for it.
+3. Grade 7 is not built or closed. The store now fits 204 EBR at E = 8, but
+   the worst-case latency at 100 MHz is about 540 us against 500 us,
+   because a peak search takes up to 6,037 cycles per root and a slice
+   starts the next root only after the previous one has drained.
+4. SRAM capture, readout and replay are not built. The SRAM pins are held
+   idle, so review finding R2 is open.
+5. The MDIO and SPI flash masters are stubs. The board MAC address is the
+   register default, not read from the flash.
+6. The two strongest peaks per window are not built.
+7. A strong user gives entries on roots it was not sent on. The ripple of
+   the cross-correlation on the 192 grid reaches about 4 times the floor,
+   so at 16 x 12 and C2 = 1.5 a user at 0 dB per bin gives such an entry in
+   every occasion. No hardware rule removes them. The host can ignore
+   entries 12 dB below the strongest of the occasion, or use C2 = 2.0
+   (`runs/model-figures.md`, Section 5).
+8. The processing time of a full occasion is 409.7 us against the sizing
+   figure of 401 us, because each slice idles about 1,057 cycles at every
+   root change.
+9. Units below their out-of-context target of 167 MHz: occasion store 153
+   to 164 MHz, engine slice 157.6 MHz on one of three seeds, peak search
+   on two of four seeds, Ethernet transmit 151 MHz.
+10. After link loss, a front end that restarts below the lost occasion's
+    number has its next occasions discarded as late until the first
+    restarted occasion closes.
+11. Store pipeline hazards found by reading, not yet fixed: the spare
+    buffer is one cycle stale after an open, and an END word on a lane
+    with no open frame is not ignored. Neither has a failing test.
+12. The external interface timing budgets (LVDS, RGMII, SRAM) are not
+    written, and the routed delay of each clock crossing is not bounded by
+    a check.
+13. The netlist smoke test is not in CI (about 25 minutes). Its last run
+    failed on the Yosys FSM fault of known issue history, see below.
+14. The ownership model checks deadlock freedom but not liveness, and its
+    sram-reset fixes are not covered by a finished run.
+
+Lane training takes about 1 ms after power-up or a link restart. The
+specification sets no limit for it.

@@ -59,3 +59,48 @@ nextpnr 0.11 reports no hold analysis for the ECP5, so hold is unchecked.
 The picture colours each engine slice on its own, the store in olive, the
 reducer, peak search, dispatcher and report builder in navy, the link in
 brown and the Ethernet and control logic in grey.
+
+## Run 2, seeds 1 to 3
+
+The netlist came from the RTL of commit c8a3942 with the store timing work
+(out of context 153 to 164 MHz) and the final IDFT engine. Three seeds ran
+side by side on a lightly loaded machine. Routing with router1 took 20 to 31
+minutes per seed. Seed 3 was stopped after 31 minutes of routing with 27,000
+arcs still overused, so only its placement estimate is known.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 (placement) |
+|---|---|---|---|---|
+| core_clk | 125.0 | 110.9 | 96.5 | 72.4 |
+| link_sclk | 120.0 | 73.4 | 74.4 | 62.5 |
+| eth_tx_clk | 125.0 | 156.0 | 142.5 | 160.6 |
+| rgmii_rxc | 125.0 | 145.7 | 160.3 | 145.8 |
+| osc_50m (ctrl) | 50.0 | 117.4 | 121.2 | 96.1 |
+| sram_domain_clk | 100.0 | 204.3 | 299.8 | 212.3 |
+
+The store no longer limits the core clock. Seed 1 ends in the dispatcher,
+where the vector count S x R was multiplied from the store's hand-over
+register in the cycle of the take (9.0 ns, 5.8 ns of it routing). Seed 2
+ends in engine slice 6, whose lane fetch logic is driven through control
+flops named after slice 0.
+
+```
+clk-to-q  0.40  0.40 Source core.slice[0].engine_slice.engine.closing_..._TRELLIS_FF_Q_1.Q
+routing   3.22  3.62 Net core.slice[0].engine_slice.engine.closing_..._Q[0] (35,83) -> (35,15)
+routing   2.76  8.53 Net core.slice[6].engine_slice.engine.accept (35,21) -> (58,54)
+setup     0.00 10.36 Source core.slice[6].engine_slice.lane.fetch_LUT4_Z_C_TRELLIS_FF_Q.DI
+```
+
+The link paths show the same pattern, with one net passing through cells
+named after lanes 7, 3 and 6. Yosys had merged control flops of identical
+instances after flattening, because every engine slice starts its jobs in
+the same cycle and every lane receiver runs the same training and gearbox
+counters. The merged flops then drive all instances from one place, and
+the placer cannot keep any instance together. In the link, 11.3 of the
+13.6 ns path is routing.
+
+The fixes for the next run are to keep the hierarchy of `engine_slice` and
+`lane_rx` through synthesis, so no flop is shared between instances, and to
+register the vector count in the dispatcher one cycle before the take.
+Router2 is tried on two of the seeds to shorten routing.
+
+![Placement of run 2, seed 1](pnr-grade8-run2.png)
