@@ -572,7 +572,14 @@ the buffer and no frame is being sent. It discards the record when the
 PHY link is down or when ``time_us - deadline``, taken as a signed 16-bit
 value, is above 0. A discarded record is read out at one byte per cycle. A
 record that a core reset cuts short is dropped by the MAC and is not
-counted as discarded.
+counted as discarded. CNT_OCCASIONS and CNT_DROPS count the reports that
+the core builds, so a report that the MAC discards is counted there and in
+CNT_DISCARDED.
+
+Occasions of the worst-case size (16 x 12 with 8 roots) must start at
+least one slot apart. Sent back to back at the full link rate, one arrives
+every 291 us while processing takes 410 us, so the second report would
+start more than a slot after its last bin and the MAC discards it.
 
 7. Internal Interfaces
 ======================
@@ -823,6 +830,12 @@ buffer and both receive slots, clears CNT_DISCARDED and cuts a frame on
 the wire. ``time_us`` in the core
 and eth_tx domains reads 0 for about three cycles after a reset of that
 domain.
+
+A core soft reset discards the filling occasion and every occasion that
+waits for or is in processing, without reports, and restarts the tags and
+the core counters at 0. Frames that continue across the reset are ignored
+up to the next frame start. Soft resets of the eth, sram and ctrl domains
+leave the occasion flow and its reports unchanged.
 
 9.2 Link Loss
 -------------
