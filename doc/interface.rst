@@ -12,7 +12,7 @@ PRACH Detector Interface Guide
 The detector is one LFE5U-85F in the CABGA381 package. The top-level module
 is ``prach_top``. Differential inputs are declared on the true pin only, and
 the complement ball is implied by the package. Ball numbers, banks and I/O
-standards are given in the pin plan of Section 6 and in
+standards are given in the pin plan of Section 7 and in
 ``constraints/prach_top.lpf``.
 
 The ports of ``prach_top`` are listed below.
@@ -425,10 +425,51 @@ bits 35:0 of the float format of Section 4.2 with the exponent limited to 4
 bits. Capture, readout and replay are not yet built, and the SRAM pins are
 held idle.
 
-6. Pin and Bank Plan
+6. Concurrent Requests
+======================
+
+Requests that can meet on one register, buffer or port are listed below
+with their outcome. Register requests are executed one at a time in the
+ctrl domain, so two register operations never meet in one cycle.
+
+==========================================  ===============================================================
+Requests that meet                          Outcome
+==========================================  ===============================================================
+Commit while an occasion is processed       The occasion keeps its own copy. The new set is copied into
+                                            the next occasion that opens after the core holds it.
+Commit while an occasion is filling         The filling occasion keeps the copy taken at its first frame.
+Write of a staged register and a commit     Operations run in request order. A commit copies the staged
+                                            values of that moment, and a later write waits for the next
+                                            commit.
+Commit while one is pending                 Applied after the pending one, with the staged values of the
+                                            last commit written.
+Two register requests back to back          Executed in arrival order. The second waits in the 2-frame
+                                            receive buffer, and a third that finds both slots held is
+                                            dropped without a reply.
+Request repeating the last sequence number  The cached reply is sent again and nothing is executed.
+Soft-reset bits among other operations      All operations run, the reply is sent, then the collected
+                                            resets are applied together.
+Counter read while it advances              The read returns a value that the counter held within the last
+                                            three ctrl cycles.
+Report and register reply ready together    The report is sent first. A frame on the wire is never cut.
+Frames of two lanes in one cycle            The link merge serves lanes round robin, so their order at the
+                                            store is free. The store decides each frame at its end word.
+Drop event and detection report ready       The report of the lower tag leaves first (Section 6 of the
+                                            specification orders them by tag).
+Readout of a slot being recorded            Capture is not built. The ownership rules of the specification
+                                            (Section 11) allow readout of kept slots only.
+Replay request during a replay              Capture is not built. The ownership rules refuse a second
+                                            replay while one is pending or running.
+Replay request during live traffic          Capture is not built. The ownership rules start a replay at
+                                            the next occasion boundary and drop live occasions with
+                                            reason 7 while it runs.
+Flash or MDIO command while busy            The flash and MDIO masters are stubs and accept no command.
+==========================================  ===============================================================
+
+7. Pin and Bank Plan
 ====================
 
-6.1 Banks
+7.1 Banks
 ---------
 
 The pins are placed by bank, and each bank's VCCIO follows from the I/O
@@ -456,7 +497,7 @@ A differential pair occupies its true ball and the complement ball of the
 same PIO site, and only the true ball is named in the LPF. The flash clock
 is the dedicated configuration clock, driven through ``USRMCLK``.
 
-6.2 Pins
+7.2 Pins
 --------
 
 The table below is generated from the pin plan in ``tools/gen_lpf.py`` by
