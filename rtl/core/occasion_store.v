@@ -456,7 +456,7 @@ module occasion_store #(
     wire        word_hdr0  = word & s3_hdr0;
     wire        word_hdr1  = word & s3_hdr1;
     wire        word_bin   = word & s3_bin_word;
-    wire        word_end   = word & s3_end;
+    wire        word_end   = word & s3_end & s3_open;
     wire        word_loss  = word & s3_loss;
     wire        frame_good = s3_good;
 

@@ -508,6 +508,21 @@ module store_tb;
         expect_totals(1, 1);
         expect_counters(0, 1, 0, 0);
 
+        // an end word on a lane with no open frame is ignored
+        start_case("end without a frame");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd52);
+        occasion(16'd30, 7, -1, 0);
+        wait_drained;
+        put(3, `LW_END_BAD, 32'd0);
+        put(3, `LW_END_OK, 32'd0);
+        wait_drained;
+        check(n_drop == 0, "stray end words drop nothing");
+        frame(3, 16'd30, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd1, 8'd3, 0, 32'd0);
+        wait_idle;
+        expect_hand(0, 16'd30, 8'd0);
+        expect_totals(1, 0);
+        expect_counters(0, 0, 0, 0);
+
         // a newer occasion arrives before completion
         start_case("newer occasion");
         set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd60);
