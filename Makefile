@@ -54,6 +54,7 @@ release:
 # Protocol model, outside CI
 # ---------------------------------------------------------------------------
 model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	sh protocol/run.sh
 
 clean:

@@ -35,6 +35,7 @@ step bitstream   sh flow/pack.sh build/pnr$grade/seed1/prach_top.config
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
+step model       make model
 step full_size   sh tb/top/run_full.sh
 step coverage    sh tb/top/run_coverage.sh
 step netlist     sh tb/top/run_netlist.sh
