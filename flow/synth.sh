@@ -23,3 +23,9 @@ yosys -q -l "$out/yosys.log" -p "
     write_verilog -noattr $out/prach_top_syn.v
     tee -o $out/utilization.txt stat
 "
+
+# A crashed ABC call is only a warning in Yosys and leaves the module unmapped
+if grep -q "ABC: execution of command.*failed" "$out/yosys.log"; then
+    echo "synth.sh: an ABC call failed, see $out/yosys.log" >&2
+    exit 1
+fi
