@@ -12,7 +12,8 @@ mkdir -p "$out"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" \
     --json "$json" --lpf constraints/prach_top.lpf \
-    --placer static --router "${ROUTER:-router1}" --seed "$seed" \
+    --placer static --router "${ROUTER:-router2}" --seed "$seed" \
+    ${FLOORPLAN:+--pre-place flow/floorplan.py} \
     --textcfg "$out/prach_top.config" \
     --write "$out/routed.json" \
     --report "$out/report.json" \

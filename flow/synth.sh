@@ -17,8 +17,9 @@ sources=$(grep -v '^#' rtl/sources.f | grep -v '^$' | tr '\n' ' ')
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -DSYNTHESIS -Irtl/include -Irtl/core -Irtl/ctrl $sources
     chparam -set GRADE $grade prach_top
+    hierarchy -top prach_top
     setattr -set fsm_encoding \"none\" w:*
-    setattr -mod -set keep_hierarchy 1 engine_slice lane_rx
+    setattr -mod -set keep_hierarchy 1 *engine_slice* *lane_rx*
     synth_ecp5 -top prach_top -json $out/prach_top.json
     write_verilog -noattr $out/prach_top_syn.v
     tee -o $out/utilization.txt stat
