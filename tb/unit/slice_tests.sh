@@ -8,8 +8,13 @@ cd "$(dirname "$0")/../.."
 
 engine=${1:-bfm}
 out=build/slice/sim_$engine
-vectors=build/slice/vectors_$engine
+vectors=build/slice/vectors
 mkdir -p "$out"
+
+# Both engine choices share the vector folder that the testbenches read,
+# so runs of the script wait for each other.
+exec 9> build/slice/run.lock
+flock 9
 
 passed=0
 failed=0
