@@ -104,3 +104,43 @@ register the vector count in the dispatcher one cycle before the take.
 Router2 is tried on two of the seeds to shorten routing.
 
 ![Placement of run 2, seed 1](pnr-grade8-run2.png)
+
+## Run 3, seeds 1 to 3
+
+The netlist came from commit 82e91c6, with the engine-slice hierarchy kept
+and the vector count registered in the dispatcher. Seed 1 ran router1 and
+seeds 2 and 3 router2. Router2 finished seed 3 in 12 minutes (696 s of
+routing). On seed 2 its overuse rose from 1,098 to 2,351 wires between
+iterations 32 and 46, and seed 1 with router1 still had 78,000 arcs to
+route after 11 minutes, so both were stopped.
+
+| Clock | Target MHz | Seed 3 |
+|---|---|---|
+| core_clk | 125.0 | 83.3 |
+| link_sclk | 120.0 | 70.8 |
+| eth_tx_clk | 125.0 | 135.8 |
+| rgmii_rxc | 125.0 | 119.2 |
+| osc_50m (ctrl) | 50.0 | 90.8 |
+| sram_domain_clk | 100.0 | 276.9 |
+
+The run was worse than run 2, and the log shows why. Yosys kept the seven
+engine slices but not the lane receivers, because `lane_rx` is
+parameterized and the attribute was set on the module before its derived
+copy was made, so the link path still passes through cells of lanes 4, 2
+and 5 (12.5 of 14.1 ns routing). The core clock now ends in the store
+control, whose decision logic was placed between rows 32 and 55, so 10.1
+of its 12.0 ns is routing.
+
+```
+clk-to-q  0.40  0.40 Source core.store.s3_lane_TRELLIS_FF_Q_2.Q
+routing   1.72  6.16 Net core.store.s3_good_..._D[1] (89,55) -> (91,33)
+routing   2.40 11.71 Net core.store.close_now (90,53) -> (90,32)
+setup     0.00 12.01 Source core.store.drop_pending_TRELLIS_FF_Q.DI
+```
+
+For run 4 the attribute is set after `hierarchy`, on every derived copy
+of `lane_rx` and `engine_slice`, and a floorplan (`flow/floorplan.py`)
+keeps the link beside bank 6 and the store control in one block. Seeds 1
+and 2 use the floorplan and seed 3 does not, with router2 on all three.
+
+![Placement of run 3, seed 3](pnr-grade8-run3.png)
