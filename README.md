@@ -57,7 +57,7 @@ Stages rerun when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-Figures below come from commit c9a3c86 and later, each naming its run.
+Figures below name the run or commit they come from.
 `runs/` holds the records: `pnr-grade8.md` (place and route),
 `ooc-idft-engine.md` (the engine out of context) and `model-figures.md`
 (detection and false alarms).
@@ -81,15 +81,18 @@ Figures below come from commit c9a3c86 and later, each naming its run.
 
 ### Known issues
 
-1. Timing at grade 8 is not met. Run 2 reached 110.9 MHz on the core
-   clock (target 125) and 74.4 MHz on the link clock (target 120). Yosys
-   merged identical control flops across engine slices and across lane
-   receivers, and the shared flops spread each instance over the die. The
-   fix (hierarchy kept for those units) is in run 3, see
+1. Timing at grade 8 is not met. The best routed result is run 2, seed 1:
+   110.9 MHz on the core clock (target 125) and 73.4 MHz on the link clock
+   (target 120). Yosys had merged identical control flops across engine
+   slices and across lane receivers, and the store control and the link
+   logic were spread over the die. Run 4 keeps the hierarchy of both units
+   and adds a floorplan for the link and the store control. Its placement
+   estimate for the link rose from 57 MHz without the floorplan to 99 and
+   109 MHz with it, but routing had not converged when this landed. See
    `runs/pnr-grade8.md`.
 2. Hold is not checked. nextpnr 0.11 reports no hold analysis for the
    ECP5, and no other timer is set up for it.
-3. Grade 7 is not built or closed. The store now fits 204 EBR at E = 8, but
+3. Grade 7 is not built or closed. The store fits 204 EBR at E = 8, but
    the worst-case latency at 100 MHz is about 540 us against 500 us,
    because a peak search takes up to 6,037 cycles per root and a slice
    starts the next root only after the previous one has drained.
@@ -113,14 +116,19 @@ Figures below come from commit c9a3c86 and later, each naming its run.
 10. After link loss, a front end that restarts below the lost occasion's
     number has its next occasions discarded as late until the first
     restarted occasion closes.
-11. Store pipeline hazards found by reading, not yet fixed: the spare
-    buffer is one cycle stale after an open, and an END word on a lane
-    with no open frame is not ignored. Neither has a failing test.
+11. The store's spare buffer is one cycle stale after an open. Found by
+    reading, with no failing test yet.
 12. The external interface timing budgets (LVDS, RGMII, SRAM) are not
     written, and the routed delay of each clock crossing is not bounded by
     a check.
-13. The netlist smoke test is not in CI (about 25 minutes). Its last run
-    failed on the Yosys FSM fault of known issue history, see below.
+13. The netlist smoke test (`tb/top/run_netlist.sh`, outside CI) fails:
+    the synthesized design never answers the first register request in
+    Verilator. The control block synthesized alone gives the correct reply
+    in Icarus with the same Yosys cell models and no reply in Verilator, so
+    the fault lies in simulating those models with Verilator rather than in
+    the netlist. That probe is not committed. The Yosys ECP5 library also
+    holds DP16KD only as a blackbox, so a whole-design netlist run needs a
+    behavioural DP16KD model, which is not written.
 14. The ownership model checks deadlock freedom but not liveness, and its
     sram-reset fixes are not covered by a finished run.
 
