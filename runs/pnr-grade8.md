@@ -144,3 +144,29 @@ keeps the link beside bank 6 and the store control in one block. Seeds 1
 and 2 use the floorplan and seed 3 does not, with router2 on all three.
 
 ![Placement of run 3, seed 3](pnr-grade8-run3.png)
+
+## Run 4, seeds 1 to 3
+
+The netlist came from commit 582c23c, with the hierarchy of every engine
+slice and lane receiver kept (the log lists all 8 lanes and 7 slices) and
+48,889 LUT4 sites in use. Seeds 1 and 2 ran with the floorplan of
+`flow/floorplan.py`, which put 10,404 cells in the link region and 4,228
+in the store-control region, and seed 3 without it, all with router2.
+The figures below are nextpnr's estimates after placement.
+
+| Clock | Target MHz | Seed 1, floorplan | Seed 2, floorplan | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 125.0 | 75.8 | 77.5 | 89.3 |
+| link_sclk | 120.0 | 109.0 | 98.9 | 57.4 |
+| eth_tx_clk | 125.0 | 139.8 | 148.9 | 150.7 |
+| rgmii_rxc | 125.0 | 128.8 | 139.8 | 123.7 |
+| osc_50m (ctrl) | 50.0 | 111.4 | 104.2 | 82.5 |
+
+The link region takes the link clock from 57 to 99 and 109 MHz, so the
+remaining link paths are local. The store-control region does not help the
+core clock, because the store's decision still drives its group memories
+all over the die. Router2 did not converge on any seed in 20 minutes, with
+6,000 to 13,000 wires still overused, against 12 minutes for run 3, seed 3,
+so the denser link region costs routing effort. The next step is to widen
+the link region, drop the store-control region, and register the store's
+drop and close decisions once more before they fan out.
