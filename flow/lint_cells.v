@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// lint_cells.v : ECP5 primitive shells for Verilator lint
+// lint_cells.v : ECP5 primitive shells, written by tools/gen_lint_cells.py
 // ---------------------------------------------------------------------------
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
