@@ -22,11 +22,13 @@ make test
 This is what CI runs (`.ci/run` installs the Python packages first). It
 lints the RTL, runs the model's pytest suite, every unit testbench and the
 top-level testbench on short occasions, synthesizes the whole design with
-Yosys and packs it with nextpnr. `tests/checks.txt` lists the checks and
-`tests/known_failures.txt` the ones that are known to fail, each with its
-reason. The runner prints one line per check and closes with
-`N passed, N failed, N skipped`, where skipped counts the listed known
-failures.
+Yosys, packs it with nextpnr and checks that four planted faults are
+caught. `tests/checks.txt` lists the checks, six at a time in parallel, and
+a check that is known to fail would be listed with its reason in
+`tests/known_failures.txt` (there is none at present). The runner prints
+one line per check and closes with `N passed, N failed, N skipped`, where
+skipped counts listed known failures. A clean clone took about 8 minutes
+here.
 
 Other targets, run outside CI:
 
@@ -35,7 +37,7 @@ Other targets, run outside CI:
 | `make synth GRADE=8` | Yosys synthesis into `build/synth8/` |
 | `make pnr GRADE=8 SEED=1` | nextpnr place and route of one seed into `build/pnr8/seed1/` |
 | `make pnr-seeds GRADE=8` | four seeds side by side |
-| `make model` | Murphi model checks of the ownership protocol (needs the Debian package rumur) |
+| `make model` | Murphi model checks of the ownership protocol, installing the Debian package rumur when missing |
 | `make release` | the full-size runs of a release |
 
 Stages rerun when the content of their inputs changes (`tools/stage.py`).
@@ -57,10 +59,11 @@ Stages rerun when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-Figures below name the run or commit they come from.
-`runs/` holds the records: `pnr-grade8.md` (place and route),
-`ooc-idft-engine.md` (the engine out of context) and `model-figures.md`
-(detection and false alarms).
+Figures below name the run or commit they come from; the simulation
+figures were taken on commit 89328fb. `runs/` holds the records:
+`pnr-grade8.md` (place and route), `ooc-idft-engine.md` and
+`ooc-engine-slice.md` (out of context) and `model-figures.md` (detection
+and false alarms).
 
 ### Met
 
@@ -70,13 +73,13 @@ Figures below name the run or commit they come from.
 | Detection and false-alarm figures at 16 x 12 x 8 roots and at 2 x 1 | `runs/model-figures.md`: C2 = 1.5 gives 0 false alarms in 10,000 noise occasions at 16 x 12 and 99 % detection at -21.4 dB per bin |
 | Whole detection path at full width (8 lanes, 7 slices, 192-point IDFT, 2 peak search units, report builder, MAC, register access) | RTL under `rtl/`, all unit testbenches pass |
 | RTL matches the model bit for bit at the profiles and frames | top-level testbench, 23 CI cases through the real pins |
-| Report within one slot at 30 kHz, full size | `tb/top/run_full.sh`: two 16 x 12 x 8 occasions, last bin to report 415.2 us, processing 409.7 us per occasion (grade 8 build, 125 MHz) |
+| Report within one slot at 30 kHz, full size | `tb/top/run_full.sh`: two 16 x 12 x 8 occasions, last bin to report 415.3 us, processing 409.7 us per occasion (grade 8 build, 125 MHz) |
 | IDFT engine budget | 208 cycles per job against 224, 3,477 LUT4 against 4,000, 12 multipliers, 172 to 175 MHz out of context against 167 |
 | Device resources at grade 8 | run 2: 47,203 LUT4 sites, 194 of 208 EBR, 132 of 156 multipliers |
 | Protocol models | `make model`: store and slot ownership (12.8 M states) and the store pipeline cycle by cycle (1.8 M states), no error |
 | Every port has its ball and I/O standard | `tools/check_constraints.py` |
-| Line coverage of the RTL by the CI cases | 97.5 % (`tb/top/run_coverage.sh`, run on the tree before commit c9a3c86) |
-| Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` |
+| Line coverage of the RTL by the CI cases | 97.6 %, 1,236 of 1,267 lines (`tb/top/run_coverage.sh`) |
+| Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh`: 33,334 samples of 48 output bits, none X or Z |
 | Planted faults caught by CI | `tests/planted_faults.txt`, 4 of 4 |
 
 ### Known issues
