@@ -268,15 +268,22 @@ Unit, out of context, speed 8           Target       Fmax, nextpnr seeds
 Correlator lane with ZC generator       167 MHz      174.9 to 178.4 MHz
 Profile accumulator                     167 MHz      179.9 to 181.4 MHz
 Reducer, E = 7                          167 MHz      278 to 290 MHz
-Engine slice with the real engine       167 MHz      159 to 163 MHz
-Occasion store                          167 MHz      178.9 MHz
+IDFT engine                             167 MHz      171.6 to 175.3 MHz
+Engine slice with the IDFT engine       167 MHz      157.6 to 169.3 MHz
+Occasion store, E = 7                   167 MHz      153.4 to 163.9 MHz
+Occasion store, E = 8                   155 MHz      142.6 to 145.3 MHz
+Dispatcher                              167 MHz      178.9 MHz
+Peak search                             167 MHz      154.5 to 171.1 MHz
+Report builder                          167 MHz      181.2 to 190.7 MHz
 Ethernet, eth_rx                        167 MHz      175.7 MHz
 Ethernet, eth_tx                        167 MHz      151 MHz
 ctrl                                    67 MHz       127 MHz
 ======================================  ===========  ====================
 
-The engine slice and eth_tx miss the grade-8 target, and the slice meets
-the 155 MHz that grade 7 needs.
+The occasion store, one of three engine-slice seeds, two of four peak
+search seeds and eth_tx miss the grade-8 target. The store at E = 8 also
+misses the 155 MHz that grade 7 needs. The engine and slice figures are
+from ``runs/ooc-idft-engine.md`` and ``runs/ooc-engine-slice.md``.
 
 3. Data Path Arithmetic
 =======================
