@@ -89,10 +89,11 @@ and false alarms).
    (target 120). Yosys had merged identical control flops across engine
    slices and across lane receivers, and the store control and the link
    logic were spread over the die. Run 4 keeps the hierarchy of both units
-   and adds a floorplan for the link and the store control. Its placement
-   estimate for the link rose from 57 MHz without the floorplan to 99 and
-   109 MHz with it, but routing had not converged when this landed. See
-   `runs/pnr-grade8.md`.
+   and adds a floorplan region for the link. Placement estimates for the
+   link rose from 57 MHz without the region to between 99 and 117.5 MHz
+   with it, but router2 had not converged on runs 4 and 5 when this
+   landed. The core clock is held by the store's decisions and their
+   fan-out to the group memories of every slice. See `runs/pnr-grade8.md`.
 2. Hold is not checked. nextpnr 0.11 reports no hold analysis for the
    ECP5, and no other timer is set up for it.
 3. Grade 7 is not built or closed. The store fits 204 EBR at E = 8, but

@@ -170,3 +170,20 @@ all over the die. Router2 did not converge on any seed in 20 minutes, with
 so the denser link region costs routing effort. The next step is to widen
 the link region, drop the store-control region, and register the store's
 drop and close decisions once more before they fan out.
+
+## Run 5, seeds 4 and 5
+
+The netlist of run 4 was placed again with only the link region, widened
+to columns 2 to 52 and rows 28 to 93 (commit aab7ded of
+`flow/floorplan.py`). After placement nextpnr estimated the link clock at
+117.5 and 84.8 MHz and the core clock at 74.7 and 69.6 MHz. Router2 came
+down to 840 overused wires on seed 4 and then rose again to 1,549 by
+iteration 58, and seed 5 stood at 1,522 after 36 iterations, so neither
+seed had routed when the work landed, after 30 minutes of routing.
+
+Across runs 2 to 5 the link region is the one change that clearly helps
+the link clock. The core clock is held by the store's decision logic and
+its fan-out to the group memories of every slice, which no region fixed,
+and the next attempt is in the RTL: one more register stage between the
+store's close and drop decisions and the logic they drive, and a write
+register per group placed beside its memory.
