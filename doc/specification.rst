@@ -1039,7 +1039,12 @@ until its last sample is written. A start in one bank never changes the
 The lane reads ``rd_addr`` from 0 up to ``139 jobs - 1`` in one linear
 count, because slot ``s`` bin ``k`` lies at ``139 s + k``. The 12-bit
 address limits ``jobs`` to 29, above the 28 needed at E = 7. The lane
-takes the buffer and the inverse at ``start``. At a change of occasion
+takes the buffer at ``start``. The slice registers ``inverse`` before the
+ZC generator uses it, because one dispatcher register drives every slice
+and the generator does carry arithmetic on it in the cycle of ``start``.
+``inverse`` must therefore hold the root's value in the cycle before
+``start`` and in the cycle of ``start``, and every slice counts a change
+between the two as a violation that the testbenches check. At a change of occasion
 the first root of the next occasion therefore reads its own buffer with
 its own inverse while the last root of the previous occasion is still in
 the engine.
@@ -1308,8 +1313,12 @@ accumulated in bank 0 and searched by unit 0. Roots that were draining or
 entering at the reset are abandoned on every slice (Section 7.5.2) and
 their occasions give no report (Section 5.2).
 
-``slice_buffer``, ``slice_inverse``, ``slice_bank`` and ``slice_jobs`` are
-valid with ``slice_start`` and held until the next start. ``red_bank``,
+``slice_buffer``, ``slice_bank`` and ``slice_jobs`` are valid with
+``slice_start`` and held until the next start. ``slice_inverse`` follows
+the root that is to start next, one cycle after it is chosen, so it holds
+the started root's value from the cycle before ``slice_start`` and changes
+in the cycle after it. The first start after a take comes two cycles after
+it at the earliest, one cycle after the inverse of root 0 appears. ``red_bank``,
 ``red_active``, ``red_root`` and ``red_tag`` are valid with ``red_start``,
 and ``red_tag`` is the tag of the root's own occasion from its bank
 record. ``begin_replay`` is valid with ``occ_begin`` and carries the
@@ -1455,7 +1464,10 @@ without that clock (Section 9.1).
 -----------------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously to its own clock through ``cdc_reset_sync``. The sources
+synchronously to its own clock through ``cdc_reset_sync``. The core reset
+leaves its synchronizer in E + 1 copies of the last stage, one for each
+engine slice and one for the rest of the core, all released on the same
+edge, so no single reset net spans the die. The sources
 are listed below. Soft resets are the CONTROL bits 12:8 of the interface
 guide, each a pulse of 16 ctrl cycles.
 

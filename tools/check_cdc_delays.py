@@ -25,7 +25,7 @@ DOMAIN_CLOCKS = {
 }
 
 FIRST_STAGE = re.compile(r"^(.*)\.sync_meta_q_TRELLIS_FF_Q(_\d+)?$")
-RESET_STAGE = re.compile(r"^(.*)\.rst_meta_chain_TRELLIS_FF_Q(_\d+)?$")
+RESET_STAGE = re.compile(r"^(.*?)\.(?:single|tree(?:\.last\[\d+\]\.stage)?)\.rst_meta_chain_TRELLIS_FF_Q(_\d+)?$")
 SPEC_ROW = re.compile(r"^(\S.*?)\s{2,}(\S+)\s+(\S+)\s+(cdc_\w+.*?)\s{2,}(\d+)\s+(none|[0-9.]+ ns)\s*$")
 
 # Register input pins and the clock pin that samples them

@@ -231,7 +231,6 @@ module dispatcher #(
                     if (start_now) begin
                         slice_start   <= {E{1'b1}};
                         slice_buffer  <= current_buffer;
-                        slice_inverse <= current_cfg[`CFG_INV_BASE + 8 * current_root +: 8];
                         slice_bank    <= bank_toggle;
                         slice_jobs    <= jobs;
                         bank_toggle   <= ~bank_toggle;
@@ -251,6 +250,13 @@ module dispatcher #(
                     end
             endcase
         end
+
+    // The inverse follows the root to be started next, so it is steady
+    // for at least one cycle before every start and the slices register
+    // it. After a take the first start comes two cycles later at the
+    // earliest.
+    always @(posedge clk)
+        slice_inverse <= current_cfg[`CFG_INV_BASE + 8 * current_root +: 8];
 
     // occasion copy and job counts
     always @(posedge clk) begin

@@ -25,6 +25,29 @@ module engine_slice #(
 );
 
     // -----------------------------------------------------------------------
+    // Root inverse
+    // -----------------------------------------------------------------------
+    // The inverse comes from one dispatcher register to every slice, and the
+    // ZC generator does carry arithmetic on it in the cycle of start. It is
+    // registered here, so it must be held from the cycle before start.
+    reg [7:0] inverse_held;
+
+    always @(posedge clk)
+        inverse_held <= inverse;
+
+`ifndef SYNTHESIS
+    integer inverse_violations;
+
+    initial inverse_violations = 0;
+
+    always @(posedge clk)
+        if (!rst && start && inverse !== inverse_held) begin
+            inverse_violations <= inverse_violations + 1;
+            $display("ERROR %m: inverse changed in the cycle of start");
+        end
+`endif
+
+    // -----------------------------------------------------------------------
     // Correlator lane
     // -----------------------------------------------------------------------
     wire        product_valid;
@@ -41,7 +64,7 @@ module engine_slice #(
         .job_start    (start),
         .buffer       (buffer),
         .job_count    (jobs),
-        .root_inverse (inverse),
+        .root_inverse (inverse_held),
         .done         (ready),
         .rd_addr      (rd_addr),
         .rd_buf       (rd_buf),

@@ -8,6 +8,7 @@ module prach_core #(
 ) (
     input  wire                   clk,
     input  wire                   rst,
+    input  wire [ENGINES-1:0]     slice_rst,
 
     input  wire                   lw_valid,
     output wire                   lw_ready,
@@ -226,7 +227,7 @@ module prach_core #(
         for (e = 0; e < ENGINES; e = e + 1) begin : slice
             engine_slice engine_slice (
                 .clk          (clk),
-                .rst          (rst),
+                .rst          (slice_rst[e]),
                 .start        (slice_start[e]),
                 .buffer       (slice_buffer),
                 .inverse      (slice_inverse),

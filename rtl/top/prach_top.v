@@ -77,13 +77,18 @@ module prach_top #(
 
     wire [4:0] soft_reset;
     wire       link_lost;
-    wire       core_rst;
-    wire       sram_rst;
+    wire               core_rst;
+    wire [ENGINES-1:0] slice_rst;
+    wire               sram_rst;
 
-    cdc_reset_sync core_reset (
+    // Each engine slice gets its own copy of the last core reset stage, so
+    // no single net crosses the die to every slice.
+    cdc_reset_sync #(
+        .COPIES  (ENGINES + 1)
+    ) core_reset (
         .clk     (core_clk),
         .rst_in  (~core_locked | soft_reset[1]),
-        .rst_out (core_rst)
+        .rst_out ({slice_rst, core_rst})
     );
 
     cdc_reset_sync sram_reset (
@@ -157,6 +162,7 @@ module prach_top #(
     ) core (
         .clk                   (core_clk),
         .rst                   (core_rst),
+        .slice_rst             (slice_rst),
         .lw_valid              (lw_valid),
         .lw_ready              (lw_ready),
         .lw_data               (lw_data),

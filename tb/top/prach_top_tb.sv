@@ -703,6 +703,27 @@ module prach_top_tb #(
     endtask
 
     // =======================================================================
+    // Slice self-checks
+    // =======================================================================
+    integer slice_violations [0:7];
+
+`ifndef NETLIST
+    genvar slice_index;
+    generate
+        for (slice_index = 0; slice_index < 8; slice_index = slice_index + 1) begin : slice_checks
+            if (slice_index < (GRADE == 7 ? 8 : 7)) begin : present
+                always @(dut.core.slice[slice_index].engine_slice.inverse_violations)
+                    slice_violations[slice_index] = dut.core.slice[slice_index].engine_slice.inverse_violations;
+            end
+        end
+    endgenerate
+`endif
+
+    initial
+        for (int i = 0; i < 8; i++)
+            slice_violations[i] = 0;
+
+    // =======================================================================
     // Summed profiles
     // =======================================================================
     integer profiles_seen  = 0;
@@ -1133,6 +1154,10 @@ module prach_top_tb #(
             fail_check($sformatf("PHY model flagged %0d MDIO frame errors", phy.frame_errors));
         if (flash.errors != 0)
             fail_check($sformatf("flash model flagged %0d errors", flash.errors));
+        for (i = 0; i < 8; i = i + 1)
+            if (slice_violations[i] != 0)
+                fail_check($sformatf("slice %0d changed its inverse in the cycle of start %0d times",
+                                     i, slice_violations[i]));
 `ifndef NETLIST
         if (profiles_seen != profiles_expected || profile_errors != 0)
             fail_check($sformatf("%0d profile samples, %0d expected, %0d wrong",

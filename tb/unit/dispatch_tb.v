@@ -342,6 +342,15 @@ module dispatch_tb;
     integer ps_watch    [0:1];
     integer pending     [0:1];
 
+    // every slice registers the inverse, so it is held from the cycle before a start
+    reg [7:0] inverse_before = 8'd0;
+
+    always @(posedge clk) begin
+        if (!rst && slice_start != 0)
+            check(slice_inverse === inverse_before, "inverse not held from the cycle before start");
+        inverse_before <= slice_inverse;
+    end
+
     always @(posedge clk) begin : monitor
         integer e, k, n, u, b, c, expected, held, vectors;
         reg all_done;

@@ -333,10 +333,14 @@ module slice_tb;
         input integer run;
         input         chain;
         begin
+            // the slice registers the inverse, so it goes out a cycle ahead
+            if (inverse !== cases[run][14:7]) begin
+                inverse = cases[run][14:7];
+                @(negedge clk);
+            end
             start_run   = run;
             start_chain = chain;
             start       = 1'b1;
-            inverse     = cases[run][14:7];
             buffer      = cases[run][6];
             bank        = cases[run][5];
             jobs        = cases[run][4:0];
@@ -398,6 +402,7 @@ module slice_tb;
         for (run = 1; run <= count; run = run + 1) begin
             if (cases[run][4:0] > cases[longest][4:0])
                 longest = run;
+            inverse = cases[run][14:7];
             began = cycle;
             while (!free_for(run) && cycle - began < 40000)
                 @(negedge clk);
@@ -440,12 +445,14 @@ module slice_tb;
         repeat (1500) @(negedge clk);
         rst = 1'b1;
         forget_roots;
+        inverse = cases[1][14:7];
         repeat (3) @(negedge clk);
         rst = 1'b0;
         launch(1, 1'b0);
         wait_quiet;
 
         check(dut.accumulator.violations == 0, "accumulator self-check fired");
+        check(dut.inverse_violations == 0, "inverse changed in the cycle of start");
         if (!real_engine)
             $display("note: the rules on 208 J + 572 and on job output spacing hold for the real engine only and were not checked");
 
