@@ -14,6 +14,7 @@ import tempfile
 
 from check_timing import FMAX_LINE, trellis_cells
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEVICES = {"lfe5u_85f": "--85k"}
 CRITICAL_HEADER = re.compile(r"^Info: Critical path report for clock '(.+)' \((\w+) -> (\w+)\):$")
 CRITICAL_TOTAL = re.compile(r"^Info:\s+setup\s+([0-9.]+)\s+([0-9.]+) Source ")
@@ -52,14 +53,12 @@ def fail(text):
     raise Failure(text)
 
 
+# nextpnr writes numbers as binary strings and marks text with a trailing space
 def param_int(value, default=0):
     if value is None:
         return default
-    value = value.strip()
-    if value and set(value) <= {"0", "1"}:
-        return int(value, 2)
     try:
-        return int(value)
+        return int(value.strip()) if value.endswith(" ") else int(value, 2)
     except ValueError:
         fail("parameter value %r is not a number" % value)
 
@@ -174,7 +173,7 @@ def route_delays(routed, settings, work):
     with tempfile.NamedTemporaryFile("w", suffix=".py", dir=work, delete=False) as script:
         script.write("OUTPUT = %r\nHEADER = %r\n%s" % (path + ".part", header, DUMP_SCRIPT))
     command = ["nextpnr-ecp5", device, "--package", settings["arch.package"].strip(),
-               "--speed", str(param_int(settings["arch.speed"])), "--json", routed, "--run", script.name]
+               "--speed", settings["arch.speed"].strip(), "--json", routed, "--run", script.name]
     print("route delays: %s" % " ".join(command), file=sys.stderr)
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -707,7 +706,7 @@ def main():
     parser.add_argument("--depth", type=int, default=4, help="name parts in the hierarchy grouping")
     parser.add_argument("--path", help="print the full path to this endpoint (cell or cell.port)")
     parser.add_argument("--trellis", default=None, help="Trellis share folder, found from ecppack by default")
-    parser.add_argument("--work", default="build/path_report", help="folder for the route delays read from nextpnr")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "path_report"), help="folder for the route delays read from nextpnr")
     args = parser.parse_args()
 
     routed = os.path.join(args.run, "routed.json")
@@ -715,7 +714,9 @@ def main():
         report = read_report(os.path.join(args.run, "report.json"))
         fmax, critical = read_log(os.path.join(args.run, "nextpnr.log"))
         cells, settings = read_design(routed)
-        database = Database(param_int(settings["arch.speed"]), args.trellis)
+        if not settings["arch.speed"].strip().isdigit():
+            fail("%s: speed grade setting %r not understood" % (routed, settings["arch.speed"]))
+        database = Database(int(settings["arch.speed"]), args.trellis)
         delays = route_delays(routed, settings, args.work)
         drivers, users = read_delays(delays, cells)
         timing = Timing(cells, drivers, users, database)
