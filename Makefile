@@ -38,7 +38,7 @@ pack-check: synth
 	    --lpf constraints/prach_top.lpf --pack-only --log $(SYNTH)/pack.log
 
 pnr: synth
-	$(STAGE) $(PNR)/seed$(SEED)/stamp -i $(SYNTH)/prach_top.json constraints/prach_top.lpf flow/pnr.sh \
+	$(STAGE) $(PNR)/seed$(SEED)/stamp -i $(SYNTH)/prach_top.json constraints/prach_top.lpf flow/pnr.sh flow/floorplan.py \
 	    -o $(PNR)/seed$(SEED)/prach_top.config -- env GRADE=$(GRADE) SEED=$(SEED) sh flow/pnr.sh
 
 pnr-seeds: synth
