@@ -12,13 +12,13 @@ mkdir -p "$out"
 pnr_status=0
 
 # The floorplan of flow/floorplan.py is on unless FLOORPLAN=0, and
-# PNR_OPTIONS adds nextpnr options for trial runs.
+# PLACER, ROUTER and PNR_OPTIONS change nextpnr settings for trial runs.
 floorplan=
 [ "${FLOORPLAN:-1}" = 0 ] || floorplan="--pre-place flow/floorplan.py"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" \
     --json "$json" --lpf constraints/prach_top.lpf \
-    --placer static --router "${ROUTER:-router2}" --seed "$seed" \
+    --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
     $floorplan ${PNR_OPTIONS:-} \
     --textcfg "$out/prach_top.config" \
     --write "$out/routed.json" \

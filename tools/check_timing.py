@@ -98,6 +98,9 @@ LOG_LINES = [
 
 def read_log(path, problems):
     log = {"fmax": {}, "lpf": {}, "derived": {}, "no_paths": set(), "hold": 0, "finished": False}
+    if not os.path.isfile(path):
+        problems.add("%s: no nextpnr log, the run did not start" % path)
+        return log
     for number, line in enumerate(open(path, errors="replace"), 1):
         line = line.rstrip("\n")
         where = "%s:%d" % (path, number)
@@ -324,7 +327,8 @@ def main():
     if report is not None:
         check_clocks(report, log, lpf, problems)
 
-    print("hold: nextpnr reports %d hold violations" % log["hold"])
+    if log["finished"]:
+        print("hold: nextpnr reports %d hold violations" % log["hold"])
     if log["hold"]:
         problems.add("nextpnr reports %d hold violations" % log["hold"])
     cells = read_routed(args.routed, problems)
