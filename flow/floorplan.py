@@ -70,16 +70,39 @@ if engines not in (7, 8) or slices != set(range(engines)):
     raise RuntimeError("floorplan: expected 7 or 8 engine slices, found %s" % sorted(slices))
 
 # ---------------------------------------------------------------------------
+# Hard blocks of each slice
+# ---------------------------------------------------------------------------
+# Only the block RAMs and multipliers of slice e and store group e go to
+# region e, so slice 7 of the E = 8 build lands in the kept region. Slice
+# logic is not constrained. The static placer spreads cells without regard
+# to regions and moves them into their regions only when it legalises, so
+# fenced slice logic was pulled far from its solved positions and the
+# refinement that follows ran for more than an hour. The logic follows its
+# block RAMs and multipliers instead.
+names = ["slice%d" % index for index in range(len(REGIONS))]
+blocks = {}
+for name, cell in ctx.cells:
+    kind = str(cell.type)
+    match = re.match(r"core\.(?:slice|store\.group)\[(\d+)\]\.", name)
+    if match and kind in HARD:
+        blocks.setdefault((int(match.group(1)), kind), []).append(name)
+
+# ---------------------------------------------------------------------------
 # Region bels
 # ---------------------------------------------------------------------------
-names = ["slice%d" % index for index in range(len(REGIONS))]
-for name in names + ["link", "link_fifo"]:
+# Every block RAM and multiplier of the design is held in a region. The
+# refinement swaps a cell with the occupant of the bel it tries and checks
+# the region of the moving cell only, so a free block could push a slice
+# block out of its region. The refinement then looks for a bel of the
+# region in a window around the displaced cell, which finds none once the
+# window has shrunk to a few tiles between multiplier or block RAM rows,
+# and it never returns. The sites a slice does not use, and the kept region
+# in the E = 7 build, form the region "other" for the remaining blocks.
+for name in names + ["link", "link_fifo", "other"]:
     ctx.createRectangularRegion(name, 0, 0, -1, -1)
 
 capacity = {}
 claimed = set()
-ebr_sites = {}
-mult_sites = {}
 
 
 def add(region, bel, kind):
@@ -91,48 +114,72 @@ def add(region, bel, kind):
         claimed.add(bel)
 
 
+hard_sites = {}
+spare = []
 for bel in ctx.getBels():
     kind = str(ctx.getBelType(bel))
     if kind not in LOGIC and kind not in HARD:
         continue
     location = ctx.getBelLocation(bel)
     x, y = location.x, location.y
-    if kind in LOGIC and in_rectangle(LINK, x, y):
-        add("link", bel, kind)
-    if kind in HARD and in_spans(LINK_FIFO, x, y):
+    if kind in LOGIC:
+        if in_rectangle(LINK, x, y):
+            add("link", bel, kind)
+        for index, (rectangle, spans) in enumerate(REGIONS):
+            if in_rectangle(rectangle, x, y):
+                add(names[index], bel, kind)
+        continue
+    if kind == "DP16KD" and in_spans(LINK_FIFO, x, y):
         add("link_fifo", bel, kind)
-    for index, (rectangle, spans) in enumerate(REGIONS):
-        if kind in LOGIC and in_rectangle(rectangle, x, y):
+        continue
+    owner = [index for index, (rectangle, spans) in enumerate(REGIONS) if in_spans(spans, x, y)]
+    if len(owner) > 1:
+        raise RuntimeError("floorplan: %s is in two regions" % bel)
+    if owner and owner[0] < engines:
+        hard_sites.setdefault((owner[0], kind), []).append((x, y, bel))
+    else:
+        spare.append((kind, bel))
+
+
+# The sites of each kind nearest the slice's main multiplier row and its
+# rectangle serve the slice, and those it leaves over go to "other".
+def site_order(index, main):
+    x0, y0, x1, y1 = REGIONS[index][0]
+    return lambda site: (abs(site[1] - main), max(x0 - site[0], 0, site[0] - x1), site[1], site[0])
+
+
+ebr_sites = {}
+for index in range(engines):
+    rows = {}
+    for x, y, bel in hard_sites.get((index, "MULT18X18D"), []):
+        rows[y] = rows.get(y, 0) + 1
+    main = max(rows, key=rows.get)
+    for kind in HARD:
+        sites = sorted(hard_sites.get((index, kind), []), key=site_order(index, main))
+        used = len(blocks.get((index, kind), []))
+        if used > len(sites):
+            raise RuntimeError("floorplan: %s needs %d %s, holds %d" % (names[index], used, kind, len(sites)))
+        for x, y, bel in sites[:used]:
             add(names[index], bel, kind)
-        elif kind == "DP16KD" and in_spans(spans, x, y):
-            add(names[index], bel, kind)
-            ebr_sites.setdefault(index, []).append((x, y, bel))
-        elif kind == "MULT18X18D" and in_spans(spans, x, y):
-            add(names[index], bel, kind)
-            rows = mult_sites.setdefault(index, {})
-            rows[y] = rows.get(y, 0) + 1
+        spare.extend((kind, bel) for x, y, bel in sites[used:])
+        if kind == "DP16KD":
+            ebr_sites[index] = sites[:used]
+for kind, bel in spare:
+    add("other", bel, kind)
 
 # ---------------------------------------------------------------------------
 # Cell constraints
 # ---------------------------------------------------------------------------
-# Only the block RAMs and multipliers of slice e and store group e go to
-# region e, so slice 7 of the E = 8 build lands in the kept region. Slice
-# logic is not constrained. The static placer spreads cells without regard
-# to regions and moves them into their regions only when it legalises, so
-# fenced slice logic was pulled far from its solved positions and the
-# refinement that follows ran for more than an hour. The logic follows its
-# block RAMs and multipliers instead.
 counts = {}
-blocks = {}
 for name, cell in ctx.cells:
     kind = str(cell.type)
     match = re.match(r"core\.(?:slice|store\.group)\[(\d+)\]\.", name)
     if match and kind in HARD:
         region = names[int(match.group(1))]
-        if kind == "DP16KD":
-            blocks.setdefault(int(match.group(1)), []).append(name)
     elif name.startswith("link.u_link_fifo.") and kind in HARD:
         region = "link_fifo"
+    elif kind in HARD:
+        region = "other"
     elif name.startswith("link.") and kind in LOGIC:
         region = "link"
     else:
@@ -140,7 +187,7 @@ for name, cell in ctx.cells:
     ctx.constrainCellToRegion(name, region)
     counts[(region, kind)] = counts.get((region, kind), 0) + 1
 
-for name in names + ["link", "link_fifo"]:
+for name in names + ["link", "link_fifo", "other"]:
     for kind in LOGIC + HARD:
         used = counts.get((name, kind), 0)
         sites = capacity.get((name, kind), 0)
@@ -165,11 +212,8 @@ def unit_order(name):
 
 anchored = 0
 for index in range(engines):
-    x0, y0, x1, y1 = REGIONS[index][0]
-    main = max(mult_sites[index], key=mult_sites[index].get)
-    sites = sorted(ebr_sites[index], key=lambda site: (
-        abs(site[1] - main), max(x0 - site[0], 0, site[0] - x1), site[1], site[0]))
-    for name, (x, y, bel) in zip(sorted(blocks[index], key=unit_order), sites):
+    names_in_order = sorted(blocks.get((index, "DP16KD"), []), key=unit_order)
+    for name, (x, y, bel) in zip(names_in_order, ebr_sites[index]):
         ctx.bindBel(bel, ctx.cells[name], STRENGTH_WEAK)
         anchored += 1
 
@@ -177,7 +221,7 @@ for index in range(engines):
 # Summary
 # ---------------------------------------------------------------------------
 print("floorplan: %d engine slices, %d block RAMs anchored" % (engines, anchored))
-for name in names + ["link", "link_fifo"]:
+for name in names + ["link", "link_fifo", "other"]:
     line = "floorplan: %-9s" % name
     for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"):
         if counts.get((name, kind)) or (kind in HARD and capacity.get((name, kind))):
