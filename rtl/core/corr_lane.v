@@ -98,16 +98,16 @@ module corr_lane #(
     // -----------------------------------------------------------------------
     // Read pipeline tags
     // -----------------------------------------------------------------------
-    reg  [5:0] valid_pipe;
-    reg  [5:0] last_pipe;
+    reg  [6:0] valid_pipe;
+    reg  [6:0] last_pipe;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            valid_pipe <= 6'd0;
-            last_pipe  <= 6'd0;
+            valid_pipe <= 7'd0;
+            last_pipe  <= 7'd0;
         end else begin
-            valid_pipe <= {valid_pipe[4:0], fetch};
-            last_pipe  <= {last_pipe[4:0], fetch && bin_last};
+            valid_pipe <= {valid_pipe[5:0], fetch};
+            last_pipe  <= {last_pipe[5:0], fetch && bin_last};
         end
     end
 
@@ -118,6 +118,7 @@ module corr_lane #(
     reg signed [15:0] bin_im;
     reg signed [15:0] coef_re;
     reg signed [15:0] coef_im;
+    reg signed [15:0] rr_bin, rr_coef, qq_bin, qq_coef, rq_bin, rq_coef, qr_bin, qr_coef;
     reg signed [31:0] prod_rr;
     reg signed [31:0] prod_qq;
     reg signed [31:0] prod_rq;
@@ -135,11 +136,26 @@ module corr_lane #(
         bin_im  <= rd_data[15:0];
         coef_re <= conj_re;
         coef_im <= conj_im;
+    end
 
-        prod_rr <= bin_re * coef_re;
-        prod_qq <= bin_im * coef_im;
-        prod_rq <= bin_re * coef_im;
-        prod_qr <= bin_im * coef_re;
+    // The bin and conjugate registers sit by the store and table memories,
+    // far from the MULT18X18D sites. Every multiplier therefore gets its own
+    // operand registers, kept apart from their twins, which placement can
+    // put next to it.
+    (* keep *) always @(posedge clk) rr_bin  <= bin_re;
+    (* keep *) always @(posedge clk) rr_coef <= coef_re;
+    (* keep *) always @(posedge clk) qq_bin  <= bin_im;
+    (* keep *) always @(posedge clk) qq_coef <= coef_im;
+    (* keep *) always @(posedge clk) rq_bin  <= bin_re;
+    (* keep *) always @(posedge clk) rq_coef <= coef_im;
+    (* keep *) always @(posedge clk) qr_bin  <= bin_im;
+    (* keep *) always @(posedge clk) qr_coef <= coef_re;
+
+    always @(posedge clk) begin
+        prod_rr <= rr_bin * rr_coef;
+        prod_qq <= qq_bin * qq_coef;
+        prod_rq <= rq_bin * rq_coef;
+        prod_qr <= qr_bin * qr_coef;
 
         sum_re  <= {prod_rr[31], prod_rr} - {prod_qq[31], prod_qq};
         sum_im  <= {prod_rq[31], prod_rq} + {prod_qr[31], prod_qr};
@@ -152,17 +168,23 @@ module corr_lane #(
     // -----------------------------------------------------------------------
     // Output queue
     // -----------------------------------------------------------------------
+    // Every product is written into the queue. A product that arrives at an
+    // empty queue also goes straight to the output register, and both
+    // pointers then step past it. This takes back the cycle that the
+    // operand registers add.
     reg  [36:0] queue [0:15];
     reg  [4:0]  write_ptr;
     reg  [4:0]  read_ptr;
 
+    wire        arriving    = valid_pipe[6];
+    wire [36:0] product     = {last_pipe[6], round_re, round_im};
     wire        queue_empty = (write_ptr == read_ptr);
-    wire        load_out    = !queue_empty && (!out_valid || out_ready);
-    wire [36:0] queue_head  = queue[read_ptr[3:0]];
+    wire        load_out    = (!queue_empty || arriving) && (!out_valid || out_ready);
+    wire [36:0] queue_head  = queue_empty ? product : queue[read_ptr[3:0]];
 
     always @(posedge clk) begin
-        if (valid_pipe[5])
-            queue[write_ptr[3:0]] <= {last_pipe[5], round_re, round_im};
+        if (arriving)
+            queue[write_ptr[3:0]] <= product;
     end
 
     always @(posedge clk or posedge rst) begin
@@ -174,7 +196,7 @@ module corr_lane #(
             out_re    <= 18'd0;
             out_im    <= 18'd0;
         end else begin
-            if (valid_pipe[5])
+            if (arriving)
                 write_ptr <= write_ptr + 5'd1;
 
             if (load_out) begin

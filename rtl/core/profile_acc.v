@@ -103,6 +103,8 @@ module profile_acc (
     reg         [7:0] take_index;
     reg signed [17:0] take_re;
     reg signed [17:0] take_im;
+    reg signed [17:0] operand_re;
+    reg signed [17:0] operand_im;
     reg        [35:0] square_re;
     reg        [35:0] square_im;
     reg        [35:0] square_sum;
@@ -121,15 +123,28 @@ module profile_acc (
         take_bank  <= current_bank;
         take_re    <= in_re;
         take_im    <= in_im;
+    end
 
-        square_re  <= take_re * take_re;
-        square_im  <= take_im * take_im;
+    // The engine output is placed by the engine, far from the MULT18X18D
+    // sites, so each multiplier gets an operand register that placement
+    // can put next to it.
+    (* keep *) always @(posedge clk) operand_re <= take_re;
+    (* keep *) always @(posedge clk) operand_im <= take_im;
+
+    always @(posedge clk) begin
+        square_re  <= operand_re * operand_re;
+        square_im  <= operand_im * operand_im;
         square_sum <= square_re + square_im;
     end
 
     // -----------------------------------------------------------------------
     // Stage tags
     // -----------------------------------------------------------------------
+    reg        operand_valid;
+    reg        operand_first;
+    reg        operand_end;
+    reg        operand_bank;
+    reg  [7:0] operand_index;
     reg        square_valid;
     reg        square_first;
     reg        square_end;
@@ -145,28 +160,34 @@ module profile_acc (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            square_valid <= 1'b0;
-            sum_valid    <= 1'b0;
-            write_valid  <= 1'b0;
+            operand_valid <= 1'b0;
+            square_valid  <= 1'b0;
+            sum_valid     <= 1'b0;
+            write_valid   <= 1'b0;
         end else begin
-            square_valid <= take_valid;
-            sum_valid    <= square_valid;
-            write_valid  <= sum_valid;
+            operand_valid <= take_valid;
+            square_valid  <= operand_valid;
+            sum_valid     <= square_valid;
+            write_valid   <= sum_valid;
         end
     end
 
     always @(posedge clk) begin
-        square_first <= take_first;
-        square_end   <= take_end;
-        square_bank  <= take_bank;
-        square_index <= take_index;
-        sum_first    <= square_first;
-        sum_end      <= square_end;
-        sum_bank     <= square_bank;
-        sum_index    <= square_index;
-        write_end    <= sum_end;
-        write_bank   <= sum_bank;
-        write_index  <= sum_index;
+        operand_first <= take_first;
+        operand_end   <= take_end;
+        operand_bank  <= take_bank;
+        operand_index <= take_index;
+        square_first  <= operand_first;
+        square_end    <= operand_end;
+        square_bank   <= operand_bank;
+        square_index  <= operand_index;
+        sum_first     <= square_first;
+        sum_end       <= square_end;
+        sum_bank      <= square_bank;
+        sum_index     <= square_index;
+        write_end     <= sum_end;
+        write_bank    <= sum_bank;
+        write_index   <= sum_index;
     end
 
     // -----------------------------------------------------------------------
@@ -183,8 +204,8 @@ module profile_acc (
     reg [47:0] bank0_held;
     reg [47:0] bank1_held;
 
-    wire [7:0] bank0_addr = bank_done[0] ? rd_addr : take_index;
-    wire [7:0] bank1_addr = bank_done[1] ? rd_addr : take_index;
+    wire [7:0] bank0_addr = bank_done[0] ? rd_addr : operand_index;
+    wire [7:0] bank1_addr = bank_done[1] ? rd_addr : operand_index;
 
     always @(posedge clk) begin
         bank0_word <= bank0[bank0_addr];

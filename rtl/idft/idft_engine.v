@@ -71,6 +71,7 @@ module idft_engine #(
     // =======================================================================
     reg        alive;
     reg  [7:0] load_position;
+    reg  [1:0] load_bank;
     reg  [2:0] load_slot;
     reg  [1:0] jobs_closed;
     wire [3:0] queue_full;
@@ -78,8 +79,11 @@ module idft_engine #(
     wire [3:0] queue_pop;
     wire [45:0] queue_head [0:3];
 
-    wire [1:0] load_bank = load_position[7:6] + load_position[5:4]
-                         + load_position[3:2] + load_position[1:0];
+    // The bank of the next position is found a product ahead, so the queue
+    // choice and in_ready start from a register.
+    wire [7:0] next_position = load_position + 8'd1;
+    wire [1:0] next_bank     = next_position[7:6] + next_position[5:4]
+                             + next_position[3:2] + next_position[1:0];
 
     // A job owns slot (job number mod 8), 48 rows in every bank. W, X, Y
     // and up to two jobs loaded ahead need only five slots. Products 132,
@@ -96,11 +100,13 @@ module idft_engine #(
         if (rst) begin
             alive         <= 1'b0;
             load_position <= 8'd0;
+            load_bank     <= 2'd0;
             load_slot     <= 3'd0;
         end else begin
             alive <= 1'b1;
             if (accept) begin
-                load_position <= in_last ? 8'd0 : load_position + 8'd1;
+                load_position <= in_last ? 8'd0 : next_position;
+                load_bank     <= in_last ? 2'd0 : next_bank;
                 if (in_last)
                     load_slot <= load_slot + 3'd1;
             end
@@ -337,26 +343,24 @@ module idft_engine #(
     // the wide write multiplexers start from registers.
     wire [1:0]  ahead_rotation = rotation(control_ahead[8:3]);
     reg  [3:0]  butterfly_writes;
-    reg  [7:0]  write_lane;
     reg  [35:0] butterfly_address;
+    genvar      part;
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : write_ports
             wire [1:0] bank_id         = bank;
             wire [1:0] q_ahead         = bank_id - ahead_rotation;
-            wire [1:0] q               = write_lane[2*bank +: 2];
+            wire       write_ahead     = control_ahead[11] && writes_back(control_ahead[10:9], q_ahead);
             wire       butterfly_write = butterfly_writes[bank];
 
             always @(posedge clk or posedge rst)
                 if (rst)
                     butterfly_writes[bank] <= 1'b0;
                 else
-                    butterfly_writes[bank] <= control_ahead[11] && writes_back(control_ahead[10:9], q_ahead);
+                    butterfly_writes[bank] <= write_ahead;
 
-            always @(posedge clk) begin
-                write_lane[2*bank +: 2]        <= q_ahead;
+            always @(posedge clk)
                 butterfly_address[9*bank +: 9] <= {control_ahead[2:0], row(control_ahead[10:9], control_ahead[8:3], q_ahead)};
-            end
 
             assign queue_pop[bank]        = !butterfly_write && !queue_empty[bank];
             assign bank_job_written[bank] = queue_pop[bank] && queue_head[bank][45];
@@ -368,13 +372,30 @@ module idft_engine #(
                     write_enable[bank] <= butterfly_write || queue_pop[bank];
 
             always @(posedge clk)
-                if (butterfly_write) begin
-                    write_address[9*bank +: 9] <= butterfly_address[9*bank +: 9];
-                    write_data[36*bank +: 36]  <= lanes[36*q +: 36];
-                end else begin
-                    write_address[9*bank +: 9] <= queue_head[bank][44:36];
-                    write_data[36*bank +: 36]  <= queue_head[bank][35:0];
-                end
+                write_address[9*bank +: 9] <= butterfly_write ? butterfly_address[9*bank +: 9]
+                                                              : queue_head[bank][44:36];
+
+            // Each 9-bit part of the data multiplexer has its own copy of the
+            // lane and source selects, kept apart, because a single select
+            // reaching all 36 bits spanned the lane outputs in a long route.
+            for (part = 0; part < 4; part = part + 1) begin : data_parts
+                reg [1:0] lane_select;
+                reg       from_butterfly;
+
+                (* keep *) always @(posedge clk) lane_select    <= q_ahead;
+                (* keep *) always @(posedge clk) from_butterfly <= write_ahead;
+
+                always @(posedge clk)
+                    if (!from_butterfly)
+                        write_data[36*bank + 9*part +: 9] <= queue_head[bank][9*part +: 9];
+                    else
+                        case (lane_select)
+                            2'd0:    write_data[36*bank + 9*part +: 9] <= lanes[9*part +: 9];
+                            2'd1:    write_data[36*bank + 9*part +: 9] <= lanes[36 + 9*part +: 9];
+                            2'd2:    write_data[36*bank + 9*part +: 9] <= lanes[72 + 9*part +: 9];
+                            default: write_data[36*bank + 9*part +: 9] <= lanes[108 + 9*part +: 9];
+                        endcase
+            end
         end
     endgenerate
 

@@ -36,5 +36,6 @@ plant zero_pad    idft_engine.v    ">= 6'd11"            ">= 6'd12"
 plant write_bank  idft_engine.v    'bank_id - ahead_rotation' 'bank_id + ahead_rotation'
 plant out_index   idft_engine.v    "drain_index + 8'd48" "drain_index + 8'd47"
 plant ready_reset idft_engine.v    'assign in_ready = alive \&\& ' 'assign in_ready = '
+plant queue_count idft_queue.v     'd0, push} -'          'd0, push_held} -'
 
 exit $escaped

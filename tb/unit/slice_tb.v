@@ -13,6 +13,10 @@ module slice_tb;
     localparam NEVER     = 1000000000;
     localparam LONG_AGO  = -1000000;
 
+    // slice latency, specification Sections 2.3 and 7.5.3
+    localparam DONE_DELAY   = 6;
+    localparam IDLE_LATENCY = 574;
+
     // -----------------------------------------------------------------------
     // Clock and reset
     // -----------------------------------------------------------------------
@@ -183,7 +187,7 @@ module slice_tb;
                 ready_rise = cycle;
             ready_seen = ready;
 
-            // done of each bank, low until 5 cycles after the last sample
+            // done of each bank, low until DONE_DELAY cycles after the last sample
             for (b = 0; b < 2; b = b + 1) begin
                 if (bank_busy[b] && cycle >= bank_due[b]) begin
                     check(cycle == bank_due[b] && done[b] === 1'b1, "done late or early after the last sample");
@@ -193,8 +197,8 @@ module slice_tb;
                     held          = held - 1;
                     ask_read(b, root_run[id]);
                     if (real_engine && root_idle[id])
-                        check(cycle - root_start[id] == 208 * root_jobs[id] + 572,
-                              "done of a root started on an idle slice not at 208 J + 572");
+                        check(cycle - root_start[id] == 208 * root_jobs[id] + IDLE_LATENCY,
+                              "done of a root started on an idle slice not at 208 J + 574");
                 end else begin
                     check(done[b] === !bank_busy[b], "done differs from the samples written");
                 end
@@ -236,7 +240,7 @@ module slice_tb;
                     fifo_tail = fifo_tail + 1;
                     samples_in = samples_in + 1;
                     if (samples_in == 192 * root_jobs[id]) begin
-                        bank_due[root_bank[id]] = cycle + 5;
+                        bank_due[root_bank[id]] = cycle + DONE_DELAY;
                         sample_root = sample_root + 1;
                         samples_in  = 0;
                     end
@@ -454,7 +458,7 @@ module slice_tb;
         check(dut.accumulator.violations == 0, "accumulator self-check fired");
         check(dut.inverse_violations == 0, "inverse changed in the cycle of start");
         if (!real_engine)
-            $display("note: the rules on 208 J + 572 and on job output spacing hold for the real engine only and were not checked");
+            $display("note: the rules on 208 J + 574 and on job output spacing hold for the real engine only and were not checked");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
