@@ -98,29 +98,41 @@ The engine loads the products of a job while it transforms the two jobs
 before it, so one job leaves every 208 cycles for as long as the lane
 keeps it supplied. On an idle slice with ``start`` high in cycle 0, the
 first product enters the engine in cycle 9, the first sample of job ``k``
-leaves the engine in cycle ``584 + 208 (k - 1)``, and ``done`` is high
-from cycle ``208 J + 572``, 5 cycles after the last sample. The slice
-testbench asserts these cycles with the real engine and printed 1,196
+leaves the engine in cycle ``585 + 208 (k - 1)``, and ``done`` is high
+from cycle ``208 J + 574``, 6 cycles after the last sample. The slice
+testbench asserts these cycles with the real engine and printed 1,198
 cycles from ``start`` to ``done`` for its first root of 3 jobs on commit
-4d75861.
+14953b9.
 
-The 572 cycles of latency are paid once for every unbroken run of jobs. A
+The constant is made up as follows. The last sample of job ``J`` leaves
+191 cycles after the first, in cycle ``585 + 208 (J - 1) + 191 = 208 J +
+568``, and ``done`` follows it by the accumulator's 6 cycles (Section
+7.5.1). Against the 572 cycles of commit 475c3c7, the engine's registered
+queue push delays the first job by one cycle and the accumulator's
+operand registers add one cycle before the bank write. The lane's operand
+registers add no cycle, because a product that meets an empty output
+queue goes straight to the lane's output register.
+
+The 574 cycles of latency are paid once for every unbroken run of jobs. A
 slice takes the products of the next root while the previous root drains
 into the other accumulator bank (Section 7.5), so the jobs of all roots of
 an occasion run back to back and the latency is paid once per occasion.
 With each root started 2 cycles after ``ready``, ``ready`` rises
 ``208 J - 2`` cycles after a start, roots start ``208 J`` cycles apart and
-a root is done ``208 J + 905`` cycles after its start, as the slice
-testbench printed for its root of 28 jobs. Run one after another, as
-before the overlap, roots started ``208 J + 574`` cycles apart.
+a root is done ``208 J + 906`` cycles after its start, as the slice
+testbench printed for its root of 28 jobs on commit 14953b9. That is one
+cycle more than before, not two, because the lane is held back by the
+engine's queues and its ``ready`` moves one cycle later against the
+engine's period. Run one after another, as before the overlap, roots
+start ``208 J + 576`` cycles apart.
 
 The processing time runs from ``occ_valid`` to the cycle in which the
 last root is complete on every slice. With ``q = floor(S R / E)`` cycles
 for the job split of Section 7.8 and 4 cycles for the take and the first
 start, it is::
 
-   roots overlapped          4 + q + 208 * 8 J + 572
-   roots one after another   4 + q + 7 (208 J + 574) + 208 J + 572
+   roots overlapped          4 + q + 208 * 8 J + 574
+   roots one after another   4 + q + 7 (208 J + 576) + 208 J + 574
 
 At full size ``q`` is 27 at E = 7 and 24 at E = 8. The two builds are
 compared below.
@@ -135,9 +147,9 @@ Offer to first start, 4 + q                       31              28
 Engine cycles, 208 x 8 J                          46,592          39,936
 Root starts, overlapped, 208 J                    5,824 apart     4,992 apart
 Processing of 8 roots, budget 224 x 8 J           401.4 us        430.1 us
-Processing, roots one after another, formula      409.7 us        445.5 us
-Processing, roots overlapped, formula             47,195 cycles   40,536 cycles
-Processing, roots overlapped, measured            47,195 cycles   40,536 cycles
+Processing, roots one after another, formula      409.8 us        445.7 us
+Processing, roots overlapped, formula             47,197 cycles   40,538 cycles
+Processing, roots overlapped, measured, 4d75861   47,195 cycles   40,536 cycles
 Processing, roots overlapped                      377.6 us        405.4 us
 ================================================  ==============  ==============
 
@@ -147,10 +159,12 @@ The measured row comes from the four full-size runs of
 root on every slice, to which the 2 cycles from ``occ_valid`` to
 ``occ_take`` are added. They printed root starts 46.59 us and 49.92 us
 apart, as the formula gives. The roots one after another were measured at
-409.7 us and 445.5 us on commit 8f68344, before the overlap.
+409.7 us and 445.5 us on commit 8f68344, before the overlap. Commit
+14953b9 adds 2 cycles to the overlapped formula and 16 to the other, and
+the full-size runs have not been repeated on it.
 
-Run one after another, the roots exceed the budget by 8.3 us at grade 8
-and 15.4 us at grade 7, and at grade 7 that alone breaks the latency of
+Run one after another, the roots exceed the budget by 8.4 us at grade 8
+and 15.6 us at grade 7, and at grade 7 that alone breaks the latency of
 Section 2.4. Overlapped, the processing is 23.8 us and 24.7 us inside the
 budget.
 
@@ -165,7 +179,10 @@ lane runs up to two jobs ahead of the engine and the allowance grows, to
 beyond the allowance costs one 208-cycle period. These limits were found
 by simulating the lane and engine RTL of commit 8f68344 with the next root
 started a fixed number of cycles after the lane finished, in a bench that
-is not part of the repository. The dispatcher of Section 7.8 offers the
+is not part of the repository. The registered queue push of commit
+14953b9 completes every job in the engine banks one cycle later, which
+takes one cycle off each allowance. The limits were not simulated again.
+The dispatcher of Section 7.8 offers the
 next root's first product 12 cycles after the last product of the
 previous root, and ``14 + q`` cycles after it at a change of occasion.
 That is at most 41 cycles, below even the allowance at one job per root.
@@ -1025,7 +1042,7 @@ back. The two status outputs are given below.
 Status      Falls                                             Rises
 ==========  ================================================  ================================================================
 ready       After a start with ``jobs`` not 0                 In the cycle after the last product of the root enters the engine
-done[b]     After a start in bank ``b`` with ``jobs`` not 0   5 cycles after the last sample of that root leaves the engine
+done[b]     After a start in bank ``b`` with ``jobs`` not 0   6 cycles after the last sample of that root leaves the engine
 ==========  ================================================  ================================================================
 
 A slice registers ``start`` on the clock edge where it is high, so both
@@ -1065,9 +1082,10 @@ sample's own bank. No stage therefore depends on which root is entering.
 Jobs leave the engine at least 208 cycles apart whatever their roots, so
 the last sample of one root leaves at least 17 cycles before the first
 sample of the next. A sample that leaves the engine in cycle ``t`` is
-written into its bank at the end of cycle ``t + 4``, so the pipeline holds
+written into its bank at the end of cycle ``t + 5``, so the pipeline holds
 samples of one root at a time even at a root boundary, and the bank of a
-root is done from cycle ``t + 5`` after its last sample. Engine samples
+root is done from cycle ``t + 6`` after its last sample. The old value is
+read at the operand stage, two cycles before the add. Engine samples
 that arrive while no root expects them are dropped.
 
 Each bank has one read port. It belongs to the accumulator while
@@ -1103,9 +1121,9 @@ Rule                                                                Value
 First product of a root offered to the engine                       cycle 9
 ``ready`` after the last product of a root enters the engine        1 cycle
 ``done[b]`` low after a start in bank ``b`` with ``jobs`` not 0     from cycle 1 to the rise below
-``done[b]`` after the last sample of its root leaves the engine     5 cycles
+``done[b]`` after the last sample of its root leaves the engine     6 cycles
 Start with ``jobs`` = 0                                             ``ready`` and ``done`` unchanged
-``done[b]`` of a root started on an idle slice                      high from cycle ``208 J + 572``
+``done[b]`` of a root started on an idle slice                      high from cycle ``208 J + 574``
 Job output starts, each next root started 2 cycles after ``ready``  208 cycles apart
 First sample of root r + 1 after that of root r's last job          208 cycles or more
 Writes into bank ``b`` from the first to the last of its root       that root's samples only
@@ -1114,7 +1132,7 @@ Two writes to one address of either bank                            192 cycles a
 Bank writes during a core reset and before the next ``start``       none
 ==================================================================  ===============================
 
-The three rules on ``208 J + 572`` and on the job output depend on the
+The three rules on ``208 J + 574`` and on the job output depend on the
 engine's schedule and are asserted only with the real engine. The address
 rule holds across a root boundary because every job emits its samples in
 the same order, so it compares each write with the last write to the same
@@ -1246,7 +1264,7 @@ is then offered 12 cycles after the last product of the current root on
 the slice that finished last, while the current root drains into the
 other bank. The next root's bank is the one used two roots earlier, which
 is freed 203 cycles after that root completes when the reducer and its
-search unit are idle. At full rate this is about ``208 J - 1,110`` cycles
+search unit are idle. At full rate this is about ``208 J - 1,111`` cycles
 before the next root needs the bank. A search unit takes every second
 root, one every ``416 J`` cycles, which is more than the 3,000 cycles of
 a search. Roots therefore never wait for J of 8 and above. Smaller
@@ -1254,13 +1272,13 @@ occasions can wait for a bank or a search unit, which lengthens their
 processing but not the worst case of Section 2.4. In an 8 x 1 occasion on
 4 roots at E = 7 with searches of 3,000 cycles, for example, every slice
 is ready for root 2 in cycle 576 after the start of root 0, but bank 0 is
-freed only in cycle 1,190, so root 2 starts in cycle 1,192. The offer
+freed only in cycle 1,192, so root 2 starts in cycle 1,194. The offer
 rule of 12 cycles therefore holds only when the bank is free by the time
 the last slice is ready.
 
 The store buffer is released when every slice is ready after the start of
 the occasion's last root, because the lanes have then read every bin. At
-full rate the buffer is therefore free again 906 cycles before the last
+full rate the buffer is therefore free again 907 cycles before the last
 root is complete. Releases follow the take order. A configuration slot is
 held from the take until the cycle after the reducer has started on the
 occasion's last root, when ``ps_cfg`` has been captured by the search
