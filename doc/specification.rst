@@ -149,19 +149,19 @@ Root starts, overlapped, 208 J                    5,824 apart     4,992 apart
 Processing of 8 roots, budget 224 x 8 J           401.4 us        430.1 us
 Processing, roots one after another, formula      409.8 us        445.7 us
 Processing, roots overlapped, formula             47,197 cycles   40,538 cycles
-Processing, roots overlapped, measured, 4d75861   47,195 cycles   40,536 cycles
+Processing, roots overlapped, measured            47,197 cycles   40,538 cycles
 Processing, roots overlapped                      377.6 us        405.4 us
 ================================================  ==============  ==============
 
 The measured row comes from the four full-size runs of
-``tb/top/run_full.sh`` on commit 4d75861 (``runs/latency.md``), which print
-47,193 and 40,534 cycles from ``occ_take`` to the completion of the last
-root on every slice, to which the 2 cycles from ``occ_valid`` to
-``occ_take`` are added. They printed root starts 46.59 us and 49.92 us
-apart, as the formula gives. The roots one after another were measured at
-409.7 us and 445.5 us on commit 8f68344, before the overlap. Commit
-14953b9 adds 2 cycles to the overlapped formula and 16 to the other, and
-the full-size runs have not been repeated on it.
+``tb/top/run_full.sh`` on commit 14953b9, which print 47,195 and 40,536
+cycles from ``occ_take`` to the completion of the last root on every
+slice, to which the 2 cycles from ``occ_valid`` to ``occ_take`` are added.
+They printed root starts 46.59 us and 49.92 us apart within an occasion,
+as the formula gives. On commit 4d75861 the same runs printed 47,193 and
+40,534 cycles (``runs/latency.md``), 2 fewer, as the latency of 572
+cycles then gave. The roots one after another were measured at 409.7 us
+and 445.5 us on commit 8f68344, before the overlap.
 
 Run one after another, the roots exceed the budget by 8.4 us at grade 8
 and 15.6 us at grade 7, and at grade 7 that alone breaks the latency of
