@@ -20,7 +20,7 @@ module report_builder #(
     input  wire                   occ_replay,
 
     input  wire [1:0]             res_valid,
-    output wire [1:0]             res_ready,
+    output reg  [1:0]             res_ready,
     input  wire [1:0]             res_last,
     input  wire [223:0]           res_data,
 
@@ -48,9 +48,9 @@ module report_builder #(
     input  wire                   capture_arm,
     output reg                    trigger_armed,
 
-    output wire                   tx_valid,
+    output reg                    tx_valid,
     input  wire                   tx_ready,
-    output wire [8:0]             tx_data,
+    output reg  [8:0]             tx_data,
 
     output reg  [31:0]            cnt_occasions,
     output reg  [31:0]            cnt_drops
@@ -167,9 +167,10 @@ module report_builder #(
     // Result collection
     // -----------------------------------------------------------------------
     // A record is taken into a holding register and written from there, an
-    // entry in two cycles and a threshold in one. res_ready comes from a
-    // register, and open follows the pointers one cycle late, which only
-    // delays a take.
+    // entry in two cycles and a threshold in one. res_ready comes straight
+    // from a register for each unit, because the search units are placed
+    // apart from the builder, and open follows the pointers one cycle late,
+    // which only delays a take.
     reg  [2:0]   collect;
     reg          unit;
     reg          open;
@@ -202,7 +203,8 @@ module report_builder #(
     wire [35:0]  first_word = {holding[63], holding[61:56], holding[55:48], holding[41:32],
                                power[46:36]};
 
-    assign res_ready = {taking && unit, taking && !unit};
+    wire         taking_next = gathering && open && !take && (!held || finish) && roots_in != want_roots;
+    wire         unit_next   = collect != COLLECT_DONE && root_end ? !unit : unit;
 
     always @(posedge clk) begin
         if (take) begin
@@ -215,15 +217,17 @@ module report_builder #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            open     <= 1'b0;
-            taking   <= 1'b0;
-            held     <= 1'b0;
-            word_two <= 1'b0;
+            open      <= 1'b0;
+            taking    <= 1'b0;
+            res_ready <= 2'b00;
+            held      <= 1'b0;
+            word_two  <= 1'b0;
         end else begin
-            open     <= gathering && collect_ptr != write_ptr && ahead < 2;
-            taking   <= gathering && open && !take && (!held || finish) && roots_in != want_roots;
-            held     <= take || (held && !finish);
-            word_two <= held && !holding_last && !word_two;
+            open      <= gathering && collect_ptr != write_ptr && ahead < 2;
+            taking    <= taking_next;
+            res_ready <= {taking_next && unit_next, taking_next && !unit_next};
+            held      <= take || (held && !finish);
+            word_two  <= held && !holding_last && !word_two;
         end
     end
 
@@ -641,7 +645,9 @@ module report_builder #(
     wire        completing  = byte_index == 2'd3;
     wire        held_back   = send_words && completing && msg_valid;
     wire        offering    = state == HEADER || (state == BODY && have_byte);
-    wire        handoff     = tx_valid && tx_ready;
+    wire        stream_valid;
+    wire        stream_ready;
+    wire        handoff     = stream_valid && stream_ready;
     wire        header_done = state == HEADER && position_last;
     wire        final_byte  = state == BODY && one_left && chunk_last;
     wire [7:0]  next_chunk  = header_done ? 8'd0 : chunk + 8'd1;
@@ -687,8 +693,37 @@ module report_builder #(
 
     wire [7:0] stream_byte = state == BODY ? shifter[63:56] : header_byte;
 
-    assign tx_valid = offering && !held_back;
-    assign tx_data  = {final_byte, stream_byte};
+    assign stream_valid = offering && !held_back;
+
+    // -----------------------------------------------------------------------
+    // Output register
+    // -----------------------------------------------------------------------
+    // tx_ready comes from the FIFO's crossing logic, so it loads only the
+    // output and spill registers. The byte stream sees a registered ready
+    // and keeps one byte per cycle through the spill register.
+    reg       spill_valid;
+    reg [8:0] spill_data;
+
+    assign stream_ready = !spill_valid;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            tx_valid    <= 1'b0;
+            spill_valid <= 1'b0;
+        end else if (!tx_valid || tx_ready) begin
+            tx_valid    <= spill_valid || stream_valid;
+            spill_valid <= 1'b0;
+        end else if (stream_valid && !spill_valid) begin
+            spill_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!tx_valid || tx_ready)
+            tx_data <= spill_valid ? spill_data : {final_byte, stream_byte};
+        else if (!spill_valid)
+            spill_data <= {final_byte, stream_byte};
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin

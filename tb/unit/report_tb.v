@@ -348,6 +348,19 @@ module report_tb;
     // -----------------------------------------------------------------------
     // Capture settings and arm, applied after each report for the next one
     // -----------------------------------------------------------------------
+    // The builder's last byte waits in its output register while the next
+    // report may already be chosen, so the settings follow the byte stream
+    // inside the builder, and the arm state is kept from that cycle.
+    integer built = 0;
+    reg     armed_at_end [0:OCCASIONS-1];
+
+    always @(posedge clk)
+        if (!rst && dut.handoff && dut.final_byte) begin
+            armed_at_end[built] = trigger_armed;
+            built = built + 1;
+            apply_settings(built);
+        end
+
     task apply_settings;
         input integer number;
         begin
@@ -471,10 +484,10 @@ module report_tb;
                                  position - start, tx_data, expected[position]);
                 end
                 if (expected[position][8]) begin
-                    if (trigger_armed !== report_armed[reported]) begin
+                    if (armed_at_end[reported] !== report_armed[reported]) begin
                         errors = errors + 1;
                         $display("report %0d: trigger armed %b, expected %b", reported,
-                                 trigger_armed, report_armed[reported]);
+                                 armed_at_end[reported], report_armed[reported]);
                     end
                     if (expected[start + 2] == {1'b0, `MSG_DETECTION})
                         detected = detected + 1;
@@ -485,7 +498,6 @@ module report_tb;
                     errors   = 0;
                     start    = position + 1;
                     reported = reported + 1;
-                    apply_settings(reported);
                 end
             end
             position = position + 1;
