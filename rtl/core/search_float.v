@@ -12,33 +12,40 @@ module search_float (
     output wire [31:0] result
 );
 
+    reg        loaded;
     reg        running;
     reg        coarse;
     reg        fine;
     reg [47:0] mantissa;
     reg [7:0]  exponent;
 
-    assign busy   = running | start;
+    assign busy   = start | loaded | running;
     assign result = {exponent, mantissa[23:0]};
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            loaded  <= 1'b0;
             running <= 1'b0;
-        else if (start)
-            running <= 1'b1;
-        else if (running && !fine)
-            running <= 1'b0;
+        end else begin
+            loaded <= start;
+            if (loaded)
+                running <= 1'b1;
+            else if (running && !fine)
+                running <= 1'b0;
+        end
     end
 
-    // Steps of four while at least four remain, then single steps, so a
-    // 48-bit value takes at most eight. Both tests are made one shift ahead
-    // to keep them off the enables.
+    // The value is registered before it is tested, because it comes from a
+    // wide select in the search. Then steps of four while at least four
+    // remain, and single steps, so a 48-bit value takes at most eight. Both
+    // tests are made one shift ahead to keep them off the enables.
     always @(posedge clk) begin
         if (start) begin
             mantissa <= value;
             exponent <= 8'd0;
-            coarse   <= value[47:27] != 21'd0;
-            fine     <= value[47:24] != 24'd0;
+        end else if (loaded) begin
+            coarse   <= mantissa[47:27] != 21'd0;
+            fine     <= mantissa[47:24] != 24'd0;
         end else if (running && coarse) begin
             mantissa <= {4'd0, mantissa[47:4]};
             exponent <= exponent + 8'd4;
