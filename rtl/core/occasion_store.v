@@ -107,6 +107,16 @@ module occasion_store #(
     // =======================================================================
     // Stage 0 : input register, live words ahead of replay words
     // =======================================================================
+    // link_lost comes from a synchronizer in ctrl and reaches most stages,
+    // so it is registered once here and every stage uses the copy.
+    reg         link_down;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            link_down <= 1'b1;
+        else
+            link_down <= link_lost;
+
     reg         live_open;
     reg         link_room;
     reg         replay_reading;
@@ -130,7 +140,7 @@ module occasion_store #(
     wire        live_take   = lw_valid & lw_ready;
     wire        replay_take = rp_valid & rp_ready;
 
-    assign lw_ready = live_open & link_room & ~link_lost & ~(took_deciding & deciding(lw_data[`LW_TYPE]));
+    assign lw_ready = live_open & link_room & ~link_down & ~(took_deciding & deciding(lw_data[`LW_TYPE]));
     assign rp_ready = replay_reading & ~live_take & ~(took_deciding & deciding(rp_data[`LW_TYPE]));
 
     // word bits 33:32 are always 0, and replay words come on lane 0
@@ -144,7 +154,7 @@ module occasion_store #(
             in_valid      <= 1'b0;
             took_deciding <= 1'b0;
         end else begin
-            live_open     <= ~link_lost;
+            live_open     <= ~link_down;
             in_valid      <= live_take | replay_take;
             took_deciding <= live_take ? deciding(lw_data[`LW_TYPE]) :
                              replay_take & deciding(rp_data[`LW_TYPE]);
@@ -198,7 +208,7 @@ module occasion_store #(
     reg  [5:0]  s1_part_high;
 
     wire [3:0]  in_index     = {in_replay, in_lane};
-    wire        in_word      = in_valid & (in_replay | ~link_lost);
+    wire        in_word      = in_valid & (in_replay | ~link_down);
     wire        in_lane_open = lane_open[in_index];
     wire        in_lane_hdr1 = lane_hdr1[in_index];
     wire [7:0]  in_lane_bins = lane_bins[in_index];
@@ -247,7 +257,7 @@ module occasion_store #(
                         end
                         default: ;
                     endcase
-            if (link_lost) begin
+            if (link_down) begin
                 lane_open[7:0]   <= 8'd0;
                 lane_hdr1[7:0]   <= 8'd0;
                 lane_accept[7:0] <= 8'd0;
@@ -380,7 +390,7 @@ module occasion_store #(
         if (rst)
             s2_valid <= 1'b0;
         else
-            s2_valid <= s1_valid & (s1_replay | ~link_lost);
+            s2_valid <= s1_valid & (s1_replay | ~link_down);
 
     always @(posedge clk) begin
         s2_replay     <= s1_replay;
@@ -560,7 +570,7 @@ module occasion_store #(
         if (rst)
             s3_valid <= 1'b0;
         else
-            s3_valid <= s2_valid & (s2_replay | ~link_lost);
+            s3_valid <= s2_valid & (s2_replay | ~link_down);
 
     always @(posedge clk) begin
         s3_replay     <= s2_replay;
@@ -635,7 +645,7 @@ module occasion_store #(
     // -----------------------------------------------------------------------
     // Word classification
     // -----------------------------------------------------------------------
-    wire        word       = s3_valid & (s3_replay | ~link_lost);
+    wire        word       = s3_valid & (s3_replay | ~link_down);
     wire        word_hdr0  = word & s3_hdr0;
     wire        word_hdr1  = word & s3_hdr1;
     wire        word_bin   = word & s3_bin_word;
@@ -720,7 +730,7 @@ module occasion_store #(
                                ~(fill_replay & s3_valid & s3_end & ~s3_replay);
 
     wire        owed_close   = fill_close & events_ok;
-    wire        lost_fill    = link_lost & ~fill_replay & events_ok;
+    wire        lost_fill    = link_down & ~fill_replay & events_ok;
     wire        close_now    = fill_valid & (owed_close | lost_fill | word_close | timeout_fire);
     wire [2:0]  close_reason = owed_close ? fill_close_reason :
                                lost_fill  ? 3'd3 :
@@ -827,7 +837,7 @@ module occasion_store #(
             done_clear_later  <= done_clear_late;
             replay_start      <= start_now;
 
-            if (link_lost)
+            if (link_down)
                 order_flag <= 1'b1;
 
             // spare buffer, sticky until used
@@ -1086,7 +1096,7 @@ module occasion_store #(
                         lane_write[l] <= hdr1_write;
                 end
 
-            if (link_lost)
+            if (link_down)
                 lane_write[7:0] <= 8'd0;
         end
     end
