@@ -60,16 +60,15 @@ module dispatcher #(
     localparam COMPLETE = 2'd2;
     localparam READING  = 2'd3;
 
-    function [8:0] product_5x4;
+    // The slice status is seen through an input register, so the guards on
+    // it run one cycle longer than GUARD.
+    localparam [2:0] SEEN_GUARD = GUARD + 3'd1;
+
+    // a times a 2-bit b, one short carry chain
+    function [6:0] product_5x2;
         input [4:0] a;
-        input [3:0] b;
-        integer     i;
-        begin
-            product_5x4 = 9'd0;
-            for (i = 0; i < 4; i = i + 1)
-                if (b[i])
-                    product_5x4 = product_5x4 + ({4'd0, a} << i);
-        end
+        input [1:0] b;
+        product_5x2 = ({2'd0, a & {5{b[0]}}}) + ({1'd0, a & {5{b[1]}}, 1'b0});
     endfunction
 
     // -----------------------------------------------------------------------
@@ -90,17 +89,16 @@ module dispatcher #(
 
     reg               bank_toggle;
     reg               reduce_bank;
-    reg               all_ready;
     reg               reducing;
     reg  [1:0]        searching;
 
-    reg  [1:0]        slice_wait;
+    reg  [2:0]        slice_wait;
     reg  [1:0]        red_wait;
     reg  [1:0]        ps_wait [0:1];
 
     // one record per accumulator bank, for the root started in it
     reg  [1:0]        bank_state  [0:1];
-    reg  [1:0]        bank_wait   [0:1];
+    reg  [2:0]        bank_wait   [0:1];
     reg               bank_slot   [0:1];
     reg  [2:0]        bank_root   [0:1];
     reg  [7:0]        bank_tag    [0:1];
@@ -111,20 +109,32 @@ module dispatcher #(
     // -----------------------------------------------------------------------
     // Readiness
     // -----------------------------------------------------------------------
+    // Every slice drives ready and done across the device, so both are
+    // registered here before any logic uses them.
+    reg  [E-1:0]   ready_seen;
+    reg  [2*E-1:0] done_seen;
+
+    always @(posedge clk) begin
+        ready_seen <= slice_ready;
+        done_seen  <= slice_done;
+    end
+
     wire [E-1:0] done_bank0;
     wire [E-1:0] done_bank1;
 
     genvar g;
     generate
         for (g = 0; g < E; g = g + 1) begin : done_bits
-            assign done_bank0[g] = slice_done[2 * g];
-            assign done_bank1[g] = slice_done[2 * g + 1];
+            assign done_bank0[g] = done_seen[2 * g];
+            assign done_bank1[g] = done_seen[2 * g + 1];
         end
     endgenerate
 
+    wire       all_ready = &ready_seen;
+
     wire [1:0] root_complete;
-    assign root_complete[0] = (bank_state[0] == RUNNING) & (bank_wait[0] == 2'd0) & (&done_bank0);
-    assign root_complete[1] = (bank_state[1] == RUNNING) & (bank_wait[1] == 2'd0) & (&done_bank1);
+    assign root_complete[0] = (bank_state[0] == RUNNING) & (bank_wait[0] == 3'd0) & (&done_bank0);
+    assign root_complete[1] = (bank_state[1] == RUNNING) & (bank_wait[1] == 3'd0) & (&done_bank1);
 
     wire red_finish = reducing & (red_wait == 2'd0) & ~red_busy;
 
@@ -152,10 +162,23 @@ module dispatcher #(
     assign slot_used[0] = ((state != IDLE) & ~current_slot) | bank_slots[0];
     assign slot_used[1] = ((state != IDLE) &  current_slot) | bank_slots[1];
 
-    // The vector count is taken from a register of the offered occasion, so
-    // an occasion is taken no earlier than the cycle after it is offered.
-    reg  [8:0]  offered_vectors;
-    reg         offered;
+    // Offered occasion
+    // The store holds an offered occasion until it is taken, so its fields
+    // are registered on every cycle and an occasion is taken from those
+    // registers, no earlier than the cycle after it is offered. occ_valid
+    // is not looked at again in the take cycle for the same reason. S R is
+    // formed as two partial products on entry and one sum at the take.
+    reg  [6:0]   offered_low;
+    reg  [6:0]   offered_high;
+    reg  [203:0] offered_cfg;
+    reg          offered_buffer;
+    reg  [7:0]   offered_tag;
+    reg  [15:0]  offered_seq;
+    reg  [15:0]  offered_time;
+    reg          offered_replay;
+    reg          offered;
+
+    wire [3:0]   occ_reps = occ_cfg[`CFG_R];
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -163,18 +186,28 @@ module dispatcher #(
         else
             offered <= occ_valid & ~occ_take;
 
-    always @(posedge clk)
-        offered_vectors <= product_5x4(occ_cfg[`CFG_S], occ_cfg[`CFG_R]);
+    always @(posedge clk) begin
+        offered_low    <= product_5x2(occ_cfg[`CFG_S], occ_reps[1:0]);
+        offered_high   <= product_5x2(occ_cfg[`CFG_S], occ_reps[3:2]);
+        offered_cfg    <= occ_cfg;
+        offered_buffer <= occ_buffer;
+        offered_tag    <= occ_tag;
+        offered_seq    <= occ_seq;
+        offered_time   <= occ_time;
+        offered_replay <= occ_replay;
+    end
 
-    wire        take_now   = (state == IDLE) & occ_valid & offered & ~(&slot_used);
+    wire [8:0]  offered_vectors = {2'd0, offered_low} + {offered_high, 2'd0};
+
+    wire        take_now   = (state == IDLE) & offered & ~(&slot_used);
     wire        take_slot  = slot_used[0];
-    wire        start_now  = (state == WAIT) & all_ready & (slice_wait == 2'd0) &
+    wire        start_now  = (state == WAIT) & all_ready & (slice_wait == 3'd0) &
                              (bank_state[bank_toggle] == FREE);
-    wire        drained    = (state == DRAIN) & (&slice_ready) & (slice_wait == 2'd0);
+    wire        drained    = (state == DRAIN) & all_ready & (slice_wait == 3'd0);
     wire        last_root  = current_root == current_roots[2:0] - 3'd1;
     wire        reduce_now = (bank_state[reduce_bank] == COMPLETE) & ~reducing & ~searching[reduce_bank];
 
-    wire [3:0]  occ_roots  = occ_cfg[`CFG_NROOTS];
+    wire [3:0]  occ_roots  = offered_cfg[`CFG_NROOTS];
 
     // -----------------------------------------------------------------------
     // Occasion and root sequence
@@ -191,8 +224,7 @@ module dispatcher #(
             slice_start        <= {E{1'b0}};
             slice_bank         <= 1'b0;
             bank_toggle        <= 1'b0;
-            all_ready          <= 1'b0;
-            slice_wait         <= 2'd0;
+            slice_wait         <= 3'd0;
             current_slot       <= 1'b0;
             current_root       <= 3'd0;
         end else begin
@@ -200,9 +232,8 @@ module dispatcher #(
             occ_begin   <= 1'b0;
             occ_release <= 1'b0;
             slice_start <= {E{1'b0}};
-            all_ready   <= &slice_ready;
 
-            if (slice_wait != 2'd0)
+            if (slice_wait != 3'd0)
                 slice_wait <= slice_wait - 1'b1;
 
             case (state)
@@ -234,7 +265,7 @@ module dispatcher #(
                         slice_bank    <= bank_toggle;
                         slice_jobs    <= jobs;
                         bank_toggle   <= ~bank_toggle;
-                        slice_wait    <= GUARD;
+                        slice_wait    <= SEEN_GUARD;
                         if (last_root)
                             state <= DRAIN;
                         else
@@ -261,15 +292,15 @@ module dispatcher #(
     // occasion copy and job counts
     always @(posedge clk) begin
         if (take_now) begin
-            slot_cfg[take_slot] <= occ_cfg;
-            current_buffer      <= occ_buffer;
-            current_tag         <= occ_tag;
+            slot_cfg[take_slot] <= offered_cfg;
+            current_buffer      <= offered_buffer;
+            current_tag         <= offered_tag;
             vectors             <= offered_vectors;
-            begin_tag           <= occ_tag;
-            begin_seq           <= occ_seq;
-            begin_cfg           <= occ_cfg;
-            begin_time          <= occ_time;
-            begin_replay        <= occ_replay;
+            begin_tag           <= offered_tag;
+            begin_seq           <= offered_seq;
+            begin_cfg           <= offered_cfg;
+            begin_time          <= offered_time;
+            begin_replay        <= offered_replay;
         end
         if (take_now) begin
             split_rounds <= 5'd0;
@@ -279,10 +310,11 @@ module dispatcher #(
             split_extra  <= split_extra - E[8:0];
         end
 
-        // slice e holds the vectors j < S R with j mod E = e
+        // slice e holds the vectors j < S R with j mod E = e. The remainder
+        // is below E here, so its low bits are enough for the compare.
         if (state == JOBS && split_extra < E)
             for (e = 0; e < E; e = e + 1) begin
-                jobs[e*5 +: 5] <= split_rounds + ({23'd0, split_extra} > e);
+                jobs[e*5 +: 5] <= split_rounds + ({29'd0, split_extra[2:0]} > e);
                 active[e]      <= {23'd0, vectors} > e;
             end
     end
@@ -296,11 +328,11 @@ module dispatcher #(
         if (rst) begin
             for (b = 0; b < 2; b = b + 1) begin
                 bank_state[b] <= FREE;
-                bank_wait[b]  <= 2'd0;
+                bank_wait[b]  <= 3'd0;
             end
         end else begin
             for (b = 0; b < 2; b = b + 1) begin
-                if (bank_wait[b] != 2'd0)
+                if (bank_wait[b] != 3'd0)
                     bank_wait[b] <= bank_wait[b] - 1'b1;
                 if (root_complete[b])
                     bank_state[b] <= COMPLETE;
@@ -308,7 +340,7 @@ module dispatcher #(
 
             if (start_now) begin
                 bank_state[bank_toggle] <= RUNNING;
-                bank_wait[bank_toggle]  <= GUARD;
+                bank_wait[bank_toggle]  <= SEEN_GUARD;
             end
             if (reduce_now)
                 bank_state[reduce_bank] <= READING;

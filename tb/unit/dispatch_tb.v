@@ -86,6 +86,14 @@ module dispatch_tb;
     wire             profile_last;
     reg  [7:0]       job_cycles = 8'd6;
 
+    // Every stub slice shows a start in its first, second or third cycle,
+    // the same lag on all slices and a new one for every root.
+    reg  [1:0]       stub_lag = 2'd0;
+
+    always @(posedge clk)
+        if (slice_start != 0)
+            stub_lag <= $urandom % 3;
+
     reg  [31:0]      store [0:8191];
     integer          word;
 
@@ -120,7 +128,7 @@ module dispatch_tb;
                 dispatch_slice_stub #(.SEED(g + 1)) unit (
                     .clk (clk), .rst (rst),
                     .start (slice_start[g]), .bank (slice_bank), .jobs (slice_jobs[g*5 +: 5]),
-                    .job_cycles (job_cycles),
+                    .job_cycles (job_cycles), .lag (stub_lag),
                     .ready (slice_ready[g]), .done (slice_done[2*g +: 2])
                 );
                 assign acc_rd_data[g*48 +: 48] = 48'd0;
@@ -360,7 +368,7 @@ module dispatch_tb;
                 progress = cycle;
 
             // conditions of this cycle
-            if (!ready_found && (&slice_ready)) begin
+            if (!ready_found && (&slice_ready) && cycle > root_start[roots_started - 1] + 2) begin
                 ready_since = cycle;
                 ready_found = 1'b1;
                 if (roots_started > 0)
@@ -377,7 +385,7 @@ module dispatch_tb;
                     ps_watch[u] = -1;
                 end
             for (b = 0; b < 2; b = b + 1)
-                if (pending[b] >= 0 && cycle > root_start[pending[b]]) begin
+                if (pending[b] >= 0 && cycle > root_start[pending[b]] + 2) begin
                     all_done = 1'b1;
                     for (e = 0; e < E; e = e + 1)
                         all_done = all_done & slice_done[2 * e + b];
@@ -438,7 +446,7 @@ module dispatch_tb;
                 end else begin
                     check(roots_started > 0 && root_occ[roots_started - 1] == n &&
                           root_ord[roots_started - 1] == list_roots[n] - 1, "release after the last root");
-                    check(ready_found && cycle == ready_since + 1, "release not one cycle after every slice is ready");
+                    check(ready_found && cycle == ready_since + 2, "release not two cycles after every slice is ready");
                 end
                 occ_release_at[n] = cycle;
                 buffer_held[occ_release_buffer] = 1'b0;
@@ -517,12 +525,12 @@ module dispatch_tb;
                 for (e = 0; e < E; e = e + 1)
                     check(red_active[e] == (e < vectors), "active slices hold a vector");
 
-                expected = root_complete[k] + 2;
+                expected = root_complete[k] + 3;
                 if (k > 0)
                     expected = max2(expected, root_red_free[k - 1] + 2);
                 if (k > 1)
                     expected = max2(expected, root_ps_free[k - 2] + 2);
-                check(cycle == expected, "reducer start not in the second cycle after the last condition");
+                check(cycle == expected, "reducer start not in the second cycle after idle or the third after done");
                 if (k > 1 && root_ps_free[k - 2] > max2(root_complete[k], root_red_free[k - 1]))
                     wait_for_unit = wait_for_unit + 1;
 
@@ -586,7 +594,7 @@ module dispatch_tb;
             else if (root_occ[k - 1] != n && occ_valid_at[n] < occ_release_at[n - 1] &&
                      slots_held(occ_release_at[n - 1], n) < 2 &&
                      (k < 2 || root_red_free[k - 2] <= occ_release_at[n - 1] + vectors_of(n) / E + 1)) begin
-                offer_gap = 14 + vectors_of(n) / E;
+                offer_gap = 15 + vectors_of(n) / E;
                 changes_checked = changes_checked + 1;
             end
             for (e = 0; e < E; e = e + 1) begin
@@ -729,6 +737,7 @@ module dispatch_slice_stub #(
     input  wire       bank,
     input  wire [4:0] jobs,
     input  wire [7:0] job_cycles,
+    input  wire [1:0] lag,
     output reg        ready,
     output reg  [1:0] done
 );
@@ -737,6 +746,8 @@ module dispatch_slice_stub #(
     integer ready_due;
     integer done_due [0:1];
     integer last_due;
+    integer fall_due;
+    reg     fall_bank;
     integer seed = SEED;
 
     always @(posedge clk or posedge rst)
@@ -748,8 +759,13 @@ module dispatch_slice_stub #(
             done_due[0] = -1;
             done_due[1] = -1;
             last_due    = 0;
+            fall_due    = -1;
         end else begin
             now = now + 1;
+            if (now == fall_due) begin
+                ready           <= 1'b0;
+                done[fall_bank] <= 1'b0;
+            end
             if (now == ready_due)
                 ready <= 1'b1;
             if (now == done_due[0])
@@ -757,8 +773,13 @@ module dispatch_slice_stub #(
             if (now == done_due[1])
                 done[1] <= 1'b1;
             if (start && jobs != 5'd0) begin
-                ready          <= 1'b0;
-                done[bank]     <= 1'b0;
+                // a lagging slice shows the start only from its third cycle
+                if (lag == 2'd0) begin
+                    ready      <= 1'b0;
+                    done[bank] <= 1'b0;
+                end
+                fall_due        = now + lag;
+                fall_bank       = bank;
                 ready_due       = now + 2 + jobs * job_cycles + $unsigned($random(seed)) % 5;
                 done_due[bank]  = ready_due + 1 + $unsigned($random(seed)) % 60;
                 if (done_due[bank] <= last_due)
