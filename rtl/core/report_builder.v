@@ -20,7 +20,7 @@ module report_builder #(
     input  wire                   occ_replay,
 
     input  wire [1:0]             res_valid,
-    output reg  [1:0]             res_ready,
+    output wire [1:0]             res_ready,
     input  wire [1:0]             res_last,
     input  wire [223:0]           res_data,
 
@@ -167,10 +167,9 @@ module report_builder #(
     // Result collection
     // -----------------------------------------------------------------------
     // A record is taken into a holding register and written from there, an
-    // entry in two cycles and a threshold in one. res_ready comes straight
-    // from a register for each unit, because the search units are placed
-    // apart from the builder, and open follows the pointers one cycle late,
-    // which only delays a take.
+    // entry in two cycles and a threshold in one. res_ready comes from a
+    // register, and open follows the pointers one cycle late, which only
+    // delays a take.
     reg  [2:0]   collect;
     reg          unit;
     reg          open;
@@ -203,8 +202,7 @@ module report_builder #(
     wire [35:0]  first_word = {holding[63], holding[61:56], holding[55:48], holding[41:32],
                                power[46:36]};
 
-    wire         taking_next = gathering && open && !take && (!held || finish) && roots_in != want_roots;
-    wire         unit_next   = collect != COLLECT_DONE && root_end ? !unit : unit;
+    assign res_ready = {taking && unit, taking && !unit};
 
     always @(posedge clk) begin
         if (take) begin
@@ -217,17 +215,15 @@ module report_builder #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            open      <= 1'b0;
-            taking    <= 1'b0;
-            res_ready <= 2'b00;
-            held      <= 1'b0;
-            word_two  <= 1'b0;
+            open     <= 1'b0;
+            taking   <= 1'b0;
+            held     <= 1'b0;
+            word_two <= 1'b0;
         end else begin
-            open      <= gathering && collect_ptr != write_ptr && ahead < 2;
-            taking    <= taking_next;
-            res_ready <= {taking_next && unit_next, taking_next && !unit_next};
-            held      <= take || (held && !finish);
-            word_two  <= held && !holding_last && !word_two;
+            open     <= gathering && collect_ptr != write_ptr && ahead < 2;
+            taking   <= gathering && open && !take && (!held || finish) && roots_in != want_roots;
+            held     <= take || (held && !finish);
+            word_two <= held && !holding_last && !word_two;
         end
     end
 
