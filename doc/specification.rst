@@ -167,8 +167,8 @@ by simulating the lane and engine RTL of commit 8f68344 with the next root
 started a fixed number of cycles after the lane finished, in a bench that
 is not part of the repository. The dispatcher of Section 7.8 offers the
 next root's first product 12 cycles after the last product of the
-previous root, and ``14 + q`` cycles after it at a change of occasion.
-That is at most 41 cycles, below even the allowance at one job per root.
+previous root, and ``15 + q`` cycles after it at a change of occasion.
+That is at most 42 cycles, below even the allowance at one job per root.
 
 The 12-bit store read address limits a buffer of a group to 4,096 words.
 ``139 ceil(192 / E)`` words fit for E of 7 and above, so E = 7 is also the
@@ -208,7 +208,10 @@ last search record, and the report builder chooses the report two cycles
 after the pass, so the report testbench measured 282 cycles from the
 acceptance of the last record to the choice of a report of 128 entries.
 The record is written through the core to eth_tx FIFO at one byte per
-core cycle and is stored whole before it is sent. The frame lengths
+core cycle and is stored whole before it is sent. The builder drives the
+FIFO from an output register with a one-byte spill register, so the
+FIFO's ready loads only those two registers, and each byte leaves one
+cycle after the builder's stream hands it over. The frame lengths
 include preamble, FCS and the inter-frame gap. The report is sized for 128
 entries, which is the two-peak search. Processing starts when the
 occasion is complete, so the two spacings differ only in the slot.
@@ -222,9 +225,13 @@ and the last root's search unit are idle when that root completes, because
 the root before it completes 208 J cycles earlier and uses the other unit,
 and the root two before it completes 416 J cycles earlier, more than the
 3,000 cycles of its search. The search testbench fails a root above that
-limit. On commit c927033 its longest root took 2,478 cycles from start to
+limit. On commit b4f882e its longest root took 2,479 cycles from start to
 the acceptance of the last record with ``res_ready`` held high, at NCS = 2
-with 64 entries, so the search fits the 3,200-cycle line above.
+with 64 entries. The float conversion registers its input since that
+commit, which added one cycle to the root's threshold record against the
+2,478 cycles of commit c927033. The search unit starts 3 cycles after the
+last ``done`` of its root (Section 7.8), so the search fits the
+3,200-cycle line above.
 
 The four full-size runs of ``tb/top/run_full.sh`` on commit 4d75861 send
 two 16 x 12 occasions on eight roots one slot apart, at NCS = 2 with one
@@ -361,23 +368,39 @@ Profile accumulator                     167 MHz      179.9 to 181.4 MHz
 Reducer, E = 7                          167 MHz      278 to 290 MHz
 IDFT engine                             167 MHz      171.6 to 175.3 MHz
 Engine slice with the IDFT engine       167 MHz      157.6 to 169.3 MHz
-Occasion store, E = 7                   167 MHz      153.4 to 163.9 MHz
+Occasion store, E = 7                   167 MHz      180.9 to 181.6 MHz
 Occasion store, E = 8                   155 MHz      142.6 to 145.3 MHz
-Dispatcher                              167 MHz      178.9 MHz
-Peak search                             167 MHz      174.4 to 179.7 MHz
-Report builder                          167 MHz      170.4 to 180.3 MHz
+Dispatcher                              167 MHz      220.2 MHz
+Peak search                             167 MHz      178.0 to 178.5 MHz
+Report builder                          167 MHz      168.3 to 177.9 MHz
 Ethernet, eth_rx                        167 MHz      175.7 MHz
 Ethernet, eth_tx                        167 MHz      151 MHz
 ctrl                                    67 MHz       127 MHz
 ======================================  ===========  ====================
 
-The occasion store, one of three engine-slice seeds and eth_tx miss the
-grade-8 target. The store at E = 8 also misses the 155 MHz that grade 7
-needs. The engine and slice figures are from ``runs/ooc-idft-engine.md``
-and ``runs/ooc-engine-slice.md``, the peak search figure, over eight
-seeds of commit c927033, from ``runs/ooc-peak-search.md``, and the report
-builder figure, over three seeds of commit 64e6982, from
-``runs/ooc-report-builder.md``.
+One of three engine-slice seeds and eth_tx miss the grade-8 target. The
+store at E = 8 misses the 155 MHz that grade 7 needs, and it was not
+placed again after its ``link_lost`` register. The engine and slice
+figures are from ``runs/ooc-idft-engine.md`` and
+``runs/ooc-engine-slice.md``.
+
+The dispatcher, peak search, report builder and store (E = 7) rows come
+from ``flow/ooc_unit.sh`` on seeds 1 and 2, and for the builder also on
+seeds 3 and 4, after the registers of Sections 2.4, 5.2 and 7.8 were
+added. The same seeds of commit 475c3c7, before those registers, are
+compared below.
+
+======================  ==========================  ==========================  ========
+Unit                    475c3c7, MHz                After, MHz                  Commit
+======================  ==========================  ==========================  ========
+Dispatcher              199.8, 194.7                220.2, 220.2                037d6bd
+Peak search             174.7, 175.4                178.0, 178.5                b4f882e
+Report builder          180.3, 171.4, 170.4, 169.2  177.9, 173.1, 170.1, 168.3  ee6cc4e
+Occasion store, E = 7   171.5, 177.4                180.9, 181.6                541f3c7
+======================  ==========================  ==========================  ========
+
+These runs place each unit alone, so they do not see the routes between
+units that the registers at the unit boundaries were added for.
 
 3. Data Path Arithmetic
 =======================
@@ -834,9 +857,11 @@ every END_BAD frame is counted in CNT_CRC_ERRORS. The timeout uses the
 spacing of the occasion's copy and is measured on ``time_us`` with a
 wrap-safe 16-bit difference.
 
-While ``link_lost`` is high the store accepts no link word, drops the
-filling occasion with reason 3 unless it is a replay, cuts every open
-link frame and sets the flag of Section 5.1. A LOSS word cuts the open
+The store registers ``link_lost`` on entry. From the cycle after it rises
+until the cycle after it falls, the store accepts no link word, drops the
+filling occasion with reason 3 unless it is a replay, cuts every open link
+frame and sets the flag of Section 5.1. A word taken in the cycle in which
+``link_lost`` rises is discarded in stage 1. A LOSS word cuts the open
 frame of its lane and drops the filling occasion with reason 3 when that
 frame belonged to it. A lane that loses alignment between frames loses no
 data of the occasion, and if the lane then misses a later frame the
@@ -1157,17 +1182,18 @@ E = 7 and 3,584 at E = 8, and vector ``j`` bin ``k`` lies at
 further keeps a group at 16 EBR for E = 7 and 14 EBR for E = 8 (Section
 2.7).
 
-The store accepts one link word on every cycle while ``link_lost`` and
-``cap_hold`` are low and its capture FIFO has room (Section 11.6), and a
-replay word on every cycle that brings no link word. A word that decides a
-frame (HDR1, END_OK, END_BAD or LOSS) is never taken in the cycle after
-another such word, so that each decision is made on compares that already
-see the one before. A frame has two such words in 142, so even with every
-lane in step this costs at most 1.4% of the cycles, and at 100 MHz the
-store still takes 98.6 Mword/s of frames against the 96 Mword/s of the
-link. Events that come from no word (a timeout, link loss, the close owed
-by an open that failed) wait for one cycle while the next deciding word
-is in stage 3, and are then decided with it.
+The store accepts one link word on every cycle while its registered copy
+of ``link_lost`` and ``cap_hold`` are low and its capture FIFO has room
+(Section 11.6), and a replay word on every cycle that brings no link word.
+A word that decides a frame (HDR1, END_OK, END_BAD or LOSS) is never taken
+in the cycle after another such word, so that each decision is made on
+compares that already see the one before. A frame has two such words in
+142, so even with every lane in step this costs at most 1.4% of the
+cycles, and at 100 MHz the store still takes 98.6 Mword/s of frames
+against the 96 Mword/s of the link. Events that come from no word (a
+timeout, link loss, the close owed by an open that failed) wait for one
+cycle while the next deciding word is in stage 3, and are then decided
+with it.
 
 Read data appears exactly two cycles after ``rd_addr`` and ``rd_buf``. At
 E = 7 it comes
@@ -1218,54 +1244,65 @@ Split the vectors           Occasion taken                                      
 Start a root                Split done, every slice ``ready``, the root's bank      ``slice_start`` on every slice in the second
                             free                                                    cycle after the last condition is met
 Complete a root             ``done`` of the root's bank high on every slice         Root queued for the reducer in start order
-Start reducer and search    Oldest complete root, reducer idle, the root's          ``red_start`` and ``ps_start`` in the second
-                            search unit idle                                        cycle after the last condition is met
+                                                                                    from the second cycle
+Start reducer and search    Oldest complete root, reducer idle, the root's          ``red_start`` and ``ps_start`` in the third
+                            search unit idle                                        cycle after the root's last ``done`` or the
+                                                                                    second after the reducer or the unit is idle,
+                                                                                    whichever is later
 Free a bank                 ``red_busy`` low after the start of its root's          Bank may take the next root from the next
                             reduction                                               cycle
-Release the store buffer    Every slice ``ready`` after the start of the            ``occ_release`` in the next cycle, sequencer
+Release the store buffer    Every slice ``ready`` after the start of the            ``occ_release`` in the second cycle, sequencer
                             occasion's last root                                    idle from that cycle
 Free a configuration slot   Reducer started on the occasion's last root, or the     Slot may take the next occasion from the next
                             release of an occasion with 0 roots                     cycle, or from the release cycle for 0 roots
 ==========================  ======================================================  ==============================================
 
 ``slice_done`` holds one bit per bank of each slice, bit ``2 e + b`` for
-bank ``b`` of slice ``e``. A bank is free when it holds no root in
-progress, no complete root waiting for the reducer and no root being
-read. The bank and the search unit alternate on every root started,
-across occasions, starting from 0 after reset. Two consecutive roots
-therefore always use different banks, also when the second is the first
-root of the next occasion, and at most two roots are in the slices at
-once.
+bank ``b`` of slice ``e``. The slices drive ``slice_ready`` and
+``slice_done`` from across the device, so the dispatcher registers both on
+entry, and the cycle counts above include that register. It also registers
+the fields of the offered occasion on every cycle and takes an occasion
+from those registers, which relies on the store holding an offered
+occasion unchanged until it is taken. A bank is free when it holds no root
+in progress, no complete root waiting for the reducer and no root being
+read. The bank and the search unit alternate on every root started, across
+occasions, starting from 0 after reset. Two consecutive roots therefore
+always use different banks, also when the second is the first root of the
+next occasion, and at most two roots are in the slices at once.
 
 7.8.1 Roots of One Occasion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The next root of an occasion starts as soon as every slice has taken the
-last product of the current one and its bank is free. Its first product
-is then offered 12 cycles after the last product of the current root on
-the slice that finished last, while the current root drains into the
-other bank. The next root's bank is the one used two roots earlier, which
-is freed 203 cycles after that root completes when the reducer and its
-search unit are idle. At full rate this is about ``208 J - 1,110`` cycles
-before the next root needs the bank. A search unit takes every second
-root, one every ``416 J`` cycles, which is more than the 3,000 cycles of
-a search. Roots therefore never wait for J of 8 and above. Smaller
-occasions can wait for a bank or a search unit, which lengthens their
-processing but not the worst case of Section 2.4. In an 8 x 1 occasion on
-4 roots at E = 7 with searches of 3,000 cycles, for example, every slice
-is ready for root 2 in cycle 576 after the start of root 0, but bank 0 is
-freed only in cycle 1,190, so root 2 starts in cycle 1,192. The offer
-rule of 12 cycles therefore holds only when the bank is free by the time
-the last slice is ready.
+last product of the current one and its bank is free. Its first product is
+then offered 12 cycles after the last product of the current root on the
+slice that finished last, while the current root drains into the other
+bank. The next root's bank is the one used two roots earlier, which is
+freed 204 cycles after that root completes when the reducer and its search
+unit are idle. Those are 3 cycles to ``red_start``, 200 to the fall of
+``red_busy`` and 1 to the free bank state. At full rate the root two
+earlier completes ``208 J + 905`` cycles after its start and the next root
+starts ``416 J`` cycles after it, so the bank is free ``208 J - 1,111``
+cycles before it is needed, 2 cycles ahead of the start. A search unit
+takes every second root, one every ``416 J`` cycles, which is more than
+the 3,000 cycles of a search. Roots therefore never wait for J of 8 and
+above. Smaller occasions can wait for a bank or a search unit, which
+lengthens their processing but not the worst case of Section 2.4. In an 8
+x 1 occasion on 4 roots at E = 7 with searches of 3,000 cycles, for
+example, every slice is ready for root 2 in cycle 576 after the start of
+root 0, but bank 0 is freed only in cycle 1,191, so root 2 starts in cycle
+1,193. The offer rule of 12 cycles therefore holds only when the bank is
+free by the time the last slice is ready.
 
 The store buffer is released when every slice is ready after the start of
-the occasion's last root, because the lanes have then read every bin. At
-full rate the buffer is therefore free again 906 cycles before the last
-root is complete. Releases follow the take order. A configuration slot is
-held from the take until the cycle after the reducer has started on the
-occasion's last root, when ``ps_cfg`` has been captured by the search
-unit. The slot use of the bank records is registered, which costs that
-cycle and keeps the take decision short.
+the occasion's last root, because the lanes have then read every bin.
+``ready`` rises ``208 J - 2`` cycles after the start of the last root and
+the release follows 2 cycles later, so at full rate the buffer is free
+again 905 cycles before the last root is complete. Releases follow the
+take order. A configuration slot is held from the take until the cycle
+after the reducer has started on the occasion's last root, when ``ps_cfg``
+has been captured by the search unit. The slot use of the bank records is
+registered, which costs that cycle and keeps the take decision short.
 
 7.8.2 Change of Occasion
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1276,9 +1313,11 @@ cycle after ``occ_release``. After the split, its
 first root starts under the rule above with its own buffer, inverse and
 job counts, while the last root of the previous occasion drains into the
 other bank. The first product of the new root is then offered
-``14 + q`` cycles after the last product of the previous root, which is
-at most 41 (Section 2.3). The previous occasion's last root completes, is
-reduced and is searched with the record of its bank, so the new
+``15 + q`` cycles after the last product of the previous root, which is
+at most 42 (Section 2.3). These are 1 cycle to ``ready``, 2 to the
+release, 1 to the take, ``q + 2`` to the start and 9 to the first
+product. The previous occasion's last root completes, is reduced and is
+searched with the record of its bank, so the new
 occasion's job counts and active slices never reach it. Two slots are
 enough, because a third occasion can be taken only after the last root of
 the oldest has reached the reducer.
@@ -1329,7 +1368,11 @@ occasions. The dispatcher ignores ``slice_ready`` and the ``slice_done``
 bits of the started bank for three cycles after ``slice_start``, and
 ``red_busy`` and ``ps_busy`` for three cycles after ``red_start`` and
 ``ps_start``, so these signals must reflect a start from its third cycle
-on.
+on. The guard on the two slice signals counts GUARD + 1 = 4 cycles on
+their registered copies, which covers the same three cycles of the
+signals themselves. The stub slices of the dispatcher testbench show a
+start in its first, second or third cycle, with one lag drawn for every
+root and taken by every slice.
 
 7.8.4 Cycle Rules
 ~~~~~~~~~~~~~~~~~
@@ -1347,10 +1390,11 @@ Rule                                                                          Va
 ``slice_start`` after the last of every slice ``ready`` and the bank freed    2 cycles
 First ``slice_start`` of an occasion after its ``occ_take``                   ``q + 2`` cycles or more
 First product of root r + 1 after the last product of root r                  12 cycles, same occasion, bank freed by then
-The same at a change of occasion                                              ``14 + q`` cycles, occasion waiting, slot and
-                                                                              bank free, 41 at most
-``red_start`` after the last of root complete, reducer and unit idle          2 cycles
-``occ_release`` after every slice ``ready`` following the last root           1 cycle
+The same at a change of occasion                                              ``15 + q`` cycles, occasion waiting, slot and
+                                                                              bank free, 42 at most
+``red_start`` after the last ``done`` of a root, reducer and unit idle        3 cycles, or 2 after the later of reducer and
+                                                                              unit idle
+``occ_release`` after every slice ``ready`` following the last root           2 cycles
 ``occ_release`` of an occasion with 0 roots after its ``occ_take``            ``q + 1`` cycles
 ``occ_take`` after ``occ_release``, occasion waiting, a slot free             1 cycle
 Start while a slice is not ``ready`` or its ``done[bank]`` is low             never
@@ -1486,7 +1530,8 @@ sram       io PLL unlock, soft bit 11                  SRAM interface, pins idle
 No port accepts a transfer while the logic behind it is in reset. The
 write side of a ``cdc_fifo`` is not ready and the source of a
 ``cdc_handshake`` is not ready until the other side has left reset, the
-store accepts no link word while ``link_lost`` is high, and the MAC
+store accepts no link word while its copy of ``link_lost`` is high
+(Section 5.2), and the MAC
 neither accepts nor sends frames until its MAC addresses have arrived.
 
 A reset of either side of a ``cdc_fifo`` or ``cdc_handshake`` clears both
