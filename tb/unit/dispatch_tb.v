@@ -530,7 +530,7 @@ module dispatch_tb;
                     expected = max2(expected, root_red_free[k - 1] + 2);
                 if (k > 1)
                     expected = max2(expected, root_ps_free[k - 2] + 2);
-                check(cycle == expected, "reducer start not in the second cycle after idle or the third after done");
+                check(cycle == expected, "reducer start not 2 cycles after idle or 3 after done");
                 if (k > 1 && root_ps_free[k - 2] > max2(root_complete[k], root_red_free[k - 1]))
                     wait_for_unit = wait_for_unit + 1;
 
