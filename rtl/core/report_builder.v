@@ -48,9 +48,9 @@ module report_builder #(
     input  wire                   capture_arm,
     output reg                    trigger_armed,
 
-    output wire                   tx_valid,
+    output reg                    tx_valid,
     input  wire                   tx_ready,
-    output wire [8:0]             tx_data,
+    output reg  [8:0]             tx_data,
 
     output reg  [31:0]            cnt_occasions,
     output reg  [31:0]            cnt_drops
@@ -641,7 +641,9 @@ module report_builder #(
     wire        completing  = byte_index == 2'd3;
     wire        held_back   = send_words && completing && msg_valid;
     wire        offering    = state == HEADER || (state == BODY && have_byte);
-    wire        handoff     = tx_valid && tx_ready;
+    wire        stream_valid;
+    wire        stream_ready;
+    wire        handoff     = stream_valid && stream_ready;
     wire        header_done = state == HEADER && position_last;
     wire        final_byte  = state == BODY && one_left && chunk_last;
     wire [7:0]  next_chunk  = header_done ? 8'd0 : chunk + 8'd1;
@@ -687,8 +689,37 @@ module report_builder #(
 
     wire [7:0] stream_byte = state == BODY ? shifter[63:56] : header_byte;
 
-    assign tx_valid = offering && !held_back;
-    assign tx_data  = {final_byte, stream_byte};
+    assign stream_valid = offering && !held_back;
+
+    // -----------------------------------------------------------------------
+    // Output register
+    // -----------------------------------------------------------------------
+    // tx_ready comes from the FIFO's crossing logic, so it loads only the
+    // output and spill registers. The byte stream sees a registered ready
+    // and keeps one byte per cycle through the spill register.
+    reg       spill_valid;
+    reg [8:0] spill_data;
+
+    assign stream_ready = !spill_valid;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            tx_valid    <= 1'b0;
+            spill_valid <= 1'b0;
+        end else if (!tx_valid || tx_ready) begin
+            tx_valid    <= spill_valid || stream_valid;
+            spill_valid <= 1'b0;
+        end else if (stream_valid && !spill_valid) begin
+            spill_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!tx_valid || tx_ready)
+            tx_data <= spill_valid ? spill_data : {final_byte, stream_byte};
+        else if (!spill_valid)
+            spill_data <= {final_byte, stream_byte};
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
