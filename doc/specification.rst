@@ -111,7 +111,11 @@ The constant is made up as follows. The last sample of job ``J`` leaves
 queue push delays the first job by one cycle and the accumulator's
 operand registers add one cycle before the bank write. The lane's operand
 registers add no cycle, because a product that meets an empty output
-queue goes straight to the lane's output register.
+queue goes straight to the lane's output register. Every multiplier of the
+lane, the accumulator and the twiddle multiply holds its operand and
+product registers inside its MULT18X18D, as the input and output registers
+of ``rtl/idft/idft_mult.v``, with the same two cycles as the fabric
+registers they replace.
 
 The 574 cycles of latency are paid once for every unbroken run of jobs. A
 slice takes the products of the next root while the previous root drains

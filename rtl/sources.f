@@ -11,6 +11,7 @@ rtl/link/link_rx.v
 rtl/idft/idft_bank.v
 rtl/idft/idft_queue.v
 rtl/idft/idft_twiddles.v
+rtl/idft/idft_mult.v
 rtl/idft/idft_cmul.v
 rtl/idft/idft_butterfly.v
 rtl/idft/idft_engine.v

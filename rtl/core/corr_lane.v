@@ -118,11 +118,13 @@ module corr_lane #(
     reg signed [15:0] bin_im;
     reg signed [15:0] coef_re;
     reg signed [15:0] coef_im;
-    reg signed [15:0] rr_bin, rr_coef, qq_bin, qq_coef, rq_bin, rq_coef, qr_bin, qr_coef;
-    reg signed [31:0] prod_rr;
-    reg signed [31:0] prod_qq;
-    reg signed [31:0] prod_rq;
-    reg signed [31:0] prod_qr;
+    // Only the low 32 bits of a 16 x 16 product carry information
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [35:0] prod_rr;
+    wire signed [35:0] prod_qq;
+    wire signed [35:0] prod_rq;
+    wire signed [35:0] prod_qr;
+    /* verilator lint_on UNUSEDSIGNAL */
     // Bits 13:0 of the sums only carry into the rounding bit.
     /* verilator lint_off UNUSEDSIGNAL */
     reg signed [32:0] sum_re;
@@ -139,26 +141,21 @@ module corr_lane #(
     end
 
     // The bin and conjugate registers sit by the store and table memories,
-    // far from the MULT18X18D sites. Every multiplier therefore gets its own
-    // operand registers, kept apart from their twins, which placement can
-    // put next to it.
-    (* keep *) always @(posedge clk) rr_bin  <= bin_re;
-    (* keep *) always @(posedge clk) rr_coef <= coef_re;
-    (* keep *) always @(posedge clk) qq_bin  <= bin_im;
-    (* keep *) always @(posedge clk) qq_coef <= coef_im;
-    (* keep *) always @(posedge clk) rq_bin  <= bin_re;
-    (* keep *) always @(posedge clk) rq_coef <= coef_im;
-    (* keep *) always @(posedge clk) qr_bin  <= bin_im;
-    (* keep *) always @(posedge clk) qr_coef <= coef_re;
+    // far from the MULT18X18D sites. The operand registers inside each
+    // multiplier take their place next to it.
+    wire signed [17:0] bin_re_wide  = {{2{bin_re[15]}}, bin_re};
+    wire signed [17:0] bin_im_wide  = {{2{bin_im[15]}}, bin_im};
+    wire signed [17:0] coef_re_wide = {{2{coef_re[15]}}, coef_re};
+    wire signed [17:0] coef_im_wide = {{2{coef_im[15]}}, coef_im};
+
+    idft_mult multiply_rr (.clk (clk), .a (bin_re_wide), .b (coef_re_wide), .p (prod_rr));
+    idft_mult multiply_qq (.clk (clk), .a (bin_im_wide), .b (coef_im_wide), .p (prod_qq));
+    idft_mult multiply_rq (.clk (clk), .a (bin_re_wide), .b (coef_im_wide), .p (prod_rq));
+    idft_mult multiply_qr (.clk (clk), .a (bin_im_wide), .b (coef_re_wide), .p (prod_qr));
 
     always @(posedge clk) begin
-        prod_rr <= rr_bin * rr_coef;
-        prod_qq <= qq_bin * qq_coef;
-        prod_rq <= rq_bin * rq_coef;
-        prod_qr <= qr_bin * qr_coef;
-
-        sum_re  <= {prod_rr[31], prod_rr} - {prod_qq[31], prod_qq};
-        sum_im  <= {prod_rq[31], prod_rq} + {prod_qr[31], prod_qr};
+        sum_re  <= {prod_rr[31], prod_rr[31:0]} - {prod_qq[31], prod_qq[31:0]};
+        sum_im  <= {prod_rq[31], prod_rq[31:0]} + {prod_qr[31], prod_qr[31:0]};
 
         // rnd(x, 15) is bits 32:15 plus bit 14
         round_re <= sum_re[32:15] + {17'd0, sum_re[14]};

@@ -103,10 +103,8 @@ module profile_acc (
     reg         [7:0] take_index;
     reg signed [17:0] take_re;
     reg signed [17:0] take_im;
-    reg signed [17:0] operand_re;
-    reg signed [17:0] operand_im;
-    reg        [35:0] square_re;
-    reg        [35:0] square_im;
+    wire       [35:0] square_re;
+    wire       [35:0] square_im;
     reg        [35:0] square_sum;
 
     always @(posedge clk or posedge rst) begin
@@ -126,16 +124,12 @@ module profile_acc (
     end
 
     // The engine output is placed by the engine, far from the MULT18X18D
-    // sites, so each multiplier gets an operand register that placement
-    // can put next to it.
-    (* keep *) always @(posedge clk) operand_re <= take_re;
-    (* keep *) always @(posedge clk) operand_im <= take_im;
+    // sites, so the operand registers are those inside each multiplier.
+    idft_mult square_real      (.clk (clk), .a (take_re), .b (take_re), .p (square_re));
+    idft_mult square_imaginary (.clk (clk), .a (take_im), .b (take_im), .p (square_im));
 
-    always @(posedge clk) begin
-        square_re  <= operand_re * operand_re;
-        square_im  <= operand_im * operand_im;
+    always @(posedge clk)
         square_sum <= square_re + square_im;
-    end
 
     // -----------------------------------------------------------------------
     // Stage tags

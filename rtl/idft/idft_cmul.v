@@ -8,38 +8,28 @@ module idft_cmul (
     output reg  [35:0] y
 );
 
-    // Every multiplier gets its own operand registers, kept apart from their
-    // twins, so that placement can put them next to the MULT18X18D. The
-    // multiplier is the slowest element in the engine.
-    reg signed [17:0] rr_x, rr_w, ii_x, ii_w, ri_x, ri_w, ir_x, ir_w;
+    // Each multiplier holds its operands and product in the MULT18X18D
+    // registers. Only the low 34 bits of each sum are used. A second product
+    // register lets the first sit at the multiplier when the two
+    // multipliers of a sum are placed apart.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] product_rr, product_ii, product_ri, product_ir;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [33:0] held_rr, held_ii, held_ri, held_ir;
+    reg  [33:0] sum_re, sum_im;
 
-    (* keep *) always @(posedge clk) rr_x <= x[35:18];
-    (* keep *) always @(posedge clk) rr_w <= w[35:18];
-    (* keep *) always @(posedge clk) ii_x <= x[17:0];
-    (* keep *) always @(posedge clk) ii_w <= w[17:0];
-    (* keep *) always @(posedge clk) ri_x <= x[35:18];
-    (* keep *) always @(posedge clk) ri_w <= w[17:0];
-    (* keep *) always @(posedge clk) ir_x <= x[17:0];
-    (* keep *) always @(posedge clk) ir_w <= w[35:18];
-
-    // Only the low 34 bits of each sum are used, so the products keep 34.
-    // A second product register lets the first sit at the multiplier when
-    // the two multipliers of a sum are placed apart.
-    reg [33:0] product_rr, product_ii, product_ri, product_ir;
-    reg [33:0] held_rr, held_ii, held_ri, held_ir;
-    reg [33:0] sum_re, sum_im;
+    idft_mult multiply_rr (.clk (clk), .a (x[35:18]), .b (w[35:18]), .p (product_rr));
+    idft_mult multiply_ii (.clk (clk), .a (x[17:0]),  .b (w[17:0]),  .p (product_ii));
+    idft_mult multiply_ri (.clk (clk), .a (x[35:18]), .b (w[17:0]),  .p (product_ri));
+    idft_mult multiply_ir (.clk (clk), .a (x[17:0]),  .b (w[35:18]), .p (product_ir));
 
     always @(posedge clk) begin
-        product_rr <= rr_x * rr_w;
-        product_ii <= ii_x * ii_w;
-        product_ri <= ri_x * ri_w;
-        product_ir <= ir_x * ir_w;
-        held_rr    <= product_rr;
-        held_ii    <= product_ii;
-        held_ri    <= product_ri;
-        held_ir    <= product_ir;
-        sum_re     <= held_rr - held_ii;
-        sum_im     <= held_ri + held_ir;
+        held_rr <= product_rr[33:0];
+        held_ii <= product_ii[33:0];
+        held_ri <= product_ri[33:0];
+        held_ir <= product_ir[33:0];
+        sum_re  <= held_rr - held_ii;
+        sum_im  <= held_ri + held_ir;
     end
 
     // rnd(s, 16) = floor(s / 2^16) + bit 15, which avoids a third adder input

@@ -13,7 +13,7 @@ mkdir -p "$out"
 status=0
 
 case ${1:-bfm} in
-    bfm)  engine=tb/unit/idft_engine_bfm.v ;;
+    bfm)  engine="tb/unit/idft_engine_bfm.v rtl/idft/idft_mult.v" ;;
     real) engine=$(ls rtl/idft/*.v) ;;
     *)    echo "dispatch_run: engine must be bfm or real"; exit 1 ;;
 esac

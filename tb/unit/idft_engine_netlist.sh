@@ -19,7 +19,7 @@ yosys -q -l "$out/yosys.log" -p "
 # and the project's model stands in.
 # Eight cases keep the gate-level run to a few minutes.
 iverilog -g2012 -DNETLIST -I"$cells" -P idft_engine_tb.CASES=8 -o "$out/idft_engine_tb.vvp" \
-    tb/unit/idft_engine_tb.v tb/unit/idft_netlist_cells.v sim/ecp5/dp16kd.v \
+    tb/unit/idft_engine_tb.v sim/ecp5/mult18x18d.v sim/ecp5/dp16kd.v \
     "$out/idft_engine_syn.v" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh"
 vvp -n "$out/idft_engine_tb.vvp" | tee "$out/idft_engine_tb.log"
 tail -n 5 "$out/idft_engine_tb.log" | grep -q "^[0-9]* passed, 0 failed$"

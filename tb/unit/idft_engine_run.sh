@@ -19,7 +19,7 @@ echo "idft_queue occupancy: proved by induction at depth 20"
 iverilog -g2005 -Irtl/include -o "$out/idft_engine_tb.vvp" \
     tb/unit/idft_engine_tb.v \
     "$rtl/idft_bank.v" "$rtl/idft_queue.v" "$rtl/idft_twiddles.v" \
-    "$rtl/idft_cmul.v" "$rtl/idft_butterfly.v" "$rtl/idft_engine.v"
+    "$rtl/idft_mult.v" "$rtl/idft_cmul.v" "$rtl/idft_butterfly.v" "$rtl/idft_engine.v"
 vvp -n "$out/idft_engine_tb.vvp" | tee "$out/idft_engine_tb.log"
 
 # vvp exits non-zero on $fatal, which the pipe would hide

@@ -16,7 +16,7 @@ VECTORS = os.path.join(OUT, "vectors")
 
 LANE = ["rtl/core/corr_lane.v", "rtl/core/zc_gen.v"]
 SLICE = ["rtl/core/engine_slice.v", "rtl/core/profile_acc.v"] + LANE
-BFM = ["tb/unit/idft_engine_bfm.v"]
+BFM = ["tb/unit/idft_engine_bfm.v", "rtl/idft/idft_mult.v"]
 DISPATCH = ["rtl/core/dispatcher.v", "rtl/core/reducer.v"]
 
 

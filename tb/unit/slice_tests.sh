@@ -27,7 +27,7 @@ for tool in python3 iverilog vvp verilator; do
 done
 
 case $engine in
-    bfm)  engine_files=tb/unit/idft_engine_bfm.v ;;
+    bfm)  engine_files="tb/unit/idft_engine_bfm.v rtl/idft/idft_mult.v" ;;
     real) engine_files=$(ls rtl/idft/*.v 2> /dev/null) ;;
     *)    echo "slice_tests: engine must be bfm or real"; exit 1 ;;
 esac
@@ -72,9 +72,11 @@ python3 tb/unit/slice_vectors.py --out "$vectors" || { echo "slice_tests: no vec
 # Lint
 # ---------------------------------------------------------------------------
 lane="rtl/core/corr_lane.v rtl/core/zc_gen.v"
+mult=rtl/idft/idft_mult.v
 for top in zc_gen corr_lane profile_acc reducer; do
     files="rtl/core/$top.v"
-    [ $top = corr_lane ] && files=$lane
+    [ $top = corr_lane ] && files="$lane $mult"
+    [ $top = profile_acc ] && files="$files $mult"
     if verilator --lint-only -Wall -Irtl/include --top-module $top $files > "$out/lint_$top.log" 2>&1; then
         pass "lint $top"
     else
@@ -86,7 +88,7 @@ done
 # lint clean. The simulation checks are left out here, as the lint of
 # each unit above already covers them.
 verilator --lint-only -Wall -Wno-fatal -DSYNTHESIS -Irtl/include --top-module engine_slice \
-    rtl/core/engine_slice.v $lane rtl/core/profile_acc.v $engine_files > "$out/lint_engine_slice.log" 2>&1
+    rtl/core/engine_slice.v $lane rtl/core/profile_acc.v $engine_files flow/lint_cells.v > "$out/lint_engine_slice.log" 2>&1
 if grep -q '^%Error' "$out/lint_engine_slice.log" ||
    grep '^%Warning' "$out/lint_engine_slice.log" | grep -q 'rtl/core/'; then
     fail "lint engine_slice (log $out/lint_engine_slice.log)"
@@ -101,7 +103,7 @@ if compile corr_zc tb/unit/corr_zc_tb.v rtl/core/zc_gen.v; then
     simulate corr_zc "$out/corr_zc.vvp"
 fi
 
-if compile corr_lane tb/unit/corr_lane_tb.v $lane; then
+if compile corr_lane tb/unit/corr_lane_tb.v $lane $mult; then
     simulate corr_lane_nostall "$out/corr_lane.vvp" +stall=0
     simulate corr_lane_stall30 "$out/corr_lane.vvp" +stall=30 +seed=5
     simulate corr_lane_stall85 "$out/corr_lane.vvp" +stall=85 +seed=9
