@@ -50,6 +50,9 @@ module cdc_reset_sync #(
 
 endmodule
 
+// Kept with its only user, so every source list that has the synchronizer
+// has the stage too.
+/* verilator lint_off DECLFILENAME */
 (* keep_hierarchy *)
 module cdc_reset_stage (
     input  wire clk,
@@ -66,3 +69,4 @@ module cdc_reset_stage (
     end
 
 endmodule
+/* verilator lint_on DECLFILENAME */
