@@ -27,7 +27,9 @@ module cdc_fifo #(
     reg [PTR-1:0] rd_gray;
 
     // Each pointer keeps its successor in a register, so the next address is
-    // a mux on the handshake rather than an adder behind it.
+    // a mux on the handshake rather than an adder behind it. The successor
+    // and the Gray code are also formed ahead of the handshake, which only
+    // selects them.
     reg [PTR-1:0] wr_bin_inc;
     reg [PTR-1:0] rd_bin_inc;
 
@@ -75,8 +77,8 @@ module cdc_fifo #(
             wr_gray    <= {PTR{1'b0}};
         end else begin
             wr_bin     <= wr_bin_next;
-            wr_bin_inc <= wr_bin_next + 1'b1;
-            wr_gray    <= wr_bin_next ^ (wr_bin_next >> 1);
+            wr_bin_inc <= wr_fire ? wr_bin_inc + 1'b1 : wr_bin_inc;
+            wr_gray    <= wr_fire ? wr_bin_inc ^ (wr_bin_inc >> 1) : wr_gray;
         end
     end
 
@@ -117,8 +119,8 @@ module cdc_fifo #(
             rd_gray    <= {PTR{1'b0}};
         end else begin
             rd_bin     <= rd_bin_next;
-            rd_bin_inc <= rd_bin_next + 1'b1;
-            rd_gray    <= rd_bin_next ^ (rd_bin_next >> 1);
+            rd_bin_inc <= rd_fire ? rd_bin_inc + 1'b1 : rd_bin_inc;
+            rd_gray    <= rd_fire ? rd_bin_inc ^ (rd_bin_inc >> 1) : rd_gray;
         end
     end
 

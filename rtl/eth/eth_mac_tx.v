@@ -43,7 +43,8 @@ module eth_mac_tx (
                      PAYLOAD  = 4'd5,
                      PAD      = 4'd6,
                      FCS      = 4'd7,
-                     GAP      = 4'd8;
+                     GAP      = 4'd8,
+                     LATENESS = 4'd9;
 
     localparam [15:0] ETHERTYPE   = 16'h88B5;
     localparam [10:0] MIN_PAYLOAD = 11'd46;
@@ -54,6 +55,7 @@ module eth_mac_tx (
     reg         from_report;
     reg         from_readout;
     reg  [7:0]  deadline_high;
+    reg  [7:0]  deadline_low;
     reg         ack_due;
 
     // Registered count tests, so no adder or comparator chain on count sits
@@ -66,16 +68,11 @@ module eth_mac_tx (
     // -----------------------------------------------------------------------
     // Deadline test
     // -----------------------------------------------------------------------
-    // The report is late when time_us - deadline lies in 1 to 32767. The low
-    // deadline byte comes straight from the ring in this cycle, so the high
-    // byte difference is formed without it for both values of the borrow,
-    // and the low byte only selects between them.
-    wire [7:0]  high_diff   = time_us[15:8] - deadline_high;
-    wire [7:0]  high_borrow = time_us[15:8] + ~deadline_high;
-    wire        low_borrow  = time_us[7:0] < report_data;
-    wire        low_equal   = time_us[7:0] == report_data;
-    wire        late        = low_borrow ? ~high_borrow[7]
-                                         : ~high_diff[7] & ((high_diff != 8'd0) | ~low_equal);
+    // The report is late when time_us - deadline lies in 1 to 32767. Both
+    // deadline bytes are registered first and the test takes a cycle of its
+    // own (LATENESS), so no ring output feeds the subtractor.
+    wire [15:0] overdue = time_us - {deadline_high, deadline_low};
+    wire        late    = ~overdue[15] & (overdue != 16'd0);
 
     // -----------------------------------------------------------------------
     // Source selection
@@ -124,6 +121,7 @@ module eth_mac_tx (
             from_report      <= 1'b0;
             from_readout     <= 1'b0;
             deadline_high    <= 8'd0;
+            deadline_low     <= 8'd0;
             ack_due          <= 1'b0;
             payload_short    <= 1'b1;
             pad_last         <= 1'b0;
@@ -160,9 +158,12 @@ module eth_mac_tx (
                 end
 
                 DEADLINE: begin
-                    if (report_last)
-                        state <= IDLE;
-                    else if (late || !link_up)
+                    deadline_low <= report_data;
+                    state        <= report_last ? IDLE : LATENESS;
+                end
+
+                LATENESS: begin
+                    if (late || !link_up)
                         state <= DISCARD;
                     else
                         state <= PREAMBLE;

@@ -24,16 +24,16 @@ module capture_bus #(
     input  wire         replay_cancel,
     output wire         replay_return,
 
-    output wire         access_valid,
-    output wire         access_write,
-    output wire [19:0]  access_address,
+    output reg          access_valid,
+    output reg          access_write,
+    output reg  [19:0]  access_address,
     output wire [3:0]   access_bytes,
-    output wire [35:0]  access_data,
+    output reg  [35:0]  access_data,
 
     input  wire         read_valid
 );
 
-    localparam LATENCY = READ_EDGE + 4;
+    localparam LATENCY = READ_EDGE + 5;
 
     // -----------------------------------------------------------------------
     // Grant
@@ -58,12 +58,30 @@ module capture_bus #(
             prefer_replay <= 1'b0;
     end
 
-    assign access_valid   = write_valid | readout_grant | replay_grant;
-    assign access_write   = write_valid;
-    assign access_address = write_valid  ? write_address :
-                            replay_grant ? replay_address : readout_address;
-    assign access_bytes   = 4'hf;
-    assign access_data    = write_data;
+    // -----------------------------------------------------------------------
+    // Access register
+    // -----------------------------------------------------------------------
+    // The granted access is registered here before it goes to the pins, so
+    // the grant logic sees only the route to its own flops and the long
+    // route to the I/O cells starts at a flop. This adds one cycle to every
+    // read, which LATENCY includes.
+    assign access_bytes = 4'hf;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            access_valid <= 1'b0;
+            access_write <= 1'b0;
+        end else begin
+            access_valid <= write_valid | readout_grant | replay_grant;
+            access_write <= write_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        access_address <= write_valid  ? write_address :
+                          replay_grant ? replay_address : readout_address;
+        access_data    <= write_data;
+    end
 
     // -----------------------------------------------------------------------
     // Read owners

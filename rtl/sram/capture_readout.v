@@ -46,8 +46,19 @@ module capture_readout (
     wire [35:0] descriptor  = {6'd0, offset, count_field, last_frame, slot};
 
     // A frame starts only when every read of the previous frame has landed
-    // and the FIFO has room for the whole frame, so returns never wait.
-    wire        room        = {1'b0, fifo_free} >= {2'b00, frame_words} + 11'd1;
+    // and the FIFO has room for the whole frame, so returns never wait. The
+    // room test is registered, so it holds only from the second cycle in
+    // FRAME, and it misses the write of the cycle before, so it asks for one
+    // word more than the frame needs.
+    reg         room;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            room <= 1'b0;
+        else
+            room <= state == FRAME && {1'b0, fifo_free} >= {2'b00, frame_words} + 11'd2;
+    end
+
     wire        open_frame  = state == FRAME && outstanding == 4'd0 && room && fifo_ready;
 
     assign busy         = state != IDLE;

@@ -30,7 +30,7 @@ module capture_replay #(
     output wire [39:0]  word_data
 );
 
-    localparam LATENCY     = READ_EDGE + 4;
+    localparam LATENCY     = READ_EDGE + 5;
     localparam QUEUE_BITS  = 4;
     localparam QUEUE_DEPTH = 1 << QUEUE_BITS;
 

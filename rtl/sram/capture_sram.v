@@ -40,10 +40,6 @@ module capture_sram #(
     output wire         sram_zz
 );
 
-    localparam [1:0] SLOT_FREE      = 2'd0,
-                     SLOT_RECORDING = 2'd1,
-                     SLOT_KEPT      = 2'd2;
-
     localparam [2:0] RESULT_ACCEPTED = 3'd1,
                      RESULT_NOT_KEPT = 3'd2,
                      RESULT_BUSY     = 3'd3,
@@ -52,53 +48,92 @@ module capture_sram #(
     // =======================================================================
     // Slot table
     // =======================================================================
-    reg  [1:0]  slot_state     [0:31];
+    reg  [31:0] free_vector;
+    reg  [31:0] recording_vector;
+    reg  [31:0] kept_vector;
     reg  [7:0]  slot_tag       [0:31];
     reg  [31:0] slot_processed;
     reg  [29:0] slot_header    [0:31];
 
-    wire [31:0] free_vector;
-    wire [31:0] recording_vector;
-    wire [31:0] kept_vector;
-
-    genvar s;
-    generate
-        for (s = 0; s < 32; s = s + 1) begin : slot_flags
-            assign free_vector[s]      = slot_state[s] == SLOT_FREE;
-            assign recording_vector[s] = slot_state[s] == SLOT_RECORDING;
-            assign kept_vector[s]      = slot_state[s] == SLOT_KEPT;
-        end
-    endgenerate
-
-    // free_count is registered for the status, and the open takes its test
-    // from the slot states of the same cycle.
-    reg  [5:0] free_count;
-    reg  [5:0] free_sum;
-    integer    free_index;
-
-    always @(*) begin
-        free_sum = 6'd0;
-        for (free_index = 0; free_index < 32; free_index = free_index + 1)
-            free_sum = free_sum + {5'd0, free_vector[free_index]};
-    end
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            free_count <= 6'd32;
-        else
-            free_count <= free_sum;
-    end
-
+    // lowest set bit, searched by bytes so the encoder stays shallow
     function [4:0] lowest;
+        input [31:0] vector;
+        reg   [1:0]  group;
+        reg   [7:0]  part;
+        integer      n;
+        begin
+            group = vector[7:0] != 8'd0 ? 2'd0 : vector[15:8] != 8'd0 ? 2'd1 :
+                    vector[23:16] != 8'd0 ? 2'd2 : 2'd3;
+            part  = vector[8 * group +: 8];
+            lowest = {group, 3'd7};
+            for (n = 7; n >= 0; n = n - 1)
+                if (part[n])
+                    lowest = {group, n[2:0]};
+        end
+    endfunction
+
+    // index of a vector with at most one bit set
+    function [4:0] one_hot_index;
         input [31:0] vector;
         integer      n;
         begin
-            lowest = 5'd0;
-            for (n = 31; n >= 0; n = n - 1)
+            one_hot_index = 5'd0;
+            for (n = 0; n < 32; n = n + 1)
                 if (vector[n])
-                    lowest = n[4:0];
+                    one_hot_index = one_hot_index | n[4:0];
         end
     endfunction
+
+    // Searches over the table are registered. They lag the table by one
+    // cycle, so the pipeline stands still for one cycle after every change
+    // of the table (table_stale) and no word executes on a stale search.
+    reg  [4:0]  free_slot;
+    reg         any_free;
+    reg         two_free;
+    reg         table_stale;
+    wire        table_changed;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            free_slot   <= 5'd0;
+            any_free    <= 1'b1;
+            two_free    <= 1'b1;
+            table_stale <= 1'b0;
+        end else begin
+            free_slot   <= lowest(free_vector);
+            any_free    <= free_vector != 32'd0;
+            two_free    <= (free_vector & (free_vector - 32'd1)) != 32'd0;
+            table_stale <= table_changed;
+        end
+    end
+
+    // free slot count for the status, two cycles behind the table
+    reg  [3:0]  free_part [0:3];
+    reg  [3:0]  part_sum  [0:3];
+    reg  [5:0]  free_count;
+    integer     part_index;
+    integer     bit_index;
+
+    integer     sum_index;
+
+    always @(*)
+        for (sum_index = 0; sum_index < 4; sum_index = sum_index + 1) begin
+            part_sum[sum_index] = 4'd0;
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                part_sum[sum_index] = part_sum[sum_index] + {3'd0, free_vector[8 * sum_index + bit_index]};
+        end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (part_index = 0; part_index < 4; part_index = part_index + 1)
+                free_part[part_index] <= 4'd8;
+            free_count <= 6'd32;
+        end else begin
+            for (part_index = 0; part_index < 4; part_index = part_index + 1)
+                free_part[part_index] <= part_sum[part_index];
+            free_count <= {2'd0, free_part[0]} + {2'd0, free_part[1]} + {2'd0, free_part[2]} + {2'd0, free_part[3]};
+        end
+    end
 
     // =======================================================================
     // Message pipeline
@@ -183,31 +218,50 @@ module capture_sram #(
         end
     end
 
+    wire [31:0] a_match;
+
+    genvar s;
     generate
         for (s = 0; s < 32; s = s + 1) begin : tag_match
+            assign a_match[s] = slot_tag[s] == a_tag;
+
             always @(posedge clk)
                 if (advance)
-                    b_match[s] <= slot_tag[s] == a_tag;
+                    b_match[s] <= a_match[s];
         end
     endgenerate
+
+    // The hit search runs on both candidates and advance picks one at the
+    // end, to keep the stall off the front of the priority encoder.
+    reg  [31:0] hit_vector;
+    reg         hit;
+    reg  [4:0]  hit_slot;
+
+    wire [31:0] a_hits = a_match & recording_vector;
+    wire [31:0] b_hits = b_match & recording_vector;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            hit_vector <= 32'd0;
+            hit        <= 1'b0;
+            hit_slot   <= 5'd0;
+        end else begin
+            hit_vector <= advance ? a_hits : b_hits;
+            hit        <= advance ? a_hits != 32'd0 : b_hits != 32'd0;
+            hit_slot   <= advance ? one_hot_index(a_hits) : one_hot_index(b_hits);
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Stage C : execute
     // -----------------------------------------------------------------------
-    // The match is taken again against the slot states of this cycle, so a
-    // slot freed while the word waited in stage B is never written.
+    // The hit is searched again against the recording slots every cycle, so
+    // a slot freed while the word waited in stage B is never written.
     reg         fill_valid;
     reg  [4:0]  fill_slot;
     reg         pending_valid;
     reg         pending_lost;
     reg  [4:0]  pending_slot;
-
-    wire [31:0] hit_vector = b_match & recording_vector;
-    wire        hit        = |hit_vector;
-    wire [4:0]  hit_slot   = lowest(hit_vector);
-    wire [4:0]  free_slot  = lowest(free_vector);
-    wire        any_free   = free_vector != 32'd0;
-    wire        two_free   = (free_vector & (free_vector - 32'd1)) != 32'd0;
 
     // Spare bins go to the pending slot, which the next Open then records
     // into. A run that was not seen from its first Bin, or that found no
@@ -224,11 +278,14 @@ module capture_sram #(
     wire        is_flush   = b_valid && b_type == `CAP_FLUSH;
     wire        is_go      = b_valid && b_type == `CAP_REPLAY_GO;
 
+    // An Open or Flush waits while a control reply is held, even in the
+    // cycle that reply leaves, so the stall does not depend on reply_ready.
     reg         control_valid;
     wire        control_taken;
     reg         command_pending;
+    reg         command_check;
     wire        needs_control = is_open | is_flush;
-    wire        stall         = command_pending | (needs_control & control_valid & ~control_taken);
+    wire        stall         = command_pending | command_check | table_stale | (needs_control & control_valid);
 
     assign advance = ~stall;
 
@@ -326,9 +383,34 @@ module capture_sram #(
     wire        replay_active;
     wire [4:0]  replay_slot;
 
-    wire        slot_is_kept   = kept_vector[command_slot];
-    wire        slot_in_use    = (readout_busy && readout_slot == command_slot) ||
-                                 (replay_active && replay_slot == command_slot);
+    // A command is checked in two cycles. The slot and range tests are
+    // registered in the first, and the verdict acts in the second. Only a
+    // command can start a readout or replay, and commands come microseconds
+    // apart, so the busy flags cannot rise between the two cycles.
+    reg         check_kept;
+    reg         check_processed;
+    reg         check_in_use;
+    reg         check_range;
+    reg         check_readout_busy;
+    reg         check_replay_active;
+    reg         check_readout;
+    reg         check_replay;
+    reg         check_release;
+    reg  [31:0] check_slot_bit;
+
+    always @(posedge clk) begin
+        check_kept          <= kept_vector[command_slot];
+        check_processed     <= slot_processed[command_slot];
+        check_in_use        <= (readout_busy && readout_slot == command_slot) ||
+                               (replay_active && replay_slot == command_slot);
+        check_range         <= command_count == 16'd0 || command_end > 17'd32768;
+        check_readout_busy  <= readout_busy;
+        check_replay_active <= replay_active;
+        check_readout       <= command_code == `CAPTURE_READOUT;
+        check_replay        <= command_code == `CAPTURE_REPLAY;
+        check_release       <= command_code == `CAPTURE_RELEASE;
+        check_slot_bit      <= 32'd1 << command_slot;
+    end
 
     reg  [2:0]  verdict;
 
@@ -337,41 +419,38 @@ module capture_sram #(
             `CAPTURE_ARM:
                 verdict = RESULT_ACCEPTED;
             `CAPTURE_READOUT:
-                verdict = !slot_is_kept ? RESULT_NOT_KEPT :
-                          readout_busy ? RESULT_BUSY :
-                          (command_count == 16'd0 || command_end > 17'd32768) ? RESULT_RANGE :
-                          RESULT_ACCEPTED;
+                verdict = !check_kept ? RESULT_NOT_KEPT :
+                          check_readout_busy ? RESULT_BUSY :
+                          check_range ? RESULT_RANGE : RESULT_ACCEPTED;
             `CAPTURE_REPLAY:
-                verdict = !slot_is_kept ? RESULT_NOT_KEPT :
-                          replay_active ? RESULT_BUSY :
-                          !slot_processed[command_slot] ? RESULT_RANGE : RESULT_ACCEPTED;
+                verdict = !check_kept ? RESULT_NOT_KEPT :
+                          check_replay_active ? RESULT_BUSY :
+                          !check_processed ? RESULT_RANGE : RESULT_ACCEPTED;
             `CAPTURE_RELEASE:
-                verdict = !slot_is_kept ? RESULT_NOT_KEPT :
-                          slot_in_use ? RESULT_BUSY : RESULT_ACCEPTED;
+                verdict = !check_kept ? RESULT_NOT_KEPT :
+                          check_in_use ? RESULT_BUSY : RESULT_ACCEPTED;
             default:
                 verdict = 3'd0;
         endcase
     end
 
-    wire accepted      = command_pending && verdict == RESULT_ACCEPTED;
-    wire start_readout = accepted && command_code == `CAPTURE_READOUT;
-    wire start_replay  = accepted && command_code == `CAPTURE_REPLAY;
-    wire release_slot  = accepted && command_code == `CAPTURE_RELEASE;
+    wire start_readout = command_check && check_readout && check_kept && !check_readout_busy && !check_range;
+    wire start_replay  = command_check && check_replay && check_kept && !check_replay_active && check_processed;
+    wire release_slot  = command_check && check_release && check_kept && !check_in_use;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             command_pending <= 1'b0;
+            command_check   <= 1'b0;
             command         <= 39'd0;
             result          <= 3'd0;
             completed       <= 8'd0;
         end else begin
-            if (command_valid) begin
-                command_pending <= 1'b1;
-                command         <= command_data;
-            end else begin
-                command_pending <= 1'b0;
-            end
-            if (command_pending && verdict != 3'd0) begin
+            command_pending <= command_valid;
+            command_check   <= command_pending;
+            if (command_valid)
+                command <= command_data;
+            if (command_check && verdict != 3'd0) begin
                 result    <= verdict;
                 completed <= completed + 8'd1;
             end
@@ -382,31 +461,34 @@ module capture_sram #(
     // Slot state updates
     // =======================================================================
     // Commands execute while the pipeline stands still, so no update of a
-    // message meets an update of a command.
+    // message meets an update of a command. A Decide clears its slot through
+    // the one-hot hit vector, which never has two bits set.
+    wire [31:0] open_bit     = allocate ? 32'd1 << open_slot : 32'd0;
+    wire [31:0] decide_bit   = decide_now ? hit_vector : 32'd0;
+    wire [31:0] release_bit  = release_slot ? check_slot_bit : 32'd0;
+    wire [31:0] flush_bits   = flush_now ? recording_vector : 32'd0;
+    wire [31:0] kept_bit     = b_payload[0] ? decide_bit : 32'd0;
+    wire [31:0] freed_bits   = (b_payload[0] ? 32'd0 : decide_bit) | release_bit | flush_bits;
+
+    assign table_changed = allocate | decide_now | flush_now | release_slot;
+
     integer slot_index;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (slot_index = 0; slot_index < 32; slot_index = slot_index + 1) begin
-                slot_state[slot_index] <= SLOT_FREE;
-                slot_tag[slot_index]   <= 8'd0;
-            end
-            slot_processed <= 32'd0;
+            free_vector      <= {32{1'b1}};
+            recording_vector <= 32'd0;
+            kept_vector      <= 32'd0;
+            slot_processed   <= 32'd0;
+            for (slot_index = 0; slot_index < 32; slot_index = slot_index + 1)
+                slot_tag[slot_index] <= 8'd0;
         end else begin
-            if (allocate) begin
-                slot_state[open_slot] <= SLOT_RECORDING;
-                slot_tag[open_slot]   <= b_tag;
-            end
-            if (decide_now) begin
-                slot_state[hit_slot]     <= b_payload[0] ? SLOT_KEPT : SLOT_FREE;
-                slot_processed[hit_slot] <= processed;
-            end
-            if (flush_now)
-                for (slot_index = 0; slot_index < 32; slot_index = slot_index + 1)
-                    if (recording_vector[slot_index])
-                        slot_state[slot_index] <= SLOT_FREE;
-            if (release_slot)
-                slot_state[command_slot] <= SLOT_FREE;
+            free_vector      <= (free_vector & ~open_bit) | freed_bits;
+            recording_vector <= recording_vector & ~decide_bit & ~flush_bits | open_bit;
+            kept_vector      <= (kept_vector & ~release_bit) | kept_bit;
+            slot_processed   <= (slot_processed & ~decide_bit) | (processed ? decide_bit : 32'd0);
+            if (allocate)
+                slot_tag[open_slot] <= b_tag;
         end
     end
 
@@ -580,7 +662,7 @@ module capture_sram #(
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (!rst && b_valid && (hit_vector & (hit_vector - 32'd1)) != 32'd0)
+        if (!rst && b_valid && !table_stale && (hit_vector & (hit_vector - 32'd1)) != 32'd0)
             $display("%t capture_sram: tag %0d matches two recording slots", $time, b_tag);
 `endif
 
