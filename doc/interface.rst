@@ -679,11 +679,13 @@ the Verilog attribute ``syn_useioff``, which nextpnr honours by packing them
 into the pin's IOLOGIC, and nextpnr stops with an error when one of them
 cannot be placed there. The LPF sets no register placement.
 
-An access granted in sram cycle c is loaded into the I/O registers at edge
-c+1, so n is c+2, and its read data reach the fabric in cycle c+5.
+An access granted in sram cycle c is registered in the bus controller at
+edge c+1 and loaded into the I/O registers at edge c+2, so n is c+3, and its
+read data reach the fabric in cycle c+6.
 The forwarded clock keeps running through an sram reset, so an access
 that was sampled before the reset completes with its own data, and the
-pins are idle from the first cycle of the reset. Because the clock is
+pins are idle from the first cycle of the reset. An access still in the
+controller register when the reset starts is dropped. Because the clock is
 forwarded in phase, the SRAM hold time is covered only by the difference
 between the clock-to-out delays of the ODDRX1F and of the I/O registers.
 The timing budget of these paths is not yet written.

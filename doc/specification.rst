@@ -2070,6 +2070,15 @@ Bits      Field
           Replay word: a link FIFO word of Section 7.2 with lane 0
 ========  ====================================================================
 
+The sram side executes at most one message per cycle. Its searches over
+the 32 slots (the lowest free slot, two free slots and the recording slot
+of a tag) are registered, so it stands still for one cycle after every
+message or command that changes the slot table. An Open or Flush also
+waits while the previous control reply is still held, and a host command
+is checked over two cycles while the messages wait. A readout frame is
+written into the readout FIFO once the FIFO has room for the frame and
+one word more.
+
 The core side of the capture path is ``capture_core``. It merges the store,
 reducer and report builder messages into the core to sram FIFO, with the
 reducer first, because profiles cannot wait, then the report builder and
