@@ -259,7 +259,7 @@ listed below.
      - Low
      - The rule names the free bank, and the take is one cycle after the
        release.
-     - Dispatcher testbench, 8 x 1 with 4 roots (576, 1,191 and 1,193
+     - Dispatcher testbench, 8 x 1 with 4 roots (576, 1,193 and 1,195
        cycles)
      - passes
    * - O6

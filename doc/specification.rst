@@ -1303,8 +1303,8 @@ bank. The next root's bank is the one used two roots earlier, which is
 freed 204 cycles after that root completes when the reducer and its search
 unit are idle. Those are 3 cycles to ``red_start``, 200 to the fall of
 ``red_busy`` and 1 to the free bank state. At full rate the root two
-earlier completes ``208 J + 905`` cycles after its start and the next root
-starts ``416 J`` cycles after it, so the bank is free ``208 J - 1,111``
+earlier completes ``208 J + 906`` cycles after its start and the next root
+starts ``416 J`` cycles after it, so the bank is free ``208 J - 1,112``
 cycles before it is needed, 2 cycles ahead of the start. A search unit
 takes every second root, one every ``416 J`` cycles, which is more than
 the 3,000 cycles of a search. Roots therefore never wait for J of 8 and
@@ -1312,15 +1312,15 @@ above. Smaller occasions can wait for a bank or a search unit, which
 lengthens their processing but not the worst case of Section 2.4. In an 8
 x 1 occasion on 4 roots at E = 7 with searches of 3,000 cycles, for
 example, every slice is ready for root 2 in cycle 576 after the start of
-root 0, but bank 0 is freed only in cycle 1,191, so root 2 starts in cycle
-1,193. The offer rule of 12 cycles therefore holds only when the bank is
+root 0, but bank 0 is freed only in cycle 1,193, so root 2 starts in cycle
+1,195. The offer rule of 12 cycles therefore holds only when the bank is
 free by the time the last slice is ready.
 
 The store buffer is released when every slice is ready after the start of
 the occasion's last root, because the lanes have then read every bin.
 ``ready`` rises ``208 J - 2`` cycles after the start of the last root and
 the release follows 2 cycles later, so at full rate the buffer is free
-again 905 cycles before the last root is complete. Releases follow the
+again 906 cycles before the last root is complete. Releases follow the
 take order. A configuration slot is held from the take until the cycle
 after the reducer has started on the occasion's last root, when ``ps_cfg``
 has been captured by the search unit. The slot use of the bank records is
