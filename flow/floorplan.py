@@ -98,7 +98,7 @@ for name, cell in ctx.cells:
 # window has shrunk to a few tiles between multiplier or block RAM rows,
 # and it never returns. The sites a slice does not use, and the kept region
 # in the E = 7 build, form the region "other" for the remaining blocks.
-for name in names + ["link", "link_fifo", "other", "control"]:
+for name in names + ["link", "link_fifo", "other"]:
     ctx.createRectangularRegion(name, 0, 0, -1, -1)
 
 capacity = {}
@@ -125,8 +125,6 @@ for bel in ctx.getBels():
     if kind in LOGIC:
         if in_rectangle(LINK, x, y):
             add("link", bel, kind)
-        if engines < len(REGIONS) and in_rectangle(REGIONS[-1][0], x, y):
-            add("control", bel, kind)
         for index, (rectangle, spans) in enumerate(REGIONS):
             if in_rectangle(rectangle, x, y):
                 add(names[index], bel, kind)
@@ -172,10 +170,6 @@ for kind, bel in spare:
 # ---------------------------------------------------------------------------
 # Cell constraints
 # ---------------------------------------------------------------------------
-# The ctrl logic reaches every domain and was placed in the middle of the
-# die among the slices, where its wide register selects made the densest
-# routing congestion. In the E = 7 build it takes the logic of the kept
-# region instead, and in the E = 8 build it is left to the placer.
 counts = {}
 for name, cell in ctx.cells:
     kind = str(cell.type)
@@ -188,14 +182,12 @@ for name, cell in ctx.cells:
         region = "other"
     elif name.startswith("link.") and kind in LOGIC:
         region = "link"
-    elif name.startswith("ctrl.") and kind in LOGIC and engines < len(REGIONS):
-        region = "control"
     else:
         continue
     ctx.constrainCellToRegion(name, region)
     counts[(region, kind)] = counts.get((region, kind), 0) + 1
 
-for name in names + ["link", "link_fifo", "other", "control"]:
+for name in names + ["link", "link_fifo", "other"]:
     for kind in LOGIC + HARD:
         used = counts.get((name, kind), 0)
         sites = capacity.get((name, kind), 0)
@@ -229,7 +221,7 @@ for index in range(engines):
 # Summary
 # ---------------------------------------------------------------------------
 print("floorplan: %d engine slices, %d block RAMs anchored" % (engines, anchored))
-for name in names + ["link", "link_fifo", "other", "control"]:
+for name in names + ["link", "link_fifo", "other"]:
     line = "floorplan: %-9s" % name
     for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"):
         if counts.get((name, kind)) or (kind in HARD and capacity.get((name, kind))):
