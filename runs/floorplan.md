@@ -223,8 +223,10 @@ summarized below.
 ## Not checked
 
 Only seed 1 was run, and hold is not analysed, as before. The stall of
-the refinement in runs 2, 3 and 5 was not explained, so a change to the
-regions can bring it back. The E = 8 netlist was placed but not routed,
+the refinement in runs 2, 3 and 5 was explained later (run 9 of
+`runs/pnr-grade8.md`): a block RAM or multiplier without a region could
+push a slice block out of its region, and the refinement then looped
+forever looking for a bel of that region. Every block now has a region. The E = 8 netlist was placed but not routed,
 and only at speed 8. The link rectangle is the setting that the link
 receiver work may change, and region 3 depends on it for its logic area.
 No run tried other slice orders or other EBR assignments inside a region

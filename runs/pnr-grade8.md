@@ -260,3 +260,78 @@ placer and router settings) have not closed the core clock. What limits it
 now is routing congestion in the core, which grew with the faster peak
 search (3,371 LUT4 per unit against 2,096) and the report builder (3,245
 against 839), and the sram and eth_tx paths of the capture unit.
+
+## Run 9, the refinement that never returned
+
+The netlists of commits 8c947cc and 2b7c43b (the root inverse registered
+in each slice, one core reset copy per slice) were placed with the
+whole-device floorplan of `flow/floorplan.py` on four seeds each. On all
+eight, the simulated-annealing refinement that follows the static placer
+printed its fifth iteration and then nothing for more than 35 minutes,
+as runs 2, 3 and 5 of `runs/floorplan.md` had done. `--parallel-refine`
+made no difference, because the static placer does not use it, and the
+heap placer stopped before placement.
+
+```
+Info:   at iteration #5: temp = 0.000000, timing cost = 1865, wirelen = 543452
+ERROR: Failed to expand region (0, 0) |_> (126, 95) of 197 DP16KDs
+```
+
+Samples of the running process (`perf`, `gdb`) found it in one small
+function, always called from the same place. nextpnr's refinement picks
+a random bel for a cell inside a window around it, clamped to the cell's
+region, and loops until the bel is of the right type and in the region.
+A move swaps the cell with the bel's occupant and checks the region of
+the moving cell only. The peak search multipliers and the memories of the
+search, report builder, drop queue and MAC had no region, so one of them
+could push a slice's multiplier or block RAM out of its region. Once the
+window has shrunk to a few tiles, a window around that cell between the
+multiplier or block RAM rows holds no bel of its region, and the loop
+never ends.
+
+The floorplan now holds every block RAM and multiplier in a region. The
+sites that a slice does not use and the kept region at E = 7 form a
+region for the other blocks (13 of 24 EBR and 6 of 30 MULT at E = 7, 13
+of 14 EBR and 6 of 12 MULT at E = 8). With it, the refinement of all four
+seeds of 2b7c43b ended after 29 to 30 iterations (624 s on seed 3).
+
+## Run 10, router2 congestion in the ctrl and capture logic
+
+The placements of run 9's fix gave the estimates below, and router2
+diverged on all four seeds. The overused wires fell to 564-951 by
+iteration 33 to 45 and rose to 3,866-11,215 by iteration 73 to 100, where
+the runs were stopped.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 125.0 | 63.5 | 63.8 | 67.3 | 62.8 |
+| link_sclk | 120.0 | 128.9 | 130.4 | 146.7 | 126.3 |
+| rgmii_rxc | 125.0 | 117.4 | 116.5 | 129.6 | 138.0 |
+| eth_tx_clk | 125.0 | 68.8 | 70.0 | 74.7 | 73.2 |
+| sram | 100.0 | 75.4 | 74.3 | 68.4 | 66.9 |
+| osc_50m (ctrl) | 50.0 | 92.7 | 90.9 | 95.6 | 93.3 |
+
+A repeat of seed 3 with `--router2-heatmap` showed two spots of overuse at
+iteration 56 (1,500 overused wires), one at x 40 to 55, y 24 to 47, in
+the middle of the die between slice regions 1 and 3, and one at the right
+edge, x 112 to 127, y 40 to 63, beside the SRAM banks. By net, the ctrl
+register selects, request and reply logic and MDIO command (about 1,100
+overuse counts) and the capture slot table (`capture.sram`, 375) lead,
+ahead of any engine slice (176 at most). The E = 8 netlist at speed 7 did
+not get past the static placer's strict legalisation of 71,263 cells in
+35 minutes.
+
+Three changes followed. The capture unit's slot table, command check and
+readout room test were registered (`runs/ooc-capture.md`, sram 138.1 to
+143.9 MHz alone against 133), the slice multipliers moved into the
+MULT18X18D's own input and output registers (8,400 fewer fabric flops,
+engine slice 173.0 to 181.0 MHz alone), and the dispatcher, report
+builder, float unit and store inputs were registered.
+
+## Run 11, ctrl logic in the kept region
+
+The netlist of commit 9a5c0aa, with the changes above, was placed with
+the ctrl logic (3,368 LUT and 3,819 flops) held in the logic of the kept
+region at E = 7 (8,928 sites). The static placer's strict legalisation of
+59,250 cells had not finished after 15 minutes on any of four seeds, so
+the ctrl region was taken out again.
