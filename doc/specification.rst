@@ -153,18 +153,19 @@ Root starts, overlapped, 208 J                    5,824 apart     4,992 apart
 Processing of 8 roots, budget 224 x 8 J           401.4 us        430.1 us
 Processing, roots one after another, formula      409.8 us        445.7 us
 Processing, roots overlapped, formula             47,197 cycles   40,538 cycles
-Processing, roots overlapped, measured            47,197 cycles   40,538 cycles
+Processing, roots overlapped, measured            47,198 cycles   40,539 cycles
 Processing, roots overlapped                      377.6 us        405.4 us
 ================================================  ==============  ==============
 
 The measured row comes from the four full-size runs of
-``tb/top/run_full.sh`` on commit 14953b9, which print 47,195 and 40,536
-cycles from ``occ_take`` to the completion of the last root on every
-slice, to which the 2 cycles from ``occ_valid`` to ``occ_take`` are added.
-They printed root starts 46.59 us and 49.92 us apart within an occasion,
-as the formula gives. On commit 4d75861 the same runs printed 47,193 and
-40,534 cycles (``runs/latency.md``), 2 fewer, as the latency of 572
-cycles then gave. The roots one after another were measured at 409.7 us
+``tb/top/run_full.sh`` on commit f45d045, which print 47,196 and 40,537
+cycles from ``occ_take`` to the dispatcher's completion of the last root,
+to which the 2 cycles from ``occ_valid`` to ``occ_take`` are added. The
+dispatcher sees the slices' ``done`` through a register, one cycle after
+the slices, which is the one cycle above the formula. On commit 14953b9,
+before that register, the same runs printed 47,195 and 40,536 cycles, and
+on commit 4d75861, with a slice latency of 572 cycles, 47,193 and 40,534
+(``runs/latency.md``). The roots one after another were measured at 409.7 us
 and 445.5 us on commit 8f68344, before the overlap.
 
 Run one after another, the roots exceed the budget by 8.4 us at grade 8
@@ -254,7 +255,7 @@ commit, which added one cycle to the root's threshold record against the
 last ``done`` of its root (Section 7.8), so the search fits the
 3,200-cycle line above.
 
-The four full-size runs of ``tb/top/run_full.sh`` on commit 4d75861 send
+The four full-size runs of ``tb/top/run_full.sh`` on commit f45d045 send
 two 16 x 12 occasions on eight roots one slot apart, at NCS = 2 with one
 user in each of the 64 windows of root 0 and C2 = 1.5, so that every
 report carries 64 entries, the most that one peak per window gives. The
@@ -265,14 +266,14 @@ The results are given below, equal for both occasions of each run.
 ===============  ============  ========  ==============================
 Run              Latency       Limit     Processing from ``occ_take``
 ===============  ============  ========  ==============================
-Grade 8, 30 kHz  391.6 us      500 us    47,193 cycles, 377.5 us
-Grade 8, 15 kHz  391.6 us      1 ms      47,193 cycles, 377.5 us
-Grade 7, 30 kHz  421.7 us      500 us    40,534 cycles, 405.3 us
-Grade 7, 15 kHz  421.7 us      1 ms      40,534 cycles, 405.3 us
+Grade 8, 30 kHz  393.0 us      500 us    47,196 cycles, 377.6 us
+Grade 8, 15 kHz  393.0 us      1 ms      47,196 cycles, 377.6 us
+Grade 7, 30 kHz  423.4 us      500 us    40,537 cycles, 405.4 us
+Grade 7, 15 kHz  423.4 us      1 ms      40,537 cycles, 405.4 us
 ===============  ============  ========  ==============================
 
 Beyond the processing, the link, the last root, the record and the frame
-took 14.1 us at grade 8 and 16.4 us at grade 7, against 56.4 us and
+took 15.4 us at grade 8 and 18.0 us at grade 7, against 56.4 us and
 64.9 us in the budget. The runs stay below the budget because the report
 carries 64 entries rather than 128, no other frame was on the wire, and
 roots 1 to 7 have no window at NCS = 2, so the last root's search is

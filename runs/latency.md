@@ -16,8 +16,9 @@ report, and roots 1 to 7 search no window. The cases are written by
 which builds `build/toptb/obj8` and `build/toptb/obj7` with
 `tb/top/build_tb.sh ... -GGRADE=8` and `-GGRADE=7`, runs the four
 combinations side by side and fails when a run fails or a latency exceeds
-one slot (`tools/top_checks/latency_check.py`). The runs were made on
-commit 4d75861, each taking 33 to 40 s of wall time.
+one slot (`tools/top_checks/latency_check.py`). The runs below were made
+on commit f45d045, in 2 min 50 s of wall time for the builds and the four
+runs together. Section 3 compares them with the runs of commit 4d75861.
 
 The latency runs from the end of the last character of the occasion's
 last frame on the link pins to the last byte of its report frame on the
@@ -31,22 +32,25 @@ Both occasions of every run gave the same figures.
 
 | Run              | Latency   | Limit  | Processing, cycles | Processing | Root starts |
 |------------------|-----------|--------|--------------------|------------|-------------|
-| Grade 8, 30 kHz  | 391.6 us  | 500 us | 47,193             | 377.5 us   | 46.59 us    |
-| Grade 8, 15 kHz  | 391.6 us  | 1 ms   | 47,193             | 377.5 us   | 46.59 us    |
-| Grade 7, 30 kHz  | 421.7 us  | 500 us | 40,534             | 405.3 us   | 49.92 us    |
-| Grade 7, 15 kHz  | 421.7 us  | 1 ms   | 40,534             | 405.3 us   | 49.92 us    |
+| Grade 8, 30 kHz  | 393.0 us  | 500 us | 47,196             | 377.6 us   | 46.59 us    |
+| Grade 8, 15 kHz  | 393.0 us  | 1 ms   | 47,196             | 377.6 us   | 46.59 us    |
+| Grade 7, 30 kHz  | 423.4 us  | 500 us | 40,537             | 405.4 us   | 49.92 us    |
+| Grade 7, 15 kHz  | 423.4 us  | 1 ms   | 40,537             | 405.4 us   | 49.92 us    |
 
 The grade-8 log of the 30 kHz run ends as follows.
 
-    occasion 0: last bin to report start 386.8 us
-    occasion 1: last bin to report start 386.8 us
-    case latency_30khz_grade8: PASS, 2 reports, 3 replies, 3072 profile samples, 2289.4 us simulated
-    latency: occasion 0, last link character to report end 391.6 us, processing 47193 cycles (377.5 us)
-    latency: occasion 1, last link character to report end 391.6 us, processing 47193 cycles (377.5 us)
-    latency: worst 391.6 us against 500 us, met
+    occasion 0: last bin to report start 388.0 us
+    occasion 1: last bin to report start 388.0 us
+    case latency_30khz_grade8: PASS, 2 reports, 3 replies, 0 readouts, 3072 profile samples, 2290.6 us simulated
+    latency: occasion 0, last link character to report end 393.0 us, processing 47196 cycles (377.6 us)
+    latency: occasion 1, last link character to report end 393.0 us, processing 47196 cycles (377.6 us)
+    latency: worst 393.0 us against 500 us, met
 
-The processing matches `4 + q + 208 * 8 J + 572` to the cycle at both
-grades (47,195 and 40,536 from `occ_valid`). Roots start `208 J` cycles
+The processing is one cycle above `4 + q + 208 * 8 J + 574` at both
+grades (47,198 and 40,539 from `occ_valid`), because the dispatcher sees
+the slices' `done` through a register. On commit 4d75861 the slice
+latency was 572 cycles and the runs gave 391.6 us and 421.7 us, 47,193
+and 40,534 cycles from `occ_take`. Roots start `208 J` cycles
 apart (5,824 and 4,992), and slice 0 takes a job every 1.664 us at grade
 8, so the engine runs without a gap across every root boundary.
 
