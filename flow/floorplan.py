@@ -1,6 +1,7 @@
 # ---------------------------------------------------------------------------
 # floorplan.py : nextpnr regions for the link and the engine slices
 # ---------------------------------------------------------------------------
+import os
 import re
 
 # ---------------------------------------------------------------------------
@@ -170,10 +171,15 @@ for kind, bel in spare:
 # ---------------------------------------------------------------------------
 # Cell constraints
 # ---------------------------------------------------------------------------
+# FLOORPLAN=link keeps only the link region, for placers that cannot
+# legalise block RAMs in regions (the heap placer).
+link_only = os.environ.get("FLOORPLAN") == "link"
 counts = {}
 for name, cell in ctx.cells:
     kind = str(cell.type)
     match = re.match(r"core\.(?:slice|store\.group)\[(\d+)\]\.", name)
+    if link_only and not name.startswith("link."):
+        continue
     if match and kind in HARD:
         region = names[int(match.group(1))]
     elif name.startswith("link.u_link_fifo.") and kind in HARD:
@@ -211,7 +217,7 @@ def unit_order(name):
 
 
 anchored = 0
-for index in range(engines):
+for index in range(0 if link_only else engines):
     names_in_order = sorted(blocks.get((index, "DP16KD"), []), key=unit_order)
     for name, (x, y, bel) in zip(names_in_order, ebr_sites[index]):
         ctx.bindBel(bel, ctx.cells[name], STRENGTH_WEAK)
