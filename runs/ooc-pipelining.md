@@ -21,11 +21,11 @@ MULT18X18D's own input and output registers (`rtl/idft/idft_mult.v`), for
 which nextpnr takes 0.031 ns of setup and 0.530 ns from clock to output,
 with the same two cycles.
 
-| Commit | Seed 1 | Seed 2 | LUT4 | Flip-flops |
+| Commit | Seed 1 | Seed 2 | LUT4 sites | Flip-flops |
 |---|---|---|---|---|
 | 475c3c7 | 162.3 MHz | 163.8 MHz | 4,169 | 5,162 |
 | 14953b9 | 164.9 MHz | 164.3 MHz | 4,306 | 5,454 |
-| 309ce63 | 181.0 MHz | 173.0 MHz | 4,316 | 4,252 |
+| 309ce63 | 181.0 MHz | 173.0 MHz | 4,325 | 4,252 |
 
 The whole design lost 8,414 fabric flip-flops with the last change
 (58,788 to 50,374 after synthesis). The worst path of 309ce63 is in
