@@ -86,8 +86,8 @@ and `model-figures.md` (detection and false alarms).
 | Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz with the multipliers' own registers, store 180.9-181.6 MHz (E = 7), dispatcher 220.2 MHz, peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit sram side 138.1-143.9 MHz (target 133) and eth_tx side 194.2-197.4 MHz, link units 179.5-217 MHz; two seeds each on the commits of their merges (`runs/ooc-capture.md` and the commit messages), except the link figures (`runs/ooc-link.md`) |
 | Protocol models | `make model`: store and slot ownership (12.8 M states) and the store pipeline cycle by cycle (1.8 M states), no error, on commit 8f68344 |
 | Every port has its ball and I/O standard | `tools/check_constraints.py` |
-| Line coverage of the RTL by the CI cases | 98.1 %, 1,883 of 1,920 lines, on 16ed548 (`tb/top/run_coverage.sh`) |
-| Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 16ed548: 33,334 samples of 48 output bits, none X or Z |
+| Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
+| Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 9fd01be: 33,334 samples of 48 output bits, none X or Z |
 | Planted faults caught by CI | `tests/planted_faults.txt` |
 
 ### Known issues
