@@ -352,20 +352,22 @@ takes 16 blocks at E = 8. The two-peak search must therefore add no block
 at grade 7.
 
 The whole design was synthesized and packed at both grades on commit
-516eaab, with every unit built. The figures are given below, and the EBR
-counts agree with the table above.
+ce87733, with every unit built. The figures are given below, and the EBR
+counts agree with the table above. The slice multipliers hold their
+operand and product registers inside the MULT18X18D, which took about
+8,400 flip-flops per build out of the fabric against commit 516eaab.
 
 =============================================  ========  ========  ========
 Resource                                       Grade 8   Grade 7   Device
 =============================================  ========  ========  ========
-LUT4 sites (TRELLIS_COMB)                      57,551    62,026    83,640
-Flip-flops (TRELLIS_FF)                        56,546    62,607    83,640
+LUT4 sites (TRELLIS_COMB)                      58,527    63,193    83,640
+Flip-flops (TRELLIS_FF)                        50,701    55,864    83,640
 Distributed RAM slices (TRELLIS_RAMW)          870       928       10,455
 DP16KD                                         197       207       208
 MULT18X18D, 18 per slice, 3 per search unit    132       150       156
 =============================================  ========  ========  ========
 
-Grade 7 uses 74% of the LUT4 sites, 99.5% of the block RAM and 96% of the
+Grade 7 uses 76% of the LUT4 sites, 99.5% of the block RAM and 96% of the
 multipliers. Against the customer's estimate of 52,600 LUT4, the design is
 larger mainly in the units added or grown since the estimate: the capture
 path (about 3,100 LUT4 out of context: ``capture_unit`` 1,973,
