@@ -352,10 +352,10 @@ takes 16 blocks at E = 8. The two-peak search must therefore add no block
 at grade 7.
 
 The whole design was synthesized and packed at both grades on commit
-ce87733, with every unit built. The figures are given below, and the EBR
-counts agree with the table above. The slice multipliers hold their
-operand and product registers inside the MULT18X18D, which took about
-8,400 flip-flops per build out of the fabric against commit 516eaab.
+0173c39, with every unit built. The figures are given below, and the EBR
+counts agree with the table above. Against commit 516eaab the flip-flops
+fell by 5,845 and 6,743, mainly because the slice multipliers hold their
+operand and product registers inside the MULT18X18D.
 
 =============================================  ========  ========  ========
 Resource                                       Grade 8   Grade 7   Device
