@@ -3,6 +3,7 @@ rtl/cdc/cdc_fifo.v
 rtl/cdc/cdc_gray.v
 rtl/cdc/cdc_handshake.v
 rtl/cdc/cdc_reset_sync.v
+rtl/cdc/stream_stage.v
 rtl/cdc/cdc_sync.v
 rtl/link/lane_decode.v
 rtl/link/lane_rx.v

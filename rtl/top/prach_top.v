@@ -106,6 +106,9 @@ module prach_top #(
     wire [7:0]            lane_aligned;
     wire [31:0]           cnt_code_errors;
     wire [31:0]           cnt_align_losses;
+    wire                  fifo_lw_valid;
+    wire                  fifo_lw_ready;
+    wire [`LW_WIDTH-1:0]  fifo_lw_data;
     wire                  lw_valid;
     wire                  lw_ready;
     wire [`LW_WIDTH-1:0]  lw_data;
@@ -122,9 +125,25 @@ module prach_top #(
         .cnt_align_losses (cnt_align_losses),
         .core_clk         (core_clk),
         .core_rst         (core_rst),
-        .lw_valid         (lw_valid),
-        .lw_ready         (lw_ready),
-        .lw_data          (lw_data)
+        .lw_valid         (fifo_lw_valid),
+        .lw_ready         (fifo_lw_ready),
+        .lw_data          (fifo_lw_data)
+    );
+
+    // The link FIFO's block RAM gives its read data 4.1 ns after the clock,
+    // and the store decodes it through seven levels, so the words reach the
+    // store through a register stage.
+    stream_stage #(
+        .WIDTH     (`LW_WIDTH)
+    ) link_stage (
+        .clk       (core_clk),
+        .rst       (core_rst),
+        .in_valid  (fifo_lw_valid),
+        .in_ready  (fifo_lw_ready),
+        .in_data   (fifo_lw_data),
+        .out_valid (lw_valid),
+        .out_ready (lw_ready),
+        .out_data  (lw_data)
     );
 
     // -----------------------------------------------------------------------
@@ -372,6 +391,25 @@ module prach_top #(
     wire unused_capture = &{1'b0, capture_command_ready};
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The store takes a replay word only in a cycle without a link word, so
+    // the reply FIFO's read enable would hang on the store's decision.
+    wire        fifo_reply_valid;
+    wire        fifo_reply_ready;
+    wire [43:0] fifo_reply_data;
+
+    stream_stage #(
+        .WIDTH     (44)
+    ) reply_stage (
+        .clk       (core_clk),
+        .rst       (core_rst),
+        .in_valid  (fifo_reply_valid),
+        .in_ready  (fifo_reply_ready),
+        .in_data   (fifo_reply_data),
+        .out_valid (capture_reply_valid),
+        .out_ready (capture_reply_ready),
+        .out_data  (capture_reply_data)
+    );
+
     capture_unit capture (
         .core_clk       (core_clk),
         .core_rst       (core_rst),
@@ -379,9 +417,9 @@ module prach_top #(
         .message_ready  (capture_message_ready),
         .message_data   (capture_message_data),
         .message_free   (capture_message_free),
-        .reply_valid    (capture_reply_valid),
-        .reply_ready    (capture_reply_ready),
-        .reply_data     (capture_reply_data),
+        .reply_valid    (fifo_reply_valid),
+        .reply_ready    (fifo_reply_ready),
+        .reply_data     (fifo_reply_data),
         .sram_clk_in    (sram_domain_clk),
         .sram_rst       (sram_rst),
         .tx_clk         (eth_tx_clk),
