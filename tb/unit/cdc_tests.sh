@@ -8,7 +8,7 @@ out=build/link/cdc
 mkdir -p "$out"
 status=0
 
-for top in cdc_sync cdc_reset_sync cdc_fifo cdc_handshake cdc_gray; do
+for top in cdc_sync cdc_reset_sync cdc_fifo cdc_handshake cdc_gray stream_stage; do
     if verilator --lint-only -Wall -Irtl/cdc rtl/cdc/$top.v --top-module $top > "$out/lint_$top.log" 2>&1; then
         echo "lint $top: clean"
     else
@@ -34,4 +34,6 @@ run cdc_fifo_tb_a2 -Pcdc_fifo_tb.ADDR_BITS=2 -Pcdc_fifo_tb.SEED=7 tb/unit/cdc_fi
 run cdc_fifo_tb_a9 -Pcdc_fifo_tb.ADDR_BITS=9 -Pcdc_fifo_tb.SEED=11 tb/unit/cdc_fifo_tb.v
 run cdc_handshake_tb tb/unit/cdc_handshake_tb.v
 run cdc_gray_tb tb/unit/cdc_gray_tb.v
+run stream_stage_tb tb/unit/stream_stage_tb.v
+run stream_stage_tb_s9 -Pstream_stage_tb.SEED=9 tb/unit/stream_stage_tb.v
 exit $status
