@@ -28,6 +28,14 @@ FIRST_STAGE = re.compile(r"^(.*)\.sync_meta_q_TRELLIS_FF_Q(_\d+)?$")
 RESET_STAGE = re.compile(r"^(.*?)\.(?:single|tree(?:\.last\[\d+\]\.stage)?)\.rst_meta_chain_TRELLIS_FF_Q(_\d+)?$")
 SPEC_ROW = re.compile(r"^(\S.*?)\s{2,}(\S+)\s+(\S+)\s+(cdc_\w+.*?)\s{2,}(\d+)\s+(none|[0-9.]+ ns)\s*$")
 
+# Input pins sampled in step with a clock that the design itself drives
+# out, so they are timed by their interface budget and cross no domain.
+# MISO changes after the falling SCK edge that the flash master makes from
+# the ctrl clock (doc/interface_timing.rst, Section 7).
+SYNCHRONOUS_PINS = {
+    "flash_miso$tr_io": "osc_50m",
+}
+
 # Register input pins and the clock pin that samples them
 REGISTER_INPUTS = {
     "TRELLIS_FF":   (("DI", "M", "CE", "LSR"), "CLK"),
@@ -150,6 +158,8 @@ class Design:
                         found |= self.sources(self.bit(name, other))
             elif kind in ("IOLOGIC", "SIOLOGIC") and port != "INDD":
                 found.add(self.clock_of(name, "CLK"))
+            elif name in SYNCHRONOUS_PINS:
+                found.add(SYNCHRONOUS_PINS[name])
             else:
                 found.add("async")
         self.memo[bit] = frozenset(found)
