@@ -335,3 +335,61 @@ the ctrl logic (3,368 LUT and 3,819 flops) held in the logic of the kept
 region at E = 7 (8,928 sites). The static placer's strict legalisation of
 59,250 cells had not finished after 15 minutes on any of four seeds, so
 the ctrl region was taken out again.
+
+## Run 12, router1 routes the current design
+
+The netlist of commit 0173c39 (run 10's changes, ctrl region out) was
+placed with the floorplan on four seeds. Router2 diverged again on all of
+them (overuse at its lowest 831 to 1,143 wires at iterations 19 to 26,
+1,188 to 2,134 ten to thirty iterations later), with the congestion map
+now showing one spot, the ctrl logic between slice regions 1 and 3; the
+spot beside the SRAM banks was gone. Router1 on the same placement of
+seed 1 routed in about 25 minutes, the first routed result of the
+current design. Every slice, search unit and the report builder met the
+core clock.
+
+| Clock | Target MHz | Seed 1, router1 |
+|---|---|---|
+| core_clk | 125.0 | 68.6 |
+| link_sclk | 120.0 | 158.9 |
+| rgmii_rxc | 125.0 | 124.4 |
+| eth_tx_clk | 125.0 | 110.1 |
+| sram | 100.0 | 108.7 |
+| osc_50m (ctrl) | 50.0 | 98.0 |
+
+`tools/check_timing.py` found no hold violation (worst same-clock margin
+0.342 ns at a link data input against the assumed 0.30 ns of skew).
+`tools/path_report.py` named the failing core endpoints (393 of 83,187):
+the store (73), the capture message FIFO's write side (71), the
+dispatcher (59), the reply FIFO's read side (57), the store's capture
+memory (43), the link FIFO's read side (47) and the core side of the
+capture unit (25). The worst runs from the link FIFO's block RAM through
+the store's take decision into the reply FIFO's read pointer.
+
+```
+clk-to-q   4.099   4.099  source link.u_link_fifo.mem.0.1.DOA2
+ routing   1.801   5.900  net lw_data[38] (28,70) -> (52,69)
+   logic   0.180   7.754  source core.store.live_take_LUT4_Z.F
+ routing   1.485   9.239  net core.store.in_lane_open_..._Q[3] (60,66) -> (84,63)
+ routing   1.139  11.980  net capture.to_core.rd_bin_next_LUT4_Z_1_B[2] (100,61) -> (119,61)
+   setup   0.000  14.576  capture.to_core.rd_data_q_TRELLIS_FF_Q_8.DI
+```
+
+eth_tx is held the same way, by the readout FIFO's block RAM output into
+`eth_readout` through eight levels (-1.086 ns), and rgmii_rxc by the
+receive MAC's payload index (-0.036 ns). The crossing check bounded every
+crossing but the capture replies, whose endpoint arrival of 15.3 ns is
+the core path above, not the crossing. It also flagged the flash MISO
+input, which is sampled in step with the SCK that ctrl drives out and is
+now taken as a ctrl input.
+
+![Placement of run 12](pnr-grade8-run12.png)
+
+## Run 13, heap placer
+
+The heap placer cannot legalise block RAMs held in regions ("Failed to
+expand region ... of 197 DP16KDs"), so it ran with the link region alone
+(`FLOORPLAN=link`) at densities of 0.7 (seeds 1 and 2) and 0.6 (seed 3).
+Its placements were twice as long in wire (900,000 to 1,000,000 against
+490,000), router2 still had 26,000 to 34,000 overused wires after eight
+iterations of about two minutes each, and the runs were stopped.
