@@ -13,12 +13,14 @@ pnr_status=0
 
 # The floorplan of flow/floorplan.py is on unless FLOORPLAN=0, and
 # PLACER, ROUTER and PNR_OPTIONS change nextpnr settings for trial runs.
+# Router2 diverges on the congestion of the whole design, where router1
+# converges (runs 10 and 12 of runs/pnr-grade8.md).
 floorplan=
 [ "${FLOORPLAN:-1}" = 0 ] || floorplan="--pre-place flow/floorplan.py"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" \
     --json "$json" --lpf constraints/prach_top.lpf \
-    --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
+    --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
     $floorplan ${PNR_OPTIONS:-} \
     --textcfg "$out/prach_top.config" \
     --write "$out/routed.json" \

@@ -60,14 +60,15 @@ Stages rerun when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-Figures below name the run or commit they come from. The simulation
-figures were taken on commit 16ed548 or, where named, on the commit of
-their run record. `runs/` holds the records: `pnr-grade8.md` (whole-device
-place and route, runs 1 to 8), `floorplan.md` (the whole-device floorplan
-and its routed run), `latency.md` (full-size latency), `hold.md`,
-`cdc-delays.md`, the
-out-of-context records `ooc-*.md`, `link-floorplan.md`, `cross-root.md`
-and `model-figures.md` (detection and false alarms).
+Figures below name the run or commit they come from. `runs/` holds the
+records: `pnr-grade8.md` (whole-device place and route, runs 1 to 13),
+`floorplan.md` (the whole-device floorplan and its routed run),
+`latency.md` (full-size latency), `hold.md`, `cdc-delays.md`, the
+out-of-context records `ooc-*.md` (among them `ooc-pipelining.md` and
+`ooc-capture.md` for the latest unit figures), `link-floorplan.md`,
+`cross-root.md` and `model-figures.md` (detection and false alarms).
+`tools/path_report.py` lists the worst setup endpoints of every clock of
+a routed run, with nextpnr's own delays.
 
 ### Met
 
@@ -92,34 +93,37 @@ and `model-figures.md` (detection and false alarms).
 
 ### Known issues
 
-1. Timing at grade 8 is not met. The best routed result is run 6 of
-   `runs/floorplan.md`, seed 1, with the whole-device floorplan of
-   `flow/floorplan.py` on a netlist of commit 19100ac (before capture,
-   MDIO, flash and the cross-root rule): core 91.3 MHz against 125, with
-   link 125.0, eth_tx 132.3, rgmii_rxc 140.0, sram 195.7 and ctrl 80.3 MHz
-   all met. The core is held by the root inverse that the dispatcher sends
-   to every slice and the ZC generator uses in the same cycle (6.3 ns of
-   route), then by multipliers in row 34, the peak search, the dispatcher
-   queue and the core reset fan-out, all near 100 MHz. Only one seed was
-   routed. On the current design router2 diverged without the slice
-   regions (runs 7 and 8 of `runs/pnr-grade8.md`), and the design has not
-   been placed with them. The link region of the merged floorplan holds
-   only cells named `link.`, not the other link-clock flops that
-   `runs/link-floorplan.md` put in it.
-2. The sram and eth_tx clocks fell below their targets in the placement
-   estimate when the capture unit and its readout path came in (run 7 of
-   `runs/pnr-grade8.md`: 41-70 and 62-79 MHz). The path is not yet known,
-   because that design has not routed and the capture unit cannot be
-   placed out of context.
-3. Grade 7 is not routed. Its latency is met in simulation (421.7 us), its
-   netlist places in the grade-8 floorplan with slice 7 in the kept region
-   (core estimate 63.9 MHz at speed 8, `runs/floorplan.md`), and its
-   resources are in the specification, Section 2.7.
-4. Hold is not closed on any routed result of the current design. nextpnr
-   checks hold only between registers of one global clock, with a fixed
-   clock-network delay, and `tools/check_timing.py`, run after every place
-   and route, adds a clock-source rule and a same-clock margin against an
-   assumed skew of 0.30 ns (`runs/hold.md`).
+1. Timing at grade 8 is not met, and the current design has not routed.
+   Four different attempts have missed the core clock: the link region
+   (runs 3 to 5 of `runs/pnr-grade8.md`), the whole-device floorplan of
+   slice regions (`runs/floorplan.md`), the pipelined store, link and
+   Ethernet with other placer and router settings (runs 7 and 8), and
+   the pipelined slices, dispatcher, search, builder and capture unit with
+   the slice multipliers' own registers and the floorplan fixed so that
+   its refinement ends (runs 9 to 13). The best routed figure is still run 6
+   of `runs/floorplan.md`, on a netlist of commit 19100ac before the
+   capture unit: core 91.3 MHz against 125, every other clock met. On the
+   current design router2 diverges on every seed with the floorplan
+   (overuse at its lowest 564 to 1,143 wires, then rising), and the
+   congestion map puts the densest overuse on the ctrl register selects
+   among the slices in the middle of the die (runs 10 and 12).
+   PLACEHOLDER_PNR
+2. The placement estimates of the current design are far below the
+   routed figures of earlier runs and below the units' own figures: core
+   57 to 58 MHz, sram 75 to 108 MHz and eth_tx 100 to 127 MHz (runs 12
+   and 13). The sram and eth_tx paths that fell with the capture unit
+   were found out of context and cut (`runs/ooc-capture.md`, sram side
+   138.1 to 143.9 MHz alone), but no routed report confirms them in the
+   whole device.
+3. Grade 7 is not routed. Its latency is met in simulation (423.4 us on
+   f45d045) and its resources are in specification Section 2.7. The
+   static placer's strict legalisation of its 71,263 cells did not finish
+   in 35 minutes at speed 7 (run 10 of `runs/pnr-grade8.md`).
+4. Hold is not closed on any routed result of the current design, because
+   none exists. nextpnr checks hold only between registers of one global
+   clock, with a fixed clock-network delay, and `tools/check_timing.py`,
+   run after every place and route, adds a clock-source rule and a
+   same-clock margin against an assumed skew of 0.30 ns (`runs/hold.md`).
 5. The two strongest peaks per window are not built.
 6. A frame of occasion Y that starts while another occasion opens in the
    same spare buffer, with Y then opening on that frame, leaves that vector
@@ -131,21 +135,18 @@ and `model-figures.md` (detection and false alarms).
    leaves 5.1 % false entries at -9 dB for the worst root pair unless C2 is
    2.0 (`runs/cross-root.md`, specification 4.5.5). Two users can leave a
    ghost entry up to 0.151 of the stronger entry.
-9. The engine slice meets 167 MHz out of context on one of three seeds
-   (165.3-169.1 MHz), and the receive MAC (`rgmii_rxc`) reaches 148-166 MHz
-   against 167.
+9. Out of context, the capture unit's core side reaches 149.6 to 156.2 MHz
+   and `eth_top` 166.5 to 169.5 MHz against 167, both held inside the
+   write or read side of `cdc_fifo` (`runs/ooc-capture.md`), and the
+   receive MAC (`rgmii_rxc`) reaches 148 to 166 MHz. The store at E = 8
+   was not timed again after its last change.
 10. The routed delays of the clock crossings are bounded by
     `tools/check_cdc_delays.py` on run 2 only (`runs/cdc-delays.md`,
-    tightest 7.219 ns against 8.0 ns). The 19 crossings added since have no
+    tightest 7.219 ns against 8.0 ns). The crossings added since have no
     routed figure. The external interface budgets of
     `doc/interface_timing.rst` rest on assumed board, PHY, SRAM and flash
     figures, marked there.
-11. The netlist smoke test (`tb/top/run_netlist.sh`, Icarus with the Yosys
-    cell models and the project's DP16KD model, in the release target)
-    passed on the netlist of 8f82b65 (4 passed, 305.6 us simulated, about
-    3 hours), which predates the report-builder, overlap and capture-fix
-    merges, and has not been run on the current design. Verilator cannot
-    build the merged netlist ("tristate in top-level IO").
+11. PLACEHOLDER_NETLIST
 12. The ownership model checks deadlock freedom but not liveness, its
     sram-reset part is cut, and neither Murphi model covers the spare Bins
     of the capture path, the replay tag taken at close or the store's
@@ -153,11 +154,22 @@ and `model-figures.md` (detection and false alarms).
 13. The synthesis of `ctrl_top` alone crashes inside ABC, so the ctrl
     domain has no out-of-context figures. The whole-design synthesis does
     not crash.
-14. The dispatcher testbench takes about 4 minutes and the store testbench
-    about 5 minutes per slice count in CI.
+14. The dispatcher testbench takes about 5 minutes and the store
+    testbench about 9 minutes in CI.
 15. The SRAM interface budget (`doc/interface_timing.rst`) fails write hold
     by 0.9 ns with assumed SRAM figures, because the clock is forwarded in
     phase. Forwarding it inverted is the fix the budget names, not yet made.
+16. Weak tests found while the paths were cut: the capture testbench still
+    passes with the one-cycle stall after a slot table change removed,
+    although a spare Bin right after a recorded Open would then take the
+    new slot. No test drives the extra readout word or the later frame
+    start test of the MAC to their limits. The store testbench does not
+    assert that an offered occasion stays unchanged until it is taken,
+    which the dispatcher relies on. The report testbench reads two signals
+    inside the builder. The change to `cdc_fifo`, which computes each
+    pointer's next value before the handshake, has no formal proof. The
+    root-boundary allowances of specification 2.3 were not simulated again
+    after the engine's queue push was registered.
 
 Lane training takes about 1.1 ms after power-up or a link restart, and the
 interface guide asks the front end to send idles for 1.5 ms after its clock
