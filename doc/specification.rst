@@ -295,7 +295,11 @@ A lane yields one link word per four characters, at most 12 Mword/s, and a
 frame gives 142 words. The eight lanes offer at most 96 Mword/s against
 one word per core cycle taken by the store (125 or 100 Mword/s). The merge
 serves each lane on every eighth link cycle, 15 Mword/s per lane. The
-512-word link FIFO holds 5.4 us of the 8-lane peak.
+512-word link FIFO holds 5.4 us of the 8-lane peak. Its words, and the
+capture unit's replies, reach the core through a registered stage with a
+skid entry (``stream_stage``), which keeps the full rate of one word per
+cycle and adds one cycle of latency, because the block RAM output and the
+store's take decision would otherwise fall in one cycle.
 
 2.6 Store and SRAM Bandwidth
 ----------------------------
@@ -1571,8 +1575,8 @@ set has arrived again a few ctrl cycles after the reset ends. A
 ``cdc_gray`` destination is cleared with its source, and a reset of the
 destination alone picks up the source count again within three cycles.
 
-A core reset empties the link FIFO and the report FIFO on both sides and
-also resets the link merge, so no cut frame reaches the store after it and
+A core reset empties the link FIFO, its stage and the report FIFO on
+both sides and also resets the link merge, so no cut frame reaches the store after it and
 the MAC drops a record that was cut short. An eth reset flushes the
 report, request and reply FIFOs, empties the report buffer, the reply
 buffer and both receive slots, clears CNT_DISCARDED and cuts a frame on
