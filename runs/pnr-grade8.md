@@ -393,3 +393,46 @@ expand region ... of 197 DP16KDs"), so it ran with the link region alone
 Its placements were twice as long in wire (900,000 to 1,000,000 against
 490,000), router2 still had 26,000 to 34,000 overused wires after eight
 iterations of about two minutes each, and the runs were stopped.
+
+## Run 14, register stages after the link and reply FIFOs, four seeds
+
+Commit bdd174c put a registered stage with a skid entry
+(`rtl/cdc/stream_stage.v`) between the link FIFO and the store and
+between the capture reply FIFO and the core, so that neither block RAM
+output nor FIFO read enable meets the store's take decision in one cycle.
+The netlist was placed with the floorplan and routed with router1 on four
+seeds side by side, the flow that `flow/pnr.sh` now runs by default
+(`ROUTER=router1 OUT=build/pnr8/seedN SEED=N sh flow/pnr.sh`). Every seed
+routed in 40 to 60 minutes of wall time on a loaded machine. The core
+clock rose from 68.6 to 103.8-107.4 MHz, and every clock but core and
+eth_tx met its target on two seeds.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 125.0 | 103.9 | 103.8 | 105.3 | 107.4 |
+| link_sclk | 120.0 | 146.9 | 153.4 | 157.0 | 158.6 |
+| rgmii_rxc | 125.0 | 143.6 | 139.9 | 123.5 | 125.2 |
+| eth_tx_clk | 125.0 | 106.4 | 107.0 | 106.0 | 112.8 |
+| sram | 100.0 | 129.9 | 121.7 | 122.3 | 117.5 |
+| osc_50m (ctrl) | 50.0 | 100.3 | 107.3 | 105.6 | 101.3 |
+| Hold violations | 0 | 0 | 0 | 0 | 0 |
+| Worst same-clock hold margin, ns | 0.300 assumed skew | 0.342 | 0.327 | 0.327 | 0.342 |
+
+On seed 1, 221 of 83,507 core endpoints fail, none of them in a slice,
+search unit, the report builder or the reducer. They are the capture
+message FIFO's write side (87, -1.625 ns, from the store's capture memory
+through nine levels), the reply FIFO's read side (39, -1.543 ns, from the
+reset copy of the rest of the core, 4.6 ns of route from (30,38) to
+(107,65)), the dispatcher (26, -0.632 ns), the core side of the capture
+unit (26) and the reply stage (20). eth_tx is still held by the readout
+FIFO's block RAM output into `eth_readout` (-1.401 ns, eleven levels).
+
+The crossing check bounds every crossing except the capture replies,
+whose endpoint arrival (10.260 ns on seed 1, 9.643 ns on seed 4) is again
+the core path into the reply FIFO's read register rather than data from
+the sram side. The check reads endpoint arrivals and cannot tell the two
+apart, so the crossing stays listed as unbounded.
+
+![Placement of run 14, seed 1](pnr-grade8-run14.png)
+
+Not checked: the E = 8 netlist at speed 7, and a bitstream of these runs.
