@@ -404,8 +404,9 @@ The netlist was placed with the floorplan and routed with router1 on four
 seeds side by side, the flow that `flow/pnr.sh` now runs by default
 (`ROUTER=router1 OUT=build/pnr8/seedN SEED=N sh flow/pnr.sh`). Every seed
 routed in 40 to 60 minutes of wall time on a loaded machine. The core
-clock rose from 68.6 to 103.8-107.4 MHz, and every clock but core and
-eth_tx met its target on two seeds.
+clock rose from 68.6 to 103.8-107.4 MHz. link, sram and ctrl met their
+targets on all four seeds and rgmii_rxc on three, while core and eth_tx
+missed on all four.
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -435,4 +436,5 @@ apart, so the crossing stays listed as unbounded.
 
 ![Placement of run 14, seed 1](pnr-grade8-run14.png)
 
-Not checked: the E = 8 netlist at speed 7, and a bitstream of these runs.
+`flow/pack.sh` packed seed 1's configuration into a bitstream with
+ecppack in 6 s. Not checked: the E = 8 netlist at speed 7.
