@@ -28,8 +28,8 @@ checks, six at a time in parallel, and a check that is known to fail would
 be listed with its reason in `tests/known_failures.txt` (there is none at
 present). The runner prints one line per check and closes with
 `N passed, N failed, N skipped`, where skipped counts listed known
-failures. A clean clone of commit 2ef2363 ran `.ci/run` in about 9 minutes
-here, 26 checks passed.
+failures. A clean clone of commit 6fe5544 ran `.ci/run` in 9 min 18 s
+here, with four place-and-route runs beside it, and all 28 checks passed.
 
 Other targets, run outside CI:
 
@@ -90,40 +90,45 @@ a routed run, with nextpnr's own delays.
 | Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
 | Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 9fd01be: 33,334 samples of 48 output bits, none X or Z |
 | Planted faults caught by CI | `tests/planted_faults.txt` |
+| Whole design placed and routed at grade 8 on four seeds, no hold violation, link, sram and ctrl clocks met on every seed, bitstream packed | `runs/pnr-grade8.md`, run 14 on bdd174c (core and eth_tx missed, known issue 1) |
 
 ### Known issues
 
-1. Timing at grade 8 is not met, and the current design has not routed.
-   Four different attempts have missed the core clock: the link region
-   (runs 3 to 5 of `runs/pnr-grade8.md`), the whole-device floorplan of
-   slice regions (`runs/floorplan.md`), the pipelined store, link and
-   Ethernet with other placer and router settings (runs 7 and 8), and
-   the pipelined slices, dispatcher, search, builder and capture unit with
-   the slice multipliers' own registers and the floorplan fixed so that
-   its refinement ends (runs 9 to 13). The best routed figure is still run 6
-   of `runs/floorplan.md`, on a netlist of commit 19100ac before the
-   capture unit: core 91.3 MHz against 125, every other clock met. On the
-   current design router2 diverges on every seed with the floorplan
-   (overuse at its lowest 564 to 1,143 wires, then rising), and the
-   congestion map puts the densest overuse on the ctrl register selects
-   among the slices in the middle of the die (runs 10 and 12).
-   PLACEHOLDER_PNR
-2. The placement estimates of the current design are far below the
-   routed figures of earlier runs and below the units' own figures: core
-   57 to 58 MHz, sram 75 to 108 MHz and eth_tx 100 to 127 MHz (runs 12
-   and 13). The sram and eth_tx paths that fell with the capture unit
-   were found out of context and cut (`runs/ooc-capture.md`, sram side
-   138.1 to 143.9 MHz alone), but no routed report confirms them in the
-   whole device.
+1. Timing at grade 8 is not met. Four different attempts have missed the
+   core clock: the link region (runs 3 to 5 of `runs/pnr-grade8.md`), the
+   whole-device floorplan of slice regions (`runs/floorplan.md`), the
+   pipelined store, link and Ethernet with other placer and router
+   settings (runs 7 and 8), and the pipelined slices, dispatcher, search,
+   builder and capture unit with the slice multipliers' own registers,
+   the floorplan fixed so that its refinement ends, and router1 (runs 9 to
+   14). The best is run 14 of `runs/pnr-grade8.md`, netlist of commit
+   bdd174c, four seeds routed with the flow of `flow/pnr.sh`: core 103.8 to
+   107.4 MHz against 125 (best seed 4) and eth_tx 106.0 to 112.8 MHz
+   against 125, with link, sram and ctrl met on all four seeds, rgmii_rxc
+   on three (123.5 MHz on seed 3) and no hold violation on any. No slice,
+   search unit, builder or reducer endpoint fails. The core is held by the
+   capture message FIFO's write side (nine levels from the store's capture
+   memory), the reply FIFO's read side (the core reset copy of the rest of
+   the core, 4.6 ns of route) and the dispatcher, and eth_tx by the
+   readout FIFO's block RAM output into `eth_readout` through eleven
+   levels.
+2. Router2 diverges on the whole design on every seed tried (runs 10 and
+   12), with the densest overuse on the ctrl logic between slice regions 1
+   and 3, so the flow uses router1, which converged on every seed of
+   run 14 in 25 to 45 minutes of routing. The static placer's refinement, which never returned in
+   earlier runs, now ends because every block RAM and multiplier is held
+   in a region (run 9). The heap placer cannot legalise block RAMs held in
+   regions (run 13).
 3. Grade 7 is not routed. Its latency is met in simulation (423.4 us on
    f45d045) and its resources are in specification Section 2.7. The
    static placer's strict legalisation of its 71,263 cells did not finish
    in 35 minutes at speed 7 (run 10 of `runs/pnr-grade8.md`).
-4. Hold is not closed on any routed result of the current design, because
-   none exists. nextpnr checks hold only between registers of one global
-   clock, with a fixed clock-network delay, and `tools/check_timing.py`,
-   run after every place and route, adds a clock-source rule and a
-   same-clock margin against an assumed skew of 0.30 ns (`runs/hold.md`).
+4. Hold rests on an assumption. nextpnr checks hold only between
+   registers of one global clock, with a fixed clock-network delay, and
+   `tools/check_timing.py`, run after every place and route, adds a
+   clock-source rule and a same-clock margin against an assumed skew of
+   0.30 ns (`runs/hold.md`). All four seeds of run 14 pass both, with
+   worst margins of 0.327 to 0.342 ns.
 5. The two strongest peaks per window are not built.
 6. A frame of occasion Y that starts while another occasion opens in the
    same spare buffer, with Y then opening on that frame, leaves that vector
@@ -140,13 +145,20 @@ a routed run, with nextpnr's own delays.
    write or read side of `cdc_fifo` (`runs/ooc-capture.md`), and the
    receive MAC (`rgmii_rxc`) reaches 148 to 166 MHz. The store at E = 8
    was not timed again after its last change.
-10. The routed delays of the clock crossings are bounded by
-    `tools/check_cdc_delays.py` on run 2 only (`runs/cdc-delays.md`,
-    tightest 7.219 ns against 8.0 ns). The crossings added since have no
-    routed figure. The external interface budgets of
+10. `tools/check_cdc_delays.py` bounds every crossing on seeds 1 and 4 of
+    run 14 but the capture replies, whose endpoint arrival (9.6 to
+    10.3 ns against 8.0) is the core path into the reply FIFO's read
+    register, which the check cannot tell from the crossing's data
+    (`runs/pnr-grade8.md`, run 14). The external interface budgets of
     `doc/interface_timing.rst` rest on assumed board, PHY, SRAM and flash
     figures, marked there.
-11. PLACEHOLDER_NETLIST
+11. The netlist smoke test (`tb/top/run_netlist.sh`, Icarus with the Yosys
+    cell models and the project's DP16KD and MULT18X18D models) passed on
+    the netlists of 8c947cc and 9a5c0aa (4 passed, 263.2 us simulated; the
+    second built in 47 minutes and ran in about 1 h 45 min). It has not been
+    run on bdd174c, whose only change since 9a5c0aa is the two register
+    stages. Verilator cannot build the merged netlist ("tristate in
+    top-level IO").
 12. The ownership model checks deadlock freedom but not liveness, its
     sram-reset part is cut, and neither Murphi model covers the spare Bins
     of the capture path, the replay tag taken at close or the store's
