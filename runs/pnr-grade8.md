@@ -436,5 +436,6 @@ apart, so the crossing stays listed as unbounded.
 
 ![Placement of run 14, seed 1](pnr-grade8-run14.png)
 
-`flow/pack.sh` packed seed 1's configuration into a bitstream with
-ecppack in 6 s. Not checked: the E = 8 netlist at speed 7.
+The committed seed is seed 1, the default of `make pnr`, and seed 4 gave
+the best core figure. `flow/pack.sh` packed seed 1's configuration into a
+bitstream with ecppack in 6 s. Not checked: the E = 8 netlist at speed 7.
