@@ -61,7 +61,7 @@ Stages rerun when the content of their inputs changes (`tools/stage.py`).
 ## Status
 
 Figures below name the run or commit they come from. `runs/` holds the
-records: `pnr-grade8.md` (whole-device place and route, runs 1 to 13),
+records: `pnr-grade8.md` (whole-device place and route, runs 1 to 14),
 `floorplan.md` (the whole-device floorplan and its routed run),
 `latency.md` (full-size latency), `hold.md`, `cdc-delays.md`, the
 out-of-context records `ooc-*.md` (among them `ooc-pipelining.md` and
@@ -79,12 +79,12 @@ a routed run, with nextpnr's own delays.
 | RTL matches the model bit for bit at the profiles, reports, replies and readout frames | top-level testbench, 41 CI cases through the real pins |
 | Report within one slot at both spacings and both grades, full size | `runs/latency.md`, commit f45d045: last bin to the report's last byte 393.0 us at grade 8 and 423.4 us at grade 7 against 500 us (30 kHz) and 1 ms (15 kHz), processing 377.6 us and 405.4 us |
 | Root overlap on the slices | processing is 4 + q + 208 x 8 J + 574 cycles at both grades, plus the one cycle of the dispatcher's registered `slice_done` (`runs/latency.md`) |
-| Peak search within 3,000 cycles per root | 2,479 cycles at the worst setting, asserted by the search testbench |
+| Peak search within 3,000 cycles per root | 2,479 cycles at the worst setting on b4f882e, asserted by the search testbench |
 | Cross-root false entries removed | `runs/cross-root.md`: no entry on another root from -14 to +10 dB with one user at 16 x 12 (2,000 occasions per point); top-level cases `xroot_pair`, `xroot_ghosts`, `commit_ratio` |
 | SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture` |
 | MDIO link polling, PHY access, flash parameters, clock monitor | top-level cases `mdio_link`, `reset_ctrl_mdio`, `flash_valid`, `flash_outcomes`, `clock_monitor`, `clock_stops` |
 | Every domain reset alone in mid-traffic with a transfer in the first cycle after it | top-level cases `reset_link` to `reset_ctrl`, `reset_sram_capture`, `reset_ctrl_mdio` |
-| Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz with the multipliers' own registers, store 180.9-181.6 MHz (E = 7), dispatcher 220.2 MHz, peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit sram side 138.1-143.9 MHz (target 133) and eth_tx side 194.2-197.4 MHz, link units 179.5-217 MHz; two seeds each on the commits of their merges (`runs/ooc-capture.md` and the commit messages), except the link figures (`runs/ooc-link.md`) |
+| Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz with the multipliers' own registers, store 180.9-181.6 MHz (E = 7), dispatcher 220.2 MHz, peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit sram side 138.1-143.9 MHz (target 133) and eth_tx side 194.2-197.4 MHz, link units 179.5-217 MHz; two seeds each (`runs/ooc-pipelining.md`, `runs/ooc-capture.md`), link figures from `runs/ooc-link.md` |
 | Protocol models | `make model`: store and slot ownership (12.8 M states) and the store pipeline cycle by cycle (1.8 M states), no error, on commit 8f68344 |
 | Every port has its ball and I/O standard | `tools/check_constraints.py` |
 | Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
