@@ -61,7 +61,7 @@ Stages rerun when the content of their inputs changes (`tools/stage.py`).
 ## Status
 
 Figures below name the run or commit they come from. `runs/` holds the
-records: `pnr-grade8.md` (whole-device place and route, runs 1 to 14),
+records: `pnr-grade8.md` (whole-device place and route, runs 1 to 15),
 `floorplan.md` (the whole-device floorplan and its routed run),
 `latency.md` (full-size latency), `hold.md`, `cdc-delays.md`, the
 out-of-context records `ooc-*.md` (among them `ooc-pipelining.md` and
@@ -120,9 +120,11 @@ a routed run, with nextpnr's own delays.
    in a region (run 9). The heap placer cannot legalise block RAMs held in
    regions (run 13).
 3. Grade 7 is not routed. Its latency is met in simulation (423.4 us on
-   f45d045) and its resources are in specification Section 2.7. The
-   static placer's strict legalisation of its 71,263 cells did not finish
-   in 35 minutes at speed 7 (run 10 of `runs/pnr-grade8.md`).
+   f45d045) and its resources are in specification Section 2.7. Its
+   netlist of bdd174c places in the grade-8 floorplan at speed 8 with
+   slice 7 in the kept region (run 15 of `runs/pnr-grade8.md`, core
+   estimate 65.5 MHz), but at speed 7 the static placer's strict
+   legalisation did not finish in 35 minutes (run 10).
 4. Hold rests on an assumption. nextpnr checks hold only between
    registers of one global clock, with a fixed clock-network delay, and
    `tools/check_timing.py`, run after every place and route, adds a

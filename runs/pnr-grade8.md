@@ -439,3 +439,30 @@ apart, so the crossing stays listed as unbounded.
 The committed seed is seed 1, the default of `make pnr`, and seed 4 gave
 the best core figure. `flow/pack.sh` packed seed 1's configuration into a
 bitstream with ecppack in 6 s. Not checked: the E = 8 netlist at speed 7.
+
+## Run 15, the E = 8 netlist in the same floorplan
+
+The E = 8 netlist of commit bdd174c (`make synth GRADE=7`) was placed at
+speed 8 with the floorplan and `--no-route`, seed 1, slice 7 in the kept
+region. The floorplan summary and the placement estimates are given
+below. The strict legalisation that did not finish at speed 7 in run 10
+finished here, and the refinement ended after 30 iterations (761 s).
+
+```
+floorplan: 8 engine slices, 192 block RAMs anchored
+floorplan: slice7     DP16KD 24/24  MULT18X18D 18/18
+floorplan: other      DP16KD 13/14  MULT18X18D 6/12
+```
+
+| Clock | Grade 7 target MHz | Estimate at speed 8 |
+|---|---|---|
+| core_clk | 100.0 | 65.5 |
+| link_sclk | 120.0 | 129.1 |
+| rgmii_rxc | 125.0 | 130.1 |
+| eth_tx_clk | 125.0 | 81.4 |
+| sram | 100.0 | 72.1 |
+| osc_50m (ctrl) | 50.0 | 81.0 |
+
+On run 14 the same estimates of the E = 7 netlist were 77 to 81 MHz for
+a routed core clock of 103.8 to 107.4 MHz, so they are a weak guide. The
+grade-7 netlist was not routed, and not placed at speed 7 to the end.
