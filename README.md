@@ -28,8 +28,8 @@ checks, six at a time in parallel, and a check that is known to fail would
 be listed with its reason in `tests/known_failures.txt` (there is none at
 present). The runner prints one line per check and closes with
 `N passed, N failed, N skipped`, where skipped counts listed known
-failures. A clean clone of commit 6fe5544 ran `.ci/run` in 9 min 18 s
-here, with four place-and-route runs beside it, and all 28 checks passed.
+failures. A clean clone of commit 5956a98 ran `.ci/run` in 7 min 58 s
+here, and all 28 checks passed.
 
 Other targets, run outside CI:
 
