@@ -48,7 +48,7 @@ pnr-seed-%:
 	$(MAKE) pnr SEED=$*
 
 release:
-	sh flow/release.sh
+	GRADE=$(GRADE) sh flow/release.sh
 
 # ---------------------------------------------------------------------------
 # Protocol model, outside CI
