@@ -645,11 +645,12 @@ number or the link-loss rule of the store.
 ------------
 
 The SRAM is a 36-bit synchronous pipelined SRAM with no bus latency and
-2^20 words, clocked at 100 MHz. ``sram_clk`` leaves through an ODDRX1F
-clocked by the sram domain clock, so each of its rising edges leaves the
-device together with the outputs registered on the same edge. Bursts and
-sleep are not used. The bus follows the cycle rules below, where n is the
-rising edge of ``sram_clk`` on which the SRAM samples an access.
+2^20 words, clocked at 100 MHz. ``sram_clk`` leaves inverted through an
+ODDRX1F clocked by the sram domain clock, so each of its rising edges
+leaves the device half a cycle after the outputs registered on the edge
+before. Bursts and sleep are not used. The bus follows the cycle rules
+below, where n is the rising edge of ``sram_clk`` on which the SRAM samples
+an access.
 
 =========  ==============================================================================
 Edge       Rule
@@ -660,7 +661,8 @@ n          The SRAM samples ``sram_addr``, ``sram_ce_n``, ``sram_we_n`` and ``sr
 n+1        For a read the SRAM drives the data on ``sram_dq`` after the edge, with
            ``sram_oe_n`` low. For a write the device drives the data from this edge,
            with ``sram_oe_n`` high.
-n+2        The SRAM takes the write data, and the device registers the read data.
+n+2        The SRAM takes the write data. The device registers the read data on its
+           own clock edge 15 ns after edge n+1, half a cycle after edge n+2.
 Every      Reads and writes may be sampled on every edge in any order, because the data
            of every access use ``sram_dq`` between edges n+1 and n+2 only.
            ``sram_adv_n`` and ``sram_zz`` are held low.
@@ -680,15 +682,13 @@ into the pin's IOLOGIC, and nextpnr stops with an error when one of them
 cannot be placed there. The LPF sets no register placement.
 
 An access granted in sram cycle c is registered in the bus controller at
-edge c+1 and loaded into the I/O registers at edge c+2, so n is c+3, and its
-read data reach the fabric in cycle c+6.
+edge c+1 and loaded into the I/O registers at edge c+2, so n falls half a
+cycle after edge c+2, and its read data reach the fabric in cycle c+6.
 The forwarded clock keeps running through an sram reset, so an access
 that was sampled before the reset completes with its own data, and the
 pins are idle from the first cycle of the reset. An access still in the
-controller register when the reset starts is dropped. Because the clock is
-forwarded in phase, the SRAM hold time is covered only by the difference
-between the clock-to-out delays of the ODDRX1F and of the I/O registers.
-The timing budget of these paths is not yet written.
+controller register when the reset starts is dropped. The timing budget of
+these paths is in ``doc/interface_timing.rst``, Section 6.
 
 6. Concurrent Requests
 ======================

@@ -170,15 +170,15 @@ the two globals or a PHY with a smaller window would widen the margin.
 =======
 
 The SRAM is a 36-bit synchronous pipelined SRAM with no bus latency, run at
-100 MHz from the sram clock. The budget was taken from the pins of
-``doc/interface.rst``, and the capture controller
-(``rtl/sram/capture_pins.v``) has since been built the way it assumes:
-``sram_clk`` leaves an ODDRX1F with D0 = 1 and D1 = 0, address, control and
-write data leave output registers (OREG), the data enable leaves tristate
-registers (TSREG) and read data enter input registers (IREG), all on the
-sram clock, and read data driven after SRAM edge n+1 are registered on the
-internal edge n+2. The SRAM figures are those of a typical part of this
-kind, because the part is not chosen. The terms are listed below.
+100 MHz from the sram clock. ``sram_clk`` leaves an ODDRX1F with D0 = 0 and
+D1 = 1 (``rtl/sram/capture_pins.v``), so the forwarded clock is inverted and
+its rising edge reaches the SRAM half a cycle after the internal edge that
+launches address and control. Address, control and write data leave output
+registers (OREG), the data enable leaves tristate registers (TSREG) and read
+data enter input registers (IREG), all on the sram clock. Read data driven
+after SRAM edge n+1 are registered on the internal edge 15 ns after that
+SRAM edge. The SRAM figures are those of a typical part of this kind,
+because the part is not chosen. The terms are listed below.
 
 ==========================================  ============  ==========================================
 Term                                        ns            Source
@@ -195,30 +195,54 @@ Read data pad to IREG                       0.921-0.970   Trellis
 IREG setup/hold                             0.317/0.258   Trellis
 ==========================================  ============  ==========================================
 
-With the forwarded edge leaving together with the edge that launches the
-address, as in ``capture_pins.v`` (D0 = 1, D1 = 0), the address can change
-at the SRAM up to 0.40 ns before the clock edge that must still sample the
-previous one, so the write hold fails. Swapping the ODDRX1F inputs (D0 = 0,
-D1 = 1) moves the SRAM clock edge to the middle of the cycle, and read data
-are then registered 15 ns after the forwarded edge, one internal edge later
-than now. The margins of both choices are given below.
+The write margins compare the latest and earliest arrival of address,
+control and data at the SRAM with the SRAM edge half a cycle later. At
+grade 8 the setup margin is ``5 + 2.558 - 3.211 - 0.2 - 0.1 - 1.5 = 2.547``
+ns and the hold margin ``5 + 2.837 - 2.936 - 0.2 - 0.1 - 0.5 = 4.101`` ns.
+The read margins compare the read data at the IREG with the internal edge
+15 ns after the SRAM edge that drives them. The setup margin is
+``15 - 2.936 - 0.8 - 3.5 - 0.970 - 0.2 - 0.317 = 6.277`` ns and the hold
+margin ``10 + 2.558 + 0.8 + 1.5 + 0.921 - 15 - 0.2 - 0.258 = 0.321`` ns, because
+the data may change 1.5 ns after the next SRAM edge. The
+margins are given below. Before the clock was inverted, the address could
+change at the SRAM 0.40 ns before the edge that had to take the previous
+one, which failed write hold by 0.899 ns at grade 8 and 1.086 ns at grade 7.
 
 ===========================================  =============  =============  =============  =============
 Path                                         Grade 8 setup  Grade 8 hold   Grade 7 setup  Grade 7 hold
 ===========================================  =============  =============  =============  =============
-Write, clock in phase (present rule)         7.547          -0.899         7.422          -1.086
-Write, clock inverted                        2.547          4.101          2.422          3.914
-Read, clock in phase (present rule)          1.277          > 5            0.769          > 5
-Read, clock inverted, sampled after 15 ns    6.277          0.321          5.769          0.535
+Write, address, control and data             2.547          4.101          2.422          3.914
+Read, registered 15 ns after the SRAM edge   6.277          0.321          5.769          0.535
 ===========================================  =============  =============  =============  =============
 
-The SRAM clock must therefore be forwarded inverted, and the controller
-must register read data 15 ns after the forwarded edge, which is one
-internal edge later than the present rule of ``doc/interface.rst``
-Section 5.2. Whether the chosen part's hold time and the board skew leave
-the in-phase clock usable decides between the two. The bus turnaround
-(tristate registers, 2.113 to 2.542 ns from enable to pad, and the SRAM's
-output enable and disable times) is not budgeted here.
+The read hold margin is the smallest and depends on the assumed output
+hold of the SRAM and on the skew of the sram global. The bus turnaround
+between a write and the next read (tristate registers, 2.113 to 2.542 ns
+from enable to pad, and the SRAM's output enable and disable times) is not
+budgeted here.
+
+The SRAM model of the device-level testbench (``sim/sram/sram_nobl.v``)
+runs with these figures in ps. It delays the forwarded clock and the
+device outputs to the SRAM balls, drives read data unknown from the output
+hold until the clock to output, and flags every change inside the SRAM
+setup and hold windows and inside the IREG window at the device pins. The
+corners are listed below.
+
+======  ===========  ==========  ==============  ===============  =============================
+Corner  Clock to     Outputs to  Read data       Read data        Use
+        SRAM         SRAM        valid after     change after
+                                 SRAM edge       SRAM edge
+======  ===========  ==========  ==============  ===============  =============================
+0       3147         3424        4870            2821             every CI case, typical
+1       2958         3911        5448            2821             setup, ``run_sram_corners.sh``
+2       3336         2937        5070            2243             hold, ``run_sram_corners.sh``
+======  ===========  ==========  ==============  ===============  =============================
+
+Corner 1 takes the earliest clock with the latest outputs and folds the
+spread of the clock pin and the IREG skew into the read data, and corner 2
+does the reverse. The capture cases passed at all three corners on the
+commit that inverted the clock, and with the clock in phase corner 2
+flagged 4,740 window violations in case ``reset_sram``.
 
 7. SPI Flash
 ============
@@ -261,7 +285,7 @@ listed in order of the margin at risk.
 Figure                                      Budget that depends on it
 ==========================================  ==========================================================
 Global insertion from RXC to the IDDRX1F    RGMII receive hold, Section 4
-SRAM part, setup, hold, clock to output     SRAM write hold and read hold, Section 6
+SRAM part, setup, hold, clock to output     SRAM read hold, Section 6, 0.321 ns left
 Skew of the eth_tx and eth_txc globals      RGMII transmit, Section 5, 66 ps left at grade 7
 Front-end transmitter skew and jitter       Link input, Section 3
 USRMCLK delay and flash figures             SPI flash, Section 7, 20 ns left

@@ -27,8 +27,10 @@ module capture_pins #(
 );
 
     // An access presented in cycle c is loaded into the I/O registers at
-    // edge c+1 and sampled by the SRAM at edge n = c+2. Write data occupy dq
-    // from edge n+1 to n+2, and read data from edge n+READ_EDGE to the next.
+    // edge c+1. The SRAM clock leaves inverted, so the SRAM samples it at its
+    // edge n, half a cycle after edge c+1. Write data leave at edge c+3 for
+    // SRAM edge n+2, and read data driven after SRAM edge n+READ_EDGE are
+    // registered 15 ns later, at edge c+READ_EDGE+3.
     //
     // Nothing here is reset. The forwarded clock keeps running through an
     // sram reset, so an access issued before the reset completes with its
@@ -38,9 +40,11 @@ module capture_pins #(
     // -----------------------------------------------------------------------
     // Forwarded clock
     // -----------------------------------------------------------------------
+    // Inverted, so that address and control change half a cycle before the
+    // SRAM edge that takes them. In phase, the write hold failed by 0.9 ns.
     ODDRX1F clock_out (
-        .D0   (1'b1),
-        .D1   (1'b0),
+        .D0   (1'b0),
+        .D1   (1'b1),
         .SCLK (clk),
         .RST  (1'b0),
         .Q    (sram_clk)
@@ -139,7 +143,7 @@ module capture_pins #(
     // -----------------------------------------------------------------------
     // Read data
     // -----------------------------------------------------------------------
-    // dq_in_q takes the SRAM data at edge n+READ_EDGE+1, together with
+    // dq_in_q takes the SRAM data at edge c+READ_EDGE+3, together with
     // read_pipe[READ_EDGE+2]
     initial read_valid = 1'b0;
 

@@ -5,7 +5,8 @@
 
 module prach_top_tb #(
     parameter GRADE          = 8,
-    parameter SRAM_READ_EDGE = 1
+    parameter SRAM_READ_EDGE = 1,
+    parameter SRAM_CORNER    = 0
 );
 
     // =======================================================================
@@ -93,8 +94,25 @@ module prach_top_tb #(
     reg phy_link_up   = 1'b1;
     reg phy_reset_off = 1'b0;
 
+    // SRAM board timing of the interface timing budget, in ps: typical
+    // corner 0, corner 1 with the latest inputs against the earliest clock
+    // and the latest read data, corner 2 with the earliest inputs against
+    // the latest clock and the earliest change of read data.
+    localparam integer SRAM_CLOCK  = SRAM_CORNER == 1 ? 2958 : SRAM_CORNER == 2 ? 3336 : 3147;
+    localparam integer SRAM_INPUT  = SRAM_CORNER == 1 ? 3911 : SRAM_CORNER == 2 ? 2937 : 3424;
+    localparam integer SRAM_VALID  = SRAM_CORNER == 1 ? 5448 : SRAM_CORNER == 2 ? 5070 : 4870;
+    localparam integer SRAM_CHANGE = SRAM_CORNER == 2 ? 2243 : 2821;
+
     sram_nobl #(
-        .READ_EDGE (SRAM_READ_EDGE)
+        .READ_EDGE     (SRAM_READ_EDGE),
+        .CLOCK_DELAY   (SRAM_CLOCK),
+        .INPUT_HOLD    (SRAM_INPUT),
+        .SETUP         (1500),
+        .HOLD          (500),
+        .OUTPUT_DELAY  (SRAM_VALID),
+        .OUTPUT_HOLD   (SRAM_CHANGE),
+        .CAPTURE_SETUP (317),
+        .CAPTURE_HOLD  (258)
     ) sram (
         .clk   (sram_clk),
         .addr  (sram_addr),
@@ -1148,8 +1166,8 @@ module prach_top_tb #(
         if (readouts_seen != readouts_expected || readout_next != 0)
             fail_check($sformatf("%0d readouts, %0d expected", readouts_seen, readouts_expected));
         if (sram.errors != 0)
-            fail_check($sformatf("SRAM model flagged %0d contentions, %0d unknowns, %0d zz, %0d bursts",
-                                 sram.contentions, sram.unknowns, sram.sleeps, sram.bursts));
+            fail_check($sformatf("SRAM model flagged %0d contentions, %0d unknowns, %0d zz, %0d bursts, %0d windows",
+                                 sram.contentions, sram.unknowns, sram.sleeps, sram.bursts, sram.windows));
         if (phy.frame_errors != 0)
             fail_check($sformatf("PHY model flagged %0d MDIO frame errors", phy.frame_errors));
         if (flash.errors != 0)

@@ -200,11 +200,19 @@ module capture_tb;
     localparam RESPOND = 1;
 `endif
 
+    // The SRAM clock leaves inverted and reaches the SRAM 3.1 ns late, and
+    // read data reach the device pins 4.9 ns after the SRAM's edge, the
+    // typical board of the interface timing budget.
+    wire sram_clk_board;
+
+    assign #3.147 sram_clk_board = sram_clk;
+
     capture_tb_sram #(
-        .READ_EDGE (READ_EDGE),
-        .RESPOND   (RESPOND)
+        .READ_EDGE    (READ_EDGE),
+        .RESPOND      (RESPOND),
+        .OUTPUT_DELAY (4.870)
     ) model (
-        .clk   (sram_clk),
+        .clk   (sram_clk_board),
         .addr  (sram_addr),
         .dq    (sram_dq),
         .ce_n  (sram_ce_n),
@@ -217,7 +225,8 @@ module capture_tb;
 
 `ifdef SHARED_MODEL
     // The shared model samples its pins on the clock edge itself, so the
-    // device outputs reach it 1 ns late, as the hold time of the board.
+    // device outputs reach it 1 ns late here and the rest of the typical
+    // board delay inside the model.
     wire [19:0] shared_addr;
     wire        shared_ce_n;
     wire        shared_we_n;
@@ -238,7 +247,15 @@ module capture_tb;
     assign    sram_dq      = (shared.driving && shared_oe_n === 1'b0) ? shared_dq : 36'bz;
 
     sram_nobl #(
-        .READ_EDGE (READ_EDGE)
+        .READ_EDGE     (READ_EDGE),
+        .CLOCK_DELAY   (3147),
+        .INPUT_HOLD    (2424),
+        .SETUP         (1500),
+        .HOLD          (500),
+        .OUTPUT_DELAY  (4870),
+        .OUTPUT_HOLD   (2821),
+        .CAPTURE_SETUP (317),
+        .CAPTURE_HOLD  (258)
     ) shared (
         .clk   (sram_clk),
         .addr  (shared_addr),

@@ -4,8 +4,9 @@
 `timescale 1ns/1ps
 
 module capture_tb_sram #(
-    parameter READ_EDGE = 2,
-    parameter RESPOND   = 1
+    parameter READ_EDGE    = 2,
+    parameter RESPOND      = 1,
+    parameter OUTPUT_DELAY = 1.0
 ) (
     input  wire        clk,
     input  wire [19:0] addr,
@@ -80,6 +81,7 @@ module capture_tb_sram #(
     assign dq = (RESPOND && driving && !oe_n) ? drive_data : 36'bz;
 
     always @(posedge clk) begin
+        check_slot;
         if (adv_n !== 1'b0 || zz !== 1'b0) begin
             errors = errors + 1;
             $display("%t sram model: adv_n or zz not low", $time);
@@ -126,34 +128,40 @@ module capture_tb_sram #(
         last_was_read  = op_valid[0] && !op_write[0];
 
         // read data of the access READ_EDGE edges back, driven for one cycle
-        driving    <= #1 op_valid[READ_EDGE] && !op_write[READ_EDGE];
-        drive_data <= #1 mem[op_addr[READ_EDGE]];
+        driving    <= #(OUTPUT_DELAY) op_valid[READ_EDGE] && !op_write[READ_EDGE];
+        drive_data <= #(OUTPUT_DELAY) mem[op_addr[READ_EDGE]];
     end
 
     // -----------------------------------------------------------------------
-    // Data bus checks, half a cycle into each slot
+    // Data bus checks
     // -----------------------------------------------------------------------
-    wire write_slot = op_valid[1] && op_write[1];
-    wire read_slot  = op_valid[READ_EDGE] && !op_write[READ_EDGE];
-
-    always @(negedge clk) begin
-        if (write_slot && read_slot) begin
-            errors = errors + 1;
-            $display("%t sram model: read and write data due in the same cycle", $time);
-        end else if (write_slot) begin
-            if (oe_n !== 1'b1) begin
+    // Each slot is checked at the SRAM edge that ends it, before the access
+    // pipeline moves. Read data reach the pins OUTPUT_DELAY after the edge
+    // that starts their slot, and the device takes them near its end.
+    task check_slot;
+        reg write_slot;
+        reg read_slot;
+        begin
+            write_slot = op_valid[1] && op_write[1];
+            read_slot  = op_valid[READ_EDGE] && !op_write[READ_EDGE];
+            if (write_slot && read_slot) begin
                 errors = errors + 1;
-                $display("%t sram model: oe_n low while the device writes", $time);
-            end
-        end else if (read_slot) begin
-            if (oe_n !== 1'b0 || dq !== drive_data) begin
+                $display("%t sram model: read and write data due in the same cycle", $time);
+            end else if (write_slot) begin
+                if (oe_n !== 1'b1) begin
+                    errors = errors + 1;
+                    $display("%t sram model: oe_n low while the device writes", $time);
+                end
+            end else if (read_slot) begin
+                if (oe_n !== 1'b0 || dq !== drive_data) begin
+                    errors = errors + 1;
+                    $display("%t sram model: read slot disturbed, oe_n %b dq %h", $time, oe_n, dq);
+                end
+            end else if (dq !== 36'bz || oe_n !== 1'b0) begin
                 errors = errors + 1;
-                $display("%t sram model: read slot disturbed, oe_n %b dq %h", $time, oe_n, dq);
+                $display("%t sram model: idle slot, oe_n %b dq %h", $time, oe_n, dq);
             end
-        end else if (dq !== 36'bz || oe_n !== 1'b0) begin
-            errors = errors + 1;
-            $display("%t sram model: idle slot, oe_n %b dq %h", $time, oe_n, dq);
         end
-    end
+    endtask
 
 endmodule
