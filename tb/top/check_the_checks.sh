@@ -147,12 +147,14 @@ for name in fcs gap sfd clock txer length sram_zz; do
     expect_failure "tb_$name" "$out/tb_$name.log" $rc "$pattern"
 done
 
-# latency limit and four-state check
-printf 'occasion 0: processing 400.0 us, buffer held 400.0 us\noccasion 1: processing 400.0 us, buffer held 400.0 us\noccasion 0: last bin to report start 501.0 us\noccasion 1: last bin to report start 400.0 us\n' > "$out/latency.log"
-python3 tools/top_checks/latency_check.py "$out/latency.log" > "$out/latency.out" 2>&1
-rc=$?
-echo "1 passed, 1 failed" >> "$out/latency.out"
-expect_failure latency_limit "$out/latency.out" $rc "worst 501.0"
+# latency limit and worst-case conditions, then the four-state check
+if python3 tests/cases/latency/run_cases.py > "$out/latency.out" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS latency_check fails as it must: $(tail -n 1 "$out/latency.out")"
+else
+    failed=$((failed + 1))
+    echo "FAIL latency_check cases, see $out/latency.out"
+fi
 
 mkdir -p "$out/xcheck"
 sed "/pullup (mdio);/d" tb/top/prach_top_xcheck_tb.v > "$out/xcheck/tb.v"

@@ -188,6 +188,7 @@ module prach_top_tb #(
     reg  [47:0] profiles      [0:MAX_PROFILES-1];
 
     integer request_offset [0:MAX_FRAMES-1];
+    real    request_time   [0:MAX_FRAMES-1];
     integer request_length [0:MAX_FRAMES-1];
     integer reply_offset   [0:MAX_FRAMES-1];
     integer reply_length   [0:MAX_FRAMES-1];
@@ -457,6 +458,48 @@ module prach_top_tb #(
             releases = releases + 1;
         end
     end
+
+    // a complete report record in the MAC's ring
+    real    ready_time [0:MAX_MARKS-1];
+    integer ready_marks = 0;
+    reg     ready_seen  = 1'b0;
+
+    always @(posedge dut.eth_tx_clk) begin
+        if (dut.eth.u_mac_tx.report_valid && !ready_seen && ready_marks < MAX_MARKS) begin
+            ready_time[ready_marks] = $realtime;
+            ready_marks = ready_marks + 1;
+        end
+        ready_seen = dut.eth.u_mac_tx.report_valid;
+    end
+
+    // search of every root, from its start edge to the acceptance of its
+    // last record, as in the search testbench
+    integer search_begun   [0:1];
+    integer search_root    [0:1];
+    integer search_records [0:1];
+    integer search_marks = 0;
+    integer unit;
+
+    always @(posedge dut.core_clk)
+        for (unit = 0; unit < 2; unit = unit + 1) begin
+            if (dut.core.ps_start[unit] && !dut.core.ps_busy[unit]) begin
+                search_begun[unit]   = core_edges;
+                search_root[unit]    = dut.core.ps_root;
+                search_records[unit] = 0;
+            end
+            if (dut.core.res_valid[unit] && dut.core.res_ready[unit]) begin
+                if (!dut.core.res_last[unit])
+                    search_records[unit] = search_records[unit] + 1;
+                else if (latency_marks) begin
+                    $display("search %0d: root %0d on unit %0d, %0d windows, %0d entries, %0d cycles",
+                             search_marks, search_root[unit], unit,
+                             unit ? dut.core.search[1].peak_search.windows
+                                  : dut.core.search[0].peak_search.windows,
+                             search_records[unit], core_edges - search_begun[unit]);
+                    search_marks = search_marks + 1;
+                end
+            end
+        end
 `endif
 
     // =======================================================================
@@ -552,6 +595,21 @@ module prach_top_tb #(
     integer readouts_seen = 0;
     integer readout_next  = 0;
 
+    // every readout frame on the pins, for the latency runs
+    real    readout_frame_start [0:MAX_FRAMES-1];
+    real    readout_frame_end   [0:MAX_FRAMES-1];
+    integer readout_frame_words [0:MAX_FRAMES-1];
+    integer readout_frame_of    [0:MAX_FRAMES-1];
+    integer readout_frames = 0;
+
+    function automatic real readout_start_of(input integer index);
+        integer i;
+        readout_start_of = -1.0;
+        for (i = readout_frames - 1; i >= 0; i = i - 1)
+            if (readout_frame_of[i] == index)
+                readout_start_of = readout_frame_start[i];
+    endfunction
+
     function automatic integer frame_field(input integer offset, input integer bytes);
         integer i;
         frame_field = 0;
@@ -579,6 +637,13 @@ module prach_top_tb #(
         end
         if (readout_next == 0)
             readout_next = readout_offset[index];
+        if (readout_frames < MAX_FRAMES) begin
+            readout_frame_start[readout_frames] = frame_time;
+            readout_frame_end[readout_frames]   = $realtime;
+            readout_frame_words[readout_frames] = frame_field(30, 2);
+            readout_frame_of[readout_frames]    = index;
+            readout_frames = readout_frames + 1;
+        end
         offset   = frame_field(26, 4);
         count    = frame_field(30, 2);
         end_word = readout_offset[index] + readout_count[index];
@@ -881,6 +946,14 @@ module prach_top_tb #(
         integer i;
         real    deadline;
         real    start_time;
+        real    to_ready;
+        real    to_readout;
+        real    send_at;
+        integer e;
+        integer f;
+        integer g;
+        integer lead;
+        integer k;
 
         if (!$value$plusargs("plan=%s", plan_name)) begin
             $display("FAIL no +plan given");
@@ -965,8 +1038,37 @@ module prach_top_tb #(
                 end
                 "request": begin
                     status = $fscanf(plan, "%d", a);
+                    request_time[a] = $realtime;
                     send_request(a);
                 end
+`ifndef NETLIST
+                // Request a once root start b has passed, timed so that its
+                // readout frame starts the lead before the report is ready.
+                // Root start c, report e and readout f with its request g
+                // of an earlier occasion give the two delays.
+                "request_before_report": begin
+                    status = $fscanf(plan, "%d %d %d %d %d %d %d", a, b, c, e, f, g, lead);
+                    deadline = $realtime + 2000.0 * 1000000.0;
+                    while (root_starts <= b && $realtime < deadline)
+                        #10000;
+                    if (root_starts <= b || ready_marks <= e || readout_start_of(f) < 0.0) begin
+                        timed_out("the reference marks of a timed request");
+                    end else begin
+                        to_ready   = ready_time[e] - root_start[c];
+                        to_readout = readout_start_of(f) - request_time[g];
+                        send_at    = root_start[b] + to_ready - to_readout - lead * 1000.0;
+                        $display("request %0d: root start to report ready %0.3f us, request to readout frame %0.3f us, lead %0d ns",
+                                 a, to_ready / 1.0e6, to_readout / 1.0e6, lead);
+                        if (send_at < $realtime)
+                            fail_check($sformatf("request %0d is %0.3f us late for its report",
+                                                 a, ($realtime - send_at) / 1.0e6));
+                        else
+                            #(send_at - $realtime);
+                        request_time[a] = $realtime;
+                        send_request(a);
+                    end
+                end
+`endif
                 // request frame a taken as a frame from the device, to check the checks
                 "inject": begin
                     status = $fscanf(plan, "%d", a);
@@ -1179,6 +1281,20 @@ module prach_top_tb #(
             for (i = 0; i < completions && i < report_times; i = i + 1)
                 $display("occasion %0d: last link character to report end %0.1f us",
                          i, (report_end[i] - occasion_chars[i]) / 1.0e6);
+            for (i = 0; i < completions && i < report_times && i < ready_marks; i = i + 1) begin
+                a = -1;
+                for (k = 0; k < readout_frames; k = k + 1)
+                    if (readout_frame_start[k] <= ready_time[i] && readout_frame_end[k] > ready_time[i])
+                        a = k;
+                if (a < 0)
+                    $display("occasion %0d: report ready at %0.3f us, no readout frame on the wire, report starts %0.3f us later",
+                             i, ready_time[i] / 1.0e6, (report_time[i] - ready_time[i]) / 1.0e6);
+                else
+                    $display("occasion %0d: report ready at %0.3f us, readout frame of %0d words on the wire from %0.3f us to %0.3f us, report starts %0.3f us after the frame ends",
+                             i, ready_time[i] / 1.0e6, readout_frame_words[a],
+                             readout_frame_start[a] / 1.0e6, readout_frame_end[a] / 1.0e6,
+                             (report_time[i] - readout_frame_end[a]) / 1.0e6);
+            end
         end
 `endif
         $display("case %0s: %0s, %0d reports, %0d replies, %0d readouts, %0d profile samples, %0.1f us simulated",

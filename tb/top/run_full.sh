@@ -45,7 +45,7 @@ for run in $runs; do
     limit=500
     [ "${run#*_}" = 15khz ] && limit=1000
     echo "== $run ($(grep -o 'walltime [0-9.]* s' "$log" | tail -n 1))"
-    grep -E "^(root [0-9]+:|occasion [0-9]+: last bin|FAIL|case )" "$log"
+    grep -E "^(occasion [0-9]+: (last bin|report ready)|request [0-9]+: root start|FAIL|case )" "$log"
     if [ "$(cat "$logs/latency_$run.rc" 2>/dev/null)" = 0 ] &&
        grep -q "^case latency_.*: PASS," "$log" &&
        python3 tools/top_checks/latency_check.py "$log" --limit-us $limit; then

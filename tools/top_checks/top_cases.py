@@ -15,11 +15,12 @@ sys.path.insert(0, HERE)
 import gen_cases                                   # noqa: E402
 import top_plan                                    # noqa: E402
 import unit_cases                                  # noqa: E402
-from top_plan import (CNT_ALIGN_LOSSES, CNT_CODE_ERRORS, CNT_DISCARDED, CNT_DROPS,  # noqa: E402
-                      CNT_OCCASIONS, CNT_REQUESTS, CFG_CAPTURE_ARG, CFG_FORMAT, CFG_SEARCH,
-                      CONTROL, HOST_MAC_HI, HOST_SOURCE, ID, START_US, STATUS, VERSION, new_plan,
-                      read, write, write_case)
-from prach_model import ethernet                    # noqa: E402
+from top_plan import (CAPTURE_CMD, CNT_ALIGN_LOSSES, CNT_CODE_ERRORS, CNT_DISCARDED,  # noqa: E402
+                      CNT_DROPS, CNT_OCCASIONS, CNT_REQUESTS, CFG_CAPTURE, CFG_CAPTURE_ARG,
+                      CFG_FORMAT, CFG_SEARCH, CONTROL, HOST_MAC_HI, HOST_SOURCE, ID, READOUT_COUNT,
+                      READOUT_OFFSET, SLOTS_KEPT, START_US, STATUS, VERSION, new_plan, read,
+                      segment_us, write, write_case)
+from prach_model import capture, ethernet           # noqa: E402
 from prach_model.detector import DEFAULT_ROOTS      # noqa: E402
 from prach_model.generator import User              # noqa: E402
 
@@ -177,29 +178,79 @@ def full_size():
 # ---------------------------------------------------------------------------
 # Worst-case latency
 # ---------------------------------------------------------------------------
-# NCS = 2 gives root 0 its 64 windows, and one user in each of them at
-# C2 = 1.5 gives 64 entries, the most a report carries. The second
-# occasion starts one slot (24,000 or 48,000 characters) after the first.
+# NCS = 17 gives every root 8 windows, so the last root searches as many
+# windows as a last root of eight can, and one user in each of the 64
+# windows at C2 = 1.5 gives 64 entries. Occasions 1300 and 1301 carry the
+# same bins one slot apart (24,000 or 48,000 characters), so 1300 gives the
+# time from the last root's start to the report, against which the readout
+# request of 1301 is timed. Occasion 1299 (16 x 1) is kept in slot 0 first,
+# and a readout of 256 words, the largest frame the board sends, measures
+# the time from a readout request to its frame.
 LATENCY_GAPS = {"30khz": (1, 10000), "15khz": (0, 34000)}
+LATENCY_ROOTS = (1, 138, 2, 137, 3, 136, 4, 135)
+LATENCY_NCS = 17
+LATENCY_DELAY = 9.0 / 139
+READOUT_LEAD_NS = 300
 
 
 def worst_latency(spacing):
     name = "latency_" + spacing
     scs, gap = LATENCY_GAPS[spacing]
-    config = gen_cases.case_config(16, 12, (1, 138, 2, 137, 3, 136, 4, 135), ncs=2, scs=scs, c2=0x0180)
-    users = [User(v, 0.0) for v in range(64)]
-    folder, case = write_case(name, "Two 16 x 12 occasions on eight roots at %s with 64 entries each."
+    kept = gen_cases.case_config(16, 1, LATENCY_ROOTS, ncs=LATENCY_NCS, scs=scs, c2=0x0180)
+    config = dataclasses.replace(kept, repetitions=12, format_code=gen_cases.FORMAT_OF_REPETITIONS[12])
+    users = [User(v, LATENCY_DELAY) for v in range(64)]
+    first = gen_cases.occasion(1299, [User(5, 0.02)], snr_db=0.0, seed=129)
+    folder, case = write_case(name, "Two 16 x 12 occasions on eight roots at %s with 64 entries each, "
+                              "a 256-word readout frame on the wire when the second report is ready."
                               % spacing.replace("khz", " kHz"), [
+        gen_cases.segment(kept, [first]),
         gen_cases.segment(config, [
-            gen_cases.occasion(1300, users, snr_db=10.0, seed=130),
-            gen_cases.occasion(1301, users, snr_db=10.0, seed=131, gap=gap)])])
-    for report in case["reports"]:
-        if len(report["entries"]) != 64:
-            raise SystemExit("%s: occasion %d gives %d entries, not 64"
+            gen_cases.occasion(1300, users, snr_db=10.0, seed=130, truths=True),
+            gen_cases.occasion(1301, users, snr_db=10.0, seed=130, gap=gap, truths=True)])])
+    for report in case["reports"][1:]:
+        if sorted(entry["index"] for entry in report["entries"]) != list(range(64)):
+            raise SystemExit("%s: occasion %d gives %d entries, not preambles 0 to 63"
                              % (name, report["sequence"], len(report["entries"])))
+
     plan = new_plan(name, folder)
+    reports = case["report_frames"]
+    plan.report(unit_cases.flagged(reports[0], capture.FLAG_CAPTURED))
+    plan.report(reports[1])
+    plan.report(reports[2])
+    plan.profiles = list(case["profile_values"])
     plan.command("latency")
-    top_plan.play_case(plan, case)
+
+    # 1299 recorded and kept in slot 0, then recording off
+    unit_cases.start(plan, case, capture.TRIGGER_ALWAYS | unit_cases.RECORD, arm=True)
+    top_plan.play_segment(plan, case, 0, 1)
+    plan.access([write(CFG_CAPTURE, 0), read(SLOTS_KEPT, 1)])
+    top_plan.commit_segment(plan, case, 1)
+
+    # readout of the first 256 words of slot 0, twice
+    bins, result = unit_cases.occasion_result(kept, first)
+    words = capture.READOUT_MAX_WORDS
+    plan.access([write(READOUT_OFFSET, 0), write(READOUT_COUNT, words)])
+    stored = capture.recorded_slot(1299, kept, bins, True, profiles=result["profiles"],
+                                   payload=unit_cases.stored_payload(reports[0]))
+    for _ in range(2):
+        plan.readout(0, 0, *stored.expected(0, words))
+    measured = len(plan.requests)
+    unit_cases.command(plan, capture.CMD_READOUT, 0)
+    plan.command("wait_readouts", 1, 200)
+
+    # The request of the second readout waits for the start of the last
+    # root of 1301 (root start 23, after 8 of 1299 and 8 of 1300).
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 1)
+    plan.access([write(CAPTURE_CMD, capture.capture_command(capture.CMD_READOUT, 0))], wait=False)
+    timed = plan.commands.pop()
+    plan.command("request_before_report", timed.split()[1], 23, 15, 1, 0, measured, READOUT_LEAD_NS)
+    plan.command("wait_replies", len(plan.replies), 1000)
+    plan.command("wait_segment", segment_us(case, 1))
+    plan.command("wait_reports", 3, 2 * top_plan.slot_us(case["segments"][1]["config"]) + 1000)
+    plan.command("wait_readouts", 2, 200)
+    top_plan.final_counters(plan, 3, 0, 0, 0, 0)
+    plan.command("finish", 1000)
     return plan
 
 
