@@ -273,8 +273,11 @@ module report_tb;
 
     always @(posedge clk) begin
         for (u = 0; u < 2; u = u + 1) begin
-            if (res_valid[u] && res_ready[u])
+            if (res_valid[u] && res_ready[u]) begin
+                if (res_last[u])
+                    root_taken(unit_ordinal[u * RECORDS + unit_index[u]]);
                 unit_index[u] = unit_index[u] + 1;
+            end
             if (!res_valid[u] || res_ready[u]) begin
                 if (!rst && unit_index[u] < unit_count[u] && begun > unit_ordinal[u * RECORDS + unit_index[u]]
                     && ($random(seed) & 3) != 0) begin
@@ -346,20 +349,15 @@ module report_tb;
     end
 
     // -----------------------------------------------------------------------
-    // Capture settings and arm, applied after each report for the next one
+    // Capture settings and arm, applied during each report for the next one
     // -----------------------------------------------------------------------
-    // The builder's last byte waits in its output register while the next
-    // report may already be chosen, so the settings follow the byte stream
-    // inside the builder, and the arm state is kept from that cycle.
-    integer built = 0;
+    // The trigger of a report is decided before its first byte reaches the
+    // port, and the next report cannot be chosen before the builder has
+    // handed over this report's last byte, which it does no earlier than
+    // the cycle in which the byte before it is offered on the port. The
+    // settings of the next report and the arm state of this one are
+    // therefore taken in that cycle, see the byte monitor.
     reg     armed_at_end [0:OCCASIONS-1];
-
-    always @(posedge clk)
-        if (!rst && dut.handoff && dut.final_byte) begin
-            armed_at_end[built] = trigger_armed;
-            built = built + 1;
-            apply_settings(built);
-        end
 
     task apply_settings;
         input integer number;
@@ -416,27 +414,28 @@ module report_tb;
     end
 
     // -----------------------------------------------------------------------
-    // Length of the cross-root pass
+    // Last record of each occasion
     // -----------------------------------------------------------------------
-    // From the acceptance of the last root's record to the occasion's entry
-    // count, for the occasion with the most entries.
-    integer pass_cycles  = 0;
-    integer pass_longest = 0;
-    integer pass_entries = 0;
-    integer count_now;
+    // The final record of an occasion is the one that completes its last
+    // root on either unit.
+    integer roots_taken [0:OCCASIONS-1];
+    integer final_take  [0:OCCASIONS-1];
+    integer ordinal;
 
-    always @(posedge clk) begin
-        if (dut.collect != 3'd0)
-            pass_cycles = pass_cycles + 1;
-        if (dut.collect == 3'd4) begin
-            count_now = dut.entry_count;
-            if (count_now > pass_entries || (count_now == pass_entries && pass_cycles > pass_longest)) begin
-                pass_entries = count_now;
-                pass_longest = pass_cycles;
-            end
-            pass_cycles = 0;
+    initial
+        for (ordinal = 0; ordinal < OCCASIONS; ordinal = ordinal + 1) begin
+            roots_taken[ordinal] = 0;
+            final_take[ordinal]  = -1;
         end
-    end
+
+    task root_taken;
+        input integer number;
+        begin
+            roots_taken[number] = roots_taken[number] + 1;
+            if (roots_taken[number] == occasion_cfg[number][`CFG_NROOTS])
+                final_take[number] = $time / 8;
+        end
+    endtask
 
     // -----------------------------------------------------------------------
     // Byte monitor
@@ -449,6 +448,11 @@ module report_tb;
     integer idle      = 0;
     integer cycle     = 0;
     integer stalls    = 0;
+    integer settled   = 0;
+    integer offered   = 0;
+    integer count_now;
+    integer lead_entries  = 0;
+    integer lead_shortest = 0;
     reg     held      = 1'b0;
     reg [8:0] held_data = 9'd0;
 
@@ -464,6 +468,27 @@ module report_tb;
         held_data <= tx_data;
         if (!rst && !tx_valid && position > start && position < bytes)
             stalls = stalls + 1;
+
+        if (!rst && tx_valid && position + 1 < bytes && expected[position + 1][8] &&
+            settled < reported + 1) begin
+            armed_at_end[reported] = trigger_armed;
+            settled = reported + 1;
+            apply_settings(settled);
+        end
+
+        // Shortest time from the last record of an occasion with the most
+        // entries to the first byte of its report on the port
+        if (!rst && tx_valid && position == start && position < bytes && offered < reported + 1) begin
+            offered = reported + 1;
+            if (expected[start + 2] == {1'b0, `MSG_DETECTION} && final_take[detected] >= 0) begin
+                count_now = expected[start + 15][7:0];
+                if (count_now > lead_entries ||
+                    (count_now == lead_entries && $time / 8 - final_take[detected] < lead_shortest)) begin
+                    lead_entries  = count_now;
+                    lead_shortest = $time / 8 - final_take[detected];
+                end
+            end
+        end
 
         idle = idle + 1;
         if (!rst && tx_valid && tx_ready) begin
@@ -504,29 +529,6 @@ module report_tb;
         end
     end
 
-    // Shortest time from the last record of an occasion with the most
-    // entries to the first byte of its report
-    integer last_take    = 0;
-    reg [7:0] last_tag   = 8'd0;
-    integer lead_entries = 0;
-    integer lead_shortest = 0;
-
-    always @(posedge clk) begin
-        if (dut.take && dut.res_last[dut.unit] && dut.roots_in + 4'd1 == dut.want_roots) begin
-            last_take = cycle;
-            last_tag  = dut.queue[dut.collect_ptr[2:0]][57:50];
-        end
-        if (dut.state == 3'd1 && !dut.drop && last_take != 0 && dut.report_tag == last_tag) begin
-            count_now = dut.count;
-            if (count_now > lead_entries ||
-                (count_now == lead_entries && cycle - last_take < lead_shortest)) begin
-                lead_entries  = count_now;
-                lead_shortest = cycle - last_take;
-            end
-            last_take = 0;
-        end
-    end
-
     // -----------------------------------------------------------------------
     // End of run
     // -----------------------------------------------------------------------
@@ -556,8 +558,7 @@ module report_tb;
         end
         $display("%0d reports in %0d cycles, up to %0d occasions queued, drops held %0d cycles, %0d messages, %0d stalled bytes",
                  reports, cycle, backlog, waiting, messages, stalls);
-        $display("cross-root pass of %0d entries took up to %0d cycles", pass_entries, pass_longest);
-        $display("report of %0d entries chosen %0d cycles after its last record at the shortest",
+        $display("report of %0d entries offered %0d cycles after its last record at the shortest",
                  lead_entries, lead_shortest);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
