@@ -19,8 +19,8 @@ done
 # jobs per root and the largest gap that keeps the period
 limits="1:67 2:136 8:341 24:341 28:341"
 
-sources="tb/unit/boundary_tb.v rtl/core/engine_slice.v rtl/core/corr_lane.v rtl/core/zc_gen.v
-         rtl/core/profile_acc.v $(ls rtl/idft/*.v)"
+sources=$(echo tb/unit/boundary_tb.v rtl/core/engine_slice.v rtl/core/corr_lane.v rtl/core/zc_gen.v \
+          rtl/core/profile_acc.v rtl/idft/*.v)
 
 for item in $limits; do
     jobs=${item%%:*}
