@@ -158,7 +158,8 @@ Processing, roots overlapped                      377.6 us        405.4 us
 ================================================  ==============  ==============
 
 The measured row comes from the four full-size runs of
-``tb/top/run_full.sh`` on commit f45d045, which print 47,196 and 40,537
+``tb/top/run_full.sh`` on commit f45d045, and again on commit 252bec3,
+which print 47,196 and 40,537
 cycles from ``occ_take`` to the dispatcher's completion of the last root,
 to which the 2 cycles from ``occ_valid`` to ``occ_take`` are added. The
 dispatcher sees the slices' ``done`` through a register, one cycle after
@@ -227,8 +228,11 @@ Margin against 1 ms, 15 kHz                            563.7 us      526.9 us
 
 The cross-root pass of Section 4.5.4 takes two cycles per entry after the
 last search record, and the report builder chooses the report two cycles
-after the pass, so the report testbench measured 282 cycles from the
-acceptance of the last record to the choice of a report of 128 entries.
+after the pass. The report testbench, which observes only the builder's
+ports, measured 285 cycles from the acceptance of the last record to the
+first byte of a report of 128 entries on the builder's output (commit
+919154e), 3 cycles more than the 282 cycles to the choice that the
+testbench measured inside the builder on commit 5d71103.
 The record is written through the core to eth_tx FIFO at one byte per
 core cycle and is stored whole before it is sent. The builder drives the
 FIFO from an output register with a one-byte spill register, so the
@@ -255,30 +259,42 @@ commit, which added one cycle to the root's threshold record against the
 last ``done`` of its root (Section 7.8), so the search fits the
 3,200-cycle line above.
 
-The four full-size runs of ``tb/top/run_full.sh`` on commit f45d045 send
-two 16 x 12 occasions on eight roots one slot apart, at NCS = 2 with one
-user in each of the 64 windows of root 0 and C2 = 1.5, so that every
-report carries 64 entries, the most that one peak per window gives. The
-latency runs from the end of the last character of the occasion's last
-frame on the link pins to the last byte of its report on the RGMII pins.
-The results are given below, equal for both occasions of each run.
+The four full-size runs of ``tb/top/run_full.sh`` on commit 252bec3 play
+three occasions through the pins. A 16 x 1 occasion is recorded and kept
+in SRAM slot 0, and two 16 x 12 occasions on eight roots follow one slot
+apart with the same bins. NCS = 17 gives every root 8 windows, the most
+that the last of eight roots can search (Section 4.2), and one user at
++10 dB per bin in each of the 64 windows with C2 = 1.5 gives 64
+candidates and 64 entries after the leakage test and the cross-root rule.
+During the second of them a readout of 256 words of slot 0 is requested
+at a time taken from the first, so that its frame, the largest that the
+board sends (1,318 bytes, 1,330 with the gap), starts 0.3 us before the
+report is complete in the MAC's report buffer. The latency runs from the
+end of the last character of the occasion's last frame on the link pins
+to the last byte of its report on the RGMII pins. The results are given
+below.
 
-===============  ============  ========  ==============================
-Run              Latency       Limit     Processing from ``occ_take``
-===============  ============  ========  ==============================
-Grade 8, 30 kHz  393.0 us      500 us    47,196 cycles, 377.6 us
-Grade 8, 15 kHz  393.0 us      1 ms      47,196 cycles, 377.6 us
-Grade 7, 30 kHz  423.4 us      500 us    40,537 cycles, 405.4 us
-Grade 7, 15 kHz  423.4 us      1 ms      40,537 cycles, 405.4 us
-===============  ============  ========  ==============================
+===============  ==============  ==============  ========  ====================  ===========
+Run              Behind readout  No frame ahead  Limit     Processing            Last root
+===============  ==============  ==============  ========  ====================  ===========
+Grade 8, 30 kHz  404.6 us        394.3 us        500 us    47,196 cycles         731 cycles
+Grade 8, 15 kHz  404.6 us        394.3 us        1 ms      47,196 cycles         731 cycles
+Grade 7, 30 kHz  435.3 us        425.0 us        500 us    40,537 cycles         731 cycles
+Grade 7, 15 kHz  435.3 us        425.0 us        1 ms      40,537 cycles         731 cycles
+===============  ==============  ==============  ========  ====================  ===========
 
-Beyond the processing, the link, the last root, the record and the frame
-took 15.4 us at grade 8 and 18.0 us at grade 7, against 56.4 us and
-64.9 us in the budget. The runs stay below the budget because the report
-carries 64 entries rather than 128, no other frame was on the wire, and
-roots 1 to 7 have no window at NCS = 2, so the last root's search is
-short. The 3,000-cycle search of a last root is therefore covered by the
-budget and the search testbench, not by these runs.
+The processing is counted from ``occ_take`` and is 377.6 us at grade 8
+and 405.4 us at grade 7. The last column is the search of the last root,
+from its start to the acceptance of its threshold record. The readout
+frame adds 10.3 us, and beyond the processing the runs took 27.0 us at
+grade 8 and 29.9 us at grade 7, against 56.4 us and 64.9 us in the
+budget. The budget keeps this margin because the report carries 64
+entries (586 bytes) rather than 128, the largest frame that the board
+sends is 1,330 bytes rather than 1,538, and the last of eight roots
+searches 8 windows in 731 cycles rather than 3,000. A search of more
+windows falls on the last root only when fewer roots are configured, and
+at full size every root left out shortens the processing by ``208 J``
+cycles (4,992 or more), more than the longest search of 2,479 cycles.
 
 2.5 Link Bandwidth
 ------------------
@@ -769,7 +785,9 @@ shift and add in 16 cycles, then reads every entry (two words, two cycles)
 and lists those that stay, up to 128. The pass therefore takes ``2 N + 22``
 cycles for ``N`` entries, 278 cycles for 128. Its entry reads give way to
 the entry fetch of a report in progress, which took up to 364 cycles for
-128 entries in the report testbench. The trigger of Section 11.6 and the
+128 entries in the report testbench of commit 5d71103. That testbench
+read the pass inside the builder, and the testbench that observes only
+ports does not measure it. The trigger of Section 11.6 and the
 entry count use the result of the pass, and the report fetches the listed
 entries only.
 

@@ -77,7 +77,7 @@ a routed run, with nextpnr's own delays.
 | Bit-exact model with generator, link stimulus, capture slots and expected frames | `model/`, 359 pytest cases written from the specification |
 | Whole design at full width: 8 lanes, 7 slices (8 at grade 7), 192-point IDFT, 2 peak search units, cross-root rule, report builder, MAC, register access, SRAM capture, readout and replay, MDIO, flash parameters, clock monitor | RTL under `rtl/`, every unit testbench passes |
 | RTL matches the model bit for bit at the profiles, reports, replies and readout frames | top-level testbench, 41 CI cases through the real pins |
-| Report within one slot at both spacings and both grades, full size | `runs/latency.md`, commit f45d045: last bin to the report's last byte 393.0 us at grade 8 and 423.4 us at grade 7 against 500 us (30 kHz) and 1 ms (15 kHz), processing 377.6 us and 405.4 us |
+| Report within one slot at both spacings and both grades, full size, worst case the design reaches | `runs/latency.md` Section 5, commit 252bec3: 64 entries, 8 windows searched on every root, a 256-word readout frame on the wire when the report is ready, last bin to the report's last byte 404.6 us at grade 8 and 435.3 us at grade 7 against 500 us (30 kHz) and 1 ms (15 kHz), processing 377.6 us and 405.4 us |
 | Root overlap on the slices | processing is 4 + q + 208 x 8 J + 574 cycles at both grades, plus the one cycle of the dispatcher's registered `slice_done` (`runs/latency.md`) |
 | Peak search within 3,000 cycles per root | 2,479 cycles at the worst setting on b4f882e, asserted by the search testbench |
 | Cross-root false entries removed | `runs/cross-root.md`: no entry on another root from -14 to +10 dB with one user at 16 x 12 (2,000 occasions per point); top-level cases `xroot_pair`, `xroot_ghosts`, `commit_ratio` |
@@ -179,11 +179,10 @@ a routed run, with nextpnr's own delays.
     new slot. No test drives the extra readout word or the later frame
     start test of the MAC to their limits. The store testbench does not
     assert that an offered occasion stays unchanged until it is taken,
-    which the dispatcher relies on. The report testbench reads two signals
-    inside the builder. The change to `cdc_fifo`, which computes each
-    pointer's next value before the handshake, has no formal proof. The
-    root-boundary allowances of specification 2.3 were not simulated again
-    after the engine's queue push was registered.
+    which the dispatcher relies on. The change to `cdc_fifo`, which
+    computes each pointer's next value before the handshake, has no formal
+    proof. The report testbench no longer measures the cross-root pass
+    inside the builder, since it observes only ports.
 
 Lane training takes about 1.1 ms after power-up or a link restart, and the
 interface guide asks the front end to send idles for 1.5 ms after its clock
