@@ -181,13 +181,19 @@ one job per root the previous job is promoted as soon as its products are
 in, so the first product of the next root must be offered no more than 67
 cycles after the last product of the previous root. With more jobs the
 lane runs up to two jobs ahead of the engine and the allowance grows, to
-136 cycles at J = 2 and 342 cycles at J = 8, 24 and 28. Each late start
-beyond the allowance costs one 208-cycle period. These limits were found
-by simulating the lane and engine RTL of commit 8f68344 with the next root
-started a fixed number of cycles after the lane finished, in a bench that
-is not part of the repository. The registered queue push of commit
-14953b9 completes every job in the engine banks one cycle later, which
-takes one cycle off each allowance. The limits were not simulated again.
+136 cycles at J = 2 and 341 cycles at J = 8, 24 and 28. Each late start
+beyond the allowance costs exactly one 208-cycle period. The boundary
+testbench (``tb/unit/boundary_tb.v``) starts a root on an idle slice with
+the real lane and engine, starts the next root in the other bank a given
+number of cycles after ``ready`` and finds the largest gap from the last
+product of the first root to the first product offered of the second that
+keeps the job outputs 208 cycles apart. On commit 252bec3 every gap from
+12 cycles up to 8 cycles beyond each limit was run
+(``tb/unit/boundary_run.sh full``), and CI runs the gaps on either side of
+each limit. The bench of commit 8f68344, which is not in the repository,
+had found 67, 136 and 342 cycles, so the registered queue push of commit
+14953b9 takes one cycle off the allowance at J = 8 and above and leaves the
+allowances at J = 1 and 2 unchanged.
 The dispatcher of Section 7.8 offers the
 next root's first product 12 cycles after the last product of the
 previous root, and ``15 + q`` cycles after it at a change of occasion.

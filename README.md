@@ -66,7 +66,8 @@ records: `pnr-grade8.md` (whole-device place and route, runs 1 to 15),
 `latency.md` (full-size latency), `hold.md`, `cdc-delays.md`, the
 out-of-context records `ooc-*.md` (among them `ooc-pipelining.md` and
 `ooc-capture.md` for the latest unit figures), `link-floorplan.md`,
-`cross-root.md` and `model-figures.md` (detection and false alarms).
+`cross-root.md`, `root-boundary.md` (the engine's allowances at a late
+root start) and `model-figures.md` (detection and false alarms).
 `tools/path_report.py` lists the worst setup endpoints of every clock of
 a routed run, with nextpnr's own delays.
 
@@ -79,6 +80,7 @@ a routed run, with nextpnr's own delays.
 | RTL matches the model bit for bit at the profiles, reports, replies and readout frames | top-level testbench, 41 CI cases through the real pins |
 | Report within one slot at both spacings and both grades, full size, worst case the design reaches | `runs/latency.md` Section 5, commit 252bec3: 64 entries, 8 windows searched on every root, a 256-word readout frame on the wire when the report is ready, last bin to the report's last byte 404.6 us at grade 8 and 435.3 us at grade 7 against 500 us (30 kHz) and 1 ms (15 kHz), processing 377.6 us and 405.4 us |
 | Root overlap on the slices | processing is 4 + q + 208 x 8 J + 574 cycles at both grades, plus the one cycle of the dispatcher's registered `slice_done` (`runs/latency.md`) |
+| Root-boundary allowances on the real lane and engine | largest gap that keeps the 208-cycle period 67, 136 and 341 cycles at J = 1, 2 and 8 to 28, every gap swept on 252bec3 (`runs/root-boundary.md`), CI check `boundary_tb` |
 | Peak search within 3,000 cycles per root | 2,479 cycles at the worst setting on b4f882e, asserted by the search testbench |
 | Cross-root false entries removed | `runs/cross-root.md`: no entry on another root from -14 to +10 dB with one user at 16 x 12 (2,000 occasions per point); top-level cases `xroot_pair`, `xroot_ghosts`, `commit_ratio` |
 | SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture` |
