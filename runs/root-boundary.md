@@ -29,8 +29,8 @@ each figure.
 ## 2. Results
 
 The full sweep was run on commit 252bec3 with `JOBS=3 sh
-tb/unit/boundary_run.sh full`, in 35 min of wall time on the shared
-machine, and all five runs passed. Its results are given below.
+tb/unit/boundary_run.sh full`, in 35 min of wall time, and all five
+runs passed. Its results are given below.
 
 | J  | Gaps run  | Period kept | One period lost | Largest gap kept | 8f68344 |
 |----|-----------|-------------|-----------------|------------------|---------|
