@@ -253,6 +253,38 @@ module store_tb;
         end
     endtask
 
+    // bins first to last - 1 of a frame in the current configuration, the
+    // headers before bin 0 and END_OK after bin 138
+    task frame_part;
+        input integer lane;
+        input [15:0]  seq;
+        input [7:0]   p;
+        input [7:0]   s;
+        input integer first;
+        input integer last;
+        integer k;
+        begin
+            if (first == 0) begin
+                put(lane, `LW_HDR0, {seq, cfg_format, 3'b000, cfg_scs, 3'd0, cfg_s});
+                put(lane, `LW_HDR1, {4'd0, cfg_r, p, s, 8'd0});
+            end
+            for (k = first; k < last; k = k + 1)
+                put(lane, `LW_BIN, bin_value(seq, p, s, k[7:0]));
+            if (last == 139)
+                put(lane, `LW_END_OK, 32'd0);
+        end
+    endtask
+
+    // Y = 31 begins vector 0 in the spare, then X = 30 opens there on vector 1
+    task x_opens_across_y;
+        begin
+            frame_part(0, 16'd31, 8'd0, 8'd0, 0, 70);
+            wait_drained;
+            frame_part(1, 16'd30, 8'd0, 8'd1, 0, 139);
+            wait_drained;
+        end
+    endtask
+
     // whole occasion in the current configuration; skip and bad select one vector
     task occasion;
         input [15:0]  seq;
@@ -418,7 +450,59 @@ module store_tb;
     integer      n_pending;
     integer      n_spare;
     integer      n_spare_used;
+    integer      n_carried;
     reg  [55:0]  pending_bin [0:CAP_WORDS-1];
+    reg  [15:0]  last_number [0:191];
+    integer      last_k      [0:191];
+
+    // -----------------------------------------------------------------------
+    // Slot model of the capture unit
+    // -----------------------------------------------------------------------
+    // Spare Bins go to the pending slot, which the next Open records into,
+    // and the other Bins to the slot of the last recorded Open. A new
+    // pending slot starts with unknown words. When the next Open arrives,
+    // the slot of an occasion that was handed over must hold every bin of
+    // its S R vectors at its own offset.
+    localparam SLOT_BINS = 192 * 139;
+
+    reg  [32:0]  pending_slot   [0:SLOT_BINS-1];
+    reg  [32:0]  recording_slot [0:SLOT_BINS-1];
+    reg          pending_valid;
+    reg          pending_lost;
+    integer      recording;
+    integer      slots_checked;
+    integer      slot_errors;
+
+    task clear_pending;
+        integer n;
+        for (n = 0; n < SLOT_BINS; n = n + 1)
+            pending_slot[n] = 33'd0;
+    endtask
+
+    task finish_slot;
+        integer n, j, k, p, s, streams, vectors, complete;
+        begin
+            complete = 0;
+            if (recording >= 0)
+                for (n = 0; n < n_hand; n = n + 1)
+                    if (!h_replay[n] && h_tag[n] == o_tag[recording])
+                        complete = 1;
+            if (complete) begin
+                slots_checked = slots_checked + 1;
+                streams = o_header[recording][25:21];
+                vectors = streams * o_header[recording][29:26];
+                for (j = 0; j < vectors; j = j + 1) begin
+                    p = j / streams;
+                    s = j % streams;
+                    for (k = 0; k < 139; k = k + 1)
+                        if (recording_slot[j * 139 + k] !==
+                            {1'b1, bin_value(o_header[recording][15:0], p, s, k)})
+                            slot_errors = slot_errors + 1;
+                end
+            end
+            recording = -1;
+        end
+    endtask
 
     task tally;
         input integer index;
@@ -447,14 +531,23 @@ module store_tb;
             n_pending    = 0;
             n_spare      = 0;
             n_spare_used = 0;
+            n_carried    = 0;
             spare_run    = 1'b0;
             cap_errors   = (n_cap > CAP_WORDS) ? 1 : 0;
             current      = -1;
             flush_first  = n_cap > 0 && cap_log[0][55:52] == 4'd5;
             for (j = 0; j < 192; j = j + 1) begin
-                bin_seen[j]  = 139'd0;
-                fill_seen[j] = 139'd0;
+                bin_seen[j]    = 139'd0;
+                fill_seen[j]   = 139'd0;
+                last_number[j] = 16'd0;
+                last_k[j]      = -2;
             end
+            pending_valid = 1'b0;
+            pending_lost  = 1'b0;
+            recording     = -1;
+            slots_checked = 0;
+            slot_errors   = 0;
+            clear_pending;
             for (m = 0; m < n_cap && m < CAP_WORDS; m = m + 1) begin
                 w = cap_log[m];
                 case (w[55:52])
@@ -462,10 +555,23 @@ module store_tb;
                         n_flush   = n_flush + 1;
                         n_pending = 0;
                         spare_run = 1'b0;
+                        finish_slot;
+                        pending_valid = 1'b0;
+                        pending_lost  = 1'b0;
                     end
                     4'd0: begin
                         if (current >= 0)
                             tally(current);
+                        finish_slot;
+                        if (!pending_lost) begin
+                            recording = n_open;
+                            for (n = 0; n < SLOT_BINS; n = n + 1)
+                                recording_slot[n] = pending_valid ? pending_slot[n] : 33'd0;
+                        end
+                        if (pending_valid)
+                            clear_pending;
+                        pending_valid = 1'b0;
+                        pending_lost  = 1'b0;
                         current = n_open;
                         o_tag[n_open]    = w[51:44];
                         o_header[n_open] = w[31:0];
@@ -507,13 +613,32 @@ module store_tb;
                                 n_pending = n_pending + 1;
                             end
                             spare_run = 1'b1;
-                        end else if (current < 0 || w[43:40] != 4'd0 || w[15:0] != o_header[current][15:0] ||
-                                     w[31:24] != k || j != p * streams + s || j > 191 || k > 138 ||
-                                     fill_seen[j][k])
+                            if (w[42]) begin
+                                if (pending_valid)
+                                    clear_pending;
+                                pending_valid = 1'b1;
+                                pending_lost  = 1'b0;
+                            end else if (!pending_valid)
+                                pending_lost = 1'b1;
+                            if (pending_valid && j < 192 && k < 139)
+                                pending_slot[j * 139 + k] = {1'b1, w[31:0]};
+                        end else if (current >= 0 && w[43:40] == 4'd0 && w[15:0] != o_header[current][15:0] &&
+                                     w[31:24] == k && j < 192 && last_number[j] == w[15:0] && last_k[j] == k - 1)
+                            // rest of a frame that began before the Open, in the buffer now filling
+                            n_carried = n_carried + 1;
+                        else if (current < 0 || w[43:40] != 4'd0 || w[15:0] != o_header[current][15:0] ||
+                                 w[31:24] != k || j != p * streams + s || j > 191 || k > 138 ||
+                                 fill_seen[j][k])
                             cap_errors = cap_errors + 1;
                         else begin
                             bin_seen[j][k]  = 1'b1;
                             fill_seen[j][k] = 1'b1;
+                        end
+                        if (!w[43] && recording >= 0 && j < 192 && k < 139)
+                            recording_slot[j * 139 + k] = {1'b1, w[31:0]};
+                        if (j < 192) begin
+                            last_number[j] = w[15:0];
+                            last_k[j]      = k;
                         end
                     end
                     default:
@@ -522,6 +647,7 @@ module store_tb;
             end
             if (current >= 0)
                 tally(current);
+            finish_slot;
         end
     endtask
 
@@ -784,6 +910,7 @@ module store_tb;
             check(n_open == opens, "number of Open messages");
             check(cap_errors == 0, "every Bin matches its vector, bin and open occasion");
             check(cuts || partial == 0, "Bins only of whole frames");
+            check(slot_errors == 0, "every bin of a complete occasion in its slot at its offset");
             check(hold_errors == 0, "no link word taken while cap_hold is high");
         end
     endtask
@@ -1502,6 +1629,67 @@ module store_tb;
         expect_hand(0, 16'd21, 8'd1);
         expect_totals(1, 1);
         expect_counters(0, 0, 0, 0);
+
+        // Y begins a frame in the spare, X opens there, then the frame opens Y
+        start_case("frame across another open");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd245);
+        x_opens_across_y;
+        frame_part(0, 16'd31, 8'd0, 8'd0, 70, 139);
+        wait_drained;
+        occasion(16'd31, 0, -1, 0);
+        wait_idle;
+        expect_drop(0, 16'd30, 8'd0, `DROP_NEWER);
+        expect_hand(0, 16'd31, 8'd1);
+        expect_totals(1, 1);
+        expect_counters(0, 0, 0, 0);
+        expect_capture(2, 0);
+        expect_open(0, 8'd0, 16'd30, 1);
+        expect_open(1, 8'd1, 16'd31, 7);
+        check(n_carried == 69, "rest of the frame of Y sent with the slot of X");
+
+        // as above, and a frame of Z begun in the other buffer opens Z after Y
+        start_case("spare run across a replacing open");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd246);
+        x_opens_across_y;
+        frame_part(2, 16'd32, 8'd0, 8'd2, 0, 70);
+        wait_drained;
+        frame_part(0, 16'd31, 8'd0, 8'd0, 70, 139);
+        wait_drained;
+        frame_part(2, 16'd32, 8'd0, 8'd2, 70, 139);
+        wait_drained;
+        occasion(16'd32, 2, -1, 0);
+        wait_idle;
+        expect_drop(0, 16'd30, 8'd0, `DROP_NEWER);
+        expect_drop(1, 16'd31, 8'd1, `DROP_NEWER);
+        expect_hand(0, 16'd32, 8'd2);
+        expect_totals(1, 2);
+        expect_counters(0, 0, 0, 0);
+        expect_capture(3, 0);
+        expect_open(2, 8'd2, 16'd32, -1);
+        check(slots_checked == 1, "slot of Z checked");
+
+        // X disagrees with a commit made during its frame and takes no buffer
+        start_case("spare run across a mismatched open");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd247);
+        frame_part(0, 16'd41, 8'd0, 8'd0, 0, 70);
+        wait_drained;
+        frame_part(1, 16'd40, 8'd0, 8'd1, 0, 100);
+        wait_drained;
+        set_cfg(5'd4, 4'd1, FMT_B4, 1'b1, 8'd247);
+        frame_part(1, 16'd40, 8'd0, 8'd1, 100, 139);
+        wait_drained;
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd247);
+        frame_part(0, 16'd41, 8'd0, 8'd0, 70, 139);
+        wait_drained;
+        occasion(16'd41, 0, -1, 0);
+        wait_idle;
+        expect_drop(0, 16'd40, 8'd0, `DROP_HEADER);
+        expect_hand(0, 16'd41, 8'd1);
+        expect_totals(1, 1);
+        expect_counters(0, 0, 0, 1);
+        expect_capture(2, 0);
+        expect_open(1, 8'd1, 16'd41, 8);
+        check(slots_checked == 1, "slot of Z checked");
 
         // late frames one and two cycles behind a close, a replacing open and a flagged open
         start_case("late frames beside a decision");
