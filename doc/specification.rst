@@ -1911,11 +1911,14 @@ per rule. Stage 1 reads and writes the per-lane frame state, stage 3 takes
 the number compares and the vector-done bits, stage 4 takes the open,
 close and drop decision with the ``opened_last``, ``closed_last`` and
 ``done_cleared`` corrections, and stage 5 and the group write register
-write the bins. Stages 0 and 2 read no shared state and are left out. The
-hand-over to the dispatcher is registered for one cycle, the dispatcher
-takes complete buffers oldest first and releases them in tag order, and
-the report builder sends queued drops in tag order. The sizes are given
-below.
+write the bins. Stages 0 and 2 read no shared state and are left out.
+Stage 5 also sends the capture messages of Section 11.6, the Open with
+its mixed flag and each Bin with its spare flag, to a model of the
+capture unit's pending and recording slots, which takes them in order and
+finds a free slot for every run. The hand-over to the dispatcher is
+registered for one cycle, the dispatcher takes complete buffers oldest
+first and releases them in tag order, and the report builder sends queued
+drops in tag order. The sizes are given below.
 
 =============================  ======
 Parameter                      Value
@@ -1932,8 +1935,9 @@ Outstanding tags, at most      6
 In each cycle one lane sends one word (HDR0, HDR1, BIN, END_OK or
 END_BAD, in frame order), or else one other input changes: link loss, the
 slot timeout, a take or a release. The frames of the two lanes interleave
-freely, and an HDR0 may carry any occasion number. The checked properties
-are listed below.
+freely, and an HDR0 may carry any occasion number. As in the store
+(Section 7.7), an HDR1 or END word is never sent in the cycle after
+another. The checked properties are listed below.
 
 ================================================  =================================
 Property                                          Checked by
@@ -1950,6 +1954,7 @@ Outcomes in tag order                             Assertion at close
 One owner per buffer                              Invariant
 Done bits clear outside the filling buffer        Invariant
 Vector count equal to the done bits               Invariant
+Every bin of a complete occasion in its slot      Assertion at completion
 No deadlock                                       Stuttering deadlock detection
 ================================================  =================================
 
@@ -1959,17 +1964,20 @@ No deadlock                                       Stuttering deadlock detection
 =======================  ===============
 Result                   Value
 =======================  ===============
-States                   1,811,896
-Rules fired              18,948,887
-Run time                 30 s
-State size               184 bits
+States                   3,281,021
+Rules fired              32,078,280
+Run time                 337 s on 3 threads
+State size               204 bits
 Errors                   none
 =======================  ===============
 
-The run time was measured by ``protocol/run.sh`` on 15 threads at a load
-average of about 14. On a fully loaded machine the verifier explores
-8,000 to 20,000 states per second, so the run can take up to about 230 s,
-which is still within the 300 s limit.
+The run was made on commit 3b0a111 with the changes of the mixed Open,
+on 3 threads (``MURPHI_THREADS=3``) at a load average of about 30, where
+the verifier explored about 10,000 states per second. That is longer than
+the 300 s limit of ``protocol/run.sh``, which applies to a run on every
+thread of the machine (the default), and such a run was not made. The
+model before the capture messages and the spacing rule explored
+1,811,896 states in 30 s on 15 threads at a load average of about 14.
 
 11.5.1 Reductions
 ~~~~~~~~~~~~~~~~~
@@ -1992,6 +2000,15 @@ was reduced as below. These steps keep every behaviour of the store.
   the filling or a complete buffer is checked against the owner's number
   instead. Note that this check does not see a vector that is marked done
   but never written.
+* The pending slot keeps the number of the last spare bin of each vector.
+  A number that no frame or word in flight carries any longer, and that
+  is not the occasion whose Open is in stage 5, can never be the number
+  of the occasion that records the slot, so it is forgotten. This also
+  keeps a later occasion with the same number modulo 3 from matching it.
+* Without an sram reset the store's first-spare state equals the capture
+  unit's pending flag, and a recording slot exists only while its
+  occasion fills, so it keeps one bit per vector, set while the vector
+  holds a bin of that occasion.
 
 11.5.2 Decisions
 ~~~~~~~~~~~~~~~~
@@ -2020,14 +2037,22 @@ The model leaves out the items below, to finish within 300 s.
 * The vector-done read in stage 1 with set forwarding over the last three
   decisions. The model reads the done bits at the entry to stage 3 and
   corrects only for a clear in the previous cycle.
-* Core reset, capture and replay, which ``ownership.m`` covers.
+* Core reset, the sram reset, replay and the slot table of the capture
+  unit, which ``ownership.m`` covers. The capture unit always finds a free
+  slot, and an Open flagged mixed for a reason-4 drop at open is covered
+  by the store testbench only, since every header agrees.
 
 11.5.4 Counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The final model found no error in the store rules. It fails within 1,778
-states when the ``opened_last`` correction is removed, on the sequence
-below. The case is listed with the testbench case that comes from it.
+The final model found no error in the store rules. The model before the
+spacing rule failed within 1,778 states when the ``opened_last``
+correction was removed (case sp1). With the rule, no deciding word
+follows an open in the next cycle, so that correction never acts and sp1
+is no longer an input of the model. When the capture unit of the model
+records a mixed Open like any other, the model fails within 43,604
+states (case sp2). The cases are listed below with the testbench cases
+that come from them.
 
 ===============  ==================================================================================
 Case             Failing sequence and expected result
@@ -2036,6 +2061,12 @@ sp1_open_ahead   Lane 1 sends HDR0 and HDR1 of occasion 0, lane 0 sends HDR0 of 
                  bin and END_OK, which opens 0, and the HDR1 of lane 0 enters stage 1 in the next
                  cycle. The HDR1 of lane 0 must be taken as a frame of the filling occasion, so its
                  vector is written into the buffer of 0 and 0 completes with one detection report.
+sp2_split_frame  Lane 1 sends HDR0 and HDR1 of occasion 0, lane 0 sends a whole frame of occasion 1,
+                 which opens 1 in the spare, and lane 1 then sends its bin and END_OK, which opens 0
+                 in the same buffer and drops 1 with reason 2. Lane 0 sends the other vector of 0,
+                 which completes it. The Open of 0 must be flagged mixed and not recorded, since its
+                 slot would lack the bin of lane 1. Store testbench case ``frame across another
+                 open``, which gives the same sequence with 139 bins per frame.
 ===============  ==================================================================================
 
 11.6 Capture Messages and Ports
@@ -2049,8 +2080,8 @@ Bits      Field
 ========  ====================================================================
 55:52     Type: 0 Open, 1 Bin, 2 Profile, 3 Report word, 4 Decide, 5 Flush, 6 Replay go
 51:44     Tag (Open, Profile, Report word, Decide) or vector ``j`` (Bin)
-43:32     Bin: bit 43 spare, bit 42 first spare, ``k`` in 39:32; Profile: root in 43:40 and sample
-          ``n`` in 39:32; Report word: word index
+43:32     Bin: bit 43 spare, bit 42 first spare, ``k`` in 39:32; Open: bit 43 mixed; Profile: root
+          in 43:40 and sample ``n`` in 39:32; Report word: word index
 31:0      Open: slot header bits 29:0 (interface guide Section 5); Bin: bin word; Profile:
           float; Report word: 4 payload bytes; Decide: bit 0 keep, bit 1 processed, bits 11:8
           drop reason; Replay go: bit 0 offer number
@@ -2069,11 +2100,12 @@ unit is not recording are ignored.
 
 Spare Bins are written into a pending slot. The first spare Bin of a run
 (bit 42) takes the lowest free slot, and the slot then stays pending,
-even when a lower slot is freed, until the next Open or Flush. An Open
-records into the pending slot when at least two slots are free, counting
-the pending slot, and into the lowest free slot when no spare Bin came
-since the last Open. The table below gives the cases in which the Open is
-not recorded.
+even when a lower slot is freed, until the next Open that is not flagged
+mixed, or the next Flush. An Open records into the pending slot when at
+least two slots are free, counting the pending slot, and into the lowest
+free slot when no spare Bin came since the last Open. A mixed Open is
+answered as not recorded and leaves the pending slot as it was. The table
+below gives the cases in which the Open is not recorded.
 
 ====================================================  ===========================================
 Condition at the Open                                 Reason
@@ -2082,6 +2114,8 @@ Fewer than two free slots, or recording disabled      As for every Open (Section
 A spare Bin without bit 42 arrived with no pending    The run began before an sram reset, so its
 slot                                                  first bins were lost
 The first spare Bin of the run found no free slot     The run was dropped
+The Open is flagged mixed (bit 43)                    The pending slot lacks part of the buffer
+                                                      that the occasion opened in (Section 11.6.1)
 ====================================================  ===========================================
 
 The last case cannot occur in practice, because an Open records only
@@ -2090,30 +2124,42 @@ the pending slot, and the first spare Bin after it must carry bit 42. A
 core reset sends Flush, which clears the pending slot, and the store's
 first spare Bin after the reset carries bit 42.
 
-The pending slot holds the same vectors as the store's spare buffer. An
-occasion opens in the buffer that its first frame was written into, which
-is the spare when that frame began. Every bin of a complete occasion is
-therefore written either while its buffer is the spare, which sends a
-spare Bin to the pending slot, or after its Open into the buffer of the
-filling occasion, which sends a Bin to the recording slot. Both land at
-the same offset as in the store buffer, and in the same order, because
-an Open leaves in the pipeline slot of its END word and every Bin in the
-slot of its write. A bad frame, a frame of an occasion that never opens,
-and a frame cut by a replay start (which stops every link frame bound for
-the spare) leave words in the spare buffer and in the pending slot alike.
-The next occasion that completes in that buffer writes every one of its
-vectors, and the good copy of a vector overwrites the bad one in both. A
-dropped occasion's slot may keep such older words, which the slot layout
-leaves undefined anyway (interface guide Section 5).
+The rule that capture relies on is that every bin of a complete occasion
+whose Open is recorded lands in its slot at the same offset as in the
+store buffer. The pending slot holds the spare buffer's words since the
+last Open that took a buffer. An occasion opens in the buffer that its
+first frame was written into, which was the spare when that frame began.
+Unless the Open is mixed, every frame in that buffer began while it was
+the spare, so each bin of a complete occasion is written either while its
+buffer is the spare, which sends a spare Bin to the pending slot, or
+after its Open into the buffer of the filling occasion, which sends a Bin
+to the recording slot. Both land at the same offset as in the store
+buffer, and in the same order, because an Open leaves in the pipeline
+slot of its END word and every Bin in the slot of its write.
 
-One case is not exact. When a frame of occasion ``Y`` begins while the
-spare is buffer ``b`` and another occasion opens in ``b`` before that
-frame ends, the rest of the frame is written into the filling buffer and
-sent to that occasion's slot. If ``Y`` then opens on that frame, it opens
-in ``b`` (dropping the filling occasion with reason 2), but its Open
-records into the pending slot, which lacks that vector. This needs the
-frames of two occasions interleaved on the link, and no testbench case
-gives it.
+A bad frame, a frame of an occasion that never opens, a frame cut by a
+replay start (which stops every link frame bound for the spare) and the
+rest of a frame of another occasion written into the filling buffer
+leave words in the pending or recording slot that the store buffer holds
+as well. A vector arrives only on lane ``s mod 8``, so such a word at the
+offset of vector ``j`` is always followed by the complete occasion's own
+frame of ``j`` on that lane, which overwrites it in both. A dropped
+occasion's slot may keep such older words, which the slot layout leaves
+undefined anyway (interface guide Section 5).
+
+An Open is mixed in two cases. When a frame of occasion ``Y`` begins
+while the spare is buffer ``b`` and occasion ``X`` opens in ``b`` before
+that frame ends, the first bins of the frame went to the pending slot
+that ``X`` recorded into and the rest go to the slot of ``X``. If ``Y``
+then opens in ``b``, on that frame or on another, its slot would lack
+them. When an occasion is dropped at its open with reason 4, it takes no
+buffer, and the frames in the spare continue to fill it for the next
+occasion. Recording either Open into the pending slot would leave that
+slot without part of the buffer, so neither is recorded and the pending
+slot continues. The store testbench cases ``frame across another open``,
+``spare run across a replacing open`` and ``spare run across a mismatched
+open`` give the three sequences and check the rule above on a model of
+the slots, and the store of commit 3b0a111 fails all three.
 
 Sram to core is a ``cdc_fifo`` of 32 words of 44 bits in distributed RAM,
 whose word is given below.
@@ -2233,6 +2279,17 @@ It leaves in the same pipeline slot as the write, and the Open leaves in
 the slot of the END word that opened the occasion, so the two never meet
 in one cycle. The spare flag is taken from the fill registers in that
 slot, which hold the new occasion from the Open onwards.
+
+In the cycle after an occasion opens in a buffer, every frame still
+written into that buffer whose number is not the occasion's own is
+marked mixed, and an HDR1 clears the mark of its lane. No deciding word
+reaches stage 4 in that cycle (Section 7.7), so the next open already
+sees the mark. An Open is flagged mixed when the occasion is dropped at
+its open with reason 4, or when a marked frame is still written into the
+buffer that the occasion opens in, the opening frame included. A mixed
+Open leaves the first-spare state as it was, so the next spare Bin
+carries bit 42 only when no spare Bin came since the last Open that was
+not mixed.
 
 ``cap_hold`` is registered once. The store also holds off link words on
 its own while its FIFO holds 16 messages or more, which leaves room for

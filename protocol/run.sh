@@ -7,6 +7,7 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 out=${MURPHI_OUT:-$here/../build/murphi}
 limit=${MURPHI_LIMIT:-300}
+threads=${MURPHI_THREADS:-0}
 mkdir -p "$out"
 
 command -v rumur >/dev/null || { echo "run.sh: rumur not found" >&2; exit 1; }
@@ -16,7 +17,7 @@ status=0
 for model in "$here"/*.m; do
     name=$(basename "$model" .m)
 
-    rumur --quiet --output "$out/$name.c" "$model"
+    rumur --quiet --threads "$threads" --output "$out/$name.c" "$model"
     cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
     # A time-out, a crash or a missing summary line counts as a failure.

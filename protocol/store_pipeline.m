@@ -103,6 +103,20 @@ var
   lane_write   : array [lane_t] of boolean;
   lane_target  : array [lane_t] of buf_t;
   lane_owner   : array [lane_t] of num_t;
+  lane_mixed   : array [lane_t] of boolean;
+
+  -- capture messages from stage 5
+  s4_open      : boolean;
+  s4_mixed     : boolean;
+
+  -- Capture unit, with a free slot for every run. Without an sram reset
+  -- the store's first-spare state equals pending_valid, and a recording
+  -- slot exists only while its occasion fills, so it keeps one bit per
+  -- vector, set when the vector holds a bin of that occasion.
+  pending_valid : boolean;
+  pending_data  : array [lane_t] of num_t;
+  slot_valid    : boolean;
+  slot_good     : array [lane_t] of boolean;
 
   -- drop queue
   drop_count   : 0..DROPS;
@@ -214,10 +228,23 @@ begin
   for l : lane_t do
     turn(lane_number[l], k);
     turn(lane_owner[l], k);
+    turn(pending_data[l], k);
   end;
   for c : buf_t do
     turn(owner_number[c], k);
   end;
+end;
+
+-- a number that a frame or a word in flight still carries, or the new
+-- occasion whose Open is still in stage 5
+function carried(var n : num_t) : boolean;
+begin
+  if same(n, s1.num) | same(n, s3.num) then return true; end;
+  if s4_open & same(n, fill_number) then return true; end;
+  for l : lane_t do
+    if same(n, lane_number[l]) then return true; end;
+  end;
+  return false;
 end;
 
 function deciding(var w : word_t) : boolean;
@@ -269,6 +296,18 @@ begin
   if !timeout_seen then fill_fresh := false; end;
   if !fill_has_buffer then undefine fill_count; end;
 
+  -- A pending bin whose number no frame carries any longer is not the bin
+  -- of the occasion that records the slot. A pending slot that holds no
+  -- such bin acts as no pending slot at all.
+  for v : lane_t do
+    if !isundefined(pending_data[v]) then
+      if !carried(pending_data[v]) then undefine pending_data[v]; end;
+    end;
+  end;
+  if forall v : lane_t do isundefined(pending_data[v]) end then
+    pending_valid := false;
+  end;
+
   rotate_numbers();
 end;
 
@@ -291,6 +330,8 @@ procedure clock(lane : lane_t; input : kind_t; x : num_t; agree : boolean;
   var fill_unstored, fill_mark, fill_complete, loss_fill : boolean;
   var open_try, fill_owes, open_room, open_now, target_free : boolean;
   var open_mismatch, open_overrun, open_doomed, open_healthy : boolean;
+  var open_mixed, spare : boolean;
+  var mark : array [lane_t] of boolean;
   var word_close, timeout_fire, close_now, complete_now, drop_push : boolean;
   var word_reason, close_reason : reason_t;
   var hdr1_write : boolean;
@@ -324,6 +365,48 @@ begin
   if next_write_en then
     next_write_buffer := lane_target[s4_lane];
     next_write_num := s4_num;
+  end;
+
+  -- Open from the slot of its END word, with the fill registers of the
+  -- new occasion. A mixed Open is not recorded and leaves the pending slot.
+  if s4_open then
+    slot_valid := !s4_mixed;
+    undefine slot_good;
+    if !s4_mixed then
+      for v : lane_t do
+        slot_good[v] := false;
+        if pending_valid then slot_good[v] := same(pending_data[v], fill_number); end;
+      end;
+      pending_valid := false;
+      undefine pending_data;
+    end;
+  end;
+
+  -- Bin in the slot of its write, spare unless it lands in the filling buffer
+  if next_write_en then
+    spare := true;
+    if fill_valid & fill_has_buffer then
+      spare := lane_target[s4_lane] != fill_buffer;
+    end;
+    if spare then
+      if !pending_valid then
+        pending_valid := true;
+        undefine pending_data;
+      end;
+      pending_data[s4_lane] := s4_num;
+    elsif slot_valid then
+      slot_good[s4_lane] := same(s4_num, fill_number);
+    end;
+  end;
+
+  -- Frames that the occasion opened in their buffer does not own. Every
+  -- header agrees, so an Open in stage 5 always follows an open that took
+  -- a buffer.
+  for l : lane_t do
+    mark[l] := false;
+    if s4_open & lane_write[l] & fill_valid & fill_has_buffer then
+      mark[l] := lane_target[l] = fill_buffer & !same(lane_owner[l], fill_number);
+    end;
   end;
 
   -- stage 3, compares against the state now and against the word ahead
@@ -438,6 +521,14 @@ begin
   open_overrun  := open_now & match & !(word_write & target_free);
   open_doomed   := open_mismatch | open_overrun;
   open_healthy  := open_now & !open_doomed;
+  open_mixed    := open_mismatch;
+  if word_write then
+    for l : lane_t do
+      if lane_write[l] then
+        if lane_mixed[l] & lane_target[l] = word_target then open_mixed := true; end;
+      end;
+    end;
+  end;
 
   word_close := fill_bad | fill_mismatch | fill_unstored | fill_complete
                 | loss_fill | (open_now & fill_live);
@@ -485,6 +576,17 @@ begin
     assert fill_tag = outcome_next "outcome out of tag order";
     outcome_next := outcome_next + 1;
   end;
+
+  -- every bin of a complete occasion in its recording slot
+  if complete_now & slot_valid then
+    for v : lane_t do
+      assert slot_good[v] "slot of a complete occasion lacks a bin of its buffer";
+    end;
+  end;
+  if close_now then
+    slot_valid := false;
+    undefine slot_good;
+  end;
   if open_now then
     assert next_tag = outcome_next "occasion opened while another is unresolved";
     assert next_tag < TAGS "tag space exhausted";
@@ -506,11 +608,15 @@ begin
         end;
       end;
     end;
+    for l : lane_t do
+      if mark[l] then lane_mixed[l] := true; end;
+    end;
     if word_hdr1 then
       lane_write[s3.lane]  := hdr1_write;
       if hdr1_write then
         lane_target[s3.lane] := hdr1_target;
         lane_owner[s3.lane]  := s3.num;
+        lane_mixed[s3.lane]  := false;
       end;
     end;
   end;
@@ -518,8 +624,12 @@ begin
     if !lane_write[l] then
       undefine lane_target[l];
       undefine lane_owner[l];
+      undefine lane_mixed[l];
     end;
   end;
+  s4_open := open_now & !open_overrun;
+  undefine s4_mixed;
+  if s4_open then s4_mixed := open_mixed; end;
 
   -- registered flags
   undefine old_fill_buffer;
@@ -741,7 +851,14 @@ begin
     lane_write[l] := false;
     undefine lane_target[l];
     undefine lane_owner[l];
+    undefine lane_mixed[l];
   end;
+  s4_open := false;
+  undefine s4_mixed;
+  pending_valid := false;
+  undefine pending_data;
+  slot_valid := false;
+  undefine slot_good;
 
   undefine s1;
   s1.kind := W_NONE;
@@ -814,6 +931,8 @@ ruleset lane : lane_t; input : kind_t; x : num_t; event : event_t do
     & (input = W_BIN -> source[lane] = SRC_HDR1)
     & ((input = W_END_OK | input = W_END_BAD) -> source[lane] = SRC_BIN)
     & input != W_LOSS
+    & !((input = W_HDR1 | input = W_END_OK | input = W_END_BAD)
+        & (s1.kind = W_HDR1 | s1.kind = W_END_OK | s1.kind = W_END_BAD))
     & (event = E_TIMEOUT -> fill_valid)
     & (event = E_TAKE -> ready_count != 0)
     & (event = E_RELEASE -> (exists c : buf_t do taken[c] end

@@ -492,6 +492,7 @@ module occasion_store #(
     // lane write targets, set by HDR1
     reg  [8:0]  lane_write;
     reg  [8:0]  lane_target;
+    reg  [8:0]  lane_mixed;
     reg  [15:0] lane_owner  [0:8];
     reg  [7:0]  lane_vector [0:8];
     reg  [2:0]  lane_group  [0:8];
@@ -707,6 +708,15 @@ module occasion_store #(
     wire        open_overrun  = open_live & match_cfg & ~(word_write & target_free);
     wire        open_doomed   = open_mismatch | open_overrun;
     wire        open_healthy  = open_live & ~open_doomed;
+
+    // An Open is flagged mixed when its occasion is dropped at once for its
+    // header and so takes no buffer, or when a frame in its buffer began
+    // before another occasion opened there. The pending slot then lacks
+    // part of the buffer, so the capture unit does not record the occasion
+    // and keeps the pending slot for the spare. The flag is read only with
+    // s4_open, so it leaves out the open decision itself.
+    wire        open_mixed    = ~match_cfg |
+                                |(lane_mixed & lane_write & (word_target ? lane_target : ~lane_target));
 
     // An occasion that opens while the flag is set, or beside a replay, is
     // named the last closed number at once (Section 5.1 and rule 6).
@@ -1101,6 +1111,19 @@ module occasion_store #(
         end
     end
 
+    // A frame that did not belong to the occasion that has just opened in
+    // its buffer is marked mixed, from the registers of the cycle after the
+    // open. No deciding word is in stage 4 in that cycle, so the next open
+    // sees the mark.
+    always @(posedge clk) begin : mixed_lanes
+        integer l;
+        for (l = 0; l < 9; l = l + 1)
+            if (word_hdr1 && s3_hot[l])
+                lane_mixed[l] <= 1'b0;
+            else if (took_buffer && lane_write[l] && lane_target[l] == fill_buffer && !lane_of_fill[l])
+                lane_mixed[l] <= 1'b1;
+    end
+
     always @(posedge clk) begin : targets
         integer l;
         for (l = 0; l < 9; l = l + 1)
@@ -1120,6 +1143,7 @@ module occasion_store #(
     reg         s4_hdr1;
     reg         s4_bin;
     reg         s4_open;
+    reg         s4_mixed;
     reg  [3:0]  s4_index;
     reg  [8:0]  s4_hot;
     reg  [31:0] s4_data;
@@ -1139,6 +1163,7 @@ module occasion_store #(
         end
 
     always @(posedge clk) begin
+        s4_mixed     <= open_mixed;
         s4_index     <= {s3_replay, s3_lane};
         s4_hot       <= s3_hot;
         s4_data      <= s3_data;
@@ -1229,7 +1254,7 @@ module occasion_store #(
         end else begin
             flush_owed    <= 1'b0;
             message_valid <= flush_owed | s4_open | bin_capture;
-            if (s4_open)
+            if (s4_open && !s4_mixed)
                 spare_sent <= 1'b0;
             else if (bin_capture && bin_spare)
                 spare_sent <= 1'b1;
@@ -1241,7 +1266,7 @@ module occasion_store #(
         if (flush_owed)
             message <= {MSG_FLUSH, 52'd0};
         else if (s4_open)
-            message <= {MSG_OPEN, fill_tag, 12'd0, open_header};
+            message <= {MSG_OPEN, fill_tag, s4_mixed, 11'd0, open_header};
         else
             message <= {MSG_BIN, lane_vector[s4_index], bin_spare, bin_spare & ~spare_sent, 2'd0,
                         s4_bin_index, s4_data};

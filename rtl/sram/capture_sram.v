@@ -266,7 +266,10 @@ module capture_sram #(
     // Spare bins go to the pending slot, which the next Open then records
     // into. A run that was not seen from its first Bin, or that found no
     // free slot, leaves the pending slot incomplete and the Open unrecorded.
-    wire        record     = record_enable && two_free && !pending_lost;
+    // An Open flagged mixed (bit 43) did not take the buffer that the
+    // pending slot follows, so it is not recorded and leaves that slot.
+    wire        open_mixed = b_spare;
+    wire        record     = record_enable && two_free && !pending_lost && !open_mixed;
     wire [4:0]  open_slot  = pending_valid ? pending_slot : free_slot;
 
     wire        is_open    = b_valid && b_type == `CAP_OPEN;
@@ -351,7 +354,7 @@ module capture_sram #(
             pending_valid <= 1'b0;
             pending_lost  <= 1'b0;
             pending_slot  <= 5'd0;
-        end else if (open_now || flush_now) begin
+        end else if ((open_now && !open_mixed) || flush_now) begin
             pending_valid <= 1'b0;
             pending_lost  <= 1'b0;
         end else if (spare_now) begin

@@ -444,6 +444,23 @@ module capture_tb;
         end
     endtask
 
+    // Open with its bins, then the keep decision
+    task keep_open;
+        input [7:0]  tag;
+        input [29:0] header;
+        input [31:0] seed;
+        input [8:0]  first;
+        input [8:0]  vectors;
+        reg          taken;
+        begin
+            open_occasion(tag, header);
+            send_bins(seed, first, vectors);
+            wait_status(tag, taken);
+            check(taken, "open with free slots recorded");
+            decide(tag, 1'b1, 1'b1, 4'd0);
+        end
+    endtask
+
     task send_profiles;
         input [7:0]  tag;
         input [31:0] seed;
@@ -1258,6 +1275,22 @@ module capture_tb;
         repeat (20) @(posedge core_clk);
         spare_occasion(8'd0, header_of(16'd15, 4'd6, 1'b1, 5'd2, 4'd1), 32'd81, 9'd1, 9'd2, 5'd1);
         check(slots_kept == 32'h3, "spare run after a core reset recorded in slot 1");
+
+        // -------------------------------------------------------------------
+        // Open flagged mixed inside a spare run
+        // -------------------------------------------------------------------
+        header_c = header_of(16'd18, 4'd6, 1'b1, 5'd3, 4'd1);
+        send_spare(32'd91, 9'd0, 9'd1, 1'b1);
+        store_send({`CAP_OPEN, 8'd1, 1'b1, 11'd0, 2'd0, header_of(16'd19, 4'd6, 1'b1, 5'd3, 4'd1)});
+        send_bins(32'd92, 9'd0, 9'd3);
+        wait_status(8'd1, recorded);
+        check(!recorded, "open flagged mixed is not recorded");
+        send_spare(32'd91, 9'd1, 9'd2, 1'b0);
+        keep_open(8'd2, header_c, 32'd91, 9'd2, 9'd3);
+        quiet;
+        settle_status;
+        check(slots_kept == 32'h7, "spare run kept in slot 2");
+        check_slot(5'd2, header_c, 32'd91, 9'd3, 4'd0, 12'd0, 1'b1, 4'd0);
 
         check(model.errors == 0, "no protocol error at the SRAM in the whole run");
 `ifdef SHARED_MODEL

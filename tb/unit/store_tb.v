@@ -441,6 +441,7 @@ module store_tb;
     reg          flush_first;
     reg  [7:0]   o_tag     [0:255];
     reg  [31:0]  o_header  [0:255];
+    reg          o_mixed   [0:255];
     integer      o_full    [0:255];
     integer      o_partial [0:255];
     reg  [138:0] bin_seen  [0:191];
@@ -563,27 +564,30 @@ module store_tb;
                         if (current >= 0)
                             tally(current);
                         finish_slot;
-                        if (!pending_lost) begin
+                        o_mixed[n_open] = w[43];
+                        if (!pending_lost && !w[43]) begin
                             recording = n_open;
                             for (n = 0; n < SLOT_BINS; n = n + 1)
                                 recording_slot[n] = pending_valid ? pending_slot[n] : 33'd0;
                         end
-                        if (pending_valid)
-                            clear_pending;
-                        pending_valid = 1'b0;
-                        pending_lost  = 1'b0;
+                        if (!w[43]) begin
+                            if (pending_valid)
+                                clear_pending;
+                            pending_valid = 1'b0;
+                            pending_lost  = 1'b0;
+                        end
                         current = n_open;
                         o_tag[n_open]    = w[51:44];
                         o_header[n_open] = w[31:0];
                         n_open = n_open + 1;
-                        if (w[43:32] != 12'd0)
+                        if (w[42:32] != 11'd0)
                             cap_errors = cap_errors + 1;
                         for (j = 0; j < 192; j = j + 1) begin
                             bin_seen[j]  = 139'd0;
                             fill_seen[j] = 139'd0;
                         end
                         streams = w[25:21];
-                        for (n = 0; n < n_pending; n = n + 1) begin
+                        for (n = 0; n < (w[43] ? 0 : n_pending); n = n + 1) begin
                             j = pending_bin[n][51:44];
                             k = pending_bin[n][39:32];
                             p = pending_bin[n][23:20];
@@ -595,8 +599,10 @@ module store_tb;
                                 n_spare_used = n_spare_used + 1;
                             end
                         end
-                        n_pending = 0;
-                        spare_run = 1'b0;
+                        if (!w[43]) begin
+                            n_pending = 0;
+                            spare_run = 1'b0;
+                        end
                     end
                     4'd1: begin
                         j       = w[51:44];
@@ -1646,6 +1652,7 @@ module store_tb;
         expect_open(0, 8'd0, 16'd30, 1);
         expect_open(1, 8'd1, 16'd31, 7);
         check(n_carried == 69, "rest of the frame of Y sent with the slot of X");
+        check(n_open == 2 && !o_mixed[0] && o_mixed[1], "Open of Y flagged mixed");
 
         // as above, and a frame of Z begun in the other buffer opens Z after Y
         start_case("spare run across a replacing open");
@@ -1667,6 +1674,7 @@ module store_tb;
         expect_capture(3, 0);
         expect_open(2, 8'd2, 16'd32, -1);
         check(slots_checked == 1, "slot of Z checked");
+        check(n_open == 3 && !o_mixed[0] && o_mixed[1] && !o_mixed[2], "Open of Y flagged mixed, Z recorded");
 
         // X disagrees with a commit made during its frame and takes no buffer
         start_case("spare run across a mismatched open");
@@ -1690,6 +1698,7 @@ module store_tb;
         expect_capture(2, 0);
         expect_open(1, 8'd1, 16'd41, 8);
         check(slots_checked == 1, "slot of Z checked");
+        check(n_open == 2 && o_mixed[0] && !o_mixed[1], "Open of X flagged mixed, Z recorded");
 
         // late frames one and two cycles behind a close, a replacing open and a flagged open
         start_case("late frames beside a decision");
