@@ -37,6 +37,8 @@ MUTANTS = [
     ("replay_dropped",   "rtl/sram/capture_sram.v", "!slot_processed[command_slot] ? RESULT_RANGE",
                                                     "1'b0 ? RESULT_RANGE"),
     ("range_inclusive",  "rtl/sram/capture_sram.v", "command_end > 17'd32768", "command_end > 17'd32769"),
+    ("no_table_stall",   "rtl/sram/capture_sram.v", "command_check | table_stale | (needs_control",
+                                                    "command_check | (needs_control"),
     ("mixed_recorded",   "rtl/sram/capture_sram.v", "!pending_lost && !open_mixed;", "!pending_lost;"),
     ("writes_yield",     "rtl/sram/capture_bus.v",  "wire read_slot = ~write_valid & ~(READ_EDGE == 2 && write_soon);",
                                                     "wire read_slot = 1'b1;"),

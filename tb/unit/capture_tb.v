@@ -1292,6 +1292,27 @@ module capture_tb;
         check(slots_kept == 32'h7, "spare run kept in slot 2");
         check_slot(5'd2, header_c, 32'd91, 9'd3, 4'd0, 12'd0, 1'b1, 4'd0);
 
+        // -------------------------------------------------------------------
+        // Spare run right behind a recorded Open
+        // -------------------------------------------------------------------
+        // The first spare Bin reaches the slot table in the cycle after the
+        // Open, and must take the next free slot rather than the one just
+        // recorded.
+        header_a = header_of(16'd16, 4'd6, 1'b1, 5'd2, 4'd1);
+        header_b = header_of(16'd17, 4'd6, 1'b1, 5'd2, 4'd1);
+        open_occasion(8'd3, header_a);
+        send_spare(32'd90, 9'd0, 9'd1, 1'b1);
+        send_bins(32'd89, 9'd0, 9'd2);
+        wait_status(8'd3, recorded);
+        check(recorded, "occasion recorded ahead of a spare run");
+        decide(8'd3, 1'b1, 1'b1, 4'd0);
+        keep_open(8'd4, header_b, 32'd90, 9'd1, 9'd2);
+        quiet;
+        settle_status;
+        check(slots_kept == 32'h1F, "spare run behind an Open takes slot 4");
+        check_slot(5'd3, header_a, 32'd89, 9'd2, 4'd0, 12'd0, 1'b1, 4'd0);
+        check_slot(5'd4, header_b, 32'd90, 9'd2, 4'd0, 12'd0, 1'b1, 4'd0);
+
         check(model.errors == 0, "no protocol error at the SRAM in the whole run");
 `ifdef SHARED_MODEL
         check(shared.errors == 0 && shared.writes == model.writes, "shared SRAM model agrees, no error");
