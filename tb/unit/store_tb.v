@@ -788,6 +788,24 @@ module store_tb;
         end
     endgenerate
 
+    // An offered occasion keeps every field until it is taken, because the
+    // dispatcher reads them in the cycles after occ_valid.
+    integer      offer_errors;
+    reg          offered = 1'b0;
+    reg  [253:0] offer_fields;
+
+    wire [253:0] occ_fields = {occ_buffer, occ_tag, occ_replay, occ_seq, occ_cfg, occ_time};
+
+    always @(posedge clk)
+        if (rst)
+            offered = 1'b0;
+        else begin
+            if (offered && (!occ_valid || occ_fields !== offer_fields))
+                offer_errors = offer_errors + 1;
+            offered      = occ_valid && !occ_take;
+            offer_fields = occ_fields;
+        end
+
     task wait_idle;
         begin
             wait_drained;
@@ -841,6 +859,7 @@ module store_tb;
             read_errors = 0;
             spare_errors = 0;
             write_errors = 0;
+            offer_errors = 0;
             repeat (5) @(posedge clk);
             rst = 1'b0;
             repeat (5) @(posedge clk);
@@ -898,6 +917,7 @@ module store_tb;
             check(order_errors == 0, "drop events in tag order");
             check(spare_errors == 0, "spare buffer never a buffer in use");
             check(write_errors == 0, "no group write into a taken buffer");
+            check(offer_errors == 0, "offered occasion unchanged until taken");
             check(read_errors == 0, "replay port read only inside a replay");
             check(fifo_errors == 0, "capture FIFO within its depth");
         end
