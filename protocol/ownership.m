@@ -246,8 +246,19 @@ begin
   fill.active := false;
 end;
 
+-- A replayed occasion takes its tag when it closes, so the live occasions
+-- dropped with reason 7 while it fills come before it in tag order.
+procedure tag_replay();
+  var t : tag_t;
+begin
+  take_tag(t);
+  recorded[t] := REC_NO;
+  fill.tag := t;
+end;
+
 procedure drop_fill(reason : reason_t);
 begin
+  if fill.replay then tag_replay(); end;
   free_buffer(fill.buffer);
   queue_drop(fill.tag, reason);
   if !fill.replay then
@@ -256,10 +267,14 @@ begin
   close_fill();
 end;
 
+-- Replay vectors leave the buffer data undefined until the close names
+-- the tag, so a live bin in a replay buffer is still seen at release.
 procedure write_vector(v : vec_t; t : tag_t);
   var complete : boolean;
 begin
-  buffers[fill.buffer].data[v] := t;
+  if !fill.replay then
+    buffers[fill.buffer].data[v] := t;
+  end;
   fill.got[v] := true;
 
   complete := true;
@@ -267,6 +282,14 @@ begin
     if !fill.got[w] then complete := false; end;
   end;
   if complete then
+    if fill.replay then
+      tag_replay();
+      buffers[fill.buffer].tag := fill.tag;
+      for w : vec_t do
+        assert isundefined(buffers[fill.buffer].data[w]) "live bin in a replay buffer";
+        buffers[fill.buffer].data[w] := fill.tag;
+      end;
+    end;
     buffers[fill.buffer].state := B_COMPLETE;
     if !fill.replay then
       last_closed := fill.num;
@@ -378,13 +401,13 @@ end;
 
 -- Atomic frame: header, 139 bins and its end word.  The store stalls the
 -- link while the capture FIFO, the drop queue or the tag space lacks room
--- for the worst case of one frame.
+-- for the worst case of one frame, with a tag kept for a filling replay.
 ruleset x : num_t; v : vec_t; good : boolean do
   rule "frame"
     !flush_owed
     & to_sram_count <= TO_SRAM - 2
     & drop_count <= DROPS - 2
-    & in_flight < TAGS
+    & in_flight < TAGS & !(fill.active & fill.replay & in_flight = TAGS - 1)
   ==>
   begin
     if fill.active & !fill.replay & x = fill.num then
@@ -431,26 +454,25 @@ end;
 -- Replay start at an occasion boundary
 -- ===========================================================================
 
+-- The replay takes no tag until it closes. A tag is kept free for it
+-- while it fills, as the store's 256 tags never run out.
 rule "replay open"
   offer_valid & !fill.active & !flush_owed
   & free_buffers() > 0 & in_flight < TAGS & to_sram_count < TO_SRAM
 ==>
-  var t : tag_t;
   var b : buf_t;
 begin
-  take_tag(t);
   for c : buf_t do
     if buffers[c].state = B_FREE then b := c; end;
   end;
   buffers[b].state := B_FILLING;
-  buffers[b].tag := t;
+  undefine buffers[b].tag;
   fill.active := true;
   fill.replay := true;
   undefine fill.num;
-  fill.tag := t;
+  undefine fill.tag;
   fill.buffer := b;
   for w : vec_t do fill.got[w] := false; end;
-  recorded[t] := REC_NO;
   offer_valid := false;
   send_sram(C_REPLAY_GO, 0, 0, false, false);
   to_sram[to_sram_count - 1].id := offer_id;
@@ -576,7 +598,7 @@ rule "replay bin"
 begin
   if flushes = 0 & fill.active & fill.replay then
     assert !fill.got[to_core[0].vec] "replay vector repeated";
-    write_vector(to_core[0].vec, fill.tag);
+    write_vector(to_core[0].vec, 0);
   end;
   pop_core();
 end;
@@ -779,7 +801,8 @@ invariant "one processing buffer"
 
 invariant "buffers held by distinct occasions"
   forall b : buf_t do forall c : buf_t do
-    (b != c & buffers[b].state != B_FREE & buffers[c].state != B_FREE)
+    (b != c & buffers[b].state != B_FREE & buffers[c].state != B_FREE
+     & !isundefined(buffers[b].tag) & !isundefined(buffers[c].tag))
       -> buffers[b].tag != buffers[c].tag
   end end;
 
