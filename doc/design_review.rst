@@ -286,6 +286,20 @@ listed below.
      - Full-size latency runs (``runs/latency.md``)
      - passes
 
+4. Review of the Cross-Root Rule
+================================
+
+The cross-root rule (specification 4.5) was reviewed before its RTL was
+written, with two users on one root and on two roots at 0, 6, 10 and
+15 dB, a strong user whose own entry meets the leakage test or the cap,
+K = 0, equal powers and the entry cap, using the bit-exact model. The
+ripple bound, the default ratio and the near-far band were recomputed and
+agree. The faults are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 14 7
+
    * - Row
      - Failing case
      - Severity
@@ -350,3 +364,82 @@ listed below.
      - Memory sized and the pass added to Section 2.4.
      - Report testbench with 128 entries (282 cycles measured)
      - passes
+
+5. Capture Path Findings
+========================
+
+The faults below were found in the capture path and its tests after the
+RTL was written. Each was shown by a failing case or a planted fault
+before its fix, and the protocol models were extended to the same
+sequences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 14 7
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - A frame of Y begins in the spare, X opens there, and the frame
+       then opens Y in the same buffer. The first bins of the frame are
+       in the slot of X, so the slot of a complete Y lacks them.
+     - Medium
+     - A frame that the occasion just opened in its buffer does not own
+       is marked mixed, and an Open with such a frame in its buffer is
+       flagged mixed (bit 43), answered as not recorded and leaves the
+       pending slot (specification 11.6 and 11.6.1).
+     - Store testbench cases ``frame across another open`` and ``spare
+       run across a replacing open`` on its slot model, capture testbench
+       mixed Open case, ``store_pipeline.m`` slot assertion
+     - passes
+   * - C2
+     - An occasion dropped at its open with reason 4 takes no buffer but
+       its Open takes the pending slot and restarts the spare run, so
+       the next occasion in that buffer lacks the bins sent before it.
+     - Medium
+     - The Open of a reason-4 drop at open is flagged mixed as well.
+     - Store testbench case ``spare run across a mismatched open``
+     - passes
+   * - C3
+     - The capture testbench passes with the one-cycle stall after a
+       slot table change removed, although the first spare Bin right
+       after a recorded Open then takes the slot just recorded.
+     - Low
+     - Capture testbench case with a spare run right behind a recorded
+       Open.
+     - ``capture_mutants.py no_table_stall``, missed before and caught
+       after
+     - passes
+   * - C4
+     - No test asserts that an offered occasion stays unchanged until it
+       is taken, which the dispatcher relies on.
+     - Low
+     - The store testbench compares every field of an offered occasion
+       on each cycle until the take.
+     - Store testbench, seen to fail with ``occ_time`` taken from the
+       hand-over register
+     - passes
+   * - C5
+     - Neither protocol model covered the spare Bins of the capture path
+       or the store's spacing rule for frame-deciding words, so the split
+       frame of C1 could not be found by a model.
+     - Low
+     - ``store_pipeline.m`` sends the Open and Bin messages from stage 5
+       to a model of the pending and recording slots and sends no HDR1 or
+       END word in the cycle after another. Without the mixed flag it
+       fails within 43,604 states (case sp2 of specification 11.5.4).
+     - ``make model`` on 893465f, 3,281,021 states, no error
+     - passes, in 337 s on 3 threads only
+   * - C6
+     - ``ownership.m`` gave a replayed occasion its tag at the start,
+       while the store gives it at the close, after the reason-7 drops
+       of its fill.
+     - Low
+     - The model takes the replay tag at the close and keeps one tag
+       free while the replay fills.
+     - ``make model`` on 91ec148, 12,885,548 states, no error
+     - passes, in 331 s on 3 threads only

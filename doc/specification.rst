@@ -1860,12 +1860,29 @@ No deadlock                                     Stuttering deadlock detection
 Restarted link accepted after link loss         Assertion on the late-frame test
 ==============================================  ==================================
 
+A replayed occasion takes its tag when it closes, as in Section 11.6.1,
+so the live occasions dropped with reason 7 while it fills come before it
+in tag order. Its buffer data is named at the close, and a live bin found
+in it there is an error. The model keeps one tag free for a filling
+replay, because the store's 256 tags never run out while the model has 3.
+
 ``protocol/run.sh`` compiles the model with rumur, builds the verifier
 with ``cc -O2 -mcx16``, and fails on any error, on a missing summary and
-on a run longer than 300 s. The final run explored 12,760,928 states and
-fired 107,891,228 rules in 250 s without an error.
+on a run longer than 300 s (``MURPHI_LIMIT``). It uses every thread of
+the machine unless ``MURPHI_THREADS`` is set. The final runs are given
+below. The last one was made on 3 threads at a load average of about 35,
+which is longer than the 300 s limit, and no run on every thread was made
+on that model.
 
-The model leaves out the items below, to finish within 300 s.
+=========================================  ===========  ============  ========  =======
+Model                                      States       Rules fired   Time      Threads
+=========================================  ===========  ============  ========  =======
+Replay tag taken at open, commit 8f68344   12,760,928   107,891,228   250 s     all
+Replay tag taken at close, commit 91ec148  12,885,548   109,084,640   331 s     3
+=========================================  ===========  ============  ========  =======
+
+Neither run found an error. The model leaves out the items below, to
+finish within 300 s.
 
 * The sram domain reset. The counterexamples CE3 and CE4 were found with
   it, but that run did not finish, so rule 7 is not covered by the final
@@ -1876,7 +1893,8 @@ The model leaves out the items below, to finish within 300 s.
 * Slot contents, which are covered by the ownership assertion on every
   slot write instead.
 * The write of a first frame before its CRC is known, because frames are
-  atomic in the model.
+  atomic in the model. The spare Bins and the pending slot therefore
+  appear only in ``store_pipeline.m`` (Section 11.5).
 * Drop reasons, the occasion numbers of kept slots and timers.
 * The cycle-level pipelines of the store, the dispatcher and the report
   builder.
@@ -1971,13 +1989,13 @@ State size               204 bits
 Errors                   none
 =======================  ===============
 
-The run was made on commit 3b0a111 with the changes of the mixed Open,
-on 3 threads (``MURPHI_THREADS=3``) at a load average of about 30, where
-the verifier explored about 10,000 states per second. That is longer than
-the 300 s limit of ``protocol/run.sh``, which applies to a run on every
-thread of the machine (the default), and such a run was not made. The
-model before the capture messages and the spacing rule explored
-1,811,896 states in 30 s on 15 threads at a load average of about 14.
+The run was made on the model of commit 893465f on 3 threads
+(``MURPHI_THREADS=3``) at a load average of about 30, where the verifier
+explored about 10,000 states per second. That is longer than the 300 s
+limit of ``protocol/run.sh``, which applies to a run on every thread of
+the machine (the default), and such a run was not made. The model before
+the capture messages and the spacing rule explored 1,811,896 states in
+30 s on 15 threads at a load average of about 14.
 
 11.5.1 Reductions
 ~~~~~~~~~~~~~~~~~

@@ -81,11 +81,11 @@ a routed run, with nextpnr's own delays.
 | Root overlap on the slices | processing is 4 + q + 208 x 8 J + 574 cycles at both grades, plus the one cycle of the dispatcher's registered `slice_done` (`runs/latency.md`) |
 | Peak search within 3,000 cycles per root | 2,479 cycles at the worst setting on b4f882e, asserted by the search testbench |
 | Cross-root false entries removed | `runs/cross-root.md`: no entry on another root from -14 to +10 dB with one user at 16 x 12 (2,000 occasions per point); top-level cases `xroot_pair`, `xroot_ghosts`, `commit_ratio` |
-| SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture` |
+| SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture`; every bin of a complete recorded occasion in its slot, checked by the store testbench's slot model on 25eefc5 |
 | MDIO link polling, PHY access, flash parameters, clock monitor | top-level cases `mdio_link`, `reset_ctrl_mdio`, `flash_valid`, `flash_outcomes`, `clock_monitor`, `clock_stops` |
 | Every domain reset alone in mid-traffic with a transfer in the first cycle after it | top-level cases `reset_link` to `reset_ctrl`, `reset_sram_capture`, `reset_ctrl_mdio` |
 | Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz with the multipliers' own registers, store 180.9-181.6 MHz (E = 7), dispatcher 220.2 MHz, peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit sram side 138.1-143.9 MHz (target 133) and eth_tx side 194.2-197.4 MHz, link units 179.5-217 MHz; two seeds each (`runs/ooc-pipelining.md`, `runs/ooc-capture.md`), link figures from `runs/ooc-link.md` |
-| Protocol models | `make model`: store and slot ownership (12.8 M states) and the store pipeline cycle by cycle (1.8 M states), no error, on commit 8f68344 |
+| Protocol models | `make model` on 3 threads: store and slot ownership with the replay tag taken at close (12.9 M states, commit 91ec148) and the store pipeline cycle by cycle with the capture messages, the pending slot and the spacing rule (3.3 M states, commit 893465f), no error |
 | Every port has its ball and I/O standard | `tools/check_constraints.py` |
 | Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
 | Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 9fd01be: 33,334 samples of 48 output bits, none X or Z |
@@ -132,9 +132,11 @@ a routed run, with nextpnr's own delays.
    0.30 ns (`runs/hold.md`). All four seeds of run 14 pass both, with
    worst margins of 0.327 to 0.342 ns.
 5. The two strongest peaks per window are not built.
-6. A frame of occasion Y that starts while another occasion opens in the
-   same spare buffer, with Y then opening on that frame, leaves that vector
-   out of Y's slot (specification 11.6). No test covers it.
+6. An occasion that opens in a buffer holding a frame begun before another
+   occasion opened there, or that is dropped at its open with reason 4, is
+   not recorded, because its Open is flagged mixed (specification 11.6).
+   Its report says not captured. This needs the frames of two occasions
+   interleaved on the link.
 7. A 16 x 12 replay under full live traffic at grade 7 and 30 kHz takes
    about 600 us and times out (specification 11.6.1).
 8. Own-root false alarms of the leakage test reach 1.5 % at -5 dB per bin
@@ -161,10 +163,11 @@ a routed run, with nextpnr's own delays.
     run on bdd174c, whose only change since 9a5c0aa is the two register
     stages. Verilator cannot build the merged netlist ("tristate in
     top-level IO").
-12. The ownership model checks deadlock freedom but not liveness, its
-    sram-reset part is cut, and neither Murphi model covers the spare Bins
-    of the capture path, the replay tag taken at close or the store's
-    spacing rule for frame-deciding words.
+12. The ownership model checks deadlock freedom but not liveness and its
+    sram-reset part is cut. On 3 threads at a load average of about 30 the
+    ownership model took 331 s and the store pipeline model 337 s, longer
+    than the 300 s limit of `protocol/run.sh`, which uses every thread by
+    default. Neither was run on every thread (specification 11.3 and 11.5).
 13. The synthesis of `ctrl_top` alone crashes inside ABC, so the ctrl
     domain has no out-of-context figures. The whole-design synthesis does
     not crash.
@@ -173,17 +176,13 @@ a routed run, with nextpnr's own delays.
 15. The SRAM interface budget (`doc/interface_timing.rst`) fails write hold
     by 0.9 ns with assumed SRAM figures, because the clock is forwarded in
     phase. Forwarding it inverted is the fix the budget names, not yet made.
-16. Weak tests found while the paths were cut: the capture testbench still
-    passes with the one-cycle stall after a slot table change removed,
-    although a spare Bin right after a recorded Open would then take the
-    new slot. No test drives the extra readout word or the later frame
-    start test of the MAC to their limits. The store testbench does not
-    assert that an offered occasion stays unchanged until it is taken,
-    which the dispatcher relies on. The report testbench reads two signals
-    inside the builder. The change to `cdc_fifo`, which computes each
-    pointer's next value before the handshake, has no formal proof. The
-    root-boundary allowances of specification 2.3 were not simulated again
-    after the engine's queue push was registered.
+16. Weak tests found while the paths were cut: no test drives the extra
+    readout word or the later frame start test of the MAC to their limits.
+    The report testbench reads two signals inside the builder. The change
+    to `cdc_fifo`, which computes each pointer's next value before the
+    handshake, has no formal proof. The root-boundary allowances of
+    specification 2.3 were not simulated again after the engine's queue
+    push was registered.
 
 Lane training takes about 1.1 ms after power-up or a link restart, and the
 interface guide asks the front end to send idles for 1.5 ms after its clock
