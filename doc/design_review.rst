@@ -432,8 +432,9 @@ sequences.
        to a model of the pending and recording slots and sends no HDR1 or
        END word in the cycle after another. Without the mixed flag it
        fails within 43,604 states (case sp2 of specification 11.5.4).
-     - ``make model`` on 893465f, 3,281,021 states, no error
-     - passes, in 337 s on 3 threads only
+     - ``protocol/run.sh`` on b0d710d, 3,281,021 states in 250 s on 3
+       threads, no error
+     - passes
    * - C6
      - ``ownership.m`` gave a replayed occasion its tag at the start,
        while the store gives it at the close, after the reason-7 drops
@@ -441,5 +442,6 @@ sequences.
      - Low
      - The model takes the replay tag at the close and keeps one tag
        free while the replay fills.
-     - ``make model`` on 91ec148, 12,885,548 states, no error
-     - passes, in 331 s on 3 threads only
+     - ``protocol/run.sh`` on b0d710d, 12,885,548 states in 288 s on 3
+       threads, no error
+     - passes

@@ -1870,15 +1870,16 @@ replay, because the store's 256 tags never run out while the model has 3.
 with ``cc -O2 -mcx16``, and fails on any error, on a missing summary and
 on a run longer than 300 s (``MURPHI_LIMIT``). It uses every thread of
 the machine unless ``MURPHI_THREADS`` is set. The final runs are given
-below. The last one was made on 3 threads at a load average of about 35,
-which is longer than the 300 s limit, and no run on every thread was made
-on that model.
+below. The last one was made by ``protocol/run.sh`` on commit b0d710d with
+``MURPHI_THREADS=3`` at a load average of about 22. A direct run of the
+same model on 3 threads at a load average of about 35 took 331 s, so the
+limit holds on 3 threads only on a machine that is not fully loaded.
 
 =========================================  ===========  ============  ========  =======
 Model                                      States       Rules fired   Time      Threads
 =========================================  ===========  ============  ========  =======
 Replay tag taken at open, commit 8f68344   12,760,928   107,891,228   250 s     all
-Replay tag taken at close, commit 91ec148  12,885,548   109,084,640   331 s     3
+Replay tag taken at close, commit b0d710d  12,885,548   109,084,640   288 s     3
 =========================================  ===========  ============  ========  =======
 
 Neither run found an error. The model leaves out the items below, to
@@ -1984,18 +1985,18 @@ Result                   Value
 =======================  ===============
 States                   3,281,021
 Rules fired              32,078,280
-Run time                 337 s on 3 threads
+Run time                 250 s on 3 threads
 State size               204 bits
 Errors                   none
 =======================  ===============
 
-The run was made on the model of commit 893465f on 3 threads
-(``MURPHI_THREADS=3``) at a load average of about 30, where the verifier
-explored about 10,000 states per second. That is longer than the 300 s
-limit of ``protocol/run.sh``, which applies to a run on every thread of
-the machine (the default), and such a run was not made. The model before
-the capture messages and the spacing rule explored 1,811,896 states in
-30 s on 15 threads at a load average of about 14.
+The run was made by ``protocol/run.sh`` on commit b0d710d with
+``MURPHI_THREADS=3`` at a load average of about 22. A direct run of the
+same model on 3 threads at a load average of about 30 took 337 s, about
+10,000 states per second, so on a fully loaded machine 3 threads are not
+enough for the 300 s limit and the default of every thread is needed. The
+model before the capture messages and the spacing rule explored
+1,811,896 states in 30 s on 15 threads at a load average of about 14.
 
 11.5.1 Reductions
 ~~~~~~~~~~~~~~~~~
@@ -2136,16 +2137,17 @@ The Open is flagged mixed (bit 43)                    The pending slot lacks par
                                                       that the occasion opened in (Section 11.6.1)
 ====================================================  ===========================================
 
-The last case cannot occur in practice, because an Open records only
-with two free slots and so always leaves one free. An sram reset clears
+A run whose first spare Bin finds no free slot cannot occur in practice,
+because an Open records only with two free slots and so always leaves
+one free. An sram reset clears
 the pending slot, and the first spare Bin after it must carry bit 42. A
 core reset sends Flush, which clears the pending slot, and the store's
 first spare Bin after the reset carries bit 42.
 
 The rule that capture relies on is that every bin of a complete occasion
 whose Open is recorded lands in its slot at the same offset as in the
-store buffer. The pending slot holds the spare buffer's words since the
-last Open that took a buffer. An occasion opens in the buffer that its
+store buffer. The pending slot holds the words written into the spare
+buffer since the last Open that was not mixed. An occasion opens in the buffer that its
 first frame was written into, which was the spare when that frame began.
 Unless the Open is mixed, every frame in that buffer began while it was
 the spare, so each bin of a complete occasion is written either while its

@@ -85,7 +85,7 @@ a routed run, with nextpnr's own delays.
 | MDIO link polling, PHY access, flash parameters, clock monitor | top-level cases `mdio_link`, `reset_ctrl_mdio`, `flash_valid`, `flash_outcomes`, `clock_monitor`, `clock_stops` |
 | Every domain reset alone in mid-traffic with a transfer in the first cycle after it | top-level cases `reset_link` to `reset_ctrl`, `reset_sram_capture`, `reset_ctrl_mdio` |
 | Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz with the multipliers' own registers, store 180.9-181.6 MHz (E = 7), dispatcher 220.2 MHz, peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit sram side 138.1-143.9 MHz (target 133) and eth_tx side 194.2-197.4 MHz, link units 179.5-217 MHz; two seeds each (`runs/ooc-pipelining.md`, `runs/ooc-capture.md`), link figures from `runs/ooc-link.md` |
-| Protocol models | `make model` on 3 threads: store and slot ownership with the replay tag taken at close (12.9 M states, commit 91ec148) and the store pipeline cycle by cycle with the capture messages, the pending slot and the spacing rule (3.3 M states, commit 893465f), no error |
+| Protocol models | `protocol/run.sh` with `MURPHI_THREADS=3` on b0d710d: store and slot ownership with the replay tag taken at close (12.9 M states, 288 s) and the store pipeline cycle by cycle with the capture messages, the pending slot and the spacing rule (3.3 M states, 250 s), no error |
 | Every port has its ball and I/O standard | `tools/check_constraints.py` |
 | Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
 | Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 9fd01be: 33,334 samples of 48 output bits, none X or Z |
@@ -164,10 +164,11 @@ a routed run, with nextpnr's own delays.
     stages. Verilator cannot build the merged netlist ("tristate in
     top-level IO").
 12. The ownership model checks deadlock freedom but not liveness and its
-    sram-reset part is cut. On 3 threads at a load average of about 30 the
-    ownership model took 331 s and the store pipeline model 337 s, longer
-    than the 300 s limit of `protocol/run.sh`, which uses every thread by
-    default. Neither was run on every thread (specification 11.3 and 11.5).
+    sram-reset part is cut. On 3 threads both models finish within the
+    300 s limit only on a machine that is not fully loaded (288 s and
+    250 s at a load average of about 22, 331 s and 337 s at about 30 to
+    35), and neither was run on every thread, the default of `make model`
+    (specification 11.3 and 11.5).
 13. The synthesis of `ctrl_top` alone crashes inside ABC, so the ctrl
     domain has no out-of-context figures. The whole-design synthesis does
     not crash.
