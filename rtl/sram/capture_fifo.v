@@ -89,8 +89,24 @@ module capture_fifo #(
         .dst_count (written_seen)
     );
 
+    // The read side counts a word two cycles after cdc_gray shows it, by
+    // which time the FIFO has fetched it to its output queue, so rd_count
+    // never counts a word that rd_valid could not yet show.
+    reg [ADDR_BITS:0] written_delayed;
+    reg [ADDR_BITS:0] written_counted;
+
+    always @(posedge rd_clk or posedge rd_flush) begin
+        if (rd_flush) begin
+            written_delayed <= {(ADDR_BITS + 1){1'b0}};
+            written_counted <= {(ADDR_BITS + 1){1'b0}};
+        end else begin
+            written_delayed <= written_seen;
+            written_counted <= written_delayed;
+        end
+    end
+
     assign wr_free     = DEPTH - (written - taken_seen);
     assign wr_clearing = wr_flush;
-    assign rd_count    = written_seen - taken;
+    assign rd_count    = written_counted - taken;
 
 endmodule

@@ -118,6 +118,22 @@ module cdc_fifo_tb;
         rd_ready <= (($random(seed) & 32'h7fffffff) % 100) < rd_load;
     end
 
+    // The fetch must not follow rd_ready within a cycle, so rd_ready is
+    // flipped for a moment in mid-cycle and the fetch decision compared.
+    integer ready_path_errors = 0;
+    reg     fetch_before;
+    reg     ready_saved;
+
+    always @(negedge rd_clk) begin
+        fetch_before = dut.fetch;
+        ready_saved  = rd_ready;
+        rd_ready     = ~ready_saved;
+        #0.01;
+        if (dut.fetch !== fetch_before)
+            ready_path_errors = ready_path_errors + 1;
+        rd_ready = ready_saved;
+    end
+
     // Pointers sampled by the other side change one bit at a time
     function integer ones;
         input [31:0] value;
@@ -258,6 +274,7 @@ module cdc_fifo_tb;
     // -----------------------------------------------------------------------
     integer n;
     integer stall_tail;
+    integer gaps;
 
     initial begin
         // reset release in the first cycle with a waiting writer
@@ -289,6 +306,18 @@ module cdc_fifo_tb;
         repeat (DEPTH * 4 + 20) @(posedge wr_clk);
         check(tail - head == DEPTH, "full at depth");
         check(!wr_ready, "not ready when full");
+
+        // a full FIFO is read at one word per cycle without a gap
+        wr_load = 0;
+        rd_load = 100;
+        gaps    = 0;
+        @(posedge rd_clk);
+        for (n = 0; n < DEPTH; n = n + 1) begin
+            @(posedge rd_clk);
+            if (!(rd_valid && rd_ready))
+                gaps = gaps + 1;
+        end
+        check(gaps == 0, "read at full rate");
         run_traffic(500, 100, 100);
 
         // write reset alone in mid-traffic
@@ -353,6 +382,7 @@ module cdc_fifo_tb;
 
         check(gray_errors == 0, "pointers step one bit");
         check(guard_errors == 0, "no transfer offered during reset");
+        check(ready_path_errors == 0, "fetch independent of rd_ready");
         check(written > 10000, "traffic volume");
         $display("%0d words written, %0d read", written, read_count);
         $display("%0d passed, %0d failed", passed, failed);
