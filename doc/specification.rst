@@ -1738,6 +1738,18 @@ takes the count of writes, which gives the words present. The counts are
 cleared by the same reset that flushes the FIFO. A count is seen a few
 cycles late, so the room and the words present are never overstated.
 
+The read side of every ``cdc_fifo`` fetches ahead of its consumer. The
+memory is read at a registered address into ``rd_data_q``, the word passes
+one more register and waits in an output queue of four registers, so
+``rd_ready`` moves only fabric registers. A word reaches ``rd_valid`` three
+read cycles later than a direct read would give. The write side is given
+the words taken at the head, so every FIFO still holds exactly its stated
+depth, and its full flag is a register that sees a read one cycle late.
+The eth_tx count of the readout FIFO is delayed by two more cycles, which
+covers the fetch, so a word it counts is already at the FIFO head. The
+free count of the write side is a register that takes in the write of its
+own cycle, so only the read count it uses is one cycle older.
+
 ``eth_ctrl_rst`` is the ctrl power-on reset held until the power-up flash
 read has finished (Section 9.3).
 
@@ -2139,7 +2151,8 @@ The core side of the capture path is ``capture_core``. It merges the store,
 reducer and report builder messages into the core to sram FIFO, with the
 reducer first, because profiles cannot wait, then the report builder and
 then the store. The store holds off link words while fewer than 256 words
-are free, which leaves room for one root's profiles. ``capture_core``
+are free, and the store and report builder stop at 200, which leaves room
+for one root's profiles. ``capture_core``
 splits the returning words into Status to the report builder, Offer and
 replay words to the store, and applies rule 1 of Section 11.2 after a core
 reset. Readout words go from the sram domain to eth_tx through a
@@ -2198,12 +2211,39 @@ cycles, while a root takes at least 586 cycles on the slices (Section
 2.3). A report, which the builder sends at one word per four cycles,
 therefore waits at most 192 cycles per root of profiles that passes during
 it, which is less than a third of the time the report takes to build. The
-store stops at 256 free words and one root of profiles takes 192, which
-leaves 64 words of the FIFO for the builder, 16 words more than a report
-sends in the 192 cycles of one root. In the latency path of Section 2.4 the
+store stops at 256 free words and one root of profiles takes 192.
+``cap_hold`` is registered in ``capture_core``, so the store sees it one
+cycle later than a direct compare would give, in which one more link word
+and so one more message can pass. That leaves at least 63 words of the
+FIFO for the builder, 15 words more than a report sends in
+the 192 cycles of one root. In the latency path of Section 2.4 the
 next occasion's first root reaches the reducer at least 5,824 cycles after
 the last root of the reported one, later than the report ends, so the
 figures there include no wait.
+
+``capture_core`` decides on registers only. The store's messages reach it
+through a register stage, the merged word is written into a write
+register that drives the FIFO's write port, and the free count is
+compared with 200 and 256 in registers. A word is taken only while the
+FIFO is ready, and a word held in the write register at an sram reset is
+dropped with the FIFO contents. The reserve for profiles with these
+registers is given below.
+
+===========================================  ======================================
+Quantity                                     Value
+===========================================  ======================================
+Free count allowing a store or builder word  above 200, one cycle before the take
+Words taken but not yet counted at a take    at most 2 (write register, new word)
+Free words after a store or builder word     at least 198
+Words to spare beyond one root of profiles   6
+===========================================  ======================================
+
+Replay words pass a register stage in ``capture_core`` on their way to
+the store, so ``reply_ready`` does not wait on the store's ``rp_ready``.
+An Offer is taken from the reply FIFO only while that stage is empty,
+because the store stops reading the previous stream when it sees an
+offer, and a word of that stream left in the stage would be read as the
+first word of the next replay.
 
 The trigger of interface guide Section 3.5 is evaluated in the cycle
 after the builder chooses a report, on the report as sent, so modes 1 and
@@ -2222,9 +2262,9 @@ state. A recorded occasion whose report is built while
 ~~~~~~~~~~~~~~~~~
 
 The store sends its messages through a FIFO of 32 entries in distributed
-RAM. After a core reset the first message is Flush. Every live occasion
-that takes a tag sends Open unless it is dropped at open with reason 5 or
-7, so an occasion whose first frame disagrees with the committed
+RAM, read into a register stage that holds two more. After a core reset
+the first message is Flush. Every live occasion that takes a tag sends
+Open unless it is dropped at open with reason 5 or 7, so an occasion whose first frame disagrees with the committed
 configuration sends Open and is then dropped with reason 4. The Open
 carries the tag and the slot header of the occasion's copy with its
 occasion number. A Bin carries ``j``, ``k``, the two flags of Section
@@ -2234,10 +2274,10 @@ the slot of the END word that opened the occasion, so the two never meet
 in one cycle. The spare flag is taken from the fill registers in that
 slot, which hold the new occasion from the Open onwards.
 
-``cap_hold`` is registered once. The store also holds off link words on
-its own while its FIFO holds 16 messages or more, which leaves room for
-every word already in the pipeline, since each word gives at most one
-message. ``cap_ready`` may therefore fall at any time.
+``cap_hold`` is registered in ``capture_core`` and once more in the
+store. The store also holds off link words on its own while its FIFO
+holds 16 messages or more, which leaves room for every word already in
+the pipeline, since each word gives at most one message. ``cap_ready`` may therefore fall at any time.
 
 Replay words enter the store in the cycles that bring no link word, and
 both kinds share the pipeline with a bit that marks a replay word. Replay

@@ -168,9 +168,12 @@ module cdc_fifo #(
     // Output queue
     // -----------------------------------------------------------------------
     // The head register drives rd_data, and up to three more words wait in
-    // the spare entries. The output is empty only when the spares are.
+    // the spare entries, which are kept in flip-flops rather than
+    // distributed RAM to leave the RAM slices to the memories. The output
+    // is empty only when the spares are.
     reg             head_valid;
     reg [WIDTH-1:0] head_data;
+    (* ram_style = "logic" *)
     reg [WIDTH-1:0] spare [0:2];
     reg [1:0]       spare_read;
     reg [1:0]       spare_write;

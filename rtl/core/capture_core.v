@@ -13,7 +13,7 @@ module capture_core #(
     input  wire         cap_valid,
     output wire         cap_ready,
     input  wire [55:0]  cap_data,
-    output wire         cap_hold,
+    output reg          cap_hold,
 
     output wire         rp_valid,
     input  wire         rp_ready,
@@ -49,6 +49,8 @@ module capture_core #(
 
     // One root of profiles, 192 words, must always find room, because the
     // reducer cannot wait. The other sources stop at this many free words.
+    // The free count is compared a cycle late and a word may wait in the
+    // write register, so the room can fall to 198 words, six above a root.
     localparam [9:0] RESERVE = 10'd200;
     localparam [9:0] HOLD    = 10'd256;
 
@@ -156,8 +158,24 @@ module capture_core #(
     reg        go_owed;
     reg        go_number;
     reg        replay_offer_number;
+    reg        write_valid;
+    reg [55:0] write_data;
+    reg        above_reserve;
 
-    wire       room       = fifo_ready && fifo_free > RESERVE && !answering;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            above_reserve <= 1'b0;
+            cap_hold      <= 1'b0;
+        end else begin
+            above_reserve <= fifo_free > RESERVE;
+            cap_hold      <= fifo_free < HOLD;
+        end
+    end
+
+    // A word is taken only while the FIFO is ready, so the write register
+    // is then free, and nothing is taken while the sram side is in reset.
+    wire       write_free = !write_valid || fifo_ready;
+    wire       room       = fifo_ready && above_reserve && !answering;
     wire       own_flush  = flush_owed;
     wire       own_go     = go_owed && !flush_owed;
     wire       take_own   = !float_valid && room && (own_flush || own_go);
@@ -176,14 +194,30 @@ module capture_core #(
             own_word = {`CAP_REPLAY_GO, 51'd0, go_number};
     end
 
-    assign fifo_valid = float_valid | take_own | take_msg | take_cap;
-    assign fifo_data  = float_valid ? float_word :
-                        take_own    ? own_word :
-                        take_msg    ? msg_data :
-                        cap_flush   ? {`CAP_FLUSH, 50'd0, flush_number + 2'd1} : cap_data;
+    wire [55:0] merged = float_valid ? float_word :
+                         take_own    ? own_word :
+                         take_msg    ? msg_data :
+                         cap_flush   ? {`CAP_FLUSH, 50'd0, flush_number + 2'd1} : cap_data;
+
     assign msg_ready  = take_msg;
     assign cap_ready  = take_cap;
-    assign cap_hold   = fifo_free < HOLD;
+    assign fifo_valid = write_valid;
+    assign fifo_data  = write_data;
+
+    // Write register. A word held in it at an sram reset is dropped with the
+    // FIFO contents, because its open is then answered here.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            write_valid <= 1'b0;
+        else if (sram_lost)
+            write_valid <= 1'b0;
+        else if (write_free)
+            write_valid <= float_valid | take_own | take_msg | take_cap;
+    end
+
+    always @(posedge clk)
+        if (write_free)
+            write_data <= merged;
 
     wire       flush_sent = (take_own & own_flush) | (take_cap & cap_flush);
     wire       open_sent  = take_cap & store_open;
@@ -201,9 +235,24 @@ module capture_core #(
     wire       is_offer   = reply_valid && reply_type == `REPLY_OFFER;
     wire       is_word    = reply_valid && reply_type == `REPLY_WORD;
 
-    assign rp_valid    = is_word && !discard && !answering;
-    assign rp_data     = reply_data[39:0];
-    assign reply_ready = !answering && (discard || !is_word || rp_ready);
+    // Replay words pass a stage to the store, so reply_ready does not wait
+    // on the store's rp_ready. An Offer waits until the stage is empty,
+    // because the store stops reading the previous stream when it sees one.
+    wire       word_ready;
+    wire       word_idle  = word_ready && !rp_valid;
+
+    stream_stage #(.WIDTH(40)) replay_stage (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (is_word && !discard && !answering),
+        .in_ready  (word_ready),
+        .in_data   (reply_data[39:0]),
+        .out_valid (rp_valid),
+        .out_ready (rp_ready),
+        .out_data  (rp_data)
+    );
+
+    assign reply_ready = !answering && (discard || (is_word ? word_ready : !is_offer || word_idle));
 
     wire       take_status = is_status && reply_ready && !discard;
     wire       done_match  = is_done && reply_data[1:0] == flush_number;
@@ -282,7 +331,7 @@ module capture_core #(
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!rst && float_valid && !fifo_ready)
+        if (!rst && float_valid && !write_free)
             $display("%t capture_core: profile word lost, FIFO not ready", $time);
         if (!rst && take_status && (pending_empty || pending_head != reply_data[7:0]))
             $display("%t capture_core: status for tag %0d without its open", $time, reply_data[7:0]);

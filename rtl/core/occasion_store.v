@@ -1219,7 +1219,9 @@ module occasion_store #(
     reg  [CAP_LOG:0] cap_count;
 
     wire [31:0] open_header = {2'b00, fill_hdr[3:0], fill_hdr[8:4], fill_hdr[9], fill_hdr[13:10], fill_number};
-    wire        cap_pop     = cap_valid & cap_ready;
+    wire        cap_waiting = cap_count != 0;
+    wire        cap_taken;
+    wire        cap_pop     = cap_waiting & cap_taken;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -1267,8 +1269,19 @@ module occasion_store #(
             link_room <= ~cap_hold & (cap_count < CAP_LIMIT);
         end
 
-    assign cap_valid = cap_count != 0;
-    assign cap_data  = cap_mem[cap_read_ptr[CAP_LOG-1:0]];
+    // The distributed RAM is read into a stage, so capture_core decides on
+    // registers. The stage holds two messages outside the count, which
+    // therefore still bounds what the pipeline may add.
+    stream_stage #(.WIDTH(56)) cap_stage (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (cap_waiting),
+        .in_ready  (cap_taken),
+        .in_data   (cap_mem[cap_read_ptr[CAP_LOG-1:0]]),
+        .out_valid (cap_valid),
+        .out_ready (cap_ready),
+        .out_data  (cap_data)
+    );
 
     // -----------------------------------------------------------------------
     // Hand-over to the dispatcher

@@ -105,7 +105,18 @@ module capture_fifo #(
         end
     end
 
-    assign wr_free     = DEPTH - (written - taken_seen);
+    // The free count is registered with the write of its cycle taken in,
+    // so only the read count it uses is a cycle older.
+    reg [ADDR_BITS:0] free_count;
+
+    always @(posedge wr_clk or posedge wr_flush) begin
+        if (wr_flush)
+            free_count <= DEPTH;
+        else
+            free_count <= DEPTH - (written - taken_seen) - (wr_valid && wr_ready);
+    end
+
+    assign wr_free     = free_count;
     assign wr_clearing = wr_flush;
     assign rd_count    = written_counted - taken;
 

@@ -16,7 +16,8 @@ UNITS = ["rtl/core/capture_core.v", "rtl/sram/capture_unit.v", "rtl/sram/capture
          "rtl/sram/capture_readout.v", "rtl/sram/capture_replay.v", "rtl/eth/eth_readout.v",
          "rtl/eth/eth_mac_tx.v", "rtl/eth/eth_crc32.v"]
 LIBRARY = ["rtl/cdc/cdc_fifo.v", "rtl/cdc/cdc_gray.v", "rtl/cdc/cdc_handshake.v",
-           "rtl/cdc/cdc_reset_sync.v", "rtl/cdc/cdc_sync.v", "rtl/core/search_float.v",
+           "rtl/cdc/cdc_reset_sync.v", "rtl/cdc/cdc_sync.v", "rtl/cdc/stream_stage.v",
+           "rtl/core/search_float.v",
            "sim/ecp5/oddrx1f.v", "sim/ecp5/io_buffers.v",
            "tb/unit/capture_tb.v", "tb/unit/capture_tb_sram.v"]
 

@@ -351,7 +351,7 @@ module capture_tb;
     always @(posedge core_clk) begin
         if (cap_hold)
             hold_seen = hold_seen + 1;
-        if (((msg_valid && msg_ready) || (cap_valid && cap_ready)) && message_free <= 10'd200)
+        if (((msg_valid && msg_ready) || (cap_valid && cap_ready)) && message_free - message_valid <= 10'd198)
             reserve_breaches = reserve_breaches + 1;
     end
 
@@ -755,6 +755,13 @@ module capture_tb;
         end
     end
 
+    // Words counted for eth_tx must already be at the FIFO head
+    integer count_ahead = 0;
+
+    always @(posedge tx_clk)
+        if (!tx_rst && ro_count != 10'd0 && !ro_valid)
+            count_ahead = count_ahead + 1;
+
     task readout_expect;
         input [4:0]  slot;
         input [14:0] offset;
@@ -784,6 +791,7 @@ module capture_tb;
     reg  [39:0] replay_word [0:8191];
     integer     replay_words = 0;
     reg         replay_random = 1'b0;
+    reg         replay_hold   = 1'b0;
 
     always @(posedge core_clk) begin
         if (rp_valid && rp_ready) begin
@@ -791,8 +799,46 @@ module capture_tb;
                 replay_word[replay_words] = rp_data;
             replay_words = replay_words + 1;
         end
-        rp_ready <= replay_random ? $random : 1'b1;
+        rp_ready <= replay_hold ? 1'b0 : replay_random ? $random : 1'b1;
     end
+
+    // An Offer must not reach the store while a replay word waits for it
+    reg         offer_seen   = 1'b0;
+    integer     offer_behind = 0;
+
+    always @(posedge core_clk) begin
+        if (replay_offer && !offer_seen && rp_valid)
+            offer_behind = offer_behind + 1;
+        offer_seen <= replay_offer;
+    end
+
+    task wait_offer;
+        integer limit;
+        begin
+            limit = 0;
+            while (!replay_offer && limit < 20000) begin
+                @(posedge core_clk);
+                limit = limit + 1;
+            end
+            check(replay_offer, "offer reaches the store");
+        end
+    endtask
+
+    // Starts the offered replay and waits for this many words in all
+    task run_replay;
+        input integer words;
+        integer       limit;
+        begin
+            replay_start <= 1'b1;
+            @(posedge core_clk);
+            replay_start <= 1'b0;
+            limit = 0;
+            while (replay_words < words && limit < 200000) begin
+                @(posedge core_clk);
+                limit = limit + 1;
+            end
+        end
+    endtask
 
     task check_replay;
         input [29:0] header;
@@ -1087,14 +1133,7 @@ module capture_tb;
         check(replay_words == 0, "replay go with another number is ignored");
         replay_random = 1'b1;
         @(posedge core_clk);
-        replay_start <= 1'b1;
-        @(posedge core_clk);
-        replay_start <= 1'b0;
-        i = 0;
-        while (replay_words < 4 * 142 && i < 100000) begin
-            @(posedge core_clk);
-            i = i + 1;
-        end
+        run_replay(4 * 142);
         repeat (2000) @(posedge core_clk);
         check_replay(header_a, 32'd11);
         settle_status;
@@ -1102,6 +1141,28 @@ module capture_tb;
         host_command(`CAPTURE_RELEASE, 5'd0, 15'd0, 16'd0, 3'd1);
         settle_status;
         check(slots_kept == 32'h6, "slot 0 released");
+
+        // an Offer behind the last words of a replay waits for the store
+        replay_random = 1'b0;
+        replay_words  = 0;
+        host_command(`CAPTURE_REPLAY, 5'd2, 15'd0, 16'd0, 3'd1);
+        wait_offer;
+        run_replay(32 * 142 - 2);
+        replay_hold = 1'b1;
+        settle_status;
+        check(!capture_status[10], "replay of slot 2 sent while the store holds its last words");
+        host_command(`CAPTURE_REPLAY, 5'd2, 15'd0, 16'd0, 3'd1);
+        repeat (400) @(posedge core_clk);
+        check(!replay_offer && rp_valid, "offer waits behind the replay words");
+        replay_hold = 1'b0;
+        wait_offer;
+        check(replay_words == 32 * 142, "every word of the first replay taken before the offer");
+        replay_words = 0;
+        run_replay(32 * 142);
+        repeat (2000) @(posedge core_clk);
+        check_replay(header_g, 32'd30);
+        settle_status;
+        check(!capture_status[10], "replay flag clears after the second replay");
 
         // -------------------------------------------------------------------
         // At least two free slots to record
@@ -1260,6 +1321,8 @@ module capture_tb;
         check(slots_kept == 32'h3, "spare run after a core reset recorded in slot 1");
 
         check(model.errors == 0, "no protocol error at the SRAM in the whole run");
+        check(count_ahead == 0, "readout count never ahead of the FIFO head");
+        check(offer_behind == 0, "no offer while a replay word waits for the store");
 `ifdef SHARED_MODEL
         check(shared.errors == 0 && shared.writes == model.writes, "shared SRAM model agrees, no error");
 `endif

@@ -8,7 +8,7 @@ out=${SIM_DIR:-$root/build/store/sim}
 mkdir -p "$out"
 status=0
 rtl="$root/rtl/core/occasion_store.v $root/rtl/core/store_group.v $root/rtl/core/store_group_ram.v
-     $root/rtl/core/store_drop_queue.v"
+     $root/rtl/core/store_drop_queue.v $root/rtl/cdc/stream_stage.v"
 
 verilator --lint-only -Wall -I"$root/rtl/include" --top-module occasion_store $rtl || status=1
 
