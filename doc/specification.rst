@@ -2224,10 +2224,12 @@ figures there include no wait.
 ``capture_core`` decides on registers only. The store's messages reach it
 through a register stage, the merged word is written into a write
 register that drives the FIFO's write port, and the free count is
-compared with 200 and 256 in registers. A word is taken only while the
-FIFO is ready, and a word held in the write register at an sram reset is
-dropped with the FIFO contents. The reserve for profiles with these
-registers is given below.
+compared with 200 and 256 in registers. ``capture_core`` keeps the tags
+of up to eight Opens that await their Status, and an Open waits while
+fewer than two of these entries are free, a test that is registered. A
+word is taken only while the FIFO is ready, and a word held in the write
+register at an sram reset is dropped with the FIFO contents. The reserve
+for profiles with these registers is given below.
 
 ===========================================  ======================================
 Quantity                                     Value

@@ -149,8 +149,18 @@ module capture_core #(
 
     wire [PENDING_BITS:0] pending_used = pending_write - pending_read;
     wire pending_empty = pending_used == {(PENDING_BITS + 1){1'b0}};
-    wire pending_full  = pending_used[PENDING_BITS];
     wire [7:0] pending_head = pending_tag[pending_read[PENDING_BITS-1:0]];
+
+    // The room for an Open is registered and asks for two free entries,
+    // because it misses the Open of the cycle before.
+    reg  pending_room;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            pending_room <= 1'b1;
+        else
+            pending_room <= pending_used < PENDING_DEPTH - 1;
+    end
 
     // =======================================================================
     // Merge into the FIFO to sram
@@ -182,7 +192,7 @@ module capture_core #(
     wire       store_open = cap_data[`CAP_TYPE] == `CAP_OPEN;
     wire       take_msg   = !float_valid && room && !own_flush && !own_go && msg_valid;
     wire       take_cap   = !float_valid && room && !own_flush && !own_go && !msg_valid && cap_valid &&
-                            !(store_open && pending_full);
+                            !(store_open && !pending_room);
     wire       cap_flush  = cap_data[`CAP_TYPE] == `CAP_FLUSH;
 
     reg [55:0] own_word;

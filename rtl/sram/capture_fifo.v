@@ -106,14 +106,18 @@ module capture_fifo #(
     end
 
     // The free count is registered with the write of its cycle taken in,
-    // so only the read count it uses is a cycle older.
-    reg [ADDR_BITS:0] free_count;
+    // so only the read count it uses is a cycle older. Both candidates are
+    // formed ahead of the write handshake, which only selects one.
+    reg  [ADDR_BITS:0] free_count;
+    wire [ADDR_BITS:0] used      = written - taken_seen;
+    wire [ADDR_BITS:0] room_now  = DEPTH - used;
+    wire [ADDR_BITS:0] room_less = DEPTH - 1'b1 - used;
 
     always @(posedge wr_clk or posedge wr_flush) begin
         if (wr_flush)
             free_count <= DEPTH;
         else
-            free_count <= DEPTH - (written - taken_seen) - (wr_valid && wr_ready);
+            free_count <= wr_valid && wr_ready ? room_less : room_now;
     end
 
     assign wr_free     = free_count;
