@@ -84,7 +84,7 @@ a routed run, with nextpnr's own delays.
 | SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture` |
 | MDIO link polling, PHY access, flash parameters, clock monitor | top-level cases `mdio_link`, `reset_ctrl_mdio`, `flash_valid`, `flash_outcomes`, `clock_monitor`, `clock_stops` |
 | Every domain reset alone in mid-traffic with a transfer in the first cycle after it | top-level cases `reset_link` to `reset_ctrl`, `reset_sram_capture`, `reset_ctrl_mdio` |
-| Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz with the multipliers' own registers, store 180.9-181.6 MHz (E = 7), dispatcher 220.2 MHz, peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit sram side 138.1-143.9 MHz (target 133) and eth_tx side 194.2-197.4 MHz, link units 179.5-217 MHz; two seeds each (`runs/ooc-pipelining.md`, `runs/ooc-capture.md`), link figures from `runs/ooc-link.md` |
+| Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz with the multipliers' own registers, store 180.9-181.6 MHz (E = 7), dispatcher 220.2 MHz, peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit core side 207.9-209.2 MHz, sram side 141.6-143.6 MHz (target 133) and eth_tx side 189.9-191.9 MHz (f09bcb6), link units 179.5-217 MHz; two seeds each (`runs/ooc-pipelining.md`, `runs/ooc-capture.md`), link figures from `runs/ooc-link.md` |
 | Protocol models | `make model`: store and slot ownership (12.8 M states) and the store pipeline cycle by cycle (1.8 M states), no error, on commit 8f68344 |
 | Every port has its ball and I/O standard | `tools/check_constraints.py` |
 | Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
@@ -111,7 +111,9 @@ a routed run, with nextpnr's own delays.
    memory), the reply FIFO's read side (the core reset copy of the rest of
    the core, 4.6 ns of route) and the dispatcher, and eth_tx by the
    readout FIFO's block RAM output into `eth_readout` through eleven
-   levels.
+   levels. Commit f09bcb6 registers the capture message path, the reply
+   path and both sides of `cdc_fifo` (`runs/ooc-capture.md`), which has
+   not been routed in the whole design.
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), with the densest overuse on the ctrl logic between slice regions 1
    and 3, so the flow uses router1, which converged on every seed of
@@ -142,11 +144,12 @@ a routed run, with nextpnr's own delays.
    leaves 5.1 % false entries at -9 dB for the worst root pair unless C2 is
    2.0 (`runs/cross-root.md`, specification 4.5.5). Two users can leave a
    ghost entry up to 0.151 of the stronger entry.
-9. Out of context, the capture unit's core side reaches 149.6 to 156.2 MHz
-   and `eth_top` 166.5 to 169.5 MHz against 167, both held inside the
-   write or read side of `cdc_fifo` (`runs/ooc-capture.md`), and the
-   receive MAC (`rgmii_rxc`) reaches 148 to 166 MHz. The store at E = 8
-   was not timed again after its last change.
+9. Out of context on f09bcb6, the capture unit and `eth_top` meet every
+   clock at 4/3 of its frequency on two seeds (`runs/ooc-capture.md`), the
+   eth_tx clock of `eth_top` with 0.25 MHz of margin on seed 2. The
+   receive MAC (`rgmii_rxc`) reached 148 to 166 MHz in the earlier runs of
+   `runs/ooc-eth.md` and 168.8 to 180.3 MHz in these. The store was not
+   timed again after its last changes.
 10. `tools/check_cdc_delays.py` bounds every crossing on seeds 1 and 4 of
     run 14 but the capture replies, whose endpoint arrival (9.6 to
     10.3 ns against 8.0) is the core path into the reply FIFO's read
@@ -180,8 +183,9 @@ a routed run, with nextpnr's own delays.
     start test of the MAC to their limits. The store testbench does not
     assert that an offered occasion stays unchanged until it is taken,
     which the dispatcher relies on. The report testbench reads two signals
-    inside the builder. The change to `cdc_fifo`, which computes each
-    pointer's next value before the handshake, has no formal proof. The
+    inside the builder. The changes to `cdc_fifo`, which compute each
+    pointer's next value before the handshake and fetch ahead into an
+    output queue, have no formal proof. The
     root-boundary allowances of specification 2.3 were not simulated again
     after the engine's queue push was registered.
 

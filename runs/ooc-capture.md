@@ -166,3 +166,133 @@ The one-word margin of the readout room test and the one-cycle-late
 frame-start test of `eth_readout` are not exercised at their limits
 either. Hold is not
 analysed by nextpnr for the ECP5.
+
+# Capture Message, Reply and Readout FIFOs at Grade 8
+
+## 1. Setup
+
+`capture_unit` and `eth_top` were run again with the commands and
+reduced LPFs of Section 1 above, two seeds each at speed grade 8, on the
+RTL of commit 5d71103 (before) and of commit f09bcb6 (after), with no
+more than three nextpnr at once. The core side of the capture path
+crosses `capture_core`, which neither unit holds, so a wrapper of
+`capture_core`, the message FIFO, the reply FIFO and the reply
+`stream_stage` of `prach_top` was also placed out of context with both
+clocks at 167 MHz. For f09bcb6 its store input passes a `stream_stage`,
+as the store's output does now. The wrapper was written at run time in
+`build/` and is not committed, and it does not hold the store's capture
+memory.
+
+    printf '%s\n' rtl/core/capture_core.v rtl/sram/capture_fifo.v rtl/cdc/*.v \
+        build/depth/capture_path.v > build/lists/capture_path.f
+    sh flow/ooc_unit.sh capture_path build/lists/capture_path.f 167 1,2 build/ooc/capture_path
+
+## 2. Results
+
+The table below gives the figures of both commits.
+
+| Unit          | Figure                       | 5d71103         | f09bcb6         | Target |
+|---------------|------------------------------|-----------------|-----------------|--------|
+| capture_unit  | LUT4 sites                   | 2,806           | 3,267           |        |
+|               | Flip-flops (synthesis)       | 1,994           | 2,805           |        |
+|               | core_clk fmax, seeds 1, 2    | 135.5, 141.8    | 207.9, 209.2    | 167    |
+|               | sram fmax, seeds 1, 2        | 143.9, 143.7    | 141.6, 143.6    | 133    |
+|               | tx_clk fmax, seeds 1, 2      | 174.9, 177.2    | 189.9, 191.9    | 167    |
+| capture_path  | LUT4 sites                   | 1,290           | 1,426           |        |
+|               | core clock fmax, seeds 1, 2  | 124.5, 116.1    | 200.5, 207.0    | 167    |
+| eth_top       | LUT4 sites                   | 1,657           | 1,827           |        |
+|               | Flip-flops (synthesis)       | 1,392           | 1,618           |        |
+|               | tx_clk fmax, seeds 1, 2      | 169.5, 166.5    | 175.5, 167.3    | 167    |
+|               | rgmii_rxc fmax, seeds 1, 2   | 164.7, 168.4    | 180.3, 168.8    | 167    |
+
+Every clock of both units and of the wrapper meets its target on both
+seeds. The eth_tx clock of `eth_top` has 0.25 MHz of margin on seed 2,
+where the worst path runs from the report ring through the MAC to the
+reply buffer, outside the FIFOs. The before figures of `eth_top` are the
+same as those of d31e413 in Section 2 above.
+
+## 3. Cause and Fix
+
+Before the change the core clock of the wrapper ended in the write side
+of the message FIFO, 8.03 ns on seed 1: the read count seen from the sram
+side, the free count subtraction and its compare with the reserve, the
+merge decision and the data select into the block RAM input. In
+`capture_unit` the core clock ended in the full test, `wr_ready` and
+`wr_fire` into the block RAM address (7.38 ns).
+
+    clk-to-q  0.40  0.40 Source to_sram.taken_to_writer.u_gray.sync_stage_..._TRELLIS_FF_Q.Q
+    logic     0.18  5.39 Source core.shift_valid_TRELLIS_FF_DI_Q_PFUMX_Z_ALUT_LUT4_Z.F
+    setup     0.18  8.03 Source to_sram.fifo.mem.0.0.DIA0
+
+`cdc_fifo` now fetches ahead into a four-word output queue, so `rd_ready`
+no longer reaches the read address, the memory output passes a fabric
+register before any logic, and `wr_ready` is the registered full flag and
+`rd_alive`. `capture_fifo` registers its free count, formed with and
+without the write of the cycle so that the write handshake only selects
+one. `capture_core` compares the free count in registers, writes the
+merged word into a write register and registers the room test for an
+Open, and the store reads its capture memory into a `stream_stage`.
+Replay words pass a `stream_stage` in `capture_core`, so `reply_ready` no
+longer waits on the store's `rp_ready`.
+
+With the free count change of f09bcb6 alone, seed 1 ended in the path
+from the pending Opens through the merge to the store stage's enable, six
+LUT levels (6.01 ns, 166.5 MHz), so the room test for an Open was then
+registered. The reply stage through the reply
+split back to its own enable has five levels (4.99 ns on seed 2 of the
+intermediate netlist of ff47180). The worst core path of the wrapper is
+now the profile float shift of `capture_core`, five levels, which this
+change did not touch.
+
+    clk-to-q  0.40  0.40 Source core.shift_amount_TRELLIS_FF_Q.Q
+    logic     0.19  4.64 Source core.shifted_PFUMX_Z_8_BLUT_LUT4_Z.OFX
+    setup     0.00  4.99 Source core.float_word_TRELLIS_FF_Q_47.M
+
+The output queues cost 811 flip-flops in the capture unit, five registers
+of each FIFO's width, and 226 in `eth_top`. A first version kept the three
+spare entries of each queue in distributed RAM (82 DPR16X4 against 48 in
+the capture unit), which gave 132.8 MHz on the sram clock of seed 2, so
+they are now flip-flops. With the write handshake inside the free count
+subtraction (ff47180) the sram clock reached 137.0 and 137.1 MHz.
+
+The message FIFO reserve was recomputed for the extra registers. A store
+or builder word is taken when the free count was above 200 one cycle
+before, and at most two words are then uncounted (the write register and
+the new word), so at least 198 words stay free, six more than a root of
+profiles. `capture_tb` checks this bound on every take, and it fails when
+the reserve test is removed (mutant `no_reserve`).
+
+## 4. Tests
+
+The checks below were run on commit f09bcb6. Each new check was seen to
+fail once on a planted fault, given in the last column.
+
+| Check                                | Result                        | Fault that made the new check fail           |
+|--------------------------------------|-------------------------------|----------------------------------------------|
+| `sh tb/unit/cdc_tests.sh`            | every testbench passes        | fetch gated by `rd_ready`, fetch limit of 2  |
+| `sh tb/unit/capture_run.sh`          | 216, 215, 217, 216 checks     | Offer taken without the stage test, readout  |
+|                                      |                               | count without the two-cycle delay            |
+| `sh tb/unit/store_run.sh`            | 711 checks at E = 7 and E = 8 |                                              |
+| `sh tb/unit/eth_ctrl_tb.sh`          | 322 checks                    |                                              |
+| `sh tb/unit/link_tests.sh`           | every testbench passes        |                                              |
+| `python3 tb/unit/capture_mutants.py` | 19 caught, 5 not planted      |                                              |
+| `JOBS=2 sh tb/top/run_ci.sh`         | 41 cases passed in 973 s      |                                              |
+
+The store, eth and link testbenches and `capture_mutants.py` were run on
+ff47180, whose `cdc_fifo` and store are those of f09bcb6. Five mutants of
+`capture_mutants.py` (`one_free_slot`, `flush_keeps`, `release_in_use`,
+`replay_dropped`, `start_early`) no longer find their original text in
+`capture_sram.v` and `eth_readout.v`, which this change does not touch,
+so they were not planted.
+
+## 5. Not Checked
+
+The whole design was not placed and routed with these changes, so the
+grade-8 core and eth_tx figures of run 14 in `runs/pnr-grade8.md` still
+stand. The store was not timed out of context after its stage was added.
+The change to `cdc_fifo` has no formal proof. Its port behaviour is
+unchanged except that a word reaches `rd_valid` three read cycles later.
+The readout path through `eth_readout` after the new FIFO output register
+was not timed as one path. The latency figures of `runs/latency.md`
+(f45d045) were not run again, and the link FIFO adds three core cycles
+(24 ns) to the path of specification Section 2.4.
