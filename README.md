@@ -24,9 +24,9 @@ lints the RTL, runs the model's pytest suite, every unit testbench, the
 board models' self-tests and the top-level testbench (41 cases through the
 pins), synthesizes the whole design with Yosys, packs it with nextpnr and
 checks that the planted faults are caught. `tests/checks.txt` lists the
-checks, six at a time in parallel, and a check that is known to fail would
-be listed with its reason in `tests/known_failures.txt` (there is none at
-present). The runner prints one line per check and closes with
+checks, six at a time in parallel, and a check that is known to fail is
+listed with its reason in `tests/known_failures.txt` (at present
+`synth_pack`, whose synthesis aborts in ABC, known issue 1). The runner prints one line per check and closes with
 `N passed, N failed, N skipped`, where skipped counts listed known
 failures. A clean clone of commit 5956a98 ran `.ci/run` in 7 min 58 s
 here, and all 28 checks passed.
@@ -113,7 +113,9 @@ a routed run, with nextpnr's own delays.
    readout FIFO's block RAM output into `eth_readout` through eleven
    levels. Commit f09bcb6 registers the capture message path, the reply
    path and both sides of `cdc_fifo` (`runs/ooc-capture.md`), which has
-   not been routed in the whole design.
+   not been routed in the whole design, because the whole-design
+   synthesis of that commit aborts in ABC (`synth_pack` is listed in
+   `tests/known_failures.txt`, `runs/ooc-capture.md` Section 5).
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), with the densest overuse on the ctrl logic between slice regions 1
    and 3, so the flow uses router1, which converged on every seed of

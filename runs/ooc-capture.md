@@ -277,6 +277,7 @@ fail once on a planted fault, given in the last column.
 | `sh tb/unit/link_tests.sh`           | every testbench passes        |                                              |
 | `python3 tb/unit/capture_mutants.py` | 19 caught, 5 not planted      |                                              |
 | `JOBS=2 sh tb/top/run_ci.sh`         | 41 cases passed in 973 s      |                                              |
+| `make pack-check GRADE=8`            | fails in ABC, Section 5       |                                              |
 
 The store, eth and link testbenches and `capture_mutants.py` were run on
 ff47180, whose `cdc_fifo` and store are those of f09bcb6. Five mutants of
@@ -285,7 +286,38 @@ ff47180, whose `cdc_fifo` and store are those of f09bcb6. Five mutants of
 `capture_sram.v` and `eth_readout.v`, which this change does not touch,
 so they were not planted.
 
-## 5. Not Checked
+## 5. Whole-Design Synthesis
+
+`make pack-check GRADE=8` fails from ff47180 on, because ABC aborts while
+it maps the flattened `prach_top`, so `synth_pack` is listed in
+`tests/known_failures.txt`. The same flow synthesizes 5d71103 (3 min
+52 s) and 5c44b25, which holds the `cdc_fifo` change alone.
+
+    ABC: + &mfs
+    ABC: yosys-abc: .../abc/src/misc/util/abc_global.h:312: int abc::Abc_LitIsCompl(int): Assertion `Lit >= 0' failed.
+    Warning: ABC: execution of command ... failed: return code 134.
+
+The trials below were each one synthesis of f09bcb6 with one change,
+unless the table names another commit, and every one aborted at the same
+step in `prach_top`.
+
+| Trial                                                        | Result         |
+|--------------------------------------------------------------|----------------|
+| f09bcb6 as committed                                         | ABC aborts     |
+| ff47180 as committed                                         | ABC aborts     |
+| `cdc_fifo` kept in its own hierarchy                         | ABC aborts     |
+| `capture_core` kept                                          | ABC aborts     |
+| `capture_core` and `cdc_fifo` kept                           | ABC aborts     |
+| `capture_core` and `stream_stage` kept                       | ABC aborts     |
+| `occasion_store` kept                                        | ABC aborts     |
+| `capture_fifo` kept                                          | ABC aborts     |
+| `ram_style` attribute of the `cdc_fifo` spares removed       | ABC aborts     |
+| unregistered free count in `capture_fifo`                    | ABC aborts     |
+
+The cause within the ff47180 change was not found, so the whole design
+of this branch has no netlist, no resource figures and no packed result.
+
+## 6. Not Checked
 
 The whole design was not placed and routed with these changes, so the
 grade-8 core and eth_tx figures of run 14 in `runs/pnr-grade8.md` still
