@@ -313,9 +313,13 @@ step in `prach_top`.
 | `capture_fifo` kept                                          | ABC aborts     |
 | `ram_style` attribute of the `cdc_fifo` spares removed       | ABC aborts     |
 | unregistered free count in `capture_fifo`                    | ABC aborts     |
+| `occasion_store` of 5d71103                                  | ABC aborts     |
+| `capture_core` of 5d71103                                    | ABC aborts     |
 
-The cause within the ff47180 change was not found, so the whole design
-of this branch has no netlist, no resource figures and no packed result.
+Each part of the ff47180 change was undone alone without effect, so the
+abort does not follow one module, and its cause was not found. The whole
+design of this branch therefore has no netlist, no resource figures and
+no packed result.
 
 ## 6. Not Checked
 
