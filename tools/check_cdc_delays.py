@@ -6,11 +6,14 @@ import argparse
 import collections
 import json
 import math
+import os
 import re
 import sys
 import threading
 
 from check_timing import Problems, trellis_cells
+from path_report import (ROOT, Database, Failure, Timing, design_cells, edge, read_delays, report_arrivals,
+                         route_delays)
 
 # Clock net of each domain named in the specification
 DOMAIN_CLOCKS = {
@@ -86,8 +89,8 @@ def read_crossings(path, problems):
 # Routed design
 # ===========================================================================
 class Design:
-    def __init__(self, path):
-        module = list(json.load(open(path))["modules"].values())[0]
+    def __init__(self, routed):
+        module = list(routed["modules"].values())[0]
         self.cells = module["cells"]
         self.drivers = {}
         for name, cell in self.cells.items():
@@ -301,29 +304,138 @@ def describe(kind, members):
 
 
 # ===========================================================================
+# Source paths
+# ===========================================================================
+# Inputs behind each output of a TRELLIS_COMB
+COMB_INPUTS = {
+    "F":   ("A", "B", "C", "D", "FCI"),
+    "FCO": ("A", "B", "C", "D", "FCI"),
+    "OFX": ("A", "B", "C", "D", "M", "F1", "FXA", "FXB"),
+}
+LAUNCHING = ("TRELLIS_FF", "DP16KD", "IOLOGIC", "SIOLOGIC")
+
+
+class SourcePaths:
+    def __init__(self, design, timing, drivers, write_to_output):
+        self.design = design
+        self.timing = timing
+        self.drivers = drivers
+        self.arcs = {(source, target) for source, edges in timing.fanout.items() for target, _, _ in edges}
+        # nextpnr times no path from the write clock of a distributed RAM to
+        # its output, so each RAM output is launched here on its write clock
+        self.seeds = {}
+        for name, cell in timing.cells.items() if write_to_output is not None else ():
+            if cell["type"] == "TRELLIS_COMB" and "WCK" in cell["nets"] and "F" in cell["nets"]:
+                domain = (cell["nets"]["WCK"], edge(cell["parameters"], "WCKMUX"), "memory")
+                self.seeds[(name, "F")] = {domain: write_to_output}
+        timing.propagate(self.seeds)
+
+    def clock(self, domain):
+        driver = self.drivers.get(domain[0])
+        return clock_name(driver[0]) if driver else domain[0]
+
+    # Cells of one clock behind an endpoint, and the arcs that no figure covers
+    def walk(self, endpoint, source):
+        design = self.design
+        launches = set()
+        missing = []
+        stack = [endpoint]
+        seen = set()
+        while stack:
+            sink = stack.pop()
+            if sink in seen:
+                continue
+            seen.add(sink)
+            bit = design.bit(*sink)
+            if bit is None or source not in design.sources(bit) or bit not in design.drivers:
+                continue
+            driver = design.drivers[bit]
+            if (driver, sink) not in self.arcs:
+                missing.append("no routed delay from %s.%s to %s.%s" % (driver + sink))
+            name, port = driver
+            kind = design.cells[name]["type"]
+            clocked_mult = kind in ("MULT18X18D", "ALU54B") and design.bit(name, "CLK0") is not None
+            if kind in LAUNCHING or clocked_mult:
+                launches.add(name)
+                if self.timing.classes.get(driver, ("none",))[0] != "launch":
+                    missing.append("no clock-to-output figure for %s.%s" % driver)
+                continue
+            if kind == "TRELLIS_COMB":
+                if design.bit(name, "WCK") is not None and design.clock_of(name, "WCK") == source:
+                    launches.add(name)
+                    if driver not in self.seeds:
+                        missing.append("no write-clock-to-output figure for %s.%s" % driver)
+                inputs = COMB_INPUTS.get(port, ())
+            elif kind in ("MULT18X18D", "ALU54B"):
+                inputs = [other for other in design.inputs(name) if other[0] in "AB" and other[1:].isdigit()]
+            else:
+                missing.append("%s.%s (%s) on the path has no timing rule here" % (name, port, kind))
+                continue
+            for other in inputs:
+                node = (name, other)
+                bit = design.bit(*node)
+                if bit is None or source not in design.sources(bit):
+                    continue
+                if (node, driver) not in self.arcs:
+                    missing.append("no cell delay from %s.%s to %s.%s" % (node + driver))
+                stack.append(node)
+        return launches, missing
+
+    # Worst path from a launch of one clock, with setup, and the worst arrival of the others (ns)
+    def delays(self, endpoint, source):
+        entry = self.timing.classes.get(endpoint)
+        if entry is None or entry[0] != "setup":
+            return None, None, None
+        worst = None
+        other = None
+        for domain, (time, _) in self.timing.arrival.get(endpoint, {}).items():
+            if self.clock(domain) == source:
+                if worst is None or time > worst[0]:
+                    worst = (time, domain)
+            elif other is None or time > other:
+                other = time
+        if worst is None:
+            return None, None, None if other is None else other / 1000.0
+        steps = self.timing.trace(endpoint, worst[1])
+        return (worst[0] + entry[3]) / 1000.0, steps, None if other is None else other / 1000.0
+
+
+# ===========================================================================
 # Bounds
 # ===========================================================================
-def check_instance(row, entry, source, target, periods, arrival, write_to_output, problems):
+# Kinds whose crossing paths start at registers of the library itself
+OWN_LAUNCH = ("cdc_fifo", "cdc_handshake", "cdc_gray")
+
+
+def check_instance(row, entry, target, periods, paths, owners, problems):
     bounded = [member for member in entry["members"] if member["role"] in ("pointer", "count", "level", "data")]
-    delays = []
-    for member in bounded:
-        delay = arrival.get((member["cell"], member["port"]))
-        # The read-side arrival at a distributed-RAM output register bounds the
-        # route from the RAM, and the RAM adds its write-clock-to-output delay
-        if delay is not None and member["role"] == "data" and entry["kind"] == "cdc_fifo":
-            delay = (delay[0], delay[1] + write_to_output)
-        if delay is not None:
-            delays.append(delay)
-        elif row["bound"] is not None:
-            problems.add("%s.%s has no arrival in the report" % (member["cell"], member["port"]))
-    worst = max((delay[1] for delay in delays), default=0.0)
-    # Spread between the bits of one bus, each pointer direction on its own
+    worst = None
+    figures = []
     buses = collections.defaultdict(list)
-    for member in bounded:
-        delay = arrival.get((member["cell"], member["port"]))
-        if delay is not None and member["role"] != "data":
-            buses[member["capture"]].append(delay)
-    spread = max((max(high for _, high in bus) - min(low for low, _ in bus) for bus in buses.values()), default=0.0)
+    for member in bounded if row["bound"] is not None else []:
+        endpoint = (member["cell"], member["port"])
+        for source in sorted(member["launch"]):
+            launches, missing = paths.walk(endpoint, source)
+            for text in missing:
+                problems.add("'%s' at %s: %s" % (row["signal"], entry["owner"], text))
+            for launch in sorted(launches) if entry["kind"] in OWN_LAUNCH else []:
+                # Synthesis may merge equal source registers of two instances
+                if not any(launch.startswith(owner + ".") for owner in owners[entry["kind"]]):
+                    problems.add("'%s' at %s: %s.%s is launched by %s, outside the clock-crossing library"
+                                 % (row["signal"], entry["owner"], member["cell"], member["port"], launch))
+            delay, steps, other = paths.delays(endpoint, source)
+            if delay is None:
+                problems.add("'%s' at %s: no path from %s traced to %s.%s"
+                             % (row["signal"], entry["owner"], source, member["cell"], member["port"]))
+                continue
+            figures.append((delay, steps, other, endpoint))
+            buses[(member["capture"], member["role"])].append(delay)
+            if worst is None or delay > worst[0]:
+                worst = (delay, steps, other, endpoint)
+    spread = max((max(bus) - min(bus) for (_, role), bus in buses.items() if role != "data"), default=0.0)
+    spread = max((max(bus) - min(bus) for bus in buses.values()), default=0.0)
+
+    source = DOMAIN_CLOCKS.get(row["from"])
     bound = None
     if row["bound"] is not None:
         faster = [periods[clock] for clock in (source, target) if clock in periods]
@@ -333,16 +445,69 @@ def check_instance(row, entry, source, target, periods, arrival, write_to_output
             bound = min(faster)
     result = "no bound"
     if bound is not None:
-        result = "PASS" if worst < bound else "FAIL"
-        if worst >= bound:
-            problems.add("'%s' at %s: %.3f ns against %.3f ns" % (row["signal"], entry["owner"], worst, bound))
-    print("%-26s %-34s %-7s %-7s %5d %5d %8.3f %8.3f %8s  %s"
+        if worst is None:
+            result = "FAIL"
+        else:
+            result = "PASS" if worst[0] < bound else "FAIL"
+            if worst[0] >= bound:
+                problems.add("'%s' at %s: %.3f ns against %.3f ns" % (row["signal"], entry["owner"], worst[0], bound))
+    print("%-26s %-34s %-7s %-7s %5d %5d %8s %8.3f %8s  %s"
           % (row["signal"][:26], entry["owner"][-34:], row["from"], row["to"], row["width"], len(bounded),
-             worst, spread, "%.3f" % bound if bound else "none", result))
+             "%.3f" % worst[0] if worst else "none", spread, "%.3f" % bound if bound else "none", result))
+    if worst:
+        delay, steps, other, endpoint = worst
+        levels = sum(1 for step in steps if step[0] == "logic")
+        print("%-26s   from %s.%s, %d levels, to %s.%s" % ("", steps[0][1][0], steps[0][1][1], levels, *endpoint))
+        others = [figure[2] for figure in figures if figure[2] is not None]
+        if others:
+            print("%-26s   same-clock paths into these endpoints reach %.3f ns and are not part of the crossing"
+                  % ("", max(others)))
     if row["kind"] == "cdc_handshake" and target in periods:
-        print("%-26s %-34s data held two destination cycles, %.3f ns" % ("", "", 2 * periods[target]))
-    if row["kind"] == "cdc_fifo" and not any(member["role"] == "data" for member in bounded):
-        print("%-26s %-34s data path inside the block RAM" % ("", ""))
+        print("%-26s   data held two destination cycles, %.3f ns" % ("", 2 * periods[target]))
+    if row["kind"] == "cdc_fifo" and row["bound"] is not None and not any(member["role"] == "data" for member in bounded):
+        block_ram(row, entry, source, target, paths.design, problems)
+
+
+# A FIFO without fabric data paths must keep its words in block RAM
+# written on the source clock and read on the destination clock
+def block_ram(row, entry, source, target, design, problems):
+    blocks = [name for name, cell in design.cells.items()
+              if cell["type"] == "DP16KD" and name.startswith(entry["owner"] + ".")]
+    reads = set()
+    clocks = set()
+    for name in blocks:
+        for port in ("CLKA", "CLKB"):
+            if design.bit(name, port) is not None:
+                clocks.add(design.clock_of(name, port))
+        for port, direction in design.cells[name].get("port_directions", {}).items():
+            if direction == "output" and design.bit(name, port) is not None:
+                reads.add(design.register_clock(name, port))
+    if not blocks or reads != {target} or clocks != {source, target}:
+        problems.add("'%s' at %s: data path not traced (%d block RAMs, clocks %s, read on %s)"
+                     % (row["signal"], entry["owner"], len(blocks), "/".join(sorted(map(str, clocks))) or "none",
+                        "/".join(sorted(map(str, reads))) or "none"))
+        return
+    print("%-26s   data in %d block RAMs, written on %s and read on %s" % ("", len(blocks), source, target))
+
+
+# Arrivals here against nextpnr's own, at every bounded endpoint
+def self_check(instances, paths, report, problems):
+    theirs = report_arrivals(report)
+    compared = 0
+    for entry in instances:
+        for member in entry["members"]:
+            node = (member["cell"], member["port"])
+            times = [time for domain, (time, _) in paths.timing.arrival.get(node, {}).items() if len(domain) == 2]
+            if not times:
+                continue
+            compared += 1
+            ours = max(times) / 1000.0
+            if node not in theirs:
+                problems.add("arrival at %s.%s: %.3f ns here, none in the report" % (node[0], node[1], ours))
+            elif abs(ours - theirs[node]) > 0.0015:
+                problems.add("arrival at %s.%s: %.3f ns here, %.3f ns in the report"
+                             % (node[0], node[1], ours, theirs[node]))
+    print("self-check: %d crossing endpoint arrivals compared with the report" % compared)
 
 
 # ===========================================================================
@@ -355,6 +520,8 @@ def main():
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--grade", type=int, default=8)
     parser.add_argument("--trellis", default=None, help="Trellis share folder, found from ecppack by default")
+    parser.add_argument("--delays", default=None, help="route delay table of path_report.py, read from nextpnr by default")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "path_report"), help="folder for the route delays")
     args = parser.parse_args()
 
     problems = Problems()
@@ -362,9 +529,13 @@ def main():
     cells = trellis_cells(args.grade, args.trellis, problems)
     if cells is None:
         return 1
-    # nextpnr times no path from the write clock of a distributed RAM to its output
-    write_to_output = max(max(entry["rising"][2], entry["falling"][2]) / 1000.0 for entry in cells["SDPRAME"]
-                          if entry["type"] == "IOPath" and entry["from_pin"] == "WCK")
+    # The slower edge of the RAM's write clock to its output, in ps
+    write_to_output = max((max(entry["rising"][2], entry["falling"][2]) for entry in cells.get("SDPRAME", [])
+                           if entry["type"] == "IOPath" and entry["from_pin"] == "WCK"), default=None)
+    for path in (args.report, args.routed):
+        if not os.path.isfile(path):
+            problems.add("%s: missing" % path)
+            return 1
     report = json.load(open(args.report))
     for section in ("fmax", "detailed_net_timings"):
         if section not in report:
@@ -372,14 +543,26 @@ def main():
             return 1
     periods = {clock_name(name.replace("$glbnet$", "$gbuf$")): 1000.0 / figures["constraint"]
                for name, figures in report["fmax"].items()}
-    arrival = {}
-    for net in report["detailed_net_timings"]:
-        for endpoint in net["endpoints"]:
-            key = (endpoint["cell"], endpoint["port"])
-            low, high = arrival.get(key, (math.inf, -math.inf))
-            arrival[key] = (min(low, endpoint["delay"][0]), max(high, endpoint["delay"][1]))
 
-    design = Design(args.routed)
+    routed = json.load(open(args.routed))
+    try:
+        timed, settings = design_cells(routed, args.routed)
+        if settings["arch.speed"].strip() != str(args.grade):
+            problems.add("%s: routed at speed %s, checked at grade %d" % (args.routed, settings["arch.speed"].strip(), args.grade))
+            return 1
+        table = args.delays or route_delays(args.routed, settings, args.work)
+        if not os.path.isfile(table):
+            problems.add("%s: missing" % table)
+            return 1
+        drivers, users = read_delays(table, timed)
+        timing = Timing(timed, drivers, users, Database(args.grade, args.trellis))
+        design = Design(routed)
+        paths = SourcePaths(design, timing, drivers, write_to_output)
+    except Failure as error:
+        problems.add(str(error))
+        return 1
+    del routed
+
     crossings = design.crossings()
     groups = attribute(design, crossings, problems)
     instances = []
@@ -390,6 +573,9 @@ def main():
 
     print("%-26s %-34s %-7s %-7s %5s %5s %8s %8s %8s  %s" % ("Signal", "Instance", "From", "To", "Width",
                                                              "Paths", "Max ns", "Spread", "Bound", "Result"))
+    owners = collections.defaultdict(set)
+    for entry in instances:
+        owners[entry["kind"]].add(entry["owner"])
     used = set()
     for row in rows:
         source, target = DOMAIN_CLOCKS.get(row["from"]), DOMAIN_CLOCKS.get(row["to"])
@@ -408,13 +594,14 @@ def main():
             continue
         for entry in candidates[:row["count"]]:
             used.add(entry["owner"])
-            check_instance(row, entry, source, target, periods, arrival, write_to_output, problems)
+            check_instance(row, entry, target, periods, paths, owners, problems)
 
     for entry in instances:
         if entry["owner"] not in used:
             problems.add("crossing %s (%s, %s to %s) is not listed in the specification"
                          % (entry["owner"], entry["kind"], "/".join(sorted(entry["launch"])),
                             "/".join(sorted(entry["capture"]))))
+    self_check(instances, paths, report, problems)
 
     if problems:
         print("crossing check failed: %d problems" % len(problems))

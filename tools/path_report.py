@@ -126,7 +126,10 @@ def read_log(path):
 
 
 def read_design(path):
-    design = read_json(path, "nextpnr --write")
+    return design_cells(read_json(path, "nextpnr --write"), path)
+
+
+def design_cells(design, path):
     modules = list(design.get("modules", {}).values())
     if len(modules) != 1 or "cells" not in modules[0]:
         fail("%s: not a routed nextpnr design with one top module" % path)
@@ -476,7 +479,8 @@ class Timing:
             return ("<async>", "")
         return (self.cells[node[0]]["nets"][entry[1]], entry[2])
 
-    def propagate(self):
+    # seeds: node -> {domain: ps}, launches that nextpnr does not time
+    def propagate(self, seeds=None):
         indegree = collections.Counter()
         for edges in self.fanout.values():
             for target, _, _ in edges:
@@ -490,6 +494,9 @@ class Timing:
                 self.arrival[node][self.domain(node)] = (0, None)
             if indegree[node] == 0:
                 ready.append(node)
+        for node, domains in (seeds or {}).items():
+            for domain, time in domains.items():
+                self.arrival[node][domain] = (time, None)
         done = 0
         while ready:
             node = ready.pop()
@@ -550,12 +557,18 @@ class Timing:
 # ===========================================================================
 # Checks against nextpnr
 # ===========================================================================
-def check_endpoints(report, timing, problems):
+# Latest arrival of every endpoint in the report (ns)
+def report_arrivals(report):
     theirs = {}
     for net in report["detailed_net_timings"]:
         for endpoint in net["endpoints"]:
             key = (endpoint["cell"], endpoint["port"])
             theirs[key] = max(theirs.get(key, -1.0), endpoint["delay"][1])
+    return theirs
+
+
+def check_endpoints(report, timing, problems):
+    theirs = report_arrivals(report)
     compared = 0
     differ = []
     for node, entry in timing.classes.items():

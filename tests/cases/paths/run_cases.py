@@ -12,6 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "tools"))
 
+from case_table import run_table, write_trellis  # noqa: E402
 from check_timing import trellis_cells  # noqa: E402
 from path_report import Collector  # noqa: E402
 
@@ -80,11 +81,7 @@ def slow_database():
         if entry["type"] == "IOPath" and entry["from_pin"] == "CLK":
             entry["rising"] = [value + 100 for value in entry["rising"]]
             entry["falling"] = [value + 100 for value in entry["falling"]]
-    folder = os.path.join(WORK, "slow_trellis")
-    speed = os.path.join(folder, "database", "ECP5", "timing", "speed_8")
-    os.makedirs(speed, exist_ok=True)
-    json.dump(cells, open(os.path.join(speed, "cells.json"), "w"))
-    return folder
+    return write_trellis(cells, os.path.join(WORK, "slow_trellis"), 8)
 
 
 def main():
@@ -108,21 +105,9 @@ def main():
         ("no_routed", copy_run("no_routed", drop="routed.json"), [], 1, "routed.json: missing"),
         ("slow_flop", os.path.join(WORK, "good"), ["--trellis", slow], 1, "FAIL: arrival at"),
     ]
-    passed = failed = 0
-    for name, folder, options, want, expected in cases:
-        command = [sys.executable, os.path.join(ROOT, "tools", "path_report.py"), folder,
-                   "--work", os.path.join(WORK, "delays")] + options
-        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        with open(os.path.join(WORK, name + ".log"), "w") as log:
-            log.write(result.stdout)
-        found = [line for line in result.stdout.splitlines() if expected in line]
-        if result.returncode == want and found and "Traceback" not in result.stdout:
-            passed += 1
-            print("PASS %s: %s" % (name, found[0]))
-        else:
-            failed += 1
-            print("FAIL %s: exit %d, expected %d and '%s', see %s"
-                  % (name, result.returncode, want, expected, log.name))
+    command = [sys.executable, os.path.join(ROOT, "tools", "path_report.py")]
+    passed, failed = run_table([(name, command + [folder, "--work", os.path.join(WORK, "delays")] + options,
+                                 want, expected) for name, folder, options, want, expected in cases], ROOT, WORK)
     print("%d passed, %d failed" % (passed, failed))
     sys.exit(1 if failed or not passed else 0)
 
