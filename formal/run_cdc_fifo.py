@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# run_cdc_fifo.py : formal proof of cdc_fifo and its planted faults
+# ---------------------------------------------------------------------------
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+WORK = os.path.join(ROOT, "build", "formal")
+FIFO = os.path.join(ROOT, "rtl", "cdc", "cdc_fifo.v")
+TIMEOUT = 600
+
+# name, WIDTH, ADDR_BITS
+PROOFS = [
+    ("proof_w2_a2", 2, 2),
+    ("proof_w3_a3", 3, 3),
+]
+
+# name, what it breaks, pattern in cdc_fifo.v, replacement
+FAULTS = [
+    ("binary_crossing", "both synchronizers take the binary pointers",
+     r"\.d(\s*)\((\s*)(wr|rd)_gray(\s*)\)", r".d\1(\2\3_bin\4)"),
+    ("full_msb_only", "full inverts only the top bit of the read pointer",
+     r"\{~rd_gray_sync\[PTR-1:PTR-2\],\s*rd_gray_sync\[PTR-3:0\]\}", "{~rd_gray_sync[PTR-1], rd_gray_sync[PTR-2:0]}"),
+    ("read_reset_alone", "the read side is cleared by its own reset only",
+     r"(u_rd_reset\s*\([^;]*\.rst_in\s*\(\s*)flush", r"\1rd_rst"),
+]
+
+SCRIPT = """[options]
+mode {mode}
+{depth}timeout {timeout}
+
+[engines]
+{engine}
+
+[script]
+read_verilog -formal cdc_sync.v
+rename cdc_sync cdc_sync_flops
+read_verilog -formal {library}
+read_verilog -formal cdc_sync_arrival.v
+read_verilog -formal -sv cdc_fifo_formal.sv
+chparam -set WIDTH {width} -set ADDR_BITS {address} cdc_fifo_formal
+prep -top cdc_fifo_formal
+flatten
+memory_map
+opt_clean
+dffunmap
+techmap -map clock_ticks.v
+select -assert-none t:$dff t:$dffe t:$adff t:$adffe t:$sdff t:$sdffe t:$aldff t:$dffsr t:$dlatch t:$adlatch
+opt_clean
+
+[files]
+{files}
+"""
+
+
+def write_job(name, mode, width, address, fifo):
+    # Every library file is read, so a new module used by cdc_fifo is found
+    library = [path for path in sorted(glob.glob(os.path.join(ROOT, "rtl", "cdc", "*.v")))
+               if os.path.basename(path) not in ("cdc_sync.v", "cdc_fifo.v")] + [fifo]
+    files = [os.path.join(ROOT, "rtl", "cdc", "cdc_sync.v")] + library + \
+            [os.path.join(HERE, name) for name in ("cdc_sync_arrival.v", "cdc_fifo_formal.sv", "clock_ticks.v")]
+    names = [os.path.basename(path) for path in files]
+    if len(set(names)) != len(names):
+        sys.exit("run_cdc_fifo: two source files share a name: %s" % " ".join(names))
+    text = SCRIPT.format(mode=mode, depth="depth 40\n" if mode == "cover" else "", timeout=TIMEOUT,
+                         engine="smtbmc yices" if mode == "cover" else "abc pdr",
+                         library=" ".join(os.path.basename(path) for path in library),
+                         width=width, address=address, files="\n".join(files))
+    path = os.path.join(WORK, name + ".sby")
+    open(path, "w").write(text)
+    return path
+
+
+def planted(name, pattern, replacement):
+    text = open(FIFO).read()
+    changed, count = re.subn(pattern, replacement, text)
+    if count == 0:
+        return None
+    folder = os.path.join(WORK, "planted", name)
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, "cdc_fifo.v")
+    open(path, "w").write(changed)
+    return path
+
+
+# Status word of a finished job and its first failed property
+def outcome(name):
+    folder = os.path.join(WORK, name)
+    status = "NONE"
+    if os.path.isfile(os.path.join(folder, "status")):
+        status = open(os.path.join(folder, "status")).read().split() or ["NONE"]
+        status = status[0]
+    failed = None
+    log = os.path.join(folder, "logfile.txt")
+    if os.path.isfile(log):
+        for line in open(log, errors="replace"):
+            match = re.search(r"Assert failed in \S+ (.*)$", line)
+            if match and failed is None:
+                failed = match.group(1).strip()
+    return status, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove cdc_fifo with sby, and see the planted faults fail")
+    parser.add_argument("part", nargs="?", choices=("proof", "faults", "all"), default="all")
+    parser.add_argument("--jobs", type=int, default=3)
+    args = parser.parse_args()
+    os.makedirs(WORK, exist_ok=True)
+
+    # name, sby file, expected status, description
+    jobs = []
+    problems = []
+    if args.part in ("proof", "all"):
+        jobs.append(("cover_w2_a2", write_job("cover_w2_a2", "cover", 2, 2, FIFO), "PASS", "every cover reached"))
+        for name, width, address in PROOFS:
+            jobs.append((name, write_job(name, "prove", width, address, FIFO), "PASS",
+                         "WIDTH %d, ADDR_BITS %d proved" % (width, address)))
+    if args.part in ("faults", "all"):
+        for name, what, pattern, replacement in FAULTS:
+            fifo = planted(name, pattern, replacement)
+            if fifo is None:
+                problems.append("planted fault %s: pattern not found in %s" % (name, FIFO))
+                continue
+            job = "fault_" + name
+            jobs.append((job, write_job(job, "prove", 2, 2, fifo), "FAIL", what))
+
+    running = []
+    waiting = list(jobs)
+    started = {}
+    while waiting or running:
+        while waiting and len(running) < args.jobs:
+            name, path, _, _ = waiting.pop(0)
+            log = open(os.path.join(WORK, name + ".log"), "w")
+            started[name] = time.time()
+            try:
+                running.append((name, subprocess.Popen(["sby", "-f", path], cwd=WORK, stdout=log,
+                                                       stderr=subprocess.STDOUT), log))
+            except OSError as error:
+                log.close()
+                sys.exit("run_cdc_fifo: cannot run sby: %s" % error)
+        for entry in list(running):
+            name, process, log = entry
+            if process.poll() is not None:
+                log.close()
+                running.remove(entry)
+                started[name] = time.time() - started[name]
+        time.sleep(0.5)
+
+    for name, _, want, what in jobs:
+        status, failed = outcome(name)
+        if want == "FAIL":
+            good = status == "FAIL" and failed is not None
+            detail = "fails at %s" % failed if failed else "status %s" % status
+        else:
+            good = status == "PASS"
+            detail = "status %s" % status
+        print("%-4s %-26s %6.1f s  %s: %s" % ("PASS" if good else "FAIL", name, started[name], what, detail))
+        if not good:
+            problems.append("%s: expected %s, got %s (see %s)" % (name, want, status,
+                                                                os.path.join(WORK, name, "logfile.txt")))
+    for text in problems:
+        print("FAIL: " + text)
+    print("%d jobs, %d problems" % (len(jobs), len(problems)))
+    sys.exit(1 if problems or not jobs else 0)
+
+
+if __name__ == "__main__":
+    main()
