@@ -1722,13 +1722,10 @@ crossings between core and ctrl or sram by 10 ns. Reset synchronizers and the PL
 lock inputs have no bound, because their inputs are asynchronous by design
 and only the synchronous release is timed.
 
-The bounded paths are those into the first synchronizer flop
-``sync_meta_q``, from the FIFO memory to ``rd_data_q``, and from
-``src_hold`` to ``dst_data`` in ``cdc_handshake``. A Gray pointer must
-never be sampled across two steps, and a FIFO word must be written before
-its pointer arrives, which one period of the faster clock guarantees. The
-handshake data are held for two destination cycles before they are
-taken.
+A Gray pointer must never be sampled across two steps, and a FIFO word
+must be written before its pointer arrives, which one period of the
+faster clock guarantees. The handshake data are held for two destination
+cycles before they are taken.
 
 The capture message and readout FIFOs are each paired with Gray-coded
 word counts, because a ``cdc_fifo`` shows only ready and valid. The write
@@ -1740,6 +1737,75 @@ cycles late, so the room and the words present are never overstated.
 
 ``eth_ctrl_rst`` is the ctrl power-on reset held until the power-up flash
 read has finished (Section 9.3).
+
+10.1 Bounds in the Routed Design
+--------------------------------
+
+A crossing path starts at a register of the source clock and ends at the
+first register of the destination clock. The paths of each kind are
+listed below.
+
+==============  ============================================  ============================================
+Kind            Launch, source clock                          First register, destination clock
+==============  ============================================  ============================================
+cdc_fifo        Gray pointer register of each side            ``sync_meta_q`` of ``u_wr_gray``, ``u_rd_gray``
+cdc_fifo        Distributed RAM, on its write clock           Read data register
+cdc_handshake   Request and acknowledge toggles               ``sync_meta_q`` of ``u_request``, ``u_acknowledge``
+cdc_handshake   ``src_hold``                                  ``dst_data``
+cdc_gray        ``src_gray``                                  ``sync_meta_q`` of ``u_gray``
+cdc_sync        Register that drives ``d``                    ``sync_meta_q``
+==============  ============================================  ============================================
+
+The delay of a path is the clock-to-output delay of its launch, the cell
+and routing delay of every arc on the way and the setup time of the
+destination register, with the routing delays that nextpnr reports for
+the routed design and the Trellis cell figures of the speed grade. The
+worst path of a crossing must stay below the bound of its row. Paths from
+registers of the destination clock into the same register, such as the
+read address into a FIFO's read data register, belong to that clock's own
+constraint and are not part of the crossing. The launch of a FIFO,
+handshake or Gray-count path must be a register of the library.
+
+nextpnr does not time a distributed RAM from its write clock, so the RAM
+output is taken as launched on the write clock with the slower edge of
+the RAM's write-clock-to-output figure. A FIFO that keeps its words in
+block RAM has no data path in the fabric. The word is written on the
+write edge that also moves the Gray pointer and is read at the earliest
+on the second read edge after the pointer has arrived, so the words need
+no bound of their own. For such a FIFO the block RAMs must be written on
+the source clock and read on the destination clock.
+
+A crossing fails when any arc of its source paths has no routing delay or
+no cell figure, or when no path from the source clock reaches its first
+register. ``tools/check_cdc_delays.py`` applies these rules to each routed
+seed of a release.
+
+10.2 Proof of cdc_fifo
+----------------------
+
+``cdc_fifo`` is proved with SymbiYosys against the properties below,
+which are stated on its ports. The words held are the writes accepted
+less the reads accepted since the last reset of either side.
+
+==================  ============================================================
+Property            Statement
+==================  ============================================================
+No overflow         ``wr_ready`` is low whenever ``2^ADDR_BITS`` words are held
+No underflow        ``rd_valid`` is low whenever no word is held
+Order and data      The n-th word read equals the n-th word written
+Resets              While either reset is high, ``wr_ready`` and ``rd_valid``
+                    are low, and the FIFO is empty afterwards
+==================  ============================================================
+
+Each clock is a free input that marks the global steps ending with its
+edge, so every clock ratio and every order of edges is covered, and each
+reset may rise or fall in any step. In the proof each ``cdc_sync`` is
+wrapped so that a bit of ``d`` that changed since the last destination
+edge may reach the first flop either way, which is the most a path within
+its bound can do. The proof is unbounded (property-directed reachability)
+for ``WIDTH`` 2 with ``ADDR_BITS`` 2 and ``WIDTH`` 3 with ``ADDR_BITS`` 3.
+It does not show that a word is eventually read, and it does not cover
+a synchronizer that stays metastable for more than one cycle.
 
 11. Ownership Protocol
 ======================

@@ -1,6 +1,85 @@
-# Routed delays of the clock-domain crossings, run 2 seed 1
+# Routed delays of the clock-domain crossings
 
-## Result
+## Source-clock paths, commit de272e2
+
+The crossing check of the first sections below took the largest arrival
+that nextpnr reports at each synchronizer or read register. At the read
+data register of a FIFO that arrival is usually the read-side path from
+the read pointer through the RAM address, which is a path of the
+destination clock, and the check then added the RAM's 0.717 ns on top.
+For the capture replies of run 14 this gave 9.6 to 10.3 ns against 8.0 ns,
+so that crossing stayed unbounded.
+
+Since commit de272e2 `tools/check_cdc_delays.py` builds the per-arc
+timing of `tools/path_report.py` (nextpnr's route delay of every net sink
+and the Trellis cell figures) and keeps the arrivals of each launching
+clock apart. Every crossing register is timed from the launches of its
+source clock only, and a distributed-RAM output is launched on its write
+clock. The rules are those of specification Section 10.1. The check was
+run as
+
+```
+python3 tools/check_cdc_delays.py report.json routed.json --grade 8
+```
+
+on the two routed whole-design results left on this machine: run 1 of
+`runs/pnr-grade8.md` (`build/pnr8/seed1`, netlist between a096772 and
+389f585) and run 6 of `runs/floorplan.md` (netlist of 19100ac). Both
+netlists predate the capture unit, the MDIO master and the clock monitor,
+so on both the check still fails with the 19 rows it does not find and
+11 reset synchronizers named in the older way, the same 30 problems as
+the endpoint check. Every crossing both netlists have is bounded. The
+FIFO figures changed as below, from the largest endpoint arrival (plus
+the RAM delay for distributed RAM) to the worst path of the source clock
+including setup.
+
+| Crossing | Run 1, endpoint | Run 1, source paths | Run 6, endpoint | Run 6, source paths | Bound |
+|---|---|---|---|---|---|
+| Link words (block RAM) | 1.599 | 1.599 | 1.580 | 1.580 | 8.000 |
+| Report records | 7.219 | 1.865 | 7.260 | 2.147 | 8.000 |
+| Request bytes | 6.144 | 1.147 | 7.322 | 1.531 | 8.000 |
+| Reply bytes | 5.984 | 1.142 | 6.385 | 1.314 | 8.000 |
+
+The report FIFO's worst source path on run 1 is one level from the RAM.
+
+```
+Report records  eth.u_report_fifo  core  eth_tx  10  22  1.865  0.559  8.000  PASS
+  from eth.u_report_fifo.mem.0.1$DPRAM_COMB1.F, 1 levels, to eth.u_report_fifo.rd_data_q_TRELLIS_FF_Q_4.DI
+  same-clock paths into these endpoints reach 6.502 ns and are not part of the crossing
+```
+
+Every other bounded crossing kept its figure to the picosecond, because
+its register has no path from its own clock. The new check also found that
+synthesis merged the equal `src_gray` registers of the two `time_us`
+crossings into the eth_tx instance, so the launch of a library path may
+be any instance of the same module. The two data lines of the link FIFO
+are now checked, not assumed: its two block RAMs are written on link_sclk
+and read on core_clk. Each run took 20 s with the route delays already
+read, and about 2 min when nextpnr has to read them first.
+
+`tests/cases/cdc/run_cases.py` routes a probe with one crossing of each
+kind between two 200 MHz clocks, whose FIFO read enable comes from a
+combinational multiply and compare. There the core paths into the read
+register reach 10.201 ns against the 5.0 ns bound. The endpoint check
+fails the probe with 10.918 ns, and the new check passes it with the worst
+crossing at 1.209 ns. The cases below were seen to fail.
+
+| Case | Output |
+|---|---|
+| pointer route into `u_count` lengthened by 5 ns in the delay table and the report | `FAIL: 'Probe count' at u_count: 5.941 ns against 5.000 ns` |
+| routes from the FIFO RAM to the read register removed from the delay table | `FAIL: 'Probe words' at u_words: no routed delay from u_words.mem.0.1$DPRAM_COMB3.F to u_words.rd_data_q_TRELLIS_FF_Q_7.DI` |
+| Trellis data without the write-clock-to-output arcs of SDPRAME | `FAIL: 'Probe words' at u_words: no write-clock-to-output figure for u_words.mem.0.1$DPRAM_COMB3.F` |
+| report without `detailed_net_timings` | `FAIL: ... no 'detailed_net_timings' section` |
+
+Not checked: no routed result of the current netlist (run 14 or later)
+is on this machine, so the capture replies, the other capture crossings
+and the reset names of the current design were not run through the new
+check. Grade 7 has no routed result. The folder that the sections below
+call run 2 holds run 1, whose clock figures (core 98.6 MHz, link 74.2 MHz)
+it carries, and its endpoint figures above are those of that folder.
+
+## Endpoint arrivals, first check
+
 
 Every crossing of `doc/specification.rst` Section 10 is found in the
 routed result of run 2, seed 1 (grade 8), and every bounded one is below
@@ -26,7 +105,7 @@ commands, status, messages, replies and readout, five clock counts, the
 polled link and MDIO read data). Run 2 has none of them, so the check now
 fails on run 2 with one "not found" line for each, as it should.
 
-## Method
+### Method
 
 `tools/check_cdc_delays.py` walks the routed netlist from every register
 input (flop data, clock enable and reset, distributed-RAM write ports)
@@ -64,7 +143,7 @@ the figure is an upper bound. The link FIFO keeps its words in block RAM,
 where the write-to-read path is inside the block and is covered by the two
 synchronizer stages of the write pointer.
 
-## Figures
+### Figures
 
 The bounded crossings of run 2 are listed below. Paths are the endpoints
 checked: both pointer buses and, for distributed RAM, the data bits.
@@ -108,7 +187,7 @@ domain ("eth resets" and "ctrl power-on reset") have the same source and
 destination, so the check counts them as a pair and the names it prints
 against each row may be swapped.
 
-## Seen to fail
+### Seen to fail
 
 Two edited inputs were run to see the check fail:
 
@@ -121,7 +200,7 @@ During development the check also failed, correctly, on every reset
 synchronizer until the chain structure was recognised, which showed that an
 asynchronous reset into any other flop is reported.
 
-## Findings and limits
+### Findings and limits
 
 - The specification lists "PLL locked, 4 bits", but bit 3 is `~link_lost`
   from the ctrl domain itself and bits 1 and 2 are both the io PLL lock,
