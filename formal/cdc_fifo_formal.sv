@@ -2,14 +2,15 @@
 // cdc_fifo_formal.sv : port properties of cdc_fifo at any clock ratio
 // ---------------------------------------------------------------------------
 module cdc_fifo_formal #(
-    parameter WIDTH     = 2,
-    parameter ADDR_BITS = 2
+    parameter WIDTH       = 2,
+    parameter ADDR_BITS   = 2,
+    parameter EXTRA_WORDS = 0
 ) ();
 
-    // The counts run modulo twice the depth, which is enough because the
-    // FIFO never holds more than DEPTH words.
-    localparam DEPTH = 1 << ADDR_BITS;
-    localparam COUNT = ADDR_BITS + 1;
+    // The counts run modulo at least twice the depth, which is enough
+    // because the FIFO never holds more than DEPTH words.
+    localparam DEPTH = (1 << ADDR_BITS) + EXTRA_WORDS;
+    localparam COUNT = $clog2(DEPTH) + 1;
 
     // Free clocks, resets and inputs. A clock is high in exactly the global
     // steps that end with its edge (clock_ticks.v), so every ratio and every

@@ -16,6 +16,10 @@ WORK = os.path.join(ROOT, "build", "formal")
 FIFO = os.path.join(ROOT, "rtl", "cdc", "cdc_fifo.v")
 TIMEOUT = 600
 
+# Words held beyond 2^ADDR_BITS, which must match the depth that the
+# clock-crossing README gives for cdc_fifo
+EXTRA_WORDS = 0
+
 # name, WIDTH, ADDR_BITS
 PROOFS = [
     ("proof_w2_a2", 2, 2),
@@ -45,7 +49,7 @@ rename cdc_sync cdc_sync_flops
 read_verilog -formal {library}
 read_verilog -formal cdc_sync_arrival.v
 read_verilog -formal -sv cdc_fifo_formal.sv
-chparam -set WIDTH {width} -set ADDR_BITS {address} cdc_fifo_formal
+chparam -set WIDTH {width} -set ADDR_BITS {address} -set EXTRA_WORDS {extra} cdc_fifo_formal
 prep -top cdc_fifo_formal
 flatten
 memory_map
@@ -72,7 +76,7 @@ def write_job(name, mode, width, address, fifo):
     text = SCRIPT.format(mode=mode, depth="depth 40\n" if mode == "cover" else "", timeout=TIMEOUT,
                          engine="smtbmc yices" if mode == "cover" else "abc pdr",
                          library=" ".join(os.path.basename(path) for path in library),
-                         width=width, address=address, files="\n".join(files))
+                         width=width, address=address, extra=EXTRA_WORDS, files="\n".join(files))
     path = os.path.join(WORK, name + ".sby")
     open(path, "w").write(text)
     return path
