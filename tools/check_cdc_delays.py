@@ -381,8 +381,9 @@ class SourcePaths:
                 stack.append(node)
         return launches, missing
 
-    # Worst path from a launch of one clock, with setup, and the worst arrival of the others (ns)
-    def delays(self, endpoint, source):
+    # Worst path from a launch of one clock with setup, and the worst
+    # arrival from the endpoint's own clock (ns)
+    def delays(self, endpoint, source, capture):
         entry = self.timing.classes.get(endpoint)
         if entry is None or entry[0] != "setup":
             return None, None, None
@@ -392,7 +393,7 @@ class SourcePaths:
             if self.clock(domain) == source:
                 if worst is None or time > worst[0]:
                     worst = (time, domain)
-            elif other is None or time > other:
+            elif self.clock(domain) == capture and (other is None or time > other):
                 other = time
         if worst is None:
             return None, None, None if other is None else other / 1000.0
@@ -423,7 +424,7 @@ def check_instance(row, entry, target, periods, paths, owners, problems):
                 if not any(launch.startswith(owner + ".") for owner in owners[entry["kind"]]):
                     problems.add("'%s' at %s: %s.%s is launched by %s, outside the clock-crossing library"
                                  % (row["signal"], entry["owner"], member["cell"], member["port"], launch))
-            delay, steps, other = paths.delays(endpoint, source)
+            delay, steps, other = paths.delays(endpoint, source, member["capture"])
             if delay is None:
                 problems.add("'%s' at %s: no path from %s traced to %s.%s"
                              % (row["signal"], entry["owner"], source, member["cell"], member["port"]))
