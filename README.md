@@ -64,7 +64,8 @@ Stages rerun when the content of their inputs changes (`tools/stage.py`).
 Figures below name the run or commit they come from. `runs/` holds the
 records: `pnr-grade8.md` (whole-device place and route, runs 1 to 15),
 `floorplan.md` (the whole-device floorplan and its routed run),
-`latency.md` (full-size latency), `hold.md`, `cdc-delays.md`, the
+`latency.md` (full-size latency), `hold.md`, `cdc-delays.md`,
+`cdc-fifo-proof.md`, the
 out-of-context records `ooc-*.md` (among them `ooc-pipelining.md` and
 `ooc-capture.md` for the latest unit figures), `link-floorplan.md`,
 `cross-root.md` and `model-figures.md` (detection and false alarms).
