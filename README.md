@@ -65,9 +65,9 @@ Figures below name the run or commit they come from. `runs/` holds the
 records: `pnr-grade8.md` (whole-device place and route, runs 1 to 15),
 `floorplan.md` (the whole-device floorplan and its routed run),
 `latency.md` (full-size latency), `hold.md`, `cdc-delays.md`,
-`cdc-fifo-proof.md`, the
-out-of-context records `ooc-*.md` (among them `ooc-pipelining.md` and
-`ooc-capture.md` for the latest unit figures), `link-floorplan.md`,
+`cdc-fifo-proof.md`, the out-of-context records `ooc-*.md` (among them
+`ooc-pipelining.md` and `ooc-capture.md` for the latest unit figures),
+`link-floorplan.md`,
 `cross-root.md` and `model-figures.md` (detection and false alarms).
 `tools/path_report.py` lists the worst setup endpoints of every clock of
 a routed run, with nextpnr's own delays.
