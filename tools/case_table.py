@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# case_table.py : shared steps of the tool test cases
+# case_table.py : common steps of the tool test cases
 # ---------------------------------------------------------------------------
 import json
 import os

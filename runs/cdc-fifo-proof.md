@@ -6,7 +6,7 @@
 Section 10.2 for `rtl/cdc/cdc_fifo.v` of commit 5d71103 (unchanged on this
 branch) with `abc pdr`, and each planted fault breaks them. The figures
 below are from the runs on commit 6756178, three jobs side by side on a
-shared machine.
+loaded machine.
 
 | Job | Size | Result | Time |
 |---|---|---|---|
