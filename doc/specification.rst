@@ -1537,10 +1537,7 @@ without that clock (Section 9.1).
 -----------------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously to its own clock through ``cdc_reset_sync``. The core reset
-leaves its synchronizer in E + 1 copies of the last stage, one for each
-engine slice and one for the rest of the core, all released on the same
-edge, so no single reset net spans the die. The sources
+synchronously to its own clock through ``cdc_reset_sync``. The sources
 are listed below. Soft resets are the CONTROL bits 12:8 of the interface
 guide, each a pulse of 16 ctrl cycles.
 
@@ -1555,6 +1552,47 @@ eth_rx     io PLL unlock, soft bit 10, ctrl power-on   Receive slots, Ethernet l
 eth_tx     io PLL unlock, soft bit 10, ctrl power-on   Report and reply buffers, CNT_DISCARDED, frame on the wire
 sram       io PLL unlock, soft bit 11                  SRAM interface, pins idle
 =========  ==========================================  ============================================================
+
+The core reset leaves its synchronizer in E + 1 copies of the last stage,
+one for each engine slice (``slice_rst``) and one for the other core units
+(``core_rst``). Every core unit then takes a registered copy of one of
+these in a ``cdc_reset_stage`` of its own, named after the unit, so that
+each reset net stays beside the unit it clears. Every copy is one stage
+behind the synchronizer and nothing else loads ``core_rst`` or
+``slice_rst``, so the whole core domain leaves reset on the same edge, one
+core cycle after the synchronizer's last stage. Both stages are set
+asynchronously, so the assertion stays asynchronous. The copies are given
+below with the region of ``flow/floorplan.py`` that holds them. A copy
+outside a region is placed by the placer with its own loads, because the
+logic of those units is not held in any region.
+
+==============================  =====================================================  ============
+Copy                            Unit                                                   Region
+==============================  =====================================================  ============
+``core.slice[e].reset_copy``    Engine slice e, from ``slice_rst[e]``                  slice e
+``core.store_reset``            Occasion store and its drop queue                      none
+``core.dispatch_reset``         Dispatcher                                             none
+``core.reduce_reset``           Reducer                                                none
+``core.search[u].reset_copy``   Peak search unit u                                     none
+``core.build_reset``            Report builder                                         none
+``core.capture_reset``          ``capture_core``                                       none
+``link_core_reset``             Core side of the link FIFO, link merge, link stage     link
+``capture_core_reset``          Core side of the capture message and reply FIFOs,      none
+                                reply stage
+``eth_core_reset``              Core side of the report FIFO in ``eth_top``            none
+``ctrl_core_reset``             Core side of the ctrl crossings: committed set, time,  none
+                                link loss, capture settings and the core counters
+==============================  =====================================================  ============
+
+The store groups take no reset, because their write enable follows the
+store's cleared select. ``tools/check_reset_copies.py`` reads the
+synthesized netlist and fails when a copy is missing, merged, fed by
+anything but its synchronizer output or chained behind another copy, or
+when any other cell loads a synchronizer output. The four-state run
+(``tb/top/run_xcheck.sh``) fails when the copies differ on any core edge,
+when they do not follow a drop of the core PLL lock before the next clock
+edge, or when a core control signal is unknown from the second core edge
+after a release.
 
 No port accepts a transfer while the logic behind it is in reset. The
 write side of a ``cdc_fifo`` is not ready and the source of a

@@ -50,8 +50,9 @@ module cdc_reset_sync #(
 
 endmodule
 
-// Kept with its only user, so every source list that has the synchronizer
-// has the stage too.
+// Kept in the synchronizer's file, so every source list that has the
+// synchronizer has the stage too. The core units also use it alone for
+// their reset copies.
 /* verilator lint_off DECLFILENAME */
 (* keep_hierarchy *)
 module cdc_reset_stage (

@@ -51,6 +51,25 @@ module prach_core #(
 );
 
     // -----------------------------------------------------------------------
+    // Reset copies
+    // -----------------------------------------------------------------------
+    // Each unit is cleared from a registered copy of rst named after it, so
+    // that no reset net leaves its unit. The slice and search copies sit in
+    // their generate blocks. All copies are one stage behind rst, so the
+    // core leaves reset on one edge.
+    wire store_rst;
+    wire dispatch_rst;
+    wire reduce_rst;
+    wire build_rst;
+    wire capture_rst;
+
+    cdc_reset_stage store_reset    (.clk(clk), .rst_in(rst), .rst_d(rst), .rst_meta_chain(store_rst));
+    cdc_reset_stage dispatch_reset (.clk(clk), .rst_in(rst), .rst_d(rst), .rst_meta_chain(dispatch_rst));
+    cdc_reset_stage reduce_reset   (.clk(clk), .rst_in(rst), .rst_d(rst), .rst_meta_chain(reduce_rst));
+    cdc_reset_stage build_reset    (.clk(clk), .rst_in(rst), .rst_d(rst), .rst_meta_chain(build_rst));
+    cdc_reset_stage capture_reset  (.clk(clk), .rst_in(rst), .rst_d(rst), .rst_meta_chain(capture_rst));
+
+    // -----------------------------------------------------------------------
     // Capture ports of the store, dispatcher and report builder
     // -----------------------------------------------------------------------
     wire                   cap_valid;
@@ -101,7 +120,7 @@ module prach_core #(
         .E (ENGINES)
     ) store (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (store_rst),
         .lw_valid           (lw_valid),
         .lw_ready           (lw_ready),
         .lw_data            (lw_data),
@@ -178,7 +197,7 @@ module prach_core #(
         .E (ENGINES)
     ) dispatch (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (dispatch_rst),
         .occ_valid          (occ_valid),
         .occ_buffer         (occ_buffer),
         .occ_tag            (occ_tag),
@@ -225,9 +244,14 @@ module prach_core #(
     genvar e;
     generate
         for (e = 0; e < ENGINES; e = e + 1) begin : slice
+            wire unit_rst;
+
+            cdc_reset_stage reset_copy (.clk(clk), .rst_in(slice_rst[e]), .rst_d(slice_rst[e]),
+                                        .rst_meta_chain(unit_rst));
+
             engine_slice engine_slice (
                 .clk          (clk),
-                .rst          (slice_rst[e]),
+                .rst          (unit_rst),
                 .start        (slice_start[e]),
                 .buffer       (slice_buffer),
                 .inverse      (slice_inverse),
@@ -252,7 +276,7 @@ module prach_core #(
         .E (ENGINES)
     ) reduce (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (reduce_rst),
         .red_start    (red_start),
         .red_bank     (red_bank),
         .red_active   (red_active),
@@ -277,9 +301,13 @@ module prach_core #(
     genvar u;
     generate
         for (u = 0; u < 2; u = u + 1) begin : search
+            wire unit_rst;
+
+            cdc_reset_stage reset_copy (.clk(clk), .rst_in(rst), .rst_d(rst), .rst_meta_chain(unit_rst));
+
             peak_search peak_search (
                 .clk        (clk),
-                .rst        (rst),
+                .rst        (unit_rst),
                 .start      (ps_start[u]),
                 .root       (ps_root),
                 .cfg        (ps_cfg),
@@ -303,7 +331,7 @@ module prach_core #(
         .WAIT_STATUS (1)
     ) build (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (build_rst),
         .occ_begin          (begin_pulse),
         .occ_tag            (begin_tag),
         .occ_seq            (begin_seq),
@@ -346,7 +374,7 @@ module prach_core #(
     // -----------------------------------------------------------------------
     capture_core capture (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (capture_rst),
         .sram_reset      (sram_reset),
         .cap_valid       (cap_valid),
         .cap_ready       (cap_ready),

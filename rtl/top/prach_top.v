@@ -91,6 +91,19 @@ module prach_top #(
         .rst_out ({slice_rst, core_rst})
     );
 
+    // The core sides of the link, capture, report and ctrl crossings take
+    // registered copies too, one stage behind core_rst like the copies
+    // inside the core.
+    wire link_core_rst;
+    wire capture_core_rst;
+    wire eth_core_rst;
+    wire ctrl_core_rst;
+
+    cdc_reset_stage link_core_reset    (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst), .rst_meta_chain(link_core_rst));
+    cdc_reset_stage capture_core_reset (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst), .rst_meta_chain(capture_core_rst));
+    cdc_reset_stage eth_core_reset     (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst), .rst_meta_chain(eth_core_rst));
+    cdc_reset_stage ctrl_core_reset    (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst), .rst_meta_chain(ctrl_core_rst));
+
     cdc_reset_sync sram_reset (
         .clk     (sram_domain_clk),
         .rst_in  (~io_locked | soft_reset[3]),
@@ -124,7 +137,7 @@ module prach_top #(
         .cnt_code_errors  (cnt_code_errors),
         .cnt_align_losses (cnt_align_losses),
         .core_clk         (core_clk),
-        .core_rst         (core_rst),
+        .core_rst         (link_core_rst),
         .lw_valid         (fifo_lw_valid),
         .lw_ready         (fifo_lw_ready),
         .lw_data          (fifo_lw_data)
@@ -137,7 +150,7 @@ module prach_top #(
         .WIDTH     (`LW_WIDTH)
     ) link_stage (
         .clk       (core_clk),
-        .rst       (core_rst),
+        .rst       (link_core_rst),
         .in_valid  (fifo_lw_valid),
         .in_ready  (fifo_lw_ready),
         .in_data   (fifo_lw_data),
@@ -254,7 +267,7 @@ module prach_top #(
         .tx_clk90           (eth_txc_clk),
         .eth_reset          (~io_locked | soft_reset[2]),
         .core_clk           (core_clk),
-        .core_rst           (core_rst),
+        .core_rst           (eth_core_rst),
         .report_valid       (report_valid),
         .report_ready       (report_ready),
         .report_data        (report_data),
@@ -330,7 +343,7 @@ module prach_top #(
         .link_lost          (link_lost),
         .pll_locked         ({~link_lost, io_locked, io_locked, core_locked}),
         .core_clk           (core_clk),
-        .core_rst           (core_rst),
+        .core_rst           (ctrl_core_rst),
         .cfg                (cfg),
         .cfg_valid          (),
         .core_time_us       (core_time_us),
@@ -401,7 +414,7 @@ module prach_top #(
         .WIDTH     (44)
     ) reply_stage (
         .clk       (core_clk),
-        .rst       (core_rst),
+        .rst       (capture_core_rst),
         .in_valid  (fifo_reply_valid),
         .in_ready  (fifo_reply_ready),
         .in_data   (fifo_reply_data),
@@ -412,7 +425,7 @@ module prach_top #(
 
     capture_unit capture (
         .core_clk       (core_clk),
-        .core_rst       (core_rst),
+        .core_rst       (capture_core_rst),
         .message_valid  (capture_message_valid),
         .message_ready  (capture_message_ready),
         .message_data   (capture_message_data),
