@@ -1191,7 +1191,6 @@ module occasion_store #(
                 .BUFFER_WORDS (BUFFER_WORDS)
             ) store_group (
                 .clk       (clk),
-                .rst       (rst),
                 .wr_select (write_select[g]),
                 .wr_buf    (write_buf),
                 .wr_addr   (write_addr),

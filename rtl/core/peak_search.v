@@ -847,10 +847,7 @@ module peak_search #(
             ta_go       <= 1'b0;
             float_go    <= 1'b0;
             emit_index  <= 7'd0;
-            emit_delay  <= 8'd0;
             emit_origin <= 8'd0;
-            emit_above  <= 1'b0;
-            preamble    <= 6'd0;
         end else begin
             emit_read <= 1'b0;
             ta_go     <= 1'b0;
@@ -874,8 +871,6 @@ module peak_search #(
                             emit_origin <= origin_next;
                             emit        <= EMIT_LOOK;
                         end else if (look_settled) begin
-                            emit_delay <= peak_delays[emit_index[5:0]];
-                            preamble   <= index_base + emit_index[5:0];
                             emit_read  <= 1'b1;
                             ta_go      <= 1'b1;
                             emit       <= EMIT_WAIT;
@@ -883,9 +878,8 @@ module peak_search #(
                     end
 
                     EMIT_WAIT: if (fetched) begin
-                        float_go   <= fetched_above;
-                        emit_above <= fetched_above;
-                        emit       <= EMIT_WORK;
+                        float_go <= fetched_above;
+                        emit     <= EMIT_WORK;
                     end
 
                     // A window below the threshold still waits for its
@@ -926,6 +920,21 @@ module peak_search #(
                 endcase
             end
         end
+    end
+
+    // The delay and preamble of a window are loaded with the request of its
+    // peak and the threshold test with the fetched sample, before either is
+    // read, so they take no reset.
+    wire emit_pick = busy && !begin_root && emit == EMIT_SELECT && math == MATH_READY &&
+                     !look_end && look_settled && !look_suppressed;
+
+    always @(posedge clk) begin
+        if (emit_pick) begin
+            emit_delay <= peak_delays[emit_index[5:0]];
+            preamble   <= index_base + emit_index[5:0];
+        end
+        if (busy && !begin_root && emit == EMIT_WAIT && fetched)
+            emit_above <= fetched_above;
     end
 
 endmodule

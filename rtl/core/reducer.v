@@ -39,20 +39,22 @@ module reducer #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             reading     <= 1'b0;
-            active      <= {E{1'b0}};
             acc_rd_bank <= 1'b0;
-            acc_rd_addr <= 8'd0;
         end else if (red_start) begin
             reading     <= 1'b1;
-            active      <= red_active;
             acc_rd_bank <= red_bank;
-            acc_rd_addr <= 8'd0;
-        end else if (reading) begin
-            acc_rd_addr <= acc_rd_addr + 8'd1;
-            if (acc_rd_addr == 8'd191)
-                reading <= 1'b0;
-        end
+        end else if (reading && acc_rd_addr == 8'd191)
+            reading <= 1'b0;
     end
+
+    // The address and active slices are read only while reading, so they
+    // take no reset.
+    always @(posedge clk)
+        if (red_start) begin
+            active      <= red_active;
+            acc_rd_addr <= 8'd0;
+        end else if (reading)
+            acc_rd_addr <= acc_rd_addr + 8'd1;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -103,14 +105,15 @@ module reducer #(
         if (rst) begin
             out_valid <= 1'b0;
             out_last  <= 1'b0;
-            out_index <= 8'd0;
-            out_data  <= 48'd0;
         end else begin
             out_valid <= valid_pipe[DEPTH-1];
             out_last  <= last_pipe[DEPTH-1];
-            out_index <= index_pipe[8*DEPTH-1 -: 8];
-            out_data  <= nodes[47:0];
         end
+    end
+
+    always @(posedge clk) begin
+        out_index <= index_pipe[8*DEPTH-1 -: 8];
+        out_data  <= nodes[47:0];
     end
 
 endmodule

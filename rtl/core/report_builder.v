@@ -730,17 +730,7 @@ module report_builder #(
             cnt_drops        <= 32'd0;
             drop             <= 1'b0;
             report_tag       <= 8'd0;
-            deadline         <= 16'd0;
-            seq              <= 16'd0;
-            reason           <= 8'd0;
-            format           <= 4'd0;
-            scs              <= 1'b0;
-            streams          <= 5'd0;
-            repetitions      <= 4'd0;
-            roots            <= 4'd0;
-            count            <= 8'd0;
             last_chunk       <= 8'd7;
-            replayed         <= 1'b0;
             recorded_report  <= 1'b0;
             captured         <= 1'b0;
             send_words       <= 1'b0;
@@ -749,7 +739,6 @@ module report_builder #(
             position         <= 5'd0;
             chunk            <= 8'd0;
             left             <= 4'd0;
-            shifter          <= 64'd0;
             chunk_last       <= 1'b0;
             coming_threshold <= 1'b1;
             have_byte        <= 1'b0;
@@ -757,9 +746,7 @@ module report_builder #(
             position_last    <= 1'b0;
             byte_index       <= 2'd0;
             word_index       <= 9'd0;
-            word_bytes       <= 24'd0;
             msg_valid        <= 1'b0;
-            msg_data         <= 56'd0;
         end else begin
             if (msg_valid && msg_ready)
                 msg_valid <= 1'b0;
@@ -774,30 +761,10 @@ module report_builder #(
                     report_tag <= next_tag;
                     if (head_go) begin
                         drop            <= 1'b0;
-                        seq             <= head[49:34];
-                        reason          <= 8'd0;
-                        format          <= head[33:30];
-                        scs             <= head[29];
-                        streams         <= head[28:24];
-                        repetitions     <= head[23:20];
-                        roots           <= head[19:16];
-                        deadline        <= head[15:0];
-                        count           <= head_count;
-                        replayed        <= head_replay;
                         recorded_report <= !head_replay && recorded;
                         state           <= SELECT;
                     end else if (drop_go) begin
                         drop            <= 1'b1;
-                        seq             <= drop_seq;
-                        reason          <= drop_reason;
-                        format          <= drop_hdr[13:10];
-                        scs             <= drop_hdr[9];
-                        streams         <= drop_hdr[8:4];
-                        repetitions     <= drop_hdr[3:0];
-                        roots           <= 4'd0;
-                        deadline        <= drop_deadline;
-                        count           <= 8'd0;
-                        replayed        <= drop_replay;
                         recorded_report <= drop_open && recorded;
                         state           <= SELECT;
                     end
@@ -832,7 +799,6 @@ module report_builder #(
 
                 default: if (!msg_valid) begin
                     msg_valid <= 1'b1;
-                    msg_data  <= {MSG_DECIDE, report_tag, 12'd0, 20'd0, reason[3:0], 6'd0, !drop, captured};
                     state     <= IDLE;
                 end
             endcase
@@ -849,26 +815,65 @@ module report_builder #(
                 left             <= coming_threshold ? 4'd4 : 4'd8;
                 have_byte        <= 1'b1;
                 one_left         <= 1'b0;
-                shifter          <= coming_threshold ? {threshold, 32'd0} : fetched;
             end else if (handoff && state == BODY) begin
                 left      <= left - 4'd1;
                 have_byte <= left != 4'd1;
                 one_left  <= left == 4'd2;
-                shifter   <= {shifter[55:0], 8'd0};
             end
 
             // Report words of a recorded detection report
             if (handoff && payload) begin
                 byte_index <= byte_index + 2'd1;
-                word_bytes <= {word_bytes[15:0], stream_byte};
                 if (completing) begin
                     word_index <= word_index + 9'd1;
-                    if (send_words) begin
+                    if (send_words)
                         msg_valid <= 1'b1;
-                        msg_data  <= {MSG_REPORT_WORD, report_tag, 3'd0, word_index, word_bytes, stream_byte};
-                    end
                 end
             end
+        end
+    end
+
+    // Report fields and byte data
+    // These are loaded before they are read, the fields in IDLE and the
+    // message with msg_valid, so they take no reset. The message of a
+    // report word replaces a decision message of the same cycle, as in the
+    // sequence above.
+    always @(posedge clk) begin
+        if (state == IDLE && head_go) begin
+            seq         <= head[49:34];
+            reason      <= 8'd0;
+            format      <= head[33:30];
+            scs         <= head[29];
+            streams     <= head[28:24];
+            repetitions <= head[23:20];
+            roots       <= head[19:16];
+            deadline    <= head[15:0];
+            count       <= head_count;
+            replayed    <= head_replay;
+        end else if (state == IDLE && drop_go) begin
+            seq         <= drop_seq;
+            reason      <= drop_reason;
+            format      <= drop_hdr[13:10];
+            scs         <= drop_hdr[9];
+            streams     <= drop_hdr[8:4];
+            repetitions <= drop_hdr[3:0];
+            roots       <= 4'd0;
+            deadline    <= drop_deadline;
+            count       <= 8'd0;
+            replayed    <= drop_replay;
+        end
+
+        if (load)
+            shifter <= coming_threshold ? {threshold, 32'd0} : fetched;
+        else if (handoff && state == BODY)
+            shifter <= {shifter[55:0], 8'd0};
+
+        if (state == DECIDE && !msg_valid)
+            msg_data <= {MSG_DECIDE, report_tag, 12'd0, 20'd0, reason[3:0], 6'd0, !drop, captured};
+        if (handoff && payload) begin
+            word_bytes <= {word_bytes[15:0], stream_byte};
+            if (completing && send_words)
+                msg_data <= {MSG_REPORT_WORD, report_tag, 3'd0, word_index, word_bytes, stream_byte};
         end
     end
 

@@ -5,7 +5,6 @@ module store_group #(
     parameter BUFFER_WORDS = 4096
 ) (
     input  wire        clk,
-    input  wire        rst,
 
     input  wire        wr_select,
     input  wire        wr_buf,
@@ -26,16 +25,15 @@ module store_group #(
     // The register loads only when its group is selected, so the copies in
     // the groups differ and synthesis cannot merge them into one far-away
     // register. The buffer offset is added here, where each output bit is one
-    // LUT of the block bits and the buffer bit.
+    // LUT of the block bits and the buffer bit. The enable follows wr_select,
+    // which the store clears in reset, so it takes no reset of its own and no
+    // reset net reaches the groups.
     reg         write_en;
     reg  [12:0] write_word;
     reg  [31:0] write_data;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            write_en <= 1'b0;
-        else
-            write_en <= wr_select;
+    always @(posedge clk)
+        write_en <= wr_select;
 
     always @(posedge clk)
         if (wr_select) begin
