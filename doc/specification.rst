@@ -1046,7 +1046,7 @@ lane_rx            link    din[3:0] (din[0] earliest); delay_load, delay_move, d
 link_merge         link    8 lane words in; out_valid, out_ready, out_data[39:0]
 cdc_fifo           both    wr_clk, wr_rst, wr_valid, wr_ready, wr_data; rd_clk, rd_rst, rd_valid, rd_ready, rd_data
 occasion_store     core    link word stream in; link_lost; cfg[203:0], cfg_valid; time_us[15:0]; group read ports; occasion ready, release; drop events
-dispatcher         core    occasion ready, take and release with its cfg copy and occ_replay; slice_start[E-1:0], slice_buffer, slice_inverse[7:0], slice_bank, slice_jobs[5E-1:0]; slice_ready[E-1:0], slice_done[2E-1:0]; red_start, red_bank, red_active[E-1:0], red_root[2:0], red_tag[7:0], red_busy; ps_start[1:0], ps_root[2:0], ps_cfg, ps_busy[1:0]; occ_begin and its fields, begin_replay included
+dispatcher         core    occasion ready, take and release with its cfg copy and occ_replay; slice_start[E-1:0], slice_buffer[E-1:0], slice_inverse[8E-1:0], slice_bank[E-1:0], slice_jobs[5E-1:0]; slice_ready[E-1:0], slice_done[2E-1:0]; red_start, red_bank, red_active[E-1:0], red_root[2:0], red_tag[7:0], red_busy; ps_start[1:0], ps_root[2:0], ps_cfg, ps_busy[1:0]; occ_begin and its fields, begin_replay included
 engine_slice       core    start, buffer, inverse[7:0], bank, jobs[4:0]; ready, done[1:0] (bit b for bank b); store read rd_addr[11:0], rd_buf, rd_data[31:0]; acc_rd_bank, acc_rd_addr[7:0], acc_rd_data[47:0]
 corr_lane          core    job_start, buffer, job_count[4:0], root_inverse[7:0]; store read rd_addr[11:0], rd_buf, rd_data[31:0]; out_valid, out_ready, out_re[17:0], out_im[17:0], out_last; done (the slice's ready)
 idft_engine        core    in_valid, in_ready, in_re[17:0], in_im[17:0], in_last; out_valid, out_index[7:0], out_re[17:0], out_im[17:0], out_last
@@ -1381,6 +1381,9 @@ accumulated in bank 0 and searched by unit 0. Roots that were draining or
 entering at the reset are abandoned on every slice (Section 7.5.2) and
 their occasions give no report (Section 5.2).
 
+Each slice has its own ``slice_buffer``, ``slice_bank`` and
+``slice_inverse`` register in the dispatcher, kept apart in synthesis so
+that each is placed beside its slice, and all copies carry the same value.
 ``slice_buffer``, ``slice_bank`` and ``slice_jobs`` are valid with
 ``slice_start`` and held until the next start. ``slice_inverse`` follows
 the root that is to start next, one cycle after it is chosen, so it holds
@@ -1389,7 +1392,9 @@ in the cycle after it. The first start after a take comes two cycles after
 it at the earliest, one cycle after the inverse of root 0 appears. ``red_bank``,
 ``red_active``, ``red_root`` and ``red_tag`` are valid with ``red_start``,
 and ``red_tag`` is the tag of the root's own occasion from its bank
-record. ``begin_replay`` is valid with ``occ_begin`` and carries the
+record. Of these only ``red_bank`` is held after ``red_start``, so the
+reducer and ``capture_core`` take the others in that cycle. The begin
+fields are valid only with ``occ_begin``, and ``begin_replay`` carries the
 store's ``occ_replay`` of the occasion taken. ``ps_root``
 and ``ps_cfg`` are valid with ``ps_start``, and each search unit must
 capture ``ps_cfg``, because the two units may work on roots of different

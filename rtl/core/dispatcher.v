@@ -22,9 +22,9 @@ module dispatcher #(
     output reg               occ_release_buffer,
 
     output reg  [E-1:0]      slice_start,
-    output reg               slice_buffer,
-    output reg  [7:0]        slice_inverse,
-    output reg               slice_bank,
+    output reg  [E-1:0]      slice_buffer,
+    output reg  [E*8-1:0]    slice_inverse,
+    output reg  [E-1:0]      slice_bank,
     output reg  [E*5-1:0]    slice_jobs,
     input  wire [E-1:0]      slice_ready,
     input  wire [2*E-1:0]    slice_done,
@@ -220,13 +220,9 @@ module dispatcher #(
             occ_take           <= 1'b0;
             occ_begin          <= 1'b0;
             occ_release        <= 1'b0;
-            occ_release_buffer <= 1'b0;
             slice_start        <= {E{1'b0}};
-            slice_bank         <= 1'b0;
             bank_toggle        <= 1'b0;
             slice_wait         <= 3'd0;
-            current_slot       <= 1'b0;
-            current_root       <= 3'd0;
         end else begin
             occ_take    <= 1'b0;
             occ_begin   <= 1'b0;
@@ -241,9 +237,7 @@ module dispatcher #(
                     if (take_now) begin
                         occ_take      <= 1'b1;
                         occ_begin     <= 1'b1;
-                        current_slot  <= take_slot;
                         current_roots <= (occ_roots > 4'd8) ? 4'd8 : occ_roots;
-                        current_root  <= 3'd0;
                         state         <= JOBS;
                     end
 
@@ -251,9 +245,8 @@ module dispatcher #(
                 JOBS:
                     if (split_extra < E) begin
                         if (current_roots == 4'd0) begin
-                            occ_release        <= 1'b1;
-                            occ_release_buffer <= current_buffer;
-                            state              <= IDLE;
+                            occ_release <= 1'b1;
+                            state       <= IDLE;
                         end else
                             state <= WAIT;
                     end
@@ -261,46 +254,96 @@ module dispatcher #(
                 WAIT:
                     if (start_now) begin
                         slice_start   <= {E{1'b1}};
-                        slice_buffer  <= current_buffer;
-                        slice_bank    <= bank_toggle;
                         slice_jobs    <= jobs;
                         bank_toggle   <= ~bank_toggle;
                         slice_wait    <= SEEN_GUARD;
                         if (last_root)
                             state <= DRAIN;
-                        else
-                            current_root <= current_root + 1'b1;
                     end
 
                 // every lane has read its last bin, so the buffer goes back
                 DRAIN:
                     if (drained) begin
-                        occ_release        <= 1'b1;
-                        occ_release_buffer <= current_buffer;
-                        state              <= IDLE;
+                        occ_release <= 1'b1;
+                        state       <= IDLE;
                     end
             endcase
         end
 
-    // The inverse follows the root to be started next, so it is steady
-    // for at least one cycle before every start and the slices register
-    // it. After a take the first start comes two cycles later at the
-    // earliest.
-    always @(posedge clk)
-        slice_inverse <= current_cfg[`CFG_INV_BASE + 8 * current_root +: 8];
+    // The slot, root ordinal and release buffer are read only while the
+    // sequencer is on an occasion or with occ_release, so they need no reset.
+    wire release_now = ((state == JOBS) & (split_extra < E) & (current_roots == 4'd0)) | drained;
 
-    // occasion copy and job counts
     always @(posedge clk) begin
         if (take_now) begin
-            slot_cfg[take_slot] <= offered_cfg;
-            current_buffer      <= offered_buffer;
-            current_tag         <= offered_tag;
-            vectors             <= offered_vectors;
-            begin_tag           <= offered_tag;
-            begin_seq           <= offered_seq;
-            begin_cfg           <= offered_cfg;
-            begin_time          <= offered_time;
-            begin_replay        <= offered_replay;
+            current_slot <= take_slot;
+            current_root <= 3'd0;
+        end else if (start_now & ~last_root)
+            current_root <= current_root + 1'b1;
+        if (release_now)
+            occ_release_buffer <= current_buffer;
+    end
+
+    // Slice copies
+    // Each slice has its own buffer, bank and inverse register, which the
+    // keep attribute holds apart from the copies of the other slices, so
+    // that each is placed beside its slice. The inverse follows the root to
+    // be started next, so it is steady for at least one cycle before every
+    // start and the slices register it. After a take the first start comes
+    // two cycles later at the earliest.
+    wire [7:0] next_inverse = current_cfg[`CFG_INV_BASE + 8 * current_root +: 8];
+
+    genvar s;
+    generate
+        for (s = 0; s < E; s = s + 1) begin : slice_copy
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    slice_bank[s] <= 1'b0;
+                else if (start_now)
+                    slice_bank[s] <= bank_toggle;
+
+            (* keep *)
+            always @(posedge clk)
+                if (start_now)
+                    slice_buffer[s] <= current_buffer;
+
+            (* keep *)
+            always @(posedge clk)
+                slice_inverse[s*8 +: 8] <= next_inverse;
+        end
+    endgenerate
+
+    // Occasion begin
+    // The fields of the taken occasion are still in the offered registers in
+    // the take cycle, so the begin copy is those registers one cycle later,
+    // valid with occ_begin, and needs no load enable.
+    always @(posedge clk) begin
+        begin_tag    <= offered_tag;
+        begin_seq    <= offered_seq;
+        begin_cfg    <= offered_cfg;
+        begin_time   <= offered_time;
+        begin_replay <= offered_replay;
+    end
+
+    // Occasion copy
+    // A free slot copies the offered occasion on every cycle, so the slot
+    // chosen at a take holds that occasion from the take on, and the 204-bit
+    // copy is enabled by the slot's use alone rather than by the take.
+    // Nothing reads a slot that is not held.
+    always @(posedge clk) begin
+        if (!slot_used[0])
+            slot_cfg[0] <= offered_cfg;
+        if (!slot_used[1])
+            slot_cfg[1] <= offered_cfg;
+    end
+
+    // job counts
+    always @(posedge clk) begin
+        if (take_now) begin
+            current_buffer <= offered_buffer;
+            current_tag    <= offered_tag;
+            vectors        <= offered_vectors;
         end
         if (take_now) begin
             split_rounds <= 5'd0;
@@ -400,14 +443,26 @@ module dispatcher #(
             end
         end
 
+    // Reduction fields
+    // The fields of the next root to reduce are loaded on every cycle, so
+    // reduce_now enables only red_bank, which the bank release reads later.
+    // The record and slot of that root are unchanged from the cycle before
+    // reduce_now, because reduce_bank moves only with a reduction start, the
+    // record is written only into a free bank and the slot is held, so its
+    // slot is taken from a register one cycle behind.
+    reg reduce_slot;
+
+    always @(posedge clk) begin
+        reduce_slot <= bank_slot[reduce_bank];
+        red_active  <= bank_active[reduce_bank];
+        red_root    <= bank_root[reduce_bank];
+        red_tag     <= bank_tag[reduce_bank];
+        ps_root     <= bank_root[reduce_bank];
+        ps_cfg      <= slot_cfg[reduce_slot];
+    end
+
     always @(posedge clk)
-        if (reduce_now) begin
-            red_bank   <= reduce_bank;
-            red_active <= bank_active[reduce_bank];
-            red_root   <= bank_root[reduce_bank];
-            red_tag    <= bank_tag[reduce_bank];
-            ps_root    <= bank_root[reduce_bank];
-            ps_cfg     <= slot_cfg[bank_slot[reduce_bank]];
-        end
+        if (reduce_now)
+            red_bank <= reduce_bank;
 
 endmodule

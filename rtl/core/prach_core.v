@@ -167,9 +167,9 @@ module prach_core #(
     // Dispatcher
     // -----------------------------------------------------------------------
     wire [ENGINES-1:0]     slice_start;
-    wire                   slice_buffer;
-    wire [7:0]             slice_inverse;
-    wire                   slice_bank;
+    wire [ENGINES-1:0]     slice_buffer;
+    wire [ENGINES*8-1:0]   slice_inverse;
+    wire [ENGINES-1:0]     slice_bank;
     wire [ENGINES*5-1:0]   slice_jobs;
     wire [ENGINES-1:0]     slice_ready;
     wire [2*ENGINES-1:0]   slice_done;
@@ -253,9 +253,9 @@ module prach_core #(
                 .clk          (clk),
                 .rst          (unit_rst),
                 .start        (slice_start[e]),
-                .buffer       (slice_buffer),
-                .inverse      (slice_inverse),
-                .bank         (slice_bank),
+                .buffer       (slice_buffer[e]),
+                .inverse      (slice_inverse[e*8 +: 8]),
+                .bank         (slice_bank[e]),
                 .jobs         (slice_jobs[e*5 +: 5]),
                 .ready        (slice_ready[e]),
                 .done         (slice_done[2*e +: 2]),

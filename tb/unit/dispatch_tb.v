@@ -36,9 +36,9 @@ module dispatch_tb;
     wire             occ_release;
     wire             occ_release_buffer;
     wire [E-1:0]     slice_start;
-    wire             slice_buffer;
-    wire [7:0]       slice_inverse;
-    wire             slice_bank;
+    wire [E-1:0]     slice_buffer;
+    wire [E*8-1:0]   slice_inverse;
+    wire [E-1:0]     slice_bank;
     wire [E*5-1:0]   slice_jobs;
     wire [E-1:0]     slice_ready;
     wire [2*E-1:0]   slice_done;
@@ -117,8 +117,8 @@ module dispatch_tb;
 
                 engine_slice unit (
                     .clk (clk), .rst (rst),
-                    .start (slice_start[g]), .buffer (slice_buffer), .inverse (slice_inverse),
-                    .bank (slice_bank), .jobs (slice_jobs[g*5 +: 5]),
+                    .start (slice_start[g]), .buffer (slice_buffer[g]), .inverse (slice_inverse[g*8 +: 8]),
+                    .bank (slice_bank[g]), .jobs (slice_jobs[g*5 +: 5]),
                     .ready (slice_ready[g]), .done (slice_done[2*g +: 2]),
                     .rd_addr (rd_addr), .rd_buf (rd_buf), .rd_data (rd_data),
                     .acc_rd_bank (acc_rd_bank), .acc_rd_addr (acc_rd_addr),
@@ -127,7 +127,7 @@ module dispatch_tb;
             end else begin : stub
                 dispatch_slice_stub #(.SEED(g + 1)) unit (
                     .clk (clk), .rst (rst),
-                    .start (slice_start[g]), .bank (slice_bank), .jobs (slice_jobs[g*5 +: 5]),
+                    .start (slice_start[g]), .bank (slice_bank[g]), .jobs (slice_jobs[g*5 +: 5]),
                     .job_cycles (job_cycles), .lag (stub_lag),
                     .ready (slice_ready[g]), .done (slice_done[2*g +: 2])
                 );
@@ -351,7 +351,7 @@ module dispatch_tb;
     integer pending     [0:1];
 
     // every slice registers the inverse, so it is held from the cycle before a start
-    reg [7:0] inverse_before = 8'd0;
+    reg [E*8-1:0] inverse_before = {E{8'd0}};
 
     always @(posedge clk) begin
         if (!rst && slice_start != 0)
@@ -458,7 +458,10 @@ module dispatch_tb;
                 k = roots_started;
                 check(slice_start == {E{1'b1}}, "every slice started together");
                 for (e = 0; e < E; e = e + 1)
-                    check(slice_ready[e] && slice_done[2 * e + slice_bank], "start while a slice is not ready or its bank not done");
+                    check(slice_ready[e] && slice_done[2 * e + slice_bank[e]], "start while a slice is not ready or its bank not done");
+                for (e = 1; e < E; e = e + 1)
+                    check(slice_bank[e] == slice_bank[0] && slice_buffer[e] == slice_buffer[0] &&
+                          slice_inverse[e*8 +: 8] == slice_inverse[7:0], "slice copies of bank, buffer and inverse differ");
 
                 while (next_ord >= list_roots[root_occasion]) begin
                     next_ord = 0;
@@ -475,10 +478,10 @@ module dispatch_tb;
                 root_ready[k]    = NEVER;
                 check(n < taken, "root of a taken occasion");
                 check(list_roots[n] != 0, "start of an occasion with 0 roots");
-                check(slice_bank == k % 2, "bank alternates on every root");
+                check(slice_bank[0] == k % 2, "bank alternates on every root");
                 check(k < 2 || root_red_free[k - 2] < cycle, "start in a bank that is not free");
-                check(slice_buffer == n % 2, "slice buffer of the occasion");
-                check(slice_inverse == list_cfg[n][`CFG_INV_BASE + 8 * next_ord +: 8], "inverse of the root ordinal");
+                check(slice_buffer[0] == n % 2, "slice buffer of the occasion");
+                check(slice_inverse[7:0] == list_cfg[n][`CFG_INV_BASE + 8 * next_ord +: 8], "inverse of the root ordinal");
                 for (e = 0; e < E; e = e + 1)
                     check(slice_jobs[e * 5 +: 5] == jobs_of(n, e), "jobs per slice");
 
@@ -503,8 +506,8 @@ module dispatch_tb;
                         if (jobs_of(n, e) == 0)
                             zero_roots_on_slices = zero_roots_on_slices + 1;
 
-                pending[slice_bank] = k;
-                bank_root[slice_bank] = k;
+                pending[slice_bank[0]] = k;
+                bank_root[slice_bank[0]] = k;
                 ready_found = 1'b0;
                 roots_started = roots_started + 1;
                 next_ord = next_ord + 1;

@@ -157,10 +157,7 @@ MUTANTS = [
        "offered_vectors = {2'd0, offered_low};")],
      ["jobs per slice"]),
     ("release_wrong_buffer", "dispatch", "stubs", [],
-     [("rtl/core/dispatcher.v", "                    if (drained) begin\n                        occ_release        <= 1'b1;\n"
-       "                        occ_release_buffer <= current_buffer;",
-       "                    if (drained) begin\n                        occ_release        <= 1'b1;\n"
-       "                        occ_release_buffer <= ~current_buffer;")],
+     [("rtl/core/dispatcher.v", "occ_release_buffer <= current_buffer;", "occ_release_buffer <= ~current_buffer;")],
      ["releases in take order"]),
     ("take_two_after_release", "dispatch", "stubs", [],
      [("rtl/core/dispatcher.v", "wire        take_now   = (state == IDLE) & offered &",
@@ -186,18 +183,18 @@ MUTANTS = [
      [("rtl/core/dispatcher.v", "                        if (current_roots == 4'd0) begin", "                        if (1'b0) begin")],
      ["start of an occasion with 0 roots"]),
     ("tag_of_current_occasion", "dispatch", "stubs", [],
-     [("rtl/core/dispatcher.v", "red_tag    <= bank_tag[reduce_bank];", "red_tag    <= current_tag;")],
+     [("rtl/core/dispatcher.v", "red_tag     <= bank_tag[reduce_bank];", "red_tag     <= current_tag;")],
      ["tag of the root's own occasion"]),
     ("begin_time_wrong", "dispatch", "stubs", [],
-     [("rtl/core/dispatcher.v", "begin_time          <= offered_time;", "begin_time          <= offered_seq;")],
+     [("rtl/core/dispatcher.v", "begin_time   <= offered_time;", "begin_time   <= offered_seq;")],
      ["begin carries copy and time"]),
     ("take_without_occasion", "dispatch", "stubs", [],
      [("rtl/core/dispatcher.v", "wire        take_now   = (state == IDLE) & offered & ~(&slot_used);",
        "wire        take_now   = (state == IDLE) & ~(&slot_used);")],
      ["take only of the occasion offered"]),
     ("release_repeated", "dispatch", "stubs", [],
-     [("rtl/core/dispatcher.v", "                        occ_release_buffer <= current_buffer;\n                        state              <= IDLE;\n"
-       "                    end\n            endcase", "                        occ_release_buffer <= current_buffer;\n                    end\n            endcase")],
+     [("rtl/core/dispatcher.v", "                        occ_release <= 1'b1;\n                        state       <= IDLE;\n"
+       "                    end\n            endcase", "                        occ_release <= 1'b1;\n                    end\n            endcase")],
      ["release after take"]),
     ("slice_zero_left_out", "dispatch", "stubs", [],
      [("rtl/core/dispatcher.v", "slice_start   <= {E{1'b1}};", "slice_start   <= {{(E-1){1'b1}}, 1'b0};")],
@@ -206,8 +203,16 @@ MUTANTS = [
      [("rtl/core/dispatcher.v", "            ps_start  <= 2'b00;", "            ps_start  <= {1'b0, |slice_start};")],
      ["search starts with the reducer"]),
     ("replay_flag_lost", "dispatch", "stubs", [],
-     [("rtl/core/dispatcher.v", "begin_replay        <= offered_replay;", "begin_replay        <= 1'b0;")],
+     [("rtl/core/dispatcher.v", "begin_replay <= offered_replay;", "begin_replay <= 1'b0;")],
      ["begin carries tag, number and replay flag"]),
+    ("slice_copy_differs", "dispatch", "stubs", [],
+     [("rtl/core/dispatcher.v", "slice_buffer[s] <= current_buffer;",
+       "slice_buffer[s] <= (s == E - 1) ? ~current_buffer : current_buffer;")],
+     ["slice copies of bank, buffer and inverse differ"]),
+    ("slot_copy_while_held", "dispatch", "stubs", [],
+     [("rtl/core/dispatcher.v", "        if (!slot_used[1])\n            slot_cfg[1] <= offered_cfg;",
+       "        slot_cfg[1] <= offered_cfg;")],
+     ["search gets the occasion copy"]),
 ]
 
 
