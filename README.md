@@ -66,7 +66,8 @@ records: `pnr-grade8.md` (whole-device place and route, runs 1 to 15),
 `latency.md` (full-size latency), `hold.md`, `cdc-delays.md`, the
 out-of-context records `ooc-*.md` (among them `ooc-pipelining.md` and
 `ooc-capture.md` for the latest unit figures), `link-floorplan.md`,
-`cross-root.md` and `model-figures.md` (detection and false alarms).
+`cross-root.md`, `model-figures.md` (detection and false alarms) and
+`reset-copies.md` (core reset copies and dispatcher fan-out).
 `tools/path_report.py` lists the worst setup endpoints of every clock of
 a routed run, with nextpnr's own delays.
 
@@ -88,7 +89,7 @@ a routed run, with nextpnr's own delays.
 | Protocol models | `make model`: store and slot ownership (12.8 M states) and the store pipeline cycle by cycle (1.8 M states), no error, on commit 8f68344 |
 | Every port has its ball and I/O standard | `tools/check_constraints.py` |
 | Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
-| Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 9fd01be: 33,334 samples of 48 output bits, none X or Z |
+| Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 743d634: 33,334 samples of 48 output bits, none X or Z, and 51 core control bits never X from the second core edge after either of two core resets, whose 18 reset copies asserted together and released on one edge |
 | Planted faults caught by CI | `tests/planted_faults.txt` |
 | Whole design placed and routed at grade 8 on four seeds, no hold violation, link, sram and ctrl clocks met on every seed, bitstream packed | `runs/pnr-grade8.md`, run 14 on bdd174c (core and eth_tx missed, known issue 1) |
 
@@ -111,7 +112,10 @@ a routed run, with nextpnr's own delays.
    memory), the reply FIFO's read side (the core reset copy of the rest of
    the core, 4.6 ns of route) and the dispatcher, and eth_tx by the
    readout FIFO's block RAM output into `eth_readout` through eleven
-   levels.
+   levels. Commits 255327a to 743d634 give every core unit a registered
+   copy of the core reset beside it (specification 9.1), take the reset
+   off data registers and remove the dispatcher's wide load enables
+   (`runs/reset-copies.md`). That netlist has not been placed and routed.
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), with the densest overuse on the ctrl logic between slice regions 1
    and 3, so the flow uses router1, which converged on every seed of
