@@ -49,6 +49,13 @@ its count rises by one. The whole-design synthesis moved as follows.
 | 255327a | 32,533 | 51,014 |
 | 743d634 | 32,823 | 51,083 |
 
+The grade-7 synthesis of 743d634 (E = 8, 35,117 LUT4 and 56,257
+flip-flops) has 19 copies, and the check passes on it too.
+
+In the grade-8 netlist of 743d634 the dispatcher's `slice_bank`, `slice_buffer`
+and `slice_inverse` are 7, 7 and 56 distinct flip-flops, so the kept
+slice copies survive synthesis.
+
 The 178 flip-flops added with the copies are more than the 18 copies,
 because registers that were equal in two units and shared one reset are
 no longer merged. The load enables of the dispatcher alone at E = 7
@@ -94,6 +101,6 @@ without its asynchronous set ("not asserted at once").
 ## Not Checked
 
 The new netlist was not placed and routed, so the effect on the core
-clock is not known. Grade 7 was not synthesized. The non-slice copies are
+clock is not known. The grade-7 netlist was synthesized only. The non-slice copies are
 left to the placer, which puts a flop near its loads, and no report
 shows where they landed.
