@@ -27,7 +27,8 @@ module store_group #(
     // register. The buffer offset is added here, where each output bit is one
     // LUT of the block bits and the buffer bit. The enable follows wr_select,
     // which the store clears in reset, so it takes no reset of its own and no
-    // reset net reaches the groups.
+    // reset net reaches the groups. A write in flight when a reset asserts
+    // still lands, in a buffer that the reset discards.
     reg         write_en;
     reg  [12:0] write_word;
     reg  [31:0] write_data;
