@@ -99,10 +99,14 @@ module prach_top #(
     wire eth_core_rst;
     wire ctrl_core_rst;
 
-    cdc_reset_stage link_core_reset    (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst), .rst_meta_chain(link_core_rst));
-    cdc_reset_stage capture_core_reset (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst), .rst_meta_chain(capture_core_rst));
-    cdc_reset_stage eth_core_reset     (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst), .rst_meta_chain(eth_core_rst));
-    cdc_reset_stage ctrl_core_reset    (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst), .rst_meta_chain(ctrl_core_rst));
+    cdc_reset_stage link_core_reset    (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst),
+                                        .rst_meta_chain(link_core_rst));
+    cdc_reset_stage capture_core_reset (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst),
+                                        .rst_meta_chain(capture_core_rst));
+    cdc_reset_stage eth_core_reset     (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst),
+                                        .rst_meta_chain(eth_core_rst));
+    cdc_reset_stage ctrl_core_reset    (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst),
+                                        .rst_meta_chain(ctrl_core_rst));
 
     cdc_reset_sync sram_reset (
         .clk     (sram_domain_clk),
