@@ -162,5 +162,16 @@ iverilog -g2012 -Irtl/include -s prach_top_xcheck_tb -o "$out/xcheck/x.vvp" \
 timeout 3600 vvp -n "$out/xcheck/x.vvp" > "$out/xcheck.log" 2>&1
 expect_failure xcheck_no_mdio_pullup "$out/xcheck.log" $? "X or Z on outputs"
 
+# one core reset copy released a cycle behind the others
+mkdir -p "$out/xcheck_late_copy"
+sed "s/eth_core_reset     (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst)/eth_core_reset     (.clk(core_clk), .rst_in(core_rst), .rst_d(capture_core_rst)/" \
+    rtl/top/prach_top.v > "$out/xcheck_late_copy/prach_top.v"
+iverilog -g2012 -Irtl/include -s prach_top_xcheck_tb -o "$out/xcheck_late_copy/x.vvp" \
+    "$out/xcheck_late_copy/prach_top.v" rtl/top/clock_gen.v rtl/cdc/*.v rtl/link/*.v rtl/ctrl/*.v \
+    rtl/eth/*.v rtl/core/*.v rtl/sram/*.v rtl/idft/*.v sim/ecp5/*.v tb/top/prach_top_xcheck_tb.v \
+    > "$out/xcheck_late_copy/build.log" 2>&1
+timeout 3600 vvp -n "$out/xcheck_late_copy/x.vvp" > "$out/xcheck_late_copy.log" 2>&1
+expect_failure xcheck_late_copy "$out/xcheck_late_copy.log" $? "reset copies differ"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
