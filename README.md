@@ -115,7 +115,11 @@ a routed run, with nextpnr's own delays.
    levels. Commits 255327a to 743d634 give every core unit a registered
    copy of the core reset beside it (specification 9.1), take the reset
    off data registers and remove the dispatcher's wide load enables
-   (`runs/reset-copies.md`). That netlist has not been placed and routed.
+   (`runs/reset-copies.md`). Seed 1 of that netlist routed at 84.6 MHz
+   on the core clock against 103.9 on seed 1 of run 14, with no failing
+   path from a reset copy but new dispatcher failures caused by its
+   per-slice output copies, and the capture message FIFO's write side at
+   -3.8 ns.
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), with the densest overuse on the ctrl logic between slice regions 1
    and 3, so the flow uses router1, which converged on every seed of

@@ -98,9 +98,62 @@ broken copies were run to see the check fail: one copy fed from another
 copy, which released one edge late ("reset copies differ"), and one copy
 without its asynchronous set ("not asserted at once").
 
+## Place and Route, Seed 1
+
+The grade-8 netlist of 743d634 was placed and routed with `flow/pnr.sh`
+(static placer, router1, the floorplan) on seed 1 only, with router1
+taking 1,136 s. The core clock is worse than on seed 1 of run 14 of
+`runs/pnr-grade8.md`, and one seed cannot tell whether the change or the
+seed is the cause.
+
+| Clock | Target MHz | Run 14, seed 1 | 743d634, seed 1 |
+|---|---|---|---|
+| core_clk | 125.0 | 103.9 | 84.6 |
+| link_sclk | 120.0 | 146.9 | 161.1 |
+| rgmii_rxc | 125.0 | 143.6 | 121.8 |
+| eth_tx_clk | 125.0 | 106.4 | 113.5 |
+| sram | 100.0 | 129.9 | 122.6 |
+| osc_50m (ctrl) | 50.0 | 100.3 | 100.7 |
+
+`tools/check_timing.py` found no hold violation (worst same-clock margin
+0.342 ns). `tools/path_report.py` lists 183 failing core endpoints of
+83,225, against 221 on run 14. No failing path starts at a reset copy, and
+the reply FIFO's read side, which run 14 lost to the reset net, is no
+longer in the list. The groups are given below.
+
+| Endpoints | Count | Worst slack |
+|---|---|---|
+| Capture message FIFO write side (`capture.to_sram`) | 69 | -3.818 ns |
+| Dispatcher | 41 | -0.987 ns |
+| Reply stage, skid enable from the store's take decision | 27 | -0.700 ns |
+| `capture_core` | 27 | -0.504 ns |
+| Store | 12 | -1.859 ns |
+| Report builder | 7 | -0.172 ns |
+
+The worst path runs from the capture unit's core-side count through
+`capture_core` into the message FIFO's write data, with 2.9 ns of route
+from (101,48) to (77,18) and 2.3 ns back to the block RAM at (84,46).
+
+The dispatcher's failing endpoints show that its per-slice copies were a
+mistake. Each copy is placed beside its slice, as intended, but its input
+is logic: the inverse mux and the start decision that enables
+`slice_jobs`. The long route therefore moved in front of the copies.
+
+```
+  47   -0.987    8.987      5  core.dispatch.ready_seen_TRELLIS_FF_Q_3.Q -> core.dispatch.slice_jobs_TRELLIS_FF_Q_32.CE
+                              largest net 2.422 ns core.dispatch.start_now_LUT4_D_Z (51,45) -> (84,57)
+  54   -0.880    8.880      4  core.dispatch.current_root_TRELLIS_FF_Q.Q -> core.dispatch.slice_inverse_TRELLIS_FF_Q_41.M
+                              largest net 3.374 ns core.dispatch.next_inverse[7] (28,49) -> (96,42)
+```
+
+A single central `slice_inverse` register, which every slice already
+registers on entry, and `slice_jobs` loaded from a register placed with
+the start decision are the next changes to try. Neither was made or
+tested here.
+
 ## Not Checked
 
-The new netlist was not placed and routed, so the effect on the core
-clock is not known. The grade-7 netlist was synthesized only. The non-slice copies are
+Only seed 1 was placed and routed. The grade-7 netlist was synthesized
+only. The non-slice copies are
 left to the placer, which puts a flop near its loads, and no report
 shows where they landed.
