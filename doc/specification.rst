@@ -1381,9 +1381,9 @@ accumulated in bank 0 and searched by unit 0. Roots that were draining or
 entering at the reset are abandoned on every slice (Section 7.5.2) and
 their occasions give no report (Section 5.2).
 
-Each slice has its own ``slice_buffer``, ``slice_bank`` and
-``slice_inverse`` register in the dispatcher, kept apart in synthesis so
-that each is placed beside its slice, and all copies carry the same value.
+``slice_buffer``, ``slice_bank`` and ``slice_inverse`` have one field per
+slice, all driven from one dispatcher register each, so every slice sees
+the same value.
 ``slice_buffer``, ``slice_bank`` and ``slice_jobs`` are valid with
 ``slice_start`` and held until the next start. ``slice_inverse`` follows
 the root that is to start next, one cycle after it is chosen, so it holds

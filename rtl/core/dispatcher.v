@@ -22,9 +22,9 @@ module dispatcher #(
     output reg               occ_release_buffer,
 
     output reg  [E-1:0]      slice_start,
-    output reg  [E-1:0]      slice_buffer,
-    output reg  [E*8-1:0]    slice_inverse,
-    output reg  [E-1:0]      slice_bank,
+    output wire [E-1:0]      slice_buffer,
+    output wire [E*8-1:0]    slice_inverse,
+    output wire [E-1:0]      slice_bank,
     output reg  [E*5-1:0]    slice_jobs,
     input  wire [E-1:0]      slice_ready,
     input  wire [2*E-1:0]    slice_done,
@@ -284,35 +284,33 @@ module dispatcher #(
             occ_release_buffer <= current_buffer;
     end
 
-    // Slice copies
-    // Each slice has its own buffer, bank and inverse register, which the
-    // keep attribute holds apart from the copies of the other slices, so
-    // that each is placed beside its slice. The inverse follows the root to
-    // be started next, so it is steady for at least one cycle before every
+    // Slice outputs
+    // The buffer, bank and inverse are one register each, shared by every
+    // slice. Copies placed beside the slices moved the long route in front
+    // of the copies, between the start decision or the inverse mux and the
+    // copy, where the routed run failed. The inverse follows the root to be
+    // started next, so it is steady for at least one cycle before every
     // start and the slices register it. After a take the first start comes
     // two cycles later at the earliest.
-    wire [7:0] next_inverse = current_cfg[`CFG_INV_BASE + 8 * current_root +: 8];
+    reg       start_buffer;
+    reg       start_bank;
+    reg [7:0] next_inverse;
 
-    genvar s;
-    generate
-        for (s = 0; s < E; s = s + 1) begin : slice_copy
-            (* keep *)
-            always @(posedge clk or posedge rst)
-                if (rst)
-                    slice_bank[s] <= 1'b0;
-                else if (start_now)
-                    slice_bank[s] <= bank_toggle;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            start_bank <= 1'b0;
+        else if (start_now)
+            start_bank <= bank_toggle;
 
-            (* keep *)
-            always @(posedge clk)
-                if (start_now)
-                    slice_buffer[s] <= current_buffer;
+    always @(posedge clk) begin
+        if (start_now)
+            start_buffer <= current_buffer;
+        next_inverse <= current_cfg[`CFG_INV_BASE + 8 * current_root +: 8];
+    end
 
-            (* keep *)
-            always @(posedge clk)
-                slice_inverse[s*8 +: 8] <= next_inverse;
-        end
-    endgenerate
+    assign slice_buffer  = {E{start_buffer}};
+    assign slice_bank    = {E{start_bank}};
+    assign slice_inverse = {E{next_inverse}};
 
     // Occasion begin
     // The fields of the taken occasion are still in the offered registers in

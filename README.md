@@ -119,7 +119,8 @@ a routed run, with nextpnr's own delays.
    on the core clock against 103.9 on seed 1 of run 14, with no failing
    path from a reset copy but new dispatcher failures caused by its
    per-slice output copies, and the capture message FIFO's write side at
-   -3.8 ns.
+   -3.8 ns. The per-slice copies were then taken out again, without a
+   further routed run.
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), with the densest overuse on the ctrl logic between slice regions 1
    and 3, so the flow uses router1, which converged on every seed of

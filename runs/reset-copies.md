@@ -146,10 +146,14 @@ is logic: the inverse mux and the start decision that enables
                               largest net 3.374 ns core.dispatch.next_inverse[7] (28,49) -> (96,42)
 ```
 
-A single central `slice_inverse` register, which every slice already
-registers on entry, and `slice_jobs` loaded from a register placed with
-the start decision are the next changes to try. Neither was made or
-tested here.
+The commit after this record returns `slice_buffer`, `slice_bank` and
+`slice_inverse` to one register each, fanned out to the per-slice ports,
+as before 743d634, while the begin, slot and reduction changes stay.
+`slice_jobs`, which was one field per slice before these commits too,
+still has its load enable driven from the start decision across the die.
+Loading it from a register placed with that decision is the next change
+to try. The return to one register was tested in simulation only and
+not placed and routed.
 
 ## Not Checked
 
