@@ -152,8 +152,9 @@ as before 743d634, while the begin, slot and reduction changes stay.
 `slice_jobs`, which was one field per slice before these commits too,
 still has its load enable driven from the start decision across the die.
 Loading it from a register placed with that decision is the next change
-to try. The return to one register was tested in simulation only and
-not placed and routed.
+to try. The return to one register (9965c0b) was not placed and routed.
+On it the dispatcher testbench, the 41 top-level cases, the four-state
+run and `tools/check_reset_copies.py` on its grade-8 synthesis pass.
 
 ## Not Checked
 
