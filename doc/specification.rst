@@ -1070,7 +1070,7 @@ lane_rx            link    din[3:0] (din[0] earliest); delay_load, delay_move, d
 link_merge         link    8 lane words in; out_valid, out_ready, out_data[39:0]
 cdc_fifo           both    wr_clk, wr_rst, wr_valid, wr_ready, wr_data; rd_clk, rd_rst, rd_valid, rd_ready, rd_data
 occasion_store     core    link word stream in; link_lost; cfg[203:0], cfg_valid; time_us[15:0]; group read ports; occasion ready, release; drop events
-dispatcher         core    occasion ready, take and release with its cfg copy and occ_replay; slice_start[E-1:0], slice_buffer, slice_inverse[7:0], slice_bank, slice_jobs[5E-1:0]; slice_ready[E-1:0], slice_done[2E-1:0]; red_start, red_bank, red_active[E-1:0], red_root[2:0], red_tag[7:0], red_busy; ps_start[1:0], ps_root[2:0], ps_cfg, ps_busy[1:0]; occ_begin and its fields, begin_replay included
+dispatcher         core    occasion ready, take and release with its cfg copy and occ_replay; slice_start[E-1:0], slice_buffer[E-1:0], slice_inverse[8E-1:0], slice_bank[E-1:0], slice_jobs[5E-1:0]; slice_ready[E-1:0], slice_done[2E-1:0]; red_start, red_bank, red_active[E-1:0], red_root[2:0], red_tag[7:0], red_busy; ps_start[1:0], ps_root[2:0], ps_cfg, ps_busy[1:0]; occ_begin and its fields, begin_replay included
 engine_slice       core    start, buffer, inverse[7:0], bank, jobs[4:0]; ready, done[1:0] (bit b for bank b); store read rd_addr[11:0], rd_buf, rd_data[31:0]; acc_rd_bank, acc_rd_addr[7:0], acc_rd_data[47:0]
 corr_lane          core    job_start, buffer, job_count[4:0], root_inverse[7:0]; store read rd_addr[11:0], rd_buf, rd_data[31:0]; out_valid, out_ready, out_re[17:0], out_im[17:0], out_last; done (the slice's ready)
 idft_engine        core    in_valid, in_ready, in_re[17:0], in_im[17:0], in_last; out_valid, out_index[7:0], out_re[17:0], out_im[17:0], out_last
@@ -1405,6 +1405,9 @@ accumulated in bank 0 and searched by unit 0. Roots that were draining or
 entering at the reset are abandoned on every slice (Section 7.5.2) and
 their occasions give no report (Section 5.2).
 
+``slice_buffer``, ``slice_bank`` and ``slice_inverse`` have one field per
+slice, all driven from one dispatcher register each, so every slice sees
+the same value.
 ``slice_buffer``, ``slice_bank`` and ``slice_jobs`` are valid with
 ``slice_start`` and held until the next start. ``slice_inverse`` follows
 the root that is to start next, one cycle after it is chosen, so it holds
@@ -1413,7 +1416,9 @@ in the cycle after it. The first start after a take comes two cycles after
 it at the earliest, one cycle after the inverse of root 0 appears. ``red_bank``,
 ``red_active``, ``red_root`` and ``red_tag`` are valid with ``red_start``,
 and ``red_tag`` is the tag of the root's own occasion from its bank
-record. ``begin_replay`` is valid with ``occ_begin`` and carries the
+record. Of these only ``red_bank`` is held after ``red_start``, so the
+reducer and ``capture_core`` take the others in that cycle. The begin
+fields are valid only with ``occ_begin``, and ``begin_replay`` carries the
 store's ``occ_replay`` of the occasion taken. ``ps_root``
 and ``ps_cfg`` are valid with ``ps_start``, and each search unit must
 capture ``ps_cfg``, because the two units may work on roots of different
@@ -1561,10 +1566,7 @@ without that clock (Section 9.1).
 -----------------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously to its own clock through ``cdc_reset_sync``. The core reset
-leaves its synchronizer in E + 1 copies of the last stage, one for each
-engine slice and one for the rest of the core, all released on the same
-edge, so no single reset net spans the die. The sources
+synchronously to its own clock through ``cdc_reset_sync``. The sources
 are listed below. Soft resets are the CONTROL bits 12:8 of the interface
 guide, each a pulse of 16 ctrl cycles.
 
@@ -1579,6 +1581,47 @@ eth_rx     io PLL unlock, soft bit 10, ctrl power-on   Receive slots, Ethernet l
 eth_tx     io PLL unlock, soft bit 10, ctrl power-on   Report and reply buffers, CNT_DISCARDED, frame on the wire
 sram       io PLL unlock, soft bit 11                  SRAM interface, pins idle
 =========  ==========================================  ============================================================
+
+The core reset leaves its synchronizer in E + 1 copies of the last stage,
+one for each engine slice (``slice_rst``) and one for the other core units
+(``core_rst``). Every core unit then takes a registered copy of one of
+these in a ``cdc_reset_stage`` of its own, named after the unit, so that
+each reset net stays beside the unit it clears. Every copy is one stage
+behind the synchronizer and nothing else loads ``core_rst`` or
+``slice_rst``, so the whole core domain leaves reset on the same edge, one
+core cycle after the synchronizer's last stage. Both stages are set
+asynchronously, so the assertion stays asynchronous. The copies are given
+below with the region of ``flow/floorplan.py`` that holds them. A copy
+outside a region is placed by the placer with its own loads, because the
+logic of those units is not held in any region.
+
+==============================  =====================================================  ============
+Copy                            Unit                                                   Region
+==============================  =====================================================  ============
+``core.slice[e].reset_copy``    Engine slice e, from ``slice_rst[e]``                  slice e
+``core.store_reset``            Occasion store and its drop queue                      none
+``core.dispatch_reset``         Dispatcher                                             none
+``core.reduce_reset``           Reducer                                                none
+``core.search[u].reset_copy``   Peak search unit u                                     none
+``core.build_reset``            Report builder                                         none
+``core.capture_reset``          ``capture_core``                                       none
+``link_core_reset``             Core side of the link FIFO, link merge, link stage     link
+``capture_core_reset``          Core side of the capture message and reply FIFOs,      none
+                                reply stage
+``eth_core_reset``              Core side of the report FIFO in ``eth_top``            none
+``ctrl_core_reset``             Core side of the ctrl crossings: committed set, time,  none
+                                link loss, capture settings and the core counters
+==============================  =====================================================  ============
+
+The store groups take no reset, because their write enable follows the
+store's cleared select. ``tools/check_reset_copies.py`` reads the
+synthesized netlist and fails when a copy is missing, merged, fed by
+anything but its synchronizer output or chained behind another copy, or
+when any other cell loads a synchronizer output. The four-state run
+(``tb/top/run_xcheck.sh``) fails when the copies differ on any core edge,
+when they do not follow a drop of the core PLL lock before the next clock
+edge, or when a core control signal is unknown from the second core edge
+after a release.
 
 No port accepts a transfer while the logic behind it is in reset. The
 write side of a ``cdc_fifo`` is not ready and the source of a

@@ -68,8 +68,9 @@ records: `pnr-grade8.md` (whole-device place and route, runs 1 to 15),
 `cdc-fifo-proof.md`, the out-of-context records `ooc-*.md` (among them
 `ooc-pipelining.md` and `ooc-capture.md` for the latest unit figures),
 `link-floorplan.md`, `cross-root.md`, `root-boundary.md` (the engine's
-allowances at a late root start) and `model-figures.md` (detection and
-false alarms).
+allowances at a late root start), `model-figures.md` (detection and
+false alarms) and `reset-copies.md` (core reset copies and dispatcher
+fan-out).
 `tools/path_report.py` lists the worst setup endpoints of every clock of
 a routed run, with nextpnr's own delays.
 
@@ -92,7 +93,7 @@ a routed run, with nextpnr's own delays.
 | Protocol models | `protocol/run.sh` with `MURPHI_THREADS=3` on b0d710d: store and slot ownership with the replay tag taken at close (12.9 M states, 288 s) and the store pipeline cycle by cycle with the capture messages, the pending slot and the spacing rule (3.3 M states, 250 s), no error |
 | Every port has its ball and I/O standard | `tools/check_constraints.py` |
 | Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
-| Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 9fd01be: 33,334 samples of 48 output bits, none X or Z |
+| Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 743d634: 33,334 samples of 48 output bits, none X or Z, and 51 core control bits never X from the second core edge after either of two core resets, whose 18 reset copies asserted together and released on one edge |
 | Planted faults caught by CI | `tests/planted_faults.txt` |
 | `cdc_fifo` proved at any clock ratio: no overflow, no underflow, words in order and unchanged, both resets | `formal/run_cdc_fifo.py`, unbounded for WIDTH 2, ADDR_BITS 2 and WIDTH 3, ADDR_BITS 3 on 330e477, three planted faults fail (specification 10.2) |
 | Whole design placed and routed at grade 8 on four seeds, no hold violation, link, sram and ctrl clocks met on every seed, bitstream packed | `runs/pnr-grade8.md`, run 14 on bdd174c (core and eth_tx missed, known issue 1) |
@@ -121,6 +122,15 @@ a routed run, with nextpnr's own delays.
    not been routed in the whole design, because the whole-design
    synthesis of that commit aborts in ABC (`synth_pack` is listed in
    `tests/known_failures.txt`, `runs/ooc-capture.md` Section 5).
+   levels. Commits 255327a to 743d634 give every core unit a registered
+   copy of the core reset beside it (specification 9.1), take the reset
+   off data registers and remove the dispatcher's wide load enables
+   (`runs/reset-copies.md`). Seed 1 of that netlist routed at 84.6 MHz
+   on the core clock against 103.9 on seed 1 of run 14, with no failing
+   path from a reset copy but new dispatcher failures caused by its
+   per-slice output copies, and the capture message FIFO's write side at
+   -3.8 ns. The per-slice copies were then taken out again, without a
+   further routed run.
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), with the densest overuse on the ctrl logic between slice regions 1
    and 3, so the flow uses router1, which converged on every seed of
