@@ -187,6 +187,17 @@ module BB (
     assign O = 1'b0;
 endmodule
 
+module TRELLIS_IO #(
+    parameter DIR = "INPUT"
+) (
+    inout  wire B,
+    input  wire I,
+    input  wire T,
+    output wire O
+);
+    assign O = 1'b0;
+endmodule
+
 module MULT18X18D #(
     parameter REG_INPUTA_CLK   = "NONE",
     parameter REG_INPUTA_CE    = "CE0",

@@ -347,18 +347,33 @@ module link_primitives_tb;
     OBZ u_obz (.I (pad_i), .T (pad_t), .O (obz_o));
     USRMCLK u_mclk (.USRMCLKI (pad_i), .USRMCLKTS (pad_t));
 
+    // netlist pad cells, the output pad with T left open as synthesis leaves it
+    wire io_b;
+    wire io_o;
+    wire out_b;
+    wire in_o;
+
+    TRELLIS_IO #(.DIR ("BIDIR"))  u_io_bidir  (.B (io_b), .I (pad_i), .T (pad_t), .O (io_o));
+    TRELLIS_IO #(.DIR ("OUTPUT")) u_io_output (.B (out_b), .I (pad_i));
+    TRELLIS_IO #(.DIR ("INPUT"))  u_io_input  (.B (pad_b), .O (in_o));
+
     assign (weak0, weak1) pad_b = 1'b1;
+    assign (weak0, weak1) io_b  = 1'b1;
 
     task test_pads;
         begin
             #10;
             check(pad_o == 1'b1 && obz_o === 1'bz && u_mclk.MCLK === 1'bz, "buffers released when T is high");
+            check(io_b === 1'b1 && io_o === 1'b1 && in_o === 1'b1, "TRELLIS_IO released when T is high");
+            check(out_b === 1'b0, "TRELLIS_IO output pad drives I with T open");
             pad_t = 1'b0;
             #10;
             check(pad_o == 1'b0 && obz_o == 1'b0 && u_mclk.MCLK == 1'b0, "buffers drive I when T is low");
+            check(io_b === 1'b0 && io_o === 1'b0, "TRELLIS_IO drives I when T is low");
             pad_i = 1'b1;
             #10;
             check(pad_o == 1'b1 && u_mclk.MCLK == 1'b1, "USRMCLK follows USRMCLKI");
+            check(io_b === 1'b1 && io_o === 1'b1 && out_b === 1'b1, "TRELLIS_IO pads follow I");
         end
     endtask
 
