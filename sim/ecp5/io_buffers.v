@@ -37,7 +37,7 @@ endmodule
 
 // Pad cell of the synthesized netlist. T is compared with 1 and never with
 // z, because Verilator cannot build a comparison with z on a pad's enable.
-// An unconnected T drives the pad, as in the device.
+// An unconnected T drives the pad, as in the Yosys model.
 module TRELLIS_IO #(
     parameter DIR = "INPUT"
 ) (

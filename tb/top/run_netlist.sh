@@ -56,7 +56,7 @@ python3 tools/top_checks/top_cases.py smoke > /dev/null || fail "no smoke plan"
 # Build
 # ---------------------------------------------------------------------------
 # The build reruns only when the netlist, a model or the testbench changes.
-# The C++ is compiled at -O1 file by file. At -Os it took 61 minutes of
+# The C++ is compiled at -O1 file by file. At -Os it took 57 minutes of
 # processor time against 13, for a run only a fifth shorter.
 sources="$out/prach_top_sim.v $out/common_sim.vh $out/ccu2c_sim.vh sim/ecp5/*.v sim/sram/sram_nobl.v
     sim/phy/mdio_phy.v sim/flash/spi_flash.v tb/top/netlist_cells.v tb/top/prach_top_tb.sv"
