@@ -1,0 +1,291 @@
+.. ===========================================================================
+.. clock_reset.rst : clocks, domain resets and power-up order
+.. ===========================================================================
+
+==========================
+Clock and Reset Plan
+==========================
+
+1. Design
+=========
+
+The detector runs in six clock domains. The 50 MHz board oscillator clocks
+the ctrl domain directly and is the reference of two PLLs: the core PLL
+gives the core clock, and the io PLL gives the sram clock and the two
+125 MHz Ethernet transmit clocks. The link domain runs on the forwarded
+link clock, and the Ethernet receive domain on the PHY receive clock. The
+domains are specified in Section 8 of the specification, their resets in
+Section 9 and every crossing between them in Section 10.
+
+Every domain reset is asserted asynchronously and released on the second
+edge of its own clock through ``cdc_reset_sync`` (two stages). The ctrl
+domain alone is reset by a counter on its own clock. The soft resets of
+CONTROL bits 12:8 are 16-cycle pulses from ctrl, applied only after the
+reply to the request that wrote them has left the MAC.
+
+2. Clocks
+=========
+
+2.1 Sources
+-----------
+
+The clocks, their sources and the primitives that buffer or divide them
+are listed below. Every clock reaches its loads on a global buffer that
+nextpnr inserts, and the RTL instantiates no ``DCCA``.
+
+==========  =========  =========  ====================================  ========================================
+Clock       Grade 8    Grade 7    Source                                Primitive
+==========  =========  =========  ====================================  ========================================
+ctrl        50 MHz     50 MHz     ``osc_50m``, ball A6 (ULC_GPLL1T_IN)  none, global buffer
+core        125 MHz    100 MHz    ``clocks.core_pll`` CLKOP             ``EHXPLLL``
+sram        100 MHz    100 MHz    ``clocks.io_pll`` CLKOP               ``EHXPLLL``, forwarded by ``ODDRX1F``
+eth_tx      125 MHz    125 MHz    ``clocks.io_pll`` CLKOS               ``EHXPLLL``
+eth_txc     125 MHz    125 MHz    ``clocks.io_pll`` CLKOS2              ``EHXPLLL``, forwarded by ``ODDRX1F``
+link_eclk   240 MHz    240 MHz    ``link_clk_p``, ball H2 (PCLKT6_0)    ``link.u_eclksync`` (``ECLKSYNCB``)
+link_sclk   120 MHz    120 MHz    link_eclk                             ``link.u_clkdiv`` (``CLKDIVF``, DIV 2.0)
+eth_rx      125 MHz    125 MHz    ``rgmii_rxc``, ball B12 (PCLKT1_0)    none, global buffer
+==========  =========  =========  ====================================  ========================================
+
+The ``ECLKSYNCB`` has ``STOP`` tied low and the ``CLKDIVF`` has ``RST``
+and ``ALIGNWD`` tied low, so link_sclk runs whenever the forwarded clock
+runs, also while the link domain is in reset. The PLLs run from
+configuration on, since ``RST`` and ``STDBY`` are tied low.
+
+Two pins carry clocks that the fabric makes from registers of the ctrl
+domain and that drive no logic inside the device: ``mdc`` at 2.5 MHz and
+the flash clock at 12.5 MHz, which leaves through ``USRMCLK`` with
+``USRMCLKTS`` tied low.
+
+2.2 PLL Settings
+----------------
+
+The settings of the two ``EHXPLLL`` instances of ``rtl/top/clock_gen.v``
+are given below. Both PLLs take ``osc_50m`` on ``CLKI`` and feed back
+from CLKOP (``FEEDBK_PATH`` CLKOP, ``CLKFB`` tied to the CLKOP net), so
+the CLKOP frequency is 50 MHz x CLKFB_DIV / CLKI_DIV and the VCO runs at
+CLKOP_DIV times that. ``PLLRST_ENA``, ``STDBY_ENABLE``, ``INTFB_WAKE`` and
+``DPHASE_SOURCE`` are disabled, and CLKOS3 is unused.
+
+=====================  ===================  ===================  ===================
+Setting                core_pll, grade 8    core_pll, grade 7    io_pll
+=====================  ===================  ===================  ===================
+CLKI_DIV               2                    1                    1
+CLKFB_DIV              5                    2                    2
+Phase detector input   25 MHz               50 MHz               50 MHz
+CLKOP_DIV              5                    6                    5
+VCO                    625 MHz              600 MHz              500 MHz
+CLKOP                  125 MHz, CPHASE 2    100 MHz, CPHASE 2    100 MHz, CPHASE 2
+CLKOS_DIV              unused               unused               4
+CLKOS                  unused               unused               125 MHz, CPHASE 2
+CLKOS2_DIV             unused               unused               4
+CLKOS2                 unused               unused               125 MHz, CPHASE 3
+FPHASE, every output   0                    0                    0
+LOCK                   ``core_locked``      ``core_locked``      ``io_locked``
+=====================  ===================  ===================  ===================
+
+CLKOS2 has the divider of CLKOS and one more VCO cycle of coarse phase,
+so eth_txc follows eth_tx by 2 ns, which is 90 degrees at 125 MHz. The
+grade is chosen by the ``GRADE`` parameter of ``prach_top``, which sets
+``CORE_MHZ`` of ``clock_gen``. The lock outputs are read in STATUS bits
+12:9 (core, eth and sram from ``io_locked``, link from the clock monitor).
+
+2.3 Domains
+-----------
+
+The units in each domain are listed below. A FIFO or handshake between
+two domains has one end in each.
+
+==========  ==========================================================================
+Clock       Units
+==========  ==========================================================================
+ctrl        ``ctrl_top``: request sequencer, register file, commit, soft-reset pulse,
+            flash and MDIO masters, time base, clock monitor and meter; the power-on
+            counter of ``prach_top``
+core        link FIFO read side and ``link_stage``, ``occasion_store``, ``dispatcher``,
+            E ``engine_slice`` (correlator lane, ZC generator, IDFT engine, profile
+            accumulator), ``reducer``, two ``peak_search``, ``report_builder``,
+            ``capture_core``, ``reply_stage``, report FIFO write side
+sram        ``capture_sram`` with its bus, readout and replay logic and the SRAM pin
+            registers, the capture unit's command handshake, the sram ends of its
+            three FIFOs
+eth_tx      report and reply frame buffers, ``eth_readout``, ``eth_mac_tx``,
+            ``eth_rgmii_tx`` data and control ``ODDRX1F``, readout FIFO read side
+eth_txc     the ``ODDRX1F`` of ``rgmii_txc`` only
+link_sclk   eight ``lane_rx`` with their ``DELAYF`` control, the ``IDDRX2F`` outputs,
+            ``link_merge``, link FIFO write side, link counters, heartbeat
+link_eclk   the ``ECLK`` input of the eight ``IDDRX2F`` only
+eth_rx      ``eth_rgmii_rx`` (``IDDRX1F``), ``eth_mac_rx``, request FIFO write side
+==========  ==========================================================================
+
+Each monitored clock (link_sclk, core, eth_tx, eth_rx, sram) also drives
+a free-running 18-bit counter without reset for the clock meter of ctrl
+(interface guide Section 3.8).
+
+3. Resets
+=========
+
+3.1 Domain Resets
+-----------------
+
+The domain resets, their sources and synchronizers are listed below.
+Every synchronizer is a ``cdc_reset_sync`` of two stages, so each reset
+is released on the second edge of the domain clock after its source
+falls. A soft bit is the CONTROL bit of Section 4, and ``link_lost`` is
+the output of the clock monitor (specification Section 9.2).
+
+==========  ===========================================  ===========================  ====================
+Domain      Asserted by                                  Synchronizer                 Reset net
+==========  ===========================================  ===========================  ====================
+ctrl        power-on counter                             none, counter on ctrl        ``ctrl_rst``
+ctrl regs   ``ctrl_rst``, soft bit 12                    one ctrl register            ``regs_rst``
+link        ``link_lost``, soft bit 8                    ``link.u_reset``             ``link_rst``
+link lanes  ``link_lost``, soft bit 8                    ``u_lane.u_reset``, one per  ``lane_rst``
+                                                         lane
+link merge  ``link_lost``, soft bit 8, core reset        ``link.u_merge_reset``       ``merge_rst``
+core        core PLL unlock, soft bit 9                  ``core_reset``, E + 1        ``slice_rst``,
+                                                         copies                       ``core_rst``
+eth_rx      io PLL unlock, soft bit 10                   ``eth.u_rx_reset``           ``rx_rst``
+eth_tx      io PLL unlock, soft bit 10                   ``eth.u_tx_reset``           ``tx_rst``
+sram        io PLL unlock, soft bit 11                   ``sram_reset``               ``sram_rst``
+MAC, rx     ``eth_ctrl_rst``                             ``eth.u_rx_power_reset``     ``rx_power_rst``
+MAC, tx     ``eth_ctrl_rst``                             ``eth.u_tx_power_reset``     ``tx_power_rst``
+==========  ===========================================  ===========================  ====================
+
+The power-on counter is a 4-bit register of ``osc_50m`` with initial
+value 0, and ``ctrl_rst`` is high until it reaches 15, which is 15 ctrl
+cycles (300 ns) after configuration. A ctrl soft reset does not assert
+``ctrl_rst``. It asserts ``regs_rst`` one ctrl cycle later for 16 cycles
+and restarts the flash read (specification Section 9.3).
+
+``eth_ctrl_rst`` is a register of ctrl, set by ``ctrl_rst`` and cleared
+when the power-up flash read and register load have finished. It resets
+the ctrl ends of the eth crossings (request and reply FIFOs, MAC address
+handshakes, ``time_us``, CNT_DISCARDED, link state and reply-sent
+synchronizers) and, through ``u_rx_power_reset`` and
+``u_tx_power_reset``, the flags that mark the MAC addresses as received.
+Those flags and the held addresses are not on ``rx_rst`` or ``tx_rst``, so
+an eth reset keeps the last addresses.
+
+The core reset leaves ``core_reset`` in E + 1 copies (8 at grade 8 and 9
+at grade 7). One first stage feeds one last-stage flop per copy, each in
+its own ``cdc_reset_stage`` kept in the hierarchy, and all copies are
+released on the same edge. ``slice_rst[e]`` resets engine slice ``e``,
+and ``core_rst`` resets the rest of the core, the core ends of every
+crossing, the link merge through ``link.u_merge_reset``, ``link_stage``
+and ``reply_stage``.
+
+The capture unit's readout FIFO takes ``~io_locked`` OR soft bit 10 as its
+eth_tx reset directly, and its own synchronizers release its read side on
+the same edge as ``tx_rst`` when the sram side is not in reset. The command side of the capture unit runs on the sram
+clock and takes ``sram_rst``.
+
+3.2 Crossing Resets
+-------------------
+
+Inside ``cdc_fifo``, ``capture_fifo``, ``cdc_handshake`` and ``cdc_gray`` a
+further ``cdc_reset_sync`` on each side releases the OR of the two side
+resets, so a reset of either side clears both, also when the other side's
+clock has stopped (specification Section 9.1). The write side of a FIFO
+and the source of a handshake stay not ready until they have seen the
+other side leave reset through a ``cdc_sync``. A ``capture_fifo`` adds one
+more pair for its word counts, and a ``cdc_gray`` has one on its
+destination side only.
+
+4. Power-Up Sequence
+====================
+
+The domains leave reset in the order below after configuration. The two
+PLL lock times and the PHY's receive clock are outside the RTL, so the
+order of the ctrl, core, sram and eth steps among themselves is not fixed.
+Every step names what it waits for.
+
+====  ==========  ===================================================  =====================================================
+Step  Domain      Leaves reset                                         Then waits for
+====  ==========  ===================================================  =====================================================
+1     ctrl        15 ctrl cycles (300 ns) after configuration          nothing. The flash read starts at once, ``phy_rst_n``
+                                                                       is held low for 500,000 cycles (10 ms) and MDIO
+                                                                       polling runs, reading the link up
+2     core        2 core cycles after the core PLL locks               the committed set (step 7). Until then ``cfg`` is 0.
+                                                                       The capture path first sends Flush and discards
+                                                                       replies until Flush done
+3     sram        2 sram cycles after the io PLL locks                 commands from ctrl and messages from the core
+4     eth_tx      2 eth_tx cycles after the io PLL locks               the MAC addresses (step 7)
+5     eth_rx      2 RXC cycles after the io PLL locks, once the PHY    the MAC addresses (step 7)
+                  drives RXC
+6     link        2 link_sclk cycles after ``link_lost`` falls, which  lane training, about 160 us on idles
+                  takes 64 heartbeat changes (4.3 us) after ctrl and   (interface guide Section 2.4)
+                  the forwarded clock both run
+7     ctrl        flash read and register load finished, about 61 us   the first commit starts, and the core holds the set
+                  after step 1 (specification Section 7.9)             after at most 138 ctrl cycles of inverse search and
+                                                                       the handshake. ``eth_ctrl_rst`` falls on the same
+                                                                       edge, the MAC address handshakes deliver, and the
+                                                                       MAC then accepts and sends frames. Register
+                                                                       requests execute from here
+====  ==========  ===================================================  =====================================================
+
+A PLL that loses lock asserts the resets of its domains again, and they
+are released two cycles after lock returns. While ``link_lost`` is high
+the link domain is held in reset and the core drops the filling occasion
+(specification Section 9.2). The link clock is present again after 64
+changes of the heartbeat, each within 1 us of the last, and the lanes then
+train again.
+
+The core compares frames with ``cfg`` only at a frame's end word, at
+least 11 us after a frame's first character, so a frame that starts just
+after a core reset is checked against the set that ctrl has offered again
+by then. ``cfg_valid`` of ``ctrl_top`` is left unconnected in
+``prach_top``.
+
+5. Soft Resets
+==============
+
+A request that writes 1 to CONTROL bits 12:8 pulses the resets of those
+domains (interface guide Section 3.4). The bits are listed below with the
+pulse that carries them and the scope of each.
+
+===========  ==========  ==============  ================================================  ======================================
+CONTROL bit  Domain      Pulse           Clears                                            Keeps
+===========  ==========  ==============  ================================================  ======================================
+8            link        soft_reset[0]   lane training and alignment, decode, merge,       every other domain, the heartbeat
+                                         link FIFO on both sides, CNT_CODE_ERRORS,
+                                         CNT_ALIGN_LOSSES
+9            core        soft_reset[1]   store, tags, last closed number, dispatcher,      kept SRAM slots, committed set in ctrl,
+                                         slices, reducer, search units, builder, core      reports already in the eth_tx buffer
+                                         counters, link and report FIFOs, capture
+                                         recording slots and an offered or running
+                                         replay (by Flush)
+10           eth_rx and  soft_reset[2]   receive slots, Ethernet link state, report,       MAC addresses, CNT_REQUESTS, reply
+             eth_tx                      request, reply and readout FIFOs, report and      cache
+                                         reply buffers, CNT_DISCARDED, frame on the wire
+11           sram        soft_reset[3]   SRAM interface, slot table with every kept        occasion flow and reports
+                                         slot, capture FIFOs, readout and replay,
+                                         command result and count
+12           ctrl        soft_reset[4]   RW registers, CNT_LINK_LOSSES, CNT_REQUESTS,      request path, reply cache, committed
+                                         FLASH_STATUS, then the flash read again           set, time base, clock monitor, MDIO,
+                                                                                           PHY reset timer
+===========  ==========  ==============  ================================================  ======================================
+
+Each pulse lasts 16 ctrl cycles (320 ns) from ``ctrl_soft_reset``, and all
+bits of one request start on the same cycle. The reset of each domain is
+asserted asynchronously at the pulse's first cycle and released on the
+second edge of the domain clock after the pulse ends. The ctrl register
+reset follows the pulse one ctrl cycle later.
+
+The request that writes a soft-reset bit is answered before the reset
+takes effect. ``ctrl_request`` executes every operation, sends the reply,
+and then waits until the MAC's reply-sent toggle has changed, which is
+after the last FCS byte has left, or until 50,000 ctrl cycles (1 ms) have
+passed. Only then does it start the pulse, and it takes the next request
+after the pulse has ended. A retry of the same sequence number is answered
+from the reply cache, which a ctrl soft reset keeps, and applies no reset.
+
+6. Checks
+=========
+
+The figures of this plan were read from the RTL of commit f4dcf05. The
+PLL settings, the ``cdc_reset_sync`` instances and the E + 1 core reset
+copies were confirmed on the Yosys hierarchy of ``prach_top`` at
+``GRADE`` 8 and 7 (``hierarchy`` after ``read_verilog`` of
+``rtl/sources.f``, then ``select -list`` of the reset synchronizers and
+clock primitives and ``dump`` of the ``EHXPLLL`` cells). The frequencies
+follow from those settings. No part of this plan was measured on a board.

@@ -10,8 +10,9 @@ cyclic-shift window is searched against a floor taken from the same profile,
 and one report frame per occasion leaves over RGMII.
 
 The design is specified in `doc/specification.rst`, its ports, registers and
-frames in `doc/interface.rst`, and the review findings with their covering
-tests in `doc/design_review.rst`.
+frames in `doc/interface.rst`, its clocks, resets and power-up order in
+`doc/clock_reset.rst`, and the review findings with their covering tests in
+`doc/design_review.rst`.
 
 ## Test command
 
