@@ -748,8 +748,8 @@ the LVDS inputs and their on-chip 100 ohm differential termination
 require. The SRAM fills right banks 2 and 3 at 3.3 V and takes 66 of their
 67 balls. RGMII, MDIO, the PHY reset, the oscillator and the LEDs are
 placed in top banks 0 and 1 at 3.3 V. Bank 8 holds the configuration
-flash on its dedicated pins at 3.3 V, and bank 7 is spare. The banks are
-listed below.
+flash on its dedicated pins at 3.3 V, and bank 7 is spare. Banks 4 and 5
+have no balls in this package. The banks are listed below.
 
 ======  ======  ==============  ======================================================
 Bank    VCCIO   Balls used      Use
@@ -879,4 +879,8 @@ flash_miso      V2     8       \-        LVCMOS33  Configuration flash D1/MISO
 ==============  =====  ======  ========  ========  ==================================
 
 Every LVCMOS33 output and bidirectional pin has ``DRIVE=8`` and
-``SLEWRATE=FAST``.
+``SLEWRATE=FAST``. The LVCMOS33 inputs carry the I/O standard only, and
+every LVDS input has ``DIFFRESISTOR=100``. The LPF also gives the
+frequencies of the three clock inputs (``osc_50m`` 50 MHz, ``link_clk_p``
+240 MHz and ``rgmii_rxc`` 125 MHz), which ``tools/check_constraints.py``
+compares with its own list.
