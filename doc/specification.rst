@@ -405,52 +405,73 @@ context.
 2.8 Clock Margins
 -----------------
 
-Every unit is placed out of context at speed 8 with a target of 4/3 of its
-clock, which leaves a quarter of the period for the routing of the full
-device. The core target is 167 MHz at grade 8, and 155 MHz at speed 8
-covers the 100 MHz of grade 7. The results are given below.
+Every unit is placed and routed out of context at speed 8 by
+``flow/ooc_unit.sh`` with a target of 4/3 of its clock, which leaves a
+quarter of the period for the routes of the full device. The targets are
+167 MHz for the core and both Ethernet clocks, 160 MHz for link_sclk,
+133 MHz for sram and 67 MHz for ctrl. The grade-7 core runs at 100 MHz,
+and 155 MHz at speed 8 is taken to cover it. The store, whose size
+depends on E, is placed at E = 8 against that target.
 
-======================================  ===========  ====================
-Unit, out of context, speed 8           Target       Fmax, nextpnr seeds
-======================================  ===========  ====================
-Correlator lane with ZC generator       167 MHz      174.9 to 178.4 MHz
-Profile accumulator                     167 MHz      179.9 to 181.4 MHz
-Reducer, E = 7                          167 MHz      278 to 290 MHz
-IDFT engine                             167 MHz      171.6 to 175.3 MHz
-Engine slice with the IDFT engine       167 MHz      157.6 to 169.3 MHz
-Occasion store, E = 7                   167 MHz      180.9 to 181.6 MHz
-Occasion store, E = 8                   155 MHz      142.6 to 145.3 MHz
-Dispatcher                              167 MHz      220.2 MHz
-Peak search                             167 MHz      178.0 to 178.5 MHz
-Report builder                          167 MHz      168.3 to 177.9 MHz
-Ethernet, eth_rx                        167 MHz      175.7 MHz
-Ethernet, eth_tx                        167 MHz      151 MHz
-ctrl                                    67 MHz       127 MHz
-======================================  ===========  ====================
+The latest figure of each unit is given below, with the commit of its RTL
+and the run record under ``runs/`` that holds the commands and paths.
+A unit is met when every seed reaches the target. A newer run replaces
+the row of its unit and clock.
 
-One of three engine-slice seeds and eth_tx miss the grade-8 target. The
-store at E = 8 misses the 155 MHz that grade 7 needs, and it was not
-placed again after its ``link_lost`` register. The engine and slice
-figures are from ``runs/ooc-idft-engine.md`` and
-``runs/ooc-engine-slice.md``.
+==========================================  ===========  ===  ==========================  =======  ====================
+Unit, clock                                 Target, MHz  Met  Fmax by seed, MHz           Commit   Record
+==========================================  ===========  ===  ==========================  =======  ====================
+Engine slice (lane, ZC, IDFT, accumulator)  167          yes  181.0, 173.0                309ce63  ooc-pipelining.md 1
+IDFT engine                                 167          yes  172.5, 175.3, 173.4, 171.6  c8a3942  ooc-idft-engine.md 2
+Occasion store, E = 7                       167          yes  180.9, 181.6                541f3c7  ooc-pipelining.md 2
+Occasion store, E = 8                       155          yes  179.4, 167.4, 180.0         4cae2c7  ooc-store.md
+Dispatcher                                  167          yes  220.2, 220.2                037d6bd  ooc-pipelining.md 2
+Peak search                                 167          yes  178.0, 178.5                b4f882e  ooc-pipelining.md 2
+Report builder                              167          yes  177.9, 173.1, 170.1, 168.3  ee6cc4e  ooc-pipelining.md 2
+Reducer, E = 7                              167          yes  278 to 290                  389f585  none
+Capture unit, sram                          133          yes  143.9, 138.1                d31e413  ooc-capture.md 2
+Capture unit, eth_tx                        167          yes  194.2, 197.4                d31e413  ooc-capture.md 2
+Capture unit, core                          167          no   149.6, 156.2                d31e413  ooc-capture.md 2
+eth_top, eth_tx                             167          no   169.5, 166.5                d31e413  ooc-capture.md 2
+eth_top, eth_rx                             167          no   164.7, 168.4                d31e413  ooc-capture.md 2
+lane_rx, link_sclk                          160          yes  197.6, 190.0, 196.0         d175033  ooc-link.md 2
+link_merge, link_sclk                       160          yes  217.3, 214.8, 206.1         d175033  ooc-link.md 2
+link_rx, link_sclk                          160          yes  179.5, 181.0, 185.7         d175033  ooc-link.md 2
+==========================================  ===========  ===  ==========================  =======  ====================
 
-The dispatcher, peak search, report builder and store (E = 7) rows come
-from ``flow/ooc_unit.sh`` on seeds 1 and 2, and for the builder also on
-seeds 3 and 4, after the registers of Sections 2.4, 5.2 and 7.8 were
-added. The same seeds of commit 475c3c7, before those registers, are
-compared below.
-
-======================  ==========================  ==========================  ========
-Unit                    475c3c7, MHz                After, MHz                  Commit
-======================  ==========================  ==========================  ========
-Dispatcher              199.8, 194.7                220.2, 220.2                037d6bd
-Peak search             174.7, 175.4                178.0, 178.5                b4f882e
-Report builder          180.3, 171.4, 170.4, 169.2  177.9, 173.1, 170.1, 168.3  ee6cc4e
-Occasion store, E = 7   171.5, 177.4                180.9, 181.6                541f3c7
-======================  ==========================  ==========================  ========
+The core side of the capture unit is held inside the write side of the
+message FIFO, and ``eth_top`` misses by 0.5 MHz on eth_tx seed 2 (the
+report FIFO's read side) and by 2.3 MHz on eth_rx seed 1 (``eth_mac_rx``).
+The IDFT engine was not placed alone again after the multipliers took
+their own registers in 309ce63, which the slice row includes. The store
+at E = 8 was not placed again after 4cae2c7, so the ``link_lost``
+register of 541f3c7 and later changes are not in its figure. The reducer
+figure was given with commit 389f585 and has no run record, and neither
+have the figures of that commit for the correlator lane (174.9 to
+178.4 MHz) and the profile accumulator (179.9 to 181.4 MHz), which the
+slice row supersedes. ``ctrl_top`` has no out-of-context figure, because
+its synthesis alone crashes inside ABC.
 
 These runs place each unit alone, so they do not see the routes between
-units that the registers at the unit boundaries were added for.
+units. The routed whole device is given below for run 14 of
+``runs/pnr-grade8.md``, the netlist of commit bdd174c at grade 8 with the
+floorplan and router1, on four seeds.
+
+==============  ===========  ================================  =======
+Clock           Target, MHz  Fmax, seeds 1 to 4, MHz           Met on
+==============  ===========  ================================  =======
+core            125.0        103.9, 103.8, 105.3, 107.4        none
+link_sclk       120.0        146.9, 153.4, 157.0, 158.6        all
+eth_rx          125.0        143.6, 139.9, 123.5, 125.2        3 of 4
+eth_tx          125.0        106.4, 107.0, 106.0, 112.8        none
+sram            100.0        129.9, 121.7, 122.3, 117.5        all
+ctrl            50.0         100.3, 107.3, 105.6, 101.3        all
+==============  ===========  ================================  =======
+
+No seed has a hold violation in nextpnr's model. The grade-7 netlist has
+not been routed. Placed at speed 8 in the same floorplan (run 15, E = 8,
+commit bdd174c, one seed, no routing), it gave a core estimate of
+65.5 MHz against 100.
 
 3. Data Path Arithmetic
 =======================

@@ -148,7 +148,8 @@ a routed run, with nextpnr's own delays.
 9. Out of context, the capture unit's core side reaches 149.6 to 156.2 MHz
    and `eth_top` 166.5 to 169.5 MHz against 167, both held inside the
    write or read side of `cdc_fifo` (`runs/ooc-capture.md`), and the
-   receive MAC (`rgmii_rxc`) reaches 148 to 166 MHz. The store at E = 8
+   receive MAC (`rgmii_rxc`) reaches 164.7 and 168.4 MHz on d31e413
+   (148 to 166 MHz on 6a3dcbf, `runs/ooc-eth.md`). The store at E = 8
    was not timed again after its last change.
 10. `tools/check_cdc_delays.py` bounds every crossing on seeds 1 and 4 of
     run 14 but the capture replies, whose endpoint arrival (9.6 to
