@@ -693,48 +693,199 @@ these paths is in ``doc/interface_timing.rst``, Section 6.
 6. Concurrent Requests
 ======================
 
-Requests that can meet on one register, buffer or port are listed below
-with their outcome. Register requests are executed one at a time in the
-ctrl domain, so two register operations never meet in one cycle.
+Requests that can meet on one register, buffer, SRAM slot or port are
+listed below with their outcome, or with the statement that their order
+is free. Register requests are executed one at a time in the ctrl domain,
+so two register operations never meet in one cycle, and the operations of
+one request are at least 13 ctrl cycles (0.26 us) apart. The last column
+names the top-level testbench case that covers a row, or gives none.
 
-==========================================  ===============================================================
-Requests that meet                          Outcome
-==========================================  ===============================================================
-Commit while an occasion is processed       The occasion keeps its own copy. The new set is copied into
-                                            the next occasion that opens after the core holds it.
-Commit while an occasion is filling         The filling occasion keeps the copy taken at its first frame.
-Write of a staged register and a commit     Operations run in request order. A commit copies the staged
-                                            values of that moment, and a later write waits for the next
-                                            commit.
-Commit while one is pending                 Applied after the pending one, with the staged values of the
-                                            last commit written.
-Two register requests back to back          Executed in arrival order. The second waits in the 2-frame
-                                            receive buffer, and a third that finds both slots held is
-                                            dropped without a reply.
-Request repeating the last sequence number  The cached reply is sent again and nothing is executed.
-Soft-reset bits among other operations      All operations run, the reply is sent, then the collected
-                                            resets are applied together.
-Counter read while it advances              The read returns a value that the counter held within the last
-                                            three ctrl cycles.
-Report and register reply ready together    The report is sent first. A frame on the wire is never cut.
-Frames of two lanes in one cycle            The link merge serves lanes round robin, so their order at the
-                                            store is free. The store decides each frame at its end word.
-Drop event and detection report ready       The report of the lower tag leaves first (Section 6 of the
-                                            specification orders them by tag).
-Readout of a slot being recorded            Refused with result 2, only kept slots are read.
-Replay request during a replay              Refused with result 3 while one is offered or running.
-Replay request during live traffic          Accepted. The replay starts at the next occasion boundary,
-                                            and live occasions that open while it fills are dropped with
-                                            reason 7.
-Readout during live traffic                 Accepted. Recording has priority at the SRAM, and readout
-                                            frames leave after reports and replies.
-Release of a slot under readout or replay   Refused with result 3.
-Capture command within 2 us of another      The later command may be lost, and the command count
-                                            tells the host.
-MDIO command while a host command pends     Refused, MDIO_STATUS bit 17 set.
-MDIO command during a poll                  Starts when the poll frame ends.
-Register request during the flash read      Waits in the receive slots until the read has finished.
-==========================================  ===============================================================
+6.1 Register Requests
+---------------------
+
+The requests that meet in the ctrl domain are listed below.
+
+============================================  ==================================================================  ====================
+Requests that meet                            Outcome                                                             Case
+============================================  ==================================================================  ====================
+Commit while an occasion is processed         The occasion keeps its own copy. The new set is copied into the     commit_processing,
+                                              next occasion that opens after the core holds it.                   commit_ratio
+Commit while an occasion is filling           The filling occasion keeps the copy taken when its first frame      overrun
+                                              opened it.
+Write of a staged register and a commit       Operations run in request order. A commit copies the staged values  commit_twice
+                                              of that moment, and a later write waits for the next commit.
+Commit while one is pending                   Applied after the pending one, with the staged values of the last   commit_twice
+                                              commit written. STATUS bit 14 reads 1 until the core holds the
+                                              last set.
+Two register requests back to back            Executed in arrival order. The second waits in a receive slot of    none for the third
+                                              the MAC until ctrl has sent the reply to the first and finished     frame
+                                              any soft reset it wrote. A third frame that finds both slots held
+                                              is dropped without a reply.
+Request repeating the last sequence number    The cached reply is sent again and nothing is executed, so no soft  retry
+                                              reset is applied again.
+Soft-reset bits among other operations        All operations run and the reply is sent, then the collected        reset_link to
+                                              resets are applied together. The next request is executed after     reset_ctrl
+                                              the 16-cycle pulse.
+Register request during the flash read        Waits in the receive slots until the read and the register load     reset_ctrl_mdio,
+                                              have finished. The load and a request never write the register      flash_valid
+                                              file in one cycle.
+Read of a counter of another domain           Returns a value that the counter held within the last three ctrl    reset_link,
+                                              cycles. After a reset of its domain the counter reads 0 from the    reset_core,
+                                              first request.                                                      reset_eth
+Read of CNT_REQUESTS or CNT_LINK_LOSSES       Exact. CNT_REQUESTS advances after the last operation of a          retry
+                                              request, so a read inside a request returns the count without it.
+Read of STATUS while its inputs change        Each bit from another domain passes its own two-flop synchronizer,  none
+                                              so a read returns every such bit as it was within the last three
+                                              ctrl cycles, not all from one cycle.
+Read of CAPTURE_STATUS or SLOTS_KEPT          Both come from one sram word sampled by one handshake, so the free  capture_refusals
+                                              count, busy bits, result, command count and kept slots of one word
+                                              agree. Bit 8 (trigger armed) comes from the core on its own
+                                              synchronizer. Two reads in one request may see different words.
+Read of CLOCK_FREQi at its update             The register is written once per millisecond in one ctrl cycle, so  none
+                                              a read returns the whole old or the whole new value.
+MAC address write during a frame              The new address reaches the MAC within a microsecond. The MAC       registers
+                                              reads it byte by byte, so a frame whose header is being sent or
+                                              received at that moment can carry or be filtered on bytes of both
+                                              addresses. The reply to that request may use either address.
+============================================  ==================================================================  ====================
+
+6.2 Occasions and Reports
+-------------------------
+
+The requests that meet in the store, the report builder and the MAC are
+listed below.
+
+============================================  ==================================================================  ====================
+Requests that meet                            Outcome                                                             Case
+============================================  ==================================================================  ====================
+Frames of two lanes in one cycle              The link merge serves the lanes round robin, so their order at the  short, restart_skew
+                                              store is free. The store decides each frame at its end word.
+Drop event and detection report ready         The report of the lower tag leaves first (Section 6 of the          overrun, replay_live
+                                              specification orders them by tag).
+Link loss while an occasion fills             The filling occasion is dropped with reason 3. A replayed occasion  link_loss,
+                                              that fills is not dropped, and its words keep arriving.             clock_stop_frame
+Report and register reply ready together      The report is sent first. A frame on the wire is never cut.         none that forces the
+                                                                                                                  tie
+Report ready during a readout frame           The report waits for the end of that frame, at most one frame of    latency_30khz,
+                                              256 words, and then leaves before any further readout frame or      latency_15khz
+                                              reply. It is discarded only if it would then start more than one    (release runs)
+                                              slot after its occasion's last bin, and the latency of Section 2.4
+                                              of the specification includes the wait.
+Report and readout frames, PHY link down      The report is discarded and CNT_DISCARDED advances. Readout frames  link_down,
+                                              and replies are sent as usual, whatever the link state, and are     mdio_link, reports
+                                              never discarded or counted.                                         only
+============================================  ==================================================================  ====================
+
+6.3 Capture, Readout and Replay
+-------------------------------
+
+The requests that meet on an SRAM slot, the SRAM bus or the trigger are
+listed below. The slot table changes for one message or one command per
+cycle, and a command executes while the message pipeline stands still, so
+a release and a Decide never meet in one cycle.
+
+============================================  ==================================================================  ====================
+Requests that meet                            Outcome                                                             Case
+============================================  ==================================================================  ====================
+Readout of a slot being recorded              Refused with result 2, because only kept slots are read.            capture_refusals,
+                                                                                                                  reset_sram_capture
+Readout during a readout                      Refused with result 3.                                              capture_refusals
+Readout and replay at once                    Both run, of the same slot or of two slots. SRAM reads alternate    capture_refusals
+                                              between them in the cycles that no recording write takes.
+Replay request during a replay                Refused with result 3 while one is offered or running.              capture_refusals
+Replay request during live traffic            Accepted. The replay starts when no occasion fills, a store buffer  replay_live,
+                                              is free and the drop queue has room, and live occasions that open   capture_refusals
+                                              while it fills are dropped with reason 7.
+Readout during live traffic                   Accepted. Recording writes have priority at the SRAM, and readout   readout_live
+                                              frames leave after reports and replies.
+Release of a slot under readout or replay     Refused with result 3, also while the replay is only offered.       capture_refusals
+Two capture commands                          The first passes the ctrl to sram handshake in about 0.1 us, so     none
+                                              the commands of one request all arrive. A command written while
+                                              the previous one still waits for the handshake replaces it, which
+                                              happens only while the sram domain is in reset, and the command
+                                              count then advances once for both.
+Arm command and trigger evaluation            An arm that reaches the core by the cycle after the builder         capture_replay, arm
+                                              chooses a report applies to that report. Two arms before one        well ahead only
+                                              evaluation arm the trigger once. An arm written during a core
+                                              reset is lost.
+CFG_CAPTURE write and trigger evaluation      Mode, enable, continuous flag and argument reach the core in one    none
+                                              word, so a report is evaluated under the old or the new settings
+                                              as a whole, from about 1 us after the write. Mode 2 takes its
+                                              preamble hit one cycle before the evaluation, so an argument that
+                                              arrives in that cycle is not yet applied.
+Recording enable cleared while recording      The occasion stays recorded to its end. Its slot is freed when its  none
+                                              report is built, and the report has the captured flag clear.
+Open with fewer than two free slots           Not recorded, and the report has the captured flag clear.           no_free_slot
+Capture command during an sram reset          The command waits in ctrl until the sram domain has left reset,     reset_sram_capture
+                                              and a later command replaces it. A command inside the handshake
+                                              when the reset starts is lost. Result and count read 0 after the
+                                              reset.
+============================================  ==================================================================  ====================
+
+6.4 Soft Resets and Transfers in Flight
+---------------------------------------
+
+The outcomes of a reset of each domain against the transfers that it can
+meet are listed below. A request in the first cycle after any soft reset
+is executed normally. Section 9 of the specification gives the scope of
+each reset.
+
+============================================  ==================================================================  ====================
+Requests that meet                            Outcome                                                             Case
+============================================  ==================================================================  ====================
+Link reset during frames                      Frames on the lanes are cut and lost, and the link FIFO is emptied  reset_link
+                                              on both sides. An occasion whose first frames were cut never
+                                              opens, and an open one completes from later frames or times out
+                                              with reason 1.
+Core reset during an occasion                 The filling occasion and every occasion that waits or is processed  reset_core
+                                              are discarded without reports. Frames that continue across the
+                                              reset are ignored up to the next frame start, and reports already
+                                              in the eth_tx buffer leave.
+Core reset during recording or replay         The core sends Flush, which frees every recording slot and          none
+                                              abandons an offered or running replay, whose occasion is discarded
+                                              in the store. Status, Offer and replay words that arrive before
+                                              Flush done are discarded. Kept slots stay, and the host may
+                                              request the replay again.
+eth reset during frames                       The frame on the wire is cut, and the report, request, reply and    reset_eth
+                                              readout FIFOs and both frame buffers are emptied. A report in
+                                              transfer is lost. A request frame that starts in the first cycle
+                                              after the reset is filtered on the address already known.
+eth reset during a readout                    The readout FIFO is emptied on both sides and the sram side ends    none
+                                              the readout, so CAPTURE_STATUS bit 9 clears. The host sends the
+                                              command again.
+eth reset while a reply waits                 The reply is lost. ctrl keeps it in the reply cache, so a retry of  none
+                                              the request is answered without executing it again.
+sram reset during recording                   Every slot is freed, kept slots included, and the recording is      reset_sram_capture,
+                                              lost. A report whose Status said recorded before the reset still    flag not compared
+                                              has the captured flag set when its trigger fires, although nothing
+                                              is kept.
+sram reset during a readout                   The readout ends. The frame on the wire ends at the next word       none
+                                              boundary with fewer words than its count, and no further frame
+                                              follows.
+sram reset during a replay                    An offered replay is dropped. A running replay stops, and its       none
+                                              occasion in the store times out with reason 1.
+ctrl reset during traffic                     The RW registers return to their defaults and the flash sector is   reset_ctrl,
+                                              read again, while the occasion flow, the committed set and the      reset_ctrl_mdio
+                                              MDIO master continue. Requests wait for the flash read.
+============================================  ==================================================================  ====================
+
+6.5 MDIO and Flash
+------------------
+
+The requests that meet at the MDIO and flash masters are listed below.
+
+============================================  ==================================================================  ====================
+Requests that meet                            Outcome                                                             Case
+============================================  ==================================================================  ====================
+MDIO command during a poll                    Starts when the poll frame ends.                                    none
+Poll due while a host command pends           The host command goes first, and the poll starts when its frame     none
+                                              ends.
+MDIO command while a host command pends       Refused, MDIO_STATUS bit 17 set until the next accepted command.    mdio_link
+Poll due during the flash read                Waits until the read has finished.                                  none
+Host read of PHY register 1                   Returns the register in MDIO_STATUS and leaves the polled link      none
+                                              state unchanged.
+MDIO_CONTROL write and a pending command      The command uses the PHY address held when its frame starts.        none
+============================================  ==================================================================  ====================
 
 7. Pin and Bank Plan
 ====================
