@@ -30,8 +30,11 @@ reply to the request that wrote them has left the MAC.
 -----------
 
 The clocks, their sources and the primitives that buffer or divide them
-are listed below. Every clock reaches its loads on a global buffer that
-nextpnr inserts, and the RTL instantiates no ``DCCA``.
+are listed below. The RTL instantiates no ``DCCA``. nextpnr puts every
+clock but link_eclk on one of seven global buffers, fed from the two PLLs,
+the link clock divider and the oscillator and RXC pins (``runs/hold.md``,
+run 2 of ``runs/pnr-grade8.md``). link_eclk runs on the edge clock of
+bank 6 from its ``ECLKSYNCB``.
 
 ==========  =========  =========  ====================================  ========================================
 Clock       Grade 8    Grade 7    Source                                Primitive
@@ -139,8 +142,8 @@ Domain      Asserted by                                  Synchronizer           
 ctrl        power-on counter                             none, counter on ctrl        ``ctrl_rst``
 ctrl regs   ``ctrl_rst``, soft bit 12                    one ctrl register            ``regs_rst``
 link        ``link_lost``, soft bit 8                    ``link.u_reset``             ``link_rst``
-link lanes  ``link_lost``, soft bit 8                    ``u_lane.u_reset``, one per  ``lane_rst``
-                                                         lane
+link lanes  ``link_lost``, soft bit 8                    ``u_lane.u_reset`` in each   ``lane_rst``
+                                                         ``g_lane[i]``
 link merge  ``link_lost``, soft bit 8, core reset        ``link.u_merge_reset``       ``merge_rst``
 core        core PLL unlock, soft bit 9                  ``core_reset``, E + 1        ``slice_rst``,
                                                          copies                       ``core_rst``
@@ -251,12 +254,13 @@ CONTROL bit  Domain      Pulse           Clears                                 
                                          CNT_ALIGN_LOSSES
 9            core        soft_reset[1]   store, tags, last closed number, dispatcher,      kept SRAM slots, committed set in ctrl,
                                          slices, reducer, search units, builder, core      reports already in the eth_tx buffer
-                                         counters, link and report FIFOs, capture
-                                         recording slots and an offered or running
-                                         replay (by Flush)
-10           eth_rx and  soft_reset[2]   receive slots, Ethernet link state, report,       MAC addresses, CNT_REQUESTS, reply
-             eth_tx                      request, reply and readout FIFOs, report and      cache
-                                         reply buffers, CNT_DISCARDED, frame on the wire
+                                         counters, link, report and capture FIFOs,
+                                         capture recording slots and an offered or
+                                         running replay (by Flush)
+10           eth_rx and  soft_reset[2]   receive slots, Ethernet link state, report,       MAC addresses held in the MAC, the
+             eth_tx                      request, reply and readout FIFOs, report and      occasion flow
+                                         reply buffers, CNT_DISCARDED, frame on the wire,
+                                         the readout in progress
 11           sram        soft_reset[3]   SRAM interface, slot table with every kept        occasion flow and reports
                                          slot, capture FIFOs, readout and replay,
                                          command result and count
