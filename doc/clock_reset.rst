@@ -102,7 +102,7 @@ two domains has one end in each.
 Clock       Units
 ==========  ==========================================================================
 ctrl        ``ctrl_top``: request sequencer, register file, commit, soft-reset pulse,
-            flash and MDIO masters, time base, clock monitor and meter; the power-on
+            flash and MDIO masters, time base, clock monitor and meter, and the power-on
             counter of ``prach_top``
 core        link FIFO read side and ``link_stage``, ``occasion_store``, ``dispatcher``,
             E ``engine_slice`` (correlator lane, ZC generator, IDFT engine, profile
