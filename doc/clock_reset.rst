@@ -133,7 +133,7 @@ a free-running 18-bit counter without reset for the clock meter of ctrl
 The domain resets, their sources and synchronizers are listed below.
 Every synchronizer is a ``cdc_reset_sync`` of two stages, so each reset
 is released on the second edge of the domain clock after its source
-falls. A soft bit is the CONTROL bit of Section 4, and ``link_lost`` is
+falls. A soft bit is the CONTROL bit of Section 5, and ``link_lost`` is
 the output of the clock monitor (specification Section 9.2).
 
 ==========  ===========================================  ===========================  ====================
@@ -179,8 +179,9 @@ and ``reply_stage``.
 
 The capture unit's readout FIFO takes ``~io_locked`` OR soft bit 10 as its
 eth_tx reset directly, and its own synchronizers release its read side on
-the same edge as ``tx_rst`` when the sram side is not in reset. The command side of the capture unit runs on the sram
-clock and takes ``sram_rst``.
+the same edge as ``tx_rst`` when the sram side is not in reset. The
+command side of the capture unit runs on the sram clock and takes
+``sram_rst``.
 
 3.2 Crossing Resets
 -------------------
@@ -218,7 +219,7 @@ Step  Domain      Leaves reset                                         Then wait
 6     link        2 link_sclk cycles after ``link_lost`` falls, which  lane training, about 160 us on idles
                   takes 64 heartbeat changes (4.3 us) after ctrl and   (interface guide Section 2.4)
                   the forwarded clock both run
-7     ctrl        flash read and register load finished, about 61 us   the first commit starts, and the core holds the set
+7     MAC         flash read and register load finished, about 61 us   the first commit starts, and the core holds the set
                   after step 1 (specification Section 7.9)             after at most 138 ctrl cycles of inverse search and
                                                                        the handshake. ``eth_ctrl_rst`` falls on the same
                                                                        edge, the MAC address handshakes deliver, and the
