@@ -718,9 +718,9 @@ Commit while one is pending                   Applied after the pending one, wit
                                               commit written. STATUS bit 14 reads 1 until the core holds the
                                               last set.
 Two register requests back to back            Executed in arrival order. The second waits in a receive slot of    none for the third
-                                              the MAC until ctrl has sent the reply to the first and finished     frame
-                                              any soft reset it wrote. A third frame that finds both slots held
-                                              is dropped without a reply.
+                                              the MAC until ctrl has passed the reply to the first to the MAC     frame
+                                              and finished any soft reset it wrote. A third frame that finds
+                                              both slots held is dropped without a reply.
 Request repeating the last sequence number    The cached reply is sent again and nothing is executed, so no soft  retry
                                               reset is applied again.
 Soft-reset bits among other operations        All operations run and the reply is sent, then the collected        reset_link to
