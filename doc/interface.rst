@@ -260,9 +260,9 @@ holds the set. The inverses are found in at most 138 ctrl cycles, and a
 root of 0 or above 138 is given the inverse 0. A commit written while one
 is pending is applied after the pending one. When several commits are
 written while one is pending, the staged values at the last of them are
-applied. At power-up the reset values are committed once, and the core
-holds the default set about 3 us after the ctrl reset ends. The committed
-set is copied
+applied. At power-up the register values are committed once when the
+flash parameter read has finished (Section 3.7), and the core holds that
+set about 64 us after the ctrl reset ends. The committed set is copied
 into an occasion when its first frame opens it, so an occasion never sees a
 commit that arrives while it is filling or being processed.
 
