@@ -217,14 +217,14 @@ Step  Domain      Leaves reset                                         Then wait
 5     eth_rx      2 RXC cycles after the io PLL locks, once the PHY    the MAC addresses (step 7)
                   drives RXC
 6     link        2 link_sclk cycles after ``link_lost`` falls, which  lane training, about 160 us on idles
-                  takes 64 heartbeat changes (4.3 us) after ctrl and   (interface guide Section 2.4)
-                  the forwarded clock both run
+                  takes 64 heartbeat changes (4.3 us) after ctrl and   (interface guide Section 2.4), 196 us in the run
+                  the forwarded clock both run                         of Section 6
 7     MAC         flash read and register load finished, about 61 us   the first commit starts, and the core holds the set
                   after step 1 (specification Section 7.9)             after at most 138 ctrl cycles of inverse search and
-                                                                       the handshake. ``eth_ctrl_rst`` falls on the same
-                                                                       edge, the MAC address handshakes deliver, and the
-                                                                       MAC then accepts and sends frames. Register
-                                                                       requests execute from here
+                                                                       the handshake. ``eth_ctrl_rst`` falls one ctrl
+                                                                       cycle later, the MAC address handshakes deliver,
+                                                                       and the MAC then accepts and sends frames.
+                                                                       Register requests execute from here
 ====  ==========  ===================================================  =====================================================
 
 A PLL that loses lock asserts the resets of its domains again, and they
@@ -293,4 +293,30 @@ copies were confirmed on the Yosys hierarchy of ``prach_top`` at
 ``GRADE`` 8 and 7 (``hierarchy`` after ``read_verilog`` of
 ``rtl/sources.f``, then ``select -list`` of the reset synchronizers and
 clock primitives and ``dump`` of the ``EHXPLLL`` cells). The frequencies
-follow from those settings. No part of this plan was measured on a board.
+follow from those settings.
+
+The power-up order was run in Icarus on the same RTL at grade 8, with the
+stimulus of ``tb/top/prach_top_xcheck_tb.v`` (erased flash, idles on
+every lane, RXC running) and a monitor of the reset nets, which is not
+committed. The PLL models lock after 0.35 us, which says nothing of the
+device. The times from configuration are given below.
+
+==================================================  ==========
+Event                                               Time, us
+==================================================  ==========
+``ctrl_rst`` falls                                  0.290
+Both PLL models lock                                0.350
+``core_rst``, ``slice_rst`` and ``tx_rst`` fall     0.366
+``sram_rst`` falls                                  0.370
+``link_lost`` falls                                 4.570
+``link_rst`` falls                                  4.585
+Flash read finished (``first_done``)                59.230
+``eth_ctrl_rst`` falls                              59.250
+MAC addresses received, eth_rx and eth_tx           59.380, 59.382
+Committed set in the core (``cfg_valid``)           62.102
+Every lane aligned                                  200.895
+==================================================  ==========
+
+With an erased flash no register is loaded, so a valid sector adds the
+95 ctrl cycles (1.9 us) of the load to the four events from the end of
+the flash read on. No part of this plan was measured on a board.

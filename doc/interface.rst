@@ -262,7 +262,7 @@ is pending is applied after the pending one. When several commits are
 written while one is pending, the staged values at the last of them are
 applied. At power-up the register values are committed once when the
 flash parameter read has finished (Section 3.7), and the core holds that
-set about 64 us after the ctrl reset ends. The committed set is copied
+set about 64 us after the ctrl reset ends (62 us with an erased flash). The committed set is copied
 into an occasion when its first frame opens it, so an occasion never sees a
 commit that arrives while it is filling or being processed.
 
