@@ -25,9 +25,9 @@ lints the RTL, runs the model's pytest suite, every unit testbench, the
 board models' self-tests and the top-level testbench (41 cases through the
 pins), synthesizes the whole design with Yosys, packs it with nextpnr and
 checks that the planted faults are caught. `tests/checks.txt` lists the
-checks, six at a time in parallel, and a check that is known to fail would
-be listed with its reason in `tests/known_failures.txt` (there is none at
-present). The runner prints one line per check and closes with
+checks, six at a time in parallel, and a check that is known to fail is
+listed with its reason in `tests/known_failures.txt` (at present
+`synth_pack`, whose synthesis aborts in ABC, known issue 1). The runner prints one line per check and closes with
 `N passed, N failed, N skipped`, where skipped counts listed known
 failures. A clean clone of commit 5956a98 ran `.ci/run` in 7 min 58 s
 here, and all 28 checks passed.
@@ -84,11 +84,11 @@ a routed run, with nextpnr's own delays.
 | Root-boundary allowances on the real lane and engine | largest gap that keeps the 208-cycle period 67, 136 and 341 cycles at J = 1, 2 and 8 to 28, every gap swept on 252bec3 (`runs/root-boundary.md`), CI check `boundary_tb` |
 | Peak search within 3,000 cycles per root | 2,479 cycles at the worst setting on b4f882e, asserted by the search testbench |
 | Cross-root false entries removed | `runs/cross-root.md`: no entry on another root from -14 to +10 dB with one user at 16 x 12 (2,000 occasions per point); top-level cases `xroot_pair`, `xroot_ghosts`, `commit_ratio` |
-| SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture` |
+| SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture`; every bin of a complete recorded occasion in its slot, checked by the store testbench's slot model on 25eefc5 |
 | MDIO link polling, PHY access, flash parameters, clock monitor | top-level cases `mdio_link`, `reset_ctrl_mdio`, `flash_valid`, `flash_outcomes`, `clock_monitor`, `clock_stops` |
 | Every domain reset alone in mid-traffic with a transfer in the first cycle after it | top-level cases `reset_link` to `reset_ctrl`, `reset_sram_capture`, `reset_ctrl_mdio` |
-| Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz with the multipliers' own registers, store 180.9-181.6 MHz (E = 7), dispatcher 220.2 MHz, peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit sram side 138.1-143.9 MHz (target 133) and eth_tx side 194.2-197.4 MHz, link units 179.5-217 MHz; two seeds each (`runs/ooc-pipelining.md`, `runs/ooc-capture.md`), link figures from `runs/ooc-link.md` |
-| Protocol models | `make model`: store and slot ownership (12.8 M states) and the store pipeline cycle by cycle (1.8 M states), no error, on commit 8f68344 |
+| Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz with the multipliers' own registers, store 180.9-181.6 MHz (E = 7), dispatcher 220.2 MHz, peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit core side 207.9-209.2 MHz, sram side 141.6-143.6 MHz (target 133) and eth_tx side 189.9-191.9 MHz (f09bcb6), link units 179.5-217 MHz; two seeds each (`runs/ooc-pipelining.md`, `runs/ooc-capture.md`), link figures from `runs/ooc-link.md` |
+| Protocol models | `protocol/run.sh` with `MURPHI_THREADS=3` on b0d710d: store and slot ownership with the replay tag taken at close (12.9 M states, 288 s) and the store pipeline cycle by cycle with the capture messages, the pending slot and the spacing rule (3.3 M states, 250 s), no error |
 | Every port has its ball and I/O standard | `tools/check_constraints.py` |
 | Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
 | Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 9fd01be: 33,334 samples of 48 output bits, none X or Z |
@@ -114,7 +114,11 @@ a routed run, with nextpnr's own delays.
    memory), the reply FIFO's read side (the core reset copy of the rest of
    the core, 4.6 ns of route) and the dispatcher, and eth_tx by the
    readout FIFO's block RAM output into `eth_readout` through eleven
-   levels.
+   levels. Commit f09bcb6 registers the capture message path, the reply
+   path and both sides of `cdc_fifo` (`runs/ooc-capture.md`), which has
+   not been routed in the whole design, because the whole-design
+   synthesis of that commit aborts in ABC (`synth_pack` is listed in
+   `tests/known_failures.txt`, `runs/ooc-capture.md` Section 5).
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), with the densest overuse on the ctrl logic between slice regions 1
    and 3, so the flow uses router1, which converged on every seed of
@@ -135,9 +139,11 @@ a routed run, with nextpnr's own delays.
    0.30 ns (`runs/hold.md`). All four seeds of run 14 pass both, with
    worst margins of 0.327 to 0.342 ns.
 5. The two strongest peaks per window are not built.
-6. A frame of occasion Y that starts while another occasion opens in the
-   same spare buffer, with Y then opening on that frame, leaves that vector
-   out of Y's slot (specification 11.6). No test covers it.
+6. An occasion that opens in a buffer holding a frame begun before another
+   occasion opened there, or that is dropped at its open with reason 4, is
+   not recorded, because its Open is flagged mixed (specification 11.6).
+   Its report says not captured. This needs the frames of two occasions
+   interleaved on the link.
 7. A 16 x 12 replay under full live traffic at grade 7 and 30 kHz takes
    about 600 us and times out (specification 11.6.1).
 8. Own-root false alarms of the leakage test reach 1.5 % at -5 dB per bin
@@ -145,12 +151,12 @@ a routed run, with nextpnr's own delays.
    leaves 5.1 % false entries at -9 dB for the worst root pair unless C2 is
    2.0 (`runs/cross-root.md`, specification 4.5.5). Two users can leave a
    ghost entry up to 0.151 of the stronger entry.
-9. Out of context, the capture unit's core side reaches 149.6 to 156.2 MHz
-   and `eth_top` 166.5 to 169.5 MHz against 167, both held inside the
-   write or read side of `cdc_fifo` (`runs/ooc-capture.md`), and the
-   receive MAC (`rgmii_rxc`) reaches 164.7 and 168.4 MHz on d31e413
-   (148 to 166 MHz on 6a3dcbf, `runs/ooc-eth.md`). The store at E = 8
-   was not timed again after its last change.
+9. Out of context on f09bcb6, the capture unit and `eth_top` meet every
+   clock at 4/3 of its frequency on two seeds (`runs/ooc-capture.md`), the
+   eth_tx clock of `eth_top` with 0.25 MHz of margin on seed 2. The
+   receive MAC (`rgmii_rxc`) reached 148 to 166 MHz in the earlier runs of
+   `runs/ooc-eth.md` and 168.8 to 180.3 MHz in these. The store was not
+   timed again after its last changes.
 10. `tools/check_cdc_delays.py` bounds every crossing on seeds 1 and 4 of
     run 14 but the capture replies, whose endpoint arrival (9.6 to
     10.3 ns against 8.0) is the core path into the reply FIFO's read
@@ -165,10 +171,12 @@ a routed run, with nextpnr's own delays.
     run on bdd174c, whose only change since 9a5c0aa is the two register
     stages. Verilator cannot build the merged netlist ("tristate in
     top-level IO").
-12. The ownership model checks deadlock freedom but not liveness, its
-    sram-reset part is cut, and neither Murphi model covers the spare Bins
-    of the capture path, the replay tag taken at close or the store's
-    spacing rule for frame-deciding words.
+12. The ownership model checks deadlock freedom but not liveness and its
+    sram-reset part is cut. On 3 threads both models finish within the
+    300 s limit only on a machine that is not fully loaded (288 s and
+    250 s at a load average of about 22, 331 s and 337 s at about 30 to
+    35), and neither was run on every thread, the default of `make model`
+    (specification 11.3 and 11.5).
 13. The synthesis of `ctrl_top` alone crashes inside ABC, so the ctrl
     domain has no out-of-context figures. The whole-design synthesis does
     not crash.
@@ -177,16 +185,12 @@ a routed run, with nextpnr's own delays.
 15. The SRAM interface budget (`doc/interface_timing.rst`) fails write hold
     by 0.9 ns with assumed SRAM figures, because the clock is forwarded in
     phase. Forwarding it inverted is the fix the budget names, not yet made.
-16. Weak tests found while the paths were cut: the capture testbench still
-    passes with the one-cycle stall after a slot table change removed,
-    although a spare Bin right after a recorded Open would then take the
-    new slot. No test drives the extra readout word or the later frame
-    start test of the MAC to their limits. The store testbench does not
-    assert that an offered occasion stays unchanged until it is taken,
-    which the dispatcher relies on. The change to `cdc_fifo`, which
-    computes each pointer's next value before the handshake, has no formal
-    proof. The report testbench no longer measures the cross-root pass
-    inside the builder, since it observes only ports.
+16. Weak tests found while the paths were cut: no test drives the extra
+    readout word or the later frame start test of the MAC to their limits.
+    The changes to `cdc_fifo`, which compute each pointer's next value
+    before the handshake and fetch ahead into an output queue, have no
+    formal proof. The report testbench no longer measures the cross-root
+    pass inside the builder, since it observes only ports.
 
 Lane training takes about 1.1 ms after power-up or a link restart, and the
 interface guide asks the front end to send idles for 1.5 ms after its clock
