@@ -429,23 +429,27 @@ Dispatcher                                  167          yes  220.2, 220.2      
 Peak search                                 167          yes  178.0, 178.5                b4f882e  ooc-pipelining.md 2
 Report builder                              167          yes  177.9, 173.1, 170.1, 168.3  ee6cc4e  ooc-pipelining.md 2
 Reducer, E = 7                              167          yes  278 to 290                  389f585  none
-Capture unit, sram                          133          yes  143.9, 138.1                d31e413  ooc-capture.md 2
-Capture unit, eth_tx                        167          yes  194.2, 197.4                d31e413  ooc-capture.md 2
-Capture unit, core                          167          no   149.6, 156.2                d31e413  ooc-capture.md 2
-eth_top, eth_tx                             167          no   169.5, 166.5                d31e413  ooc-capture.md 2
-eth_top, eth_rx                             167          no   164.7, 168.4                d31e413  ooc-capture.md 2
+Capture unit, sram                          133          yes  141.6, 143.6                f09bcb6  ooc-capture.md 2
+Capture unit, eth_tx                        167          yes  189.9, 191.9                f09bcb6  ooc-capture.md 2
+Capture unit, core                          167          yes  207.9, 209.2                f09bcb6  ooc-capture.md 2
+Capture path wrapper, core                  167          yes  200.5, 207.0                f09bcb6  ooc-capture.md 2
+eth_top, eth_tx                             167          yes  175.5, 167.3                f09bcb6  ooc-capture.md 2
+eth_top, eth_rx                             167          yes  180.3, 168.8                f09bcb6  ooc-capture.md 2
 lane_rx, link_sclk                          160          yes  197.6, 190.0, 196.0         d175033  ooc-link.md 2
 link_merge, link_sclk                       160          yes  217.3, 214.8, 206.1         d175033  ooc-link.md 2
 link_rx, link_sclk                          160          yes  179.5, 181.0, 185.7         d175033  ooc-link.md 2
 ==========================================  ===========  ===  ==========================  =======  ====================
 
-The core side of the capture unit is held inside the write side of the
-message FIFO, and ``eth_top`` misses by 0.5 MHz on eth_tx seed 2 (the
-report FIFO's read side) and by 2.3 MHz on eth_rx seed 1 (``eth_mac_rx``).
-The IDFT engine was not placed alone again after the multipliers took
-their own registers in 309ce63, which the slice row includes. The store
-at E = 8 was not placed again after 4cae2c7, so the ``link_lost``
-register of 541f3c7 and later changes are not in its figure. The reducer
+Every row meets its target. The eth_tx clock of ``eth_top`` keeps
+0.25 MHz on seed 2, on a path from the report ring through the MAC to the
+reply buffer. The capture path wrapper holds ``capture_core``, the message
+and reply FIFOs and the reply stage of ``prach_top``, which neither unit
+run holds, and it is not committed. The whole design of f09bcb6 has not
+been routed, because its synthesis aborts in ABC. The IDFT engine was not
+placed alone again after the multipliers took their own registers in
+309ce63, which the slice row includes. The store was not placed again
+after 541f3c7 at E = 7 or after 4cae2c7 at E = 8, so its capture path of
+ff47180 and the mixed Open of 893465f are not in its figures. The reducer
 figure was given with commit 389f585 and has no run record, and neither
 have the figures of that commit for the correlator lane (174.9 to
 178.4 MHz) and the profile accumulator (179.9 to 181.4 MHz), which the
