@@ -815,6 +815,10 @@ CFG_CAPTURE write and trigger evaluation      Mode, enable, continuous flag and 
                                               arrives in that cycle is not yet applied.
 Recording enable cleared while recording      The occasion stays recorded to its end. Its slot is freed when its  none
                                               report is built, and the report has the captured flag clear.
+Frames of two occasions in one store buffer   An occasion that opens in a buffer holding a frame begun before     none, store
+                                              another occasion opened there is not recorded (mixed Open,          testbench only
+                                              specification Section 11.6), nor is an occasion dropped at its
+                                              open with reason 4. Its report has the captured flag clear.
 Open with fewer than two free slots           Not recorded, and the report has the captured flag clear.           no_free_slot
 Capture command during an sram reset          The command waits in ctrl until the sram domain has left reset,     reset_sram_capture
                                               and a later command replaces it. A command inside the handshake
