@@ -292,8 +292,9 @@ PLL settings, the ``cdc_reset_sync`` instances and the E + 1 core reset
 copies were confirmed on the Yosys hierarchy of ``prach_top`` at
 ``GRADE`` 8 and 7 (``hierarchy`` after ``read_verilog`` of
 ``rtl/sources.f``, then ``select -list`` of the reset synchronizers and
-clock primitives and ``dump`` of the ``EHXPLLL`` cells). The frequencies
-follow from those settings.
+clock primitives and ``dump`` of the ``EHXPLLL`` cells). The same listing
+on the RTL of faf8550, which adds the capture path changes, is unchanged.
+The frequencies follow from those settings.
 
 The power-up order was run in Icarus on the same RTL at grade 8, with the
 stimulus of ``tb/top/prach_top_xcheck_tb.v`` (erased flash, idles on
