@@ -133,7 +133,8 @@ a free-running 18-bit counter without reset for the clock meter of ctrl
 The domain resets, their sources and synchronizers are listed below.
 Every synchronizer is a ``cdc_reset_sync`` of two stages, so each reset
 is released on the second edge of the domain clock after its source
-falls. A soft bit is the CONTROL bit of Section 5, and ``link_lost`` is
+falls. The core units take one more registered stage and leave reset on
+the third core edge. A soft bit is the CONTROL bit of Section 5, and ``link_lost`` is
 the output of the clock monitor (specification Section 9.2).
 
 ==========  ===========================================  ===========================  ====================
@@ -146,7 +147,8 @@ link lanes  ``link_lost``, soft bit 8                    ``u_lane.u_reset`` in e
                                                          ``g_lane[i]``
 link merge  ``link_lost``, soft bit 8, core reset        ``link.u_merge_reset``       ``merge_rst``
 core        core PLL unlock, soft bit 9                  ``core_reset``, E + 1        ``slice_rst``,
-                                                         copies                       ``core_rst``
+                                                         copies, then one copy per    ``core_rst``, then
+                                                         unit                         the unit copies
 eth_rx      io PLL unlock, soft bit 10                   ``eth.u_rx_reset``           ``rx_rst``
 eth_tx      io PLL unlock, soft bit 10                   ``eth.u_tx_reset``           ``tx_rst``
 sram        io PLL unlock, soft bit 11                   ``sram_reset``               ``sram_rst``
@@ -170,12 +172,15 @@ Those flags and the held addresses are not on ``rx_rst`` or ``tx_rst``, so
 an eth reset keeps the last addresses.
 
 The core reset leaves ``core_reset`` in E + 1 copies (8 at grade 8 and 9
-at grade 7). One first stage feeds one last-stage flop per copy, each in
-its own ``cdc_reset_stage`` kept in the hierarchy, and all copies are
-released on the same edge. ``slice_rst[e]`` resets engine slice ``e``,
-and ``core_rst`` resets the rest of the core, the core ends of every
-crossing, the link merge through ``link.u_merge_reset``, ``link_stage``
-and ``reply_stage``.
+at grade 7), one first stage feeding one last-stage flop per copy, each in
+its own ``cdc_reset_stage`` kept in the hierarchy. ``slice_rst[e]`` feeds
+only the copy of engine slice ``e`` and ``core_rst`` only the copies of
+the other units, so every core unit and every core end of a crossing is
+reset from a registered copy of its own, one stage behind (18 copies at
+grade 8 and 19 at grade 7). The copies and the units they reset are listed
+in specification Section 9.1. All of them leave reset on the same edge.
+The link merge also takes the link core copy through
+``link.u_merge_reset``, so a core reset restarts it.
 
 The capture unit's readout FIFO takes ``~io_locked`` OR soft bit 10 as its
 eth_tx reset directly, and its own synchronizers release its read side on
@@ -209,7 +214,7 @@ Step  Domain      Leaves reset                                         Then wait
 1     ctrl        15 ctrl cycles (300 ns) after configuration          nothing. The flash read starts at once, ``phy_rst_n``
                                                                        is held low for 500,000 cycles (10 ms) and MDIO
                                                                        polling runs, reading the link up
-2     core        2 core cycles after the core PLL locks               the committed set (step 7). Until then ``cfg`` is 0.
+2     core        3 core cycles after the core PLL locks               the committed set (step 7). Until then ``cfg`` is 0.
                                                                        The capture path first sends Flush and discards
                                                                        replies until Flush done
 3     sram        2 sram cycles after the io PLL locks                 commands from ctrl and messages from the core
@@ -273,7 +278,8 @@ CONTROL bit  Domain      Pulse           Clears                                 
 Each pulse lasts 16 ctrl cycles (320 ns) from ``ctrl_soft_reset``, and all
 bits of one request start on the same cycle. The reset of each domain is
 asserted asynchronously at the pulse's first cycle and released on the
-second edge of the domain clock after the pulse ends. The ctrl register
+second edge of the domain clock after the pulse ends, the third for the
+core units. The ctrl register
 reset follows the pulse one ctrl cycle later.
 
 The request that writes a soft-reset bit is answered before the reset
@@ -287,14 +293,13 @@ from the reply cache, which a ctrl soft reset keeps, and applies no reset.
 6. Checks
 =========
 
-The figures of this plan were read from the RTL of commit f4dcf05. The
-PLL settings, the ``cdc_reset_sync`` instances and the E + 1 core reset
-copies were confirmed on the Yosys hierarchy of ``prach_top`` at
-``GRADE`` 8 and 7 (``hierarchy`` after ``read_verilog`` of
-``rtl/sources.f``, then ``select -list`` of the reset synchronizers and
-clock primitives and ``dump`` of the ``EHXPLLL`` cells). The same listing
-on the RTL of faf8550, which adds the capture path changes, is unchanged.
-The frequencies follow from those settings.
+The figures of this plan were read from the RTL of commit cfe631f. The
+PLL settings, the ``cdc_reset_sync`` instances, the E + 1 last stages of
+the core synchronizer and the unit copies were confirmed on the Yosys
+hierarchy of ``prach_top`` at ``GRADE`` 8 and 7 (``hierarchy`` after
+``read_verilog`` of ``rtl/sources.f``, then ``select -list`` of the reset
+synchronizers, reset stages and clock primitives and ``dump`` of the
+``EHXPLLL`` cells). The frequencies follow from those settings.
 
 The power-up order was run in Icarus on the same RTL at grade 8, with the
 stimulus of ``tb/top/prach_top_xcheck_tb.v`` (erased flash, idles on
@@ -309,6 +314,7 @@ Event                                               Time, us
 Both PLL models lock                                0.350
 ``core_rst``, ``slice_rst`` and ``tx_rst`` fall     0.366
 ``sram_rst`` falls                                  0.370
+Core unit copies fall                               0.374
 ``link_lost`` falls                                 4.570
 ``link_rst`` falls                                  4.585
 Flash read finished (``first_done``)                59.230
