@@ -18,8 +18,9 @@ domains are specified in Section 8 of the specification, their resets in
 Section 9 and every crossing between them in Section 10.
 
 Every domain reset is asserted asynchronously and released on the second
-edge of its own clock through ``cdc_reset_sync`` (two stages). The ctrl
-domain alone is reset by a counter on its own clock. The soft resets of
+edge of its own clock through ``cdc_reset_sync`` (two stages), and on the
+third for the core units, which take registered copies. The ctrl domain
+alone is reset by a counter on its own clock. The soft resets of
 CONTROL bits 12:8 are 16-cycle pulses from ctrl, applied only after the
 reply to the request that wrote them has left the MAC.
 
@@ -134,8 +135,9 @@ The domain resets, their sources and synchronizers are listed below.
 Every synchronizer is a ``cdc_reset_sync`` of two stages, so each reset
 is released on the second edge of the domain clock after its source
 falls. The core units take one more registered stage and leave reset on
-the third core edge. A soft bit is the CONTROL bit of Section 5, and ``link_lost`` is
-the output of the clock monitor (specification Section 9.2).
+the third core edge. A soft bit is the CONTROL bit of Section 5, and
+``link_lost`` is the output of the clock monitor (specification Section
+9.2).
 
 ==========  ===========================================  ===========================  ====================
 Domain      Asserted by                                  Synchronizer                 Reset net
