@@ -472,10 +472,26 @@ sram            100.0        129.9, 121.7, 122.3, 117.5        all
 ctrl            50.0         100.3, 107.3, 105.6, 101.3        all
 ==============  ===========  ================================  =======
 
-No seed has a hold violation in nextpnr's model. The grade-7 netlist has
-not been routed. Placed at speed 8 in the same floorplan (run 15, E = 8,
-commit bdd174c, one seed, no routing), it gave a core estimate of
-65.5 MHz against 100.
+No seed has a hold violation in nextpnr's model. The grade-7 netlist of
+commit 5d71103 (E = 8) was routed once at speed 7, seed 1, in the same
+floorplan and flow (run 1 of ``runs/pnr-grade7.md``). Its clocks are given
+below.
+
+==============  ===========  ==========  =======
+Clock           Target, MHz  Fmax, MHz   Met
+==============  ===========  ==========  =======
+core            100.0        81.8        no
+link_sclk       120.0        134.5       yes
+eth_rx          125.0        116.0       no
+eth_tx          125.0        81.8        no
+sram            100.0        74.9        no
+ctrl            50.0         89.4        yes
+==============  ===========  ==========  =======
+
+nextpnr reports no hold violation in that run, but the same-clock hold
+margin is 0.237 ns at block RAM inputs of the engine banks, below the
+assumed clock skew of 0.30 ns. The pipelining commits after 5d71103 were
+not placed at speed 7.
 
 3. Data Path Arithmetic
 =======================
