@@ -121,7 +121,11 @@ link is brown, and the rectangles of Section 3 are outlined.
 The heap placer cannot legalise block RAMs held in regions
 (``runs/pnr-grade8.md``, run 13), so ``FLOORPLAN=link`` keeps only the link
 region for trials with that placer. A region for the ctrl logic stalled the
-static placer's legalisation and was not kept (run 11). No other slice
+static placer's legalisation and was not kept (run 11). A single reset
+copy flop held in its slice region stalled the refinement on one seed of
+four, because an unconstrained cell swapped into its bel pushes it out of
+the region, so only the link's reset copy is held, inside the link
+region with the rest of the link logic. No other slice
 order and no other block assignment within a region was tried beyond those
 recorded in ``runs/floorplan.md``.
 

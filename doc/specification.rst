@@ -1633,13 +1633,14 @@ behind the synchronizer and nothing else loads ``core_rst`` or
 core cycle after the synchronizer's last stage. Both stages are set
 asynchronously, so the assertion stays asynchronous. The copies are given
 below with the region of ``flow/floorplan.py`` that holds them. A copy
-outside a region is placed by the placer with its own loads, because the
-logic of those units is not held in any region.
+outside a region is placed by the placer with its own loads. A slice copy
+held in its slice region stalled the placer's refinement, because the
+slice logic around it is not held (``doc/floorplan.rst``, Section 6).
 
 ==============================  =====================================================  ============
 Copy                            Unit                                                   Region
 ==============================  =====================================================  ============
-``core.slice[e].reset_copy``    Engine slice e, from ``slice_rst[e]``                  slice e
+``core.slice[e].reset_copy``    Engine slice e, from ``slice_rst[e]``                  none
 ``core.store_reset``            Occasion store and its drop queue                      none
 ``core.dispatch_reset``         Dispatcher                                             none
 ``core.reduce_reset``           Reducer                                                none

@@ -197,13 +197,16 @@ for name, cell in ctx.cells:
 # Core reset copies
 # ---------------------------------------------------------------------------
 # Every core unit has a registered copy of the core reset, named after the
-# unit in rtl/core/prach_core.v and rtl/top/prach_top.v. The copy of each
-# slice is held in its slice region and the link copy in the link region.
-# The other units have no logic region, because their logic is not
-# constrained (run 11 of runs/pnr-grade8.md), so their copies are placed by
-# their loads. A copy that is missing or merged stops the floorplan.
-HELD_COPIES = ["core.slice[%d].reset_copy" % index for index in range(engines)] + ["link_core_reset"]
-FREE_COPIES = ["core.search[0].reset_copy", "core.search[1].reset_copy", "core.store_reset",
+# unit in rtl/core/prach_core.v and rtl/top/prach_top.v. Only the link copy
+# is held, in the link region with the rest of the link logic. A single flop
+# held in a slice region stalled the refinement: an unconstrained cell swapped
+# into its bel pushes it out of the region, and the search for a bel of the
+# region in the shrinking window around it never returns, as for the block
+# RAMs of run 9 of runs/pnr-grade8.md. The other copies are placed by their
+# loads. A copy that is missing or merged stops the floorplan.
+HELD_COPIES = ["link_core_reset"]
+FREE_COPIES = ["core.slice[%d].reset_copy" % index for index in range(engines)] + [
+               "core.search[0].reset_copy", "core.search[1].reset_copy", "core.store_reset",
                "core.dispatch_reset", "core.reduce_reset", "core.build_reset", "core.capture_reset",
                "capture_core_reset", "eth_core_reset", "ctrl_core_reset"]
 
@@ -215,11 +218,9 @@ for name, cell in ctx.cells:
 wrong = [copy for copy in HELD_COPIES + FREE_COPIES if len(copy_cells.get(copy, [])) != 1]
 if wrong:
     raise RuntimeError("floorplan: reset copies without exactly one flop: %s" % ", ".join(wrong))
-for index, copy in enumerate(HELD_COPIES):
-    region = "link" if copy == "link_core_reset" else names[index]
-    if not link_only or region == "link":
-        ctx.constrainCellToRegion(copy_cells[copy][0], region)
-        counts[(region, "TRELLIS_FF")] = counts.get((region, "TRELLIS_FF"), 0) + 1
+for copy in HELD_COPIES:
+    ctx.constrainCellToRegion(copy_cells[copy][0], "link")
+    counts[("link", "TRELLIS_FF")] = counts.get(("link", "TRELLIS_FF"), 0) + 1
 
 for name in names + ["link", "link_fifo", "other"]:
     for kind in LOGIC + HARD:
@@ -255,7 +256,7 @@ for index in range(0 if link_only else engines):
 # Summary
 # ---------------------------------------------------------------------------
 print("floorplan: %d engine slices, %d block RAMs anchored, %d core reset copies, %d held in regions"
-      % (engines, anchored, len(copy_cells), len(HELD_COPIES) if not link_only else 1))
+      % (engines, anchored, len(copy_cells), len(HELD_COPIES)))
 for name in names + ["link", "link_fifo", "other"]:
     line = "floorplan: %-9s" % name
     for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"):
