@@ -108,8 +108,10 @@ module eth_frame_buffer #(
     // -----------------------------------------------------------------------
     // Only words of complete frames are fetched. The block RAM output goes
     // to a plain flop before any logic, and the fetch decision uses
-    // registered state alone, so a four-word output queue covers the two
-    // cycles of read latency at one word per cycle.
+    // registered state alone, so a four-word queue covers the two cycles of
+    // read latency at one word per cycle. The queue drains through a
+    // registered stage, so the MAC's ready and the queue's read multiplexer
+    // never meet in one cycle.
     reg  [1:0]       fetched;
     reg  [WIDTH:0]   ram_word;
     reg  [WIDTH:0]   ram_hold;
@@ -118,9 +120,10 @@ module eth_frame_buffer #(
     reg  [1:0]       slot_read;
     reg  [2:0]       count;
 
+    wire             queue_ready;
     wire [2:0]       reserved = count + {2'b00, fetched[0]} + {2'b00, fetched[1]};
     wire             fetch    = (fetch_ptr != complete_end) && (reserved < 3'd4);
-    wire             pop      = out_ready & (count != 3'd0);
+    wire             pop      = queue_ready & (count != 3'd0);
 
     always @(posedge clk)
         ram_word <= ring[fetch_ptr[ADDR_BITS-1:0]];
@@ -150,8 +153,15 @@ module eth_frame_buffer #(
         end
     end
 
-    assign out_valid = (count != 3'd0);
-    assign out_last  = slot[slot_read][WIDTH];
-    assign out_data  = slot[slot_read][WIDTH-1:0];
+    stream_stage #(.WIDTH(WIDTH + 1)) u_out (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (count != 3'd0),
+        .in_ready  (queue_ready),
+        .in_data   (slot[slot_read]),
+        .out_valid (out_valid),
+        .out_ready (out_ready),
+        .out_data  ({out_last, out_data})
+    );
 
 endmodule

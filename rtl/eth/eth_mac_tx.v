@@ -61,9 +61,12 @@ module eth_mac_tx (
     // Registered count tests, so no adder or comparator chain on count sits
     // in front of the state and count registers. payload_short holds while
     // fewer than MIN_PAYLOAD - 1 payload bytes have been sent, pad_last in
-    // the last PAD byte.
+    // the last PAD byte, at_count_high and at_count_low in payload bytes 4
+    // and 5 of a report.
     reg         payload_short;
     reg         pad_last;
+    reg         at_count_high;
+    reg         at_count_low;
 
     // -----------------------------------------------------------------------
     // Deadline test
@@ -84,9 +87,9 @@ module eth_mac_tx (
 
     always @(*) begin
         payload_byte = source_data;
-        if (from_report && count == 11'd4)
+        if (at_count_high)
             payload_byte = cnt_discarded[15:8];
-        else if (from_report && count == 11'd5)
+        else if (at_count_low)
             payload_byte = cnt_discarded[7:0];
     end
 
@@ -125,6 +128,8 @@ module eth_mac_tx (
             ack_due          <= 1'b0;
             payload_short    <= 1'b1;
             pad_last         <= 1'b0;
+            at_count_high    <= 1'b0;
+            at_count_low     <= 1'b0;
             cnt_discarded    <= 32'd0;
             reply_ack_toggle <= 1'b0;
             stage_en         <= 1'b0;
@@ -138,6 +143,8 @@ module eth_mac_tx (
             stage_crc_clear <= 1'b0;
             stage_crc_step  <= 1'b0;
             stage_fcs       <= 1'b0;
+            at_count_high   <= 1'b0;
+            at_count_low    <= 1'b0;
 
             case (state)
                 IDLE: begin
@@ -203,8 +210,9 @@ module eth_mac_tx (
                     stage_en       <= 1'b1;
                     stage_data     <= payload_byte;
                     stage_crc_step <= 1'b1;
-                    if (count != 11'h7FF)
-                        count <= count + 1'b1;
+                    count          <= count + 1'b1;
+                    at_count_high  <= from_report && count == 11'd3;
+                    at_count_low   <= at_count_high;
                     payload_short <= payload_short && (count[5:0] != MIN_PAYLOAD[5:0] - 6'd2);
                     pad_last      <= (count[5:0] == MIN_PAYLOAD[5:0] - 6'd2);
                     if (source_last) begin
