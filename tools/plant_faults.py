@@ -25,6 +25,7 @@ OPERATORS = {
     "plus_to_minus":    (r"(?<=\w|\))\s\+\s(?=\w|\()", lambda m: " - "),
     "and_to_or":        (r"&&", lambda m: "||"),
     "constant_plus_one": (r"(\d+)'d(\d+)", lambda m: "%s'd%d" % (m.group(1), int(m.group(2)) + 1)),
+    "constant_minus_one": (r"(\d+)'d([1-9]\d*)", lambda m: "%s'd%d" % (m.group(1), int(m.group(2)) - 1)),
     "clock_tenth":      (r"(FREQUENCY PORT \"\S+\" )([\d.]+)( MHz;)",
                          lambda m: "%s%g%s" % (m.group(1), float(m.group(2)) / 10, m.group(3))),
     "lvds_to_lvcmos":   (r"IO_TYPE=LVDS DIFFRESISTOR=100", lambda m: "IO_TYPE=LVCMOS33"),
