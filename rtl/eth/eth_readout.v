@@ -13,7 +13,7 @@ module eth_readout (
     output wire        out_valid,
     input  wire        out_ready,
     output wire        out_last,
-    output reg  [7:0]  out_data
+    output wire [7:0]  out_data
 );
 
     localparam [7:0] MSG_READOUT = 8'h03;
@@ -42,15 +42,22 @@ module eth_readout (
     // cycles earlier, so it is accepted only after the head has stood still
     // for three cycles. Without a pop the FIFO can only gain words, so the
     // late count never overstates them.
+    //
+    // word_ready is a flop, so the FIFO's read pointer sees none of the
+    // logic here. It is formed from the state before each pop and word
+    // boundary, which delays a frame start and every fetch by one cycle. A
+    // fetched word still lands two cycles before it is needed.
     reg         framing;
     reg         next_full;
     reg         more;
+    reg         want;
 
-    wire start = !framing && word_valid && whole;
-    wire fetch = framing && !next_full && more && word_valid;
-    wire held  = word_valid && !word_ready;
+    wire pop   = word_valid && want;
+    wire start = pop && !framing;
+    wire fetch = pop && framing;
+    wire held  = word_valid && !want;
 
-    assign word_ready = start | fetch;
+    assign word_ready = want;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -72,9 +79,12 @@ module eth_readout (
     // FIFO during the frame can cause, ends the frame there, so the host
     // sees fewer words than the count.
     //
-    // The byte on out_data and the end flags are flops, and each word is
-    // sent from a shift register, so the handoff only enables registers
-    // whose next values are formed from flops.
+    // The byte and the end flags are flops, and each word is sent from a
+    // shift register, so the handoff only enables registers whose next
+    // values are formed from flops. The bytes leave through a registered
+    // stage, so the handoff is driven by a flop of the stage rather than by
+    // the MAC, and this unit can sit by the readout FIFO while the MAC sits
+    // by the RGMII pins.
     reg         in_words;
     reg         header_end;
     reg         word_end;
@@ -91,10 +101,21 @@ module eth_readout (
     reg  [31:0] line;
     reg  [7:0]  header_next;
 
-    wire handoff = out_valid && out_ready;
+    reg  [7:0]  byte_data;
+    wire        byte_ready;
+    wire        byte_last = (header_end && !next_full) || (word_end && (final_word || !next_full));
+    wire        handoff   = framing && byte_ready;
 
-    assign out_valid = framing;
-    assign out_last  = (header_end && !next_full) || (word_end && (final_word || !next_full));
+    stream_stage #(.WIDTH(9)) u_out (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (framing),
+        .in_ready  (byte_ready),
+        .in_data   ({byte_last, byte_data}),
+        .out_valid (out_valid),
+        .out_ready (out_ready),
+        .out_data  ({out_last, out_data})
+    );
 
     // header byte that follows the one at position
     always @(*) begin
@@ -113,6 +134,7 @@ module eth_readout (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             framing    <= 1'b0;
+            want       <= 1'b0;
             in_words   <= 1'b0;
             header_end <= 1'b0;
             word_end   <= 1'b0;
@@ -127,8 +149,10 @@ module eth_readout (
             last_frame <= 1'b0;
             offset     <= 15'd0;
             words      <= 9'd0;
-            out_data   <= 8'd0;
+            byte_data  <= 8'd0;
         end else begin
+            want <= !pop && ((!framing && whole) || (framing && !next_full && more && !(handoff && byte_last)));
+
             if (start) begin
                 framing    <= 1'b1;
                 in_words   <= 1'b0;
@@ -144,7 +168,7 @@ module eth_readout (
                 last_frame <= head[5];
                 offset     <= head[29:15];
                 words      <= head[14:6] + 9'd1;
-                out_data   <= MSG_READOUT;
+                byte_data  <= MSG_READOUT;
             end
 
             if (fetch) begin
@@ -154,7 +178,7 @@ module eth_readout (
             end
 
             if (handoff) begin
-                if (out_last) begin
+                if (byte_last) begin
                     framing <= 1'b0;
                 end else if (header_end || word_end) begin
                     in_words   <= 1'b1;
@@ -162,18 +186,18 @@ module eth_readout (
                     word_end   <= 1'b0;
                     next_full  <= 1'b0;
                     byte_index <= 3'd0;
-                    out_data   <= {4'd0, next_word[35:32]};
+                    byte_data  <= {4'd0, next_word[35:32]};
                 end else if (in_words) begin
                     byte_index <= byte_index + 3'd1;
                     word_end   <= byte_index == 3'd3;
-                    out_data   <= line[31:24];
+                    byte_data  <= line[31:24];
                 end else begin
                     position   <= position + 4'd1;
                     header_end <= position == 4'd10;
-                    out_data   <= header_next;
+                    byte_data  <= header_next;
                 end
 
-                if (word_end && !out_last) begin
+                if (word_end && !byte_last) begin
                     send_left  <= send_left - 9'd1;
                     final_word <= send_left == 9'd1;
                 end

@@ -16,7 +16,8 @@ UNITS = ["rtl/core/capture_core.v", "rtl/sram/capture_unit.v", "rtl/sram/capture
          "rtl/sram/capture_readout.v", "rtl/sram/capture_replay.v", "rtl/eth/eth_readout.v",
          "rtl/eth/eth_mac_tx.v", "rtl/eth/eth_crc32.v"]
 LIBRARY = ["rtl/cdc/cdc_fifo.v", "rtl/cdc/cdc_gray.v", "rtl/cdc/cdc_handshake.v",
-           "rtl/cdc/cdc_reset_sync.v", "rtl/cdc/cdc_sync.v", "rtl/core/search_float.v",
+           "rtl/cdc/cdc_reset_sync.v", "rtl/cdc/cdc_sync.v", "rtl/cdc/stream_stage.v",
+           "rtl/core/search_float.v",
            "sim/ecp5/oddrx1f.v", "sim/ecp5/io_buffers.v",
            "tb/unit/capture_tb.v", "tb/unit/capture_tb_sram.v"]
 
@@ -51,9 +52,8 @@ MUTANTS = [
     ("status_in_flush",  "rtl/core/capture_core.v", "wire       take_status = is_status && reply_ready && !discard;",
                                                     "wire       take_status = is_status && reply_ready;"),
     ("no_reserve",       "rtl/core/capture_core.v", "fifo_free > RESERVE", "fifo_free > 10'd0"),
-    ("count_field",      "rtl/eth/eth_readout.v", "wire [9:0] count_field = {1'b0, count} + 10'd1;",
-                                                  "wire [9:0] count_field = {1'b0, count};"),
-    ("start_early",      "rtl/eth/eth_readout.v", "word_count >= {1'b0, head_words} + 10'd1", "word_count != 10'd0"),
+    ("count_field",      "rtl/eth/eth_readout.v", "words      <= head[14:6] + 9'd1;", "words      <= head[14:6];"),
+    ("start_early",      "rtl/eth/eth_readout.v", "count_seen >= need", "count_seen != 10'd0"),
     ("mac_no_readout",   "rtl/eth/eth_mac_tx.v", "end else if (readout_valid && mac_valid) begin", "end else if (1'b0) begin"),
     ("mac_fcs",          "rtl/eth/eth_crc32.v", "32'hEDB88320", "32'hEDB88321"),
 ]

@@ -15,7 +15,7 @@ rtl="$root/rtl/core/capture_core.v $root/rtl/sram/capture_unit.v $root/rtl/sram/
      $root/rtl/sram/capture_readout.v $root/rtl/sram/capture_replay.v $root/rtl/eth/eth_readout.v
      $root/rtl/eth/eth_mac_tx.v $root/rtl/eth/eth_crc32.v
      $root/rtl/cdc/cdc_fifo.v $root/rtl/cdc/cdc_gray.v $root/rtl/cdc/cdc_handshake.v
-     $root/rtl/cdc/cdc_reset_sync.v $root/rtl/cdc/cdc_sync.v"
+     $root/rtl/cdc/cdc_reset_sync.v $root/rtl/cdc/cdc_sync.v $root/rtl/cdc/stream_stage.v"
 
 for lint in capture_unit:2 capture_unit:1 capture_core eth_readout; do
     top=${lint%:*}
