@@ -106,7 +106,8 @@ The faults of the first pass are listed below.
      - The MAC never stalls the core. A report is discarded and counted
        while the PHY link is down or when it would start past its
        deadline, and every report carries the discarded count.
-     - Top-level case ``link_down``, ``eth_ctrl_tb``
+     - Top-level case ``link_down``, ``eth_ctrl_tb``, deadline limits in
+       ``eth_limits_tb``
      - passes
    * - R8
      - Whole-job ping-pong buffers of 4 x 192 x 36 bits per engine in

@@ -111,7 +111,9 @@ a routed run, with nextpnr's own delays.
    memory), the reply FIFO's read side (the core reset copy of the rest of
    the core, 4.6 ns of route) and the dispatcher, and eth_tx by the
    readout FIFO's block RAM output into `eth_readout` through eleven
-   levels.
+   levels. Commits 16c9602 and 3a108a8 register that output and the
+   readout ready, which has not yet been placed and routed on the whole
+   device.
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), with the densest overuse on the ctrl logic between slice regions 1
    and 3, so the flow uses router1, which converged on every seed of
@@ -143,10 +145,13 @@ a routed run, with nextpnr's own delays.
    2.0 (`runs/cross-root.md`, specification 4.5.5). Two users can leave a
    ghost entry up to 0.151 of the stronger entry.
 9. Out of context, the capture unit's core side reaches 149.6 to 156.2 MHz
-   and `eth_top` 166.5 to 169.5 MHz against 167, both held inside the
-   write or read side of `cdc_fifo` (`runs/ooc-capture.md`), and the
-   receive MAC (`rgmii_rxc`) reaches 148 to 166 MHz. The store at E = 8
-   was not timed again after its last change.
+   against 167, held inside the write side of `cdc_fifo`
+   (`runs/ooc-capture.md`). On three seeds of 3a108a8, eth_tx reaches 162.0
+   to 172.8 MHz in `eth_top` and 154.5 to 156.9 MHz in `eth_top` with the
+   readout FIFO, every worst path inside the read side of the report FIFO
+   (`cdc_fifo`), and rgmii_rxc 175.8 to 198.3 MHz (`runs/ooc-eth.md`,
+   Section 5). The store at E = 8 was not timed again after its last
+   change.
 10. `tools/check_cdc_delays.py` bounds every crossing on seeds 1 and 4 of
     run 14 but the capture replies, whose endpoint arrival (9.6 to
     10.3 ns against 8.0) is the core path into the reply FIFO's read
@@ -176,14 +181,17 @@ a routed run, with nextpnr's own delays.
 16. Weak tests found while the paths were cut: the capture testbench still
     passes with the one-cycle stall after a slot table change removed,
     although a spare Bin right after a recorded Open would then take the
-    new slot. No test drives the extra readout word or the later frame
-    start test of the MAC to their limits. The store testbench does not
-    assert that an offered occasion stays unchanged until it is taken,
-    which the dispatcher relies on. The report testbench reads two signals
-    inside the builder. The change to `cdc_fifo`, which computes each
-    pointer's next value before the handshake, has no formal proof. The
-    root-boundary allowances of specification 2.3 were not simulated again
-    after the engine's queue push was registered.
+    new slot. The readout room, the readout frame start and the report
+    deadline are driven to their limits by `tb/unit/eth_limits_tb.v`, but
+    cutting the frame-start guard of `eth_readout` from three steady
+    cycles to two is not caught (`runs/ooc-eth.md`, Section 5.5). The
+    store testbench does not assert that an offered occasion stays
+    unchanged until it is taken, which the dispatcher relies on. The
+    report testbench reads two signals inside the builder. The change to
+    `cdc_fifo`, which computes each pointer's next value before the
+    handshake, has no formal proof. The root-boundary allowances of
+    specification 2.3 were not simulated again after the engine's queue
+    push was registered.
 
 Lane training takes about 1.1 ms after power-up or a link restart, and the
 interface guide asks the front end to send idles for 1.5 ms after its clock
