@@ -461,6 +461,23 @@ module capture_tb;
         end
     endtask
 
+    // Open with its bins, then the keep decision
+    task keep_open;
+        input [7:0]  tag;
+        input [29:0] header;
+        input [31:0] seed;
+        input [8:0]  first;
+        input [8:0]  vectors;
+        reg          taken;
+        begin
+            open_occasion(tag, header);
+            send_bins(seed, first, vectors);
+            wait_status(tag, taken);
+            check(taken, "open with free slots recorded");
+            decide(tag, 1'b1, 1'b1, 4'd0);
+        end
+    endtask
+
     task send_profiles;
         input [7:0]  tag;
         input [31:0] seed;
@@ -1275,6 +1292,43 @@ module capture_tb;
         repeat (20) @(posedge core_clk);
         spare_occasion(8'd0, header_of(16'd15, 4'd6, 1'b1, 5'd2, 4'd1), 32'd81, 9'd1, 9'd2, 5'd1);
         check(slots_kept == 32'h3, "spare run after a core reset recorded in slot 1");
+
+        // -------------------------------------------------------------------
+        // Open flagged mixed inside a spare run
+        // -------------------------------------------------------------------
+        header_c = header_of(16'd18, 4'd6, 1'b1, 5'd3, 4'd1);
+        send_spare(32'd91, 9'd0, 9'd1, 1'b1);
+        store_send({`CAP_OPEN, 8'd1, 1'b1, 11'd0, 2'd0, header_of(16'd19, 4'd6, 1'b1, 5'd3, 4'd1)});
+        send_bins(32'd92, 9'd0, 9'd3);
+        wait_status(8'd1, recorded);
+        check(!recorded, "open flagged mixed is not recorded");
+        send_spare(32'd91, 9'd1, 9'd2, 1'b0);
+        keep_open(8'd2, header_c, 32'd91, 9'd2, 9'd3);
+        quiet;
+        settle_status;
+        check(slots_kept == 32'h7, "spare run kept in slot 2");
+        check_slot(5'd2, header_c, 32'd91, 9'd3, 4'd0, 12'd0, 1'b1, 4'd0);
+
+        // -------------------------------------------------------------------
+        // Spare run right behind a recorded Open
+        // -------------------------------------------------------------------
+        // The first spare Bin reaches the slot table in the cycle after the
+        // Open, and must take the next free slot rather than the one just
+        // recorded.
+        header_a = header_of(16'd16, 4'd6, 1'b1, 5'd2, 4'd1);
+        header_b = header_of(16'd17, 4'd6, 1'b1, 5'd2, 4'd1);
+        open_occasion(8'd3, header_a);
+        send_spare(32'd90, 9'd0, 9'd1, 1'b1);
+        send_bins(32'd89, 9'd0, 9'd2);
+        wait_status(8'd3, recorded);
+        check(recorded, "occasion recorded ahead of a spare run");
+        decide(8'd3, 1'b1, 1'b1, 4'd0);
+        keep_open(8'd4, header_b, 32'd90, 9'd1, 9'd2);
+        quiet;
+        settle_status;
+        check(slots_kept == 32'h1F, "spare run behind an Open takes slot 4");
+        check_slot(5'd3, header_a, 32'd89, 9'd2, 4'd0, 12'd0, 1'b1, 4'd0);
+        check_slot(5'd4, header_b, 32'd90, 9'd2, 4'd0, 12'd0, 1'b1, 4'd0);
 
         check(model.errors == 0, "no protocol error at the SRAM in the whole run");
 `ifdef SHARED_MODEL
