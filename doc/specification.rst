@@ -1070,7 +1070,7 @@ lane_rx            link    din[3:0] (din[0] earliest); delay_load, delay_move, d
 link_merge         link    8 lane words in; out_valid, out_ready, out_data[39:0]
 cdc_fifo           both    wr_clk, wr_rst, wr_valid, wr_ready, wr_data; rd_clk, rd_rst, rd_valid, rd_ready, rd_data
 occasion_store     core    link word stream in; link_lost; cfg[203:0], cfg_valid; time_us[15:0]; group read ports; occasion ready, release; drop events
-dispatcher         core    occasion ready, take and release with its cfg copy and occ_replay; slice_start[E-1:0], slice_buffer, slice_inverse[7:0], slice_bank, slice_jobs[5E-1:0]; slice_ready[E-1:0], slice_done[2E-1:0]; red_start, red_bank, red_active[E-1:0], red_root[2:0], red_tag[7:0], red_busy; ps_start[1:0], ps_root[2:0], ps_cfg, ps_busy[1:0]; occ_begin and its fields, begin_replay included
+dispatcher         core    occasion ready, take and release with its cfg copy and occ_replay; slice_start[E-1:0], slice_buffer[E-1:0], slice_inverse[8E-1:0], slice_bank[E-1:0], slice_jobs[5E-1:0]; slice_ready[E-1:0], slice_done[2E-1:0]; red_start, red_bank, red_active[E-1:0], red_root[2:0], red_tag[7:0], red_busy; ps_start[1:0], ps_root[2:0], ps_cfg, ps_busy[1:0]; occ_begin and its fields, begin_replay included
 engine_slice       core    start, buffer, inverse[7:0], bank, jobs[4:0]; ready, done[1:0] (bit b for bank b); store read rd_addr[11:0], rd_buf, rd_data[31:0]; acc_rd_bank, acc_rd_addr[7:0], acc_rd_data[47:0]
 corr_lane          core    job_start, buffer, job_count[4:0], root_inverse[7:0]; store read rd_addr[11:0], rd_buf, rd_data[31:0]; out_valid, out_ready, out_re[17:0], out_im[17:0], out_last; done (the slice's ready)
 idft_engine        core    in_valid, in_ready, in_re[17:0], in_im[17:0], in_last; out_valid, out_index[7:0], out_re[17:0], out_im[17:0], out_last
@@ -1405,6 +1405,9 @@ accumulated in bank 0 and searched by unit 0. Roots that were draining or
 entering at the reset are abandoned on every slice (Section 7.5.2) and
 their occasions give no report (Section 5.2).
 
+``slice_buffer``, ``slice_bank`` and ``slice_inverse`` have one field per
+slice, all driven from one dispatcher register each, so every slice sees
+the same value.
 ``slice_buffer``, ``slice_bank`` and ``slice_jobs`` are valid with
 ``slice_start`` and held until the next start. ``slice_inverse`` follows
 the root that is to start next, one cycle after it is chosen, so it holds
@@ -1413,7 +1416,9 @@ in the cycle after it. The first start after a take comes two cycles after
 it at the earliest, one cycle after the inverse of root 0 appears. ``red_bank``,
 ``red_active``, ``red_root`` and ``red_tag`` are valid with ``red_start``,
 and ``red_tag`` is the tag of the root's own occasion from its bank
-record. ``begin_replay`` is valid with ``occ_begin`` and carries the
+record. Of these only ``red_bank`` is held after ``red_start``, so the
+reducer and ``capture_core`` take the others in that cycle. The begin
+fields are valid only with ``occ_begin``, and ``begin_replay`` carries the
 store's ``occ_replay`` of the occasion taken. ``ps_root``
 and ``ps_cfg`` are valid with ``ps_start``, and each search unit must
 capture ``ps_cfg``, because the two units may work on roots of different
@@ -1561,10 +1566,7 @@ without that clock (Section 9.1).
 -----------------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously to its own clock through ``cdc_reset_sync``. The core reset
-leaves its synchronizer in E + 1 copies of the last stage, one for each
-engine slice and one for the rest of the core, all released on the same
-edge, so no single reset net spans the die. The sources
+synchronously to its own clock through ``cdc_reset_sync``. The sources
 are listed below. Soft resets are the CONTROL bits 12:8 of the interface
 guide, each a pulse of 16 ctrl cycles.
 
@@ -1579,6 +1581,47 @@ eth_rx     io PLL unlock, soft bit 10, ctrl power-on   Receive slots, Ethernet l
 eth_tx     io PLL unlock, soft bit 10, ctrl power-on   Report and reply buffers, CNT_DISCARDED, frame on the wire
 sram       io PLL unlock, soft bit 11                  SRAM interface, pins idle
 =========  ==========================================  ============================================================
+
+The core reset leaves its synchronizer in E + 1 copies of the last stage,
+one for each engine slice (``slice_rst``) and one for the other core units
+(``core_rst``). Every core unit then takes a registered copy of one of
+these in a ``cdc_reset_stage`` of its own, named after the unit, so that
+each reset net stays beside the unit it clears. Every copy is one stage
+behind the synchronizer and nothing else loads ``core_rst`` or
+``slice_rst``, so the whole core domain leaves reset on the same edge, one
+core cycle after the synchronizer's last stage. Both stages are set
+asynchronously, so the assertion stays asynchronous. The copies are given
+below with the region of ``flow/floorplan.py`` that holds them. A copy
+outside a region is placed by the placer with its own loads, because the
+logic of those units is not held in any region.
+
+==============================  =====================================================  ============
+Copy                            Unit                                                   Region
+==============================  =====================================================  ============
+``core.slice[e].reset_copy``    Engine slice e, from ``slice_rst[e]``                  slice e
+``core.store_reset``            Occasion store and its drop queue                      none
+``core.dispatch_reset``         Dispatcher                                             none
+``core.reduce_reset``           Reducer                                                none
+``core.search[u].reset_copy``   Peak search unit u                                     none
+``core.build_reset``            Report builder                                         none
+``core.capture_reset``          ``capture_core``                                       none
+``link_core_reset``             Core side of the link FIFO, link merge, link stage     link
+``capture_core_reset``          Core side of the capture message and reply FIFOs,      none
+                                reply stage
+``eth_core_reset``              Core side of the report FIFO in ``eth_top``            none
+``ctrl_core_reset``             Core side of the ctrl crossings: committed set, time,  none
+                                link loss, capture settings and the core counters
+==============================  =====================================================  ============
+
+The store groups take no reset, because their write enable follows the
+store's cleared select. ``tools/check_reset_copies.py`` reads the
+synthesized netlist and fails when a copy is missing, merged, fed by
+anything but its synchronizer output or chained behind another copy, or
+when any other cell loads a synchronizer output. The four-state run
+(``tb/top/run_xcheck.sh``) fails when the copies differ on any core edge,
+when they do not follow a drop of the core PLL lock before the next clock
+edge, or when a core control signal is unknown from the second core edge
+after a release.
 
 No port accepts a transfer while the logic behind it is in reset. The
 write side of a ``cdc_fifo`` is not ready and the source of a
@@ -1746,13 +1789,10 @@ crossings between core and ctrl or sram by 10 ns. Reset synchronizers and the PL
 lock inputs have no bound, because their inputs are asynchronous by design
 and only the synchronous release is timed.
 
-The bounded paths are those into the first synchronizer flop
-``sync_meta_q``, from the FIFO memory to ``rd_data_q``, and from
-``src_hold`` to ``dst_data`` in ``cdc_handshake``. A Gray pointer must
-never be sampled across two steps, and a FIFO word must be written before
-its pointer arrives, which one period of the faster clock guarantees. The
-handshake data are held for two destination cycles before they are
-taken.
+A Gray pointer must never be sampled across two steps, and a FIFO word
+must be written before its pointer arrives, which one period of the
+faster clock guarantees. The handshake data are held for two destination
+cycles before they are taken.
 
 The capture message and readout FIFOs are each paired with Gray-coded
 word counts, because a ``cdc_fifo`` shows only ready and valid. The write
@@ -1762,8 +1802,89 @@ takes the count of writes, which gives the words present. The counts are
 cleared by the same reset that flushes the FIFO. A count is seen a few
 cycles late, so the room and the words present are never overstated.
 
+The read side of every ``cdc_fifo`` fetches ahead of its consumer. The
+memory is read at a registered address into ``rd_data_q``, the word passes
+one more register and waits in an output queue of four registers, so
+``rd_ready`` moves only fabric registers. A word reaches ``rd_valid`` three
+read cycles later than a direct read would give. The write side is given
+the words taken at the head, so every FIFO still holds exactly its stated
+depth, and its full flag is a register that sees a read one cycle late.
+The eth_tx count of the readout FIFO is delayed by two more cycles, which
+covers the fetch, so a word it counts is already at the FIFO head. The
+free count of the write side is a register that takes in the write of its
+own cycle, so only the read count it uses is one cycle older.
+
 ``eth_ctrl_rst`` is the ctrl power-on reset held until the power-up flash
 read has finished (Section 9.3).
+
+10.1 Bounds in the Routed Design
+--------------------------------
+
+A crossing path starts at a register of the source clock and ends at the
+first register of the destination clock. The paths of each kind are
+listed below.
+
+==============  ============================================  ============================================
+Kind            Launch, source clock                          First register, destination clock
+==============  ============================================  ============================================
+cdc_fifo        Gray pointer register of each side            ``sync_meta_q`` of ``u_wr_gray``, ``u_rd_gray``
+cdc_fifo        Distributed RAM, on its write clock           Read data register
+cdc_handshake   Request and acknowledge toggles               ``sync_meta_q`` of ``u_request``, ``u_acknowledge``
+cdc_handshake   ``src_hold``                                  ``dst_data``
+cdc_gray        ``src_gray``                                  ``sync_meta_q`` of ``u_gray``
+cdc_sync        Register that drives ``d``                    ``sync_meta_q``
+==============  ============================================  ============================================
+
+The delay of a path is the clock-to-output delay of its launch, the cell
+and routing delay of every arc on the way and the setup time of the
+destination register, with the routing delays that nextpnr reports for
+the routed design and the Trellis cell figures of the speed grade. The
+worst path of a crossing must stay below the bound of its row. Paths from
+registers of the destination clock into the same register, such as the
+read address into a FIFO's read data register, belong to that clock's own
+constraint and are not part of the crossing. The launch of a FIFO,
+handshake or Gray-count path must be a register of the library.
+
+nextpnr does not time a distributed RAM from its write clock, so the RAM
+output is taken as launched on the write clock with the slower edge of
+the RAM's write-clock-to-output figure. A FIFO that keeps its words in
+block RAM has no data path in the fabric. The word is written on the
+write edge that also moves the Gray pointer and is read at the earliest
+on the second read edge after the pointer has arrived, so the words need
+no bound of their own. For such a FIFO the block RAMs must be written on
+the source clock and read on the destination clock.
+
+A crossing fails when any arc of its source paths has no routing delay or
+no cell figure, or when no path from the source clock reaches its first
+register. ``tools/check_cdc_delays.py`` applies these rules to each routed
+seed of a release.
+
+10.2 Proof of cdc_fifo
+----------------------
+
+``cdc_fifo`` is proved with SymbiYosys against the properties below,
+which are stated on its ports. The words held are the writes accepted
+less the reads accepted since the last reset of either side.
+
+==================  ============================================================
+Property            Statement
+==================  ============================================================
+No overflow         ``wr_ready`` is low whenever ``2^ADDR_BITS`` words are held
+No underflow        ``rd_valid`` is low whenever no word is held
+Order and data      The n-th word read equals the n-th word written
+Resets              While either reset is high, ``wr_ready`` and ``rd_valid``
+                    are low, and the FIFO is empty afterwards
+==================  ============================================================
+
+Each clock is a free input that marks the global steps ending with its
+edge, so every clock ratio and every order of edges is covered, and each
+reset may rise or fall in any step. In the proof each ``cdc_sync`` is
+wrapped so that a bit of ``d`` that changed since the last destination
+edge may reach the first flop either way, which is the most a path within
+its bound can do. The proof is unbounded (property-directed reachability)
+for ``WIDTH`` 2 with ``ADDR_BITS`` 2 and ``WIDTH`` 3 with ``ADDR_BITS`` 3.
+It does not show that a word is eventually read, and it does not cover
+a synchronizer that stays metastable for more than one cycle.
 
 11. Ownership Protocol
 ======================
@@ -2229,7 +2350,8 @@ The core side of the capture path is ``capture_core``. It merges the store,
 reducer and report builder messages into the core to sram FIFO, with the
 reducer first, because profiles cannot wait, then the report builder and
 then the store. The store holds off link words while fewer than 256 words
-are free, which leaves room for one root's profiles. ``capture_core``
+are free, and the store and report builder stop at 200, which leaves room
+for one root's profiles. ``capture_core``
 splits the returning words into Status to the report builder, Offer and
 replay words to the store, and applies rule 1 of Section 11.2 after a core
 reset. Readout words go from the sram domain to eth_tx through a
@@ -2288,12 +2410,41 @@ cycles, while a root takes at least 586 cycles on the slices (Section
 2.3). A report, which the builder sends at one word per four cycles,
 therefore waits at most 192 cycles per root of profiles that passes during
 it, which is less than a third of the time the report takes to build. The
-store stops at 256 free words and one root of profiles takes 192, which
-leaves 64 words of the FIFO for the builder, 16 words more than a report
-sends in the 192 cycles of one root. In the latency path of Section 2.4 the
+store stops at 256 free words and one root of profiles takes 192.
+``cap_hold`` is registered in ``capture_core``, so the store sees it one
+cycle later than a direct compare would give, in which one more link word
+and so one more message can pass. That leaves at least 63 words of the
+FIFO for the builder, 15 words more than a report sends in
+the 192 cycles of one root. In the latency path of Section 2.4 the
 next occasion's first root reaches the reducer at least 5,824 cycles after
 the last root of the reported one, later than the report ends, so the
 figures there include no wait.
+
+``capture_core`` decides on registers only. The store's messages reach it
+through a register stage, the merged word is written into a write
+register that drives the FIFO's write port, and the free count is
+compared with 200 and 256 in registers. ``capture_core`` keeps the tags
+of up to eight Opens that await their Status, and an Open waits while
+fewer than two of these entries are free, a test that is registered. A
+word is taken only while the FIFO is ready, and a word held in the write
+register at an sram reset is dropped with the FIFO contents. The reserve
+for profiles with these registers is given below.
+
+===========================================  ======================================
+Quantity                                     Value
+===========================================  ======================================
+Free count allowing a store or builder word  above 200, one cycle before the take
+Words taken but not yet counted at a take    at most 2 (write register, new word)
+Free words after a store or builder word     at least 198
+Words to spare beyond one root of profiles   6
+===========================================  ======================================
+
+Replay words pass a register stage in ``capture_core`` on their way to
+the store, so ``reply_ready`` does not wait on the store's ``rp_ready``.
+An Offer is taken from the reply FIFO only while that stage is empty,
+because the store stops reading the previous stream when it sees an
+offer, and a word of that stream left in the stage would be read as the
+first word of the next replay.
 
 The trigger of interface guide Section 3.5 is evaluated in the cycle
 after the builder chooses a report, on the report as sent, so modes 1 and
@@ -2312,9 +2463,9 @@ state. A recorded occasion whose report is built while
 ~~~~~~~~~~~~~~~~~
 
 The store sends its messages through a FIFO of 32 entries in distributed
-RAM. After a core reset the first message is Flush. Every live occasion
-that takes a tag sends Open unless it is dropped at open with reason 5 or
-7, so an occasion whose first frame disagrees with the committed
+RAM, read into a register stage that holds two more. After a core reset
+the first message is Flush. Every live occasion that takes a tag sends
+Open unless it is dropped at open with reason 5 or 7, so an occasion whose first frame disagrees with the committed
 configuration sends Open and is then dropped with reason 4. The Open
 carries the tag and the slot header of the occasion's copy with its
 occasion number. A Bin carries ``j``, ``k``, the two flags of Section
@@ -2335,10 +2486,10 @@ Open leaves the first-spare state as it was, so the next spare Bin
 carries bit 42 only when no spare Bin came since the last Open that was
 not mixed.
 
-``cap_hold`` is registered once. The store also holds off link words on
-its own while its FIFO holds 16 messages or more, which leaves room for
-every word already in the pipeline, since each word gives at most one
-message. ``cap_ready`` may therefore fall at any time.
+``cap_hold`` is registered in ``capture_core`` and once more in the
+store. The store also holds off link words on its own while its FIFO
+holds 16 messages or more, which leaves room for every word already in
+the pipeline, since each word gives at most one message. ``cap_ready`` may therefore fall at any time.
 
 Replay words enter the store in the cycles that bring no link word, and
 both kinds share the pipeline with a bit that marks a replay word. Replay
