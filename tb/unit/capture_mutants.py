@@ -54,10 +54,8 @@ MUTANTS = [
     ("status_in_flush",  "rtl/core/capture_core.v", "wire       take_status = is_status && reply_ready && !discard;",
                                                     "wire       take_status = is_status && reply_ready;"),
     ("no_reserve",       "rtl/core/capture_core.v", "fifo_free > RESERVE", "fifo_free > 10'd0"),
-    ("count_field",      "rtl/eth/eth_readout.v", "wire [9:0] count_field = {1'b0, count} + 10'd1;",
-                                                  "wire [9:0] count_field = {1'b0, count};"),
-    ("start_early",      "rtl/eth/eth_readout.v", "word_count >= {1'b0, word_data[14:6]} + 10'd2",
-                                                  "word_count != 10'd0"),
+    ("count_field",      "rtl/eth/eth_readout.v", "words      <= head[14:6] + 9'd1;", "words      <= head[14:6];"),
+    ("start_early",      "rtl/eth/eth_readout.v", "count_seen >= need", "count_seen != 10'd0"),
     ("mac_no_readout",   "rtl/eth/eth_mac_tx.v", "end else if (readout_valid && mac_valid) begin", "end else if (1'b0) begin"),
     ("mac_fcs",          "rtl/eth/eth_crc32.v", "32'hEDB88320", "32'hEDB88321"),
 ]

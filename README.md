@@ -132,6 +132,8 @@ a routed run, with nextpnr's own delays.
    per-slice output copies, and the capture message FIFO's write side at
    -3.8 ns. The per-slice copies were then taken out again, without a
    further routed run.
+   Commits 16c9602 and 3a108a8 register the readout FIFO's output and
+   ready in `eth_readout`, not yet routed in the whole design either.
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), with the densest overuse on the ctrl logic between slice regions 1
    and 3, so the flow uses router1, which converged on every seed of
@@ -170,6 +172,12 @@ a routed run, with nextpnr's own delays.
    receive MAC (`rgmii_rxc`) reached 148 to 166 MHz in the earlier runs of
    `runs/ooc-eth.md` and 168.8 to 180.3 MHz in these. The store was not
    timed again after its last changes.
+   On 3a108a8, before the `cdc_fifo` change of f09bcb6, eth_tx reached
+   162.0 to 172.8 MHz in `eth_top` and 154.5 to 156.9 MHz with the
+   readout FIFO in the unit, held inside the report FIFO's read side, and
+   rgmii_rxc 175.8 to 198.3 MHz with the receive MAC's payload index
+   pipelined (`runs/ooc-eth.md`, Section 5). The merged netlist was not
+   timed out of context.
 10. On seeds 1 and 4 of run 14 the crossing check bounded every crossing
     but the capture replies, whose endpoint arrival (9.6 to 10.3 ns
     against 8.0) is the core path into the reply FIFO's read register
@@ -202,10 +210,13 @@ a routed run, with nextpnr's own delays.
 15. The SRAM interface budget (`doc/interface_timing.rst`) fails write hold
     by 0.9 ns with assumed SRAM figures, because the clock is forwarded in
     phase. Forwarding it inverted is the fix the budget names, not yet made.
-16. Weak tests found while the paths were cut: no test drives the extra
-    readout word or the later frame start test of the MAC to their limits.
-    The report testbench no longer measures the cross-root pass inside the
-    builder, since it observes only ports.
+16. Weak tests found while the paths were cut: the readout room, the
+    readout frame start and the report deadline are driven to their limits
+    by `tb/unit/eth_limits_tb.v`, but cutting the frame-start guard of
+    `eth_readout` from three steady cycles to two is not caught
+    (`runs/ooc-eth.md`, Section 5.5). The report testbench no longer
+    measures the cross-root pass inside the builder, since it observes
+    only ports.
 
 Lane training takes about 1.1 ms after power-up or a link restart, and the
 interface guide asks the front end to send idles for 1.5 ms after its clock
