@@ -31,7 +31,7 @@ C1_VALUES = (0x0200, 0x0300, 0x0400)
 C2_VALUES = (0x0180, 0x01A0, 0x01C0, 0x01E0, 0x0200, 0x0240)
 MARGINS = (3.2, 4.0, 5.0, 6.0, 8.0)
 RATIOS = (0x2000, 0x2800, 0x3000, 0x3400, 0x4000)
-OLD_DEFAULTS = (0x0200, 0x0180, 3.2, 0x2000)
+PREVIOUS_DEFAULTS = (0x0200, 0x0180, 3.2, 0x2000)
 
 # ---------------------------------------------------------------------------
 # Cases at 16 x 12, NCS 13, 15 kHz
@@ -267,7 +267,9 @@ def main():
     chosen = tuple(value if override is None else override for value, override in
                    zip(chosen, (args.c1, args.c2, args.margin, args.ratio)))
     if args.check:
-        grid = tuple((value,) for value in (chosen[0], chosen[1], chosen[2], chosen[3]))
+        # the previous defaults ride along at no extra draw, for comparison
+        grid = tuple(tuple(sorted({value, previous})) for value, previous in zip(
+            (chosen[0], chosen[1], chosen[2], chosen[3]), PREVIOUS_DEFAULTS))
     else:
         grid = (C1_VALUES, C2_VALUES, MARGINS, RATIOS)
 
@@ -313,7 +315,7 @@ def load(path):
 
 def report(args, chosen, grid, tallies, run_line):
     lines = [run_line, ""]
-    shown = [chosen] if args.check or chosen == OLD_DEFAULTS else [OLD_DEFAULTS, chosen]
+    shown = [chosen] if chosen == PREVIOUS_DEFAULTS else [PREVIOUS_DEFAULTS, chosen]
     for setting in shown:
         index = locate(grid, setting)
         if index is None:
