@@ -9,7 +9,7 @@ import sys
 
 NZC = 139
 NFFT = 192
-MARGIN = 3.2
+MARGIN = 6.0
 DEFAULT_OUT = "rtl/core/search_leak_table.hex"
 
 

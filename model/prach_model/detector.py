@@ -23,7 +23,7 @@ class Config:
     ncs: int = 13
     roots: tuple = DEFAULT_ROOTS
     c1: int = 0x0200
-    c2: int = 0x0180
+    c2: int = 0x01C0
     cross_root: int = fixed.CROSS_ROOT_DEFAULT
 
     @property

@@ -75,8 +75,8 @@ module ctrl_regfile (
     localparam [31:0]  VERSION_VALUE = 32'h00010000;
 
     // S 16, R 12, format B4, 15 kHz, numerology 0, NCS 13, 8 roots, C1 2.0,
-    // C2 1.5, roots 1 138 2 137 3 136 4 135
-    localparam [123:0] DEFAULT_STAGED = {64'h87_04_88_03_89_02_8A_01, 16'h0180, 16'h0200,
+    // C2 1.75, roots 1 138 2 137 3 136 4 135
+    localparam [123:0] DEFAULT_STAGED = {64'h87_04_88_03_89_02_8A_01, 16'h01C0, 16'h0200,
                                          4'd8, 8'd13, 2'd0, 1'b0, 4'd6, 4'd12, 5'd16};
 
     assign staged          = {cfg_xroot, cfg_roots, cfg_c2, cfg_c1, cfg_nroots, cfg_ncs, cfg_mu_ul,
@@ -102,7 +102,7 @@ module ctrl_regfile (
             cfg_c1             <= DEFAULT_STAGED[43:28];
             cfg_c2             <= DEFAULT_STAGED[59:44];
             cfg_roots          <= DEFAULT_STAGED[123:60];
-            cfg_xroot          <= 16'h2000;
+            cfg_xroot          <= 16'h2800;
             host_address       <= 48'hFFFF_FFFF_FFFF;
             board_address      <= 48'h0200_0000_0001;
             capture_mode       <= 3'd0;
