@@ -16,7 +16,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cross_root import WORST_PAIR, commit, random_user                     # noqa: E402
-from figures import NOISE_RMS, PD_TARGET, PFA_TARGET, TA_TOLERANCE, run, snr_at  # noqa: E402
+from figures import NOISE_RMS, PD_TARGET, PFA_TARGET, TA_TOLERANCE, snr_at       # noqa: E402
 from prach_model import fixed, vectorized                                  # noqa: E402
 from prach_model.detector import DEFAULT_ROOTS, Config                     # noqa: E402
 from prach_model.generator import make_occasion                            # noqa: E402
@@ -289,16 +289,33 @@ def main():
                     continue
                 tasks.append((case, snr_db, min(OCCASIONS_PER_TASK, total - start), seed, grid))
 
+    # the cheap root pair first, so that an interrupted run holds whole points
+    tasks.sort(key=lambda task: (CASES[task[0]][2] != WORST_PAIR, task[0]))
     started = time.time()
-    with multiprocessing.Pool(args.workers) as pool:
-        results = run(pool, tasks, occasion_task)
     tallies = {}
-    for case, snr_db, counted, count in results:
-        old = tallies.get((case, snr_db), (0, 0))
-        tallies[(case, snr_db)] = (old[0] + counted, old[1] + count)
+    with multiprocessing.Pool(args.workers) as pool:
+        for done, (case, snr_db, counted, count) in enumerate(
+                pool.imap(occasion_task, tasks, chunksize=1), 1):
+            old = tallies.get((case, snr_db), (0, 0))
+            tallies[(case, snr_db)] = (old[0] + counted, old[1] + count)
+            if done % 100 == 0:
+                print("%d of %d tasks, %.0f s" % (done, len(tasks), time.time() - started),
+                      file=sys.stderr)
+                save(args.output + ".partial", grid, tallies, "partial run, %d of %d tasks"
+                     % (done, len(tasks)))
     run_line = ("Run: commit %s, seed %d, scale %g, %d workers, %d tasks, %.0f s"
                 % (commit(), args.seed, args.scale, args.workers, len(tasks), time.time() - started))
     return report(args, chosen, grid, tallies, run_line)
+
+
+def save(path, grid, tallies, text):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        json.dump({"text": text, "grid": grid, "cases": [case[:2] for case in CASES],
+                   "tallies": {"%d %s" % (case, snr_db): {"count": count,
+                                                          "tallies": counted.tolist()}
+                               for (case, snr_db), (counted, count) in tallies.items()}},
+                  handle, indent=1)
 
 
 def load(path):
@@ -336,13 +353,7 @@ def report(args, chosen, grid, tallies, run_line):
     print(text)
     if args.tallies:
         return 1 if failed else 0
-    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
-    with open(args.output, "w") as handle:
-        json.dump({"text": text, "grid": grid, "cases": [case[:2] for case in CASES],
-                   "tallies": {"%d %s" % (case, snr_db): {"count": count,
-                                                          "tallies": counted.tolist()}
-                               for (case, snr_db), (counted, count) in tallies.items()}},
-                  handle, indent=1)
+    save(args.output, grid, tallies, text)
     return 1 if failed else 0
 
 
