@@ -238,7 +238,7 @@ def build_cases():
     # ghosts of a strong user do not remove a weaker user on its own root
     config = case_config(16, 12, DEFAULT_ROOTS, c2=0x0180)
     cases["xroot_ghosts"] = {
-        "description": "Noise-free 16 x 12 occasion with register defaults. User 0 leaves 49 "
+        "description": "Noise-free 16 x 12 occasion with register defaults. User 0 leaves 44 "
                        "ghost entries on the other roots, and user 5, 26 dB below it on the "
                        "same root, must stay, because a ghost never sets Pmax for the strong "
                        "user's root.",

@@ -10,7 +10,7 @@ from prach_model import detector, ethernet, fixed, generator, ripple, vectorized
 from prach_model.detector import DEFAULT_ROOTS, Config
 from prach_model.generator import User
 
-K_DEFAULT = 0x2000
+K_DEFAULT = 0x2800
 NOISE_RMS = 1024.0
 WORST_PAIR = (1, 132)
 
@@ -272,7 +272,7 @@ def test_ghosts_do_not_remove_a_user_on_the_strong_root():
     _, _, unruled = vectorized.detect_occasions(occasion[None], dataclasses.replace(
         config, cross_root=0))
     ghosts = [e for e in unruled[0] if e["index"] >= 10]
-    assert len(unruled[0]) == 51 and len(ghosts) == 49
+    assert len(unruled[0]) == 46 and len(ghosts) == 44
     strongest_ghost = max(e["power"] for e in ghosts)
     assert strongest_ghost == 49731612
     assert 4530480 << 16 < K_DEFAULT * strongest_ghost
@@ -306,17 +306,20 @@ def test_ghosts_with_noise_keep_the_weaker_user():
 # ---------------------------------------------------------------------------
 # The ripple bound holds per user. The ghosts of two users on a third root
 # add in amplitude, and in this case their sum stands at 0.151 of the
-# stronger entry, above the default K.
+# stronger entry, above K = 0x2000 and below the default K.
 def test_two_users_on_two_roots_leave_a_ghost_above_k():
-    config = Config(streams=1, repetitions=12, c2=0x03E0)
+    config = Config(streams=1, repetitions=12, c2=0x03E0, cross_root=0x2000)
     users = [User(11, 9.7734 / 139, gains=[1.0]),
              User(60, 6.8776 / 139, gains=[np.exp(2.618j)])]
     occasion, _ = generator.make_occasion(config, users, signal_rms=8000.0)
     result = detector.detect_occasion(occasion, config)
     power = {e["index"]: e["power"] for e in result["entries"]}
     assert power == {11: 484890672, 54: 74436540, 60: 492126300}
-    assert power[54] * 65536 >= K_DEFAULT * power[60]
+    assert power[54] * 65536 >= config.cross_root * power[60]
     assert round(power[54] / power[60], 4) == 0.1513
+
+    result = detector.detect_occasion(occasion, dataclasses.replace(config, cross_root=K_DEFAULT))
+    assert [e["index"] for e in result["entries"]] == [11, 60]
 
 
 @pytest.mark.parametrize("streams, c2", [(1, 0x03E0), (2, 0x02C0)])

@@ -176,7 +176,7 @@ def test_tie_with_equal_power_far_apart():
 # ---------------------------------------------------------------------------
 # Leakage table and test
 # ---------------------------------------------------------------------------
-LEAK_SPOTS = {0: 65535, 1: 65535, 2: 18023, 3: 6491, 10: 453, 48: 23, 96: 11}
+LEAK_SPOTS = {0: 65535, 1: 65535, 2: 33792, 3: 12170, 10: 850, 48: 42, 96: 21}
 
 
 def test_leak_table():
@@ -185,15 +185,15 @@ def test_leak_table():
         assert fixed.LEAK_TABLE[d] == value
     for d in range(2, 97):
         envelope = 1.0 / (139 * np.sin(np.pi * (d - 0.5) / 192)) ** 2
-        assert fixed.LEAK_TABLE[d] == min(65535, int(np.ceil(65536 * 3.2 * envelope)))
+        assert fixed.LEAK_TABLE[d] == min(65535, int(np.ceil(65536 * 6.0 * envelope)))
     assert all(a >= b for a, b in zip(fixed.LEAK_TABLE, fixed.LEAK_TABLE[1:]))
 
 
 def test_leak_boundary():
-    # q L(10) / 65536 = 45300 exactly
+    # q L(10) / 65536 = 85000 exactly
     strong = 100 * 65536
-    kept = search(spiked({40: strong, 50: 45301}), c1=0x100)
-    dropped = search(spiked({40: strong, 50: 45300}), c1=0x100)
+    kept = search(spiked({40: strong, 50: 85001}), c1=0x100)
+    dropped = search(spiked({40: strong, 50: 85000}), c1=0x100)
     assert reported(kept) == [(8, 50), (9, 40)]
     assert reported(dropped) == [(9, 40)]
 

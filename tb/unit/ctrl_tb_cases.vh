@@ -91,8 +91,8 @@
         begin
             check(reply_word(1) == 32'h0200 && reply_word(2) == 32'h1 &&
                   reply_word(3) == 32'hFFFF && reply_word(4) == 32'hFFFFFFFF, "MAC registers keep their reset values");
-            check(reply_word(5) == 32'h00060C10 && reply_word(6) == 32'h2000080D &&
-                  reply_word(7) == 32'h200 && reply_word(8) == 32'h180 &&
+            check(reply_word(5) == 32'h00060C10 && reply_word(6) == 32'h2800080D &&
+                  reply_word(7) == 32'h200 && reply_word(8) == 32'h1C0 &&
                   reply_word(9) == 32'd1 && reply_word(10) == 32'd135, "configuration keeps its reset values");
             check(reply_word(11) == 32'h00010100 && reply_word(12) == 32'd0 && reply_word(13) == 32'd0,
                   "MDIO and capture settings keep their reset values");
@@ -506,9 +506,9 @@
         check(value == 32'h0000_FF05 && flash.selects == selects_before + 1, "erased sector at power-up: outcome 1");
         #10000;
         image_words[0] = 32'h0006_0C10;
-        image_words[1] = 32'h2000_080D;
+        image_words[1] = 32'h2800_080D;
         image_words[2] = 32'h200;
-        image_words[3] = 32'h180;
+        image_words[3] = 32'h1C0;
         image_words[4] = 32'd1;
         image_words[5] = 32'd138;
         image_words[6] = 32'd2;
@@ -519,7 +519,7 @@
         image_words[11] = 32'd135;
         expect_cfg = image_cfg(1'b0);
         check(cfg_valid && cfg == expect_cfg && cfg_time > flash.release_time,
-              "reset values committed after the read, K = 0x2000");
+              "reset values committed after the read, K = 0x2800");
         check(host_mac == 48'hFFFF_FFFF_FFFF && board_mac == 48'h0200_0000_0001 && eth_ctrl_rst === 1'b0,
               "reset MAC values handed over after the read");
 

@@ -2,7 +2,7 @@
 // eth_ctrl_tb_cases.vh : test sequence of eth_ctrl_tb
 // ---------------------------------------------------------------------------
     reg  [203:0] expect_cfg;
-    reg  [15:0]  expect_xroot = 16'h2000;
+    reg  [15:0]  expect_xroot = 16'h2800;
     reg  [7:0]   roots [0:7];
     reg  [7:0]   saved [0:255];
     integer      saved_length;
@@ -76,7 +76,7 @@
         check(!cfg_valid, "no committed set in the core before the power-up commit");
         wait (eth_ctrl_rst === 1'b0);
         #5000;
-        build_expect_cfg(16, 12, 6, 0, 0, 13, 8, 16'h0200, 16'h0180);
+        build_expect_cfg(16, 12, 6, 0, 0, 13, 8, 16'h0200, 16'h01C0);
         check(cfg_valid && cfg == expect_cfg, "default committed set reaches the core");
         check(phy_rst_n == 1'b1, "PHY reset released after its hold time");
         check(!link_lost && !core_link_lost, "link clock present from its heartbeat");
@@ -103,8 +103,8 @@
         transact(16'd1, 8'd0);
         executed = executed + 1;
         check(reply_word(0) == 32'h50524143 && reply_word(1) == 32'h00010000, "ID and VERSION");
-        check(reply_word(2) == 32'h00060C10 && reply_word(3) == 32'h2000080D, "CFG_FORMAT and CFG_SEARCH reset");
-        check(reply_word(4) == 32'h200 && reply_word(5) == 32'h180, "CFG_C1 and CFG_C2 reset");
+        check(reply_word(2) == 32'h00060C10 && reply_word(3) == 32'h2800080D, "CFG_FORMAT and CFG_SEARCH reset");
+        check(reply_word(4) == 32'h200 && reply_word(5) == 32'h1C0, "CFG_C1 and CFG_C2 reset");
         check(reply_word(6) == 32'd1 && reply_word(7) == 32'd135, "CFG_ROOT0 and CFG_ROOT7 reset");
         check(reply_word(8) == 32'hFFFF && reply_word(9) == 32'hFFFFFFFF &&
               reply_word(10) == 32'h0200 && reply_word(11) == 32'h1, "MAC address reset values");

@@ -45,7 +45,7 @@ AFTER_RESET = {
     "core": [read(CNT_OCCASIONS, 0), read(CNT_DROPS, 0)],
     "eth":  [read(ID, 0x50524143), read(CNT_DISCARDED, 0)],
     "sram": [read(ID, 0x50524143), read(VERSION, 0x00010000)],
-    "ctrl": [read(CFG_FORMAT, 0x00060C10), read(CFG_SEARCH, 0x2000080D),
+    "ctrl": [read(CFG_FORMAT, 0x00060C10), read(CFG_SEARCH, 0x2800080D),
              read(HOST_MAC_HI, 0x0000FFFF)],
 }
 
@@ -366,7 +366,7 @@ def overrun():
 # ---------------------------------------------------------------------------
 RESET_VALUES = [
     (ID, 0x50524143), (VERSION, 0x00010000), (CFG_FORMAT, 0x00060C10),
-    (CFG_SEARCH, 0x2000080D), (0x0018, 0x00000200), (0x001C, 0x00000180),
+    (CFG_SEARCH, 0x2800080D), (0x0018, 0x00000200), (0x001C, 0x000001C0),
     (0x0020, 1), (0x0024, 138), (0x0028, 2), (0x002C, 137), (0x0030, 3), (0x0034, 136),
     (0x0038, 4), (0x003C, 135), (HOST_MAC_HI, 0x0000FFFF), (0x0044, 0xFFFFFFFF),
     (0x0048, 0x00000200), (0x004C, 0x00000001), (0x0050, 0), (CFG_CAPTURE_ARG, 0),
@@ -521,7 +521,7 @@ def clock_stop_frame():
 # Commit of a new cross-root ratio while an occasion with ghosts is processed
 # ---------------------------------------------------------------------------
 # The strong user of 2000 leaves 43 ghost entries at K = 0, and the copy of
-# 2000 (K = 0x2000) removes them. K = 0 is committed after the last frame of
+# 2000 (K = 0x2800) removes them. K = 0 is committed after the last frame of
 # 2000, while it is processed, so only 2001 reports the ghosts.
 def commit_ratio():
     before = gen_cases.case_config(8, 12, DEFAULT_ROOTS, c2=0x01B0)

@@ -408,7 +408,7 @@ def reset_ctrl_mdio():
     plan.command("wait_chars", first + 20, 200)
     plan.access([write(CONTROL, 1 << 12)], wait=False)
     plan.command("wait_soft_reset", 4, 100)
-    plan.access([write(MDIO_COMMAND, 0 << 16), read(CFG_C2, 0x180)])
+    plan.access([write(MDIO_COMMAND, 0 << 16), read(CFG_C2, 0x1C0)])
     plan.command("wait_us", 50)
     plan.access([read(MDIO_STATUS, 0x01041140, 0xFF07FFFF), read(FLASH_STATUS, 0x5, 0xFFFF00FF)])
     plan.command("wait_segment", 200)
@@ -517,7 +517,7 @@ def flash_valid():
 def flash_outcomes():
     name = "flash_outcomes"
     plan = new_plan(name, os.path.join(ROOT, "build", "toptb", "cases", name))
-    defaults = [read(0x0010, 0x00060C10), read(0x0014, 0x2000080D), read(0x001C, 0x180),
+    defaults = [read(0x0010, 0x00060C10), read(0x0014, 0x2800080D), read(0x001C, 0x1C0),
                 read(0x0040, 0xFFFF), read(0x0048, 0x0200), read(0x004C, 1),
                 read(0x0050, 0), read(0x0054, 0), read(0x0070, 0x00010100)]
     plan.command("flash", "none")
