@@ -324,11 +324,12 @@ listed below.
      - At the worst root pair with C2 = 1.5 the default ratio leaves
        5.1 % false entries at -9 dB.
      - Medium
-     - The default is stated for the default roots, and worse root sets
-       need C2 = 2.0.
-     - ``model/cross_root.py --check`` in the release target
-     - open, run at a
-       twentieth of its scale only
+     - Defaults of C2 1.75, leakage margin 6 and K 0x2800 chosen from a
+       sweep, so that false entries stay at or below 0.1 % for the default
+       roots and for roots 1 and 132.
+     - ``model/thresholds.py --check`` in the release target, 3,000
+       occasions per point
+     - open, see ``runs/thresholds.md``
    * - X5
      - The noise derivation used the grid peak where the straddled peak
        applies.

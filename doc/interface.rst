@@ -200,9 +200,9 @@ Address  Name                Access  Reset         Fields
 0x0008   CONTROL             WO      0             Bit 0 commit; bits 12:8 soft reset of link, core, eth, sram, ctrl
 0x000C   STATUS              RO      \-            Bits 7:0 lane aligned; 8 link clock present; 12:9 PLL locked (core, eth, sram, link); 13 Ethernet link up; 14 commit pending
 0x0010   CFG_FORMAT          RW      0x00060C10    Bits 4:0 S; 11:8 R; 19:16 format code; 24 PRACH spacing; 27:26 uplink numerology
-0x0014   CFG_SEARCH          RW      0x2000080D    Bits 7:0 NCS; 11:8 number of roots, 1 to 8; 31:16 cross-root ratio K, unsigned 0.16
+0x0014   CFG_SEARCH          RW      0x2800080D    Bits 7:0 NCS; 11:8 number of roots, 1 to 8; 31:16 cross-root ratio K, unsigned 0.16
 0x0018   CFG_C1              RW      0x00000200    Bits 15:0 C1, unsigned 8.8
-0x001C   CFG_C2              RW      0x00000180    Bits 15:0 C2, unsigned 8.8
+0x001C   CFG_C2              RW      0x000001C0    Bits 15:0 C2, unsigned 8.8
 0x0020   CFG_ROOT0..7        RW      see below     Bits 7:0 physical root u, 1 to 138; one register each at 0x0020 to 0x003C
 0x0040   HOST_MAC_HI         RW      0x0000FFFF    Bits 15:0 host MAC bytes 0 and 1
 0x0044   HOST_MAC_LO         RW      0xFFFFFFFF    Host MAC bytes 2 to 5
@@ -243,9 +243,9 @@ report built after they arrive. STATUS bit 13 is the Ethernet link state
 of Section 4.1, which combines the in-band status and the MDIO poll.
 
 CFG_FORMAT resets to S = 16, R = 12, format B4, 15 kHz PRACH spacing and
-uplink numerology 0. CFG_SEARCH resets to NCS = 13, 8 roots and K = 0.125
+uplink numerology 0. CFG_SEARCH resets to NCS = 13, 8 roots and K = 0.15625
 (Section 4.5 of the specification, 0 disables the rule). C1 resets
-to 2.0 and C2 to 1.5. CFG_ROOT0 to CFG_ROOT7 reset to the roots 1, 138, 2,
+to 2.0 and C2 to 1.75. CFG_ROOT0 to CFG_ROOT7 reset to the roots 1, 138, 2,
 137, 3, 136, 4 and 135. The uplink numerology gives the TA step (0 is
 15 kHz, 1 is 30 kHz, 2 is 60 kHz).
 

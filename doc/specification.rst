@@ -542,6 +542,22 @@ rounding down::
    threshold = (C2 B) div (256 Nb), limited to 2^48 - 1
    threshold = 2^48 - 1 when Nb = 0
 
+C1 and C2 reset to 2.0 and 1.75. With these, the leakage margin of
+Section 4.3 and the K of Section 4.5.3, a 16 x 12 occasion must give a
+false entry in at most 0.1 % of occasions, shown at 95 % confidence, with
+noise alone and with one user at any SNR from -14 to +10 dB per bin, both
+for the default roots and for roots 1 and 132. A false entry is any entry
+other than the transmitted preamble index with a TA within one step.
+``model/thresholds.py`` draws the occasions and applies the search at a
+grid of settings, and its ``--check`` option tests the defaults at 3,000
+occasions per point (``runs/thresholds.md``). C1 from 2.0 to 4.0 changed no
+count, because every sample of a 16 x 12 noise profile lies below T1. C2 =
+1.75 costs 1.4 dB of detection against 1.5 (99 % of single users at -20.0
+dB per bin against -21.4 dB). C2 = 1.625 was also free of false entries in
+600 occasions per point, but 1.5 was not, so 1.75 keeps one step of 1/8
+from the first setting that failed. Other sizes need the larger C2 that
+noise alone calls for, which the host sets.
+
 4.2 Windows
 -----------
 
@@ -567,14 +583,22 @@ p)`` is therefore dropped when another candidate ``(w, m, q)`` of the same
 root is stronger (``q > p``, or ``q = p`` and ``w < v``) and
 ``p * 65536 <= q * L(d)``, with ``d`` the circular distance between ``n``
 and ``m``. ``L`` is a 97-entry table, ``L(0) = L(1) = 65535`` and, for
-``d`` from 2 to 96, ``L(d) = min(65535, ceil(65536 * 3.2 * e(d - 0.5)))``
+``d`` from 2 to 96, ``L(d) = min(65535, ceil(65536 * 6 * e(d - 0.5)))``
 with the worst-case sidelobe ``e(x) = 1 / (139 sin(pi x / 192))^2``. The
 envelope is taken against the true peak, while the test divides by the
 strongest sample, which can lie up to 2.0 dB below it (the straddle loss of
-Section 2). The factor 3.2 covers that 2.0 dB and a further 3 dB for noise
-on the leaked sidelobe. With a factor of 2 the neighbouring window was
+Section 2). A leaked sidelobe that just passes the threshold also carries
+the floor, which puts its sample up to ``C2 / (C2 - 1)`` above the leaked
+power, 2.33 at C2 = 1.75. The factor 6 covers both (3.66) with 2.1 dB for
+noise on the sidelobe. With a factor of 2 the neighbouring window was
 still reported for 29 of 192 single-user occasions whose window origin
-falls between samples (model test ``test_single_strong_user_reports_only_its_own_preamble``).
+falls between samples (model test ``test_single_strong_user_reports_only_its_own_preamble``),
+and with 3.2 a user from -6 to -3 dB and from +1 to +2 dB per bin left
+such an entry in up to 2.3 % of 16 x 12 occasions at C2 = 1.5
+(``runs/thresholds.md``). The cost is that a weaker preamble of the same
+root is dropped when it lies below ``6 e(d - 0.5)`` of a stronger one,
+-12.4 dB at 5 samples and -23.6 dB at 17 samples (-15.1 and -26.3 dB with
+3.2).
 
 4.4 Entries
 -----------
@@ -656,9 +680,9 @@ candidate appears only for ``x`` above
 
    x0 = (C2 - 1) / (rho - C2 / (139 g))
 
-At ``x0`` the ratio takes its largest value ``r0``. With C2 = 1.5 this is
-``r0 = 0.112`` at ``x0 = 14.6`` for the worst pair and ``r0 = 0.070`` at
-``x0 = 27.2`` for the default roots. No cross-root candidate is expected in
+At ``x0`` the ratio takes its largest value ``r0``. With C2 = 1.75 this
+is ``r0 = 0.089`` at ``x0 = 23.9`` for the worst pair and ``r0 = 0.055`` at
+``x0 = 48.3`` for the default roots (0.112 and 0.070 at C2 = 1.5). No cross-root candidate is expected in
 the mean when C2 is at least ``139 g rho``, which is 4.53 for every pair
 and 3.13 for the default roots. The floor of Section 4.1 averages only the
 samples up to T1 and lies below the mean of the profile, so in practice
@@ -712,23 +736,21 @@ otherwise. The report builder uses this form, which gives the same
 entries with two products.
 
 K is ``rho`` times a margin that covers ``r0 / rho`` and the noise. The
-default of 0x2000 (0.125, -9.0 dB) is 2.44 times ``rho`` of every pair and
-lies above ``r0`` of the worst pair at C2 = 1.5. It was chosen from the
-figures of ``runs/cross-root.md`` and is shown there for the default
-roots only. A root set whose pairs have ``rho`` above 0.0353, the bound of
-the default roots, needs C2 = 2.0 at 16 x 12, because roots 1 and 132
-(``rho`` 0.0512) left entries on the other root in 5.7% of occasions at
--9 dB per bin and 1.85% at -10 dB with C2 = 1.5 and the default K, and
-none in 2,000 occasions at any SNR with C2 = 2.0. ``flow/release.sh``
-checks both statements with ``model/cross_root.py --check``, which runs
-the one-user occasions of setups 0, 1 and 4 of that record.
+default of 0x2800 (0.156, -8.1 dB) is 3.05 times ``rho`` of every pair and
+lies above ``r0`` of the worst pair at C2 = 1.5 and 1.75. It was chosen
+with C2 and the leakage margin from the sweep of ``runs/thresholds.md``.
+At C2 = 1.75 the previous default of 0x2000 left entries on the other root
+for roots 1 and 132 (2 of 600 occasions at -8 dB per bin), and 0x2800 left
+none at any point. ``flow/release.sh`` runs ``model/thresholds.py
+--check``, which fails unless every point of the target of Section 4.1
+holds with the defaults of the model.
 
 The rule also removes a real preamble that lies far enough below a
 preamble on another root. Each entry lies 0 to 2.0 dB below its true peak,
 so without noise and ripple a preamble is always kept when it is less than
-``-10 log10(K / 65536) - 2.0`` dB (7.0 dB at the default) below the
+``-10 log10(K / 65536) - 2.0`` dB (6.1 dB at the default) below the
 strongest preamble of the other roots, and always removed when it is more
-than ``-10 log10(K / 65536) + 2.0`` dB (11.0 dB) below. The ripple of the
+than ``-10 log10(K / 65536) + 2.0`` dB (10.1 dB) below. The ripple of the
 stronger preamble adds to the weaker peak or cancels part of it and widens
 this band. A preamble on the root of the strongest entry is held only
 against other roots whose strongest entry stays, so ghosts never remove
@@ -782,12 +804,19 @@ The rule does not cover the cases below.
   case of model test ``test_two_users_on_two_roots_leave_a_ghost_above_k``
   (C2 3.875, default roots, preambles 11 and 60 at 8,000 counts rms and a
   relative phase of 2.618 rad), preamble 54 of root 136 stands at 0.151 of
-  the strongest entry and is kept. Two users of equal strength at +10 dB
-  per bin, drawn at random in model test
+  the strongest entry, which K = 0x2000 keeps and the default removes. Two
+  users can reach ``4 rho``, which is 0.141 for the default roots, below
+  the default K, but 0.205 over every pair. Two users of equal strength at
+  +10 dB per bin, drawn at random in model test
   ``test_two_equal_users_rarely_leave_a_ghost``, left no such entry in 400
   occasions at S = 1 and none in 400 at S = 2 (R = 12). K was not raised to
-  ``4 rho``, because it would remove weaker users about 0.5 dB closer to
+  0.205, because it would remove weaker users a further 1.2 dB closer to
   the strong one.
+* The false-entry target of Section 4.1 was run at 16 x 12, NCS = 13,
+  15 kHz, one input level and one user in white noise, for the default
+  roots and for roots 1 and 132 only. Other root sets lie between the two
+  in their ripple bound but were not run, and neither fading, frequency
+  offset nor two users were part of the target.
 * A strong user on a configured root that has no window searched
   (Section 4.2) gives that root no entry, so its ghosts on the searched
   roots are never removed.

@@ -38,7 +38,7 @@ step bitstream   sh flow/pack.sh build/pnr$grade/seed1/prach_top.config
 # Simulation
 # ---------------------------------------------------------------------------
 step model       make model
-step xroot_check python3 model/cross_root.py --check --workers 6 --output "$out/cross_root.json"
+step thresholds python3 model/thresholds.py --check --workers 6 --output "$out/thresholds.json"
 step full_size   sh tb/top/run_full.sh
 step coverage    sh tb/top/run_coverage.sh
 step netlist     sh tb/top/run_netlist.sh

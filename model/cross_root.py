@@ -15,7 +15,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from figures import NOISE_RMS, PFA_TARGET, TA_TOLERANCE, chunks, run  # noqa: E402
+from figures import NOISE_RMS, TA_TOLERANCE, chunks, run            # noqa: E402
 from prach_model import fixed, ripple, vectorized                   # noqa: E402
 from prach_model.detector import DEFAULT_ROOTS, Config               # noqa: E402
 from prach_model.generator import User, make_occasion, preamble_bins  # noqa: E402
@@ -48,14 +48,6 @@ SETUPS = [
     Setup("16 x 12, roots 1 and 132", 16, 12, 0x0200, WORST_PAIR, list(range(-14, -1)) + [0, 10],
           0, 2000),
 ]
-
-# Release check of Section 4.5.3 of the specification: with the default K,
-# entries on other roots stay within the false-alarm target for the default
-# roots at C2 1.5 (setup 0) and for roots 1 and 132 at C2 2.0 (setup 4), and
-# exceed it for roots 1 and 132 at C2 1.5 (setup 1), which is why such root
-# sets need C2 2.0.
-RELEASE_CHECKS = {0: True, 1: False, 4: True}
-
 
 # ---------------------------------------------------------------------------
 # Ripple bound
@@ -209,12 +201,8 @@ def main():
     parser.add_argument("--setups", default=",".join(str(n) for n in range(len(SETUPS))),
                         help="setup numbers to run, comma separated")
     parser.add_argument("--output", default="build/model/cross_root.json")
-    parser.add_argument("--check", action="store_true",
-                        help="one-user runs of the release check setups only, against the target")
     args = parser.parse_args()
     selected = [int(number) for number in args.setups.split(",")]
-    if args.check:
-        selected = sorted(RELEASE_CHECKS)
 
     seeds = iter(np.random.SeedSequence(args.seed).generate_state(100000))
     started = time.time()
@@ -230,7 +218,7 @@ def main():
 
     # every setup draws its seeds, so a setup gives the same occasions alone or with others
     tasks_strong = [task for task in tasks_strong if task[0] in selected]
-    tasks_pair = [task for task in tasks_pair if task[0] in selected and not args.check]
+    tasks_pair = [task for task in tasks_pair if task[0] in selected]
     with multiprocessing.Pool(args.workers) as pool:
         results = run(pool, tasks_strong, strong_task) + run(pool, tasks_pair, pair_task)
     tallies = {}
@@ -266,34 +254,12 @@ def main():
                 summary["%s, setup %d, %d" % (kind, number, point)] = {
                     "count": int(count), "tallies": counted.tolist()}
 
-    failed = release_check(tallies) if args.check else 0
     text = "\n".join(lines)
     print(text)
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w") as handle:
         json.dump({"text": text, "ratios": list(RATIOS), "summary": summary}, handle, indent=1)
-    return 1 if failed else 0
-
-
-def release_check(tallies):
-    """Worst rate of entries on other roots at the default K against the target, per setup."""
-    column = RATIOS.index(fixed.CROSS_ROOT_DEFAULT)
-    failed = 0
-    for number, meets in sorted(RELEASE_CHECKS.items()):
-        points = [(counted[column, 1] / count, point)
-                  for (kind, where, point), (counted, count) in tallies.items()
-                  if kind == "strong" and where == number]
-        if not points:
-            print("setup %d: no result, FAIL" % number)
-            failed += 1
-            continue
-        worst, point = max(points)
-        ok = (worst <= PFA_TARGET) == meets
-        failed += not ok
-        print("setup %d: worst rate on other roots %.4f at %d dB, target %.4f, expected to %s: %s"
-              % (number, worst, point, PFA_TARGET, "meet" if meets else "exceed",
-                 "PASS" if ok else "FAIL"))
-    return failed
+    return 0
 
 
 if __name__ == "__main__":

@@ -73,3 +73,43 @@ def test_tally_equals_fixed_search(snr_db, monkeypatch):
                     assert counts[a, b, c, d].tolist() == expected.tolist()
                     seen += expected
     assert seen[1] > 0 and (snr_db is None) == (seen[0] == 0)
+
+
+# ---------------------------------------------------------------------------
+# Release check on planted tallies
+# ---------------------------------------------------------------------------
+def clean_tallies(count=3000):
+    tallies = {}
+    for case, (kind, _, _, snrs) in enumerate(thresholds.CASES):
+        for snr_db in snrs:
+            found = 0 if kind == "noise" else count
+            tallies[(case, snr_db)] = (np.array([[[[[found, 0]]]]], dtype=np.int64), count)
+    return tallies
+
+
+SETTING = (0x0200, 0x01C0, 6.0, 0x2800)
+ONE = tuple((value,) for value in SETTING)
+
+
+def test_release_check_passes_clean_points():
+    lines, failed = thresholds.release_check(clean_tallies(), ONE, SETTING)
+    assert failed == 0 and lines[-1].endswith("PASS")
+
+
+@pytest.mark.parametrize("plant", ["false entry", "missing point", "short count", "missed user",
+                                   "other setting"])
+def test_release_check_fails_planted_faults(plant):
+    tallies = clean_tallies()
+    case = 3
+    counted, count = tallies[(case, -9)]
+    if plant == "false entry":
+        counted[..., 1] = 2
+    elif plant == "missing point":
+        del tallies[(case, -9)]
+    elif plant == "short count":
+        tallies[(case, -9)] = (counted * 2994 // 3000, 2994)
+    elif plant == "missed user":
+        counted[..., 0] = int(0.98 * count)
+    setting = SETTING if plant != "other setting" else (0x0200, 0x0180, 6.0, 0x2800)
+    lines, failed = thresholds.release_check(tallies, ONE, setting)
+    assert failed >= 1 and lines[-1].endswith("FAIL")

@@ -158,7 +158,9 @@ were at most 0.0010.
 
 ## 5. Default K
 
-K = 0x2000 (0.125) is the default, for the reasons below.
+K = 0x2000 (0.125) was made the default, for the reasons below. It has
+since been raised to 0x2800 together with C2 and the leakage margin
+(Section 7).
 
 * It is the smallest K of the grid that left no entry on another root in
   2,000 occasions at any SNR from -14 to +10 dB with the default roots at
@@ -186,3 +188,17 @@ roots, at one level of the stronger user per size. The root of the
 remaining false alarms with two users was not recorded. The rule exists in
 the model only. The RTL, the top-level testbench cases and the resource
 and latency figures of the report builder do not include it yet.
+
+## 7. Later Defaults
+
+The sweep of `runs/thresholds.md` applied the search at a grid of C1, C2,
+leakage margin and K to the same draws and counted every false entry, own
+root included, from -14 to +10 dB. At the defaults used above (C2 = 1.5,
+margin 3.2, K = 0x2000) the worst pair left a false entry in 29 of 600
+occasions at -9 dB and the default roots in 14 of 600 at +2 dB. The defaults are now C2 = 1.75, margin 6 and
+K = 0x2800, which left none at any point of that sweep. The near-far band of
+Section 4 moves with K to 6.1 to 10.1 dB. At 16 x 12 the weaker user 6 dB
+below was still detected in every occasion at K = 0x2800 in the runs above,
+and at 2 x 1 in 98.2 % of them (99.86 % at 0x2000). The release check of
+Section 5 (`--check`) was moved to `model/thresholds.py`, whose target
+covers both root sets with the new defaults.
