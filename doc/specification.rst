@@ -550,8 +550,9 @@ for the default roots and for roots 1 and 132. A false entry is any entry
 other than the transmitted preamble index with a TA within one step.
 ``model/thresholds.py`` draws the occasions and applies the search at a
 grid of settings, and its ``--check`` option tests the defaults at 3,000
-occasions per point (``runs/thresholds.md``). C1 from 2.0 to 4.0 changed no
-count, because every sample of a 16 x 12 noise profile lies below T1. C2 =
+occasions per point (``runs/thresholds.md``). C1 of 3.0 or 4.0 took more
+sidelobe samples into the floor and lowered some counts of settings that
+failed anyway, but cleared no further setting, so C1 stays at 2.0. C2 =
 1.75 costs 1.4 dB of detection against 1.5 (99 % of single users at -20.0
 dB per bin against -21.4 dB). C2 = 1.625 was also free of false entries in
 600 occasions per point, but 1.5 was not, so 1.75 keeps one step of 1/8
@@ -593,9 +594,10 @@ power, 2.33 at C2 = 1.75. The factor 6 covers both (3.66) with 2.1 dB for
 noise on the sidelobe. With a factor of 2 the neighbouring window was
 still reported for 29 of 192 single-user occasions whose window origin
 falls between samples (model test ``test_single_strong_user_reports_only_its_own_preamble``),
-and with 3.2 a user from -6 to -3 dB and from +1 to +2 dB per bin left
-such an entry in up to 2.3 % of 16 x 12 occasions at C2 = 1.5
-(``runs/thresholds.md``). The cost is that a weaker preamble of the same
+and with 3.2 the default roots gave false entries in up to 2.3 % of
+16 x 12 occasions at C2 = 1.5, most of them from -6 to -3 dB and from 0 to
++2 dB per bin, which a margin of 6 reduced to 1 in 600 occasions at one
+point (``runs/thresholds.md``). The cost is that a weaker preamble of the same
 root is dropped when it lies below ``6 e(d - 0.5)`` of a stronger one,
 -12.4 dB at 5 samples and -23.6 dB at 17 samples (-15.1 and -26.3 dB with
 3.2).

@@ -177,7 +177,8 @@ occasions at C2 = 1.5 for a user at -5 dB (`runs/cross-root.md`). C2 = 1.75
 cleared it at 0 dB in the runs above, at a cost of 1.4 dB, but the own-root
 share at C2 = 1.75 from -10 to -2 dB was measured only for roots 1 and 132
 (at most 0.25 %), not for the default roots, so no C2 for strong users is
-recommended yet.
+recommended yet. The defaults were later set to C2 = 1.75, leakage margin 6
+and K = 0x2800 from the sweep of `runs/thresholds.md`.
 
 ## 7. Not Checked
 

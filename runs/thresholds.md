@@ -1,19 +1,52 @@
 # Threshold Defaults: False Entries and Detection
 
-## 1. Sweep
+## 1. Setup
 
-`model/thresholds.py` draws 16 x 12 occasions with the generator, sums
-their profiles with `vectorized.py` once per occasion and then applies the
-search of Sections 4.1 to 4.5 of the specification at every setting of a
-grid of C1, C2, leakage margin and K. The sweep used the command below.
+The defaults of C1, C2, the leakage margin and K were chosen from the
+figures of `model/thresholds.py`. It draws 16 x 12 occasions with the
+generator, sums their root profiles once per occasion with `vectorized.py`
+(bit-exact with `fixed.py` and the RTL) and then applies the search of
+Sections 4.1 to 4.5 of the specification at every setting of a grid, so
+one draw serves all settings. Roots without a searched window (root 135 at
+NCS = 13) are not summed, because they can give no entry. Model test
+`test_tally_equals_fixed_search` compares the tallies with the fixed-point
+search at 36 settings.
+
+The conditions are those of `runs/model-figures.md`: complex white noise of
+1,024 counts rms per bin, one user with unit gain and a random phase per
+stream, a preamble index uniform over the searched preambles, a delay
+uniform from 0 to NCS - 2 bins, NCS = 13, 15 kHz spacing and uplink
+numerology 0. A detection is an entry with the transmitted index and a TA
+within one step. A false entry is any other entry, own root included, and
+the transmitted index with a TA off by more than one step counts as one.
+The cases are listed below.
+
+| Case                        | Roots                          | Points                           |
+|-----------------------------|--------------------------------|----------------------------------|
+| Noise alone                 | Default 8, and 1 and 132       | 1 each                           |
+| One user                    | Default 8                      | -14 to +10 dB per bin, 1 dB steps |
+| One user                    | 1 and 132 (q = 21, worst pair) | -14 to +10 dB per bin, 1 dB steps |
+| Detection                   | Default 8                      | -25 to -15 dB per bin            |
+
+The target is a false entry in at most 0.1 % of occasions at every point
+of the first three rows. A point meets it when the one-sided 95 %
+Clopper-Pearson upper limit of its rate is at or below 0.1 %, which for no
+false entry needs 2,995 occasions (2,996 by the rule of three) and for one
+needs 4,742. The limit holds per point, not jointly over the 52 points.
+
+## 2. Sweep
+
+The sweep used the command below, at 600 occasions per target point and
+400 per detection point, on a machine with a load average of 24 to 29 on
+15 cores.
 
     python3 model/thresholds.py --workers 7 --seed 20260 --count 600 --detection-count 400   # commit 9544019, 1,708 s
 
-The grid holds C1 of 2.0, 3.0 and 4.0, C2 from 1.5 to 2.25, margins of 3.2
-to 8 and K from 0x2000 to 0x4000. The occasions with a false entry, summed
-over the points of each case (600 occasions per point, 2 noise points and
-25 SNR points per root set), are given below for selected settings. C1
-changed no count and no detection rate, so the table holds C1 = 2.0 only.
+The grid holds C1 of 2.0, 3.0 and 4.0, C2 from 1.5 to 2.25 in steps of
+1/8 (and 2.25), margins of 3.2, 4, 5, 6 and 8 and K of 0x2000, 0x2800,
+0x3000, 0x3400 and 0x4000. The occasions with a false entry, summed over
+the points of each case, are given below for selected settings at
+C1 = 2.0.
 
 | C2    | Margin | K      | Noise | Default roots | Roots 1 and 132 | 99 % detection |
 |-------|--------|--------|-------|---------------|-----------------|----------------|
@@ -30,4 +63,72 @@ changed no count and no detection rate, so the table holds C1 = 2.0 only.
 | 1.875 | 4      | 0x2000 | 0     | 0             | 0               | -19.2 dB       |
 | 2.000 | 3.2    | 0x2000 | 0     | 0             | 0               | -19.0 dB       |
 
-C2 = 1.75, margin 6 and K = 0x2800 are chosen, with C1 kept at 2.0.
+At the previous defaults (first row) the default roots gave false entries
+from -11 to +9 dB per bin, most of them from -6 to -3 dB and from 0 to
++2 dB, at most 14 of 600 at +2 dB. `runs/cross-root.md` found no entry on
+another root for these roots at K = 0x2000, so they lie on the user's own
+root. Roots 1 and 132 gave the most from -12 to -8 dB, 29 of 600 at -9 dB,
+where that record found entries on the other root. The margin was the
+lever for the first group: at C2 = 1.5 and K = 0x2000, a margin of 6 left
+the default roots 1 entry at -11 dB. K was the lever for the second: at
+C2 = 1.75 and margin 6, K = 0x2000 left 2 entries at -8 dB for roots 1 and
+132 and K = 0x2800 none. C1 of 3.0 or 4.0 took more sidelobe samples into
+the floor and lowered some counts of settings that failed anyway, but
+cleared no further setting.
+
+C2 = 1.75, margin 6 and K = 0x2800 were chosen, with C1 kept at 2.0. Every
+neighbour of this setting in the grid was also clean except K = 0x2000.
+C2 = 1.625 was clean as well, but 1.5 at the same margin and K = 0x3000 was
+not (1 entry each at -12, -11 and +2 dB for roots 1 and 132), so 1.75 keeps
+one step from a failing setting. C2 = 1.5 was clean only at margin 8 with
+K of 0x3400 or more, next to settings with 1 or 2 entries, and K = 0x3400
+starts to remove users on other roots 4.9 dB below the strongest.
+
+## 3. Detection Cost
+
+The detection rates near the 99 % point of the sweep, default roots, are
+given below (400 occasions per point).
+
+| SNR per bin | C2 1.5, margin 3.2, K 0x2000 | C2 1.75, margin 6, K 0x2800 |
+|-------------|------------------------------|-----------------------------|
+| -24 dB      | 0.3950                       | 0.0150                      |
+| -23 dB      | 0.7775                       | 0.1475                      |
+| -22 dB      | 0.9775                       | 0.4975                      |
+| -21 dB      | 1.0000                       | 0.8900                      |
+| -20 dB      | 1.0000                       | 0.9900                      |
+| -19 dB      | 1.0000                       | 1.0000                      |
+
+The 99 % point, interpolated between the 1 dB steps, moves from -21.4 dB
+to -20.0 dB, a cost of 1.4 dB. It follows from C2 alone, because the margin
+and K changed no detection at any setting of the grid. At 400 occasions a
+rate of 0.99 is known to about 0.5 %, which moves the point by about
+0.3 dB. The earlier run of `runs/model-figures.md` gave -21.4 dB for
+C2 = 1.5 at 1,000 occasions per point.
+
+The margin and K also cost weaker users that the single-user target does
+not see. A weaker preamble of the same root is dropped below 6 e(d - 0.5)
+of a stronger one (Section 4.3 of the specification), and one on another
+root is always kept up to 6.1 dB and always removed from 10.1 dB below the
+strongest entry of the other roots, against 7.0 and 11.0 dB at K = 0x2000.
+In `runs/cross-root.md` the weaker of two users 6 dB apart at 16 x 12 was
+detected in every occasion at K = 0x2800, and at 2 x 1 in 98.2 % of them.
+
+## 4. Release Check
+
+`model/thresholds.py --check` draws the three target cases at 3,000
+occasions per point with its own seed, applies the defaults of the model
+and fails when a point is missing, its upper limit exceeds 0.1 % or fewer
+than 99 % of its users are detected. The previous defaults ride along in
+its grid, so the same draw gives both. `flow/release.sh` runs it with 6
+workers. Model test `test_release_check_fails_planted_faults` shows it
+failing on a planted false entry, a missing point, 2,994 occasions, a
+missed user and another setting.
+
+## 5. Not Checked
+
+Only the default roots and roots 1 and 132 were run, at 16 x 12, NCS = 13,
+15 kHz and one input level, with one user in white noise. Other root sets,
+sizes, fading, frequency offset and two users were not part of the target.
+The upper limit is per point, so over 52 points one of them may exceed
+0.1 % with a higher chance than 5 %. The detection points of Section 3
+rest on 400 occasions each.
