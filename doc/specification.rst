@@ -542,22 +542,32 @@ rounding down::
    threshold = (C2 B) div (256 Nb), limited to 2^48 - 1
    threshold = 2^48 - 1 when Nb = 0
 
-C1 and C2 reset to 2.0 and 1.75. With these, the leakage margin of
-Section 4.3 and the K of Section 4.5.3, a 16 x 12 occasion must give a
-false entry in at most 0.1 % of occasions, shown at 95 % confidence, with
-noise alone and with one user at any SNR from -14 to +10 dB per bin, both
-for the default roots and for roots 1 and 132. A false entry is any entry
-other than the transmitted preamble index with a TA within one step.
-``model/thresholds.py`` draws the occasions and applies the search at a
-grid of settings, and its ``--check`` option tests the defaults at 3,000
-occasions per point (``runs/thresholds.md``). C1 of 3.0 or 4.0 took more
-sidelobe samples into the floor and lowered some counts of settings that
-failed anyway, but cleared no further setting, so C1 stays at 2.0. C2 =
-1.75 costs 1.4 dB of detection against 1.5 (99 % of single users at -20.0
-dB per bin against -21.4 dB). C2 = 1.625 was also free of false entries in
-600 occasions per point, but 1.5 was not, so 1.75 keeps one step of 1/8
-from the first setting that failed. Other sizes need the larger C2 that
-noise alone calls for, which the host sets.
+The search settings have the defaults below.
+
+=================  ================  ============  =======================
+Setting            Default           Encoding      Where
+=================  ================  ============  =======================
+C1                 2.0               0x0200        CFG_C1
+C2                 1.75              0x01C0        CFG_C2
+Leakage margin     6                 table ``L``   Section 4.3, fixed
+K                  0.15625           0x2800        CFG_SEARCH bits 31:16
+=================  ================  ============  =======================
+
+With these defaults a 16 x 12 occasion must give a false entry in at most
+0.1 % of occasions, shown at 95 % confidence, with noise alone and with one
+user at any SNR from -14 to +10 dB per bin, both for the default roots and
+for roots 1 and 132. A false entry is any entry other than the transmitted
+preamble index with a TA within one step. ``model/thresholds.py`` draws the
+occasions and applies the search at a grid of settings, and its ``--check``
+option tests the defaults at 3,000 occasions per point
+(``runs/thresholds.md``). C1 of 3.0 or 4.0 took more sidelobe samples into
+the floor and lowered some counts of settings that failed anyway, but
+cleared no further setting, so C1 stays at 2.0. C2 = 1.75 costs 1.4 dB of
+detection against 1.5 (99 % of single users at -20.0 dB per bin against
+-21.4 dB). C2 = 1.625 was also free of false entries in 600 occasions per
+point, but 1.5 was not, so 1.75 keeps one step of 1/8 from the first
+setting that failed. Other sizes need the larger C2 that noise alone calls
+for, which the host sets.
 
 4.2 Windows
 -----------
@@ -684,9 +694,10 @@ candidate appears only for ``x`` above
 
 At ``x0`` the ratio takes its largest value ``r0``. With C2 = 1.75 this
 is ``r0 = 0.089`` at ``x0 = 23.9`` for the worst pair and ``r0 = 0.055`` at
-``x0 = 48.3`` for the default roots (0.112 and 0.070 at C2 = 1.5). No cross-root candidate is expected in
-the mean when C2 is at least ``139 g rho``, which is 4.53 for every pair
-and 3.13 for the default roots. The floor of Section 4.1 averages only the
+``x0 = 48.3`` for the default roots (0.112 and 0.070 at C2 = 1.5). No
+cross-root candidate is expected in the mean when C2 is at least
+``139 g rho``, which is 4.53 for every pair and 3.13 for the default
+roots. The floor of Section 4.1 averages only the
 samples up to T1 and lies below the mean of the profile, so in practice
 candidates appear at a somewhat lower ``x`` with a somewhat higher ratio.
 At ``x0`` and V = 192 the noise spreads the cross-root sample by about 7%
