@@ -195,7 +195,7 @@ def point_lines(tallies, index):
     lines = ["| Case | SNR dB | occasions | false | rate | 95 % bound | detected |"]
     for case, snr_db, false, count, bound, detected in bound_points(tallies, index):
         kind, roots = CASES[case][:2]
-        lines.append("| %s, %s | %s | %d | %d | %.4f | %.5f | %.4f |"
+        lines.append("| %s, %s | %s | %d | %d | %.4f | %.6f | %.4f |"
                      % (kind, roots, "-" if snr_db is None else "%d" % snr_db, count, false,
                         false / count, bound, detected / count))
     return lines
@@ -377,7 +377,7 @@ def release_check(tallies, grid, setting):
             bound = upper_bound(false, count)
             ok = bound <= PFA_TARGET and (kind == "noise" or detected >= PD_TARGET * count)
             failed += not ok
-            lines.append("%s: %d false in %d, bound %.5f against %.4f, detected %d: %s"
+            lines.append("%s: %d false in %d, bound %.6f against %.4f, detected %d: %s"
                          % (where, false, count, bound, PFA_TARGET, detected,
                             "PASS" if ok else "FAIL"))
     lines.append("%s: %d points failed, %s" % (setting_name(*setting), failed,
