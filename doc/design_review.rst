@@ -329,7 +329,8 @@ listed below.
        roots and for roots 1 and 132.
      - ``model/thresholds.py --check`` in the release target, 3,000
        occasions per point
-     - open, see ``runs/thresholds.md``
+     - passes, code of
+       1d215a7
    * - X5
      - The noise derivation used the grid peak where the straddled peak
        applies.

@@ -560,14 +560,15 @@ for roots 1 and 132. A false entry is any entry other than the transmitted
 preamble index with a TA within one step. ``model/thresholds.py`` draws the
 occasions and applies the search at a grid of settings, and its ``--check``
 option tests the defaults at 3,000 occasions per point
-(``runs/thresholds.md``). C1 of 3.0 or 4.0 took more sidelobe samples into
-the floor and lowered some counts of settings that failed anyway, but
-cleared no further setting, so C1 stays at 2.0. C2 = 1.75 costs 1.4 dB of
-detection against 1.5 (99 % of single users at -20.0 dB per bin against
--21.4 dB). C2 = 1.625 was also free of false entries in 600 occasions per
-point, but 1.5 was not, so 1.75 keeps one step of 1/8 from the first
-setting that failed. Other sizes need the larger C2 that noise alone calls
-for, which the host sets.
+(``runs/thresholds.md``). On the code of 1d215a7 no point gave a false
+entry, an upper limit of 0.0998 %. C1 of 3.0 or 4.0 took more sidelobe
+samples into the floor and lowered some counts of settings that failed
+anyway, but cleared no further setting, so C1 stays at 2.0. C2 = 1.75 costs
+1.4 dB of detection against 1.5 (99 % of single users at -20.0 dB per bin
+against -21.4 dB). C2 = 1.625 was also free of false entries in 600
+occasions per point, but 1.5 was not, so 1.75 keeps one step of 1/8 from
+the first setting that failed. Other sizes need the larger C2 that noise
+alone calls for, which the host sets.
 
 4.2 Windows
 -----------
@@ -604,13 +605,13 @@ power, 2.33 at C2 = 1.75. The factor 6 covers both (3.66) with 2.1 dB for
 noise on the sidelobe. With a factor of 2 the neighbouring window was
 still reported for 29 of 192 single-user occasions whose window origin
 falls between samples (model test ``test_single_strong_user_reports_only_its_own_preamble``),
-and with 3.2 the default roots gave false entries in up to 2.3 % of
-16 x 12 occasions at C2 = 1.5, most of them from -6 to -3 dB and from 0 to
-+2 dB per bin, which a margin of 6 reduced to 1 in 600 occasions at one
-point (``runs/thresholds.md``). The cost is that a weaker preamble of the same
-root is dropped when it lies below ``6 e(d - 0.5)`` of a stronger one,
--12.4 dB at 5 samples and -23.6 dB at 17 samples (-15.1 and -26.3 dB with
-3.2).
+and with 3.2 the default roots gave false entries in up to 2.9 % of 16 x 12
+occasions at C2 = 1.5 (at +1 dB per bin). At C2 = 1.75 and the default K,
+the margin of 3.2 still left up to 12 in 3,000 occasions at -4 dB, and 6
+left none (``runs/thresholds.md``). The cost is that a weaker preamble of
+the same root is dropped when it lies below ``6 e(d - 0.5)`` of a stronger
+one, -12.4 dB at 5 samples and -23.6 dB at 17 samples (-15.1 and -26.3 dB
+with 3.2).
 
 4.4 Entries
 -----------
@@ -752,9 +753,9 @@ K is ``rho`` times a margin that covers ``r0 / rho`` and the noise. The
 default of 0x2800 (0.156, -8.1 dB) is 3.05 times ``rho`` of every pair and
 lies above ``r0`` of the worst pair at C2 = 1.5 and 1.75. It was chosen
 with C2 and the leakage margin from the sweep of ``runs/thresholds.md``.
-At C2 = 1.75 the previous default of 0x2000 left entries on the other root
-for roots 1 and 132 (2 of 600 occasions at -8 dB per bin), and 0x2800 left
-none at any point. ``flow/release.sh`` runs ``model/thresholds.py
+At C2 = 1.75 the previous default of 0x2000 left false entries for roots
+1 and 132 (2 of 3,000 occasions at -8 dB per bin), and 0x2800 left none at
+any point. ``flow/release.sh`` runs ``model/thresholds.py
 --check``, which fails unless every point of the target of Section 4.1
 holds with the defaults of the model.
 

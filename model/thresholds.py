@@ -291,7 +291,7 @@ def main():
 
     # the cheap root pair first, so that an interrupted run holds whole points
     tasks.sort(key=lambda task: (CASES[task[0]][2] != WORST_PAIR, task[0]))
-    started = time.time()
+    started, revision = time.time(), commit()
     tallies = {}
     with multiprocessing.Pool(args.workers) as pool:
         for done, (case, snr_db, counted, count) in enumerate(
@@ -304,7 +304,7 @@ def main():
                 save(args.output + ".partial", grid, tallies, "partial run, %d of %d tasks"
                      % (done, len(tasks)))
     run_line = ("Run: commit %s, seed %d, scale %g, %d workers, %d tasks, %.0f s"
-                % (commit(), args.seed, args.scale, args.workers, len(tasks), time.time() - started))
+                % (revision, args.seed, args.scale, args.workers, len(tasks), time.time() - started))
     return report(args, chosen, grid, tallies, run_line)
 
 
@@ -338,8 +338,9 @@ def report(args, chosen, grid, tallies, run_line):
         if index is None:
             lines += ["%s: not in the grid" % setting_name(*setting), ""]
             continue
-        lines.append("Points at %s, 99 %% detection at %.1f dB"
-                     % (setting_name(*setting), detection_point(tallies, index)))
+        detection = "" if args.check else ", 99 %% detection at %.1f dB" % detection_point(
+            tallies, index)
+        lines.append("Points at %s%s" % (setting_name(*setting), detection))
         lines += point_lines(tallies, index) + [""]
     if not args.check:
         lines.append("Every setting, worst occasion count with a false entry and its SNR")

@@ -66,7 +66,8 @@ records: `pnr-grade8.md` (whole-device place and route, runs 1 to 15),
 `latency.md` (full-size latency), `hold.md`, `cdc-delays.md`, the
 out-of-context records `ooc-*.md` (among them `ooc-pipelining.md` and
 `ooc-capture.md` for the latest unit figures), `link-floorplan.md`,
-`cross-root.md` and `model-figures.md` (detection and false alarms).
+`cross-root.md`, `model-figures.md` and `thresholds.md` (detection,
+false alarms and the search defaults).
 `tools/path_report.py` lists the worst setup endpoints of every clock of
 a routed run, with nextpnr's own delays.
 
@@ -74,13 +75,14 @@ a routed run, with nextpnr's own delays.
 
 | Item | Evidence |
 |---|---|
-| Bit-exact model with generator, link stimulus, capture slots and expected frames | `model/`, 359 pytest cases written from the specification |
+| Bit-exact model with generator, link stimulus, capture slots and expected frames | `model/`, 370 pytest cases written from the specification |
 | Whole design at full width: 8 lanes, 7 slices (8 at grade 7), 192-point IDFT, 2 peak search units, cross-root rule, report builder, MAC, register access, SRAM capture, readout and replay, MDIO, flash parameters, clock monitor | RTL under `rtl/`, every unit testbench passes |
 | RTL matches the model bit for bit at the profiles, reports, replies and readout frames | top-level testbench, 41 CI cases through the real pins |
 | Report within one slot at both spacings and both grades, full size | `runs/latency.md`, commit f45d045: last bin to the report's last byte 393.0 us at grade 8 and 423.4 us at grade 7 against 500 us (30 kHz) and 1 ms (15 kHz), processing 377.6 us and 405.4 us |
 | Root overlap on the slices | processing is 4 + q + 208 x 8 J + 574 cycles at both grades, plus the one cycle of the dispatcher's registered `slice_done` (`runs/latency.md`) |
 | Peak search within 3,000 cycles per root | 2,479 cycles at the worst setting on b4f882e, asserted by the search testbench |
 | Cross-root false entries removed | `runs/cross-root.md`: no entry on another root from -14 to +10 dB with one user at 16 x 12 (2,000 occasions per point); top-level cases `xroot_pair`, `xroot_ghosts`, `commit_ratio` |
+| False entries at most 0.1 % per occasion at 16 x 12 (95 % confidence) with noise alone and one user from -14 to +10 dB, default roots and roots 1 and 132, with the defaults C2 = 1.75, leakage margin 6 and K = 0x2800 | `runs/thresholds.md`: release check `model/thresholds.py --check` on the code of 1d215a7, no false entry in 3,000 occasions at each of 52 points, 81 min on 6 workers on the shared machine |
 | SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture` |
 | MDIO link polling, PHY access, flash parameters, clock monitor | top-level cases `mdio_link`, `reset_ctrl_mdio`, `flash_valid`, `flash_outcomes`, `clock_monitor`, `clock_stops` |
 | Every domain reset alone in mid-traffic with a transfer in the first cycle after it | top-level cases `reset_link` to `reset_ctrl`, `reset_sram_capture`, `reset_ctrl_mdio` |
@@ -137,11 +139,15 @@ a routed run, with nextpnr's own delays.
    out of Y's slot (specification 11.6). No test covers it.
 7. A 16 x 12 replay under full live traffic at grade 7 and 30 kHz takes
    about 600 us and times out (specification 11.6.1).
-8. Own-root false alarms of the leakage test reach 1.5 % at -5 dB per bin
-   with the default roots and C2 = 1.5, and the default cross-root ratio
-   leaves 5.1 % false entries at -9 dB for the worst root pair unless C2 is
-   2.0 (`runs/cross-root.md`, specification 4.5.5). Two users can leave a
-   ghost entry up to 0.151 of the stronger entry.
+8. The search defaults that meet the false-entry target (C2 = 1.75,
+   leakage margin 6, K = 0x2800) cost 1.4 dB of detection at the 99 %
+   point against C2 = 1.5 (-20.0 against -21.4 dB per bin, 400 occasions
+   per point), move the near-far band of the cross-root rule to 6.1 to
+   10.1 dB, and drop a weaker preamble of the same root more readily
+   (`runs/thresholds.md`, specification 4.1 and 4.3). The target was run
+   for the default roots and roots 1 and 132 at 16 x 12 only. Two users on
+   a root pair at the bound of every pair can leave a ghost entry up to
+   0.205 of the stronger entry, above K (specification 4.5.5).
 9. Out of context, the capture unit's core side reaches 149.6 to 156.2 MHz
    and `eth_top` 166.5 to 169.5 MHz against 167, both held inside the
    write or read side of `cdc_fifo` (`runs/ooc-capture.md`), and the

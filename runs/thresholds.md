@@ -10,7 +10,7 @@ Sections 4.1 to 4.5 of the specification at every setting of a grid, so
 one draw serves all settings. Roots without a searched window (root 135 at
 NCS = 13) are not summed, because they can give no entry. Model test
 `test_tally_equals_fixed_search` compares the tallies with the fixed-point
-search at 36 settings.
+search at 36 settings on 2 x 1 occasions.
 
 The conditions are those of `runs/model-figures.md`: complex white noise of
 1,024 counts rms per bin, one user with unit gain and a random phase per
@@ -21,17 +21,18 @@ within one step. A false entry is any other entry, own root included, and
 the transmitted index with a TA off by more than one step counts as one.
 The cases are listed below.
 
-| Case                        | Roots                          | Points                           |
-|-----------------------------|--------------------------------|----------------------------------|
-| Noise alone                 | Default 8, and 1 and 132       | 1 each                           |
-| One user                    | Default 8                      | -14 to +10 dB per bin, 1 dB steps |
-| One user                    | 1 and 132 (q = 21, worst pair) | -14 to +10 dB per bin, 1 dB steps |
-| Detection                   | Default 8                      | -25 to -15 dB per bin            |
+| Case         | Roots                          | Points                            |
+|--------------|--------------------------------|-----------------------------------|
+| Noise alone  | Default 8, and 1 and 132       | 1 each                            |
+| One user     | Default 8                      | -14 to +10 dB per bin, 1 dB steps |
+| One user     | 1 and 132 (q = 21, worst pair) | -14 to +10 dB per bin, 1 dB steps |
+| Detection    | Default 8                      | -25 to -15 dB per bin             |
 
 The target is a false entry in at most 0.1 % of occasions at every point
 of the first three rows. A point meets it when the one-sided 95 %
 Clopper-Pearson upper limit of its rate is at or below 0.1 %, which for no
-false entry needs 2,995 occasions (2,996 by the rule of three) and for one
+false entry needs 2,995 occasions (2,996 by the approximation
+-ln(0.05) / 0.001) and for one
 needs 4,742. The limit holds per point, not jointly over the 52 points.
 
 ## 2. Sweep
@@ -116,13 +117,73 @@ detected in every occasion at K = 0x2800, and at 2 x 1 in 98.2 % of them.
 ## 4. Release Check
 
 `model/thresholds.py --check` draws the three target cases at 3,000
-occasions per point with its own seed, applies the defaults of the model
-and fails when a point is missing, its upper limit exceeds 0.1 % or fewer
-than 99 % of its users are detected. The previous defaults ride along in
-its grid, so the same draw gives both. `flow/release.sh` runs it with 6
-workers. Model test `test_release_check_fails_planted_faults` shows it
+occasions per point, applies the defaults of the model and fails when a
+point is missing, its upper limit exceeds 0.1 % or fewer than 99 % of its
+users are detected. The previous defaults ride along in its grid, so the
+same draw gives both. `flow/release.sh` runs it as below.
+
+    python3 model/thresholds.py --check --workers 6 --output build/model/thresholds_check.json   # code of 1d215a7, 4,865 s
+
+The run printed commit 9b91066, the head when it ended, because the
+commit was read at the end (fixed since). The model and the defaults it
+ran were those of 1d215a7. It took 81 minutes on the shared machine, with
+a load average of 23 to 29 on 15 cores, where each worker had about 38 %
+of a core (11.4 min of CPU in its first 30 min). It used the seed of the
+sweep, so the first 600 occasions of its noise point with the default roots
+repeat those of the sweep, and every other point was drawn from other
+random numbers. The run ended as below.
+
+    user, roots 1 and 132, 10 dB: 0 false in 3000, bound 0.000998 against 0.0010, detected 3000: PASS
+    C1 2.000, C2 1.750, margin 6, K 0x2800: 0 points failed, PASS
+
+Every one of the 52 points gave no false entry in 3,000 occasions, an upper
+limit of 0.0998 %, and every user from -14 to +10 dB was detected. The
+occasions with a false entry at the previous and the new defaults, from
+the same draw, are given below (3,000 per point).
+
+| SNR per bin | Default roots, previous | Default roots, new | Roots 1 and 132, previous | Roots 1 and 132, new |
+|-------------|-------------------------|--------------------|---------------------------|----------------------|
+| Noise alone | 0                       | 0                  | 0                         | 0                    |
+| -14 dB      | 0                       | 0                  | 0                         | 0                    |
+| -13 dB      | 0                       | 0                  | 0                         | 0                    |
+| -12 dB      | 0                       | 0                  | 2                         | 0                    |
+| -11 dB      | 0                       | 0                  | 9                         | 0                    |
+| -10 dB      | 4                       | 0                  | 63                        | 0                    |
+| -9 dB       | 2                       | 0                  | 189                       | 0                    |
+| -8 dB       | 4                       | 0                  | 30                        | 0                    |
+| -7 dB       | 10                      | 0                  | 8                         | 0                    |
+| -6 dB       | 35                      | 0                  | 37                        | 0                    |
+| -5 dB       | 62                      | 0                  | 57                        | 0                    |
+| -4 dB       | 35                      | 0                  | 34                        | 0                    |
+| -3 dB       | 7                       | 0                  | 9                         | 0                    |
+| -2 dB       | 6                       | 0                  | 10                        | 0                    |
+| -1 dB       | 6                       | 0                  | 5                         | 0                    |
+| 0 dB        | 28                      | 0                  | 26                        | 0                    |
+| +1 dB       | 88                      | 0                  | 65                        | 0                    |
+| +2 dB       | 42                      | 0                  | 64                        | 0                    |
+| +3 dB       | 20                      | 0                  | 22                        | 0                    |
+| +4 dB       | 16                      | 0                  | 14                        | 0                    |
+| +5 dB       | 17                      | 0                  | 25                        | 0                    |
+| +6 dB       | 3                       | 0                  | 3                         | 0                    |
+| +7 dB       | 4                       | 0                  | 3                         | 0                    |
+| +8 dB       | 1                       | 0                  | 5                         | 0                    |
+| +9 dB       | 2                       | 0                  | 4                         | 0                    |
+| +10 dB      | 1                       | 0                  | 0                         | 0                    |
+
+The check was seen to fail on the same tallies with `--tallies` and a
+setting given by option, which evaluates a stored run without a draw. Each
+of the three changes was undone alone, with the results below.
+
+| Setting                          | Points failed | Worst point                                   |
+|----------------------------------|---------------|-----------------------------------------------|
+| Previous defaults                | 43            | Roots 1 and 132 at -9 dB, 189 in 3,000        |
+| C2 1.5, margin 6, K 0x2800       | 8             | Roots 1 and 132 at -10 dB, 23 in 3,000        |
+| C2 1.75, margin 3.2, K 0x2800    | 13            | Both root sets at -4 dB, 12 in 3,000 each     |
+| C2 1.75, margin 6, K 0x2000      | 1             | Roots 1 and 132 at -8 dB, 2 in 3,000          |
+
+Model test `test_release_check_fails_planted_faults` also shows the check
 failing on a planted false entry, a missing point, 2,994 occasions, a
-missed user and another setting.
+missed user and another setting, and runs in CI.
 
 ## 5. Not Checked
 
@@ -131,4 +192,6 @@ Only the default roots and roots 1 and 132 were run, at 16 x 12, NCS = 13,
 sizes, fading, frequency offset and two users were not part of the target.
 The upper limit is per point, so over 52 points one of them may exceed
 0.1 % with a higher chance than 5 %. The detection points of Section 3
-rest on 400 occasions each.
+rest on 400 occasions each, and no detection run was made at 3,000. The
+near-far loss that the margin of 6 adds for two users of the same root was
+not measured.
