@@ -158,7 +158,8 @@ Processing, roots overlapped                      377.6 us        405.4 us
 ================================================  ==============  ==============
 
 The measured row comes from the four full-size runs of
-``tb/top/run_full.sh`` on commit f45d045, which print 47,196 and 40,537
+``tb/top/run_full.sh`` on commit f45d045, and again on commit 252bec3,
+which print 47,196 and 40,537
 cycles from ``occ_take`` to the dispatcher's completion of the last root,
 to which the 2 cycles from ``occ_valid`` to ``occ_take`` are added. The
 dispatcher sees the slices' ``done`` through a register, one cycle after
@@ -180,13 +181,19 @@ one job per root the previous job is promoted as soon as its products are
 in, so the first product of the next root must be offered no more than 67
 cycles after the last product of the previous root. With more jobs the
 lane runs up to two jobs ahead of the engine and the allowance grows, to
-136 cycles at J = 2 and 342 cycles at J = 8, 24 and 28. Each late start
-beyond the allowance costs one 208-cycle period. These limits were found
-by simulating the lane and engine RTL of commit 8f68344 with the next root
-started a fixed number of cycles after the lane finished, in a bench that
-is not part of the repository. The registered queue push of commit
-14953b9 completes every job in the engine banks one cycle later, which
-takes one cycle off each allowance. The limits were not simulated again.
+136 cycles at J = 2 and 341 cycles at J = 8, 24 and 28. Each late start
+beyond the allowance costs exactly one 208-cycle period. The boundary
+testbench (``tb/unit/boundary_tb.v``) starts a root on an idle slice with
+the real lane and engine, starts the next root in the other bank a given
+number of cycles after ``ready`` and finds the largest gap from the last
+product of the first root to the first product offered of the second that
+keeps the job outputs 208 cycles apart. On commit 252bec3 every gap from
+12 cycles up to 8 cycles beyond each limit was run
+(``tb/unit/boundary_run.sh full``), and CI runs the gaps on either side of
+each limit. The bench of commit 8f68344, which is not in the repository,
+had found 67, 136 and 342 cycles, so the registered queue push of commit
+14953b9 takes one cycle off the allowance at J = 8 and above and leaves the
+allowances at J = 1 and 2 unchanged.
 The dispatcher of Section 7.8 offers the
 next root's first product 12 cycles after the last product of the
 previous root, and ``15 + q`` cycles after it at a change of occasion.
@@ -227,8 +234,11 @@ Margin against 1 ms, 15 kHz                            563.7 us      526.9 us
 
 The cross-root pass of Section 4.5.4 takes two cycles per entry after the
 last search record, and the report builder chooses the report two cycles
-after the pass, so the report testbench measured 282 cycles from the
-acceptance of the last record to the choice of a report of 128 entries.
+after the pass. The report testbench, which observes only the builder's
+ports, measured 285 cycles from the acceptance of the last record to the
+first byte of a report of 128 entries on the builder's output (commit
+919154e), 3 cycles more than the 282 cycles to the choice that the
+testbench measured inside the builder on commit 5d71103.
 The record is written through the core to eth_tx FIFO at one byte per
 core cycle and is stored whole before it is sent. The builder drives the
 FIFO from an output register with a one-byte spill register, so the
@@ -255,30 +265,42 @@ commit, which added one cycle to the root's threshold record against the
 last ``done`` of its root (Section 7.8), so the search fits the
 3,200-cycle line above.
 
-The four full-size runs of ``tb/top/run_full.sh`` on commit f45d045 send
-two 16 x 12 occasions on eight roots one slot apart, at NCS = 2 with one
-user in each of the 64 windows of root 0 and C2 = 1.5, so that every
-report carries 64 entries, the most that one peak per window gives. The
-latency runs from the end of the last character of the occasion's last
-frame on the link pins to the last byte of its report on the RGMII pins.
-The results are given below, equal for both occasions of each run.
+The four full-size runs of ``tb/top/run_full.sh`` on commit 252bec3 play
+three occasions through the pins. A 16 x 1 occasion is recorded and kept
+in SRAM slot 0, and two 16 x 12 occasions on eight roots follow one slot
+apart with the same bins. NCS = 17 gives every root 8 windows, the most
+that the last of eight roots can search (Section 4.2), and one user at
++10 dB per bin in each of the 64 windows with C2 = 1.5 gives 64
+candidates and 64 entries after the leakage test and the cross-root rule.
+During the second of them a readout of 256 words of slot 0 is requested
+at a time taken from the first, so that its frame, the largest that the
+board sends (1,318 bytes, 1,330 with the gap), starts 0.3 us before the
+report is complete in the MAC's report buffer. The latency runs from the
+end of the last character of the occasion's last frame on the link pins
+to the last byte of its report on the RGMII pins. The results are given
+below.
 
-===============  ============  ========  ==============================
-Run              Latency       Limit     Processing from ``occ_take``
-===============  ============  ========  ==============================
-Grade 8, 30 kHz  393.0 us      500 us    47,196 cycles, 377.6 us
-Grade 8, 15 kHz  393.0 us      1 ms      47,196 cycles, 377.6 us
-Grade 7, 30 kHz  423.4 us      500 us    40,537 cycles, 405.4 us
-Grade 7, 15 kHz  423.4 us      1 ms      40,537 cycles, 405.4 us
-===============  ============  ========  ==============================
+===============  ==============  ==============  ========  ====================  ===========
+Run              Behind readout  No frame ahead  Limit     Processing            Last root
+===============  ==============  ==============  ========  ====================  ===========
+Grade 8, 30 kHz  404.6 us        394.3 us        500 us    47,196 cycles         731 cycles
+Grade 8, 15 kHz  404.6 us        394.3 us        1 ms      47,196 cycles         731 cycles
+Grade 7, 30 kHz  435.3 us        425.0 us        500 us    40,537 cycles         731 cycles
+Grade 7, 15 kHz  435.3 us        425.0 us        1 ms      40,537 cycles         731 cycles
+===============  ==============  ==============  ========  ====================  ===========
 
-Beyond the processing, the link, the last root, the record and the frame
-took 15.4 us at grade 8 and 18.0 us at grade 7, against 56.4 us and
-64.9 us in the budget. The runs stay below the budget because the report
-carries 64 entries rather than 128, no other frame was on the wire, and
-roots 1 to 7 have no window at NCS = 2, so the last root's search is
-short. The 3,000-cycle search of a last root is therefore covered by the
-budget and the search testbench, not by these runs.
+The processing is counted from ``occ_take`` and is 377.6 us at grade 8
+and 405.4 us at grade 7. The last column is the search of the last root,
+from its start to the acceptance of its threshold record. The readout
+frame adds 10.3 us, and beyond the processing the runs took 27.0 us at
+grade 8 and 29.9 us at grade 7, against 56.4 us and 64.9 us in the
+budget. The budget keeps this margin because the report carries 64
+entries (586 bytes) rather than 128, the largest frame that the board
+sends is 1,330 bytes rather than 1,538, and the last of eight roots
+searches 8 windows in 731 cycles rather than 3,000. A search of more
+windows falls on the last root only when fewer roots are configured, and
+at full size every root left out shortens the processing by ``208 J``
+cycles (4,992 or more), more than the longest search of 2,479 cycles.
 
 2.5 Link Bandwidth
 ------------------
@@ -805,7 +827,9 @@ shift and add in 16 cycles, then reads every entry (two words, two cycles)
 and lists those that stay, up to 128. The pass therefore takes ``2 N + 22``
 cycles for ``N`` entries, 278 cycles for 128. Its entry reads give way to
 the entry fetch of a report in progress, which took up to 364 cycles for
-128 entries in the report testbench. The trigger of Section 11.6 and the
+128 entries in the report testbench of commit 5d71103. That testbench
+read the pass inside the builder, and the testbench that observes only
+ports does not measure it. The trigger of Section 11.6 and the
 entry count use the result of the pass, and the report fetches the listed
 entries only.
 
@@ -1089,7 +1113,7 @@ lane_rx            link    din[3:0] (din[0] earliest); delay_load, delay_move, d
 link_merge         link    8 lane words in; out_valid, out_ready, out_data[39:0]
 cdc_fifo           both    wr_clk, wr_rst, wr_valid, wr_ready, wr_data; rd_clk, rd_rst, rd_valid, rd_ready, rd_data
 occasion_store     core    link word stream in; link_lost; cfg[203:0], cfg_valid; time_us[15:0]; group read ports; occasion ready, release; drop events
-dispatcher         core    occasion ready, take and release with its cfg copy and occ_replay; slice_start[E-1:0], slice_buffer, slice_inverse[7:0], slice_bank, slice_jobs[5E-1:0]; slice_ready[E-1:0], slice_done[2E-1:0]; red_start, red_bank, red_active[E-1:0], red_root[2:0], red_tag[7:0], red_busy; ps_start[1:0], ps_root[2:0], ps_cfg, ps_busy[1:0]; occ_begin and its fields, begin_replay included
+dispatcher         core    occasion ready, take and release with its cfg copy and occ_replay; slice_start[E-1:0], slice_buffer[E-1:0], slice_inverse[8E-1:0], slice_bank[E-1:0], slice_jobs[5E-1:0]; slice_ready[E-1:0], slice_done[2E-1:0]; red_start, red_bank, red_active[E-1:0], red_root[2:0], red_tag[7:0], red_busy; ps_start[1:0], ps_root[2:0], ps_cfg, ps_busy[1:0]; occ_begin and its fields, begin_replay included
 engine_slice       core    start, buffer, inverse[7:0], bank, jobs[4:0]; ready, done[1:0] (bit b for bank b); store read rd_addr[11:0], rd_buf, rd_data[31:0]; acc_rd_bank, acc_rd_addr[7:0], acc_rd_data[47:0]
 corr_lane          core    job_start, buffer, job_count[4:0], root_inverse[7:0]; store read rd_addr[11:0], rd_buf, rd_data[31:0]; out_valid, out_ready, out_re[17:0], out_im[17:0], out_last; done (the slice's ready)
 idft_engine        core    in_valid, in_ready, in_re[17:0], in_im[17:0], in_last; out_valid, out_index[7:0], out_re[17:0], out_im[17:0], out_last
@@ -1424,6 +1448,9 @@ accumulated in bank 0 and searched by unit 0. Roots that were draining or
 entering at the reset are abandoned on every slice (Section 7.5.2) and
 their occasions give no report (Section 5.2).
 
+``slice_buffer``, ``slice_bank`` and ``slice_inverse`` have one field per
+slice, all driven from one dispatcher register each, so every slice sees
+the same value.
 ``slice_buffer``, ``slice_bank`` and ``slice_jobs`` are valid with
 ``slice_start`` and held until the next start. ``slice_inverse`` follows
 the root that is to start next, one cycle after it is chosen, so it holds
@@ -1432,7 +1459,9 @@ in the cycle after it. The first start after a take comes two cycles after
 it at the earliest, one cycle after the inverse of root 0 appears. ``red_bank``,
 ``red_active``, ``red_root`` and ``red_tag`` are valid with ``red_start``,
 and ``red_tag`` is the tag of the root's own occasion from its bank
-record. ``begin_replay`` is valid with ``occ_begin`` and carries the
+record. Of these only ``red_bank`` is held after ``red_start``, so the
+reducer and ``capture_core`` take the others in that cycle. The begin
+fields are valid only with ``occ_begin``, and ``begin_replay`` carries the
 store's ``occ_replay`` of the occasion taken. ``ps_root``
 and ``ps_cfg`` are valid with ``ps_start``, and each search unit must
 capture ``ps_cfg``, because the two units may work on roots of different
@@ -1580,10 +1609,7 @@ without that clock (Section 9.1).
 -----------------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously to its own clock through ``cdc_reset_sync``. The core reset
-leaves its synchronizer in E + 1 copies of the last stage, one for each
-engine slice and one for the rest of the core, all released on the same
-edge, so no single reset net spans the die. The sources
+synchronously to its own clock through ``cdc_reset_sync``. The sources
 are listed below. Soft resets are the CONTROL bits 12:8 of the interface
 guide, each a pulse of 16 ctrl cycles.
 
@@ -1598,6 +1624,47 @@ eth_rx     io PLL unlock, soft bit 10, ctrl power-on   Receive slots, Ethernet l
 eth_tx     io PLL unlock, soft bit 10, ctrl power-on   Report and reply buffers, CNT_DISCARDED, frame on the wire
 sram       io PLL unlock, soft bit 11                  SRAM interface, pins idle
 =========  ==========================================  ============================================================
+
+The core reset leaves its synchronizer in E + 1 copies of the last stage,
+one for each engine slice (``slice_rst``) and one for the other core units
+(``core_rst``). Every core unit then takes a registered copy of one of
+these in a ``cdc_reset_stage`` of its own, named after the unit, so that
+each reset net stays beside the unit it clears. Every copy is one stage
+behind the synchronizer and nothing else loads ``core_rst`` or
+``slice_rst``, so the whole core domain leaves reset on the same edge, one
+core cycle after the synchronizer's last stage. Both stages are set
+asynchronously, so the assertion stays asynchronous. The copies are given
+below with the region of ``flow/floorplan.py`` that holds them. A copy
+outside a region is placed by the placer with its own loads, because the
+logic of those units is not held in any region.
+
+==============================  =====================================================  ============
+Copy                            Unit                                                   Region
+==============================  =====================================================  ============
+``core.slice[e].reset_copy``    Engine slice e, from ``slice_rst[e]``                  slice e
+``core.store_reset``            Occasion store and its drop queue                      none
+``core.dispatch_reset``         Dispatcher                                             none
+``core.reduce_reset``           Reducer                                                none
+``core.search[u].reset_copy``   Peak search unit u                                     none
+``core.build_reset``            Report builder                                         none
+``core.capture_reset``          ``capture_core``                                       none
+``link_core_reset``             Core side of the link FIFO, link merge, link stage     link
+``capture_core_reset``          Core side of the capture message and reply FIFOs,      none
+                                reply stage
+``eth_core_reset``              Core side of the report FIFO in ``eth_top``            none
+``ctrl_core_reset``             Core side of the ctrl crossings: committed set, time,  none
+                                link loss, capture settings and the core counters
+==============================  =====================================================  ============
+
+The store groups take no reset, because their write enable follows the
+store's cleared select. ``tools/check_reset_copies.py`` reads the
+synthesized netlist and fails when a copy is missing, merged, fed by
+anything but its synchronizer output or chained behind another copy, or
+when any other cell loads a synchronizer output. The four-state run
+(``tb/top/run_xcheck.sh``) fails when the copies differ on any core edge,
+when they do not follow a drop of the core PLL lock before the next clock
+edge, or when a core control signal is unknown from the second core edge
+after a release.
 
 No port accepts a transfer while the logic behind it is in reset. The
 write side of a ``cdc_fifo`` is not ready and the source of a
@@ -1765,13 +1832,10 @@ crossings between core and ctrl or sram by 10 ns. Reset synchronizers and the PL
 lock inputs have no bound, because their inputs are asynchronous by design
 and only the synchronous release is timed.
 
-The bounded paths are those into the first synchronizer flop
-``sync_meta_q``, from the FIFO memory to ``rd_data_q``, and from
-``src_hold`` to ``dst_data`` in ``cdc_handshake``. A Gray pointer must
-never be sampled across two steps, and a FIFO word must be written before
-its pointer arrives, which one period of the faster clock guarantees. The
-handshake data are held for two destination cycles before they are
-taken.
+A Gray pointer must never be sampled across two steps, and a FIFO word
+must be written before its pointer arrives, which one period of the
+faster clock guarantees. The handshake data are held for two destination
+cycles before they are taken.
 
 The capture message and readout FIFOs are each paired with Gray-coded
 word counts, because a ``cdc_fifo`` shows only ready and valid. The write
@@ -1781,8 +1845,89 @@ takes the count of writes, which gives the words present. The counts are
 cleared by the same reset that flushes the FIFO. A count is seen a few
 cycles late, so the room and the words present are never overstated.
 
+The read side of every ``cdc_fifo`` fetches ahead of its consumer. The
+memory is read at a registered address into ``rd_data_q``, the word passes
+one more register and waits in an output queue of four registers, so
+``rd_ready`` moves only fabric registers. A word reaches ``rd_valid`` three
+read cycles later than a direct read would give. The write side is given
+the words taken at the head, so every FIFO still holds exactly its stated
+depth, and its full flag is a register that sees a read one cycle late.
+The eth_tx count of the readout FIFO is delayed by two more cycles, which
+covers the fetch, so a word it counts is already at the FIFO head. The
+free count of the write side is a register that takes in the write of its
+own cycle, so only the read count it uses is one cycle older.
+
 ``eth_ctrl_rst`` is the ctrl power-on reset held until the power-up flash
 read has finished (Section 9.3).
+
+10.1 Bounds in the Routed Design
+--------------------------------
+
+A crossing path starts at a register of the source clock and ends at the
+first register of the destination clock. The paths of each kind are
+listed below.
+
+==============  ============================================  ============================================
+Kind            Launch, source clock                          First register, destination clock
+==============  ============================================  ============================================
+cdc_fifo        Gray pointer register of each side            ``sync_meta_q`` of ``u_wr_gray``, ``u_rd_gray``
+cdc_fifo        Distributed RAM, on its write clock           Read data register
+cdc_handshake   Request and acknowledge toggles               ``sync_meta_q`` of ``u_request``, ``u_acknowledge``
+cdc_handshake   ``src_hold``                                  ``dst_data``
+cdc_gray        ``src_gray``                                  ``sync_meta_q`` of ``u_gray``
+cdc_sync        Register that drives ``d``                    ``sync_meta_q``
+==============  ============================================  ============================================
+
+The delay of a path is the clock-to-output delay of its launch, the cell
+and routing delay of every arc on the way and the setup time of the
+destination register, with the routing delays that nextpnr reports for
+the routed design and the Trellis cell figures of the speed grade. The
+worst path of a crossing must stay below the bound of its row. Paths from
+registers of the destination clock into the same register, such as the
+read address into a FIFO's read data register, belong to that clock's own
+constraint and are not part of the crossing. The launch of a FIFO,
+handshake or Gray-count path must be a register of the library.
+
+nextpnr does not time a distributed RAM from its write clock, so the RAM
+output is taken as launched on the write clock with the slower edge of
+the RAM's write-clock-to-output figure. A FIFO that keeps its words in
+block RAM has no data path in the fabric. The word is written on the
+write edge that also moves the Gray pointer and is read at the earliest
+on the second read edge after the pointer has arrived, so the words need
+no bound of their own. For such a FIFO the block RAMs must be written on
+the source clock and read on the destination clock.
+
+A crossing fails when any arc of its source paths has no routing delay or
+no cell figure, or when no path from the source clock reaches its first
+register. ``tools/check_cdc_delays.py`` applies these rules to each routed
+seed of a release.
+
+10.2 Proof of cdc_fifo
+----------------------
+
+``cdc_fifo`` is proved with SymbiYosys against the properties below,
+which are stated on its ports. The words held are the writes accepted
+less the reads accepted since the last reset of either side.
+
+==================  ============================================================
+Property            Statement
+==================  ============================================================
+No overflow         ``wr_ready`` is low whenever ``2^ADDR_BITS`` words are held
+No underflow        ``rd_valid`` is low whenever no word is held
+Order and data      The n-th word read equals the n-th word written
+Resets              While either reset is high, ``wr_ready`` and ``rd_valid``
+                    are low, and the FIFO is empty afterwards
+==================  ============================================================
+
+Each clock is a free input that marks the global steps ending with its
+edge, so every clock ratio and every order of edges is covered, and each
+reset may rise or fall in any step. In the proof each ``cdc_sync`` is
+wrapped so that a bit of ``d`` that changed since the last destination
+edge may reach the first flop either way, which is the most a path within
+its bound can do. The proof is unbounded (property-directed reachability)
+for ``WIDTH`` 2 with ``ADDR_BITS`` 2 and ``WIDTH`` 3 with ``ADDR_BITS`` 3.
+It does not show that a word is eventually read, and it does not cover
+a synchronizer that stays metastable for more than one cycle.
 
 11. Ownership Protocol
 ======================
@@ -1903,12 +2048,30 @@ No deadlock                                     Stuttering deadlock detection
 Restarted link accepted after link loss         Assertion on the late-frame test
 ==============================================  ==================================
 
+A replayed occasion takes its tag when it closes, as in Section 11.6.1,
+so the live occasions dropped with reason 7 while it fills come before it
+in tag order. Its buffer data is named at the close, and a live bin found
+in it there is an error. The model keeps one tag free for a filling
+replay, because the store's 256 tags never run out while the model has 3.
+
 ``protocol/run.sh`` compiles the model with rumur, builds the verifier
 with ``cc -O2 -mcx16``, and fails on any error, on a missing summary and
-on a run longer than 300 s. The final run explored 12,760,928 states and
-fired 107,891,228 rules in 250 s without an error.
+on a run longer than 300 s (``MURPHI_LIMIT``). It uses every thread of
+the machine unless ``MURPHI_THREADS`` is set. The final runs are given
+below. The last one was made by ``protocol/run.sh`` on commit b0d710d with
+``MURPHI_THREADS=3`` at a load average of about 22. A direct run of the
+same model on 3 threads at a load average of about 35 took 331 s, so the
+limit holds on 3 threads only on a machine that is not fully loaded.
 
-The model leaves out the items below, to finish within 300 s.
+=========================================  ===========  ============  ========  =======
+Model                                      States       Rules fired   Time      Threads
+=========================================  ===========  ============  ========  =======
+Replay tag taken at open, commit 8f68344   12,760,928   107,891,228   250 s     all
+Replay tag taken at close, commit b0d710d  12,885,548   109,084,640   288 s     3
+=========================================  ===========  ============  ========  =======
+
+Neither run found an error. The model leaves out the items below, to
+finish within 300 s.
 
 * The sram domain reset. The counterexamples CE3 and CE4 were found with
   it, but that run did not finish, so rule 7 is not covered by the final
@@ -1919,7 +2082,8 @@ The model leaves out the items below, to finish within 300 s.
 * Slot contents, which are covered by the ownership assertion on every
   slot write instead.
 * The write of a first frame before its CRC is known, because frames are
-  atomic in the model.
+  atomic in the model. The spare Bins and the pending slot therefore
+  appear only in ``store_pipeline.m`` (Section 11.5).
 * Drop reasons, the occasion numbers of kept slots and timers.
 * The cycle-level pipelines of the store, the dispatcher and the report
   builder.
@@ -1954,11 +2118,14 @@ per rule. Stage 1 reads and writes the per-lane frame state, stage 3 takes
 the number compares and the vector-done bits, stage 4 takes the open,
 close and drop decision with the ``opened_last``, ``closed_last`` and
 ``done_cleared`` corrections, and stage 5 and the group write register
-write the bins. Stages 0 and 2 read no shared state and are left out. The
-hand-over to the dispatcher is registered for one cycle, the dispatcher
-takes complete buffers oldest first and releases them in tag order, and
-the report builder sends queued drops in tag order. The sizes are given
-below.
+write the bins. Stages 0 and 2 read no shared state and are left out.
+Stage 5 also sends the capture messages of Section 11.6, the Open with
+its mixed flag and each Bin with its spare flag, to a model of the
+capture unit's pending and recording slots, which takes them in order and
+finds a free slot for every run. The hand-over to the dispatcher is
+registered for one cycle, the dispatcher takes complete buffers oldest
+first and releases them in tag order, and the report builder sends queued
+drops in tag order. The sizes are given below.
 
 =============================  ======
 Parameter                      Value
@@ -1975,8 +2142,9 @@ Outstanding tags, at most      6
 In each cycle one lane sends one word (HDR0, HDR1, BIN, END_OK or
 END_BAD, in frame order), or else one other input changes: link loss, the
 slot timeout, a take or a release. The frames of the two lanes interleave
-freely, and an HDR0 may carry any occasion number. The checked properties
-are listed below.
+freely, and an HDR0 may carry any occasion number. As in the store
+(Section 7.7), an HDR1 or END word is never sent in the cycle after
+another. The checked properties are listed below.
 
 ================================================  =================================
 Property                                          Checked by
@@ -1993,6 +2161,7 @@ Outcomes in tag order                             Assertion at close
 One owner per buffer                              Invariant
 Done bits clear outside the filling buffer        Invariant
 Vector count equal to the done bits               Invariant
+Every bin of a complete occasion in its slot      Assertion at completion
 No deadlock                                       Stuttering deadlock detection
 ================================================  =================================
 
@@ -2002,17 +2171,20 @@ No deadlock                                       Stuttering deadlock detection
 =======================  ===============
 Result                   Value
 =======================  ===============
-States                   1,811,896
-Rules fired              18,948,887
-Run time                 30 s
-State size               184 bits
+States                   3,281,021
+Rules fired              32,078,280
+Run time                 250 s on 3 threads
+State size               204 bits
 Errors                   none
 =======================  ===============
 
-The run time was measured by ``protocol/run.sh`` on 15 threads at a load
-average of about 14. On a fully loaded machine the verifier explores
-8,000 to 20,000 states per second, so the run can take up to about 230 s,
-which is still within the 300 s limit.
+The run was made by ``protocol/run.sh`` on commit b0d710d with
+``MURPHI_THREADS=3`` at a load average of about 22. A direct run of the
+same model on 3 threads at a load average of about 30 took 337 s, about
+10,000 states per second, so on a fully loaded machine 3 threads are not
+enough for the 300 s limit and the default of every thread is needed. The
+model before the capture messages and the spacing rule explored
+1,811,896 states in 30 s on 15 threads at a load average of about 14.
 
 11.5.1 Reductions
 ~~~~~~~~~~~~~~~~~
@@ -2035,6 +2207,15 @@ was reduced as below. These steps keep every behaviour of the store.
   the filling or a complete buffer is checked against the owner's number
   instead. Note that this check does not see a vector that is marked done
   but never written.
+* The pending slot keeps the number of the last spare bin of each vector.
+  A number that no frame or word in flight carries any longer, and that
+  is not the occasion whose Open is in stage 5, can never be the number
+  of the occasion that records the slot, so it is forgotten. This also
+  keeps a later occasion with the same number modulo 3 from matching it.
+* Without an sram reset the store's first-spare state equals the capture
+  unit's pending flag, and a recording slot exists only while its
+  occasion fills, so it keeps one bit per vector, set while the vector
+  holds a bin of that occasion.
 
 11.5.2 Decisions
 ~~~~~~~~~~~~~~~~
@@ -2063,14 +2244,22 @@ The model leaves out the items below, to finish within 300 s.
 * The vector-done read in stage 1 with set forwarding over the last three
   decisions. The model reads the done bits at the entry to stage 3 and
   corrects only for a clear in the previous cycle.
-* Core reset, capture and replay, which ``ownership.m`` covers.
+* Core reset, the sram reset, replay and the slot table of the capture
+  unit, which ``ownership.m`` covers. The capture unit always finds a free
+  slot, and an Open flagged mixed for a reason-4 drop at open is covered
+  by the store testbench only, since every header agrees.
 
 11.5.4 Counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The final model found no error in the store rules. It fails within 1,778
-states when the ``opened_last`` correction is removed, on the sequence
-below. The case is listed with the testbench case that comes from it.
+The final model found no error in the store rules. The model before the
+spacing rule failed within 1,778 states when the ``opened_last``
+correction was removed (case sp1). With the rule, no deciding word
+follows an open in the next cycle, so that correction never acts and sp1
+is no longer an input of the model. When the capture unit of the model
+records a mixed Open like any other, the model fails within 43,604
+states (case sp2). The cases are listed below with the testbench cases
+that come from them.
 
 ===============  ==================================================================================
 Case             Failing sequence and expected result
@@ -2079,6 +2268,12 @@ sp1_open_ahead   Lane 1 sends HDR0 and HDR1 of occasion 0, lane 0 sends HDR0 of 
                  bin and END_OK, which opens 0, and the HDR1 of lane 0 enters stage 1 in the next
                  cycle. The HDR1 of lane 0 must be taken as a frame of the filling occasion, so its
                  vector is written into the buffer of 0 and 0 completes with one detection report.
+sp2_split_frame  Lane 1 sends HDR0 and HDR1 of occasion 0, lane 0 sends a whole frame of occasion 1,
+                 which opens 1 in the spare, and lane 1 then sends its bin and END_OK, which opens 0
+                 in the same buffer and drops 1 with reason 2. Lane 0 sends the other vector of 0,
+                 which completes it. The Open of 0 must be flagged mixed and not recorded, since its
+                 slot would lack the bin of lane 1. Store testbench case ``frame across another
+                 open``, which gives the same sequence with 139 bins per frame.
 ===============  ==================================================================================
 
 11.6 Capture Messages and Ports
@@ -2092,8 +2287,8 @@ Bits      Field
 ========  ====================================================================
 55:52     Type: 0 Open, 1 Bin, 2 Profile, 3 Report word, 4 Decide, 5 Flush, 6 Replay go
 51:44     Tag (Open, Profile, Report word, Decide) or vector ``j`` (Bin)
-43:32     Bin: bit 43 spare, bit 42 first spare, ``k`` in 39:32; Profile: root in 43:40 and sample
-          ``n`` in 39:32; Report word: word index
+43:32     Bin: bit 43 spare, bit 42 first spare, ``k`` in 39:32; Open: bit 43 mixed; Profile: root
+          in 43:40 and sample ``n`` in 39:32; Report word: word index
 31:0      Open: slot header bits 29:0 (interface guide Section 5); Bin: bin word; Profile:
           float; Report word: 4 payload bytes; Decide: bit 0 keep, bit 1 processed, bits 11:8
           drop reason; Replay go: bit 0 offer number
@@ -2112,11 +2307,12 @@ unit is not recording are ignored.
 
 Spare Bins are written into a pending slot. The first spare Bin of a run
 (bit 42) takes the lowest free slot, and the slot then stays pending,
-even when a lower slot is freed, until the next Open or Flush. An Open
-records into the pending slot when at least two slots are free, counting
-the pending slot, and into the lowest free slot when no spare Bin came
-since the last Open. The table below gives the cases in which the Open is
-not recorded.
+even when a lower slot is freed, until the next Open that is not flagged
+mixed, or the next Flush. An Open records into the pending slot when at
+least two slots are free, counting the pending slot, and into the lowest
+free slot when no spare Bin came since the last Open. A mixed Open is
+answered as not recorded and leaves the pending slot as it was. The table
+below gives the cases in which the Open is not recorded.
 
 ====================================================  ===========================================
 Condition at the Open                                 Reason
@@ -2125,38 +2321,53 @@ Fewer than two free slots, or recording disabled      As for every Open (Section
 A spare Bin without bit 42 arrived with no pending    The run began before an sram reset, so its
 slot                                                  first bins were lost
 The first spare Bin of the run found no free slot     The run was dropped
+The Open is flagged mixed (bit 43)                    The pending slot lacks part of the buffer
+                                                      that the occasion opened in (Section 11.6.1)
 ====================================================  ===========================================
 
-The last case cannot occur in practice, because an Open records only
-with two free slots and so always leaves one free. An sram reset clears
+A run whose first spare Bin finds no free slot cannot occur in practice,
+because an Open records only with two free slots and so always leaves
+one free. An sram reset clears
 the pending slot, and the first spare Bin after it must carry bit 42. A
 core reset sends Flush, which clears the pending slot, and the store's
 first spare Bin after the reset carries bit 42.
 
-The pending slot holds the same vectors as the store's spare buffer. An
-occasion opens in the buffer that its first frame was written into, which
-is the spare when that frame began. Every bin of a complete occasion is
-therefore written either while its buffer is the spare, which sends a
-spare Bin to the pending slot, or after its Open into the buffer of the
-filling occasion, which sends a Bin to the recording slot. Both land at
-the same offset as in the store buffer, and in the same order, because
-an Open leaves in the pipeline slot of its END word and every Bin in the
-slot of its write. A bad frame, a frame of an occasion that never opens,
-and a frame cut by a replay start (which stops every link frame bound for
-the spare) leave words in the spare buffer and in the pending slot alike.
-The next occasion that completes in that buffer writes every one of its
-vectors, and the good copy of a vector overwrites the bad one in both. A
-dropped occasion's slot may keep such older words, which the slot layout
-leaves undefined anyway (interface guide Section 5).
+The rule that capture relies on is that every bin of a complete occasion
+whose Open is recorded lands in its slot at the same offset as in the
+store buffer. The pending slot holds the words written into the spare
+buffer since the last Open that was not mixed. An occasion opens in the buffer that its
+first frame was written into, which was the spare when that frame began.
+Unless the Open is mixed, every frame in that buffer began while it was
+the spare, so each bin of a complete occasion is written either while its
+buffer is the spare, which sends a spare Bin to the pending slot, or
+after its Open into the buffer of the filling occasion, which sends a Bin
+to the recording slot. Both land at the same offset as in the store
+buffer, and in the same order, because an Open leaves in the pipeline
+slot of its END word and every Bin in the slot of its write.
 
-One case is not exact. When a frame of occasion ``Y`` begins while the
-spare is buffer ``b`` and another occasion opens in ``b`` before that
-frame ends, the rest of the frame is written into the filling buffer and
-sent to that occasion's slot. If ``Y`` then opens on that frame, it opens
-in ``b`` (dropping the filling occasion with reason 2), but its Open
-records into the pending slot, which lacks that vector. This needs the
-frames of two occasions interleaved on the link, and no testbench case
-gives it.
+A bad frame, a frame of an occasion that never opens, a frame cut by a
+replay start (which stops every link frame bound for the spare) and the
+rest of a frame of another occasion written into the filling buffer
+leave words in the pending or recording slot that the store buffer holds
+as well. A vector arrives only on lane ``s mod 8``, so such a word at the
+offset of vector ``j`` is always followed by the complete occasion's own
+frame of ``j`` on that lane, which overwrites it in both. A dropped
+occasion's slot may keep such older words, which the slot layout leaves
+undefined anyway (interface guide Section 5).
+
+An Open is mixed in two cases. When a frame of occasion ``Y`` begins
+while the spare is buffer ``b`` and occasion ``X`` opens in ``b`` before
+that frame ends, the first bins of the frame went to the pending slot
+that ``X`` recorded into and the rest go to the slot of ``X``. If ``Y``
+then opens in ``b``, on that frame or on another, its slot would lack
+them. When an occasion is dropped at its open with reason 4, it takes no
+buffer, and the frames in the spare continue to fill it for the next
+occasion. Recording either Open into the pending slot would leave that
+slot without part of the buffer, so neither is recorded and the pending
+slot continues. The store testbench cases ``frame across another open``,
+``spare run across a replacing open`` and ``spare run across a mismatched
+open`` give the three sequences and check the rule above on a model of
+the slots, and the store of commit 3b0a111 fails all three.
 
 Sram to core is a ``cdc_fifo`` of 32 words of 44 bits in distributed RAM,
 whose word is given below.
@@ -2182,7 +2393,8 @@ The core side of the capture path is ``capture_core``. It merges the store,
 reducer and report builder messages into the core to sram FIFO, with the
 reducer first, because profiles cannot wait, then the report builder and
 then the store. The store holds off link words while fewer than 256 words
-are free, which leaves room for one root's profiles. ``capture_core``
+are free, and the store and report builder stop at 200, which leaves room
+for one root's profiles. ``capture_core``
 splits the returning words into Status to the report builder, Offer and
 replay words to the store, and applies rule 1 of Section 11.2 after a core
 reset. Readout words go from the sram domain to eth_tx through a
@@ -2241,12 +2453,41 @@ cycles, while a root takes at least 586 cycles on the slices (Section
 2.3). A report, which the builder sends at one word per four cycles,
 therefore waits at most 192 cycles per root of profiles that passes during
 it, which is less than a third of the time the report takes to build. The
-store stops at 256 free words and one root of profiles takes 192, which
-leaves 64 words of the FIFO for the builder, 16 words more than a report
-sends in the 192 cycles of one root. In the latency path of Section 2.4 the
+store stops at 256 free words and one root of profiles takes 192.
+``cap_hold`` is registered in ``capture_core``, so the store sees it one
+cycle later than a direct compare would give, in which one more link word
+and so one more message can pass. That leaves at least 63 words of the
+FIFO for the builder, 15 words more than a report sends in
+the 192 cycles of one root. In the latency path of Section 2.4 the
 next occasion's first root reaches the reducer at least 5,824 cycles after
 the last root of the reported one, later than the report ends, so the
 figures there include no wait.
+
+``capture_core`` decides on registers only. The store's messages reach it
+through a register stage, the merged word is written into a write
+register that drives the FIFO's write port, and the free count is
+compared with 200 and 256 in registers. ``capture_core`` keeps the tags
+of up to eight Opens that await their Status, and an Open waits while
+fewer than two of these entries are free, a test that is registered. A
+word is taken only while the FIFO is ready, and a word held in the write
+register at an sram reset is dropped with the FIFO contents. The reserve
+for profiles with these registers is given below.
+
+===========================================  ======================================
+Quantity                                     Value
+===========================================  ======================================
+Free count allowing a store or builder word  above 200, one cycle before the take
+Words taken but not yet counted at a take    at most 2 (write register, new word)
+Free words after a store or builder word     at least 198
+Words to spare beyond one root of profiles   6
+===========================================  ======================================
+
+Replay words pass a register stage in ``capture_core`` on their way to
+the store, so ``reply_ready`` does not wait on the store's ``rp_ready``.
+An Offer is taken from the reply FIFO only while that stage is empty,
+because the store stops reading the previous stream when it sees an
+offer, and a word of that stream left in the stage would be read as the
+first word of the next replay.
 
 The trigger of interface guide Section 3.5 is evaluated in the cycle
 after the builder chooses a report, on the report as sent, so modes 1 and
@@ -2265,9 +2506,9 @@ state. A recorded occasion whose report is built while
 ~~~~~~~~~~~~~~~~~
 
 The store sends its messages through a FIFO of 32 entries in distributed
-RAM. After a core reset the first message is Flush. Every live occasion
-that takes a tag sends Open unless it is dropped at open with reason 5 or
-7, so an occasion whose first frame disagrees with the committed
+RAM, read into a register stage that holds two more. After a core reset
+the first message is Flush. Every live occasion that takes a tag sends
+Open unless it is dropped at open with reason 5 or 7, so an occasion whose first frame disagrees with the committed
 configuration sends Open and is then dropped with reason 4. The Open
 carries the tag and the slot header of the occasion's copy with its
 occasion number. A Bin carries ``j``, ``k``, the two flags of Section
@@ -2277,10 +2518,21 @@ the slot of the END word that opened the occasion, so the two never meet
 in one cycle. The spare flag is taken from the fill registers in that
 slot, which hold the new occasion from the Open onwards.
 
-``cap_hold`` is registered once. The store also holds off link words on
-its own while its FIFO holds 16 messages or more, which leaves room for
-every word already in the pipeline, since each word gives at most one
-message. ``cap_ready`` may therefore fall at any time.
+In the cycle after an occasion opens in a buffer, every frame still
+written into that buffer whose number is not the occasion's own is
+marked mixed, and an HDR1 clears the mark of its lane. No deciding word
+reaches stage 4 in that cycle (Section 7.7), so the next open already
+sees the mark. An Open is flagged mixed when the occasion is dropped at
+its open with reason 4, or when a marked frame is still written into the
+buffer that the occasion opens in, the opening frame included. A mixed
+Open leaves the first-spare state as it was, so the next spare Bin
+carries bit 42 only when no spare Bin came since the last Open that was
+not mixed.
+
+``cap_hold`` is registered in ``capture_core`` and once more in the
+store. The store also holds off link words on its own while its FIFO
+holds 16 messages or more, which leaves room for every word already in
+the pipeline, since each word gives at most one message. ``cap_ready`` may therefore fall at any time.
 
 Replay words enter the store in the cycles that bring no link word, and
 both kinds share the pipeline with a bit that marks a replay word. Replay

@@ -89,8 +89,39 @@ module capture_fifo #(
         .dst_count (written_seen)
     );
 
-    assign wr_free     = DEPTH - (written - taken_seen);
+    // The read side counts a word two cycles after cdc_gray shows it, by
+    // which time the FIFO has fetched it to its output queue, so rd_count
+    // never counts a word that rd_valid could not yet show.
+    reg [ADDR_BITS:0] written_delayed;
+    reg [ADDR_BITS:0] written_counted;
+
+    always @(posedge rd_clk or posedge rd_flush) begin
+        if (rd_flush) begin
+            written_delayed <= {(ADDR_BITS + 1){1'b0}};
+            written_counted <= {(ADDR_BITS + 1){1'b0}};
+        end else begin
+            written_delayed <= written_seen;
+            written_counted <= written_delayed;
+        end
+    end
+
+    // The free count is registered with the write of its cycle taken in,
+    // so only the read count it uses is a cycle older. Both candidates are
+    // formed ahead of the write handshake, which only selects one.
+    reg  [ADDR_BITS:0] free_count;
+    wire [ADDR_BITS:0] used      = written - taken_seen;
+    wire [ADDR_BITS:0] room_now  = DEPTH - used;
+    wire [ADDR_BITS:0] room_less = DEPTH - 1'b1 - used;
+
+    always @(posedge wr_clk or posedge wr_flush) begin
+        if (wr_flush)
+            free_count <= DEPTH;
+        else
+            free_count <= wr_valid && wr_ready ? room_less : room_now;
+    end
+
+    assign wr_free     = free_count;
     assign wr_clearing = wr_flush;
-    assign rd_count    = written_seen - taken;
+    assign rd_count    = written_counted - taken;
 
 endmodule

@@ -147,12 +147,14 @@ for name in fcs gap sfd clock txer length sram_zz; do
     expect_failure "tb_$name" "$out/tb_$name.log" $rc "$pattern"
 done
 
-# latency limit and four-state check
-printf 'occasion 0: processing 400.0 us, buffer held 400.0 us\noccasion 1: processing 400.0 us, buffer held 400.0 us\noccasion 0: last bin to report start 501.0 us\noccasion 1: last bin to report start 400.0 us\n' > "$out/latency.log"
-python3 tools/top_checks/latency_check.py "$out/latency.log" > "$out/latency.out" 2>&1
-rc=$?
-echo "1 passed, 1 failed" >> "$out/latency.out"
-expect_failure latency_limit "$out/latency.out" $rc "worst 501.0"
+# latency limit and worst-case conditions, then the four-state check
+if python3 tests/cases/latency/run_cases.py > "$out/latency.out" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS latency_check fails as it must: $(tail -n 1 "$out/latency.out")"
+else
+    failed=$((failed + 1))
+    echo "FAIL latency_check cases, see $out/latency.out"
+fi
 
 mkdir -p "$out/xcheck"
 sed "/pullup (mdio);/d" tb/top/prach_top_xcheck_tb.v > "$out/xcheck/tb.v"
@@ -161,6 +163,17 @@ iverilog -g2012 -Irtl/include -s prach_top_xcheck_tb -o "$out/xcheck/x.vvp" \
     rtl/eth/*.v rtl/core/*.v rtl/sram/*.v rtl/idft/*.v sim/ecp5/*.v "$out/xcheck/tb.v" > "$out/xcheck/build.log" 2>&1
 timeout 3600 vvp -n "$out/xcheck/x.vvp" > "$out/xcheck.log" 2>&1
 expect_failure xcheck_no_mdio_pullup "$out/xcheck.log" $? "X or Z on outputs"
+
+# one core reset copy released a cycle behind the others
+mkdir -p "$out/xcheck_late_copy"
+sed "s/eth_core_reset     (.clk(core_clk), .rst_in(core_rst), .rst_d(core_rst)/eth_core_reset     (.clk(core_clk), .rst_in(core_rst), .rst_d(capture_core_rst)/" \
+    rtl/top/prach_top.v > "$out/xcheck_late_copy/prach_top.v"
+iverilog -g2012 -Irtl/include -s prach_top_xcheck_tb -o "$out/xcheck_late_copy/x.vvp" \
+    "$out/xcheck_late_copy/prach_top.v" rtl/top/clock_gen.v rtl/cdc/*.v rtl/link/*.v rtl/ctrl/*.v \
+    rtl/eth/*.v rtl/core/*.v rtl/sram/*.v rtl/idft/*.v sim/ecp5/*.v tb/top/prach_top_xcheck_tb.v \
+    > "$out/xcheck_late_copy/build.log" 2>&1
+timeout 3600 vvp -n "$out/xcheck_late_copy/x.vvp" > "$out/xcheck_late_copy.log" 2>&1
+expect_failure xcheck_late_copy "$out/xcheck_late_copy.log" $? "reset copies differ"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
