@@ -586,8 +586,8 @@ option tests the defaults at 3,000 occasions per point
 entry, an upper limit of 0.0998 %. C1 of 3.0 or 4.0 took more sidelobe
 samples into the floor and lowered some counts of settings that failed
 anyway, but cleared no further setting, so C1 stays at 2.0. C2 = 1.75 costs
-1.4 dB of detection against 1.5 (99 % of single users at -20.0 dB per bin
-against -21.4 dB). C2 = 1.625 was also free of false entries in 600
+1.3 dB of detection against 1.5 (99 % of single users at -20.1 dB per bin
+against -21.3 dB). C2 = 1.625 was also free of false entries in 600
 occasions per point, but 1.5 was not, so 1.75 keeps one step of 1/8 from
 the first setting that failed. Other sizes need the larger C2 that noise
 alone calls for, which the host sets.

@@ -160,9 +160,9 @@ a routed run, with nextpnr's own delays.
 7. A 16 x 12 replay under full live traffic at grade 7 and 30 kHz takes
    about 600 us and times out (specification 11.6.1).
 8. The search defaults that meet the false-entry target (C2 = 1.75,
-   leakage margin 6, K = 0x2800) cost 1.4 dB of detection at the 99 %
-   point against C2 = 1.5 (-20.0 against -21.4 dB per bin, 400 occasions
-   per point), move the near-far band of the cross-root rule to 6.1 to
+   leakage margin 6, K = 0x2800) cost 1.3 dB of detection at the 99 %
+   point against C2 = 1.5 (-20.1 against -21.3 dB per bin, 2,000
+   occasions per point), move the near-far band of the cross-root rule to 6.1 to
    10.1 dB, and drop a weaker preamble of the same root more readily
    (`runs/thresholds.md`, specification 4.1 and 4.3). The target was run
    for the default roots and roots 1 and 132 at 16 x 12 only. Two users on

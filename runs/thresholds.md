@@ -87,24 +87,27 @@ starts to remove users on other roots 4.9 dB below the strongest.
 
 ## 3. Detection Cost
 
-The detection rates near the 99 % point of the sweep, default roots, are
-given below (400 occasions per point).
+The detection rates of a separate run at 2,000 occasions per detection
+point, default roots, are given below. It draws afresh with its own seed
+and 1 occasion per target point, which it needs only to run.
 
-| SNR per bin | C2 1.5, margin 3.2, K 0x2000 | C2 1.75, margin 6, K 0x2800 |
-|-------------|------------------------------|-----------------------------|
-| -24 dB      | 0.3950                       | 0.0150                      |
-| -23 dB      | 0.7775                       | 0.1475                      |
-| -22 dB      | 0.9775                       | 0.4975                      |
-| -21 dB      | 1.0000                       | 0.8900                      |
-| -20 dB      | 1.0000                       | 0.9900                      |
-| -19 dB      | 1.0000                       | 1.0000                      |
+    python3 model/thresholds.py --workers 7 --seed 20262 --count 1 --detection-count 2000   # commit 093c339, 712 s
 
-The 99 % point, interpolated between the 1 dB steps, moves from -21.4 dB
-to -20.0 dB, a cost of 1.4 dB. It follows from C2 alone, because the margin
-and K changed no detection at any setting of the grid. At 400 occasions a
-rate of 0.99 is known to about 0.5 %, which moves the point by about
-0.3 dB. The earlier run of `runs/model-figures.md` gave -21.4 dB for
-C2 = 1.5 at 1,000 occasions per point.
+| SNR per bin | C2 1.5, margin 3.2, K 0x2000 | C2 1.75, margin 6, K 0x2800 | C2 1.625 | C2 2.0 |
+|-------------|------------------------------|-----------------------------|----------|--------|
+| -24 dB      | 0.4265                       | 0.0080                      | 0.1025   | 0.0000 |
+| -23 dB      | 0.7890                       | 0.1255                      | 0.4310   | 0.0010 |
+| -22 dB      | 0.9705                       | 0.5355                      | 0.8210   | 0.0415 |
+| -21 dB      | 0.9995                       | 0.8695                      | 0.9795   | 0.3910 |
+| -20 dB      | 1.0000                       | 0.9965                      | 1.0000   | 0.8090 |
+| -19 dB      | 1.0000                       | 1.0000                      | 1.0000   | 0.9875 |
+
+The 99 % point, interpolated between the 1 dB steps, moves from -21.3 dB
+to -20.1 dB, a cost of 1.3 dB (1.4 dB in the sweep at 400 occasions per
+point). C2 = 1.625 would have cost 0.8 dB and 2.0 2.5 dB. The cost follows
+from C2 alone, because the margin and K changed no detection at any
+setting of either grid. The earlier run of `runs/model-figures.md` gave
+-21.4 dB for C2 = 1.5 at 1,000 occasions per point.
 
 The margin and K also cost weaker users that the single-user target does
 not see. A weaker preamble of the same root is dropped below 6 e(d - 0.5)
@@ -192,6 +195,5 @@ Only the default roots and roots 1 and 132 were run, at 16 x 12, NCS = 13,
 sizes, fading, frequency offset and two users were not part of the target.
 The upper limit is per point, so over 52 points one of them may exceed
 0.1 % with a higher chance than 5 %. The detection points of Section 3
-rest on 400 occasions each, and no detection run was made at 3,000. The
-near-far loss that the margin of 6 adds for two users of the same root was
+rest on 2,000 occasions each. The near-far loss that the margin of 6 adds for two users of the same root was
 not measured.
