@@ -58,7 +58,7 @@ done
 # Simulation
 # ---------------------------------------------------------------------------
 step netlist env SYNTH_DIR=build/synth$grade sh tb/top/run_netlist.sh &
-step thresholds python3 model/cross_root.py --check --workers 6 --output "$out/cross_root.json" &
+step thresholds python3 model/thresholds.py --check --workers 6 --output "$out/thresholds.json" &
 (
     step full_size sh tb/top/run_full.sh
     step sram_corners sh tb/top/run_sram_corners.sh

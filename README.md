@@ -70,8 +70,8 @@ records: `pnr-grade8.md` (whole-device place and route, runs 1 to 15),
 `ooc-pipelining.md` and `ooc-capture.md` for the latest unit figures),
 `link-floorplan.md`, `cross-root.md`, `root-boundary.md` (the engine's
 allowances at a late root start), `model-figures.md` (detection and
-false alarms) and `reset-copies.md` (core reset copies and dispatcher
-fan-out).
+false alarms), `thresholds.md` (the search defaults and their release
+check) and `reset-copies.md` (core reset copies and dispatcher fan-out).
 `tools/path_report.py` lists the worst setup endpoints of every clock of
 a routed run, with nextpnr's own delays.
 
@@ -79,7 +79,7 @@ a routed run, with nextpnr's own delays.
 
 | Item | Evidence |
 |---|---|
-| Bit-exact model with generator, link stimulus, capture slots and expected frames | `model/`, 359 pytest cases written from the specification |
+| Bit-exact model with generator, link stimulus, capture slots and expected frames | `model/`, 370 pytest cases written from the specification |
 | Whole design at full width: 8 lanes, 7 slices (8 at grade 7), 192-point IDFT, 2 peak search units, cross-root rule, report builder, MAC, register access, SRAM capture, readout and replay, MDIO, flash parameters, clock monitor | RTL under `rtl/`, every unit testbench passes |
 | RTL matches the model bit for bit at the profiles, reports, replies and readout frames | top-level testbench, 41 CI cases through the real pins |
 | Report within one slot at both spacings and both grades, full size, worst case the design reaches | `runs/latency.md` Section 5, commit 252bec3: 64 entries, 8 windows searched on every root, a 256-word readout frame on the wire when the report is ready, last bin to the report's last byte 404.6 us at grade 8 and 435.3 us at grade 7 against 500 us (30 kHz) and 1 ms (15 kHz), processing 377.6 us and 405.4 us |
@@ -87,6 +87,7 @@ a routed run, with nextpnr's own delays.
 | Root-boundary allowances on the real lane and engine | largest gap that keeps the 208-cycle period 67, 136 and 341 cycles at J = 1, 2 and 8 to 28, every gap swept on 252bec3 (`runs/root-boundary.md`), CI check `boundary_tb` |
 | Peak search within 3,000 cycles per root | 2,479 cycles at the worst setting on b4f882e, asserted by the search testbench |
 | Cross-root false entries removed | `runs/cross-root.md`: no entry on another root from -14 to +10 dB with one user at 16 x 12 (2,000 occasions per point); top-level cases `xroot_pair`, `xroot_ghosts`, `commit_ratio` |
+| False entries at most 0.1 % per occasion at 16 x 12 (95 % confidence) with noise alone and one user from -14 to +10 dB, default roots and roots 1 and 132, with the defaults C2 = 1.75, leakage margin 6 and K = 0x2800 | `runs/thresholds.md`: release check `model/thresholds.py --check` on the code of 1d215a7, no false entry in 3,000 occasions at each of 52 points, 81 min on 6 workers on the shared machine |
 | SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture`; every bin of a complete recorded occasion in its slot, checked by the store testbench's slot model on 25eefc5 |
 | MDIO link polling, PHY access, flash parameters, clock monitor | top-level cases `mdio_link`, `reset_ctrl_mdio`, `flash_valid`, `flash_outcomes`, `clock_monitor`, `clock_stops` |
 | Every domain reset alone in mid-traffic with a transfer in the first cycle after it | top-level cases `reset_link` to `reset_ctrl`, `reset_sram_capture`, `reset_ctrl_mdio` |
@@ -161,11 +162,15 @@ a routed run, with nextpnr's own delays.
    interleaved on the link.
 7. A 16 x 12 replay under full live traffic at grade 7 and 30 kHz takes
    about 600 us and times out (specification 11.6.1).
-8. Own-root false alarms of the leakage test reach 1.5 % at -5 dB per bin
-   with the default roots and C2 = 1.5, and the default cross-root ratio
-   leaves 5.1 % false entries at -9 dB for the worst root pair unless C2 is
-   2.0 (`runs/cross-root.md`, specification 4.5.5). Two users can leave a
-   ghost entry up to 0.151 of the stronger entry.
+8. The search defaults that meet the false-entry target (C2 = 1.75,
+   leakage margin 6, K = 0x2800) cost 1.3 dB of detection at the 99 %
+   point against C2 = 1.5 (-20.1 against -21.3 dB per bin, 2,000
+   occasions per point), move the near-far band of the cross-root rule to 6.1 to
+   10.1 dB, and drop a weaker preamble of the same root more readily
+   (`runs/thresholds.md`, specification 4.1 and 4.3). The target was run
+   for the default roots and roots 1 and 132 at 16 x 12 only. Two users on
+   a root pair at the bound of every pair can leave a ghost entry up to
+   0.205 of the stronger entry, above K (specification 4.5.5).
 9. Out of context on f09bcb6, the capture unit and `eth_top` meet every
    clock at 4/3 of its frequency on two seeds (`runs/ooc-capture.md`), the
    eth_tx clock of `eth_top` with 0.25 MHz of margin on seed 2. The
