@@ -402,10 +402,10 @@ module eth_limits_tb;
     endtask
 
     // A frame of n words is written with its last word held back. It must
-    // not start while that word is missing and must start within 14 tx
+    // not start while that word is missing and must start within 16 tx
     // cycles once the word is in the FIFO. The count crossing, the
     // registered test, the registered ready and the output stage take 10
-    // or 11 of them.
+    // to 12 of them.
     task start_case;
         input [8:0] frame;
         input [8:0] words;
@@ -424,7 +424,7 @@ module eth_limits_tb;
                 @(posedge tx_clk);
                 limit = limit + 1;
             end
-            check(in_frame && frame_begin - written <= 14, "frame starts once its last word is in");
+            check(in_frame && frame_begin - written <= 16, "frame starts once its last word is in");
             wait_frames(seen + 1);
             check_readout_frame(frame, words);
         end

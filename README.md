@@ -212,7 +212,7 @@ a routed run, with nextpnr's own delays.
 16. Weak tests found while the paths were cut: the readout room, the
     readout frame start and the report deadline are driven to their limits
     by `tb/unit/eth_limits_tb.v`, but cutting the frame-start guard of
-    `eth_readout` from three steady cycles to two is not caught
+    `eth_readout` from three steady cycles to one or two is not caught
     (`runs/ooc-eth.md`, Section 5.5). The report testbench no longer
     measures the cross-root pass inside the builder, since it observes
     only ports.

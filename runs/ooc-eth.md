@@ -252,7 +252,7 @@ with `time_us` held at chosen values. The cases are listed below.
 |                     | 255 words used, frame of 256 (room 257)               | frame waits, opens after 1 word is taken                         |
 |                     | 244 used, frames of 256 and 10, second tested         | opens in the cycle after the first frame's last word, FIFO full  |
 |                     | 245 used, frames of 256 and 10, second tested         | waits, opens after 2 words are taken, no word lost               |
-| Readout frame start | frames of 20, 1 and 256 words, last word held back    | no start for 300 cycles, start within 14 cycles of the last word |
+| Readout frame start | frames of 20, 1 and 256 words, last word held back    | no start for 300 cycles, start within 16 cycles of the last word |
 |                     | two frames waiting                                    | second starts within 4 cycles of the first one's end             |
 | Report deadline     | `time_us` at, 1 after and 1 before the deadline        | sent, discarded, sent                                            |
 |                     | the same across a low-byte borrow and the 16-bit wrap | sent or discarded as above                                       |
@@ -282,11 +282,14 @@ The whole device was not placed and routed with these changes, so run 14
 is still the whole-device figure. The units were placed with their other
 ports on pins, which pulls the logic apart in a way the whole device does
 not. The frame-start guard of three steady cycles is not caught by the
-testbench when it is cut to two cycles, because the readout FIFO's count
-reaches `eth_readout` after its valid flag and the late count alone keeps
-the test false. With the guard removed entirely the testbench fails
-14 checks. An SFD that arrives in the cycle after a frame's last
+testbench when it is cut to two or to one cycle, because no case gives a
+stale head and a sufficient count in those cycles. With the guard
+removed entirely the testbench fails 14 checks (12 after the merge
+below). An SFD that arrives in the cycle after a frame's last
 byte, which CLOSE spends without looking at the receive data, is not
 received, and no PHY sends one that early. The latency records
 (`runs/latency.md`) were not rerun for the eth_tx cycle that a report
-frame gains.
+frame gains. After main's `cdc_fifo` with its registered output queue
+was merged (dff51ed), the limit testbench, the capture testbench and the
+top-level cases passed again and the readout frame start took 12 cycles
+in the limit testbench, but that netlist was not timed out of context.
