@@ -254,7 +254,6 @@ module dispatcher #(
                 WAIT:
                     if (start_now) begin
                         slice_start   <= {E{1'b1}};
-                        slice_jobs    <= jobs;
                         bank_toggle   <= ~bank_toggle;
                         slice_wait    <= SEEN_GUARD;
                         if (last_root)
@@ -307,6 +306,13 @@ module dispatcher #(
             start_buffer <= current_buffer;
         next_inverse <= current_cfg[`CFG_INV_BASE + 8 * current_root +: 8];
     end
+
+    // The job counts are loaded on every cycle, because a load enable from
+    // the start decision crossed the die to every slice and failed in the
+    // routed run. The slices take them only with slice_start, and jobs holds
+    // the counts of the current occasion from its first start to its last.
+    always @(posedge clk)
+        slice_jobs <= jobs;
 
     assign slice_buffer  = {E{start_buffer}};
     assign slice_bank    = {E{start_bank}};

@@ -271,6 +271,7 @@ module dispatch_tb;
     integer last_product [0:E-1];
     integer first_offer  [0:E-1];
     integer products_in  [0:E-1];
+    integer started_jobs [0:E-1];
     integer offer_slice  = -1;
     integer offer_from   = 0;
     integer offer_gap    = 0;
@@ -482,8 +483,10 @@ module dispatch_tb;
                 check(k < 2 || root_red_free[k - 2] < cycle, "start in a bank that is not free");
                 check(slice_buffer[0] == n % 2, "slice buffer of the occasion");
                 check(slice_inverse[7:0] == list_cfg[n][`CFG_INV_BASE + 8 * next_ord +: 8], "inverse of the root ordinal");
-                for (e = 0; e < E; e = e + 1)
+                for (e = 0; e < E; e = e + 1) begin
                     check(slice_jobs[e * 5 +: 5] == jobs_of(n, e), "jobs per slice");
+                    started_jobs[e] = slice_jobs[e * 5 +: 5];
+                end
 
                 // started in the second cycle after the last condition
                 expected = 0;
@@ -570,7 +573,7 @@ module dispatch_tb;
             end
             if (product_valid_bits[e] && product_ready_bits[e] && product_last_bits[e]) begin
                 products_in[e] = products_in[e] + 1;
-                if (products_in[e] == slice_jobs[e * 5 +: 5])
+                if (products_in[e] == started_jobs[e])
                     last_product[e] = cycle;
             end
         end
