@@ -14,27 +14,61 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 WORK = os.path.join(ROOT, "build", "formal")
 FIFO = os.path.join(ROOT, "rtl", "cdc", "cdc_fifo.v")
+HARNESS = os.path.join(HERE, "cdc_fifo_formal.sv")
 TIMEOUT = 600
 
 # Words held beyond 2^ADDR_BITS, which must match the depth that the
 # clock-crossing README gives for cdc_fifo
 EXTRA_WORDS = 0
 
-# name, WIDTH, ADDR_BITS
+# name, WIDTH, ADDR_BITS. The proofs are k-induction over the port
+# properties together with the invariants of the harness, which are
+# inductive in one step.
 PROOFS = [
     ("proof_w2_a2", 2, 2),
     ("proof_w3_a3", 3, 3),
+    ("proof_w3_a4", 3, 4),
 ]
+INDUCTION_DEPTH = 1
 
-# name, what it breaks, pattern in cdc_fifo.v, replacement
+# Each fault is run twice at WIDTH 2, ADDR_BITS 2. PDR on the port
+# properties alone must find it, and the proof setup with its invariants
+# must fail in a bounded run of FAULT_DEPTH steps.
+FAULT_DEPTH = 30
+
+# name, what it breaks, list of (pattern in cdc_fifo.v, replacement), every
+# pattern matching at least once
 FAULTS = [
     ("binary_crossing", "both synchronizers take the binary pointers",
-     r"\.d(\s*)\((\s*)(wr|rd)_gray(\s*)\)", r".d\1(\2\3_bin\4)"),
+     [(r"\.d(\s*)\((\s*)wr_gray(\s*)\)", r".d\1(\2wr_bin\3)"),
+      (r"\.d(\s*)\((\s*)rd_gray(\s*)\)", r".d\1(\2rd_bin_inc - 1'b1\3)")]),
     ("full_msb_only", "full inverts only the top bit of the read pointer",
-     r"\{~rd_gray_sync\[PTR-1:PTR-2\],\s*rd_gray_sync\[PTR-3:0\]\}", "{~rd_gray_sync[PTR-1], rd_gray_sync[PTR-2:0]}"),
+     [(r"\{~rd_gray_sync\[PTR-1:PTR-2\],\s*rd_gray_sync\[PTR-3:0\]\}",
+       "{~rd_gray_sync[PTR-1], rd_gray_sync[PTR-2:0]}")]),
     ("read_reset_alone", "the read side is cleared by its own reset only",
-     r"(u_rd_reset\s*\([^;]*\.rst_in\s*\(\s*)flush", r"\1rd_rst"),
+     [(r"(u_rd_reset\s*\([^;]*\.rst_in\s*\(\s*)flush", r"\1rd_rst")]),
 ]
+
+# Harness probes whose flattened name is not dut.<name>, and memories, whose
+# entries are connected one by one with entry 0 in the low bits
+PROBE_PATHS = [
+    (r"(\w+)_meta", r"\\dut.u_\1.flops.sync_meta_q"),
+    (r"(\w+)_(d_past|before_past|recent_past|clk_past)", r"\\dut.u_\1.\2"),
+    (r"(wr|rd)_reset_chain", r"\\dut.u_\1_reset.single.rst_meta_chain"),
+    (r"(\w+)", r"\\dut.\1"),
+]
+PROBE_MEMORIES = {
+    "mem":   lambda address: 1 << address,
+    "spare": lambda address: 3,
+}
+
+# kind: mode, depth, engine, invariants
+KINDS = {
+    "cover":     ("cover", 40, "smtbmc yices", False),
+    "port":      ("prove", None, "abc pdr", False),
+    "induction": ("prove", INDUCTION_DEPTH, "smtbmc yices", True),
+    "bounded":   ("prove", FAULT_DEPTH, "smtbmc yices", True),
+}
 
 SCRIPT = """[options]
 mode {mode}
@@ -46,14 +80,14 @@ mode {mode}
 [script]
 read_verilog -formal cdc_sync.v
 rename cdc_sync cdc_sync_flops
-read_verilog -formal {library}
+read_verilog -formal -noautowire {library}
 read_verilog -formal cdc_sync_arrival.v
-read_verilog -formal -sv cdc_fifo_formal.sv
+read_verilog -formal -sv {defines}cdc_fifo_formal.sv
 chparam -set WIDTH {width} -set ADDR_BITS {address} -set EXTRA_WORDS {extra} cdc_fifo_formal
-prep -top cdc_fifo_formal
+{keep}prep -top cdc_fifo_formal
 flatten
 memory_map
-opt_clean
+{probes}opt_clean
 dffunmap
 techmap -map clock_ticks.v
 select -assert-none t:$dff t:$dffe t:$adff t:$adffe t:$sdff t:$sdffe t:$aldff t:$dffsr t:$dlatch t:$adlatch
@@ -64,7 +98,30 @@ opt_clean
 """
 
 
-def write_job(name, mode, width, address, fifo):
+# Every fifo_ wire of the harness is driven from the FIFO it probes. A name
+# missing from the FIFO stops yosys, so the job ends in an error.
+def probes(width, address):
+    names = re.findall(r"^\s*wire\s*(?:\[[^\]]*\])?\s*fifo_(\w+);", open(HARNESS).read(), re.M)
+    if not names:
+        sys.exit("run_cdc_fifo: no probe wires in %s" % HARNESS)
+    lines = ["cd cdc_fifo_formal"]
+    for name in names:
+        if name in PROBE_MEMORIES:
+            for entry in range(PROBE_MEMORIES[name](address)):
+                lines.append("connect -set fifo_%s[%d:%d] \\dut.%s[%d]" %
+                             (name, (entry + 1) * width - 1, entry * width, name, entry))
+        else:
+            path = next(re.sub(pattern, target, name) for pattern, target in PROBE_PATHS
+                        if re.fullmatch(pattern, name))
+            lines.append("connect -set fifo_%s %s" % (name, path))
+    return "\n".join(lines + ["cd", ""])
+
+
+def write_job(name, kind, width, address, fifo):
+    mode, depth, engine, invariants = KINDS[kind]
+    if invariants and EXTRA_WORDS:
+        sys.exit("run_cdc_fifo: the invariants describe a FIFO of exactly 2^ADDR_BITS words")
+
     # Every library file is read, so a new module used by cdc_fifo is found
     library = [path for path in sorted(glob.glob(os.path.join(ROOT, "rtl", "cdc", "*.v")))
                if os.path.basename(path) not in ("cdc_sync.v", "cdc_fifo.v")] + [fifo]
@@ -73,24 +130,27 @@ def write_job(name, mode, width, address, fifo):
     names = [os.path.basename(path) for path in files]
     if len(set(names)) != len(names):
         sys.exit("run_cdc_fifo: two source files share a name: %s" % " ".join(names))
-    text = SCRIPT.format(mode=mode, depth="depth 40\n" if mode == "cover" else "", timeout=TIMEOUT,
-                         engine="smtbmc yices" if mode == "cover" else "abc pdr",
-                         library=" ".join(os.path.basename(path) for path in library),
-                         width=width, address=address, extra=EXTRA_WORDS, files="\n".join(files))
+    text = SCRIPT.format(mode=mode, depth="depth %d\n" % depth if depth else "", timeout=TIMEOUT,
+                         engine=engine, library=" ".join(os.path.basename(path) for path in library),
+                         width=width, address=address, extra=EXTRA_WORDS, files="\n".join(files),
+                         defines="-DINVARIANTS " if invariants else "",
+                         probes=probes(width, address) if invariants else "",
+                         keep="hierarchy -top cdc_fifo_formal\nsetattr -set keep 1 w:*\n" if invariants else "")
     path = os.path.join(WORK, name + ".sby")
     open(path, "w").write(text)
     return path
 
 
-def planted(name, pattern, replacement):
+def planted(name, changes):
     text = open(FIFO).read()
-    changed, count = re.subn(pattern, replacement, text)
-    if count == 0:
-        return None
+    for pattern, replacement in changes:
+        text, count = re.subn(pattern, replacement, text)
+        if count == 0:
+            return None
     folder = os.path.join(WORK, "planted", name)
     os.makedirs(folder, exist_ok=True)
     path = os.path.join(folder, "cdc_fifo.v")
-    open(path, "w").write(changed)
+    open(path, "w").write(text)
     return path
 
 
@@ -124,16 +184,17 @@ def main():
     if args.part in ("proof", "all"):
         jobs.append(("cover_w2_a2", write_job("cover_w2_a2", "cover", 2, 2, FIFO), "PASS", "every cover reached"))
         for name, width, address in PROOFS:
-            jobs.append((name, write_job(name, "prove", width, address, FIFO), "PASS",
+            jobs.append((name, write_job(name, "induction", width, address, FIFO), "PASS",
                          "WIDTH %d, ADDR_BITS %d proved" % (width, address)))
     if args.part in ("faults", "all"):
-        for name, what, pattern, replacement in FAULTS:
-            fifo = planted(name, pattern, replacement)
+        for name, what, changes in FAULTS:
+            fifo = planted(name, changes)
             if fifo is None:
-                problems.append("planted fault %s: pattern not found in %s" % (name, FIFO))
+                problems.append("planted fault %s: a pattern is not found in %s" % (name, FIFO))
                 continue
-            job = "fault_" + name
-            jobs.append((job, write_job(job, "prove", 2, 2, fifo), "FAIL", what))
+            for kind, suffix in (("port", ""), ("bounded", "_invariants")):
+                job = "fault_" + name + suffix
+                jobs.append((job, write_job(job, kind, 2, 2, fifo), "FAIL", what))
 
     running = []
     waiting = list(jobs)
