@@ -31,6 +31,13 @@ PROOFS = [
 ]
 INDUCTION_DEPTH = 1
 
+# PDR on the port properties alone, without the invariants, for the release
+# runs. It takes minutes, too long for CI.
+PORT_PROOFS = [
+    ("ports_w2_a2", 2, 2),
+]
+PORT_TIMEOUT = 3600
+
 # Each fault is run twice at WIDTH 2, ADDR_BITS 2. PDR on the port
 # properties alone must find it, and the proof setup with its invariants
 # must fail in a bounded run of FAULT_DEPTH steps.
@@ -117,7 +124,7 @@ def probes(width, address):
     return "\n".join(lines + ["cd", ""])
 
 
-def write_job(name, kind, width, address, fifo):
+def write_job(name, kind, width, address, fifo, timeout=TIMEOUT):
     mode, depth, engine, invariants = KINDS[kind]
     if invariants and EXTRA_WORDS:
         sys.exit("run_cdc_fifo: the invariants describe a FIFO of exactly 2^ADDR_BITS words")
@@ -130,7 +137,7 @@ def write_job(name, kind, width, address, fifo):
     names = [os.path.basename(path) for path in files]
     if len(set(names)) != len(names):
         sys.exit("run_cdc_fifo: two source files share a name: %s" % " ".join(names))
-    text = SCRIPT.format(mode=mode, depth="depth %d\n" % depth if depth else "", timeout=TIMEOUT,
+    text = SCRIPT.format(mode=mode, depth="depth %d\n" % depth if depth else "", timeout=timeout,
                          engine=engine, library=" ".join(os.path.basename(path) for path in library),
                          width=width, address=address, extra=EXTRA_WORDS, files="\n".join(files),
                          defines="-DINVARIANTS " if invariants else "",
@@ -173,7 +180,7 @@ def outcome(name):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove cdc_fifo with sby, and see the planted faults fail")
-    parser.add_argument("part", nargs="?", choices=("proof", "faults", "all"), default="all")
+    parser.add_argument("part", nargs="?", choices=("proof", "faults", "ports", "all"), default="all")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     os.makedirs(WORK, exist_ok=True)
@@ -186,6 +193,10 @@ def main():
         for name, width, address in PROOFS:
             jobs.append((name, write_job(name, "induction", width, address, FIFO), "PASS",
                          "WIDTH %d, ADDR_BITS %d proved" % (width, address)))
+    if args.part == "ports":
+        for name, width, address in PORT_PROOFS:
+            jobs.append((name, write_job(name, "port", width, address, FIFO, PORT_TIMEOUT), "PASS",
+                         "WIDTH %d, ADDR_BITS %d proved without invariants" % (width, address)))
     if args.part in ("faults", "all"):
         for name, what, changes in FAULTS:
             fifo = planted(name, changes)
