@@ -23,7 +23,7 @@ EXTRA_WORDS = 0
 
 # name, WIDTH, ADDR_BITS. The proofs are k-induction over the port
 # properties together with the invariants of the harness, which are
-# inductive in one step.
+# inductive in one step. Each size also has its cover job.
 PROOFS = [
     ("proof_w2_a2", 2, 2),
     ("proof_w3_a3", 3, 3),
@@ -137,6 +137,8 @@ def write_job(name, kind, width, address, fifo, timeout=TIMEOUT):
     names = [os.path.basename(path) for path in files]
     if len(set(names)) != len(names):
         sys.exit("run_cdc_fifo: two source files share a name: %s" % " ".join(names))
+    # With the invariants every wire is kept, so a planted fault that leaves
+    # a probed register unused does not remove its name
     text = SCRIPT.format(mode=mode, depth="depth %d\n" % depth if depth else "", timeout=timeout,
                          engine=engine, library=" ".join(os.path.basename(path) for path in library),
                          width=width, address=address, extra=EXTRA_WORDS, files="\n".join(files),
@@ -189,7 +191,9 @@ def main():
     jobs = []
     problems = []
     if args.part in ("proof", "all"):
-        jobs.append(("cover_w2_a2", write_job("cover_w2_a2", "cover", 2, 2, FIFO), "PASS", "every cover reached"))
+        for name, width, address in PROOFS:
+            cover = name.replace("proof", "cover")
+            jobs.append((cover, write_job(cover, "cover", width, address, FIFO), "PASS", "every cover reached"))
         for name, width, address in PROOFS:
             jobs.append((name, write_job(name, "induction", width, address, FIFO), "PASS",
                          "WIDTH %d, ADDR_BITS %d proved" % (width, address)))
@@ -237,7 +241,7 @@ def main():
         else:
             good = status == "PASS"
             detail = "status %s" % status
-        print("%-4s %-26s %6.1f s  %s: %s" % ("PASS" if good else "FAIL", name, started[name], what, detail))
+        print("%-4s %-34s %6.1f s  %s: %s" % ("PASS" if good else "FAIL", name, started[name], what, detail))
         if not good:
             problems.append("%s: expected %s, got %s (see %s)" % (name, want, status,
                                                                 os.path.join(WORK, name, "logfile.txt")))
