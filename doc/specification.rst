@@ -1881,10 +1881,20 @@ edge, so every clock ratio and every order of edges is covered, and each
 reset may rise or fall in any step. In the proof each ``cdc_sync`` is
 wrapped so that a bit of ``d`` that changed since the last destination
 edge may reach the first flop either way, which is the most a path within
-its bound can do. The proof is unbounded (property-directed reachability)
-for ``WIDTH`` 2 with ``ADDR_BITS`` 2 and ``WIDTH`` 3 with ``ADDR_BITS`` 3.
-It does not show that a word is eventually read, and it does not cover
-a synchronizer that stays metastable for more than one cycle.
+its bound can do.
+
+The port properties are proved by induction over one global step together
+with invariants of the FIFO state, which are proved with them. The
+invariants tie each successor and Gray register to its pointer and the
+scoreboard counts to the write and read pointers, order the fetch,
+sampled and synchronized pointers in each domain, and hold every word of
+the output queue and the tracked word equal to its memory entry. The proof
+covers ``WIDTH`` 2 with ``ADDR_BITS`` 2, ``WIDTH`` 3 with ``ADDR_BITS`` 3
+and ``WIDTH`` 3 with ``ADDR_BITS`` 4. The release runs also prove the port
+properties alone by property-directed reachability for ``WIDTH`` 2 with
+``ADDR_BITS`` 2. The proof does not show that a word is eventually read,
+and it does not cover a synchronizer that stays metastable for more than
+one cycle.
 
 11. Ownership Protocol
 ======================

@@ -1,11 +1,88 @@
 # Formal proof of cdc_fifo
 
-## Result
+## Fetch-ahead FIFO, proof by induction
 
-`formal/run_cdc_fifo.py` proves the port properties of specification
-Section 10.2 for `rtl/cdc/cdc_fifo.v` of commit 5d71103 (unchanged on this
-branch) with `abc pdr`, and each planted fault breaks them. The figures
-below are from the runs on commit 6756178, three jobs side by side on a
+Commit 5c44b25 gave `cdc_fifo` a fetch pointer that runs up to four words
+ahead of the read pointer, a four-word output queue behind the memory and
+a registered full flag. PDR on the port properties alone then needs many
+more frames and is slow against the CI limit of 600 s. A run of the
+cfe631f script with the limit raised to 3,000 s, at a load average of
+about 16, gave the figures below.
+
+| Job on cfe631f | Result | Time |
+|---|---|---|
+| proof_w2_a2, PDR, port properties | proved | 339 s |
+| proof_w3_a3, PDR, port properties | not decided | over 1,080 s |
+
+Commit 19fb718 proves the port properties together with invariants of the
+FIFO state by k-induction with yices at depth 1, so every invariant holds
+in the step after any step where all of them hold. The invariants sit in
+`formal/cdc_fifo_formal.sv` under `INVARIANTS`. The harness reads the FIFO
+through undriven `fifo_` wires, which the run script connects to the
+flattened design with `connect -set` after `memory_map`. A name that the
+FIFO no longer has stops yosys, so the job ends in ERROR. Every wire is
+kept before `prep`, because otherwise a planted fault that leaves a
+register unused removes a probed name. The invariant groups are listed
+below.
+
+| Group | Invariants |
+|---|---|
+| Pointer codes | successor registers equal the pointer plus one, and each Gray register is the code of its pointer (`wr_code`, `fetch_code`, `rd_code`) |
+| Scoreboard | accepted writes and reads equal the write and read pointers (`wr_count`, `rd_count`) |
+| Pointer order | fetch, synchronized, sampled and write pointer in order behind at most `2^ADDR_BITS` words in the read domain, and the same for the read pointer in the write domain, with room left whenever full is low (`read_order`, `write_order`, `room_left`) |
+| Synchronizer models | the input seen one step earlier is the pointer or its predecessor, and while the latest step of the input is still open at the next edge it came from the predecessor, which the first flop holds at most (`wr_gray_past`, `rd_gray_past`, `wr_gray_late`, `rd_gray_late`, `wr_gray_open_step`, `rd_gray_open_step`) |
+| Resets | no reset chain holds a lone 1 in its first flop, and while the read side is in reset the write pointer is 0 and `rd_alive` and its synchronizer are low (`reset_chains`, `rd_reset`, `rd_reset_unseen`) |
+| Output queue | `held` equals the fetch pointer less the read pointer and the words in the read register, fetch register, head and spares, at most four, with the spare ring consistent and no spare word behind an empty head (`queue_count`, `queue_ring`, `queue_head`) |
+| Data | every queued word and the tracked word equal their memory entries (`head_word`, `spare_0` to `spare_2`, `fetched_word`, `read_word`, `tracked_held`) |
+
+The CI entry points of 55a1223 gave the figures below, three jobs side by
+side at a load average of about 18. The cover job of each size reaches
+`full_reached` (exactly `2^ADDR_BITS` words held), which together with the
+proof of no overflow shows that the FIFO holds exactly its stated depth.
+The release-run job is from db5691c, whose FIFO and harness are the same.
+
+| Job | Size | Result | Time |
+|---|---|---|---|
+| cover_w2_a2 | WIDTH 2, ADDR_BITS 2 | every cover reached, `full_reached` in step 9 | 3.5 s |
+| cover_w3_a3 | WIDTH 3, ADDR_BITS 3 | every cover reached, `full_reached` in step 13 | 4.0 s |
+| cover_w3_a4 | WIDTH 3, ADDR_BITS 4 | every cover reached, `full_reached` in step 21 | 4.5 s |
+| proof_w2_a2 | WIDTH 2, ADDR_BITS 2 | proved | 6.0 s |
+| proof_w3_a3 | WIDTH 3, ADDR_BITS 3 | proved | 18.0 s |
+| proof_w3_a4 | WIDTH 3, ADDR_BITS 4 | proved | 43.0 s |
+| ports_w2_a2 (release runs) | WIDTH 2, ADDR_BITS 2 | proved by PDR without invariants | 355.2 s |
+
+`cdc_fifo_proof` took 49.2 s and `cdc_fifo_faults` 9.4 s.
+
+Each fault is now run twice, by PDR on the port properties alone and in a
+bounded run of 30 steps with the invariants. The results on 55a1223 are
+given below. The PDR run of binary_crossing failed at `underflow` on
+db5691c, so the first property hit varies between runs.
+
+| Fault | PDR, port properties | Bounded, with invariants |
+|---|---|---|
+| binary_crossing | fails at `bounded` (words held above the depth) | fails at `wr_gray_late` |
+| full_msb_only | fails at `overflow` | fails at `overflow` |
+| read_reset_alone | fails at `reset_read` | fails at `fetch_code` |
+
+The read side of the current FIFO keeps no binary read pointer, only
+`rd_bin_inc`. The binary_crossing fault of cfe631f replaced `rd_gray` by
+`rd_bin`, which yosys took as an implicit one-bit wire with no driver, so
+the read side of that fault sent no binary pointer at all. The fault now
+sends `rd_bin_inc - 1'b1`, and the library is read with `-noautowire`,
+under which the old replacement stops yosys with "Identifier `\rd_bin'
+is implicitly declared".
+
+The proof check was seen to fail on two bad inputs, on 19fb718. With
+`fifo_held <= 4` changed to `fifo_held <= 3` in `queue_count`, all three
+proofs ended UNKNOWN (induction failed). With an extra probe
+`fifo_spare_full`, which the FIFO lacks, all three ended in ERROR
+("Failed to parse set rhs expression `\dut.spare_full'").
+
+## Earlier FIFO of 5d71103
+
+`formal/run_cdc_fifo.py` proved the port properties of specification
+Section 10.2 for `rtl/cdc/cdc_fifo.v` of commit 5d71103 with `abc pdr`,
+and each planted fault broke them. The figures below are from the runs on commit 6756178, three jobs side by side on a
 loaded machine.
 
 | Job | Size | Result | Time |
@@ -72,8 +149,10 @@ larger proof moved out of CI with a longer limit, or a faster model.
 
 ## Not checked
 
-The proof does not show that a word is eventually read, and it does not
-cover a synchronizer whose first flop stays metastable for more than one
-destination cycle. It
-covers `cdc_fifo` only, not `cdc_handshake`, `cdc_gray` or
-`stream_stage`, and only the sizes above.
+The invariants describe the present FIFO only, and a change of its
+registers needs them revised, which the proof reports as UNKNOWN or
+ERROR. The proof does not show that a word is eventually read, and it
+does not cover a synchronizer whose first flop stays metastable for more
+than one destination cycle. It covers `cdc_fifo` only, not
+`cdc_handshake`, `cdc_gray` or `stream_stage`, and only the sizes above.
+The `full_reached` cover runs at WIDTH 2, ADDR_BITS 2 only.
