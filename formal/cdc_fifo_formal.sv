@@ -200,8 +200,8 @@ module cdc_fifo_formal #(
         end
     endfunction
 
-    // Entry selects are written as loops, because a part select with a
-    // variable offset leaves undefined bits that the AIGER model rejects
+    // Entry selects are loops rather than part selects with a variable
+    // offset, whose bits out of range are undefined in the model
     function [WIDTH-1:0] stored;
         input [PTR-1:0] pointer;
         integer i;
