@@ -59,7 +59,7 @@ done
 # ---------------------------------------------------------------------------
 step netlist env SYNTH_DIR=build/synth$grade sh tb/top/run_netlist.sh &
 step thresholds python3 model/cross_root.py --check --workers 6 --output "$out/cross_root.json" &
-step fifo_ports python3 formal/run_cdc_fifo.py ports &
+step fifo_proof python3 formal/run_cdc_fifo.py release &
 (
     step full_size sh tb/top/run_full.sh
     step sram_corners sh tb/top/run_sram_corners.sh
@@ -80,7 +80,7 @@ step bitstream sh flow/pack.sh build/pnr$grade/seed1/prach_top.config
 # ---------------------------------------------------------------------------
 expected="synth constraints pnr_seed1 pnr_seed2 pnr_seed3 pnr_seed4 cdc_seed1 cdc_seed2 cdc_seed3
           cdc_seed4 summary_seed1 summary_seed2 summary_seed3 summary_seed4 netlist thresholds
-          fifo_ports full_size sram_corners coverage xcheck model placement bitstream"
+          fifo_proof full_size sram_corners coverage xcheck model placement bitstream"
 status=0
 {
     echo "release of $commit, grade $grade, $dirty modified tracked files, $(date -u '+%Y-%m-%d %H:%M UTC')"

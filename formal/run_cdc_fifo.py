@@ -31,12 +31,13 @@ PROOFS = [
 ]
 INDUCTION_DEPTH = 1
 
-# PDR on the port properties alone, without the invariants, for the release
-# runs. It takes minutes, too long for CI.
-PORT_PROOFS = [
-    ("ports_w2_a2", 2, 2),
+# Release runs, too long for CI: PDR on the port properties alone, without
+# the invariants, and the induction at a larger size
+RELEASE_PROOFS = [
+    ("ports_w2_a2", "port", 2, 2),
+    ("proof_w4_a5", "induction", 4, 5),
 ]
-PORT_TIMEOUT = 3600
+RELEASE_TIMEOUT = 3600
 
 # Each fault is run twice at WIDTH 2, ADDR_BITS 2. PDR on the port
 # properties alone must find it, and the proof setup with its invariants
@@ -182,7 +183,7 @@ def outcome(name):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove cdc_fifo with sby, and see the planted faults fail")
-    parser.add_argument("part", nargs="?", choices=("proof", "faults", "ports", "all"), default="all")
+    parser.add_argument("part", nargs="?", choices=("proof", "faults", "release", "all"), default="all")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     os.makedirs(WORK, exist_ok=True)
@@ -197,10 +198,10 @@ def main():
         for name, width, address in PROOFS:
             jobs.append((name, write_job(name, "induction", width, address, FIFO), "PASS",
                          "WIDTH %d, ADDR_BITS %d proved" % (width, address)))
-    if args.part == "ports":
-        for name, width, address in PORT_PROOFS:
-            jobs.append((name, write_job(name, "port", width, address, FIFO, PORT_TIMEOUT), "PASS",
-                         "WIDTH %d, ADDR_BITS %d proved without invariants" % (width, address)))
+    if args.part == "release":
+        for name, kind, width, address in RELEASE_PROOFS:
+            jobs.append((name, write_job(name, kind, width, address, FIFO, RELEASE_TIMEOUT), "PASS",
+                         "WIDTH %d, ADDR_BITS %d proved (%s)" % (width, address, KINDS[kind][2])))
     if args.part in ("faults", "all"):
         for name, what, changes in FAULTS:
             fifo = planted(name, changes)
