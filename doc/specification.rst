@@ -1890,11 +1890,11 @@ scoreboard counts to the write and read pointers, order the fetch,
 sampled and synchronized pointers in each domain, and hold every word of
 the output queue and the tracked word equal to its memory entry. The proof
 covers ``WIDTH`` 2 with ``ADDR_BITS`` 2, ``WIDTH`` 3 with ``ADDR_BITS`` 3
-and ``WIDTH`` 3 with ``ADDR_BITS`` 4. The release runs also prove the port
-properties alone by property-directed reachability for ``WIDTH`` 2 with
-``ADDR_BITS`` 2. The proof does not show that a word is eventually read,
-and it does not cover a synchronizer that stays metastable for more than
-one cycle.
+and ``WIDTH`` 3 with ``ADDR_BITS`` 4. The release runs add ``WIDTH`` 4
+with ``ADDR_BITS`` 5, and prove the port properties alone by
+property-directed reachability for ``WIDTH`` 2 with ``ADDR_BITS`` 2.
+The proof does not show that a word is eventually read, and it does not
+cover a synchronizer that stays metastable for more than one cycle.
 
 11. Ownership Protocol
 ======================

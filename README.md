@@ -95,7 +95,7 @@ a routed run, with nextpnr's own delays.
 | Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
 | Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 743d634: 33,334 samples of 48 output bits, none X or Z, and 51 core control bits never X from the second core edge after either of two core resets, whose 18 reset copies asserted together and released on one edge |
 | Planted faults caught by CI | `tests/planted_faults.txt` |
-| `cdc_fifo` proved at any clock ratio: no overflow, no underflow, words in order and unchanged, both resets | `formal/run_cdc_fifo.py` on 55a1223, by one-step induction with invariants of the FIFO state for WIDTH 2, ADDR_BITS 2 (6.0 s), WIDTH 3, ADDR_BITS 3 (18.0 s) and WIDTH 3, ADDR_BITS 4 (43.0 s), full reached at exactly the depth at each size, the port properties alone by PDR for WIDTH 2, ADDR_BITS 2 in the release runs (355 s on db5691c), three planted faults fail both ways (specification 10.2, `runs/cdc-fifo-proof.md`) |
+| `cdc_fifo` proved at any clock ratio: no overflow, no underflow, words in order and unchanged, both resets | `formal/run_cdc_fifo.py` on 55a1223, by one-step induction with invariants of the FIFO state for WIDTH 2, ADDR_BITS 2 (6.0 s), WIDTH 3, ADDR_BITS 3 (18.0 s) and WIDTH 3, ADDR_BITS 4 (43.0 s), full reached at exactly the depth at each size, in the release runs WIDTH 4, ADDR_BITS 5 by induction (311 s) and the port properties alone by PDR for WIDTH 2, ADDR_BITS 2 (396 s) on bcaccba, three planted faults fail both ways (specification 10.2, `runs/cdc-fifo-proof.md`) |
 | Whole design placed and routed at grade 8 on four seeds, no hold violation, link, sram and ctrl clocks met on every seed, bitstream packed | `runs/pnr-grade8.md`, run 14 on bdd174c (core and eth_tx missed, known issue 1) |
 
 ### Known issues

@@ -6,13 +6,14 @@ Commit 5c44b25 gave `cdc_fifo` a fetch pointer that runs up to four words
 ahead of the read pointer, a four-word output queue behind the memory and
 a registered full flag. PDR on the port properties alone then needs many
 more frames and is slow against the CI limit of 600 s. A run of the
-cfe631f script with the limit raised to 3,000 s, at a load average of
-about 16, gave the figures below.
+cfe631f script with the limit raised to 3,000 s, at load averages from
+about 14 to 44, gave the figures below. Both were proved, so the port
+properties hold at these sizes by a proof that uses no invariant.
 
 | Job on cfe631f | Result | Time |
 |---|---|---|
 | proof_w2_a2, PDR, port properties | proved | 339 s |
-| proof_w3_a3, PDR, port properties | not decided | over 1,080 s |
+| proof_w3_a3, PDR, port properties | proved | 1,573 s |
 
 Commit 19fb718 proves the port properties together with invariants of the
 FIFO state by k-induction with yices at depth 1, so every invariant holds
@@ -39,7 +40,8 @@ The CI entry points of 55a1223 gave the figures below, three jobs side by
 side at a load average of about 18. The cover job of each size reaches
 `full_reached` (exactly `2^ADDR_BITS` words held), which together with the
 proof of no overflow shows that the FIFO holds exactly its stated depth.
-The release-run job is from db5691c, whose FIFO and harness are the same.
+The release part (`formal/run_cdc_fifo.py release`, run by
+`flow/release.sh`) is from bcaccba at a load average of 31 to 44.
 
 | Job | Size | Result | Time |
 |---|---|---|---|
@@ -49,7 +51,8 @@ The release-run job is from db5691c, whose FIFO and harness are the same.
 | proof_w2_a2 | WIDTH 2, ADDR_BITS 2 | proved | 6.0 s |
 | proof_w3_a3 | WIDTH 3, ADDR_BITS 3 | proved | 18.0 s |
 | proof_w3_a4 | WIDTH 3, ADDR_BITS 4 | proved | 43.0 s |
-| ports_w2_a2 (release runs) | WIDTH 2, ADDR_BITS 2 | proved by PDR without invariants | 355.2 s |
+| ports_w2_a2 (release) | WIDTH 2, ADDR_BITS 2 | proved by PDR without invariants | 396.2 s |
+| proof_w4_a5 (release) | WIDTH 4, ADDR_BITS 5 | proved | 310.6 s |
 
 `cdc_fifo_proof` took 49.2 s and `cdc_fifo_faults` 9.4 s.
 
