@@ -59,7 +59,6 @@ done
 # ---------------------------------------------------------------------------
 step netlist env SYNTH_DIR=build/synth$grade sh tb/top/run_netlist.sh &
 step thresholds python3 model/cross_root.py --check --workers 6 --output "$out/cross_root.json" &
-step fifo_proof python3 formal/run_cdc_fifo.py release &
 (
     step full_size sh tb/top/run_full.sh
     step sram_corners sh tb/top/run_sram_corners.sh
@@ -67,6 +66,7 @@ step fifo_proof python3 formal/run_cdc_fifo.py release &
     step xcheck sh tb/top/run_xcheck.sh
     step model make model
 ) &
+step fifo_proof python3 formal/run_cdc_fifo.py release &
 wait
 
 # ---------------------------------------------------------------------------
