@@ -66,6 +66,7 @@ step thresholds python3 model/thresholds.py --check --workers 6 --output "$out/t
     step xcheck sh tb/top/run_xcheck.sh
     step model make model
 ) &
+step fifo_proof python3 formal/run_cdc_fifo.py release &
 wait
 
 # ---------------------------------------------------------------------------
@@ -79,7 +80,7 @@ step bitstream sh flow/pack.sh build/pnr$grade/seed1/prach_top.config
 # ---------------------------------------------------------------------------
 expected="synth constraints pnr_seed1 pnr_seed2 pnr_seed3 pnr_seed4 cdc_seed1 cdc_seed2 cdc_seed3
           cdc_seed4 summary_seed1 summary_seed2 summary_seed3 summary_seed4 netlist thresholds
-          full_size sram_corners coverage xcheck model placement bitstream"
+          fifo_proof full_size sram_corners coverage xcheck model placement bitstream"
 status=0
 {
     echo "release of $commit, grade $grade, $dirty modified tracked files, $(date -u '+%Y-%m-%d %H:%M UTC')"
