@@ -17,7 +17,7 @@ from case_table import run_command, run_table, write_trellis  # noqa: E402
 from check_timing import trellis_cells  # noqa: E402
 from path_report import Collector  # noqa: E402
 
-WORK = os.path.join(ROOT, "build", "cdc_cases")
+WORK = os.path.join(ROOT, "build", "cdc_cases_core" if "core_paths" in sys.argv[1:] else "cdc_cases")
 LIBRARY = ("cdc_fifo.v", "cdc_handshake.v", "cdc_gray.v", "cdc_sync.v", "cdc_reset_sync.v")
 BOUND = 5.0
 
@@ -156,13 +156,16 @@ def main():
         ("no_ram_output", check(good, ["--trellis", trellis]), 1, "no write-clock-to-output figure for u_words.mem"),
         ("no_detail", check(detail_folder, []), 1, "no 'detailed_net_timings' section"),
     ]
-    if long_core:
-        print("PASS core_paths: core paths into the read register reach %s ns against %.1f" % (reach.group(1), BOUND))
-    else:
-        print("FAIL core_paths: no core path into the FIFO read register above %.1f ns, see good.log" % BOUND)
+    if "core_paths" in sys.argv[1:]:
+        if long_core:
+            print("PASS core_paths: core paths into the read register reach %s ns against %.1f"
+                  % (reach.group(1), BOUND))
+        else:
+            print("FAIL core_paths: no core path into the FIFO read register above %.1f ns, see good.log"
+                  % BOUND)
+        print("%d passed, %d failed" % (int(long_core), int(not long_core)))
+        sys.exit(0 if long_core else 1)
     passed, failed = run_table(cases, ROOT, WORK)
-    passed += long_core
-    failed += not long_core
     print("%d passed, %d failed" % (passed, failed))
     sys.exit(1 if failed or not passed else 0)
 
