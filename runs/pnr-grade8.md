@@ -466,3 +466,44 @@ floorplan: other      DP16KD 13/14  MULT18X18D 6/12
 On run 14 the same estimates of the E = 7 netlist were 77 to 81 MHz for
 a routed core clock of 103.8 to 107.4 MHz, so they are a weak guide. The
 grade-7 netlist was not routed, and not placed at speed 7 to the end.
+
+## Run 16, the capture, reset and Ethernet pipelining before the release
+
+A trial merge of f4dcf05 with the capture path of f09bcb6, the reset
+copies of 36d053b (with the dispatcher's per-slice output copies, taken
+out later in 9965c0b) and the Ethernet changes of 3a108a8 was
+synthesized and routed on four seeds with `flow/pnr.sh`. Its synthesis
+aborted in ABC's `&mfs` on the flattened top, so it was mapped without
+`&mfs`, the fallback that `flow/synth.sh` now takes by itself. The
+machine was loaded by other work (load average 26 to 31).
+
+Seed 2 routed in 29 min after 15 min of refinement. Seed 4's refinement
+stopped printing after iteration 25 and was ended after 23 minutes: its
+slice reset copies were held in their slice regions, and a single held
+flop can be pushed out of its region by a swap, the stall of run 9 for
+logic cells. The floorplan of 818c126 holds only the link's copy. Seeds 1
+and 3 were ended while routing, to give the release run the machine.
+
+| Clock | Target MHz | Run 14, seed 2 | Run 16, seed 2 |
+|---|---|---|---|
+| core_clk | 125.0 | 103.8 | 107.5 |
+| link_sclk | 120.0 | 153.4 | 175.9 |
+| rgmii_rxc | 125.0 | 139.9 | 180.8 |
+| eth_tx_clk | 125.0 | 107.0 | 144.6 |
+| sram | 100.0 | 121.7 | 127.6 |
+| osc_50m (ctrl) | 50.0 | 107.3 | 80.2 |
+| Worst same-clock hold margin, ns | 0.300 assumed skew | 0.327 | 0.342 |
+
+eth_tx now meets its clock, and the capture, reply and readout paths no
+longer fail. Of the 63 failing core endpoints, 49 are in the dispatcher:
+the load enable of `slice_jobs`, taken from the start decision and routed
+2.5 ns across the die to every slice's count register. The rest fail by
+0.3 ns or less (store 6, builder 3, slices 5).
+
+```
+-1.302 ns  core.dispatch.ready_seen -> core.dispatch.slice_jobs.CE  5 levels, 2.494 ns net start_now (54,52) -> (26,35)
+```
+
+Commit 0a15b00 loads the job counts on every cycle, since the slices take
+them only with `slice_start` and they do not change while an occasion
+runs. Not checked on this run: the crossing check, the bitstream.
