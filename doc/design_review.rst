@@ -448,3 +448,89 @@ sequences.
      - ``protocol/run.sh`` on b0d710d, 12,885,548 states in 288 s on 3
        threads, no error
      - passes
+
+6. Closure and Interface Findings
+=================================
+
+The faults below were found in the routed runs, the interface budgets and
+the flow while the grade-8 paths were closed. Each was shown by a report,
+a failing case or a planted fault before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 14 7
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - T1
+     - With the SRAM clock forwarded in phase, the address can change at
+       the SRAM 0.40 ns before the edge that must still take the previous
+       one, so write hold fails by 0.899 ns at grade 8.
+     - High
+     - The clock leaves inverted (D0 = 0, D1 = 1 in
+       ``capture_pins.v``), and read data are registered 15 ns after the
+       SRAM edge (interface timing budget, Section 6).
+     - SRAM model with the budget's delays and windows: in phase, corner
+       2 flagged 4,740 window violations in ``reset_sram``; inverted, the
+       CI cases pass at corner 0 and ``run_sram_corners.sh`` at corners 1
+       and 2
+     - passes
+   * - T2
+     - The core reset of every unit outside the slices came from one
+       copy, which reached the reply FIFO's read side over 4.6 ns of route
+       and failed the core clock.
+     - Medium
+     - One registered copy per core unit, all released on one edge
+       (specification 9.1).
+     - ``tools/check_reset_copies.py`` in ``synth_pack``, the four-state
+       run's copy checks, run 16 of ``runs/pnr-grade8.md`` with no failing
+       path from a copy
+     - passes
+   * - T3
+     - The capture message FIFO's write decision was taken on the store's
+       distributed RAM output through nine levels, and the readout FIFO's
+       block RAM output reached ``eth_readout`` through eleven.
+     - Medium
+     - A register stage after every RAM output, a registered FIFO write,
+       and ``cdc_fifo`` fetching ahead into an output queue.
+     - ``runs/ooc-capture.md``, ``runs/ooc-eth.md``, run 16 with eth_tx
+       met and no capture path failing, ``cdc_fifo`` proof
+     - passes
+   * - T4
+     - A single reset copy flop held in its slice region stalled the
+       placer's refinement on one seed, as the block RAMs without a region
+       did in run 9.
+     - Medium
+     - Only the link's copy is held, in the link region with the rest of
+       the link logic.
+     - Release run, four seeds placed with the floorplan of 818c126
+     - see the release record
+   * - T5
+     - ABC's ``&mfs`` aborted on the flattened top after the capture and
+       reset changes, which Yosys reports only as a warning.
+     - Medium
+     - ``flow/synth.sh`` fails on any ABC abort and maps again without
+       ``&mfs``, and fails if that aborts too.
+     - Run 16 mapped through the fallback, ``synth_pack`` in CI
+     - passes
+   * - T6
+     - The crossing check read endpoint arrivals, so the core path into
+       the reply FIFO's read register hid the crossing.
+     - Medium
+     - Each crossing is timed from registers of its source clock only,
+       with per-arc delays (specification 10.1).
+     - ``cdc_delay_cases``; the core-path case cannot be built since
+       ``cdc_fifo`` fetches ahead and is listed as a known failure
+     - passes, one case listed
+   * - T7
+     - The dispatcher loaded every slice's job count with the start
+       decision, a load enable routed 2.5 ns across the die (run 16).
+     - Medium
+     - The counts are loaded on every cycle, because the slices take them
+       only with ``slice_start``.
+     - Dispatcher testbench at E = 7 and 8 on 0a15b00
+     - passes, not yet routed
