@@ -507,8 +507,9 @@ a failing case or a planted fault before its fix.
      - Medium
      - Only the link's copy is held, in the link region with the rest of
        the link logic.
-     - Release run, four seeds placed with the floorplan of 818c126
-     - see the release record
+     - Release run on de39326, four seeds placed and routed with the
+       floorplan of 818c126 (``runs/release-1.0.md``)
+     - passes
    * - T5
      - ABC's ``&mfs`` aborted on the flattened top after the capture and
        reset changes, which Yosys reports only as a warning.
@@ -532,5 +533,6 @@ a failing case or a planted fault before its fix.
      - Medium
      - The counts are loaded on every cycle, because the slices take them
        only with ``slice_start``.
-     - Dispatcher testbench at E = 7 and 8 on 0a15b00
-     - passes, not yet routed
+     - Dispatcher testbench at E = 7 and 8 on 0a15b00, run 17 of
+       ``runs/pnr-grade8.md`` with no failing job-count endpoint
+     - passes

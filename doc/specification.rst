@@ -435,14 +435,18 @@ Capture unit, core                          167          yes  207.9, 209.2      
 Capture path wrapper, core                  167          yes  200.5, 207.0                f09bcb6  ooc-capture.md 2
 eth_top, eth_tx                             167          yes  175.5, 167.3                f09bcb6  ooc-capture.md 2
 eth_top, eth_rx                             167          yes  180.3, 168.8                f09bcb6  ooc-capture.md 2
+eth_top with readout FIFO, eth_tx           167          no   156.9, 155.8, 154.5         3a108a8  ooc-eth.md 5
 lane_rx, link_sclk                          160          yes  197.6, 190.0, 196.0         d175033  ooc-link.md 2
 link_merge, link_sclk                       160          yes  217.3, 214.8, 206.1         d175033  ooc-link.md 2
 link_rx, link_sclk                          160          yes  179.5, 181.0, 185.7         d175033  ooc-link.md 2
 ==========================================  ===========  ===  ==========================  =======  ====================
 
-Every row meets its target. The eth_tx clock of ``eth_top`` keeps
-0.25 MHz on seed 2, on a path from the report ring through the MAC to the
-reply buffer. The capture path wrapper holds ``capture_core``, the message
+Every row but one meets its target. With the readout FIFO placed in the
+unit, ``eth_top`` of 3a108a8 misses 167 MHz on eth_tx inside the report
+FIFO's read side, and that commit predates the ``cdc_fifo`` output queue of
+f09bcb6. The eth_tx clock of ``eth_top`` alone keeps 0.25 MHz on seed 2 of
+f09bcb6, on a path from the report ring through the MAC to the reply
+buffer. The capture path wrapper holds ``capture_core``, the message
 and reply FIFOs and the reply stage of ``prach_top``, which neither unit
 run holds, and it is not committed. The whole design of f09bcb6 has not
 been routed, because its synthesis aborts in ABC. The IDFT engine was not
@@ -457,19 +461,22 @@ slice row supersedes. ``ctrl_top`` has no out-of-context figure, because
 its synthesis alone crashes inside ABC.
 
 These runs place each unit alone, so they do not see the routes between
-units. The routed whole device is given below for run 14 of
-``runs/pnr-grade8.md``, the netlist of commit bdd174c at grade 8 with the
-floorplan and router1, on four seeds.
+units. The routed whole device is given below for the release run of
+``runs/release-1.0.md``, the netlist of commit de39326 at grade 8 with the
+floorplan and router1, on four seeds. On run 14 of ``runs/pnr-grade8.md``
+(bdd174c) the core reached 103.8 to 107.4 MHz and eth_tx 106.0 to
+112.8 MHz, and on run 17 (dba39a3) the core reached 121.0 and 107.3 MHz
+on seeds 1 and 2.
 
 ==============  ===========  ================================  =======
 Clock           Target, MHz  Fmax, seeds 1 to 4, MHz           Met on
 ==============  ===========  ================================  =======
-core            125.0        103.9, 103.8, 105.3, 107.4        none
-link_sclk       120.0        146.9, 153.4, 157.0, 158.6        all
-eth_rx          125.0        143.6, 139.9, 123.5, 125.2        3 of 4
-eth_tx          125.0        106.4, 107.0, 106.0, 112.8        none
-sram            100.0        129.9, 121.7, 122.3, 117.5        all
-ctrl            50.0         100.3, 107.3, 105.6, 101.3        all
+core            125.0        98.6, 103.2, 100.7, 96.4          none
+link_sclk       120.0        162.9, 172.3, 172.7, 160.9        all
+eth_rx          125.0        176.0, 192.6, 167.8, 180.5        all
+eth_tx          125.0        145.6, 139.2, 145.6, 149.9        all
+sram            100.0        127.7, 129.1, 116.7, 124.2        all
+ctrl            50.0         91.5, 99.2, 99.4, 93.5            all
 ==============  ===========  ================================  =======
 
 No seed has a hold violation in nextpnr's model. The grade-7 netlist of

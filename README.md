@@ -22,15 +22,17 @@ make test
 
 This is what CI runs (`.ci/run` installs the Python packages first). It
 lints the RTL, runs the model's pytest suite, every unit testbench, the
-board models' self-tests and the top-level testbench (41 cases through the
-pins), synthesizes the whole design with Yosys, packs it with nextpnr and
-checks that the planted faults are caught. `tests/checks.txt` lists the
-checks, six at a time in parallel, and a check that is known to fail is
-listed with its reason in `tests/known_failures.txt` (at present
-`synth_pack`, whose synthesis aborts in ABC, known issue 1). The runner prints one line per check and closes with
-`N passed, N failed, N skipped`, where skipped counts listed known
-failures. A clean clone of commit 5956a98 ran `.ci/run` in 7 min 58 s
-here, and all 28 checks passed.
+board models' self-tests, the formal proof of `cdc_fifo`, the crossing and
+path report cases and the top-level testbench (41 cases through the pins,
+with the SRAM model at the typical board timing of the interface budget),
+synthesizes the whole design with Yosys, packs it with nextpnr and checks
+that the planted faults are caught. `tests/checks.txt` lists the checks,
+six at a time in parallel, and a check that is known to fail is listed
+with its reason in `tests/known_failures.txt` (at present
+`cdc_delay_core_paths`, known issue 9). The runner prints one line per
+check and closes with `N passed, N failed, N skipped`, where skipped
+counts listed known failures. A clean clone of commit 69563ed ran `.ci/run` in 10 min 18 s here on a
+loaded machine: 34 passed, 0 failed, 1 skipped.
 
 Other targets, run outside CI:
 
@@ -40,7 +42,7 @@ Other targets, run outside CI:
 | `make pnr GRADE=8 SEED=1` | nextpnr place and route of one seed into `build/pnr8/seed1/` |
 | `make pnr-seeds GRADE=8` | four seeds side by side |
 | `make model` | Murphi model checks of the ownership protocol, installing the Debian package rumur when missing |
-| `make release` | the full-size runs of a release |
+| `make release` | the sign-off of a release: synthesis, four seeds with the timing, hold and crossing checks, the netlist smoke test, the full-size latency runs, the SRAM corners, coverage, the four-state run, the threshold check, the Murphi models, the `cdc_fifo` release proofs and the bitstream, with `build/release8/summary.txt` |
 
 Stages rerun when the content of their inputs changes (`tools/stage.py`).
 `build/` may be a link to a cache folder.
@@ -62,18 +64,32 @@ Stages rerun when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
+### Release 1.0
+
+Release 1.0 is commit de39326, and its VERSION register reads 0x00010000
+(1.0). Its sign-off (`make release`) was run from a clean clone of that
+commit with an empty `build/`, and `runs/release-1.0.md` records every
+part with its result and time. The netlist smoke test, the threshold
+check, the full-size latency runs, the SRAM corners, coverage, the
+four-state run and the Murphi models passed. The four place-and-route
+seeds met every clock but the core clock, which reached 96.4 to
+103.2 MHz against 125, with no hold violation. The crossing check bounded
+every crossing on all four seeds, and the bitstream of seed 1 packs. The
+release therefore fails its timing sign-off at grade 8 (known issue 1).
+Commit 0a15b00, after the release, raised the core clock to 121.0 MHz on
+one seed (run 17 of `runs/pnr-grade8.md`).
+
 Figures below name the run or commit they come from. `runs/` holds the
-records: `pnr-grade8.md` (whole-device place and route, runs 1 to 15),
-`floorplan.md` (the whole-device floorplan and its routed run),
-`latency.md` (full-size latency), `hold.md`, `cdc-delays.md`,
-`cdc-fifo-proof.md`, the out-of-context records `ooc-*.md` (among them
-`ooc-pipelining.md` and `ooc-capture.md` for the latest unit figures),
-`link-floorplan.md`, `cross-root.md`, `root-boundary.md` (the engine's
-allowances at a late root start), `model-figures.md` (detection and
-false alarms), `thresholds.md` (the search defaults and their release
-check) and `reset-copies.md` (core reset copies and dispatcher fan-out).
-`tools/path_report.py` lists the worst setup endpoints of every clock of
-a routed run, with nextpnr's own delays.
+records: `release-1.0.md`, `pnr-grade8.md` (whole-device place and route,
+runs 1 to 17), `pnr-grade7.md` (the first grade-7 run),
+`floorplan.md`, `latency.md` (full-size latency), `hold.md`,
+`cdc-delays.md`, `cdc-fifo-proof.md`, the out-of-context records
+`ooc-*.md`, `link-floorplan.md`, `cross-root.md`, `root-boundary.md`,
+`model-figures.md`, `thresholds.md`, `reset-copies.md` and
+`netlist-smoke.md`. The hand-off documents are the pin and bank plan
+(interface guide Section 7), `doc/clock_reset.rst` and `doc/floorplan.rst`.
+`tools/path_report.py` lists the worst setup endpoints of every clock of a
+routed run, with nextpnr's own delays.
 
 ### Met
 
@@ -82,146 +98,126 @@ a routed run, with nextpnr's own delays.
 | Bit-exact model with generator, link stimulus, capture slots and expected frames | `model/`, 370 pytest cases written from the specification |
 | Whole design at full width: 8 lanes, 7 slices (8 at grade 7), 192-point IDFT, 2 peak search units, cross-root rule, report builder, MAC, register access, SRAM capture, readout and replay, MDIO, flash parameters, clock monitor | RTL under `rtl/`, every unit testbench passes |
 | RTL matches the model bit for bit at the profiles, reports, replies and readout frames | top-level testbench, 41 CI cases through the real pins |
-| Report within one slot at both spacings and both grades, full size, worst case the design reaches | `runs/latency.md` Section 5, commit 252bec3: 64 entries, 8 windows searched on every root, a 256-word readout frame on the wire when the report is ready, last bin to the report's last byte 404.6 us at grade 8 and 435.3 us at grade 7 against 500 us (30 kHz) and 1 ms (15 kHz), processing 377.6 us and 405.4 us |
+| Report within one slot at both spacings and both grades, full size, worst case the design reaches | release run on de39326: 64 entries, 8 windows searched on every root, a 256-word readout frame on the wire when the report is ready, last bin to the report's last byte 404.6 us at grade 8 and 435.4 us at grade 7 against 500 us (30 kHz) and 1 ms (15 kHz), processing 377.6 us and 405.4 us (`runs/release-1.0.md`, `runs/latency.md`) |
 | Root overlap on the slices | processing is 4 + q + 208 x 8 J + 574 cycles at both grades, plus the one cycle of the dispatcher's registered `slice_done` (`runs/latency.md`) |
 | Root-boundary allowances on the real lane and engine | largest gap that keeps the 208-cycle period 67, 136 and 341 cycles at J = 1, 2 and 8 to 28, every gap swept on 252bec3 (`runs/root-boundary.md`), CI check `boundary_tb` |
 | Peak search within 3,000 cycles per root | 2,479 cycles at the worst setting on b4f882e, asserted by the search testbench |
-| Cross-root false entries removed | `runs/cross-root.md`: no entry on another root from -14 to +10 dB with one user at 16 x 12 (2,000 occasions per point); top-level cases `xroot_pair`, `xroot_ghosts`, `commit_ratio` |
-| False entries at most 0.1 % per occasion at 16 x 12 (95 % confidence) with noise alone and one user from -14 to +10 dB, default roots and roots 1 and 132, with the defaults C2 = 1.75, leakage margin 6 and K = 0x2800 | `runs/thresholds.md`: release check `model/thresholds.py --check` on the code of 1d215a7, no false entry in 3,000 occasions at each of 52 points, 81 min on 6 workers on the shared machine |
+| False entries at most 0.1 % of occasions at 16 x 12 (95 % confidence) with noise alone and one user from -14 to +10 dB, default roots and roots 1 and 132 | release run on de39326: `model/thresholds.py --check` with C1 2.0, C2 1.75, leakage margin 6 and K 0x2800, no false entry in 3,000 occasions at each of 52 points (`runs/thresholds.md`) |
 | SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture`; every bin of a complete recorded occasion in its slot, checked by the store testbench's slot model on 25eefc5 |
+| SRAM interface budget met with the clock forwarded inverted, assumed figures marked | `doc/interface_timing.rst` Section 6: write setup and hold 2.547 and 4.101 ns, read 6.277 and 0.321 ns at grade 8; the SRAM cases pass with the model at the budget's figures at corners 0 to 2 (release run) |
 | MDIO link polling, PHY access, flash parameters, clock monitor | top-level cases `mdio_link`, `reset_ctrl_mdio`, `flash_valid`, `flash_outcomes`, `clock_monitor`, `clock_stops` |
 | Every domain reset alone in mid-traffic with a transfer in the first cycle after it | top-level cases `reset_link` to `reset_ctrl`, `reset_sram_capture`, `reset_ctrl_mdio` |
-| Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz with the multipliers' own registers, store 180.9-181.6 MHz (E = 7), dispatcher 220.2 MHz, peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit core side 207.9-209.2 MHz, sram side 141.6-143.6 MHz (target 133) and eth_tx side 189.9-191.9 MHz (f09bcb6), link units 179.5-217 MHz; two seeds each (`runs/ooc-pipelining.md`, `runs/ooc-capture.md`), link figures from `runs/ooc-link.md` |
-| Protocol models | `protocol/run.sh` with `MURPHI_THREADS=3` on b0d710d: store and slot ownership with the replay tag taken at close (12.9 M states, 288 s) and the store pipeline cycle by cycle with the capture messages, the pending slot and the spacing rule (3.3 M states, 250 s), no error |
-| Every port has its ball and I/O standard | `tools/check_constraints.py` |
-| Line coverage of the RTL by the CI cases | 98.2 %, 1,944 of 1,979 lines, on 9fd01be (`tb/top/run_coverage.sh`) |
-| Four-state run, no unknown control output after reset | `tb/top/run_xcheck.sh` on 743d634: 33,334 samples of 48 output bits, none X or Z, and 51 core control bits never X from the second core edge after either of two core resets, whose 18 reset copies asserted together and released on one edge |
+| Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz, store 180.9-181.6 MHz (E = 7), dispatcher 219.3-233.4 MHz (743d634), peak search 178.0-178.5 MHz, report builder 168.3-177.9 MHz, capture unit core side 207.9-209.2 MHz, sram side 141.6-143.6 MHz (target 133) and eth_tx side 189.9-191.9 MHz (f09bcb6), receive MAC 175.8-198.3 MHz (3a108a8), link units 179.5-217 MHz (specification 2.8 and the `runs/ooc-*.md` records) |
+| Protocol models | release run on de39326: store and slot ownership with the replay tag taken at close (12.9 M states, 85 s) and the store pipeline cycle by cycle with the capture messages, the pending slot and the spacing rule (3.3 M states, 81 s), no error |
+| Every port has its ball and I/O standard | `tools/check_constraints.py`, interface guide Section 7 |
+| Line coverage of the RTL by the CI cases | 98.3 %, 2,013 of 2,048 lines, release run on de39326 |
+| Four-state run, no unknown control output after reset | release run on de39326: 33,334 samples of 48 output bits, none X or Z, and 51 core control bits never X from the second core edge after either of two core resets, whose 18 reset copies asserted together and released on one edge |
+| Netlist smoke test on the release netlist | release run on de39326: Verilator, 4 passed, 1,138.8 us simulated, build 1,366 s and run 444 s; fails on a netlist with one LUT inverted (`runs/netlist-smoke.md`) |
 | Planted faults caught by CI | `tests/planted_faults.txt` |
-| `cdc_fifo` proved at any clock ratio: no overflow, no underflow, words in order and unchanged, both resets | `formal/run_cdc_fifo.py` on 55a1223, by one-step induction with invariants of the FIFO state for WIDTH 2, ADDR_BITS 2 (6.0 s), WIDTH 3, ADDR_BITS 3 (18.0 s) and WIDTH 3, ADDR_BITS 4 (43.0 s), full reached at exactly the depth at each size, in the release runs WIDTH 4, ADDR_BITS 5 by induction (311 s) and the port properties alone by PDR for WIDTH 2, ADDR_BITS 2 (396 s) on bcaccba, three planted faults fail both ways (specification 10.2, `runs/cdc-fifo-proof.md`) |
-| Whole design placed and routed at grade 8 on four seeds, no hold violation, link, sram and ctrl clocks met on every seed, bitstream packed | `runs/pnr-grade8.md`, run 14 on bdd174c (core and eth_tx missed, known issue 1) |
+| `cdc_fifo` proved at any clock ratio: no overflow, no underflow, words in order and unchanged, both resets | `formal/run_cdc_fifo.py`: in CI by one-step induction with invariants of the FIFO state at three sizes up to WIDTH 3, ADDR_BITS 4; release proofs WIDTH 4, ADDR_BITS 5 by induction (305.6 s) and the port properties alone by PDR at WIDTH 2, ADDR_BITS 2 (331.2 s) on 69563ed; three planted faults fail both ways (`runs/cdc-fifo-proof.md`) |
+| Every crossing listed, synchronized and bounded in the routed delays | `tools/check_cdc_delays.py`, each crossing timed from registers of its source clock only (specification 10.1): every crossing bounded on all four seeds of the release run on de39326, the capture replies among them (2.218 ns against 8.0 on seed 2) |
+| eth_tx, rgmii_rxc, link, sram and ctrl clocks met at grade 8 with no hold violation | release run seeds 2 to 4 (`runs/release-1.0.md`): eth_tx 139.2-149.9 MHz, rgmii_rxc 167.8-192.6, link 160.9-172.7, sram 116.7-129.1, ctrl 93.5-99.4, worst same-clock hold margin 0.327 ns against the assumed 0.30 ns of skew |
 
 ### Known issues
 
-1. Timing at grade 8 is not met. Four different attempts have missed the
-   core clock: the link region (runs 3 to 5 of `runs/pnr-grade8.md`), the
-   whole-device floorplan of slice regions (`runs/floorplan.md`), the
-   pipelined store, link and Ethernet with other placer and router
-   settings (runs 7 and 8), and the pipelined slices, dispatcher, search,
-   builder and capture unit with the slice multipliers' own registers,
-   the floorplan fixed so that its refinement ends, and router1 (runs 9 to
-   14). The best is run 14 of `runs/pnr-grade8.md`, netlist of commit
-   bdd174c, four seeds routed with the flow of `flow/pnr.sh`: core 103.8 to
-   107.4 MHz against 125 (best seed 4) and eth_tx 106.0 to 112.8 MHz
-   against 125, with link, sram and ctrl met on all four seeds, rgmii_rxc
-   on three (123.5 MHz on seed 3) and no hold violation on any. No slice,
-   search unit, builder or reducer endpoint fails. The core is held by the
-   capture message FIFO's write side (nine levels from the store's capture
-   memory), the reply FIFO's read side (the core reset copy of the rest of
-   the core, 4.6 ns of route) and the dispatcher, and eth_tx by the
-   readout FIFO's block RAM output into `eth_readout` through eleven
-   levels. Commit f09bcb6 registers the capture message path, the reply
-   path and both sides of `cdc_fifo` (`runs/ooc-capture.md`), which has
-   not been routed in the whole design, because the whole-design
-   synthesis of that commit aborts in ABC (`synth_pack` is listed in
-   `tests/known_failures.txt`, `runs/ooc-capture.md` Section 5).
-   levels. Commits 255327a to 743d634 give every core unit a registered
-   copy of the core reset beside it (specification 9.1), take the reset
-   off data registers and remove the dispatcher's wide load enables
-   (`runs/reset-copies.md`). Seed 1 of that netlist routed at 84.6 MHz
-   on the core clock against 103.9 on seed 1 of run 14, with no failing
-   path from a reset copy but new dispatcher failures caused by its
-   per-slice output copies, and the capture message FIFO's write side at
-   -3.8 ns. The per-slice copies were then taken out again, without a
-   further routed run.
-   Commits 16c9602 and 3a108a8 register the readout FIFO's output and
-   ready in `eth_readout`, not yet routed in the whole design either.
+1. Timing at grade 8 is not met on the core clock. Five different attempts
+   have missed it: the link region (runs 3 to 5 of `runs/pnr-grade8.md`),
+   the floorplan of slice regions (`runs/floorplan.md`), the pipelined
+   store, link and Ethernet with other placer and router settings (runs 7
+   and 8), the pipelined slices, dispatcher, search, builder and capture
+   unit with the floorplan fixed and router1 (runs 9 to 14, best 103.8 to
+   107.4 MHz on bdd174c), and the per-unit reset copies with the capture,
+   reply, readout and receive paths pipelined (run 16 and the release run).
+   The release run on de39326 reached 96.4 to 103.2 MHz on its four seeds against 125 MHz,
+   with every other clock met. It is held by the dispatcher's job-count
+   registers, whose load enable comes from the start decision across the
+   die (-1.686 ns on seed 2), then by the store's `link_lost` copy through
+   9 levels (-0.872 ns). Commit 0a15b00 loads the job counts on every
+   cycle. Its netlist (dba39a3) reached 121.0 and 107.3 MHz on seeds 1 and
+   2 (run 17), with every other clock met, held by the dispatcher's root
+   counter, whose load enable comes from `all_ready` over 2.8 to 2.9 ns of
+   route from the `ready_seen` register beside slice 2, and on seed 2 by
+   the store (-0.593 ns). Seeds 3 and 4 of that netlist were not run.
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
-   12), with the densest overuse on the ctrl logic between slice regions 1
-   and 3, so the flow uses router1, which converged on every seed of
-   run 14 in 25 to 45 minutes of routing. The static placer's refinement, which never returned in
-   earlier runs, now ends because every block RAM and multiplier is held
-   in a region (run 9). The heap placer cannot legalise block RAMs held in
+   12), so the flow uses router1. Router1 converged on every seed of run 14
+   and on seeds 2 to 4 of the release run in 21 to 26 minutes of routing.
+   Seed 1 of the release run took 47 minutes, with its
+   remaining arcs near 256,000 for about 25 minutes first. The heap placer cannot legalise block RAMs held in
    regions (run 13).
-3. Grade 7 is not routed. Its latency is met in simulation (423.4 us on
-   f45d045) and its resources are in specification Section 2.7. Its
-   netlist of bdd174c places in the grade-8 floorplan at speed 8 with
-   slice 7 in the kept region (run 15 of `runs/pnr-grade8.md`, core
-   estimate 65.5 MHz), but at speed 7 the static placer's strict
-   legalisation did not finish in 35 minutes (run 10).
+3. Grade 7 is not closed. Its first routed run, the E = 8 netlist of
+   5d71103 at speed 7 (`runs/pnr-grade7.md`), reached 81.8 MHz on the core
+   clock against 100, eth_tx 81.8 and rgmii_rxc 116.0 against 125 and sram
+   74.9 against 100, on the same paths that the later commits pipeline,
+   with the sram slot table spread across the die because no region holds
+   the sram-side logic beside the SRAM banks. Its hold margin at the engine
+   bank inputs (0.237 ns) is below the assumed 0.30 ns of skew. The netlist
+   of the release was not placed at speed 7. Its latency is met in the
+   release run (435.4 us).
 4. Hold rests on an assumption. nextpnr checks hold only between
    registers of one global clock, with a fixed clock-network delay, and
    `tools/check_timing.py`, run after every place and route, adds a
    clock-source rule and a same-clock margin against an assumed skew of
-   0.30 ns (`runs/hold.md`). All four seeds of run 14 pass both, with
-   worst margins of 0.327 to 0.342 ns.
-5. The two strongest peaks per window are not built.
+   0.30 ns (`runs/hold.md`).
+5. The two strongest peaks per window are not built. The requirement
+   puts them after grade 7 is closed.
 6. An occasion that opens in a buffer holding a frame begun before another
    occasion opened there, or that is dropped at its open with reason 4, is
    not recorded, because its Open is flagged mixed (specification 11.6).
    Its report says not captured. This needs the frames of two occasions
-   interleaved on the link.
+   interleaved on the link. No top-level case gives it; the store and
+   capture testbenches and `store_pipeline.m` do.
 7. A 16 x 12 replay under full live traffic at grade 7 and 30 kHz takes
    about 600 us and times out (specification 11.6.1).
 8. The search defaults that meet the false-entry target (C2 = 1.75,
    leakage margin 6, K = 0x2800) cost 1.3 dB of detection at the 99 %
    point against C2 = 1.5 (-20.1 against -21.3 dB per bin, 2,000
-   occasions per point), move the near-far band of the cross-root rule to 6.1 to
-   10.1 dB, and drop a weaker preamble of the same root more readily
+   occasions per point), move the near-far band of the cross-root rule to
+   6.1 to 10.1 dB, and drop a weaker preamble of the same root more readily
    (`runs/thresholds.md`, specification 4.1 and 4.3). The target was run
-   for the default roots and roots 1 and 132 at 16 x 12 only. Two users on
-   a root pair at the bound of every pair can leave a ghost entry up to
-   0.205 of the stronger entry, above K (specification 4.5.5).
-9. Out of context on f09bcb6, the capture unit and `eth_top` meet every
-   clock at 4/3 of its frequency on two seeds (`runs/ooc-capture.md`), the
-   eth_tx clock of `eth_top` with 0.25 MHz of margin on seed 2. The
-   receive MAC (`rgmii_rxc`) reached 148 to 166 MHz in the earlier runs of
-   `runs/ooc-eth.md` and 168.8 to 180.3 MHz in these. The store was not
-   timed again after its last changes.
-   On 3a108a8, before the `cdc_fifo` change of f09bcb6, eth_tx reached
-   162.0 to 172.8 MHz in `eth_top` and 154.5 to 156.9 MHz with the
-   readout FIFO in the unit, held inside the report FIFO's read side, and
-   rgmii_rxc 175.8 to 198.3 MHz with the receive MAC's payload index
-   pipelined (`runs/ooc-eth.md`, Section 5). The merged netlist was not
-   timed out of context.
-10. On seeds 1 and 4 of run 14 the crossing check bounded every crossing
-    but the capture replies, whose endpoint arrival (9.6 to 10.3 ns
-    against 8.0) is the core path into the reply FIFO's read register
-    (`runs/pnr-grade8.md`, run 14). Since de272e2 the check times each
-    crossing from the registers of its source clock only, with
-    path_report.py's per-arc delays (specification Section 10.1). It was
-    run on the older routed results of run 1 and of floorplan run 6, where
-    it bounds every crossing those netlists have (`runs/cdc-delays.md`),
-    but not on run 14 or a later netlist, whose routed results are not
-    kept. The external interface budgets of `doc/interface_timing.rst`
-    rest on assumed board, PHY, SRAM and flash figures, marked there.
-11. The netlist smoke test (`tb/top/run_netlist.sh`, Icarus with the Yosys
-    cell models and the project's DP16KD and MULT18X18D models) passed on
-    the netlists of 8c947cc and 9a5c0aa (4 passed, 263.2 us simulated; the
-    second built in 47 minutes and ran in about 1 h 45 min). It has not been
-    run on bdd174c, whose only change since 9a5c0aa is the two register
-    stages. Verilator cannot build the merged netlist ("tristate in
-    top-level IO").
+   for the default roots and roots 1 and 132 at 16 x 12, NCS 13 and one
+   user in white noise only. Two users on a root pair at the bound of every
+   pair can leave a ghost entry up to 0.205 of the stronger entry, above K
+   (specification 4.5.5).
+9. The crossing check's case that showed destination paths kept out of a
+   crossing (`cdc_delay_core_paths`) fails and is listed in
+   `tests/known_failures.txt`: `cdc_fifo` now fetches ahead into a register
+   fed only by its memory and fetch address, so the probe's core logic
+   cannot reach it. The external interface budgets of
+   `doc/interface_timing.rst` rest on assumed board, PHY, SRAM and flash
+   figures, marked there, and the SRAM bus turnaround is not budgeted.
+10. Out of context, eth_tx of `eth_top` with the readout FIFO reached 154.5
+    to 156.9 MHz against 167 on 3a108a8, held inside the report FIFO's read
+    side (`runs/ooc-eth.md`, Section 5). The store at E = 7 and E = 8, the
+    IDFT engine alone and the merged `eth_top` were not timed out of
+    context after their last changes, and `ctrl_top` alone crashes inside
+    ABC, so the ctrl domain has no out-of-context figures.
+11. The netlist smoke test checks the replies and the report but not the
+    profiles, does not reach the SRAM pads, runs at grade 8 only, and is
+    not in CI because it takes about 30 minutes on a loaded machine.
 12. The ownership model checks deadlock freedom but not liveness and its
-    sram-reset part is cut. On 3 threads both models finish within the
-    300 s limit only on a machine that is not fully loaded (288 s and
-    250 s at a load average of about 22, 331 s and 337 s at about 30 to
-    35), and neither was run on every thread, the default of `make model`
-    (specification 11.3 and 11.5).
-13. The synthesis of `ctrl_top` alone crashes inside ABC, so the ctrl
-    domain has no out-of-context figures. The whole-design synthesis does
-    not crash.
+    sram-reset part is cut (specification 11.3 and 11.5).
+13. ABC's `&mfs` aborted on the flattened top of the netlists of runs 16
+    and 17. `flow/synth.sh` then maps again without `&mfs`, and the release
+    netlist did not need it. The cause inside ABC was not found.
 14. The dispatcher testbench takes about 5 minutes and the store
-    testbench about 9 minutes in CI.
-15. The SRAM interface budget (`doc/interface_timing.rst`) fails write hold
-    by 0.9 ns with assumed SRAM figures, because the clock is forwarded in
-    phase. Forwarding it inverted is the fix the budget names, not yet made.
-16. Weak tests found while the paths were cut: the readout room, the
-    readout frame start and the report deadline are driven to their limits
-    by `tb/unit/eth_limits_tb.v`, but cutting the frame-start guard of
-    `eth_readout` from three steady cycles to one or two is not caught
-    (`runs/ooc-eth.md`, Section 5.5). The report testbench no longer
-    measures the cross-root pass inside the builder, since it observes
-    only ports.
+    testbench about 7 minutes in CI.
+15. Weak tests: cutting the frame-start guard of `eth_readout` from three
+    steady cycles to one or two is not caught (`runs/ooc-eth.md`, Section
+    5.5). The report testbench no longer measures the cross-root pass
+    inside the builder, since it observes only ports.
+16. Doubts found while the hand-off documents were written, with the RTL
+    left unchanged (interface guide Section 6 states what the RTL does):
+    `cfg_valid` is unconnected in `prach_top`, so until the first commit
+    arrives the core's configuration is all zero; a MAC address change
+    during a frame header can mix old and new bytes; in trigger mode 2 a
+    CFG_CAPTURE_ARG that arrives in the cycle before the evaluation is not
+    applied to that report; after an sram reset, a report whose recorded
+    status arrived before the reset still sets the captured flag; an sram
+    reset during a readout ends the frame with fewer words than its count
+    and no last-frame flag; a newer capture command replaces an older one
+    still waiting for the crossing while the sram domain is in reset;
+    `ctrl_rst` is a combinational decode of a counter; during an eth reset
+    the report FIFO is not ready, so the core waits briefly for the MAC.
 
 Lane training takes about 1.1 ms after power-up or a link restart, and the
 interface guide asks the front end to send idles for 1.5 ms after its clock

@@ -507,3 +507,45 @@ the load enable of `slice_jobs`, taken from the start decision and routed
 Commit 0a15b00 loads the job counts on every cycle, since the slices take
 them only with `slice_start` and they do not change while an occasion
 runs. Not checked on this run: the crossing check, the bitstream.
+
+## Release run
+
+The sign-off of release 1.0, four seeds of the netlist of de39326 with the
+floorplan of 818c126, is recorded in `runs/release-1.0.md`. The core clock
+reached 96.4 to 103.2 MHz, held by the dispatcher's job-count load enable,
+and every other clock and hold met on every seed.
+
+## Run 17, job counts loaded on every cycle
+
+The netlist of dba39a3, which adds 0a15b00 to the release, was routed on
+seeds 1 and 2 with `flow/pnr.sh`, at a lower priority than the release
+run. Its synthesis aborted in ABC's `&mfs` and was mapped again without it
+by `flow/synth.sh`.
+
+| Clock | Target MHz | Release seed 1 | Release seed 2 | Run 17 seed 1 | Run 17 seed 2 |
+|---|---|---|---|---|---|
+| core_clk | 125.0 | 98.6 | 103.2 | 121.0 | 107.3 |
+| link_sclk | 120.0 | 162.9 | 172.3 | 168.6 | 162.9 |
+| rgmii_rxc | 125.0 | 176.0 | 192.6 | 191.9 | 193.9 |
+| eth_tx_clk | 125.0 | 145.6 | 139.2 | 136.7 | 144.6 |
+| sram | 100.0 | 127.7 | 129.1 | 122.5 | 130.8 |
+| osc_50m (ctrl) | 50.0 | 91.5 | 99.2 | 81.5 | 83.7 |
+| Worst same-clock hold margin, ns (0.300 assumed) | | 0.327 | 0.327 | 0.327 | 0.342 |
+
+The job counts no longer fail. Seed 1 fails on two endpoints only, and
+both seeds are held by the dispatcher's root counter, whose load enable
+comes from `all_ready`. The `ready_seen` register of slice 2 is placed
+beside that slice at the right edge and reaches the decision over 2.8 to
+2.9 ns of route. Seed 2 also fails in the store, from `s3_dup` through 7
+levels (-0.593 ns, 13 endpoints).
+
+```
+seed 1  -0.267 ns  core.dispatch.ready_seen -> core.dispatch.current_root.CE  7 levels, 2.932 ns net ready_seen[2] (123,32) -> (69,36)
+seed 2  -1.322 ns  core.dispatch.ready_seen -> core.dispatch.current_root.CE  7 levels, 2.788 ns net ready_seen[2] (122,36) -> (63,38)
+seed 2  -0.593 ns  core.store.s3_dup -> core.store.fill_mark                 7 levels, 2.396 ns net
+```
+
+A second register for each slice's `ready` and `done`, placed at the
+dispatcher, would take the route out of the decision at the cost of one
+cycle per root start. It was not made. Not run on this netlist: seeds 3
+and 4, the crossing check, the bitstream.
