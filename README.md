@@ -116,7 +116,7 @@ routed run, with nextpnr's own delays.
 | Planted faults caught by CI | `tests/planted_faults.txt` |
 | `cdc_fifo` proved at any clock ratio: no overflow, no underflow, words in order and unchanged, both resets | `formal/run_cdc_fifo.py`: in CI by one-step induction with invariants of the FIFO state at three sizes up to WIDTH 3, ADDR_BITS 4; release proofs WIDTH 4, ADDR_BITS 5 by induction (305.6 s) and the port properties alone by PDR at WIDTH 2, ADDR_BITS 2 (331.2 s) on 69563ed; three planted faults fail both ways (`runs/cdc-fifo-proof.md`) |
 | Every crossing listed, synchronized and bounded in the routed delays | `tools/check_cdc_delays.py`, each crossing timed from registers of its source clock only (specification 10.1): every crossing bounded on all four seeds of the release run on de39326, the capture replies among them (2.218 ns against 8.0 on seed 2) |
-| eth_tx, rgmii_rxc, link, sram and ctrl clocks met at grade 8 with no hold violation | release run seeds 2 to 4 (`runs/release-1.0.md`): eth_tx 139.2-149.9 MHz, rgmii_rxc 167.8-192.6, link 160.9-172.7, sram 116.7-129.1, ctrl 93.5-99.4, worst same-clock hold margin 0.327 ns against the assumed 0.30 ns of skew |
+| eth_tx, rgmii_rxc, link, sram and ctrl clocks met at grade 8 with no hold violation | all four seeds of the release run (`runs/release-1.0.md`): eth_tx 139.2-149.9 MHz, rgmii_rxc 167.8-192.6, link 160.9-172.7, sram 116.7-129.1, ctrl 91.5-99.4, worst same-clock hold margin 0.327 ns against the assumed 0.30 ns of skew |
 
 ### Known issues
 
@@ -128,8 +128,8 @@ routed run, with nextpnr's own delays.
    unit with the floorplan fixed and router1 (runs 9 to 14, best 103.8 to
    107.4 MHz on bdd174c), and the per-unit reset copies with the capture,
    reply, readout and receive paths pipelined (run 16 and the release run).
-   The release run on de39326 reached 96.4 to 103.2 MHz on its four seeds against 125 MHz,
-   with every other clock met. It is held by the dispatcher's job-count
+   The release run on de39326 reached 96.4 to 103.2 MHz on its four seeds
+   against 125 MHz, with every other clock met. It is held by the dispatcher's job-count
    registers, whose load enable comes from the start decision across the
    die (-1.686 ns on seed 2), then by the store's `link_lost` copy through
    9 levels (-0.872 ns). Commit 0a15b00 loads the job counts on every
@@ -141,9 +141,9 @@ routed run, with nextpnr's own delays.
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), so the flow uses router1. Router1 converged on every seed of run 14
    and on seeds 2 to 4 of the release run in 21 to 26 minutes of routing.
-   Seed 1 of the release run took 47 minutes, with its
-   remaining arcs near 256,000 for about 25 minutes first. The heap placer cannot legalise block RAMs held in
-   regions (run 13).
+   Seed 1 of the release run took 47 minutes, with its remaining arcs near
+   256,000 for about 25 minutes first. The heap placer cannot legalise
+   block RAMs held in regions (run 13).
 3. Grade 7 is not closed. Its first routed run, the E = 8 netlist of
    5d71103 at speed 7 (`runs/pnr-grade7.md`), reached 81.8 MHz on the core
    clock against 100, eth_tx 81.8 and rgmii_rxc 116.0 against 125 and sram
