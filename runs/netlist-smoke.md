@@ -113,6 +113,20 @@ PASS the faulty netlist fails the smoke case
 1 passed, 0 failed
 ```
 
+A second fault was planted in the core with
+`--flop "core.build.power[20]"`, which inverted the LUT4 that feeds that
+bit of the report builder's entry power (INIT 1110101011000000 to
+0001010100111111). The replies stayed correct and the report was caught
+at its byte 75. The build took 662 s and the run 307 s.
+
+```
+FAIL smoke_netlist at 1112876 ns: report 0 differs at byte 75 (82 bytes, 82 expected), got type 01 sequence 1100 reason 0, byte 89 expected 8d
+case smoke_netlist: FAIL, 1 reports, 3 replies, 0 readouts, 0 profile samples, 1138.6 us simulated
+0 passed, 1 failed
+PASS the faulty netlist fails the smoke case
+1 passed, 0 failed
+```
+
 The script also fails, with `0 passed, 1 failed` as its last line, when
 the synthesis folder holds no `prach_top.json`, when the JSON is cut short
 (Yosys cannot read it), when a cell model is missing (`sim/ecp5/dp16kd.v`
@@ -121,6 +135,11 @@ moved away, Verilator reports `Cannot find file containing module:
 these was run once on 5d71103.
 
 ## 5. Not Checked
+
+With the pad model added to `sim/ecp5/io_buffers.v`, the 41 top-level CI
+cases on the RTL (`tb/top/run_ci.sh`, 41 passed), `link_primitives_tb`
+(34 passed), `flow/lint.sh` and the lint shell check were run again in
+the same worktree. `flow/release.sh` was not run with the new script.
 
 The smoke case does not reach the SRAM capture path, so the `TRELLIS_IO`
 pads are driven only by their unit checks in
