@@ -35,6 +35,11 @@ build 794 s, run 351 s
 4 passed, 0 failed
 ```
 
+The script was run again at commit c235b89 of this branch on the same
+netlist, after a comment change in `sim/ecp5/io_buffers.v` had made the
+build stale. It passed again (4 passed) with 605 s of build and 299 s of
+run, 15 min 3 s in all.
+
 The same plan was run on the RTL in Verilator (`tb/top/build_tb.sh`, same
 worktree) for comparison. Every event falls at the same time, so the
 netlist matches the RTL cycle for cycle at the pins over this case. The
