@@ -31,7 +31,7 @@ six at a time in parallel, and a check that is known to fail is listed
 with its reason in `tests/known_failures.txt` (at present
 `cdc_delay_core_paths`, known issue 9). The runner prints one line per
 check and closes with `N passed, N failed, N skipped`, where skipped
-counts listed known failures. A clean clone of commit 69563ed ran `.ci/run` in 10 min 18 s here on a
+counts listed known failures. A clean clone of commit 589ca15 ran `.ci/run` in 9 min 21 s here on a
 loaded machine: 34 passed, 0 failed, 1 skipped.
 
 Other targets, run outside CI:
