@@ -317,11 +317,14 @@ A lane yields one link word per four characters, at most 12 Mword/s, and a
 frame gives 142 words. The eight lanes offer at most 96 Mword/s against
 one word per core cycle taken by the store (125 or 100 Mword/s). The merge
 serves each lane on every eighth link cycle, 15 Mword/s per lane. The
-512-word link FIFO holds 5.4 us of the 8-lane peak. Its words, and the
-capture unit's replies, reach the core through a registered stage with a
-skid entry (``stream_stage``), which keeps the full rate of one word per
-cycle and adds one cycle of latency, because the block RAM output and the
-store's take decision would otherwise fall in one cycle.
+store holds link words back only while link loss is signalled and in the
+cycle after a deciding word (Section 7.7), never for the capture path, so
+the 512-word link FIFO, which holds 5.4 us of the 8-lane peak, carries
+only a few words at any time. Its words, and the capture unit's replies,
+reach the core through a registered stage with a skid entry
+(``stream_stage``), which keeps the full rate of one word per cycle and
+adds one cycle of latency, because the block RAM output and the store's
+take decision would otherwise fall in one cycle.
 
 2.6 Store and SRAM Bandwidth
 ----------------------------
@@ -335,10 +338,24 @@ at E = 7 and 3,336 at E = 8.
 An SRAM slot holds 28,233 words of 36 bits (slot header, 26,688 bin words,
 1,536 profile words, 8 report words) and the SRAM holds 32 slots of 32,768
 words. Recording every occasion at 30 kHz averages 56.5 Mword/s, and the
-bins arrive at up to 93.6 Mword/s while all eight lanes send. Profiles add
-about 3.6 Mword/s during processing. The 100 Mword/s of the SRAM leaves
-43.5 Mword/s on average for host readout, more than the 27.8 Mword/s that
-1000 Mb/s Ethernet can carry.
+bins arrive at up to 94 Mword/s while all eight lanes send. The store
+sends a Bin for every bin word it writes, and the reducer sends 192
+profile words for every root, whether or not the occasion is recorded.
+Writes take the SRAM before reads, so the messages drain at up to
+100 Mword/s. Host readout takes the cycles left, 43.5 Mword/s on average
+at 30 kHz, more than the 27.8 Mword/s that 1000 Mb/s Ethernet can carry.
+
+The profiles are not spread evenly. A full-size occasion gives one root
+every 5,824 cycles at grade 8 and 4,992 at grade 7, about 3.6 Mword/s on
+average, but a small occasion gives a root every 208 cycles, 115 Mword/s
+at 125 MHz and 92 Mword/s at 100 MHz, while the next occasion's bins may
+already arrive at 94 Mword/s. The capture path therefore never holds link
+words back. Bins go to the SRAM ahead of profiles and report words, which
+wait in a 512-word queue, and a message that finds no room is dropped. An
+occasion that loses a message is not recorded or not kept (Section 11.6).
+At full size nothing is dropped. At the 8-lane peak the queue still drains
+at 6 Mword/s, so one root of profiles leaves in 32 us, within the 46.6 us
+(grade 8) or 49.9 us (grade 7) until the next root.
 
 2.7 Device Resources
 --------------------
@@ -1327,8 +1344,8 @@ further keeps a group at 16 EBR for E = 7 and 14 EBR for E = 8 (Section
 2.7).
 
 The store accepts one link word on every cycle while its registered copy
-of ``link_lost`` and ``cap_hold`` are low and its capture FIFO has room
-(Section 11.6), and a replay word on every cycle that brings no link word.
+of ``link_lost`` is low, and a replay word on every cycle that brings no
+link word.
 A word that decides a frame (HDR1, END_OK, END_BAD or LOSS) is never taken
 in the cycle after another such word, so that each decision is made on
 compares that already see the one before. A frame has two such words in
@@ -2020,7 +2037,8 @@ vectors. The capture unit records it when at least two slots are free and
 answers with Status. The report builder emits the report of tag ``t`` only
 after the Status of ``t`` has arrived, and sends Decide when the occasion
 was recorded. Bit 0 of the report flags (captured) is set when the
-occasion was recorded and its trigger fired. Open, Bin and Decide travel
+occasion was recorded, none of its Bins, profiles or report words was
+dropped (Section 11.6) and its trigger fired. Open, Bin and Decide travel
 in one FIFO, so no vector can reach a slot after the slot was freed or
 kept, and the capture unit writes a Bin only into the slot of the filling
 occasion or into the pending slot of Section 11.6.
@@ -2054,9 +2072,11 @@ The rules below complete Sections 5 and 6 for capture and replay.
    unit starts streaming only when that number matches its current offer.
 8. The host releases a kept slot by request, and a release of a slot under
    readout or replay is refused.
-9. The store holds off link words while the capture FIFO lacks room for
-   two messages. The FIFO drains without link activity, so the hold-off
-   cannot deadlock.
+9. Capture never holds off link words. A Bin or profile that finds no
+   room on its way to sram is dropped, the next Open after a dropped spare
+   Bin is flagged mixed, and an occasion that lost a Bin or profile is
+   not kept. Open, Decide, Report words, Flush and Replay go are never
+   dropped.
 10. A bad frame of the filling occasion drops it with reason 6 even when
     its vector was already received. A repeated good vector is not passed
     to the capture unit.
@@ -2381,7 +2401,8 @@ A spare Bin without bit 42 arrived with no pending    The run began before an sr
 slot                                                  first bins were lost
 The first spare Bin of the run found no free slot     The run was dropped
 The Open is flagged mixed (bit 43)                    The pending slot lacks part of the buffer
-                                                      that the occasion opened in (Section 11.6.1)
+                                                      that the occasion opened in, or a spare Bin
+                                                      was dropped (Section 11.6.1)
 ====================================================  ===========================================
 
 A run whose first spare Bin finds no free slot cannot occur in practice,
@@ -2448,14 +2469,48 @@ is checked over two cycles while the messages wait. A readout frame is
 written into the readout FIFO once the FIFO has room for the frame and
 one word more.
 
-The core side of the capture path is ``capture_core``. It merges the store,
-reducer and report builder messages into the core to sram FIFO, with the
-reducer first, because profiles cannot wait, then the report builder and
-then the store. The store holds off link words while fewer than 256 words
-are free, and the store and report builder stop at 200, which leaves room
-for one root's profiles. ``capture_core``
-splits the returning words into Status to the report builder, Offer and
-replay words to the store, and applies rule 1 of Section 11.2 after a core
+The core side of the capture path is ``capture_core``. It writes the
+store's messages into the core to sram FIFO ahead of the reducer's
+profiles and the report builder's words, which first enter a queue of 512
+words of 56 bits in two block RAMs, in the order they are made. A queue
+word is written only in a cycle with no store message. The thresholds on
+the free words of the FIFO are given below.
+
+==========================================  =========================================
+Condition                                   Action
+==========================================  =========================================
+Fewer than 64 free words                    ``cap_hold``, the store drops its Bins
+More than 16 free words                     Store messages, Flush and Replay go taken
+More than 128 free words                    Queue words taken
+Fewer than 161 free queue words             Profiles dropped
+==========================================  =========================================
+
+The queue stops well above the hold, so queue words never cost a Bin. The
+store's bins come at no more than 94 Mword/s and the FIFO drains at
+100 Mword/s, so ``cap_hold`` rises only while the sram side stands still
+for host commands or a reset. Once ``cap_hold`` is set, at most the 16
+Bins of the store's FIFO, the two words of its output stage, the words in
+its pipeline and its Opens still arrive, so a store message never waits
+for room (the testbenches flag one that does).
+
+Once a profile of tag ``t`` is dropped, every later profile of ``t`` is
+dropped too, and ``t`` is reported lost to the report builder. The store
+reports the tag of the filling occasion once when it drops one of its
+Bins. The builder marks lost tags in a 256-entry table, cleared when the
+tag's report is chosen. Both losses happen before the report of the tag
+is chosen, the profile loss because the search of the last root follows
+its profiles, and the Bin loss because the occasion closes after its last
+Bin. A recorded report of a lost tag is built as usual, sends its Report
+words and Decide, and has the captured flag clear, so its slot is freed.
+
+A recorded detection report sends its Report words only when the queue
+has room for all of them, ``12 + 2 n`` words and the Decide, with 4 words
+to spare for the counts that arrive a cycle late. Otherwise it sends the
+Decide alone and has the captured flag clear. Profiles stop at 160 free
+queue words, more than the 141 words of the largest report, so a report
+that passes this test never waits for the queue. ``capture_core`` splits
+the returning words into Status to the report builder, Offer and replay
+words to the store, and applies rule 1 of Section 11.2 after a core
 reset. Readout words go from the sram domain to eth_tx through a
 ``cdc_fifo`` of 512 words of 36 bits in one block. Each frame is a
 descriptor word (slot in 4:0, bit 5 last, count in 14:6 as ``n - 1``, offset
@@ -2467,16 +2522,18 @@ The ports added for capture are listed below.
 ==============  ======  ===============================================================================
 Module          Clock   Ports
 ==============  ======  ===============================================================================
-occasion_store  core    cap_valid, cap_ready, cap_data[55:0] (Open, Bin, Flush); cap_hold in; rp_valid,
-                        rp_ready, rp_data[39:0] (replay words); replay_offer in, replay_start out (pulse
-                        at the boundary that accepts the offer); occ_replay with occ_tag, drop_replay
-                        with drop_tag
+occasion_store  core    cap_valid, cap_ready, cap_data[55:0] (Open, Bin, Flush); cap_hold in; fill_lost,
+                        fill_lost_tag[7:0] out; rp_valid, rp_ready, rp_data[39:0] (replay words);
+                        replay_offer in, replay_start out (pulse at the boundary that accepts the offer);
+                        occ_replay with occ_tag, drop_replay with drop_tag
 dispatcher      core    red_tag[7:0] with red_start, begin_replay with occ_begin
-report_builder  core    status_valid, status_tag[7:0], status_recorded; msg_valid, msg_ready,
+report_builder  core    status_valid, status_tag[7:0], status_recorded; lost_valid, lost_tag[7:0],
+                        queue_room[9:0]; msg_valid, msg_ready,
                         msg_data[55:0] (Report word, Decide); capture_mode[2:0], capture_enable,
                         capture_continuous, capture_arg[15:0], capture_arm (toggle), trigger_armed
                         out; occ_replay with occ_begin, drop_replay with each drop event
-capture_core    core    the three message inputs, status and replay outputs, the two FIFO ends
+capture_core    core    the three message inputs, fill_lost in, status, lost, queue_room and replay
+                        outputs, the two FIFO ends
 capture_sram    sram    FIFO ends, readout FIFO write side, SRAM pins, command and status handshakes
 ==============  ======  ===============================================================================
 
@@ -2504,42 +2561,25 @@ Decide       55:52 = 4, 51:44 tag, bit 0 keep (the captured flag), bit 1
              processed, 11:8 drop reason, 0 for a detection report
 ===========  ====================================================================
 
-The builder holds one message word. When a word is complete and the
-previous one has not been taken, the byte stream to eth_tx waits, so no
-word is lost and the report is delayed by the wait. The merge serves the
-reducer first, and one root of profiles is 192 words on consecutive
-cycles, while a root takes at least 586 cycles on the slices (Section
-2.3). A report, which the builder sends at one word per four cycles,
-therefore waits at most 192 cycles per root of profiles that passes during
-it, which is less than a third of the time the report takes to build. The
-store stops at 256 free words and one root of profiles takes 192.
-``cap_hold`` is registered in ``capture_core``, so the store sees it one
-cycle later than a direct compare would give, in which one more link word
-and so one more message can pass. That leaves at least 63 words of the
-FIFO for the builder, 15 words more than a report sends in
-the 192 cycles of one root. In the latency path of Section 2.4 the
-next occasion's first root reaches the reducer at least 5,824 cycles after
-the last root of the reported one, later than the report ends, so the
-figures there include no wait.
+The builder holds one message word, which enters the queue in the next
+cycle that brings no profile word. A report, which the builder sends at
+one word per four cycles, therefore waits at most 192 cycles per root of
+profiles that passes during it, which is less than a third of the time
+the report takes to build. In the latency path of Section 2.4 the next
+occasion's first root reaches the reducer at least 5,824 cycles after the
+last root of the reported one, later than the report ends, so the figures
+there include no wait.
 
-``capture_core`` decides on registers only. The store's messages reach it
-through a register stage, the merged word is written into a write
-register that drives the FIFO's write port, and the free count is
-compared with 200 and 256 in registers. ``capture_core`` keeps the tags
-of up to eight Opens that await their Status, and an Open waits while
-fewer than two of these entries are free, a test that is registered. A
-word is taken only while the FIFO is ready, and a word held in the write
-register at an sram reset is dropped with the FIFO contents. The reserve
-for profiles with these registers is given below.
-
-===========================================  ======================================
-Quantity                                     Value
-===========================================  ======================================
-Free count allowing a store or builder word  above 200, one cycle before the take
-Words taken but not yet counted at a take    at most 2 (write register, new word)
-Free words after a store or builder word     at least 198
-Words to spare beyond one root of profiles   6
-===========================================  ======================================
+A Decide enters the queue after every profile and Report word of its tag
+and is written into the FIFO after every store message older than it, so
+it reaches the capture unit after every Bin, profile and Report word of
+its tag. An Open leaves from the store before any profile of its tag is
+made. ``capture_core`` keeps the tags of up to eight Opens that await
+their Status, and an Open waits while fewer than two of these entries are
+free, a test that is registered. A word is taken only while the FIFO is
+ready, and a word held in the write register at an sram reset is dropped
+with the FIFO contents. The queue keeps its words through an sram reset,
+and the capture unit ignores those of tags it does not record.
 
 Replay words pass a register stage in ``capture_core`` on their way to
 the store, so ``reply_ready`` does not wait on the store's ``rp_ready``.
@@ -2582,16 +2622,22 @@ written into that buffer whose number is not the occasion's own is
 marked mixed, and an HDR1 clears the mark of its lane. No deciding word
 reaches stage 4 in that cycle (Section 7.7), so the next open already
 sees the mark. An Open is flagged mixed when the occasion is dropped at
-its open with reason 4, or when a marked frame is still written into the
-buffer that the occasion opens in, the opening frame included. A mixed
+its open with reason 4, when a marked frame is still written into the
+buffer that the occasion opens in, the opening frame included, or when a
+spare Bin was dropped since the last Open. A mixed
 Open leaves the first-spare state as it was, so the next spare Bin
 carries bit 42 only when no spare Bin came since the last Open that was
 not mixed.
 
 ``cap_hold`` is registered in ``capture_core`` and once more in the
-store. The store also holds off link words on its own while its FIFO
-holds 16 messages or more, which leaves room for every word already in
-the pipeline, since each word gives at most one message. ``cap_ready`` may therefore fall at any time.
+store. The store drops a Bin while that copy is set or its own FIFO holds
+16 messages or more, which leaves room for every word already in the
+pipeline and for the Opens and Flush, which are never dropped.
+``cap_ready`` may therefore fall at any time. A dropped spare Bin sets a
+mark that flags the next Open mixed, and a dropped Bin of the filling
+occasion pulses ``fill_lost`` with its tag, once per occasion. Only Bins
+that are sent count for bit 42, so the first spare Bin sent after the
+last Open that was not mixed carries it.
 
 Replay words enter the store in the cycles that bring no link word, and
 both kinds share the pipeline with a bit that marks a replay word. Replay

@@ -14,6 +14,8 @@ module capture_core #(
     output wire         cap_ready,
     input  wire [55:0]  cap_data,
     output reg          cap_hold,
+    input  wire         fill_lost,
+    input  wire [7:0]   fill_lost_tag,
 
     output wire         rp_valid,
     input  wire         rp_ready,
@@ -34,6 +36,9 @@ module capture_core #(
     output reg          status_valid,
     output reg  [7:0]   status_tag,
     output reg          status_recorded,
+    output reg          lost_valid,
+    output reg  [7:0]   lost_tag,
+    output reg  [9:0]   queue_room,
 
     output wire         fifo_valid,
     input  wire         fifo_ready,
@@ -47,12 +52,16 @@ module capture_core #(
 
     localparam PENDING_DEPTH = 1 << PENDING_BITS;
 
-    // One root of profiles, 192 words, must always find room, because the
-    // reducer cannot wait. The other sources stop at this many free words.
-    // The free count is compared a cycle late and a word may wait in the
-    // write register, so the room can fall to 198 words, six above a root.
-    localparam [9:0] RESERVE = 10'd200;
-    localparam [9:0] HOLD    = 10'd256;
+    // Free words of the FIFO to sram below which the store drops its Bins,
+    // and above which its other messages and the queue are taken. The
+    // queue stops well above the hold, so it never costs a Bin.
+    localparam [9:0] HOLD          = 10'd64;
+    localparam [9:0] STORE_RESERVE = 10'd16;
+    localparam [9:0] QUEUE_RESERVE = 10'd128;
+
+    // Free queue words below which profiles are dropped, which leaves room
+    // for the largest report, 141 words, with the counts a cycle late.
+    localparam [9:0] PROFILE_RESERVE = 10'd160;
 
     // =======================================================================
     // Profiles
@@ -163,37 +172,148 @@ module capture_core #(
     end
 
     // =======================================================================
+    // Queue of profiles and report builder words
+    // =======================================================================
+    // Profiles come in bursts of 192 words that cannot wait, and Bins take
+    // most of the sram cycles while all lanes send. The queue lets both
+    // pass, and keeps the order of a tag's profiles, report words and
+    // Decide. A profile that finds the queue short of room is dropped, with
+    // every later profile of its tag, and the tag is reported lost.
+    reg  [55:0] queue_mem [0:511];
+    reg  [9:0]  queue_write;
+    reg  [9:0]  queue_read;
+    reg         queue_out_valid;
+    reg  [55:0] queue_out;
+    reg         profile_room;
+    reg         queue_full;
+    reg         dropping;
+    reg  [7:0]  dropping_tag;
+
+    wire [9:0]  queue_used  = queue_write - queue_read;
+    wire        queue_any   = queue_used != 10'd0;
+    wire [7:0]  float_tag   = float_word[51:44];
+    wire        float_drop  = float_valid && (!profile_room || (dropping && dropping_tag == float_tag));
+    wire        float_push  = float_valid && !float_drop;
+    wire        msg_push    = !float_push && msg_valid && !queue_full;
+    wire        queue_push  = float_push | msg_push;
+    wire        take_queue;
+    wire        queue_fetch = queue_any && (!queue_out_valid || take_queue);
+
+    always @(posedge clk)
+        if (queue_push)
+            queue_mem[queue_write[8:0]] <= float_push ? float_word : msg_data;
+
+    always @(posedge clk)
+        if (queue_fetch)
+            queue_out <= queue_mem[queue_read[8:0]];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            queue_write     <= 10'd0;
+            queue_read      <= 10'd0;
+            queue_out_valid <= 1'b0;
+            queue_room      <= 10'd512;
+            profile_room    <= 1'b1;
+            queue_full      <= 1'b0;
+            dropping        <= 1'b0;
+            dropping_tag    <= 8'd0;
+        end else begin
+            if (queue_push)
+                queue_write <= queue_write + 10'd1;
+            if (queue_fetch)
+                queue_read <= queue_read + 10'd1;
+            if (queue_fetch)
+                queue_out_valid <= 1'b1;
+            else if (take_queue)
+                queue_out_valid <= 1'b0;
+
+            // One word may be pushed on the registered counts, so the queue
+            // is full for builder words one word early.
+            queue_room   <= 10'd512 - queue_used;
+            profile_room <= 10'd512 - queue_used > PROFILE_RESERVE;
+            queue_full   <= queue_used >= 10'd510;
+
+            if (float_drop) begin
+                dropping     <= 1'b1;
+                dropping_tag <= float_tag;
+            end else if (float_push) begin
+                dropping     <= 1'b0;
+            end
+        end
+    end
+
+    // =======================================================================
+    // Lost tags to the report builder
+    // =======================================================================
+    // A store loss that meets a profile loss waits a cycle. Each source
+    // reports a tag once, and tags come hundreds of cycles apart.
+    wire       profile_lost = float_drop && !(dropping && dropping_tag == float_tag);
+    reg        store_lost_owed;
+    reg  [7:0] store_lost_tag;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lost_valid      <= 1'b0;
+            lost_tag        <= 8'd0;
+            store_lost_owed <= 1'b0;
+            store_lost_tag  <= 8'd0;
+        end else begin
+            lost_valid <= profile_lost | fill_lost | store_lost_owed;
+            if (profile_lost)
+                lost_tag <= float_tag;
+            else if (store_lost_owed)
+                lost_tag <= store_lost_tag;
+            else
+                lost_tag <= fill_lost_tag;
+
+            if (fill_lost && (profile_lost || store_lost_owed)) begin
+                store_lost_owed <= 1'b1;
+                store_lost_tag  <= fill_lost_tag;
+            end else if (!profile_lost) begin
+                store_lost_owed <= 1'b0;
+            end
+        end
+    end
+
+    // =======================================================================
     // Merge into the FIFO to sram
     // =======================================================================
+    // Own words first, then the store, whose Bins cannot wait long, then
+    // the queue in cycles with no store word. A Decide is therefore written
+    // after every Bin of its tag.
     reg        go_owed;
     reg        go_number;
     reg        replay_offer_number;
     reg        write_valid;
     reg [55:0] write_data;
-    reg        above_reserve;
+    reg        store_room;
+    reg        queue_turn;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            above_reserve <= 1'b0;
-            cap_hold      <= 1'b0;
+            store_room <= 1'b0;
+            queue_turn <= 1'b0;
+            cap_hold   <= 1'b0;
         end else begin
-            above_reserve <= fifo_free > RESERVE;
-            cap_hold      <= fifo_free < HOLD;
+            store_room <= fifo_free > STORE_RESERVE;
+            queue_turn <= fifo_free > QUEUE_RESERVE;
+            cap_hold   <= fifo_free < HOLD;
         end
     end
 
     // A word is taken only while the FIFO is ready, so the write register
     // is then free, and nothing is taken while the sram side is in reset.
     wire       write_free = !write_valid || fifo_ready;
-    wire       room       = fifo_ready && above_reserve && !answering;
+    wire       room       = fifo_ready && store_room && !answering;
     wire       own_flush  = flush_owed;
     wire       own_go     = go_owed && !flush_owed;
-    wire       take_own   = !float_valid && room && (own_flush || own_go);
+    wire       take_own   = room && (own_flush || own_go);
     wire       store_open = cap_data[`CAP_TYPE] == `CAP_OPEN;
-    wire       take_msg   = !float_valid && room && !own_flush && !own_go && msg_valid;
-    wire       take_cap   = !float_valid && room && !own_flush && !own_go && !msg_valid && cap_valid &&
-                            !(store_open && !pending_room);
+    wire       take_cap   = room && !own_flush && !own_go && cap_valid && !(store_open && !pending_room);
     wire       cap_flush  = cap_data[`CAP_TYPE] == `CAP_FLUSH;
+
+    assign take_queue = fifo_ready && queue_turn && !answering && !own_flush && !own_go && !cap_valid &&
+                        queue_out_valid;
 
     reg [55:0] own_word;
 
@@ -204,12 +324,11 @@ module capture_core #(
             own_word = {`CAP_REPLAY_GO, 51'd0, go_number};
     end
 
-    wire [55:0] merged = float_valid ? float_word :
-                         take_own    ? own_word :
-                         take_msg    ? msg_data :
-                         cap_flush   ? {`CAP_FLUSH, 50'd0, flush_number + 2'd1} : cap_data;
+    wire [55:0] merged = take_own   ? own_word :
+                         take_queue ? queue_out :
+                         cap_flush  ? {`CAP_FLUSH, 50'd0, flush_number + 2'd1} : cap_data;
 
-    assign msg_ready  = take_msg;
+    assign msg_ready  = msg_push;
     assign cap_ready  = take_cap;
     assign fifo_valid = write_valid;
     assign fifo_data  = write_data;
@@ -222,7 +341,7 @@ module capture_core #(
         else if (sram_lost)
             write_valid <= 1'b0;
         else if (write_free)
-            write_valid <= float_valid | take_own | take_msg | take_cap;
+            write_valid <= take_own | take_cap | take_queue;
     end
 
     always @(posedge clk)
@@ -341,8 +460,10 @@ module capture_core #(
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!rst && float_valid && !write_free)
-            $display("%t capture_core: profile word lost, FIFO not ready", $time);
+        if (!rst && cap_valid && fifo_ready && !answering && !store_room)
+            $display("ERROR: capture_core store word waits for room at %0t", $time);
+        if (!rst && msg_valid && queue_full)
+            $display("ERROR: capture_core report builder waits for the queue at %0t", $time);
         if (!rst && take_status && (pending_empty || pending_head != reply_data[7:0]))
             $display("%t capture_core: status for tag %0d without its open", $time, reply_data[7:0]);
     end

@@ -45,6 +45,8 @@ module occasion_store #(
     input  wire              cap_ready,
     output wire [55:0]       cap_data,
     input  wire              cap_hold,
+    output reg               fill_lost,
+    output reg  [7:0]        fill_lost_tag,
 
     input  wire              rp_valid,
     output wire              rp_ready,
@@ -118,7 +120,6 @@ module occasion_store #(
             link_down <= link_lost;
 
     reg         live_open;
-    reg         link_room;
     reg         replay_reading;
     reg         in_valid;
     reg         in_replay;
@@ -140,7 +141,7 @@ module occasion_store #(
     wire        live_take   = lw_valid & lw_ready;
     wire        replay_take = rp_valid & rp_ready;
 
-    assign lw_ready = live_open & link_room & ~link_down & ~(took_deciding & deciding(lw_data[`LW_TYPE]));
+    assign lw_ready = live_open & ~link_down & ~(took_deciding & deciding(lw_data[`LW_TYPE]));
     assign rp_ready = replay_reading & ~live_take & ~(took_deciding & deciding(rp_data[`LW_TYPE]));
 
     // word bits 33:32 are always 0, and replay words come on lane 0
@@ -1235,6 +1236,9 @@ module occasion_store #(
     // hold the new occasion in that cycle.
     reg              flush_owed;
     reg              spare_sent;
+    reg              spare_dropped;
+    reg              fill_dropped;
+    reg              bin_hold;
     reg              message_valid;
     reg  [55:0]      message;
     reg  [55:0]      cap_mem [0:CAP_DEPTH-1];
@@ -1247,19 +1251,46 @@ module occasion_store #(
     wire        cap_taken;
     wire        cap_pop     = cap_waiting & cap_taken;
 
+    // Link words are never held for capture. A Bin that finds the capture
+    // path short of room is dropped instead. A dropped spare Bin makes the
+    // next Open mixed, so no slot is recorded without it, and a dropped Bin
+    // of the filling occasion is reported once through fill_lost, so its
+    // slot is not kept.
+    wire        bin_send    = bin_capture & ~bin_hold;
+    wire        bin_drop    = bin_capture & bin_hold;
+    wire        open_mixed_sent = s4_mixed | spare_dropped;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             flush_owed    <= 1'b1;
             spare_sent    <= 1'b0;
+            spare_dropped <= 1'b0;
+            fill_dropped  <= 1'b0;
+            fill_lost     <= 1'b0;
             message_valid <= 1'b0;
         end else begin
             flush_owed    <= 1'b0;
-            message_valid <= flush_owed | s4_open | bin_capture;
-            if (s4_open && !s4_mixed)
+            message_valid <= flush_owed | s4_open | bin_send;
+            fill_lost     <= bin_drop & ~bin_spare & ~fill_dropped;
+
+            if (s4_open && !open_mixed_sent)
                 spare_sent <= 1'b0;
-            else if (bin_capture && bin_spare)
+            else if (bin_send && bin_spare)
                 spare_sent <= 1'b1;
+
+            if (s4_open)
+                spare_dropped <= 1'b0;
+            else if (bin_drop && bin_spare)
+                spare_dropped <= 1'b1;
+
+            if (s4_open)
+                fill_dropped <= 1'b0;
+            else if (bin_drop && !bin_spare)
+                fill_dropped <= 1'b1;
         end
+
+    always @(posedge clk)
+        fill_lost_tag <= fill_tag;
 
     // Bin bit 43 marks a spare bin and bit 42 the first one since the last
     // Open or Flush, so the capture unit can tell a run it saw only in part.
@@ -1267,7 +1298,7 @@ module occasion_store #(
         if (flush_owed)
             message <= {MSG_FLUSH, 52'd0};
         else if (s4_open)
-            message <= {MSG_OPEN, fill_tag, s4_mixed, 11'd0, open_header};
+            message <= {MSG_OPEN, fill_tag, open_mixed_sent, 11'd0, open_header};
         else
             message <= {MSG_BIN, lane_vector[s4_index], bin_spare, bin_spare & ~spare_sent, 2'd0,
                         s4_bin_index, s4_data};
@@ -1276,21 +1307,21 @@ module occasion_store #(
         if (message_valid)
             cap_mem[cap_write_ptr[CAP_LOG-1:0]] <= message;
 
-    // Link words are held off with room left for every word already in the
-    // pipeline, each of which gives at most one message.
+    // Bins stop with room left for every message already on its way and for
+    // the Opens and Flush, which are never dropped.
     always @(posedge clk or posedge rst)
         if (rst) begin
             cap_write_ptr <= 0;
             cap_read_ptr  <= 0;
             cap_count     <= 0;
-            link_room     <= 1'b0;
+            bin_hold      <= 1'b1;
         end else begin
             if (message_valid)
                 cap_write_ptr <= cap_write_ptr + 1'b1;
             if (cap_pop)
                 cap_read_ptr <= cap_read_ptr + 1'b1;
             cap_count <= cap_count + message_valid - cap_pop;
-            link_room <= ~cap_hold & (cap_count < CAP_LIMIT);
+            bin_hold  <= cap_hold | (cap_count >= CAP_LIMIT);
         end
 
     // The distributed RAM is read into a stage, so capture_core decides on

@@ -76,6 +76,11 @@ module prach_core #(
     wire                   cap_ready;
     wire [55:0]            cap_data;
     wire                   cap_hold;
+    wire                   fill_lost;
+    wire [7:0]             fill_lost_tag;
+    wire                   lost_valid;
+    wire [7:0]             lost_tag;
+    wire [9:0]             queue_room;
     wire                   rp_valid;
     wire                   rp_ready;
     wire [39:0]            rp_data;
@@ -156,6 +161,8 @@ module prach_core #(
         .cap_ready          (cap_ready),
         .cap_data           (cap_data),
         .cap_hold           (cap_hold),
+        .fill_lost          (fill_lost),
+        .fill_lost_tag      (fill_lost_tag),
         .rp_valid           (rp_valid),
         .rp_ready           (rp_ready),
         .rp_data            (rp_data),
@@ -353,6 +360,9 @@ module prach_core #(
         .status_valid       (status_valid),
         .status_tag         (status_tag),
         .status_recorded    (status_recorded),
+        .lost_valid         (lost_valid),
+        .lost_tag           (lost_tag),
+        .queue_room         (queue_room),
         .msg_valid          (msg_valid),
         .msg_ready          (msg_ready),
         .msg_data           (msg_data),
@@ -380,6 +390,8 @@ module prach_core #(
         .cap_ready       (cap_ready),
         .cap_data        (cap_data),
         .cap_hold        (cap_hold),
+        .fill_lost       (fill_lost),
+        .fill_lost_tag   (fill_lost_tag),
         .rp_valid        (rp_valid),
         .rp_ready        (rp_ready),
         .rp_data         (rp_data),
@@ -397,6 +409,9 @@ module prach_core #(
         .status_valid    (status_valid),
         .status_tag      (status_tag),
         .status_recorded (status_recorded),
+        .lost_valid      (lost_valid),
+        .lost_tag        (lost_tag),
+        .queue_room      (queue_room),
         .fifo_valid      (capture_message_valid),
         .fifo_ready      (capture_message_ready),
         .fifo_data       (capture_message_data),

@@ -36,6 +36,9 @@ module report_builder #(
     input  wire                   status_valid,
     input  wire [7:0]             status_tag,
     input  wire                   status_recorded,
+    input  wire                   lost_valid,
+    input  wire [7:0]             lost_tag,
+    input  wire [9:0]             queue_room,
 
     output reg                    msg_valid,
     input  wire                   msg_ready,
@@ -162,6 +165,8 @@ module report_builder #(
     reg [6:0]  kept_list   [0:255];
     (* ram_style = "distributed" *)
     reg        recorded_of [0:255];
+    (* ram_style = "distributed" *)
+    reg        lost_of     [0:255];
 
     // -----------------------------------------------------------------------
     // Result collection
@@ -445,6 +450,23 @@ module report_builder #(
     end
 
     // -----------------------------------------------------------------------
+    // Lost capture messages of each tag
+    // -----------------------------------------------------------------------
+    // A tag is marked when a Bin or profile of it was dropped on the way to
+    // sram, always before its report is chosen, and cleared once chosen.
+    // The table is swept clear after a reset, long before the first open.
+    reg        lost_clear_owed;
+    reg  [7:0] lost_clear_tag;
+    reg  [8:0] lost_sweep;
+
+    wire       lost_write   = lost_valid | ~lost_sweep[8] | lost_clear_owed;
+    wire [7:0] lost_address = lost_valid ? lost_tag : ~lost_sweep[8] ? lost_sweep[7:0] : lost_clear_tag;
+
+    always @(posedge clk)
+        if (lost_write)
+            lost_of[lost_address] <= lost_valid;
+
+    // -----------------------------------------------------------------------
     // Report selection
     // -----------------------------------------------------------------------
     // The tests on the next tag are registered. They lag the pointers by a
@@ -456,6 +478,9 @@ module report_builder #(
     reg         head_ready;
     reg         status_in;
     reg         recorded;
+    reg         lost;
+    reg         lost_report;
+    reg         room_report;
     reg         drop;
     reg  [7:0]  report_tag;
     reg  [15:0] deadline;
@@ -492,11 +517,13 @@ module report_builder #(
             head_ready   <= 1'b0;
             status_in    <= 1'b0;
             recorded     <= 1'b0;
+            lost         <= 1'b0;
             preamble_hit <= 1'b0;
         end else begin
             head_ready   <= emit_ptr != collect_ptr && head_tag == next_tag;
             status_in    <= WAIT_STATUS == 0 || (status_any && !status_lead[7]);
             recorded     <= WAIT_STATUS != 0 && recorded_of[next_tag];
+            lost         <= lost_of[next_tag];
             preamble_hit <= present_mask[{emit_ptr[0], capture_arg[5:0]}];
         end
     end
@@ -520,8 +547,8 @@ module report_builder #(
     end
 
     wire armed = trigger_armed || capture_arm != arm_seen;
-    wire keep  = state == SELECT && recorded_report && capture_enable &&
-                 (capture_continuous || armed) && match;
+    wire keep  = state == SELECT && recorded_report && !lost_report && (drop || room_report) &&
+                 capture_enable && (capture_continuous || armed) && match;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -732,6 +759,11 @@ module report_builder #(
             report_tag       <= 8'd0;
             last_chunk       <= 8'd7;
             recorded_report  <= 1'b0;
+            lost_report      <= 1'b0;
+            room_report      <= 1'b0;
+            lost_clear_owed  <= 1'b0;
+            lost_clear_tag   <= 8'd0;
+            lost_sweep       <= 9'd0;
             captured         <= 1'b0;
             send_words       <= 1'b0;
             send_decide      <= 1'b0;
@@ -751,6 +783,15 @@ module report_builder #(
             if (msg_valid && msg_ready)
                 msg_valid <= 1'b0;
 
+            if (!lost_sweep[8] && !lost_valid)
+                lost_sweep <= lost_sweep + 9'd1;
+            if (state == SELECT) begin
+                lost_clear_owed <= 1'b1;
+                lost_clear_tag  <= report_tag;
+            end else if (lost_sweep[8] && !lost_valid) begin
+                lost_clear_owed <= 1'b0;
+            end
+
             case (state)
                 IDLE: begin
                     position      <= 5'd0;
@@ -759,6 +800,8 @@ module report_builder #(
                     word_index <= 9'd0;
                     settle     <= 1'b0;
                     report_tag <= next_tag;
+                    lost_report <= lost;
+                    room_report <= queue_room >= {1'b0, head_count, 1'b0} + 10'd17;
                     if (head_go) begin
                         drop            <= 1'b0;
                         recorded_report <= !head_replay && recorded;
@@ -772,7 +815,7 @@ module report_builder #(
 
                 SELECT: begin
                     captured    <= keep;
-                    send_words  <= recorded_report && !drop;
+                    send_words  <= recorded_report && !drop && room_report;
                     send_decide <= recorded_report;
                     last_chunk  <= drop || count == 8'd0 ? 8'd7 : count + 8'd7;
                     state       <= HEADER;
