@@ -182,8 +182,11 @@ module capture_core #(
     reg  [55:0] queue_mem [0:511];
     reg  [9:0]  queue_write;
     reg  [9:0]  queue_read;
-    reg         queue_out_valid;
-    reg  [55:0] queue_out;
+    reg         ram_valid;
+    reg  [55:0] ram_data;
+    wire        ram_ready;
+    wire        queue_out_valid;
+    wire [55:0] queue_out;
     reg         profile_room;
     reg         queue_full;
     reg         dropping;
@@ -197,21 +200,34 @@ module capture_core #(
     wire        msg_push    = !float_push && msg_valid && !queue_full;
     wire        queue_push  = float_push | msg_push;
     wire        take_queue;
-    wire        queue_fetch = queue_any && (!queue_out_valid || take_queue);
+    wire        queue_fetch = queue_any && (!ram_valid || ram_ready);
 
     always @(posedge clk)
         if (queue_push)
             queue_mem[queue_write[8:0]] <= float_push ? float_word : msg_data;
 
+    // The block RAM output holds while no read is made, and the word passes
+    // a register stage before the merge, because the output is slow.
     always @(posedge clk)
         if (queue_fetch)
-            queue_out <= queue_mem[queue_read[8:0]];
+            ram_data <= queue_mem[queue_read[8:0]];
+
+    stream_stage #(.WIDTH(56)) queue_stage (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (ram_valid),
+        .in_ready  (ram_ready),
+        .in_data   (ram_data),
+        .out_valid (queue_out_valid),
+        .out_ready (take_queue),
+        .out_data  (queue_out)
+    );
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             queue_write     <= 10'd0;
             queue_read      <= 10'd0;
-            queue_out_valid <= 1'b0;
+            ram_valid       <= 1'b0;
             queue_room      <= 10'd512;
             profile_room    <= 1'b1;
             queue_full      <= 1'b0;
@@ -223,9 +239,9 @@ module capture_core #(
             if (queue_fetch)
                 queue_read <= queue_read + 10'd1;
             if (queue_fetch)
-                queue_out_valid <= 1'b1;
-            else if (take_queue)
-                queue_out_valid <= 1'b0;
+                ram_valid <= 1'b1;
+            else if (ram_ready)
+                ram_valid <= 1'b0;
 
             // One word may be pushed on the registered counts, so the queue
             // is full for builder words one word early.
