@@ -178,76 +178,51 @@ module capture_core #(
     // most of the sram cycles while all lanes send. The queue lets both
     // pass, and keeps the order of a tag's profiles, report words and
     // Decide. A profile that finds the queue short of room is dropped, with
-    // every later profile of its tag, and the tag is reported lost.
-    reg  [55:0] queue_mem [0:511];
-    reg  [9:0]  queue_write;
-    reg  [9:0]  queue_read;
-    reg         ram_valid;
-    reg  [55:0] ram_data;
-    wire        ram_ready;
+    // every later profile of its tag, and the tag is reported lost. The
+    // crossing FIFO is used with one clock on both sides for its counts and
+    // its registered block RAM output.
+    wire        queue_ready;
     wire        queue_out_valid;
     wire [55:0] queue_out;
+    wire [9:0]  queue_free;
     reg         profile_room;
-    reg         queue_full;
     reg         dropping;
     reg  [7:0]  dropping_tag;
 
-    wire [9:0]  queue_used  = queue_write - queue_read;
-    wire        queue_any   = queue_used != 10'd0;
     wire [7:0]  float_tag   = float_word[51:44];
-    wire        float_drop  = float_valid && (!profile_room || (dropping && dropping_tag == float_tag));
+    wire        float_drop  = float_valid && (!profile_room || !queue_ready || (dropping && dropping_tag == float_tag));
     wire        float_push  = float_valid && !float_drop;
-    wire        msg_push    = !float_push && msg_valid && !queue_full;
-    wire        queue_push  = float_push | msg_push;
+    wire        msg_push    = !float_push && msg_valid && queue_ready;
     wire        take_queue;
-    wire        queue_fetch = queue_any && (!ram_valid || ram_ready);
 
-    always @(posedge clk)
-        if (queue_push)
-            queue_mem[queue_write[8:0]] <= float_push ? float_word : msg_data;
-
-    // The block RAM output holds while no read is made, and the word passes
-    // a register stage before the merge, because the output is slow.
-    always @(posedge clk)
-        if (queue_fetch)
-            ram_data <= queue_mem[queue_read[8:0]];
-
-    stream_stage #(.WIDTH(56)) queue_stage (
-        .clk       (clk),
-        .rst       (rst),
-        .in_valid  (ram_valid),
-        .in_ready  (ram_ready),
-        .in_data   (ram_data),
-        .out_valid (queue_out_valid),
-        .out_ready (take_queue),
-        .out_data  (queue_out)
+    capture_fifo #(
+        .WIDTH     (56),
+        .ADDR_BITS (9)
+    ) queue (
+        .wr_clk      (clk),
+        .wr_rst      (rst),
+        .wr_valid    (float_push | msg_push),
+        .wr_ready    (queue_ready),
+        .wr_data     (float_push ? float_word : msg_data),
+        .wr_free     (queue_free),
+        .wr_clearing (),
+        .rd_clk      (clk),
+        .rd_rst      (rst),
+        .rd_valid    (queue_out_valid),
+        .rd_ready    (take_queue),
+        .rd_data     (queue_out),
+        .rd_count    ()
     );
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            queue_write     <= 10'd0;
-            queue_read      <= 10'd0;
-            ram_valid       <= 1'b0;
-            queue_room      <= 10'd512;
-            profile_room    <= 1'b1;
-            queue_full      <= 1'b0;
-            dropping        <= 1'b0;
-            dropping_tag    <= 8'd0;
+            queue_room   <= 10'd0;
+            profile_room <= 1'b0;
+            dropping     <= 1'b0;
+            dropping_tag <= 8'd0;
         end else begin
-            if (queue_push)
-                queue_write <= queue_write + 10'd1;
-            if (queue_fetch)
-                queue_read <= queue_read + 10'd1;
-            if (queue_fetch)
-                ram_valid <= 1'b1;
-            else if (ram_ready)
-                ram_valid <= 1'b0;
-
-            // One word may be pushed on the registered counts, so the queue
-            // is full for builder words one word early.
-            queue_room   <= 10'd512 - queue_used;
-            profile_room <= 10'd512 - queue_used > PROFILE_RESERVE;
-            queue_full   <= queue_used >= 10'd510;
+            queue_room   <= queue_free;
+            profile_room <= queue_free > PROFILE_RESERVE;
 
             if (float_drop) begin
                 dropping     <= 1'b1;
@@ -478,7 +453,7 @@ module capture_core #(
     always @(posedge clk) begin
         if (!rst && cap_valid && fifo_ready && !answering && !store_room)
             $display("ERROR: capture_core store word waits for room at %0t", $time);
-        if (!rst && msg_valid && queue_full)
+        if (!rst && msg_valid && !queue_ready)
             $display("ERROR: capture_core report builder waits for the queue at %0t", $time);
         if (!rst && take_status && (pending_empty || pending_head != reply_data[7:0]))
             $display("%t capture_core: status for tag %0d without its open", $time, reply_data[7:0]);
