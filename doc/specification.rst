@@ -2327,6 +2327,10 @@ The model leaves out the items below, to finish within 300 s.
   unit, which ``ownership.m`` covers. The capture unit always finds a free
   slot, and an Open flagged mixed for a reason-4 drop at open is covered
   by the store testbench only, since every header agrees.
+* Bins dropped for want of room on the way to sram (Section 11.6). Every
+  Bin reaches the model of the capture unit. The mixed Open after a
+  dropped spare Bin and the ``fill_lost`` pulse are checked by the store
+  testbench only.
 
 11.5.4 Counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~
