@@ -308,10 +308,11 @@ never overwritten, so recording stops when fewer than two slots are free,
 and the reports then have the captured flag clear.
 
 Recording never holds back link frames. When the SRAM cannot take a
-recording's bins, profiles or report words as fast as they come, which
-happens only while small occasions follow each other at the full link
-rate, the words that find no room are dropped and that occasion is not
-kept. Its report has the captured flag clear and its slot is freed.
+recording's bins and profiles as fast as they come, which happens while
+small occasions follow each other at the full link rate or while host
+commands stall the SRAM side, the words that find no room are dropped and
+that occasion is not kept. Its report has the captured flag clear and its
+slot is freed.
 
 The host sends commands by writing CAPTURE_CMD. The commands are listed
 below.
@@ -826,10 +827,9 @@ Frames of two occasions in one store buffer   An occasion that opens in a buffer
                                               specification Section 11.6), nor is an occasion dropped at its
                                               open with reason 4. Its report has the captured flag clear.
 Open with fewer than two free slots           Not recorded, and the report has the captured flag clear.           no_free_slot
-Recording while small occasions follow at     Link frames are taken at the full rate. Bins, profiles or report    link_under_profiles_capture
-the full link rate                            words that find the capture path full are dropped, the occasion
-                                              that lost them is not kept, and its report has the captured flag
-                                              clear.
+Recording while small occasions follow at     Link frames are taken at the full rate. Bins or profiles that find  link_under_profiles_capture
+the full link rate                            the capture path full are dropped, the occasion that lost them is
+                                              not kept, and its report has the captured flag clear.
 Capture command during an sram reset          The command waits in ctrl until the sram domain has left reset,     reset_sram_capture
                                               and a later command replaces it. A command inside the handshake
                                               when the reset starts is lost. Result and count read 0 after the

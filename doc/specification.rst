@@ -2486,16 +2486,23 @@ Condition                                   Action
 Fewer than 64 free words                    ``cap_hold``, the store drops its Bins
 More than 16 free words                     Store messages, Flush and Replay go taken
 More than 128 free words                    Queue words taken
-Fewer than 161 free queue words             Profiles dropped
+Fewer than 289 free queue words             Profiles dropped
 ==========================================  =========================================
 
 The queue stops well above the hold, so queue words never cost a Bin. The
 store's bins come at no more than 94 Mword/s and the FIFO drains at
 100 Mword/s, so ``cap_hold`` rises only while the sram side stands still
-for host commands or a reset. Once ``cap_hold`` is set, at most the 16
-Bins of the store's FIFO, the two words of its output stage, the words in
-its pipeline and its Opens still arrive, so a store message never waits
-for room (the testbenches flag one that does).
+for host commands. Once ``cap_hold`` is set, at most 18 Bins of the
+store's FIFO (16 and two not yet counted), the two words of its output
+stage, the words in its pipeline and its Opens still arrive, about 22
+words in all, so a store message never waits for room (the testbenches
+flag one that does).
+
+While the sram side is in reset, its FIFO takes nothing. ``capture_core``
+then takes the store's messages and the queue's words and drops them, and
+answers each Open as not recorded, because the reset frees every slot.
+The store therefore never fills its FIFO with Opens, which it cannot drop,
+and the report builder never waits.
 
 Once a profile of tag ``t`` is dropped, every later profile of ``t`` is
 dropped too, and ``t`` is reported lost to the report builder. The store
@@ -2510,9 +2517,13 @@ words and Decide, and has the captured flag clear, so its slot is freed.
 A recorded detection report sends its Report words only when the queue
 has room for all of them, ``12 + 2 n`` words and the Decide, with 4 words
 to spare for the counts that arrive a cycle late. Otherwise it sends the
-Decide alone and has the captured flag clear. Profiles stop at 160 free
-queue words, more than the 141 words of the largest report, so a report
-that passes this test never waits for the queue. ``capture_core`` splits
+Decide alone and has the captured flag clear. Profiles stop at 288 free
+queue words, more than the 269 words of the largest report that the
+builder holds (128 entries), so a report that passes this test never
+waits for the queue. That leaves 224 words for profiles, more than one
+root. At full size the report of an occasion, at most 141 words with one
+peak per window, leaves the queue in 24 us at the 8-lane peak, before the
+first root of the next occasion completes. ``capture_core`` splits
 the returning words into Status to the report builder, Offer and replay
 words to the store, and applies rule 1 of Section 11.2 after a core
 reset. Readout words go from the sram domain to eth_tx through a
@@ -2628,7 +2639,7 @@ reaches stage 4 in that cycle (Section 7.7), so the next open already
 sees the mark. An Open is flagged mixed when the occasion is dropped at
 its open with reason 4, when a marked frame is still written into the
 buffer that the occasion opens in, the opening frame included, or when a
-spare Bin was dropped since the last Open. A mixed
+spare Bin was dropped since the last Open that took a buffer. A mixed
 Open leaves the first-spare state as it was, so the next spare Bin
 carries bit 42 only when no spare Bin came since the last Open that was
 not mixed.
@@ -2638,7 +2649,9 @@ store. The store drops a Bin while that copy is set or its own FIFO holds
 16 messages or more, which leaves room for every word already in the
 pipeline and for the Opens and Flush, which are never dropped.
 ``cap_ready`` may therefore fall at any time. A dropped spare Bin sets a
-mark that flags the next Open mixed, and a dropped Bin of the filling
+mark that flags every Open mixed until an Open that takes a buffer, the
+buffer that the dropped Bin was written into. An Open dropped with reason
+4 takes no buffer and leaves the mark. A dropped Bin of the filling
 occasion pulses ``fill_lost`` with its tag, once per occasion. Only Bins
 that are sent count for bit 42, so the first spare Bin sent after the
 last Open that was not mixed carries it.

@@ -60,8 +60,9 @@ module capture_core #(
     localparam [9:0] QUEUE_RESERVE = 10'd128;
 
     // Free queue words below which profiles are dropped, which leaves room
-    // for the largest report, 141 words, with the counts a cycle late.
-    localparam [9:0] PROFILE_RESERVE = 10'd160;
+    // for the largest report the builder holds, 269 words for 128 entries,
+    // with the counts two cycles late.
+    localparam [9:0] PROFILE_RESERVE = 10'd288;
 
     // =======================================================================
     // Profiles
@@ -194,6 +195,7 @@ module capture_core #(
     wire        float_push  = float_valid && !float_drop;
     wire        msg_push    = !float_push && msg_valid && queue_ready;
     wire        take_queue;
+    wire        drop_queue;
 
     capture_fifo #(
         .WIDTH     (56),
@@ -209,7 +211,7 @@ module capture_core #(
         .rd_clk      (clk),
         .rd_rst      (rst),
         .rd_valid    (queue_out_valid),
-        .rd_ready    (take_queue),
+        .rd_ready    (take_queue | drop_queue),
         .rd_data     (queue_out),
         .rd_count    ()
     );
@@ -303,6 +305,13 @@ module capture_core #(
     wire       take_cap   = room && !own_flush && !own_go && cap_valid && !(store_open && !pending_room);
     wire       cap_flush  = cap_data[`CAP_TYPE] == `CAP_FLUSH;
 
+    // While the sram side is in reset the store's messages and the queue
+    // are taken and dropped, so Opens cannot pile up in the store and the
+    // builder never waits, and each Open is answered here as not recorded.
+    // The reset frees every slot anyway.
+    wire       take_drop  = sram_reset_seen && cap_valid && !(store_open && !pending_room);
+    assign     drop_queue = sram_reset_seen && queue_out_valid;
+
     assign take_queue = fifo_ready && queue_turn && !answering && !own_flush && !own_go && !cap_valid &&
                         queue_out_valid;
 
@@ -320,7 +329,7 @@ module capture_core #(
                          cap_flush  ? {`CAP_FLUSH, 50'd0, flush_number + 2'd1} : cap_data;
 
     assign msg_ready  = msg_push;
-    assign cap_ready  = take_cap;
+    assign cap_ready  = take_cap | take_drop;
     assign fifo_valid = write_valid;
     assign fifo_data  = write_data;
 
@@ -340,7 +349,7 @@ module capture_core #(
             write_data <= merged;
 
     wire       flush_sent = (take_own & own_flush) | (take_cap & cap_flush);
-    wire       open_sent  = take_cap & store_open;
+    wire       open_sent  = (take_cap | take_drop) & store_open;
 
     always @(posedge clk)
         if (flush_sent)
@@ -422,7 +431,7 @@ module capture_core #(
                 status_recorded <= reply_data[8];
                 pending_read    <= pending_read + 1'b1;
             end else if (answering) begin
-                if (pending_empty) begin
+                if (pending_empty && !sram_reset_seen) begin
                     answering <= 1'b0;
                 end else begin
                     status_valid    <= 1'b1;

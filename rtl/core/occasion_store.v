@@ -1145,6 +1145,7 @@ module occasion_store #(
     reg         s4_bin;
     reg         s4_open;
     reg         s4_mixed;
+    reg         s4_healthy;
     reg  [3:0]  s4_index;
     reg  [8:0]  s4_hot;
     reg  [31:0] s4_data;
@@ -1165,6 +1166,7 @@ module occasion_store #(
 
     always @(posedge clk) begin
         s4_mixed     <= open_mixed;
+        s4_healthy   <= open_healthy;
         s4_index     <= {s3_replay, s3_lane};
         s4_hot       <= s3_hot;
         s4_data      <= s3_data;
@@ -1252,10 +1254,11 @@ module occasion_store #(
     wire        cap_pop     = cap_waiting & cap_taken;
 
     // Link words are never held for capture. A Bin that finds the capture
-    // path short of room is dropped instead. A dropped spare Bin makes the
-    // next Open mixed, so no slot is recorded without it, and a dropped Bin
-    // of the filling occasion is reported once through fill_lost, so its
-    // slot is not kept.
+    // path short of room is dropped instead. A dropped spare Bin makes
+    // Opens mixed until an occasion takes the buffer it was written into,
+    // so no slot is recorded without it, and a dropped Bin of the filling
+    // occasion is reported once through fill_lost, so its slot is not kept.
+    // An Open dropped with reason 4 takes no buffer and leaves the mark.
     wire        bin_send    = bin_capture & ~bin_hold;
     wire        bin_drop    = bin_capture & bin_hold;
     wire        open_mixed_sent = s4_mixed | spare_dropped;
@@ -1278,7 +1281,7 @@ module occasion_store #(
             else if (bin_send && bin_spare)
                 spare_sent <= 1'b1;
 
-            if (s4_open)
+            if (s4_open && s4_healthy)
                 spare_dropped <= 1'b0;
             else if (bin_drop && bin_spare)
                 spare_dropped <= 1'b1;
