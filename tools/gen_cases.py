@@ -31,7 +31,8 @@ from prach_model.occasion import Commit, Frame, LinkLoss, expected_reports  # no
 #                      the run-length format of link.write_codes (one line per
 #                      run, count in bits 25:10, first code group in bits 9:0,
 #                      bit a of the group in bit 0, alternating idles folded)
-#   requests.hex       one register request frame per segment
+#   requests.hex       one register request frame per segment, then one per
+#                      commit inside a segment
 #   replies.hex        the reply expected for each request
 #   reports.hex        the report frames expected, in order
 #   profiles.hex       summed profiles of every detection report, report by
@@ -41,9 +42,12 @@ from prach_model.occasion import Commit, Frame, LinkLoss, expected_reports  # no
 # first and the FCS last, two hex digits a byte.
 #
 # In case.json, every segment gives its lane files, its length in characters,
-# the configuration, the register writes of its request (the commit last) and
+# the configuration, the register writes of its request (the commit last),
 # one record per frame: [lane, first character, last character, occasion
-# number, repetition, stream, CRC good]. Every report gives its kind, occasion
+# number, repetition, stream, CRC good], and the commits made while it plays.
+# Such a commit gives its request, its configuration and writes, and the last
+# character of the frames before it, which must have ended when the request
+# is sent. Every report gives its kind, occasion
 # number, drop reason, tag and the model time it is built at, and a detection
 # report adds the thresholds, the entries and the transmitted preambles. The
 # counters are those of the store at the end of the case: late frames
@@ -62,11 +66,17 @@ from prach_model.occasion import Commit, Frame, LinkLoss, expected_reports  # no
 CHARS_PER_US = 48
 LEAD_CHARS = 64
 FRAME_GAP = 12
+MIN_FRAME_GAP = 8
 SEGMENT_GAP_US = 20000.0
 
 # The merge of the eight lanes can reorder frame ends by up to about 8 us, so
 # frame ends that the rules tell apart are kept at least 10 us apart.
 ORDER_MARGIN_US = 10.0
+
+# A commit inside a segment is requested one microsecond after the last
+# frame before it ends, and the model takes the set at that time.
+COMMIT_DELAY_US = 1.0
+
 HOST_SOURCE = bytes([0x02, 0x00, 0x00, 0x00, 0x00, 0x10])
 CONTROL = 0x0008
 FORMAT_OF_REPETITIONS = {1: 7, 2: 0, 4: 1, 6: 2, 12: 6}
@@ -80,13 +90,15 @@ def case_config(streams, repetitions, roots, ncs=13, scs=1, mu_ul=None, c1=0x020
 
 
 def occasion(sequence, users=(), snr_db=None, signal_rms=2000.0, seed=1, gap=200, skews=None,
-             bad=(), missing=(), extra=(), truths=False, kept=None, removed=()):
+             bad=(), missing=(), extra=(), truths=False, kept=None, removed=(), config=None,
+             frame_gap=FRAME_GAP):
     """One occasion of a segment; bad and missing hold (repetition, stream) pairs. kept and
-    removed name preambles that the cross-root rule must keep or remove."""
+    removed name preambles that the cross-root rule must keep or remove. A config other than
+    the segment's is committed once the frames before the occasion have ended."""
     return {"sequence": sequence, "users": list(users), "snr_db": snr_db,
             "signal_rms": signal_rms, "seed": seed, "gap": gap, "skews": skews,
             "bad": set(bad), "missing": set(missing), "extra": list(extra), "truths": truths,
-            "kept": kept, "removed": list(removed)}
+            "kept": kept, "removed": list(removed), "config": config, "frame_gap": frame_gap}
 
 
 def segment(config, occasions, stop_us=None):
@@ -247,6 +259,7 @@ def build_cases():
                      seed=5, kept=[0, 5], removed=list(range(10, 64))),
         ])],
     }
+
     return cases
 
 
@@ -254,14 +267,22 @@ def build_cases():
 # Stimulus
 # ---------------------------------------------------------------------------
 def place_segment(seg):
-    """Lane encoders, frame records and model events of one segment (times from its start)."""
+    """Lane encoders, frame records, commits inside the segment and model events of one
+    segment (times from its start)."""
     config = seg["config"]
     encoders = [link.LaneEncoder() for _ in range(link.LANES)]
     for encoder in encoders:
         encoder.idle(LEAD_CHARS)
-    records, events, bins_of = [], [], {}
+    records, events, bins_of, commits = [], [], {}, []
 
     for occ in seg["occasions"]:
+        if occ["config"] is not None and occ["config"] != config:
+            config = occ["config"]
+            if not records:
+                raise SystemExit("a commit inside a segment needs frames before it")
+            after = max(record[2] for record in records)
+            commits.append({"after": after, "config": config})
+            events.append(Commit((after + 1) / CHARS_PER_US + COMMIT_DELAY_US, config))
         bins, truths = make_occasion(config, occ["users"], occ["snr_db"], occ["signal_rms"],
                                      seed=occ["seed"])
         bins_of[occ["sequence"]] = (bins, truths, occ)
@@ -296,7 +317,7 @@ def place_segment(seg):
                 first = len(encoder.codes)
                 encoder.frame(bytes(data))
                 last = len(encoder.codes) - 1
-                encoder.idle(FRAME_GAP)
+                encoder.idle(occ["frame_gap"])
                 records.append([lane, first, last, item["sequence"], item["repetition"],
                                 item["stream"], bool(item["crc_ok"])])
                 events.append(Frame(last / CHARS_PER_US, item["sequence"], config.format_code,
@@ -308,8 +329,8 @@ def place_segment(seg):
     for encoder in encoders:
         encoder.idle(length - len(encoder.codes))
     records.sort(key=lambda record: record[2])
-    check_order(events)
-    return encoders, records, events, bins_of, length
+    check_order([item for item in events if isinstance(item, Frame)])
+    return encoders, records, events, bins_of, length, commits
 
 
 def check_order(events):
@@ -322,6 +343,14 @@ def check_order(events):
             if (first.sequence, first.crc_ok) != (second.sequence, second.crc_ok):
                 raise SystemExit("frame ends at %.2f and %.2f us are too close to order"
                                  % (first.time, second.time))
+
+
+def config_json(config):
+    return vars(config) | {"roots": list(config.roots)}
+
+
+def register_writes(config):
+    return [[address, value] for address, value in config.registers()] + [[CONTROL, 1]]
 
 
 def request_frames(config, sequence):
@@ -371,9 +400,10 @@ def write_frames(path, frames):
 def build_case(name, case, folder):
     os.makedirs(folder, exist_ok=True)
     events, segments_json, requests, replies, bins_of = [], [], [], [], {}
+    inner = []
     offset = 0.0
     for k, seg in enumerate(case["segments"]):
-        encoders, records, seg_events, seg_bins, length = place_segment(seg)
+        encoders, records, seg_events, seg_bins, length, commits = place_segment(seg)
         for lane, encoder in enumerate(encoders):
             link.write_codes(os.path.join(folder, "seg%d_lane%d.hex" % (k, lane)), encoder.codes)
         events.append(Commit(offset - 1.0, seg["config"]))
@@ -385,20 +415,33 @@ def build_case(name, case, folder):
             events.append(LinkLoss(end + 1.0))
         bins_of.update({sequence: value + (k,) for sequence, value in seg_bins.items()})
 
-        operations, request, reply = request_frames(seg["config"], k + 1)
+        _, request, reply = request_frames(seg["config"], k + 1)
         requests.append(request)
         replies.append(reply)
+        seg_commits = []
+        for commit in commits:
+            seg_commits.append({"request": len(case["segments"]) + len(inner),
+                                "after": commit["after"], "config": config_json(commit["config"]),
+                                "registers": register_writes(commit["config"])})
+            inner.append(commit["config"])
         segments_json.append({
             "index": k,
             "lanes": ["seg%d_lane%d.hex" % (k, lane) for lane in range(link.LANES)],
             "characters": length,
-            "config": vars(seg["config"]) | {"roots": list(seg["config"].roots)},
-            "registers": [[address, value] for _, address, value in operations],
+            "config": config_json(seg["config"]),
+            "registers": register_writes(seg["config"]),
             "link_clock_stop_after": seg["stop_us"] is not None,
             "stop_us": seg["stop_us"],
             "frames": records,
+            "commits": seg_commits,
         })
         offset = end + SEGMENT_GAP_US
+
+    # commits inside segments follow the segment requests
+    for i, config in enumerate(inner):
+        _, request, reply = request_frames(config, len(case["segments"]) + i + 1)
+        requests.append(request)
+        replies.append(reply)
 
     # the reports must not depend on the grade
     outcomes = []
@@ -449,6 +492,7 @@ def build_case(name, case, folder):
         handle.write("".join(line + "\n" for line in profile_lines))
     description = {
         "name": name,
+        "generator": "tools/gen_cases.py",
         "description": case["description"],
         "idle_codes": [link.COMMA_MINUS, link.COMMA_PLUS],
         "segments": segments_json,

@@ -57,14 +57,16 @@ last=[x for x in t if x.startswith('reply_frame')][-1].split()
 t.insert(t.index(' '.join(last))+1, 'reply_frame %d %s %s' % (int(last[1])+1, last[2], last[3]))
 t.insert(t.index('finish 2000'), 'wait_replies 9 50')
 open('$out/reply_timeout/plan.txt','w').write('\n'.join(t)+'\n')"
+variant late_commit
+sed -i "s#^segment 0#segment 0\nwait_chars 100 200\nexpect_chars_below 100#" "$out/late_commit/plan.txt"
 
-for name in report_byte reply_byte profile_value extra_report missing_lane reply_timeout; do
+for name in report_byte reply_byte profile_value extra_report missing_lane reply_timeout late_commit; do
     timeout 900 $obj/prach_top_tb +plan=$out/$name/plan.txt +case=$name +verilator+error+limit+1000 > "$out/$name.log" 2>&1 &
 done
 timeout 60 $obj/prach_top_tb +plan=$out/none/plan.txt +case=missing_plan > "$out/missing_plan.log" 2>&1
 expect_failure missing_plan "$out/missing_plan.log" $? "cannot be opened"
 wait
-for name in report_byte reply_byte profile_value extra_report missing_lane reply_timeout; do
+for name in report_byte reply_byte profile_value extra_report missing_lane reply_timeout late_commit; do
     rc=1
     grep -q "^case $name: PASS" "$out/$name.log" && rc=0
     case $name in
@@ -74,6 +76,7 @@ for name in report_byte reply_byte profile_value extra_report missing_lane reply
         extra_report)  pattern="3 reports, 4 expected" ;;
         missing_lane)  pattern="missing lane file" ;;
         reply_timeout) pattern="time-out waiting for reply" ;;
+        late_commit)   pattern="or more is too late" ;;
     esac
     expect_failure $name "$out/$name.log" $rc "$pattern"
 done

@@ -744,11 +744,27 @@ module prach_top_tb #(
         else if (first < 0) begin
             pass_check();
             $display("reply %0d at %0t ns", index, $time / 1000);
-        end else
+        end else begin
             fail_check($sformatf("reply %0d differs at byte %0d (%0d bytes, %0d expected), got %02x expected %02x",
                                  index, first, rx_length, reply_length[index], rx_frame[first],
                                  reply_bytes[reply_offset[index] + first]));
+            // every value that differs, so a counter read shows what it counted
+            for (i = 30; i + 8 <= rx_length - 4 && i + 8 <= reply_length[index] - 4; i = i + 8)
+                if (((frame_field(i + 4, 4) ^ reply_word(reply_offset[index] + i + 4, 0))
+                     & reply_word(reply_offset[index] + i + 4, 1)) != 0)
+                    $display("FAIL %0s: reply %0d address %04x reads %08x, expected %08x", case_name,
+                             index, frame_field(i + 2, 2), frame_field(i + 4, 4),
+                             reply_word(reply_offset[index] + i + 4, 0));
+        end
     endtask
+
+    // four bytes of the expected replies (mask 0) or of their masks (mask 1)
+    function automatic [31:0] reply_word(input integer offset, input integer mask);
+        integer i;
+        reply_word = 0;
+        for (i = 0; i < 4; i = i + 1)
+            reply_word = (reply_word << 8) | (mask ? reply_mask[offset + i] : reply_bytes[offset + i]);
+    endfunction
 
     task automatic check_report;
         integer i;
@@ -1149,6 +1165,14 @@ module prach_top_tb #(
                         #10000;
                     if (chars_played < a)
                         timed_out("characters");
+                end
+                "expect_chars_below": begin
+                    status = $fscanf(plan, "%d", a);
+                    if (chars_played >= a)
+                        fail_check($sformatf("lane 0 has sent %0d characters, %0d or more is too late",
+                                             chars_played, a));
+                    else
+                        pass_check();
                 end
                 "wait_segment": begin
                     status = $fscanf(plan, "%d", a);

@@ -258,6 +258,24 @@ def commit_segment(plan, case, k):
     plan.access([read(STATUS, *STATUS_SETTLED)])
 
 
+def inner_commits(plan, case, k):
+    """Commits made while segment k plays, each sent once the frames before it have ended
+    and seen in the core before the next frame ends. Returns the last set committed."""
+    seg = case["segments"][k]
+    committed = None
+    for commit in seg.get("commits", []):
+        committed = commit["config"]
+        after = commit["after"] + 1
+        plan.command("wait_chars", after + int(gen_cases.COMMIT_DELAY_US * gen_cases.CHARS_PER_US),
+                     segment_us(case, k))
+        index = commit["request"]
+        plan.wire_request(case["request_frames"][index], case["reply_frames"][index])
+        plan.access([read(STATUS, *STATUS_SETTLED)])
+        next_end = min(frame[2] for frame in seg["frames"] if frame[1] >= after)
+        plan.command("expect_chars_below", next_end + 1)
+    return committed
+
+
 def new_plan(name, folder):
     return Plan(name, os.path.relpath(folder, ROOT), os.path.join(PLANS, name))
 
@@ -297,6 +315,7 @@ def play_case(plan, case, ppm=0):
             previous = seg["config"]
         plan.command("wait_aligned", 1500)
         plan.command("segment", k)
+        previous = inner_commits(plan, case, k) or previous
         plan.command("wait_segment", segment_us(case, k))
         if seg["link_clock_stop_after"]:
             plan.command("stop_clock", int(seg["stop_us"]))
