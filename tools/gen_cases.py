@@ -260,6 +260,43 @@ def build_cases():
         ])],
     }
 
+    # link frames while the profiles of eight roots are written
+    defaults = Config()
+    first = case_config(6, 1, DEFAULT_ROOTS, c2=defaults.c2)
+    second = case_config(8, 2, DEFAULT_ROOTS[:1], c2=defaults.c2)
+    cases["link_under_profiles"] = {
+        "description": "A 6 x 1 occasion on eight roots, then S = 8, R = 2 on one root "
+                       "committed and an 8 x 2 occasion sent on every lane 13 us after the "
+                       "first ends, while the first is processed.",
+        "segments": [segment(first, [
+            occasion(500, [User(3, 0.02), User(40, 0.05, -6.0)], snr_db=0.0, seed=81,
+                     frame_gap=MIN_FRAME_GAP),
+            occasion(501, [User(5, 0.03)], snr_db=0.0, seed=82, config=second,
+                     gap=13 * CHARS_PER_US - MIN_FRAME_GAP, frame_gap=MIN_FRAME_GAP),
+        ])],
+    }
+
+    # 16 x 4 occasions at the full link rate, each arriving while the one
+    # before it is processed. 2102 waits buffer_wait idles after 2101, so
+    # that 2103, sent 20 us after 2102, opens once 2101 has released its
+    # store buffer with the model's margin. Any sooner and 2103 finds both
+    # buffers held.
+    config = case_config(16, 4, DEFAULT_ROOTS, c2=defaults.c2)
+    buffer_wait = 6800
+    cases["link_back_to_back"] = {
+        "description": "Four 16 x 4 occasions on eight roots with 8 idles between frames. "
+                       "2101 follows 2100 at once, 2102 follows as soon as the store buffers "
+                       "allow and 2103 follows 2102 after 20 us.",
+        "segments": [segment(config, [
+            occasion(2100, [User(3, 0.02)], snr_db=-6.0, seed=83, frame_gap=MIN_FRAME_GAP),
+            occasion(2101, [User(17, 0.01)], snr_db=-6.0, seed=84, gap=0,
+                     frame_gap=MIN_FRAME_GAP),
+            occasion(2102, [User(44, 0.04)], snr_db=-6.0, seed=85, gap=buffer_wait,
+                     frame_gap=MIN_FRAME_GAP),
+            occasion(2103, [User(60, 0.03)], snr_db=-6.0, seed=86, gap=20 * CHARS_PER_US,
+                     frame_gap=MIN_FRAME_GAP),
+        ])],
+    }
     return cases
 
 

@@ -26,7 +26,10 @@ from prach_model.generator import User              # noqa: E402
 
 GENERATED = ("short", "shift_sweep", "uplink_spacing", "ncs_zero", "idle_slices", "bad_crc",
              "link_loss", "xroot_pair", "xroot_ghosts")
+LINK_BUSY = ("link_under_profiles", "link_back_to_back")
 DOMAINS = ("link", "core", "eth", "sram", "ctrl")
+
+
 def generated(name, ppm=0, source=None):
     folder = os.path.join(ROOT, "tests", "cases", "top", source or name)
     plan = new_plan(name, folder)
@@ -586,6 +589,44 @@ def commit_ratio():
 
 
 # ---------------------------------------------------------------------------
+# Link frames while the capture path is busy, with recording
+# ---------------------------------------------------------------------------
+# The stream of link_under_profiles with every occasion recorded and kept.
+# Both reports carry the captured flag, and slots 0 and 1 are read back.
+def link_under_profiles_capture():
+    name = "link_under_profiles_capture"
+    source = "link_under_profiles"
+    folder = os.path.join(ROOT, "tests", "cases", "top", source)
+    case = top_plan.load_case(folder)
+    plan = new_plan(name, folder)
+    reports = case["report_frames"]
+    for frame in reports:
+        plan.report(unit_cases.flagged(frame, capture.FLAG_CAPTURED))
+    plan.profiles = list(case["profile_values"])
+
+    unit_cases.start(plan, case, capture.TRIGGER_ALWAYS | unit_cases.RECORD | unit_cases.CONTINUOUS)
+    plan.command("wait_aligned", 1500)
+    plan.command("segment", 0)
+    top_plan.inner_commits(plan, case, 0)
+    plan.command("wait_segment", segment_us(case, 0))
+    plan.command("wait_reports", len(reports), 1000)
+    plan.access([unit_cases.status_read(free=capture.SLOTS - len(reports)),
+                 read(SLOTS_KEPT, (1 << len(reports)) - 1)])
+
+    # slots in the order the occasions opened
+    seg = gen_cases.build_cases()[source]["segments"][0]
+    config = seg["config"]
+    for slot, (occ, frame) in enumerate(zip(seg["occasions"], reports)):
+        config = occ["config"] or config
+        bins, result = unit_cases.occasion_result(config, occ)
+        unit_cases.slot_readout(plan, slot, occ["sequence"], config, bins, result, frame)
+        plan.command("wait_readouts", slot + 1, 4000)
+    top_plan.final_counters(plan, len(reports), 0, 0, 0, 0)
+    plan.command("finish", 1000)
+    return plan
+
+
+# ---------------------------------------------------------------------------
 # One short occasion for the netlist
 # ---------------------------------------------------------------------------
 def smoke():
@@ -605,8 +646,12 @@ def build(names):
             plans.append(unit_cases.CASES[name]())
         elif name in unit_cases.INJECTED:
             plans.append(unit_cases.INJECTED[name]())
-        elif name in GENERATED:
+        elif name in GENERATED or name in LINK_BUSY:
             plans.append(generated(name))
+        elif name == "link_under_profiles_capture":
+            plans.append(link_under_profiles_capture())
+        elif name == "link_under_profiles_grade7":
+            plans.append(generated(name, source="link_under_profiles"))
         elif name == "short_fast":
             plans.append(generated(name, ppm=1000, source="short"))
         elif name == "bad_crc_slow":
@@ -651,7 +696,12 @@ CI = list(GENERATED) + ["restart_zero", "clock_stop_frame", "stall", "header", "
     + list(unit_cases.CASES) + ["commit_ratio"]
 
 
-GROUPS = {"ci": CI, "new": [name for name in unit_cases.CASES if name not in CI]}
+# Link frames taken while the capture path is busy, in checks of their own at
+# grade 8 and grade 7. The grade-7 run of link_under_profiles has a name of its
+# own, so that its plan and log do not meet those of the grade-8 run.
+GROUPS = {"ci": CI, "new": [name for name in unit_cases.CASES if name not in CI],
+          "link": ["link_under_profiles", "link_under_profiles_capture"],
+          "link7": ["link_back_to_back", "link_under_profiles_grade7"]}
 
 
 def main():
