@@ -40,12 +40,14 @@ for name in $(cat "$list"); do
     rc=$(cat "$logs/$name.rc" 2>/dev/null || echo missing)
     line=$(grep "^case $name: " "$logs/$name.log" | tail -n 1)
     wall=$(grep -o "walltime [0-9.]* s" "$logs/$name.log" | tail -n 1)
-    if [ "$rc" = 0 ] && echo "$line" | grep -q ": PASS,"; then
+    # The RTL's own simulation checks print ERROR lines, which fail a case.
+    errors=$(grep -c "^ERROR" "$logs/$name.log" 2>/dev/null || true)
+    if [ "$rc" = 0 ] && echo "$line" | grep -q ": PASS," && [ "${errors:-0}" = 0 ]; then
         passed=$((passed + 1))
         echo "PASS $name ($wall) ${line#*PASS, }"
     else
         failed=$((failed + 1))
-        echo "FAIL $name (exit $rc) $(grep -m 3 '^FAIL' "$logs/$name.log" | tr '\n' ' ')"
+        echo "FAIL $name (exit $rc) $(grep -m 3 '^FAIL\|^ERROR' "$logs/$name.log" | tr '\n' ' ')"
     fi
 done
 echo "wall time $((end - start)) s for $(wc -l < "$list") cases"

@@ -591,8 +591,10 @@ def commit_ratio():
 # ---------------------------------------------------------------------------
 # Link frames while the capture path is busy, with recording
 # ---------------------------------------------------------------------------
-# The stream of link_under_profiles with every occasion recorded and kept.
-# Both reports carry the captured flag, and slots 0 and 1 are read back.
+# The stream of link_under_profiles with every occasion recorded. The 1,536
+# profile words of 500 meet the bins of 501 at the 8-lane peak, so the
+# profile queue fills, 500 loses profiles and is not kept, and its slot 0 is
+# freed. 501 records into slot 1 and is kept, and slot 1 is read back.
 def link_under_profiles_capture():
     name = "link_under_profiles_capture"
     source = "link_under_profiles"
@@ -600,8 +602,9 @@ def link_under_profiles_capture():
     case = top_plan.load_case(folder)
     plan = new_plan(name, folder)
     reports = case["report_frames"]
-    for frame in reports:
-        plan.report(unit_cases.flagged(frame, capture.FLAG_CAPTURED))
+    kept = [False, True]
+    for frame, captured in zip(reports, kept):
+        plan.report(unit_cases.flagged(frame, capture.FLAG_CAPTURED) if captured else frame)
     plan.profiles = list(case["profile_values"])
 
     unit_cases.start(plan, case, capture.TRIGGER_ALWAYS | unit_cases.RECORD | unit_cases.CONTINUOUS)
@@ -610,17 +613,21 @@ def link_under_profiles_capture():
     top_plan.inner_commits(plan, case, 0)
     plan.command("wait_segment", segment_us(case, 0))
     plan.command("wait_reports", len(reports), 1000)
-    plan.access([unit_cases.status_read(free=capture.SLOTS - len(reports)),
-                 read(SLOTS_KEPT, (1 << len(reports)) - 1)])
+    plan.access([unit_cases.status_read(free=capture.SLOTS - sum(kept)),
+                 read(SLOTS_KEPT, sum(1 << slot for slot, keep in enumerate(kept) if keep))])
 
     # slots in the order the occasions opened
     seg = gen_cases.build_cases()[source]["segments"][0]
     config = seg["config"]
-    for slot, (occ, frame) in enumerate(zip(seg["occasions"], reports)):
+    readouts = 0
+    for slot, (occ, frame, keep) in enumerate(zip(seg["occasions"], reports, kept)):
         config = occ["config"] or config
+        if not keep:
+            continue
         bins, result = unit_cases.occasion_result(config, occ)
         unit_cases.slot_readout(plan, slot, occ["sequence"], config, bins, result, frame)
-        plan.command("wait_readouts", slot + 1, 4000)
+        readouts += 1
+        plan.command("wait_readouts", readouts, 4000)
     top_plan.final_counters(plan, len(reports), 0, 0, 0, 0)
     plan.command("finish", 1000)
     return plan
