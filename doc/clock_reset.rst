@@ -223,9 +223,9 @@ Step  Domain      Leaves reset                                         Then wait
 4     eth_tx      2 eth_tx cycles after the io PLL locks               the MAC addresses (step 7)
 5     eth_rx      2 RXC cycles after the io PLL locks, once the PHY    the MAC addresses (step 7)
                   drives RXC
-6     link        2 link_sclk cycles after ``link_lost`` falls, which  lane training, about 160 us on idles
-                  takes 64 heartbeat changes (4.3 us) after ctrl and   (interface guide Section 2.4), 196 us in the run
-                  the forwarded clock both run                         of Section 6
+6     link        2 link_sclk cycles after ``link_lost`` falls, which  lane training, bounded in interface guide
+                  takes 64 heartbeat changes (4.3 us) after ctrl and   Section 2.4
+                  the forwarded clock both run
 7     MAC         flash read and register load finished, about 61 us   the first commit starts, and the core holds the set
                   after step 1 (specification Section 7.9)             after at most 138 ctrl cycles of inverse search and
                                                                        the handshake. ``eth_ctrl_rst`` falls one ctrl
@@ -323,9 +323,11 @@ Flash read finished (``first_done``)                59.230
 ``eth_ctrl_rst`` falls                              59.250
 MAC addresses received, eth_rx and eth_tx           59.380, 59.382
 Committed set in the core (``cfg_valid``)           62.102
-Every lane aligned                                  200.895
 ==================================================  ==========
 
 With an erased flash no register is loaded, so a valid sector adds the
 95 ctrl cycles (1.9 us) of the load to the four events from the end of
-the flash read on. No part of this plan was measured on a board.
+the flash read on. The time at which the lanes aligned is not listed,
+because the stimulus has neither jitter nor lane skew. The training bound
+is derived in interface guide Section 2.4. No part of this plan was
+measured on a board.

@@ -145,14 +145,39 @@ Code   Format
 After its reset, and after each loss of alignment, a lane sweeps its input
 delay over all 128 taps. On each tap it waits 16 link cycles, looks for a
 comma at any bit position for up to 2,600 cycles (longer than a frame and
-its gap), and decodes 64 characters there. A tap is good when every
-character is a valid code group for either disparity and no comma appears
-at another position. The lane keeps the widest run of good taps with one
-comma position, the first one on a tie, settles on tap
-``start + (length - 1) / 2`` of that run, locks word alignment to the
-comma and reports itself aligned. When no tap is good the sweep is
-repeated. Training takes about 160 us on idles and about 220 us while
-frames are sent.
+its gap), and decodes 64 characters there. A tap that follows a good tap
+skips the search and decodes at the comma position already found. A tap is
+good when every character is a valid code group for either disparity and
+no comma appears at another position. A tap that fails is decoded once
+more before it is judged bad. The lane keeps the widest run of good taps
+with one comma position, the first one on a tie, and steps back to tap
+``start + (length - 1) / 2`` of that run. There it waits up to 2,600
+cycles for a K28.5 sent at negative disparity, locks word alignment to it
+and reports itself aligned. When no tap is good, or no such comma arrives,
+the sweep is repeated from tap 0.
+
+A lane that finds a good tap on its first sweep and locks on it is
+trained within the longest path below, given in link_sclk cycles of
+8.33 ns from the release of the lane reset.
+
+==============================  ========  ==================================================
+Step                            Cycles    Derivation
+==============================  ========  ==================================================
+Load of tap 0                   4
+One tap                         2,945     16 settle, 2,600 search, 323 to decode 2 x 64
+                                          characters, 6 to judge and step
+128 taps                        376,960   128 x 2,945
+Return to the chosen tap        526       2 to turn, 127 steps x 4, 16 settle
+Lock                            2,600
+Total                           380,090   3.17 ms
+==============================  ========  ==================================================
+
+The lane reset is released 4.3 us after the forwarded clock returns, once
+the clock monitor has seen 64 heartbeat changes, and all lanes train at
+once, so every lane is aligned within 3.18 ms of the clock's return. Each
+further sweep adds up to 3.17 ms. After its forwarded clock returns, the
+front end must therefore send idles for at least 3.2 ms before its first
+frame.
 
 A lane loses alignment when it finds a K28.5 of either form at another bit
 position, or when a code error is the fourth within any 256 consecutive
@@ -162,14 +187,6 @@ is not passed on. Frames are accepted only on an aligned lane, and code
 errors are counted only while the lane is aligned. Every lane is trained
 on its own and a lane that loses alignment retrains without disturbing the
 others.
-
-After its forwarded clock returns, the front end must send idles for at
-least 1.5 ms before its first frame. The top-level case ``link_restart``
-measured 1,076 us from the clock's return to every lane aligned, on the RTL
-of commit f7c9ae1 after a stop of 20 us, and ``clock_monitor`` gave the
-same figure after a stop of 2 ms. ``link_restart`` sends its first
-occasion 1.5 ms after the clock returns and expects it to be processed
-whole.
 
 3. Registers
 ============

@@ -219,6 +219,8 @@ routed run, with nextpnr's own delays.
     `ctrl_rst` is a combinational decode of a counter; during an eth reset
     the report FIFO is not ready, so the core waits briefly for the MAC.
 
-Lane training takes about 1.1 ms after power-up or a link restart, and the
-interface guide asks the front end to send idles for 1.5 ms after its clock
-returns (case `link_restart`).
+Lane training after power-up or a link restart is bounded in interface
+guide Section 2.4, and the front end must send idles for that time after
+its clock returns. Case `link_restart` sends its first occasion 1.5 ms
+after the clock returns, earlier than that rule allows, and passes only
+because its lanes align sooner than the bound.
