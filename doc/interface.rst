@@ -183,7 +183,8 @@ A lane loses alignment when it finds a K28.5 of either form at another bit
 position, or when a code error is the fourth within any 256 consecutive
 characters (errors at characters 0, 85, 170 and 255 lose alignment, at 0,
 85, 170 and 256 they do not). The character that completes the condition
-is not passed on. Frames are accepted only on an aligned lane, and code
+is not passed on. The code error that loses alignment is counted in
+CNT_CODE_ERRORS. Frames are accepted only on an aligned lane, and code
 errors are counted only while the lane is aligned. Every lane is trained
 on its own and a lane that loses alignment retrains without disturbing the
 others.
