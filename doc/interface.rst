@@ -200,7 +200,8 @@ host reaches them with register request frames (Section 4.4). Staged
 configuration registers take effect at the commit and are then copied into
 every occasion that opens afterwards (Section 5 of the specification).
 Writes to read-only registers and to unused addresses are ignored, and
-reads of unused addresses return 0.
+reads of unused addresses return 0. Bits outside the fields of a register
+are ignored on a write and read as 0. Write-only registers read as 0.
 
 3.2 Register Map
 ----------------
