@@ -234,7 +234,7 @@ Address  Name                Access  Reset         Fields
 0x0060   READOUT_COUNT       RW      0x00000100    Bits 15:0 words of a readout, 1 to 32768
 0x0064   CAPTURE_STATUS      RO      \-            Bits 5:0 free slots; 8 trigger armed; 9 readout busy; 10 replay offered or running; 14:12 result of the last command; 23:16 commands completed, modulo 256
 0x0068   SLOTS_KEPT          RO      0             Bit i set while slot i is kept
-0x0070   MDIO_CONTROL        RW      0x00010100    Bits 4:0 PHY address; 8 link polling enable; 23:16 polling interval in ms, 0 read as 1
+0x0070   MDIO_CONTROL        RW      0x00010100    Bits 4:0 PHY address; 8 link polling enable; 23:16 polling interval in ms, a write of 0 stores 1
 0x0074   MDIO_COMMAND        WO      0             Bits 15:0 write data; 20:16 PHY register; 28 opcode, 0 read, 1 write
 0x0078   MDIO_STATUS         RO      \-            Bits 15:0 data of the last read command; 16 busy; 17 command refused since the last accepted one; 18 polled link up; 31:24 commands completed, modulo 256
 0x0080   FLASH_STATUS        RO      \-            Bit 0 parameter read finished; 1 parameters in use; 3:2 outcome; 15:8 sector version
