@@ -963,8 +963,9 @@ frame arrived on lane ``s mod 8``.
 
 An occasion is complete when each of its ``S R`` vectors has ended with a
 good CRC. It is then closed and waits for processing. A vector received
-twice with a good CRC is ignored after the first. An END_OK frame that did
-not carry exactly 139 bins after its header is treated as END_BAD.
+twice with a good CRC is ignored after the first, and the first copy is
+the one processed. An END_OK frame that did not carry exactly 139 bins
+after its header is treated as END_BAD.
 
 The bins of a frame are written as they arrive into the buffer that the
 frame will use. This is the filling occasion's buffer when the header's
