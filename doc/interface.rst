@@ -52,6 +52,18 @@ is held low for 10 ms after power-up and is not affected by soft resets.
 MDIO polling runs during the PHY reset, when the pull-up on ``mdio`` makes
 every read return 0xFFFF, so the polled link reads up.
 
+Each LED is lit while the condition below holds.
+
+===  ===========================================================================
+LED  Lit while
+===  ===========================================================================
+0    Every lane is aligned
+1    The RGMII in-band status reports the Ethernet link up. The MDIO poll that
+     STATUS bit 13 also takes is not included.
+2    The link clock is present (STATUS bit 8)
+3    The core PLL and the io PLL are both locked
+===  ===========================================================================
+
 2. Link
 =======
 
