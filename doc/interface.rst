@@ -789,8 +789,12 @@ listed below.
 ============================================  ==================================================================  ====================
 Requests that meet                            Outcome                                                             Case
 ============================================  ==================================================================  ====================
-Frames of two lanes in one cycle              The link merge serves the lanes round robin, so their order at the  short, restart_skew
-                                              store is free. The store decides each frame at its end word.
+Frames of two lanes that end close together   The store decides each frame at its end word. Two frame ends less   short, restart_skew
+                                              than 61.5 ns apart at the pins (111.5 ns for a frame cut short)
+                                              can reach the store in either order, and ends further apart keep
+                                              their order, while the link FIFO is not full. While it is full,
+                                              words wait in the 16-word lane FIFOs and the order is free over a
+                                              longer interval.
 Drop event and detection report ready         The report of the lower tag leaves first (Section 6 of the          overrun, replay_live
                                               specification orders them by tag).
 Link loss while an occasion fills             The filling occasion is dropped with reason 3. A replayed occasion  link_loss,
@@ -806,6 +810,23 @@ Report and readout frames, PHY link down      The report is discarded and CNT_DI
                                               and replies are sent as usual, whatever the link state, and are     mdio_link, reports
                                               never discarded or counted.                                         only
 ============================================  ==================================================================  ====================
+
+The interval of the first row is derived as follows. A lane writes the
+END word of a frame into its lane FIFO a fixed number of link_sclk cycles
+after the 4-bit input word that holds the last bit of the K29.7. Lanes differ
+only in their input delay, at most 127 taps of the assumed 25 ps (3.2 ns,
+External Interface Timing Section 3). While the link FIFO is not full the
+merge advances on every cycle and visits each lane once in 8 cycles. A
+word can be taken from the second cycle after it is written, so an END
+word that finds its lane FIFO empty leaves the merge 2 to 9 cycles after
+it is written. Two END words written 7 or more cycles apart therefore keep
+their order, and words written closer can leave in either order. At the
+pins this is ``7 x 8.33 + 3.2 = 61.5`` ns. An END word finds its lane FIFO
+empty when it follows the previous word of its lane by at least 8 cycles,
+as it does 12 or 13 cycles after the last bin word of a whole frame. The
+END word of a frame cut fewer than 8 cycles after its lane's previous
+word can wait one more visit, up to 15 cycles, and its interval is
+``13 x 8.33 + 3.2 = 111.5`` ns.
 
 6.3 Capture, Readout and Replay
 -------------------------------
