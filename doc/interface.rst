@@ -52,6 +52,18 @@ is held low for 10 ms after power-up and is not affected by soft resets.
 MDIO polling runs during the PHY reset, when the pull-up on ``mdio`` makes
 every read return 0xFFFF, so the polled link reads up.
 
+Each LED is lit while the condition below holds.
+
+===  ===========================================================================
+LED  Lit while
+===  ===========================================================================
+0    Every lane is aligned
+1    The RGMII in-band status reports the Ethernet link up. The MDIO poll that
+     STATUS bit 13 also takes is not included.
+2    The link clock is present (STATUS bit 8)
+3    The core PLL and the io PLL are both locked
+===  ===========================================================================
+
 2. Link
 =======
 
@@ -145,31 +157,49 @@ Code   Format
 After its reset, and after each loss of alignment, a lane sweeps its input
 delay over all 128 taps. On each tap it waits 16 link cycles, looks for a
 comma at any bit position for up to 2,600 cycles (longer than a frame and
-its gap), and decodes 64 characters there. A tap is good when every
-character is a valid code group for either disparity and no comma appears
-at another position. The lane keeps the widest run of good taps with one
-comma position, the first one on a tie, settles on tap
-``start + (length - 1) / 2`` of that run, locks word alignment to the
-comma and reports itself aligned. When no tap is good the sweep is
-repeated. Training takes about 160 us on idles and about 220 us while
-frames are sent.
+its gap), and decodes 64 characters there. A tap that follows a good tap
+skips the search and decodes at the comma position already found. A tap is
+good when every character is a valid code group for either disparity and
+no comma appears at another position. A tap that fails is decoded once
+more before it is judged bad. The lane keeps the widest run of good taps
+with one comma position, the first one on a tie, and steps back to tap
+``start + (length - 1) / 2`` of that run. There it waits up to 2,600
+cycles for a K28.5 sent at negative disparity, locks word alignment to it
+and reports itself aligned. When no tap is good, or no such comma arrives,
+the sweep is repeated from tap 0.
+
+A lane that finds a good tap on its first sweep and locks on it is
+trained within the longest path below, given in link_sclk cycles of
+8.33 ns from the release of the lane reset.
+
+==============================  ========  ==================================================
+Step                            Cycles    Derivation
+==============================  ========  ==================================================
+Load of tap 0                   4
+One tap                         2,945     16 settle, 2,600 search, 323 to decode 2 x 64
+                                          characters, 6 to judge and step
+128 taps                        376,960   128 x 2,945
+Return to the chosen tap        526       2 to turn, 127 steps x 4, 16 settle
+Lock                            2,600
+Total                           380,090   3.17 ms
+==============================  ========  ==================================================
+
+The lane reset is released 4.3 us after the forwarded clock returns, once
+the clock monitor has seen 64 heartbeat changes, and all lanes train at
+once, so every lane is aligned within 3.18 ms of the clock's return. Each
+further sweep adds up to 3.17 ms. After its forwarded clock returns, the
+front end must therefore send idles for at least 3.2 ms before its first
+frame.
 
 A lane loses alignment when it finds a K28.5 of either form at another bit
 position, or when a code error is the fourth within any 256 consecutive
 characters (errors at characters 0, 85, 170 and 255 lose alignment, at 0,
 85, 170 and 256 they do not). The character that completes the condition
-is not passed on. Frames are accepted only on an aligned lane, and code
+is not passed on. The code error that loses alignment is counted in
+CNT_CODE_ERRORS. Frames are accepted only on an aligned lane, and code
 errors are counted only while the lane is aligned. Every lane is trained
 on its own and a lane that loses alignment retrains without disturbing the
 others.
-
-After its forwarded clock returns, the front end must send idles for at
-least 1.5 ms before its first frame. The top-level case ``link_restart``
-measured 1,076 us from the clock's return to every lane aligned, on the RTL
-of commit f7c9ae1 after a stop of 20 us, and ``clock_monitor`` gave the
-same figure after a stop of 2 ms. ``link_restart`` sends its first
-occasion 1.5 ms after the clock returns and expects it to be processed
-whole.
 
 3. Registers
 ============
@@ -182,7 +212,8 @@ host reaches them with register request frames (Section 4.4). Staged
 configuration registers take effect at the commit and are then copied into
 every occasion that opens afterwards (Section 5 of the specification).
 Writes to read-only registers and to unused addresses are ignored, and
-reads of unused addresses return 0.
+reads of unused addresses return 0. Bits outside the fields of a register
+are ignored on a write and read as 0. Write-only registers read as 0.
 
 3.2 Register Map
 ----------------
@@ -215,7 +246,7 @@ Address  Name                Access  Reset         Fields
 0x0060   READOUT_COUNT       RW      0x00000100    Bits 15:0 words of a readout, 1 to 32768
 0x0064   CAPTURE_STATUS      RO      \-            Bits 5:0 free slots; 8 trigger armed; 9 readout busy; 10 replay offered or running; 14:12 result of the last command; 23:16 commands completed, modulo 256
 0x0068   SLOTS_KEPT          RO      0             Bit i set while slot i is kept
-0x0070   MDIO_CONTROL        RW      0x00010100    Bits 4:0 PHY address; 8 link polling enable; 23:16 polling interval in ms, 0 read as 1
+0x0070   MDIO_CONTROL        RW      0x00010100    Bits 4:0 PHY address; 8 link polling enable; 23:16 polling interval in ms, a write of 0 stores 1
 0x0074   MDIO_COMMAND        WO      0             Bits 15:0 write data; 20:16 PHY register; 28 opcode, 0 read, 1 write
 0x0078   MDIO_STATUS         RO      \-            Bits 15:0 data of the last read command; 16 busy; 17 command refused since the last accepted one; 18 polled link up; 31:24 commands completed, modulo 256
 0x0080   FLASH_STATUS        RO      \-            Bit 0 parameter read finished; 1 parameters in use; 3:2 outcome; 15:8 sector version
@@ -765,8 +796,12 @@ listed below.
 ============================================  ==================================================================  ====================
 Requests that meet                            Outcome                                                             Case
 ============================================  ==================================================================  ====================
-Frames of two lanes in one cycle              The link merge serves the lanes round robin, so their order at the  short, restart_skew
-                                              store is free. The store decides each frame at its end word.
+Frames of two lanes that end close together   The store decides each frame at its end word. Two frame ends less   short, restart_skew
+                                              than 61.5 ns apart at the pins (111.5 ns for a frame cut short)
+                                              can reach the store in either order, and ends further apart keep
+                                              their order, while the link FIFO is not full. While it is full,
+                                              words wait in the 16-word lane FIFOs and the order is free over a
+                                              longer interval.
 Drop event and detection report ready         The report of the lower tag leaves first (Section 6 of the          overrun, replay_live
                                               specification orders them by tag).
 Link loss while an occasion fills             The filling occasion is dropped with reason 3. A replayed occasion  link_loss,
@@ -782,6 +817,23 @@ Report and readout frames, PHY link down      The report is discarded and CNT_DI
                                               and replies are sent as usual, whatever the link state, and are     mdio_link, reports
                                               never discarded or counted.                                         only
 ============================================  ==================================================================  ====================
+
+The interval of the first row is derived as follows. A lane writes the
+END word of a frame into its lane FIFO a fixed number of link_sclk cycles
+after the 4-bit input word that holds the last bit of the K29.7. Lanes differ
+only in their input delay, at most 127 taps of the assumed 25 ps (3.2 ns,
+External Interface Timing Section 3). While the link FIFO is not full the
+merge advances on every cycle and visits each lane once in 8 cycles. A
+word can be taken from the second cycle after it is written, so an END
+word that finds its lane FIFO empty leaves the merge 2 to 9 cycles after
+it is written. Two END words written 7 or more cycles apart therefore keep
+their order, and words written closer can leave in either order. At the
+pins this is ``7 x 8.33 + 3.2 = 61.5`` ns. An END word finds its lane FIFO
+empty when it follows the previous word of its lane by at least 8 cycles,
+as it does 12 or 13 cycles after the last bin word of a whole frame. The
+END word of a frame cut fewer than 8 cycles after its lane's previous
+word can wait one more visit, up to 15 cycles, and its interval is
+``13 x 8.33 + 3.2 = 111.5`` ns.
 
 6.3 Capture, Readout and Replay
 -------------------------------
