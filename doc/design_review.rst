@@ -536,3 +536,80 @@ a failing case or a planted fault before its fix.
      - Dispatcher testbench at E = 7 and 8 on 0a15b00, run 17 of
        ``runs/pnr-grade8.md`` with no failing job-count endpoint
      - passes
+
+7. Review of the Capture Path Without Hold-Off
+==============================================
+
+The store used to hold link words off while the core to sram FIFO had
+fewer than 256 free words. The profile bursts of small occasions kept it
+there long enough to overflow the link FIFO. The capture path that
+replaced the hold-off (specification Sections 2.6, 11.2 and 11.6) was
+reviewed by working cases through its RTL and rules, and the faults below
+were shown before their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 14 7
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - K1
+     - A 6 x 1 occasion on eight roots, then an 8 x 2 occasion on one
+       root 13 us later on all lanes at once. The profiles of the first
+       held the FIFO below 256 free words, the link FIFO overflowed, the
+       lanes cut 8 frames (CNT_CRC_ERRORS 8) and the second occasion was
+       dropped with reason 6. The same happened at grade 7 and with
+       recording enabled.
+     - High
+     - Capture never holds link words. Bins go first, profiles and
+       builder words wait in a 512-word queue, a message that finds no
+       room is dropped, and the occasion that lost it is not kept.
+     - Top-level cases ``link_under_profiles``,
+       ``link_under_profiles_capture``, ``link_under_profiles_grade7``
+       and ``link_back_to_back``, which fail on 9a48f4b
+     - passes
+   * - K2
+     - Spare Bins of an occasion are dropped, an occasion with a
+       mismatched header then opens mixed with reason 4 and cleared the
+       drop mark, and the first occasion opens unmixed and is recorded
+       into a pending slot that lacks the dropped bins.
+     - High
+     - The mark is cleared only by an Open that takes a buffer.
+     - Store testbench
+     - passes
+   * - K3
+     - The profile reserve of 160 queue words covered a report of 64
+       entries, but the builder holds 128. A 128-entry report chosen
+       while profiles arrived at the 8-lane peak waited 1,289 cycles for
+       the queue.
+     - Medium
+     - Profiles stop at 288 free queue words, above the 269 words of a
+       128-entry report.
+     - Capture testbench
+     - passes
+   * - K4
+     - While the sram side is in reset, ``capture_core`` took nothing,
+       Bins stopped at 16 messages, and forty occasions with mismatched
+       headers filled the store's 32-entry FIFO with Opens, which are
+       never dropped, until it overflowed.
+     - Low
+     - During an sram reset ``capture_core`` takes and drops the store's
+       messages and the queue's words and answers each Open as not
+       recorded.
+     - Capture testbench
+     - passes
+   * - K5
+     - An sram reset that empties the FIFO of every spare Bin of an
+       occasion's first frame, while its Open is still in the store,
+       leaves no spare Bin after the reset, so the Open records into a
+       fresh slot that lacks that frame. The window is about one lane word
+       (10 core cycles). This predates the change.
+     - Low
+     - None yet. Setting the capture unit's lost-run flag at an sram
+       reset would close it.
+     - Reasoned from the RTL only
+     - open
