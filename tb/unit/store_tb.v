@@ -51,6 +51,8 @@ module store_tb;
     reg              cap_ready = 1'b1;
     wire [55:0]      cap_data;
     reg              cap_hold = 1'b0;
+    wire             fill_lost;
+    wire [7:0]       fill_lost_tag;
     reg              rp_valid = 1'b0;
     wire             rp_ready;
     reg  [39:0]      rp_data = 40'd0;
@@ -72,6 +74,7 @@ module store_tb;
         .drop_valid (drop_valid), .drop_ready (drop_ready), .drop_tag (drop_tag), .drop_replay (drop_replay),
         .drop_seq (drop_seq), .drop_reason (drop_reason), .drop_time (drop_time), .drop_hdr (drop_hdr),
         .cap_valid (cap_valid), .cap_ready (cap_ready), .cap_data (cap_data), .cap_hold (cap_hold),
+        .fill_lost (fill_lost), .fill_lost_tag (fill_lost_tag),
         .rp_valid (rp_valid), .rp_ready (rp_ready), .rp_data (rp_data),
         .replay_offer (replay_offer), .replay_start (replay_start),
         .cnt_late (cnt_late), .cnt_crc (cnt_crc), .cnt_overrun (cnt_overrun), .cnt_header (cnt_header)
@@ -411,12 +414,10 @@ module store_tb;
     localparam CAP_WORDS = 65536;
 
     integer     cap_mode = 0;       // 0 always ready, 1 random, 2 held off
-    integer     hold_mode = 0;      // 1 drives cap_hold at random
+    integer     hold_mode = 0;      // 1 drives cap_hold at random, 2 holds it high
     integer     n_cap;
     reg  [55:0] cap_log [0:CAP_WORDS-1];
-    integer     hold_errors;
     integer     fifo_errors;
-    reg  [1:0]  hold_history = 2'b00;
 
     always @(posedge clk) begin
         if (!rst && cap_valid && cap_ready) begin
@@ -424,15 +425,147 @@ module store_tb;
             n_cap = n_cap + 1;
         end
         cap_ready <= (cap_mode == 0) ? 1'b1 : (cap_mode == 1) ? $urandom % 2 : 1'b0;
-        cap_hold  <= hold_mode ? (($urandom % 8) < 3) : 1'b0;
-
-        // cap_hold is registered once in the store
-        if (!rst && hold_history == 2'b11 && lw_valid && lw_ready)
-            hold_errors = hold_errors + 1;
-        hold_history <= {hold_history[0], cap_hold};
+        cap_hold  <= (hold_mode == 2) || (hold_mode == 1 && ($urandom % 8) < 3);
         if (!rst && dut.cap_count > 32)
             fifo_errors = fifo_errors + 1;
     end
+
+    // -----------------------------------------------------------------------
+    // Link words never wait for capture
+    // -----------------------------------------------------------------------
+    // A link word is refused only in the two cycles after link loss or a
+    // reset, and when it decides a frame right after another deciding word.
+    integer     link_errors;
+    reg  [2:0]  link_quiet = 3'b111;
+    reg         took_deciding = 1'b0;
+
+    function deciding;
+        input [2:0] kind;
+        deciding = kind == `LW_HDR1 || kind == `LW_END_OK || kind == `LW_END_BAD || kind == `LW_LOSS;
+    endfunction
+
+    always @(posedge clk) begin
+        link_quiet = {link_quiet[1:0], rst | link_lost};
+        if (link_quiet == 3'b000 && lw_valid && lw_ready !== !(took_deciding && deciding(lw_data[`LW_TYPE])))
+            link_errors = link_errors + 1;
+        took_deciding = (lw_valid && lw_ready && deciding(lw_data[`LW_TYPE])) ||
+                        (rp_valid && rp_ready && deciding(rp_data[`LW_TYPE]));
+    end
+
+    // -----------------------------------------------------------------------
+    // Messages the store owes, sent or dropped
+    // -----------------------------------------------------------------------
+    // Every Open and Bin decided in stage 5 is logged with the hold state
+    // the store sees, which is cap_hold and the FIFO count of the cycle
+    // before. scan_drops then matches the log against the messages. The
+    // Flush leaves in the cycle that the reset ends, so it is checked by
+    // scan_capture instead.
+    localparam DUE_OPEN  = 2'd1;
+    localparam DUE_BIN   = 2'd2;
+
+    integer     n_due;
+    reg  [43:0] due_log [0:CAP_WORDS-1];
+    reg         hold_before  = 1'b0;
+    reg         count_before = 1'b0;
+    integer     n_fill_lost;
+    integer     fill_lost_count [0:255];
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            if (dut.s4_open)
+                due_log[n_due % CAP_WORDS] = {DUE_OPEN, 42'd0};
+            else if (dut.bin_capture)
+                due_log[n_due % CAP_WORDS] = {DUE_BIN, dut.bin_spare,
+                                              hold_before || count_before || dut.cap_count >= 16,
+                                              dut.s4_bin_index, dut.s4_data};
+            if (dut.s4_open || dut.bin_capture)
+                n_due = n_due + 1;
+            if (fill_lost) begin
+                fill_lost_count[fill_lost_tag] = fill_lost_count[fill_lost_tag] + 1;
+                n_fill_lost = n_fill_lost + 1;
+            end
+        end
+        hold_before  = cap_hold;
+        count_before = dut.cap_count >= 16;
+    end
+
+    integer      drop_errors;
+    integer      align_errors;
+    integer      mixed_errors;
+    integer      lost_errors;
+    integer      n_spare_dropped;
+    integer      n_fill_dropped;
+    integer      fill_dropped [0:255];
+    reg  [7:0]   open_tag     [0:255];
+
+    // A Bin missing from the messages was dropped, and must have been
+    // allowed to. Every Open must be there, a dropped spare Bin flags the
+    // next Open mixed, and each Open that lost a Bin of its own occasion
+    // gives one fill_lost pulse with its tag.
+    task scan_drops;
+        integer    m, n, tag, opens, spare_owed;
+        reg [43:0] due;
+        reg [55:0] w;
+        begin
+            drop_errors     = (n_due > CAP_WORDS) ? 1 : 0;
+            align_errors    = 0;
+            mixed_errors    = 0;
+            lost_errors     = 0;
+            n_spare_dropped = 0;
+            n_fill_dropped  = 0;
+            opens           = 0;
+            spare_owed      = 0;
+            m               = 0;
+            for (n = 0; n < n_due && n < CAP_WORDS; n = n + 1) begin
+                due = due_log[n];
+                while (m < n_cap && m < CAP_WORDS && cap_log[m][55:52] == 4'd5)
+                    m = m + 1;
+                w = (m < n_cap && m < CAP_WORDS) ? cap_log[m] : {4'hF, 52'd0};
+                if (due[43:42] == DUE_BIN) begin
+                    if (w[55:52] == 4'd1 && w[43] == due[41] && w[39:0] == due[39:0]) begin
+                        m = m + 1;
+                    end else begin
+                        if (!due[40])
+                            drop_errors = drop_errors + 1;
+                        if (due[41]) begin
+                            n_spare_dropped = n_spare_dropped + 1;
+                            spare_owed      = 1;
+                        end else begin
+                            n_fill_dropped = n_fill_dropped + 1;
+                            if (opens == 0)
+                                align_errors = align_errors + 1;
+                            else
+                                fill_dropped[opens - 1] = fill_dropped[opens - 1] + 1;
+                        end
+                    end
+                end else if (w[55:52] != 4'd0) begin
+                    align_errors = align_errors + 1;
+                end else begin
+                    if (spare_owed && !w[43])
+                        mixed_errors = mixed_errors + 1;
+                    spare_owed = 0;
+                    open_tag[opens]     = w[51:44];
+                    fill_dropped[opens] = 0;
+                    opens = opens + 1;
+                    m = m + 1;
+                end
+            end
+            while (m < n_cap && m < CAP_WORDS && cap_log[m][55:52] == 4'd5)
+                m = m + 1;
+            if (m != n_cap)
+                align_errors = align_errors + 1;
+
+            n = 0;
+            for (m = 0; m < opens; m = m + 1) begin
+                tag = open_tag[m];
+                if (fill_lost_count[tag] != (fill_dropped[m] != 0))
+                    lost_errors = lost_errors + 1;
+                n = n + fill_lost_count[tag];
+            end
+            if (n != n_fill_lost)
+                lost_errors = lost_errors + 1;
+        end
+    endtask
 
     // per Open: tag, slot header, vectors with all 139 Bins and with some
     integer      n_open;
@@ -462,8 +595,8 @@ module store_tb;
     // Spare Bins go to the pending slot, which the next Open records into,
     // and the other Bins to the slot of the last recorded Open. A new
     // pending slot starts with unknown words. When the next Open arrives,
-    // the slot of an occasion that was handed over must hold every bin of
-    // its S R vectors at its own offset.
+    // the slot of an occasion that was handed over and lost none of its
+    // Bins must hold every bin of its S R vectors at its own offset.
     localparam SLOT_BINS = 192 * 139;
 
     reg  [32:0]  pending_slot   [0:SLOT_BINS-1];
@@ -484,7 +617,7 @@ module store_tb;
         integer n, j, k, p, s, streams, vectors, complete;
         begin
             complete = 0;
-            if (recording >= 0)
+            if (recording >= 0 && fill_lost_count[o_tag[recording]] == 0)
                 for (n = 0; n < n_hand; n = n + 1)
                     if (!h_replay[n] && h_tag[n] == o_tag[recording])
                         complete = 1;
@@ -845,7 +978,11 @@ module store_tb;
             cap_mode = 0;
             hold_mode = 0;
             n_cap = 0;
-            hold_errors = 0;
+            n_due = 0;
+            n_fill_lost = 0;
+            for (n = 0; n < 256; n = n + 1)
+                fill_lost_count[n] = 0;
+            link_errors = 0;
             fifo_errors = 0;
             take_enable = 1;
             replay_offer = 1'b0;
@@ -920,24 +1057,32 @@ module store_tb;
             check(offer_errors == 0, "offered occasion unchanged until taken");
             check(read_errors == 0, "replay port read only inside a replay");
             check(fifo_errors == 0, "capture FIFO within its depth");
+            check(link_errors == 0, "link words held only for link loss and the deciding-word rule");
         end
     endtask
 
+    // Once Bins are dropped, vectors in part count only for an Open that is
+    // not mixed and whose occasion lost none of its Bins
     task expect_capture;
         input integer opens;
         input integer cuts;
         integer n, partial;
         begin
+            scan_drops;
             scan_capture;
             partial = 0;
             for (n = 0; n < n_open; n = n + 1)
-                partial = partial + o_partial[n];
+                if (n_spare_dropped + n_fill_dropped == 0 || (!o_mixed[n] && fill_lost_count[o_tag[n]] == 0))
+                    partial = partial + o_partial[n];
             check(flush_first && n_flush == 1, "Flush first after the reset");
             check(n_open == opens, "number of Open messages");
             check(cap_errors == 0, "every Bin matches its vector, bin and open occasion");
             check(cuts || partial == 0, "Bins only of whole frames");
             check(slot_errors == 0, "every bin of a complete occasion in its slot at its offset");
-            check(hold_errors == 0, "no link word taken while cap_hold is high");
+            check(drop_errors == 0, "Bin dropped only on the hold copy or 16 messages in the FIFO");
+            check(align_errors == 0, "Opens never dropped, messages in order");
+            check(mixed_errors == 0, "Open after a dropped spare Bin flagged mixed");
+            check(lost_errors == 0, "one fill_lost pulse for each occasion that lost a Bin");
         end
     endtask
 
@@ -952,6 +1097,25 @@ module store_tb;
                   o_header[index] == {2'b00, cfg_r, cfg_s, cfg_scs, cfg_format, seq}, "Open tag and slot header");
             if (full >= 0)
                 check(n_open > index && o_full[index] == full, "one Bin per bin word of the occasion");
+        end
+    endtask
+
+    // two occasions at the link rate, the second in reverse order
+    task two_occasions;
+        input [15:0] seq;
+        begin
+            gap_pct = 0;
+            occasion(seq, -1, -1, 0);
+            wait_idle;
+            occasion(seq + 16'd1, -1, -1, 1);
+            wait_idle;
+            expect_hand(0, seq, 8'd0);
+            expect_hand(1, seq + 16'd1, 8'd1);
+            expect_totals(2, 0);
+            expect_counters(0, 0, 0, 0);
+            expect_capture(2, 0);
+            expect_open(0, 8'd0, seq, -1);
+            expect_open(1, 8'd1, seq + 16'd1, -1);
         end
     endtask
 
@@ -1382,34 +1546,90 @@ module store_tb;
         set_cfg(5'd16, 4'd12, FMT_B4, 1'b1, 8'd195);
         cap_mode = 1;
         hold_mode = 1;
-        gap_pct = 0;
-        occasion(16'd410, -1, -1, 0);
-        wait_idle;
-        occasion(16'd411, -1, -1, 1);
-        wait_idle;
-        expect_hand(0, 16'd410, 8'd0);
-        expect_hand(1, 16'd411, 8'd1);
-        expect_totals(2, 0);
-        expect_counters(0, 0, 0, 0);
-        expect_capture(2, 0);
-        expect_open(0, 8'd0, 16'd410, -1);
-        expect_open(1, 8'd1, 16'd411, -1);
-        check(o_full[0] == 192 && o_full[1] == 192, "vectors begun before the open reach capture");
+        two_occasions(16'd410);
+        check(n_spare_dropped > 0 && n_fill_dropped > 0, "spare and filling Bins dropped");
 
-        // capture stalled: the store holds link words off within its FIFO
+        // 16 streams at the link rate with capture always ready
+        start_case("capture at the link rate");
+        set_cfg(5'd16, 4'd2, FMT_B4, 1'b1, 8'd196);
+        two_occasions(16'd415);
+        check(n_spare_dropped + n_fill_dropped == 0 && n_fill_lost == 0, "no Bin dropped while capture keeps up");
+        check(o_full[0] == 32 && o_full[1] == 32, "vectors begun before the open reach capture");
+        check(slots_checked == 2, "both slots checked");
+
+        // capture stalled: every link word taken, the occasion handed over
         start_case("capture stalled");
         set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd197);
         cap_mode = 2;
         for (n = 0; n < 8; n = n + 1)
             frame(n % 4, 16'd420, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
-        repeat (3000) @(posedge clk);
-        check(!lanes_empty(0) && n_hand == 0 && n_cap <= 1, "link held off while capture is stalled");
+        repeat (6000) @(posedge clk);
+        check(lanes_empty(0) && n_hand == 1 && n_cap <= 1, "link words taken and occasion handed over while capture is stalled");
         cap_mode = 0;
         wait_idle;
         expect_hand(0, 16'd420, 8'd0);
         expect_totals(1, 0);
+        expect_counters(0, 0, 0, 0);
         expect_capture(1, 0);
         expect_open(0, 8'd0, 16'd420, -1);
+        check(n_open == 1 && o_mixed[0], "Open after the dropped spare Bins flagged mixed");
+        check(n_fill_lost == 1 && fill_lost_count[0] == 1, "one fill_lost pulse with the tag of the stalled occasion");
+
+        // cap_hold high over a whole occasion, over the spare part of the next
+        // one and over the filling part of a later one, frames one at a time
+        start_case("capture held");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd196);
+        hold_mode = 2;
+        for (n = 0; n < 8; n = n + 1) begin
+            frame(n % 4, 16'd600, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+            wait_drained;
+        end
+
+        frame_part(0, 16'd601, 8'd0, 8'd0, 0, 70);
+        wait_drained;
+        hold_mode = 0;
+        repeat (5) @(posedge clk);
+        frame_part(0, 16'd601, 8'd0, 8'd0, 70, 139);
+        wait_drained;
+        for (n = 1; n < 8; n = n + 1) begin
+            frame(n % 4, 16'd601, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+            wait_drained;
+        end
+
+        for (n = 0; n < 8; n = n + 1) begin
+            frame(n % 4, 16'd602, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+            wait_drained;
+        end
+
+        frame(0, 16'd603, FMT_B4, 1'b1, 8'd4, 8'd2, 8'd0, 8'd0, 0, 32'd0);
+        wait_drained;
+        hold_mode = 2;
+        repeat (5) @(posedge clk);
+        for (n = 1; n < 8; n = n + 1) begin
+            frame(n % 4, 16'd603, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+            wait_drained;
+        end
+        hold_mode = 0;
+        repeat (5) @(posedge clk);
+
+        for (n = 0; n < 8; n = n + 1) begin
+            frame(n % 4, 16'd604, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+            wait_drained;
+        end
+        wait_idle;
+        for (n = 0; n < 5; n = n + 1)
+            expect_hand(n, 16'd600 + n, n);
+        expect_totals(5, 0);
+        expect_counters(0, 0, 0, 0);
+        expect_capture(5, 0);
+        for (n = 0; n < 5; n = n + 1)
+            expect_open(n, n, 16'd600 + n, -1);
+        check(n_open == 5 && o_mixed[0] && o_mixed[1] && !o_mixed[2] && !o_mixed[3] && !o_mixed[4],
+              "only the Opens after dropped spare Bins flagged mixed");
+        check(n_fill_lost == 2 && fill_lost_count[0] == 1 && fill_lost_count[3] == 1,
+              "one fill_lost pulse for each occasion that lost filling Bins");
+        check(o_full[2] == 8 && o_full[4] == 8, "every Bin of the occasions that lost none");
+        check(slots_checked == 2, "slots of the occasions that lost no Bin checked");
 
         // spare Bins: a newer occasion with a bad first copy, then an abandoned run
         start_case("spare Bins before the open");
