@@ -53,7 +53,30 @@ MUTANTS = [
     ("no_sram_answers",  "rtl/core/capture_core.v", "answering     <= 1'b1;", "answering     <= 1'b0;"),
     ("status_in_flush",  "rtl/core/capture_core.v", "wire       take_status = is_status && reply_ready && !discard;",
                                                     "wire       take_status = is_status && reply_ready;"),
-    ("no_reserve",       "rtl/core/capture_core.v", "fifo_free > RESERVE", "fifo_free > 10'd0"),
+    ("no_reserve",       "rtl/core/capture_core.v", "queue_turn <= fifo_free > QUEUE_RESERVE;",
+                                                    "queue_turn <= fifo_free > 10'd0;"),
+    ("late_hold",        "rtl/core/capture_core.v", "cap_hold   <= fifo_free < HOLD;", "cap_hold   <= fifo_free < 10'd16;"),
+    ("queue_first",      "rtl/core/capture_core.v",
+     "cap_valid && !(store_open && !pending_room);\n"
+     "    wire       cap_flush  = cap_data[`CAP_TYPE] == `CAP_FLUSH;\n\n"
+     "    assign take_queue = fifo_ready && queue_turn && !answering && !own_flush && !own_go && !cap_valid &&",
+     "cap_valid && !(store_open && !pending_room) &&\n"
+     "                            !(queue_out_valid && queue_turn);\n"
+     "    wire       cap_flush  = cap_data[`CAP_TYPE] == `CAP_FLUSH;\n\n"
+     "    assign take_queue = fifo_ready && queue_turn && !answering && !own_flush && !own_go &&"),
+    ("profiles_kept",    "rtl/core/capture_core.v",
+     "float_drop  = float_valid && (!profile_room || (dropping && dropping_tag == float_tag));",
+     "float_drop  = 1'b0;"),
+    ("drop_resumes",     "rtl/core/capture_core.v",
+     "float_drop  = float_valid && (!profile_room || (dropping && dropping_tag == float_tag));",
+     "float_drop  = float_valid && !profile_room;"),
+    ("profile_reserve",  "rtl/core/capture_core.v", "queue_used > PROFILE_RESERVE;", "queue_used > 10'd200;"),
+    ("report_overwritten", "rtl/core/capture_core.v",
+     "msg_push    = !float_push && msg_valid && !queue_full;", "msg_push    = msg_valid && !queue_full;"),
+    ("no_fill_lost",     "rtl/core/capture_core.v", "lost_valid <= profile_lost | fill_lost | store_lost_owed;",
+                                                    "lost_valid <= profile_lost | store_lost_owed;"),
+    ("no_lost_owed",     "rtl/core/capture_core.v", "lost_valid <= profile_lost | fill_lost | store_lost_owed;",
+                                                    "lost_valid <= profile_lost | fill_lost;"),
     ("count_field",      "rtl/eth/eth_readout.v", "words      <= head[14:6] + 9'd1;", "words      <= head[14:6];"),
     ("start_early",      "rtl/eth/eth_readout.v", "count_seen >= need", "count_seen != 10'd0"),
     ("mac_no_readout",   "rtl/eth/eth_mac_tx.v", "end else if (readout_valid && mac_valid) begin", "end else if (1'b0) begin"),

@@ -68,6 +68,11 @@ module capture_tb;
     wire        status_valid;
     wire [7:0]  status_tag;
     wire        status_recorded;
+    wire        fill_lost;
+    wire [7:0]  fill_lost_tag;
+    wire        lost_valid;
+    wire [7:0]  lost_tag;
+    wire [9:0]  queue_room;
 
     wire        message_valid;
     wire        message_ready;
@@ -85,6 +90,8 @@ module capture_tb;
         .cap_ready       (cap_ready),
         .cap_data        (cap_data),
         .cap_hold        (cap_hold),
+        .fill_lost       (fill_lost),
+        .fill_lost_tag   (fill_lost_tag),
         .rp_valid        (rp_valid),
         .rp_ready        (rp_ready),
         .rp_data         (rp_data),
@@ -102,6 +109,9 @@ module capture_tb;
         .status_valid    (status_valid),
         .status_tag      (status_tag),
         .status_recorded (status_recorded),
+        .lost_valid      (lost_valid),
+        .lost_tag        (lost_tag),
+        .queue_room      (queue_room),
         .fifo_valid      (message_valid),
         .fifo_ready      (message_ready),
         .fifo_data       (message_data),
@@ -359,18 +369,13 @@ module capture_tb;
     // =======================================================================
     // Core side stimulus
     // =======================================================================
-    reg     obey_hold = 1'b1;
-    integer hold_seen = 0;
+    integer hold_seen  = 0;
     integer idle_share = 0;
+    reg     peak_rate  = 1'b0;
 
-    integer reserve_breaches = 0;
-
-    always @(posedge core_clk) begin
+    always @(posedge core_clk)
         if (cap_hold)
             hold_seen = hold_seen + 1;
-        if (((msg_valid && msg_ready) || (cap_valid && cap_ready)) && message_free - message_valid <= 10'd198)
-            reserve_breaches = reserve_breaches + 1;
-    end
 
     task store_send;
         input [55:0] word;
@@ -384,25 +389,75 @@ module capture_tb;
         end
     endtask
 
+    // msg_gap 3 gives the builder's pace of one word in four cycles
+    integer msg_gap = 0;
+
     task builder_send;
         input [55:0] word;
         begin
+            new_use(word[51:44]);
             msg_valid <= 1'b1;
             msg_data  <= word;
             @(posedge core_clk);
             while (!msg_ready)
                 @(posedge core_clk);
             msg_valid <= 1'b0;
+            repeat (msg_gap) @(posedge core_clk);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Store model
+    // -----------------------------------------------------------------------
+    // The store drops a Bin while its registered copy of cap_hold is set,
+    // and reports the filling occasion once through fill_lost. Up to 24
+    // Bins already in its FIFO, output stage and pipeline still arrive
+    // after cap_hold rises.
+    reg        hold_copy      = 1'b0;
+    integer    hold_backlog   = 24;
+    integer    bins_dropped   = 0;
+    reg  [7:0] filling_tag    = 8'd0;
+    reg        fill_reported  = 1'b0;
+    reg        fill_pulse     = 1'b0;
+    reg  [7:0] fill_pulse_tag = 8'd0;
+
+    // The pulse can also be laid on the cycle of a profile loss
+    reg        meet_armed     = 1'b0;
+    reg  [7:0] meet_tag       = 8'd0;
+    integer    meetings       = 0;
+
+    assign fill_lost     = fill_pulse || (meet_armed && core.profile_lost);
+    assign fill_lost_tag = fill_pulse ? fill_pulse_tag : meet_tag;
+
+    always @(posedge core_clk) begin
+        hold_copy <= cap_hold;
+        if (fill_pulse)
+            fill_pulse <= 1'b0;
+        if (meet_armed && core.profile_lost && !fill_pulse) begin
+            meet_armed <= 1'b0;
+            meetings   = meetings + 1;
+        end
+    end
+
+    task lose_fill;
+        input [7:0] tag;
+        begin
+            fill_pulse     <= 1'b1;
+            fill_pulse_tag <= tag;
         end
     endtask
 
     task open_occasion;
         input [7:0]  tag;
         input [29:0] header;
-        store_send({`CAP_OPEN, tag, 12'd0, 2'd0, header});
+        begin
+            filling_tag   = tag;
+            fill_reported = 1'b0;
+            store_send({`CAP_OPEN, tag, 12'd0, 2'd0, header});
+        end
     endtask
 
-    // The store sees the hold a few words late, as its pipeline drains.
+    // peak_rate sends three words in every four cycles, 94 Mword/s
     task send_bins;
         input [31:0] seed;
         input [8:0]  first;
@@ -412,13 +467,24 @@ module capture_tb;
         begin
             for (j = first; j < vectors; j = j + 1)
                 for (k = 0; k < 139; k = k + 1) begin
-                    if (obey_hold && k % 8 == 0)
-                        while (cap_hold)
-                            @(posedge core_clk);
                     if ($unsigned($random) % 100 < idle_share)
                         repeat (1 + $unsigned($random) % 3)
                             @(posedge core_clk);
-                    store_send({`CAP_BIN, j[7:0], 4'd0, k[7:0], bin_value(seed, j[7:0], k[7:0])});
+                    if (!hold_copy)
+                        hold_backlog = 24;
+                    if (hold_copy && hold_backlog == 0) begin
+                        bins_dropped = bins_dropped + 1;
+                        if (!fill_reported)
+                            lose_fill(filling_tag);
+                        fill_reported = 1'b1;
+                        @(posedge core_clk);
+                    end else begin
+                        if (hold_copy)
+                            hold_backlog = hold_backlog - 1;
+                        store_send({`CAP_BIN, j[7:0], 4'd0, k[7:0], bin_value(seed, j[7:0], k[7:0])});
+                    end
+                    if (peak_rate && (j * 139 + k) % 3 == 2)
+                        @(posedge core_clk);
                 end
         end
     endtask
@@ -478,6 +544,9 @@ module capture_tb;
         end
     endtask
 
+    // A root every 201 cycles, or every 208 with root_gap 14
+    integer root_gap = 7;
+
     task send_profiles;
         input [7:0]  tag;
         input [31:0] seed;
@@ -485,6 +554,7 @@ module capture_tb;
         integer      r;
         integer      n;
         begin
+            new_use(tag);
             for (r = 0; r < roots; r = r + 1) begin
                 @(posedge core_clk);
                 red_start <= 1'b1;
@@ -492,7 +562,7 @@ module capture_tb;
                 red_root  <= r[2:0];
                 @(posedge core_clk);
                 red_start <= 1'b0;
-                repeat (7) @(posedge core_clk);
+                repeat (root_gap) @(posedge core_clk);
                 for (n = 0; n < 192; n = n + 1) begin
                     profile_valid <= 1'b1;
                     profile_index <= n[7:0];
@@ -520,6 +590,219 @@ module capture_tb;
         input [3:0] reason;
         builder_send({`CAP_DECIDE, tag, 12'd0, 20'd0, reason, 6'd0, processed, keep});
     endtask
+
+    // =======================================================================
+    // Capture core rules
+    // =======================================================================
+    // A store message waits only for a free pending entry (an Open), the
+    // core's own Flush or Replay go, an sram reset and its answers, or a
+    // FIFO that is not ready. The thresholds on the free words are
+    // compared a cycle late, and a queue word may wait in the write
+    // register for the FIFO.
+    integer store_waits    = 0;
+    integer store_breaches = 0;
+    integer queue_breaches = 0;
+    integer hold_errors    = 0;
+    integer pending_count  = 0;
+    integer pending_before = 0;
+    integer free_before    = 512;
+    integer free_taken     = 512;
+    reg     core_running   = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (core_running && cap_valid && !cap_ready && message_ready && !core.answering &&
+            !core.flush_owed && !core.go_owed &&
+            !(cap_data[`CAP_TYPE] == `CAP_OPEN && (pending_count >= 7 || pending_before >= 7)))
+            store_waits = store_waits + 1;
+        if (core_running && cap_valid && cap_ready && free_before <= 16)
+            store_breaches = store_breaches + 1;
+        if (core_running && message_valid && message_ready && free_taken <= 128 &&
+            (message_data[`CAP_TYPE] == `CAP_PROFILE || message_data[`CAP_TYPE] == `CAP_REPORT ||
+             message_data[`CAP_TYPE] == `CAP_DECIDE))
+            queue_breaches = queue_breaches + 1;
+        if (core_running && cap_hold !== (free_before < 64))
+            hold_errors = hold_errors + 1;
+
+        pending_before = pending_count;
+        if (core_rst)
+            pending_count = 0;
+        else
+            pending_count = pending_count + (cap_valid && cap_ready && cap_data[`CAP_TYPE] == `CAP_OPEN) -
+                            status_valid;
+        if (!message_valid || message_ready)
+            free_taken = free_before;
+        free_before  = message_free;
+        core_running = !core_rst;
+    end
+
+    // -----------------------------------------------------------------------
+    // Profiles, lost tags and the order at the FIFO
+    // -----------------------------------------------------------------------
+    // The queue room of the three cycles after each profile word is kept,
+    // since the drop is decided on registered counts a cycle or two on. A
+    // tag's profiles that reach the FIFO must be its first ones in order,
+    // the first one missing must have met fewer than 161 free queue words,
+    // and none may reach it after meeting fewer all three cycles. A Decide
+    // must follow every Bin, profile and Report word of its tag. The
+    // counts of a tag start again at its next Open or first word after
+    // its Decide, and resets void them.
+    reg  [1535:0] room_short  [0:255];
+    reg  [1535:0] room_always [0:255];
+    integer       prof_sent    [0:255];
+    integer       prof_written [0:255];
+    integer       bins_taken   [0:255];
+    integer       bins_written [0:255];
+    integer       rep_taken    [0:255];
+    integer       rep_written  [0:255];
+    integer       lost_seen    [0:255];
+    integer       fill_given   [0:255];
+    reg  [255:0]  decided;
+    reg  [255:0]  voided;
+    integer       window_tag   [0:2];
+    integer       window_index [0:2];
+    integer       prefix_errors = 0;
+    integer       room_errors   = 0;
+    integer       lost_errors   = 0;
+    integer       order_errors  = 0;
+    integer       tags_dropped  = 0;
+    integer       tag_scan;
+    reg  [7:0]    port_fill_tag = 8'd0;
+    reg  [7:0]    fifo_fill_tag = 8'd0;
+
+    task close_tag;
+        input [7:0] tag;
+        integer     sent;
+        integer     written;
+        integer     k;
+        begin
+            sent    = prof_sent[tag];
+            written = prof_written[tag];
+            if (!voided[tag]) begin
+                if (written > sent)
+                    prefix_errors = prefix_errors + 1;
+                for (k = 0; k < written && k < 1536; k = k + 1)
+                    if (room_always[tag][k])
+                        room_errors = room_errors + 1;
+                if (written < sent && written < 1536 && !room_short[tag][written])
+                    room_errors = room_errors + 1;
+                if (lost_seen[tag] != (written < sent) + fill_given[tag])
+                    lost_errors = lost_errors + 1;
+                if (written < sent)
+                    tags_dropped = tags_dropped + 1;
+            end
+            prof_sent[tag]    = 0;
+            prof_written[tag] = 0;
+            bins_taken[tag]   = 0;
+            bins_written[tag] = 0;
+            rep_taken[tag]    = 0;
+            rep_written[tag]  = 0;
+            lost_seen[tag]    = 0;
+            fill_given[tag]   = 0;
+            decided[tag]      = 1'b0;
+            voided[tag]       = 1'b0;
+        end
+    endtask
+
+    task new_use;
+        input [7:0] tag;
+        if (decided[tag])
+            close_tag(tag);
+    endtask
+
+    task close_all;
+        for (tag_scan = 0; tag_scan < 256; tag_scan = tag_scan + 1)
+            close_tag(tag_scan);
+    endtask
+
+    initial begin
+        voided = ~256'd0;
+        close_all;
+        for (tag_scan = 0; tag_scan < 3; tag_scan = tag_scan + 1)
+            window_tag[tag_scan] = -1;
+    end
+
+    always @(posedge core_clk) begin : capture_order
+        integer    n;
+        integer    index;
+        reg [55:0] word;
+        reg [7:0]  tag;
+
+        for (n = 0; n < 3; n = n + 1)
+            if (window_tag[n] >= 0 && window_index[n] < 1536) begin
+                if (queue_room < 10'd161)
+                    room_short[window_tag[n]][window_index[n]] = 1'b1;
+                else
+                    room_always[window_tag[n]][window_index[n]] = 1'b0;
+            end
+        window_tag[2]   = window_tag[1];
+        window_index[2] = window_index[1];
+        window_tag[1]   = window_tag[0];
+        window_index[1] = window_index[0];
+        window_tag[0]   = -1;
+        if (core_running && profile_valid) begin
+            index = prof_sent[red_tag];
+            if (index < 1536) begin
+                room_short[red_tag][index]  = 1'b0;
+                room_always[red_tag][index] = 1'b1;
+            end
+            window_tag[0]      = red_tag;
+            window_index[0]    = index;
+            prof_sent[red_tag] = index + 1;
+        end
+
+        if (core_running && cap_valid && cap_ready) begin
+            tag = cap_data[51:44];
+            if (cap_data[`CAP_TYPE] == `CAP_OPEN) begin
+                close_tag(tag);
+                port_fill_tag = tag;
+            end else if (cap_data[`CAP_TYPE] == `CAP_BIN && !cap_data[43]) begin
+                bins_taken[port_fill_tag] = bins_taken[port_fill_tag] + 1;
+            end
+        end
+        if (core_running && msg_valid && msg_ready && msg_data[`CAP_TYPE] == `CAP_REPORT)
+            rep_taken[msg_data[51:44]] = rep_taken[msg_data[51:44]] + 1;
+
+        if (message_valid && message_ready) begin
+            word = message_data;
+            tag  = word[51:44];
+            case (word[`CAP_TYPE])
+                `CAP_OPEN:
+                    fifo_fill_tag = tag;
+                `CAP_BIN:
+                    if (!word[43]) begin
+                        bins_written[fifo_fill_tag] = bins_written[fifo_fill_tag] + 1;
+                        if (decided[fifo_fill_tag])
+                            order_errors = order_errors + 1;
+                    end
+                `CAP_PROFILE: begin
+                    index = prof_written[tag];
+                    if (word[43:40] != index / 192 || word[39:32] != index % 192)
+                        prefix_errors = prefix_errors + 1;
+                    prof_written[tag] = index + 1;
+                    if (decided[tag])
+                        order_errors = order_errors + 1;
+                end
+                `CAP_REPORT: begin
+                    rep_written[tag] = rep_written[tag] + 1;
+                    if (decided[tag])
+                        order_errors = order_errors + 1;
+                end
+                `CAP_DECIDE: begin
+                    if (!voided[tag] && (bins_written[tag] != bins_taken[tag] || rep_written[tag] != rep_taken[tag]))
+                        order_errors = order_errors + 1;
+                    decided[tag] = 1'b1;
+                end
+                default: ;
+            endcase
+        end
+
+        if (core_running && lost_valid)
+            lost_seen[lost_tag] = lost_seen[lost_tag] + 1;
+        if (core_running && fill_lost)
+            fill_given[fill_lost_tag] = fill_given[fill_lost_tag] + 1;
+        if (core_rst || sram_rst)
+            voided = ~256'd0;
+    end
 
     // -----------------------------------------------------------------------
     // Statuses
@@ -553,10 +836,14 @@ module capture_tb;
 
     // every message has reached the SRAM
     task quiet;
+        integer empty;
         begin
-            repeat (4) @(posedge core_clk);
-            while (message_free != 10'd512 || cap_valid || msg_valid)
+            empty = 0;
+            while (empty < 4) begin
                 @(posedge core_clk);
+                empty = (message_free == 10'd512 && queue_room == 10'd512 && !cap_valid && !msg_valid) ?
+                        empty + 1 : 0;
+            end
             repeat (40) @(posedge sram_clk_in);
         end
     endtask
@@ -957,6 +1244,8 @@ module capture_tb;
     integer     i;
     integer     writes_before;
     integer     kept_count;
+    integer     free_slots;
+    integer     waits_before;
 
     initial begin
         $display("capture_tb: seed %0d, read edge %0d, %0s model", SEED, READ_EDGE,
@@ -1125,30 +1414,31 @@ module capture_tb;
         check(capture_status[9] && capture_status[10], "readout busy and replay offered");
         header_g = header_of(16'd300, 4'd6, 1'b1, 5'd16, 4'd2);
         hold_seen = 0;
+        bins_dropped = 0;
         open_occasion(8'd1, header_g);
         idle_share = 40;
         send_bins(32'd30, 9'd0, 9'd20);
         idle_share = 0;
+        peak_rate = 1'b1;
         fork
             send_bins(32'd30, 9'd20, 9'd32);
             begin
-                while (hold_seen == 0)
-                    @(posedge core_clk);
-                send_report(8'd97, 32'd2, 12'd268);
-                send_report(8'd98, 32'd3, 12'd268);
+                send_report(8'd97, 32'd2, 12'd140);
+                send_report(8'd98, 32'd3, 12'd140);
             end
         join
+        peak_rate = 1'b0;
         wait_status(8'd1, recorded);
         check(recorded, "occasion recorded during a readout");
-        check(hold_seen > 0, "capture FIFO reached the hold level");
-        check(reserve_breaches == 0, "store and report words leave room for one root of profiles");
+        check(hold_seen == 0 && bins_dropped == 0, "no hold and no Bin dropped at the link peak during a readout");
         send_profiles(8'd1, 32'd30, 4'd8);
-        send_report(8'd1, 32'd30, 12'd268);
+        send_report(8'd1, 32'd30, 12'd140);
         decide(8'd1, 1'b1, 1'b1, 4'd0);
         quiet;
         wait_readout;
         check(frames_bad == 0 && frames_good >= 27, "readout frames complete and in order");
-        check_slot(5'd2, header_g, 32'd30, 9'd32, 4'd8, 12'd268, 1'b1, 4'd0);
+        check_slot(5'd2, header_g, 32'd30, 9'd32, 4'd8, 12'd140, 1'b1, 4'd0);
+
         if (READ_EDGE == 2) begin
             check(model.write_to_read > 0, "reads follow writes on adjacent edges");
             check(model.read_to_write == 0, "no write on the edge after a read");
@@ -1157,6 +1447,22 @@ module capture_tb;
         end
         check(model.errors == 0, "no bus conflict or protocol error at the SRAM");
         check(model.partial_writes == 0 && model.undriven == 0, "every write has all four byte enables");
+
+        // One Bin a cycle outruns the SRAM, so cap_hold rises, the store
+        // drops Bins and reports its filling occasion lost once
+        hold_seen    = 0;
+        bins_dropped = 0;
+        free_slots   = capture_status[5:0];
+        open_occasion(8'd140, header_of(16'd310, 4'd6, 1'b1, 5'd16, 4'd2));
+        send_bins(32'd31, 9'd0, 9'd32);
+        wait_status(8'd140, recorded);
+        check(recorded, "occasion recorded ahead of the overload");
+        decide(8'd140, 1'b0, 1'b1, 4'd0);
+        quiet;
+        settle_status;
+        check(hold_seen > 0 && bins_dropped > 0, "cap_hold rises and Bins are dropped above the drain rate");
+        check(lost_seen[140] == 1 && fill_given[140] == 1, "one lost pulse for the occasion that lost Bins");
+        check(capture_status[5:0] == free_slots, "slot of the lost occasion freed");
 
         // -------------------------------------------------------------------
         // Replay
@@ -1391,6 +1697,81 @@ module capture_tb;
         check_slot(5'd3, header_a, 32'd89, 9'd2, 4'd0, 12'd0, 1'b1, 4'd0);
         check_slot(5'd4, header_b, 32'd90, 9'd2, 4'd0, 12'd0, 1'b1, 4'd0);
 
+        // -------------------------------------------------------------------
+        // Profile bursts beside Bins at the link peak
+        // -------------------------------------------------------------------
+        // A small occasion gives a root every 208 cycles while the next
+        // occasion's Bins arrive at 94 Mword/s. The queue fills and drops
+        // the rest of the profiles, and the store's fill_lost pulse is laid
+        // on the cycle of the profile loss.
+        header_a   = header_of(16'd400, 4'd6, 1'b1, 5'd2, 4'd1);
+        header_b   = header_of(16'd401, 4'd6, 1'b1, 5'd16, 4'd2);
+        hold_seen  = 0;
+        free_slots = capture_status[5:0];
+        open_occasion(8'd130, header_a);
+        send_bins(32'd200, 9'd0, 9'd2);
+        wait_status(8'd130, recorded);
+        check(recorded, "small occasion recorded");
+        open_occasion(8'd131, header_b);
+        wait_status(8'd131, recorded);
+        check(recorded, "next occasion recorded");
+        bins_dropped = 0;
+        waits_before = store_waits;
+        meet_tag     = 8'd131;
+        meet_armed   = 1'b1;
+        peak_rate    = 1'b1;
+        root_gap     = 14;
+        fork
+            send_bins(32'd201, 9'd0, 9'd32);
+            begin
+                send_profiles(8'd130, 32'd200, 4'd8);
+                send_report(8'd130, 32'd200, 12'd20);
+                decide(8'd130, 1'b0, 1'b1, 4'd0);
+            end
+        join
+        peak_rate = 1'b0;
+        check(hold_seen == 0 && bins_dropped == 0 && store_waits == waits_before,
+              "no hold, no Bin dropped and no store wait beside the profile bursts");
+        check(meetings == 1 && lost_seen[130] == 1 && lost_seen[131] == 1,
+              "profile loss and a fill_lost pulse in one cycle give one lost pulse each");
+        quiet;
+        check(prof_written[130] >= 192 && prof_written[130] < 8 * 192, "profiles of the small occasion dropped");
+
+        // the next roots beside a report of another tag at the builder's pace
+        msg_gap = 3;
+        fork
+            send_profiles(8'd131, 32'd201, 4'd8);
+            begin
+                repeat (400) @(posedge core_clk);
+                send_report(8'd134, 32'd202, 12'd20);
+                decide(8'd134, 1'b0, 1'b1, 4'd0);
+            end
+        join
+        msg_gap = 0;
+        send_report(8'd131, 32'd201, 12'd140);
+        decide(8'd131, 1'b0, 1'b1, 4'd0);
+        quiet;
+        settle_status;
+        root_gap = 7;
+        check(prof_written[131] == 8 * 192, "profiles of an empty queue all reach the FIFO");
+        check(lost_seen[131] == 1, "no lost pulse for profiles that found room");
+        check(capture_status[5:0] == free_slots, "slots of both lost occasions freed");
+
+        // a fill_lost pulse on its own
+        lose_fill(8'd132);
+        repeat (10) @(posedge core_clk);
+        check(lost_seen[132] == 1, "fill_lost pulse reported as one lost pulse with its tag");
+
+        check(store_waits == 0, "store words wait only for a pending entry, own words, an sram reset or the FIFO");
+        check(store_breaches == 0, "store messages taken only above 16 free words");
+        check(queue_breaches == 0, "queue words taken only above 128 free words");
+        check(hold_errors == 0, "cap_hold set exactly below 64 free words");
+        close_all;
+        check(prefix_errors == 0, "profiles of a tag reach the FIFO in order until the first dropped");
+        check(room_errors == 0, "profiles dropped only below 161 free queue words, and then always");
+        check(lost_errors == 0, "one lost pulse for each profile loss and each fill_lost pulse");
+        check(order_errors == 0, "Decide after every Bin, profile and Report word of its tag");
+        check(tags_dropped == 1, "profiles dropped for the small occasion only");
         check(model.errors == 0, "no protocol error at the SRAM in the whole run");
         check(count_ahead == 0, "readout count never ahead of the FIFO head");
         check(offer_behind == 0, "no offer while a replay word waits for the store");
@@ -1404,7 +1785,7 @@ module capture_tb;
     end
 
     initial begin
-        #3_000_000;
+        #6_000_000;
         $display("capture_tb: time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
