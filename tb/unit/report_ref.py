@@ -44,6 +44,12 @@ def deadline(report):
     return ethernet.deadline(report["time"], report["scs"])
 
 
+def room_needed(report):
+    """Queue words a detection report needs at its choice: its Report words, the Decide
+    and 4 for the counts that arrive a cycle late."""
+    return 12 + 2 * len(report.get("sent", [])) + 1 + 4
+
+
 def expected(reports, wait_status):
     """Record bytes, capture messages and the trigger state after each report."""
     stream, messages, armed_after = [], [], []
@@ -55,7 +61,8 @@ def expected(reports, wait_status):
         match = capture.trigger_fires(settings["mode"], settings["arg"], report["kind"],
                                       report["seq"], report.get("sent", []))
         fires = settings["enable"] and (settings["continuous"] or armed) and match
-        keep = recorded and fires
+        words = report["kind"] == "detection" and report["room"] >= room_needed(report)
+        keep = recorded and fires and not report["lost"] and (report["kind"] == "drop" or words)
         if keep and not settings["continuous"]:
             armed = False
         armed_after.append(armed)
@@ -64,7 +71,7 @@ def expected(reports, wait_status):
         payload = payload_of(report, flags)
         stream.append(ethernet.tx_record(payload, deadline(report)))
         tag = report["tag"]
-        if recorded and report["kind"] == "detection":
+        if recorded and words:
             for index, word in enumerate(capture.report_words(payload)):
                 messages.append(MSG_REPORT_WORD << 52 | tag << 44 | index << 32 | word)
         if recorded:
@@ -260,7 +267,20 @@ def random_settings(rng, report, capturing):
             "arg": arg, "arm": rng.random() < 0.35}
 
 
-def scenario(rng, style):
+def capture_losses(rng, reports, capturing):
+    """Lost tags and the queue room at each choice, drawn apart from the scenario so that
+    a seed gives the same reports as before. The first report is never lost, because its
+    loss could only be signalled before the reset ends."""
+    for number, report in enumerate(reports):
+        report["lost"] = capturing and number > 0 and rng.random() < 0.25
+        report["room"] = 512
+        if capturing and report["kind"] == "detection":
+            need = room_needed(report)
+            report["room"] = rng.choice([512, 512, need, need - 1, rng.randrange(need),
+                                         rng.randrange(need, 513)])
+
+
+def scenario(rng, style, seed):
     occasions, drop_share, entries_style, ratio_choice, capturing = STYLES[style]
     reports = []
     for tag in range(occasions):
@@ -272,6 +292,7 @@ def scenario(rng, style):
         report["recorded"] = capturing and rng.random() < 0.6
         report["settings"] = random_settings(rng, report, capturing)
         reports.append(report)
+    capture_losses(random.Random(seed + 7919), reports, capturing)
     return reports
 
 
@@ -327,10 +348,11 @@ def write(path, rng, reports, wait_status):
                 handle.write("%d %d %028x\n" % (ordinal, last, data))
         for report, armed in zip(reports, armed_after):
             settings = report["settings"]
-            handle.write("%d %d %d %d %d %d %d %d %d\n" % (
+            handle.write("%d %d %d %d %d %d %d %d %d %d %d\n" % (
                 int(report["kind"] == "drop"), int(report["open"] and wait_status),
                 int(report["recorded"]), settings["mode"], int(settings["enable"]),
-                int(settings["continuous"]), settings["arg"], int(settings["arm"]), int(armed)))
+                int(settings["continuous"]), settings["arg"], int(settings["arm"]), int(armed),
+                int(report["lost"]), report["room"]))
         for value in stream:
             handle.write("%03x\n" % value)
         for message in messages:
@@ -348,13 +370,17 @@ def main():
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    reports = scenario(rng, args.style)
+    reports = scenario(rng, args.style, args.seed)
     processed, drops, records, messages = write(args.out, rng, reports, not args.no_status)
     entries = sum(len(root) for occasion in processed for root in occasion["entries"])
     sent = sum(len(occasion["sent"]) for occasion in processed)
+    lost = sum(report["lost"] for report in reports)
+    short = sum(report["kind"] == "detection" and report["room"] < room_needed(report)
+                for report in reports)
     print("report_ref: %s, %d detection reports, %d drop reports, %d entries, %d removed, "
-          "%d bytes, %d messages" % (args.style, len(processed), len(drops), entries,
-                                     entries - sent, sum(len(r) for r in records), len(messages)))
+          "%d bytes, %d messages, %d lost, %d short of queue room"
+          % (args.style, len(processed), len(drops), entries, entries - sent,
+             sum(len(r) for r in records), len(messages), lost, short))
 
 
 if __name__ == "__main__":

@@ -51,6 +51,9 @@ module report_tb;
     reg                   status_valid       = 1'b0;
     reg  [7:0]            status_tag         = 8'd0;
     reg                   status_recorded    = 1'b0;
+    reg                   lost_valid         = 1'b0;
+    reg  [7:0]            lost_tag           = 8'd0;
+    reg  [9:0]            queue_room         = 10'd512;
     wire                  msg_valid;
     reg                   msg_ready          = 1'b0;
     wire [55:0]           msg_data;
@@ -92,6 +95,9 @@ module report_tb;
         .status_valid       (status_valid),
         .status_tag         (status_tag),
         .status_recorded    (status_recorded),
+        .lost_valid         (lost_valid),
+        .lost_tag           (lost_tag),
+        .queue_room         (queue_room),
         .msg_valid          (msg_valid),
         .msg_ready          (msg_ready),
         .msg_data           (msg_data),
@@ -134,6 +140,8 @@ module report_tb;
     reg [15:0]           report_arg      [0:OCCASIONS-1];
     reg                  report_arm      [0:OCCASIONS-1];
     reg                  report_armed    [0:OCCASIONS-1];
+    reg                  report_lost     [0:OCCASIONS-1];
+    reg [9:0]            report_room     [0:OCCASIONS-1];
     integer              status_order    [0:OCCASIONS-1];
     reg [8:0]            expected        [0:BYTES-1];
     reg [55:0]           expected_msg    [0:MESSAGES-1];
@@ -142,7 +150,7 @@ module report_tb;
     integer processed, drops, bytes, reports, messages, opened;
     integer unit_count [0:1];
     integer seed = SEED;
-    integer value_a, value_b, value_c, value_d, value_e, value_f, value_g, value_h, value_i;
+    integer value_a, value_b, value_c, value_d, value_e, value_f, value_g, value_h, value_i, value_j, value_k;
     reg [`CFG_WIDTH-1:0] value_cfg;
     reg [111:0]          value_data;
     reg [55:0]           value_msg;
@@ -185,8 +193,8 @@ module report_tb;
         end
         opened = 0;
         for (i = 0; i < reports; i = i + 1) begin
-            scan = $fscanf(file, "%d %d %d %d %d %d %d %d %d", value_a, value_b, value_c, value_d,
-                           value_e, value_f, value_g, value_h, value_i);
+            scan = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d", value_a, value_b, value_c, value_d,
+                           value_e, value_f, value_g, value_h, value_i, value_j, value_k);
             report_drop[i]     = value_a;
             report_open[i]     = value_b;
             report_recorded[i] = value_c;
@@ -196,6 +204,8 @@ module report_tb;
             report_arg[i]      = value_g;
             report_arm[i]      = value_h;
             report_armed[i]    = value_i;
+            report_lost[i]     = value_j;
+            report_room[i]     = value_k;
             status_order[i]    = value_b ? opened : -1;
             opened             = opened + value_b;
         end
@@ -438,6 +448,21 @@ module report_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Lost tags and queue room
+    // -----------------------------------------------------------------------
+    // The loss and the queue room of the next report are given when the
+    // first byte of this one is offered, after this report was chosen and
+    // well before the next one is, see the byte monitor. Every entry of
+    // the lost table is set before the reset, so the sweep must clear it.
+    initial begin : lost_preset
+        integer entry;
+        for (entry = 0; entry < 256; entry = entry + 1)
+            dut.lost_of[entry] = 1'b1;
+        wait (loaded);
+        queue_room = report_room[0];
+    end
+
+    // -----------------------------------------------------------------------
     // Byte monitor
     // -----------------------------------------------------------------------
     integer position  = 0;
@@ -476,10 +501,18 @@ module report_tb;
             apply_settings(settled);
         end
 
-        // Shortest time from the last record of an occasion with the most
-        // entries to the first byte of its report on the port
+        // Loss and queue room of the next report
+        lost_valid <= 1'b0;
         if (!rst && tx_valid && position == start && position < bytes && offered < reported + 1) begin
             offered = reported + 1;
+            if (offered < reports) begin
+                queue_room <= report_room[offered];
+                lost_valid <= report_lost[offered];
+                lost_tag   <= offered;
+            end
+
+            // Shortest time from the last record of an occasion with the
+            // most entries to the first byte of its report on the port
             if (expected[start + 2] == {1'b0, `MSG_DETECTION} && final_take[detected] >= 0) begin
                 count_now = expected[start + 15][7:0];
                 if (count_now > lead_entries ||
