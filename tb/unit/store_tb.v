@@ -457,9 +457,9 @@ module store_tb;
     // -----------------------------------------------------------------------
     // Every Open and Bin decided in stage 5 is logged with the hold state
     // the store sees, which is cap_hold and the FIFO count of the cycle
-    // before. scan_drops then matches the log against the messages. The
-    // Flush leaves in the cycle that the reset ends, so it is checked by
-    // scan_capture instead.
+    // before, and every Open with whether it takes a buffer. scan_drops
+    // then matches the log against the messages. The Flush leaves in the
+    // cycle that the reset ends, so it is checked by scan_capture instead.
     localparam DUE_OPEN  = 2'd1;
     localparam DUE_BIN   = 2'd2;
 
@@ -473,7 +473,7 @@ module store_tb;
     always @(posedge clk) begin
         if (!rst) begin
             if (dut.s4_open)
-                due_log[n_due % CAP_WORDS] = {DUE_OPEN, 42'd0};
+                due_log[n_due % CAP_WORDS] = {DUE_OPEN, dut.s4_healthy, 41'd0};
             else if (dut.bin_capture)
                 due_log[n_due % CAP_WORDS] = {DUE_BIN, dut.bin_spare,
                                               hold_before || count_before || dut.cap_count >= 16,
@@ -499,9 +499,9 @@ module store_tb;
     reg  [7:0]   open_tag     [0:255];
 
     // A Bin missing from the messages was dropped, and must have been
-    // allowed to. Every Open must be there, a dropped spare Bin flags the
-    // next Open mixed, and each Open that lost a Bin of its own occasion
-    // gives one fill_lost pulse with its tag.
+    // allowed to. Every Open must be there, a dropped spare Bin flags every
+    // Open mixed up to one that takes a buffer, and each Open that lost a
+    // Bin of its own occasion gives one fill_lost pulse with its tag.
     task scan_drops;
         integer    m, n, tag, opens, spare_owed;
         reg [43:0] due;
@@ -543,7 +543,8 @@ module store_tb;
                 end else begin
                     if (spare_owed && !w[43])
                         mixed_errors = mixed_errors + 1;
-                    spare_owed = 0;
+                    if (due[41])
+                        spare_owed = 0;
                     open_tag[opens]     = w[51:44];
                     fill_dropped[opens] = 0;
                     opens = opens + 1;
@@ -1081,7 +1082,7 @@ module store_tb;
             check(slot_errors == 0, "every bin of a complete occasion in its slot at its offset");
             check(drop_errors == 0, "Bin dropped only on the hold copy or 16 messages in the FIFO");
             check(align_errors == 0, "Opens never dropped, messages in order");
-            check(mixed_errors == 0, "Open after a dropped spare Bin flagged mixed");
+            check(mixed_errors == 0, "Opens after a dropped spare Bin flagged mixed until one takes a buffer");
             check(lost_errors == 0, "one fill_lost pulse for each occasion that lost a Bin");
         end
     endtask
