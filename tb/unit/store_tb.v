@@ -1120,6 +1120,40 @@ module store_tb;
         end
     endtask
 
+    // Z = 41 begins vector 0 in the spare with its first 30 Bins dropped
+    task z_begins_dropped;
+        begin
+            hold_mode = 2;
+            frame_part(0, 16'd41, 8'd0, 8'd0, 0, 30);
+            wait_drained;
+            hold_mode = 0;
+            repeat (5) @(posedge clk);
+            frame_part(0, 16'd41, 8'd0, 8'd0, 30, 70);
+            wait_drained;
+        end
+    endtask
+
+    // Z ends its first frame after X = 40 was dropped with reason 4. The
+    // mark of the dropped spare Bins must outlast the Open of X, because
+    // the pending slot lacks the first 30 bins of Z.
+    task z_opens_after_mismatch;
+        begin
+            frame_part(0, 16'd41, 8'd0, 8'd0, 70, 139);
+            wait_drained;
+            occasion(16'd41, 0, -1, 0);
+            wait_idle;
+            expect_drop(0, 16'd40, 8'd0, `DROP_HEADER);
+            expect_hand(0, 16'd41, 8'd1);
+            expect_totals(1, 1);
+            expect_counters(0, 0, 0, 1);
+            expect_capture(2, 0);
+            expect_open(1, 8'd1, 16'd41, 7);
+            check(n_spare_dropped == 30 && n_fill_dropped == 0 && n_fill_lost == 0,
+                  "first 30 Bins of Z dropped as spare");
+            check(n_open == 2 && o_mixed[0] && o_mixed[1], "Opens of X and Z flagged mixed");
+        end
+    endtask
+
     task expect_counters;
         input integer late;
         input integer crc;
@@ -1940,6 +1974,26 @@ module store_tb;
         expect_open(1, 8'd1, 16'd41, 8);
         check(slots_checked == 1, "slot of Z checked");
         check(n_open == 2 && o_mixed[0] && !o_mixed[1], "Open of X flagged mixed, Z recorded");
+
+        // Z loses its first Bins to the hold, then X opens with the wrong R
+        start_case("held spare run across a mismatched open");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd248);
+        z_begins_dropped;
+        frame(1, 16'd40, FMT_B4, 1'b1, 8'd4, 8'd1, 8'd0, 8'd1, 0, 32'd0);
+        wait_drained;
+        z_opens_after_mismatch;
+
+        // as above, with R committed as 1 within the frame of X and as 2 again before Z ends
+        start_case("held spare run, mismatch after a commit");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd249);
+        z_begins_dropped;
+        frame_part(1, 16'd40, 8'd0, 8'd1, 0, 100);
+        wait_drained;
+        set_cfg(5'd4, 4'd1, FMT_B4, 1'b1, 8'd249);
+        frame_part(1, 16'd40, 8'd0, 8'd1, 100, 139);
+        wait_drained;
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd249);
+        z_opens_after_mismatch;
 
         // late frames one and two cycles behind a close, a replacing open and a flagged open
         start_case("late frames beside a decision");
