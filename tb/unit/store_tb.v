@@ -457,9 +457,9 @@ module store_tb;
     // -----------------------------------------------------------------------
     // Every Open and Bin decided in stage 5 is logged with the hold state
     // the store sees, which is cap_hold and the FIFO count of the cycle
-    // before. scan_drops then matches the log against the messages. The
-    // Flush leaves in the cycle that the reset ends, so it is checked by
-    // scan_capture instead.
+    // before, and every Open with whether it takes a buffer. scan_drops
+    // then matches the log against the messages. The Flush leaves in the
+    // cycle that the reset ends, so it is checked by scan_capture instead.
     localparam DUE_OPEN  = 2'd1;
     localparam DUE_BIN   = 2'd2;
 
@@ -473,7 +473,7 @@ module store_tb;
     always @(posedge clk) begin
         if (!rst) begin
             if (dut.s4_open)
-                due_log[n_due % CAP_WORDS] = {DUE_OPEN, 42'd0};
+                due_log[n_due % CAP_WORDS] = {DUE_OPEN, dut.s4_healthy, 41'd0};
             else if (dut.bin_capture)
                 due_log[n_due % CAP_WORDS] = {DUE_BIN, dut.bin_spare,
                                               hold_before || count_before || dut.cap_count >= 16,
@@ -499,9 +499,9 @@ module store_tb;
     reg  [7:0]   open_tag     [0:255];
 
     // A Bin missing from the messages was dropped, and must have been
-    // allowed to. Every Open must be there, a dropped spare Bin flags the
-    // next Open mixed, and each Open that lost a Bin of its own occasion
-    // gives one fill_lost pulse with its tag.
+    // allowed to. Every Open must be there, a dropped spare Bin flags every
+    // Open mixed up to one that takes a buffer, and each Open that lost a
+    // Bin of its own occasion gives one fill_lost pulse with its tag.
     task scan_drops;
         integer    m, n, tag, opens, spare_owed;
         reg [43:0] due;
@@ -543,7 +543,8 @@ module store_tb;
                 end else begin
                     if (spare_owed && !w[43])
                         mixed_errors = mixed_errors + 1;
-                    spare_owed = 0;
+                    if (due[41])
+                        spare_owed = 0;
                     open_tag[opens]     = w[51:44];
                     fill_dropped[opens] = 0;
                     opens = opens + 1;
@@ -1081,7 +1082,7 @@ module store_tb;
             check(slot_errors == 0, "every bin of a complete occasion in its slot at its offset");
             check(drop_errors == 0, "Bin dropped only on the hold copy or 16 messages in the FIFO");
             check(align_errors == 0, "Opens never dropped, messages in order");
-            check(mixed_errors == 0, "Open after a dropped spare Bin flagged mixed");
+            check(mixed_errors == 0, "Opens after a dropped spare Bin flagged mixed until one takes a buffer");
             check(lost_errors == 0, "one fill_lost pulse for each occasion that lost a Bin");
         end
     endtask
@@ -1116,6 +1117,40 @@ module store_tb;
             expect_capture(2, 0);
             expect_open(0, 8'd0, seq, -1);
             expect_open(1, 8'd1, seq + 16'd1, -1);
+        end
+    endtask
+
+    // Z = 41 begins vector 0 in the spare with its first 30 Bins dropped
+    task z_begins_dropped;
+        begin
+            hold_mode = 2;
+            frame_part(0, 16'd41, 8'd0, 8'd0, 0, 30);
+            wait_drained;
+            hold_mode = 0;
+            repeat (5) @(posedge clk);
+            frame_part(0, 16'd41, 8'd0, 8'd0, 30, 70);
+            wait_drained;
+        end
+    endtask
+
+    // Z ends its first frame after X = 40 was dropped with reason 4. The
+    // mark of the dropped spare Bins must outlast the Open of X, because
+    // the pending slot lacks the first 30 bins of Z.
+    task z_opens_after_mismatch;
+        begin
+            frame_part(0, 16'd41, 8'd0, 8'd0, 70, 139);
+            wait_drained;
+            occasion(16'd41, 0, -1, 0);
+            wait_idle;
+            expect_drop(0, 16'd40, 8'd0, `DROP_HEADER);
+            expect_hand(0, 16'd41, 8'd1);
+            expect_totals(1, 1);
+            expect_counters(0, 0, 0, 1);
+            expect_capture(2, 0);
+            expect_open(1, 8'd1, 16'd41, 7);
+            check(n_spare_dropped == 30 && n_fill_dropped == 0 && n_fill_lost == 0,
+                  "first 30 Bins of Z dropped as spare");
+            check(n_open == 2 && o_mixed[0] && o_mixed[1], "Opens of X and Z flagged mixed");
         end
     endtask
 
@@ -1939,6 +1974,26 @@ module store_tb;
         expect_open(1, 8'd1, 16'd41, 8);
         check(slots_checked == 1, "slot of Z checked");
         check(n_open == 2 && o_mixed[0] && !o_mixed[1], "Open of X flagged mixed, Z recorded");
+
+        // Z loses its first Bins to the hold, then X opens with the wrong R
+        start_case("held spare run across a mismatched open");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd248);
+        z_begins_dropped;
+        frame(1, 16'd40, FMT_B4, 1'b1, 8'd4, 8'd1, 8'd0, 8'd1, 0, 32'd0);
+        wait_drained;
+        z_opens_after_mismatch;
+
+        // as above, with R committed as 1 within the frame of X and as 2 again before Z ends
+        start_case("held spare run, mismatch after a commit");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd249);
+        z_begins_dropped;
+        frame_part(1, 16'd40, 8'd0, 8'd1, 0, 100);
+        wait_drained;
+        set_cfg(5'd4, 4'd1, FMT_B4, 1'b1, 8'd249);
+        frame_part(1, 16'd40, 8'd0, 8'd1, 100, 139);
+        wait_drained;
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd249);
+        z_opens_after_mismatch;
 
         // late frames one and two cycles behind a close, a replacing open and a flagged open
         start_case("late frames beside a decision");
