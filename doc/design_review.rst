@@ -579,7 +579,9 @@ were shown before their fixes.
        into a pending slot that lacks the dropped bins.
      - High
      - The mark is cleared only by an Open that takes a buffer.
-     - Store testbench
+     - Store testbench cases ``held spare run across a mismatched open``
+       and ``held spare run, mismatch after a commit``, which fail with
+       the mark cleared by every Open
      - passes
    * - K3
      - The profile reserve of 160 queue words covered a report of 64
