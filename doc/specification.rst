@@ -2517,7 +2517,8 @@ words and Decide, and has the captured flag clear, so its slot is freed.
 
 A recorded detection report sends its Report words only when the queue
 has room for all of them, ``12 + 2 n`` words and the Decide, with 4 words
-to spare for the counts that arrive a cycle late. Otherwise it sends the
+to spare for the two words of that stage and the counts that arrive two
+cycles late. Otherwise it sends the
 Decide alone and has the captured flag clear. Profiles stop at 288 free
 queue words, more than the 269 words of the largest report that the
 builder holds (128 entries), so a report that passes this test never
@@ -2577,8 +2578,8 @@ Decide       55:52 = 4, 51:44 tag, bit 0 keep (the captured flag), bit 1
              processed, 11:8 drop reason, 0 for a detection report
 ===========  ====================================================================
 
-The builder holds one message word, which enters the queue in the next
-cycle that brings no profile word. A report, which the builder sends at
+The builder holds one message word, which passes a register stage with
+a skid entry and enters the queue in a cycle that brings no profile word. A report, which the builder sends at
 one word per four cycles, therefore waits at most 192 cycles per root of
 profiles that passes during it, which is less than a third of the time
 the report takes to build. In the latency path of Section 2.4 the next

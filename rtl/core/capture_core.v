@@ -181,7 +181,23 @@ module capture_core #(
     // Decide. A profile that finds the queue short of room is dropped, with
     // every later profile of its tag, and the tag is reported lost. The
     // crossing FIFO is used with one clock on both sides for its counts and
-    // its registered block RAM output.
+    // its registered block RAM output. The builder's words pass a register
+    // stage first, so the builder sees a registered ready.
+    wire        held_valid;
+    wire [55:0] held_data;
+    wire        msg_push;
+
+    stream_stage #(.WIDTH(56)) builder_stage (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (msg_valid),
+        .in_ready  (msg_ready),
+        .in_data   (msg_data),
+        .out_valid (held_valid),
+        .out_ready (msg_push),
+        .out_data  (held_data)
+    );
+
     wire        queue_ready;
     wire        queue_out_valid;
     wire [55:0] queue_out;
@@ -193,7 +209,7 @@ module capture_core #(
     wire [7:0]  float_tag   = float_word[51:44];
     wire        float_drop  = float_valid && (!profile_room || !queue_ready || (dropping && dropping_tag == float_tag));
     wire        float_push  = float_valid && !float_drop;
-    wire        msg_push    = !float_push && msg_valid && queue_ready;
+    assign      msg_push    = !float_push && held_valid && queue_ready;
     wire        take_queue;
     wire        drop_queue;
 
@@ -205,7 +221,7 @@ module capture_core #(
         .wr_rst      (rst),
         .wr_valid    (float_push | msg_push),
         .wr_ready    (queue_ready),
-        .wr_data     (float_push ? float_word : msg_data),
+        .wr_data     (float_push ? float_word : held_data),
         .wr_free     (queue_free),
         .wr_clearing (),
         .rd_clk      (clk),
@@ -328,7 +344,6 @@ module capture_core #(
                          take_queue ? queue_out :
                          cap_flush  ? {`CAP_FLUSH, 50'd0, flush_number + 2'd1} : cap_data;
 
-    assign msg_ready  = msg_push;
     assign cap_ready  = take_cap | take_drop;
     assign fifo_valid = write_valid;
     assign fifo_data  = write_data;
@@ -462,7 +477,7 @@ module capture_core #(
     always @(posedge clk) begin
         if (!rst && cap_valid && fifo_ready && !answering && !store_room)
             $display("ERROR: capture_core store word waits for room at %0t", $time);
-        if (!rst && msg_valid && !queue_ready)
+        if (!rst && held_valid && !queue_ready)
             $display("ERROR: capture_core report builder waits for the queue at %0t", $time);
         if (!rst && take_status && (pending_empty || pending_head != reply_data[7:0]))
             $display("%t capture_core: status for tag %0d without its open", $time, reply_data[7:0]);
