@@ -598,16 +598,23 @@ module capture_tb;
     // core's own Flush or Replay go, an sram reset and its answers, or a
     // FIFO that is not ready. The thresholds on the free words are
     // compared a cycle late, and a queue word may wait in the write
-    // register for the FIFO.
-    integer store_waits    = 0;
-    integer store_breaches = 0;
-    integer queue_breaches = 0;
-    integer hold_errors    = 0;
-    integer pending_count  = 0;
-    integer pending_before = 0;
-    integer free_before    = 512;
-    integer free_taken     = 512;
-    reg     core_running   = 1'b0;
+    // register for the FIFO. A builder word waits only while a profile
+    // word enters the queue. Each Open gets one Status, in the order of
+    // the Opens, and a core reset discards the Opens still unanswered.
+    integer    store_waits    = 0;
+    integer    store_breaches = 0;
+    integer    queue_breaches = 0;
+    integer    hold_errors    = 0;
+    integer    builder_waits  = 0;
+    integer    pending_count  = 0;
+    integer    pending_before = 0;
+    integer    free_before    = 512;
+    integer    free_taken     = 512;
+    reg        core_running   = 1'b0;
+    reg  [7:0] open_order [0:1023];
+    integer    opens_taken    = 0;
+    integer    opens_answered = 0;
+    integer    order_misses   = 0;
 
     always @(posedge core_clk) begin
         if (core_running && cap_valid && !cap_ready && message_ready && !core.answering &&
@@ -622,13 +629,26 @@ module capture_tb;
             queue_breaches = queue_breaches + 1;
         if (core_running && cap_hold !== (free_before < 64))
             hold_errors = hold_errors + 1;
+        if (core_running && msg_valid && !msg_ready && !core.float_push)
+            builder_waits = builder_waits + 1;
 
         pending_before = pending_count;
-        if (core_rst)
-            pending_count = 0;
-        else
-            pending_count = pending_count + (cap_valid && cap_ready && cap_data[`CAP_TYPE] == `CAP_OPEN) -
-                            status_valid;
+        if (core_rst) begin
+            opens_taken    = 0;
+            opens_answered = 0;
+        end else begin
+            if (status_valid) begin
+                if (opens_answered < opens_taken && open_order[opens_answered % 1024] === status_tag)
+                    opens_answered = opens_answered + 1;
+                else
+                    order_misses = order_misses + 1;
+            end
+            if (cap_valid && cap_ready && cap_data[`CAP_TYPE] == `CAP_OPEN) begin
+                open_order[opens_taken % 1024] = cap_data[51:44];
+                opens_taken = opens_taken + 1;
+            end
+        end
+        pending_count = opens_taken - opens_answered;
         if (!message_valid || message_ready)
             free_taken = free_before;
         free_before  = message_free;
@@ -641,7 +661,7 @@ module capture_tb;
     // The queue room of the three cycles after each profile word is kept,
     // since the drop is decided on registered counts a cycle or two on. A
     // tag's profiles that reach the FIFO must be its first ones in order,
-    // the first one missing must have met fewer than 161 free queue words,
+    // the first one missing must have met fewer than 289 free queue words,
     // and none may reach it after meeting fewer all three cycles. A Decide
     // must follow every Bin, profile and Report word of its tag. The
     // counts of a tag start again at its next Open or first word after
@@ -729,7 +749,7 @@ module capture_tb;
 
         for (n = 0; n < 3; n = n + 1)
             if (window_tag[n] >= 0 && window_index[n] < 1536) begin
-                if (queue_room < 10'd161)
+                if (queue_room < 10'd289)
                     room_short[window_tag[n]][window_index[n]] = 1'b1;
                 else
                     room_always[window_tag[n]][window_index[n]] = 1'b0;
@@ -811,12 +831,16 @@ module capture_tb;
     reg [255:0] status_rec  = 256'd0;
     integer     status_count = 0;
 
-    always @(posedge core_clk)
+    // a Status counts only once its Open is taken
+    always @(posedge core_clk) begin
         if (status_valid) begin
             status_seen[status_tag] = 1'b1;
             status_rec[status_tag]  = status_recorded;
             status_count            = status_count + 1;
         end
+        if (cap_valid && cap_ready && cap_data[`CAP_TYPE] == `CAP_OPEN)
+            status_seen[cap_data[51:44]] = 1'b0;
+    end
 
     task wait_status;
         input  [7:0] tag;
@@ -1246,6 +1270,9 @@ module capture_tb;
     integer     kept_count;
     integer     free_slots;
     integer     waits_before;
+    integer     misses_before;
+    integer     early_cycles;
+    reg         taken_in_reset;
 
     initial begin
         $display("capture_tb: seed %0d, read edge %0d, %0s model", SEED, READ_EDGE,
@@ -1562,29 +1589,60 @@ module capture_tb;
         sram_reset_in <= 1'b0;
         wait_status(8'd103, recorded);
         check(!recorded, "open lost in an sram reset is answered as not recorded");
-        // offered during the reset, taken in the first cycle the FIFO is ready
+        // An Open offered during the reset is taken and answered here. The
+        // next one waits from the first cycle after the reset and must be
+        // taken in the first cycle that takes store messages again.
+        misses_before = order_misses;
         @(posedge sram_clk_in);
         sram_reset_in <= 1'b1;
+        @(posedge core_clk);
+        while (!core.sram_reset_seen)
+            @(posedge core_clk);
         repeat (4) @(posedge core_clk);
         cap_valid <= 1'b1;
         cap_data  <= {`CAP_OPEN, 8'd104, 12'd0, 2'd0, header_of(16'd5, 4'd6, 1'b1, 5'd1, 4'd1)};
+        @(posedge core_clk);
+        while (!cap_ready)
+            @(posedge core_clk);
+        taken_in_reset = core.sram_reset_seen;
+        cap_valid <= 1'b0;
+        check(taken_in_reset, "open offered during the reset is taken during the reset");
+        wait_status(8'd104, recorded);
+        check(!recorded && order_misses == misses_before,
+              "open offered during the reset is answered not recorded, in tag order");
         repeat (16) @(posedge ctrl_clk);
         sram_reset_in <= 1'b0;
+
+        header_a = header_of(16'd6, 4'd6, 1'b1, 5'd1, 4'd1);
         @(posedge core_clk);
-        while (!message_ready)
+        while (core.sram_reset_seen)
             @(posedge core_clk);
-        check(cap_ready, "open offered during the reset is taken in the first ready cycle");
+        cap_valid    <= 1'b1;
+        cap_data     <= {`CAP_OPEN, 8'd105, 12'd0, 2'd0, header_a};
+        early_cycles = 0;
+        @(posedge core_clk);
+        while (!cap_ready) begin
+            if (message_ready && !core.answering)
+                early_cycles = early_cycles + 1;
+            @(posedge core_clk);
+        end
+        check(message_ready && !core.answering && !core.sram_reset_seen && early_cycles == 0,
+              "open waiting as the reset ends is taken in the first cycle that takes store messages");
         cap_valid <= 1'b0;
-        wait_status(8'd104, recorded);
-        check(recorded, "open taken in the first ready cycle after an sram reset is recorded");
+        filling_tag   = 8'd105;
+        fill_reported = 1'b0;
+        wait_status(8'd105, recorded);
+        check(recorded, "open taken in the first cycle after an sram reset is recorded");
         settle_status;
         check(slots_kept == 32'd0 && capture_status[5:0] == 6'd31, "sram reset frees every slot");
         check(capture_status[23:12] == 12'd0, "command count and result cleared by the sram reset");
         host_command(`CAPTURE_READOUT, 5'd3, 15'd0, 16'd4, 3'd2);
-        decide(8'd104, 1'b1, 1'b1, 4'd0);
+        send_bins(32'd41, 9'd0, 9'd1);
+        decide(8'd105, 1'b1, 1'b1, 4'd0);
         quiet;
         settle_status;
         check(slots_kept == 32'h1, "capture works after the sram reset");
+        check_slot(5'd0, header_a, 32'd41, 9'd1, 4'd0, 12'd0, 1'b1, 4'd0);
 
         // -------------------------------------------------------------------
         // Spare bins recorded by the next Open
@@ -1766,9 +1824,11 @@ module capture_tb;
         check(store_breaches == 0, "store messages taken only above 16 free words");
         check(queue_breaches == 0, "queue words taken only above 128 free words");
         check(hold_errors == 0, "cap_hold set exactly below 64 free words");
+        check(builder_waits == 0, "builder words wait only while a profile word enters the queue");
+        check(order_misses == 0, "one Status for each Open, in the order of the Opens");
         close_all;
         check(prefix_errors == 0, "profiles of a tag reach the FIFO in order until the first dropped");
-        check(room_errors == 0, "profiles dropped only below 161 free queue words, and then always");
+        check(room_errors == 0, "profiles dropped only below 289 free queue words, and then always");
         check(lost_errors == 0, "one lost pulse for each profile loss and each fill_lost pulse");
         check(order_errors == 0, "Decide after every Bin, profile and Report word of its tag");
         check(tags_dropped == 1, "profiles dropped for the small occasion only");
