@@ -610,6 +610,7 @@ module capture_tb;
     integer    pending_before = 0;
     integer    free_before    = 512;
     integer    free_taken     = 512;
+    integer    fifo_low       = 512;
     reg        core_running   = 1'b0;
     reg  [7:0] open_order [0:1023];
     integer    opens_taken    = 0;
@@ -631,6 +632,8 @@ module capture_tb;
             hold_errors = hold_errors + 1;
         if (core_running && msg_valid && !msg_ready && !core.float_push)
             builder_waits = builder_waits + 1;
+        if (message_free < fifo_low)
+            fifo_low = message_free;
 
         pending_before = pending_count;
         if (core_rst) begin
@@ -1273,6 +1276,7 @@ module capture_tb;
     integer     misses_before;
     integer     early_cycles;
     reg         taken_in_reset;
+    reg         report_sent;
 
     initial begin
         $display("capture_tb: seed %0d, read edge %0d, %0s model", SEED, READ_EDGE,
@@ -1820,6 +1824,74 @@ module capture_tb;
         repeat (10) @(posedge core_clk);
         check(lost_seen[132] == 1, "fill_lost pulse reported as one lost pulse with its tag");
 
+        // -------------------------------------------------------------------
+        // Largest report beside profile bursts at the link peak
+        // -------------------------------------------------------------------
+        // Two small occasions give a root every 208 cycles while the next
+        // occasion's Bins arrive at 94 Mword/s. The report of 128 entries
+        // is chosen as the first root of the second one starts, when the
+        // queue passes the room test, and meets that root's profiles in the
+        // queue. The FIFO then falls to its queue reserve, after which the
+        // queue drains at only 6 Mword/s.
+        header_a     = header_of(16'd410, 4'd6, 1'b1, 5'd2, 4'd1);
+        header_b     = header_of(16'd413, 4'd6, 1'b1, 5'd16, 4'd2);
+        hold_seen    = 0;
+        bins_dropped = 0;
+        open_occasion(8'd135, header_a);
+        send_bins(32'd210, 9'd0, 9'd2);
+        wait_status(8'd135, recorded);
+        check(recorded, "occasion of the largest report recorded");
+        send_profiles(8'd135, 32'd210, 4'd1);
+        open_occasion(8'd136, header_of(16'd411, 4'd6, 1'b1, 5'd2, 4'd1));
+        wait_status(8'd136, recorded);
+        open_occasion(8'd137, header_of(16'd412, 4'd6, 1'b1, 5'd2, 4'd1));
+        wait_status(8'd137, recorded);
+        open_occasion(8'd138, header_b);
+        wait_status(8'd138, recorded);
+        quiet;
+        waits_before = builder_waits;
+        report_sent  = 1'b0;
+        peak_rate    = 1'b1;
+        root_gap     = 14;
+        msg_gap      = 3;
+        fork
+            send_bins(32'd213, 9'd0, 9'd32);
+            begin
+                send_profiles(8'd136, 32'd211, 4'd8);
+                send_profiles(8'd137, 32'd212, 4'd8);
+            end
+            begin
+                @(posedge core_clk);
+                while (!(red_start && red_tag == 8'd137 && red_root == 3'd0))
+                    @(posedge core_clk);
+                fifo_low = 512;
+                if (queue_room >= 10'd12 + 10'd256 + 10'd1 + 10'd4) begin
+                    report_sent = 1'b1;
+                    send_report(8'd135, 32'd210, 12'd268);
+                    decide(8'd135, 1'b1, 1'b1, 4'd0);
+                end else begin
+                    decide(8'd135, 1'b0, 1'b1, 4'd0);
+                end
+            end
+        join
+        peak_rate = 1'b0;
+        msg_gap   = 0;
+        root_gap  = 7;
+        check(report_sent, "largest report passes the room test as a root starts");
+        check(fifo_low <= 128, "FIFO falls to its queue reserve during the largest report");
+        check(builder_waits == waits_before, "largest report never waits for the queue beside profile bursts");
+        check(hold_seen == 0 && bins_dropped == 0, "no hold and no Bin dropped beside the largest report");
+        check(lost_seen[135] == 0 && lost_seen[136] == 1 && lost_seen[137] == 1,
+              "profiles of both small occasions lost, none of the report's");
+        for (i = 136; i < 139; i = i + 1)
+            decide(i[7:0], 1'b0, 1'b1, 4'd0);
+        quiet;
+        settle_status;
+        check(prof_written[136] >= 192 && prof_written[136] < 8 * 192 && prof_written[137] < 8 * 192,
+              "profiles of both small occasions dropped");
+        check(slots_kept == 32'h3F && capture_status[5:0] == 6'd26, "largest report kept in slot 5");
+        check_slot(5'd5, header_a, 32'd210, 9'd2, 4'd1, 12'd268, 1'b1, 4'd0);
+
         check(store_waits == 0, "store words wait only for a pending entry, own words, an sram reset or the FIFO");
         check(store_breaches == 0, "store messages taken only above 16 free words");
         check(queue_breaches == 0, "queue words taken only above 128 free words");
@@ -1831,7 +1903,7 @@ module capture_tb;
         check(room_errors == 0, "profiles dropped only below 289 free queue words, and then always");
         check(lost_errors == 0, "one lost pulse for each profile loss and each fill_lost pulse");
         check(order_errors == 0, "Decide after every Bin, profile and Report word of its tag");
-        check(tags_dropped == 1, "profiles dropped for the small occasion only");
+        check(tags_dropped == 3, "profiles dropped for the three small occasions only");
         check(model.errors == 0, "no protocol error at the SRAM in the whole run");
         check(count_ahead == 0, "readout count never ahead of the FIFO head");
         check(offer_behind == 0, "no offer while a replay word waits for the store");
