@@ -544,6 +544,62 @@ module capture_tb;
         end
     endtask
 
+    // -----------------------------------------------------------------------
+    // Store FIFO under a long sram reset
+    // -----------------------------------------------------------------------
+    // The store's own FIFO of 32 messages is modelled here. An occasion
+    // with a mismatched header sends a mixed Open every 80 cycles, and
+    // spare Bins come in three cycles of four, dropped while the FIFO
+    // holds 16 messages or more. An Open that finds the FIFO full is lost.
+    localparam BURST_OPENS  = 40;
+    localparam BURST_CYCLES = 3300;
+
+    reg         burst_on        = 1'b0;
+    reg  [55:0] burst_fifo [0:31];
+    integer     burst_cycle     = 0;
+    integer     burst_opens     = 0;
+    integer     burst_bins      = 0;
+    integer     burst_head      = 0;
+    integer     burst_tail      = 0;
+    integer     burst_overflows = 0;
+    integer     burst_bins_lost = 0;
+
+    always @(posedge core_clk) begin : burst_store
+        reg [7:0] j;
+        reg [7:0] k;
+
+        if (burst_on) begin
+            if (cap_valid && cap_ready)
+                burst_head = burst_head + 1;
+
+            if (burst_cycle % 80 == 20 && burst_opens < BURST_OPENS) begin
+                if (burst_tail - burst_head >= 32) begin
+                    burst_overflows = burst_overflows + 1;
+                end else begin
+                    burst_fifo[burst_tail % 32] = {`CAP_OPEN, 8'd150 + burst_opens[7:0], 1'b1, 11'd0, 2'd0,
+                                                   header_of(16'd500 + burst_opens[15:0], 4'd6, 1'b1, 5'd2, 4'd1)};
+                    burst_tail = burst_tail + 1;
+                end
+                burst_opens = burst_opens + 1;
+            end else if (burst_cycle < BURST_CYCLES && burst_cycle % 4 != 3) begin
+                j = 8'd200 + (burst_bins / 139) % 56;
+                k = burst_bins % 139;
+                if (burst_tail - burst_head >= 16) begin
+                    burst_bins_lost = burst_bins_lost + 1;
+                end else begin
+                    burst_fifo[burst_tail % 32] = {`CAP_BIN, j, 1'b1, burst_bins == 0, 2'd0, k,
+                                                   bin_value(32'd900, j, k)};
+                    burst_tail = burst_tail + 1;
+                end
+                burst_bins = burst_bins + 1;
+            end
+            burst_cycle = burst_cycle + 1;
+
+            cap_valid <= burst_tail != burst_head;
+            cap_data  <= burst_fifo[burst_head % 32];
+        end
+    end
+
     // A root every 201 cycles, or every 208 with root_gap 14
     integer root_gap = 7;
 
@@ -611,6 +667,7 @@ module capture_tb;
     integer    free_before    = 512;
     integer    free_taken     = 512;
     integer    fifo_low       = 512;
+    integer    queue_low      = 512;
     reg        core_running   = 1'b0;
     reg  [7:0] open_order [0:1023];
     integer    opens_taken    = 0;
@@ -634,6 +691,8 @@ module capture_tb;
             builder_waits = builder_waits + 1;
         if (message_free < fifo_low)
             fifo_low = message_free;
+        if (queue_room < queue_low)
+            queue_low = queue_room;
 
         pending_before = pending_count;
         if (core_rst) begin
@@ -843,6 +902,22 @@ module capture_tb;
         end
         if (cap_valid && cap_ready && cap_data[`CAP_TYPE] == `CAP_OPEN)
             status_seen[cap_data[51:44]] = 1'b0;
+    end
+
+    // Nothing the store or the builder offered during the long sram reset
+    // may reach the sram side: Opens of tags 150 to 189, Bins of vectors
+    // from 200, profiles of tag 190 and the words of tag 191.
+    reg     stale_watch    = 1'b0;
+    integer stale_arrivals = 0;
+
+    always @(posedge sram_clk_in) begin : stale_words
+        reg [55:0] word;
+
+        word = unit.sram_message_data;
+        if (stale_watch && unit.sram_message_valid && unit.sram_message_ready &&
+            (word[`CAP_TYPE] == `CAP_BIN ? word[51:44] >= 8'd200 :
+                                          word[51:44] >= 8'd150 && word[51:44] <= 8'd191))
+            stale_arrivals = stale_arrivals + 1;
     end
 
     task wait_status;
@@ -1274,8 +1349,11 @@ module capture_tb;
     integer     free_slots;
     integer     waits_before;
     integer     misses_before;
+    integer     errors;
     integer     early_cycles;
     reg         taken_in_reset;
+    reg         taken_first;
+    reg         builder_done;
     reg         report_sent;
 
     initial begin
@@ -1594,45 +1672,51 @@ module capture_tb;
         wait_status(8'd103, recorded);
         check(!recorded, "open lost in an sram reset is answered as not recorded");
         // An Open offered during the reset is taken and answered here. The
-        // next one waits from the first cycle after the reset and must be
-        // taken in the first cycle that takes store messages again.
+        // next one is raised on the edge that clears the core's copy of the
+        // reset, and must be taken in the first cycle that takes store
+        // messages again.
         misses_before = order_misses;
+        header_a      = header_of(16'd6, 4'd6, 1'b1, 5'd1, 4'd1);
         @(posedge sram_clk_in);
         sram_reset_in <= 1'b1;
-        @(posedge core_clk);
-        while (!core.sram_reset_seen)
-            @(posedge core_clk);
-        repeat (4) @(posedge core_clk);
-        cap_valid <= 1'b1;
-        cap_data  <= {`CAP_OPEN, 8'd104, 12'd0, 2'd0, header_of(16'd5, 4'd6, 1'b1, 5'd1, 4'd1)};
-        @(posedge core_clk);
-        while (!cap_ready)
-            @(posedge core_clk);
-        taken_in_reset = core.sram_reset_seen;
-        cap_valid <= 1'b0;
+        fork
+            begin
+                @(posedge core_clk);
+                while (!core.sram_reset_seen)
+                    @(posedge core_clk);
+                repeat (4) @(posedge core_clk);
+                cap_valid <= 1'b1;
+                cap_data  <= {`CAP_OPEN, 8'd104, 12'd0, 2'd0, header_of(16'd5, 4'd6, 1'b1, 5'd1, 4'd1)};
+                @(posedge core_clk);
+                while (!cap_ready)
+                    @(posedge core_clk);
+                taken_in_reset = core.sram_reset_seen;
+                cap_valid <= 1'b0;
+            end
+            begin
+                repeat (16) @(posedge ctrl_clk);
+                sram_reset_in <= 1'b0;
+                @(posedge core_clk);
+                while (cap_valid || core.sram_reset_seen && core.sram_reset_sync.sync_meta_q)
+                    @(posedge core_clk);
+                cap_valid    <= 1'b1;
+                cap_data     <= {`CAP_OPEN, 8'd105, 12'd0, 2'd0, header_a};
+                early_cycles = 0;
+                @(posedge core_clk);
+                while (!cap_ready) begin
+                    if (message_ready && !core.answering)
+                        early_cycles = early_cycles + 1;
+                    @(posedge core_clk);
+                end
+                taken_first = message_ready && !core.answering && !core.sram_reset_seen && early_cycles == 0;
+                cap_valid <= 1'b0;
+            end
+        join
         check(taken_in_reset, "open offered during the reset is taken during the reset");
         wait_status(8'd104, recorded);
         check(!recorded && order_misses == misses_before,
               "open offered during the reset is answered not recorded, in tag order");
-        repeat (16) @(posedge ctrl_clk);
-        sram_reset_in <= 1'b0;
-
-        header_a = header_of(16'd6, 4'd6, 1'b1, 5'd1, 4'd1);
-        @(posedge core_clk);
-        while (core.sram_reset_seen)
-            @(posedge core_clk);
-        cap_valid    <= 1'b1;
-        cap_data     <= {`CAP_OPEN, 8'd105, 12'd0, 2'd0, header_a};
-        early_cycles = 0;
-        @(posedge core_clk);
-        while (!cap_ready) begin
-            if (message_ready && !core.answering)
-                early_cycles = early_cycles + 1;
-            @(posedge core_clk);
-        end
-        check(message_ready && !core.answering && !core.sram_reset_seen && early_cycles == 0,
-              "open waiting as the reset ends is taken in the first cycle that takes store messages");
-        cap_valid <= 1'b0;
+        check(taken_first, "open waiting as the reset ends taken in the first cycle that takes store words");
         filling_tag   = 8'd105;
         fill_reported = 1'b0;
         wait_status(8'd105, recorded);
@@ -1891,6 +1975,72 @@ module capture_tb;
               "profiles of both small occasions dropped");
         check(slots_kept == 32'h3F && capture_status[5:0] == 6'd26, "largest report kept in slot 5");
         check_slot(5'd5, header_a, 32'd210, 9'd2, 4'd1, 12'd268, 1'b1, 4'd0);
+
+        // -------------------------------------------------------------------
+        // Long sram reset under store and builder traffic
+        // -------------------------------------------------------------------
+        // Forty Opens, spare Bins, four roots of profiles and a report all
+        // arrive while the sram side is held in reset for 3,500 core
+        // cycles. The tags so far are closed first, because the reset voids
+        // their counts.
+        close_all;
+        writes_before = model.writes;
+        misses_before = order_misses;
+        waits_before  = builder_waits;
+        stale_watch   = 1'b1;
+        @(posedge sram_clk_in);
+        sram_reset_in <= 1'b1;
+        @(posedge core_clk);
+        while (!core.sram_reset_seen)
+            @(posedge core_clk);
+        queue_low    = 512;
+        builder_done = 1'b0;
+        burst_on     = 1'b1;
+        root_gap     = 14;
+        fork
+            send_profiles(8'd190, 32'd901, 4'd4);
+            begin
+                repeat (300) @(posedge core_clk);
+                send_report(8'd191, 32'd902, 12'd300);
+                decide(8'd191, 1'b1, 1'b1, 4'd0);
+                builder_done = 1'b1;
+            end
+            begin
+                @(posedge core_clk);
+                while (burst_opens < BURST_OPENS || burst_cycle < BURST_CYCLES || burst_tail != burst_head)
+                    @(posedge core_clk);
+            end
+            begin
+                repeat (BURST_CYCLES + 200) @(posedge core_clk);
+                taken_in_reset = core.sram_reset_seen && builder_done && burst_opens == BURST_OPENS &&
+                                 burst_tail == burst_head;
+                sram_reset_in <= 1'b0;
+            end
+        join
+        burst_on = 1'b0;
+        root_gap = 7;
+        check(taken_in_reset, "every message of the long reset taken during the reset");
+        @(posedge core_clk);
+        while (core.sram_reset_seen)
+            @(posedge core_clk);
+        quiet;
+        settle_status;
+        check(burst_opens == BURST_OPENS && burst_overflows == 0 && burst_bins_lost == 0,
+              "cap_ready lets every store message through a long sram reset");
+        errors = 0;
+        for (i = 150; i < 150 + BURST_OPENS; i = i + 1)
+            if (!status_seen[i] || status_rec[i])
+                errors = errors + 1;
+        check(errors == 0, "every Open of the long reset answered not recorded");
+        check(order_misses == misses_before, "Opens of the long reset answered one Status each, in order");
+        check(builder_waits == waits_before && queue_low >= 289 && lost_seen[190] == 0,
+              "builder words and profiles taken during a long sram reset, queue never fills");
+        check(stale_arrivals == 0 && model.writes == writes_before,
+              "no message of the long reset reaches the sram side");
+
+        // a spare run after the reset starts in the lowest slot
+        spare_occasion(8'd192, header_of(16'd520, 4'd6, 1'b1, 5'd2, 4'd1), 32'd903, 9'd1, 9'd2, 5'd0);
+        check(slots_kept == 32'h1 && capture_status[5:0] == 6'd31, "spare run after a long sram reset kept in slot 0");
 
         check(store_waits == 0, "store words wait only for a pending entry, own words, an sram reset or the FIFO");
         check(store_breaches == 0, "store messages taken only above 16 free words");
