@@ -3,7 +3,7 @@
 # capture_run.sh : lint and run the capture path testbench
 # ---------------------------------------------------------------------------
 # Runs with read data two and one edges after the access, each against the
-# private SRAM model and against sim/sram/sram_nobl.v.
+# private SRAM model and against sim/sram/sram_nobl.v, four at once.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${SIM_DIR:-$root/build/capture/sim}
@@ -30,27 +30,36 @@ for lint in capture_unit:2 capture_unit:1 capture_core eth_readout; do
     fi
 done
 
+# the four runs side by side
 for run in private_2 private_1 shared_2 shared_1; do
     model=${run%_*}
     edge=${run#*_}
     define=""
     [ $model = shared ] && define="-DSHARED_MODEL $root/sim/sram/sram_nobl.v"
     log=$out/capture_tb_$run.log
-    rm -f "$log"
-    if iverilog -g2012 -I"$root/rtl/include" -P capture_tb.READ_EDGE=$edge -o "$out/capture_tb_$run" $define \
-            "$root/tb/unit/capture_tb.v" "$root/tb/unit/capture_tb_sram.v" \
-            $rtl "$root/rtl/core/search_float.v" "$root/sim/ecp5/oddrx1f.v" "$root/sim/ecp5/io_buffers.v" \
-            > "$out/capture_tb_$run.build" 2>&1; then
+    rm -f "$log" "$out/capture_tb_$run.rc"
+    (
+        iverilog -g2012 -I"$root/rtl/include" -P capture_tb.READ_EDGE=$edge -o "$out/capture_tb_$run" $define \
+                "$root/tb/unit/capture_tb.v" "$root/tb/unit/capture_tb_sram.v" \
+                $rtl "$root/rtl/core/search_float.v" "$root/sim/ecp5/oddrx1f.v" "$root/sim/ecp5/io_buffers.v" \
+                > "$out/capture_tb_$run.build" 2>&1 || { echo 1 > "$out/capture_tb_$run.rc"; exit; }
         timeout 1800 vvp -n "$out/capture_tb_$run" > "$log" 2>&1
-        rc=$?
-    else
-        cat "$out/capture_tb_$run.build"
-        rc=1
-    fi
+        echo $? > "$out/capture_tb_$run.rc"
+    ) &
+done
+wait
+
+for run in private_2 private_1 shared_2 shared_1; do
+    model=${run%_*}
+    edge=${run#*_}
+    log=$out/capture_tb_$run.log
+    rc=$(cat "$out/capture_tb_$run.rc" 2>/dev/null || echo missing)
+    [ -s "$out/capture_tb_$run.build" ] && cat "$out/capture_tb_$run.build"
     result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" 2>/dev/null | tail -1)
     echo "capture_tb $model model, read edge $edge: ${result:-no result line} (exit $rc)"
+    grep '^FAIL' "$log" 2>/dev/null | sed 's/^/    /'
     case "$result" in
-        *" passed, 0 failed") [ $rc -eq 0 ] || status=1 ;;
+        *" passed, 0 failed") [ "$rc" = 0 ] || status=1 ;;
         *) status=1 ;;
     esac
 done
