@@ -544,6 +544,62 @@ module capture_tb;
         end
     endtask
 
+    // -----------------------------------------------------------------------
+    // Store FIFO under a long sram reset
+    // -----------------------------------------------------------------------
+    // The store's own FIFO of 32 messages is modelled here. An occasion
+    // with a mismatched header sends a mixed Open every 80 cycles, and
+    // spare Bins come in three cycles of four, dropped while the FIFO
+    // holds 16 messages or more. An Open that finds the FIFO full is lost.
+    localparam BURST_OPENS  = 40;
+    localparam BURST_CYCLES = 3300;
+
+    reg         burst_on        = 1'b0;
+    reg  [55:0] burst_fifo [0:31];
+    integer     burst_cycle     = 0;
+    integer     burst_opens     = 0;
+    integer     burst_bins      = 0;
+    integer     burst_head      = 0;
+    integer     burst_tail      = 0;
+    integer     burst_overflows = 0;
+    integer     burst_bins_lost = 0;
+
+    always @(posedge core_clk) begin : burst_store
+        reg [7:0] j;
+        reg [7:0] k;
+
+        if (burst_on) begin
+            if (cap_valid && cap_ready)
+                burst_head = burst_head + 1;
+
+            if (burst_cycle % 80 == 20 && burst_opens < BURST_OPENS) begin
+                if (burst_tail - burst_head >= 32) begin
+                    burst_overflows = burst_overflows + 1;
+                end else begin
+                    burst_fifo[burst_tail % 32] = {`CAP_OPEN, 8'd150 + burst_opens[7:0], 1'b1, 11'd0, 2'd0,
+                                                   header_of(16'd500 + burst_opens[15:0], 4'd6, 1'b1, 5'd2, 4'd1)};
+                    burst_tail = burst_tail + 1;
+                end
+                burst_opens = burst_opens + 1;
+            end else if (burst_cycle < BURST_CYCLES && burst_cycle % 4 != 3) begin
+                j = 8'd200 + (burst_bins / 139) % 56;
+                k = burst_bins % 139;
+                if (burst_tail - burst_head >= 16) begin
+                    burst_bins_lost = burst_bins_lost + 1;
+                end else begin
+                    burst_fifo[burst_tail % 32] = {`CAP_BIN, j, 1'b1, burst_bins == 0, 2'd0, k,
+                                                   bin_value(32'd900, j, k)};
+                    burst_tail = burst_tail + 1;
+                end
+                burst_bins = burst_bins + 1;
+            end
+            burst_cycle = burst_cycle + 1;
+
+            cap_valid <= burst_tail != burst_head;
+            cap_data  <= burst_fifo[burst_head % 32];
+        end
+    end
+
     // A root every 201 cycles, or every 208 with root_gap 14
     integer root_gap = 7;
 
@@ -598,16 +654,25 @@ module capture_tb;
     // core's own Flush or Replay go, an sram reset and its answers, or a
     // FIFO that is not ready. The thresholds on the free words are
     // compared a cycle late, and a queue word may wait in the write
-    // register for the FIFO.
-    integer store_waits    = 0;
-    integer store_breaches = 0;
-    integer queue_breaches = 0;
-    integer hold_errors    = 0;
-    integer pending_count  = 0;
-    integer pending_before = 0;
-    integer free_before    = 512;
-    integer free_taken     = 512;
-    reg     core_running   = 1'b0;
+    // register for the FIFO. A builder word waits only while a profile
+    // word enters the queue. Each Open gets one Status, in the order of
+    // the Opens, and a core reset discards the Opens still unanswered.
+    integer    store_waits    = 0;
+    integer    store_breaches = 0;
+    integer    queue_breaches = 0;
+    integer    hold_errors    = 0;
+    integer    builder_waits  = 0;
+    integer    pending_count  = 0;
+    integer    pending_before = 0;
+    integer    free_before    = 512;
+    integer    free_taken     = 512;
+    integer    fifo_low       = 512;
+    integer    queue_low      = 512;
+    reg        core_running   = 1'b0;
+    reg  [7:0] open_order [0:1023];
+    integer    opens_taken    = 0;
+    integer    opens_answered = 0;
+    integer    order_misses   = 0;
 
     always @(posedge core_clk) begin
         if (core_running && cap_valid && !cap_ready && message_ready && !core.answering &&
@@ -622,13 +687,30 @@ module capture_tb;
             queue_breaches = queue_breaches + 1;
         if (core_running && cap_hold !== (free_before < 64))
             hold_errors = hold_errors + 1;
+        if (core_running && msg_valid && !msg_ready && !core.float_push)
+            builder_waits = builder_waits + 1;
+        if (message_free < fifo_low)
+            fifo_low = message_free;
+        if (queue_room < queue_low)
+            queue_low = queue_room;
 
         pending_before = pending_count;
-        if (core_rst)
-            pending_count = 0;
-        else
-            pending_count = pending_count + (cap_valid && cap_ready && cap_data[`CAP_TYPE] == `CAP_OPEN) -
-                            status_valid;
+        if (core_rst) begin
+            opens_taken    = 0;
+            opens_answered = 0;
+        end else begin
+            if (status_valid) begin
+                if (opens_answered < opens_taken && open_order[opens_answered % 1024] === status_tag)
+                    opens_answered = opens_answered + 1;
+                else
+                    order_misses = order_misses + 1;
+            end
+            if (cap_valid && cap_ready && cap_data[`CAP_TYPE] == `CAP_OPEN) begin
+                open_order[opens_taken % 1024] = cap_data[51:44];
+                opens_taken = opens_taken + 1;
+            end
+        end
+        pending_count = opens_taken - opens_answered;
         if (!message_valid || message_ready)
             free_taken = free_before;
         free_before  = message_free;
@@ -641,7 +723,7 @@ module capture_tb;
     // The queue room of the three cycles after each profile word is kept,
     // since the drop is decided on registered counts a cycle or two on. A
     // tag's profiles that reach the FIFO must be its first ones in order,
-    // the first one missing must have met fewer than 161 free queue words,
+    // the first one missing must have met fewer than 289 free queue words,
     // and none may reach it after meeting fewer all three cycles. A Decide
     // must follow every Bin, profile and Report word of its tag. The
     // counts of a tag start again at its next Open or first word after
@@ -729,7 +811,7 @@ module capture_tb;
 
         for (n = 0; n < 3; n = n + 1)
             if (window_tag[n] >= 0 && window_index[n] < 1536) begin
-                if (queue_room < 10'd161)
+                if (queue_room < 10'd289)
                     room_short[window_tag[n]][window_index[n]] = 1'b1;
                 else
                     room_always[window_tag[n]][window_index[n]] = 1'b0;
@@ -811,12 +893,32 @@ module capture_tb;
     reg [255:0] status_rec  = 256'd0;
     integer     status_count = 0;
 
-    always @(posedge core_clk)
+    // a Status counts only once its Open is taken
+    always @(posedge core_clk) begin
         if (status_valid) begin
             status_seen[status_tag] = 1'b1;
             status_rec[status_tag]  = status_recorded;
             status_count            = status_count + 1;
         end
+        if (cap_valid && cap_ready && cap_data[`CAP_TYPE] == `CAP_OPEN)
+            status_seen[cap_data[51:44]] = 1'b0;
+    end
+
+    // Nothing the store or the builder offered during the long sram reset
+    // may reach the sram side: Opens of tags 150 to 189, Bins of vectors
+    // from 200, profiles of tag 190 and the words of tag 191.
+    reg     stale_watch    = 1'b0;
+    integer stale_arrivals = 0;
+
+    always @(posedge sram_clk_in) begin : stale_words
+        reg [55:0] word;
+
+        word = unit.sram_message_data;
+        if (stale_watch && unit.sram_message_valid && unit.sram_message_ready &&
+            (word[`CAP_TYPE] == `CAP_BIN ? word[51:44] >= 8'd200 :
+                                          word[51:44] >= 8'd150 && word[51:44] <= 8'd191))
+            stale_arrivals = stale_arrivals + 1;
+    end
 
     task wait_status;
         input  [7:0] tag;
@@ -1246,6 +1348,13 @@ module capture_tb;
     integer     kept_count;
     integer     free_slots;
     integer     waits_before;
+    integer     misses_before;
+    integer     errors;
+    integer     early_cycles;
+    reg         taken_in_reset;
+    reg         taken_first;
+    reg         builder_done;
+    reg         report_sent;
 
     initial begin
         $display("capture_tb: seed %0d, read edge %0d, %0s model", SEED, READ_EDGE,
@@ -1562,29 +1671,66 @@ module capture_tb;
         sram_reset_in <= 1'b0;
         wait_status(8'd103, recorded);
         check(!recorded, "open lost in an sram reset is answered as not recorded");
-        // offered during the reset, taken in the first cycle the FIFO is ready
+        // An Open offered during the reset is taken and answered here. The
+        // next one is raised on the edge that clears the core's copy of the
+        // reset, and must be taken in the first cycle that takes store
+        // messages again.
+        misses_before = order_misses;
+        header_a      = header_of(16'd6, 4'd6, 1'b1, 5'd1, 4'd1);
         @(posedge sram_clk_in);
         sram_reset_in <= 1'b1;
-        repeat (4) @(posedge core_clk);
-        cap_valid <= 1'b1;
-        cap_data  <= {`CAP_OPEN, 8'd104, 12'd0, 2'd0, header_of(16'd5, 4'd6, 1'b1, 5'd1, 4'd1)};
-        repeat (16) @(posedge ctrl_clk);
-        sram_reset_in <= 1'b0;
-        @(posedge core_clk);
-        while (!message_ready)
-            @(posedge core_clk);
-        check(cap_ready, "open offered during the reset is taken in the first ready cycle");
-        cap_valid <= 1'b0;
+        fork
+            begin
+                @(posedge core_clk);
+                while (!core.sram_reset_seen)
+                    @(posedge core_clk);
+                repeat (4) @(posedge core_clk);
+                cap_valid <= 1'b1;
+                cap_data  <= {`CAP_OPEN, 8'd104, 12'd0, 2'd0, header_of(16'd5, 4'd6, 1'b1, 5'd1, 4'd1)};
+                @(posedge core_clk);
+                while (!cap_ready)
+                    @(posedge core_clk);
+                taken_in_reset = core.sram_reset_seen;
+                cap_valid <= 1'b0;
+            end
+            begin
+                repeat (16) @(posedge ctrl_clk);
+                sram_reset_in <= 1'b0;
+                @(posedge core_clk);
+                while (cap_valid || core.sram_reset_seen && core.sram_reset_sync.sync_meta_q)
+                    @(posedge core_clk);
+                cap_valid    <= 1'b1;
+                cap_data     <= {`CAP_OPEN, 8'd105, 12'd0, 2'd0, header_a};
+                early_cycles = 0;
+                @(posedge core_clk);
+                while (!cap_ready) begin
+                    if (message_ready && !core.answering)
+                        early_cycles = early_cycles + 1;
+                    @(posedge core_clk);
+                end
+                taken_first = message_ready && !core.answering && !core.sram_reset_seen && early_cycles == 0;
+                cap_valid <= 1'b0;
+            end
+        join
+        check(taken_in_reset, "open offered during the reset is taken during the reset");
         wait_status(8'd104, recorded);
-        check(recorded, "open taken in the first ready cycle after an sram reset is recorded");
+        check(!recorded && order_misses == misses_before,
+              "open offered during the reset is answered not recorded, in tag order");
+        check(taken_first, "open waiting as the reset ends taken in the first cycle that takes store words");
+        filling_tag   = 8'd105;
+        fill_reported = 1'b0;
+        wait_status(8'd105, recorded);
+        check(recorded, "open taken in the first cycle after an sram reset is recorded");
         settle_status;
         check(slots_kept == 32'd0 && capture_status[5:0] == 6'd31, "sram reset frees every slot");
         check(capture_status[23:12] == 12'd0, "command count and result cleared by the sram reset");
         host_command(`CAPTURE_READOUT, 5'd3, 15'd0, 16'd4, 3'd2);
-        decide(8'd104, 1'b1, 1'b1, 4'd0);
+        send_bins(32'd41, 9'd0, 9'd1);
+        decide(8'd105, 1'b1, 1'b1, 4'd0);
         quiet;
         settle_status;
         check(slots_kept == 32'h1, "capture works after the sram reset");
+        check_slot(5'd0, header_a, 32'd41, 9'd1, 4'd0, 12'd0, 1'b1, 4'd0);
 
         // -------------------------------------------------------------------
         // Spare bins recorded by the next Open
@@ -1762,16 +1908,152 @@ module capture_tb;
         repeat (10) @(posedge core_clk);
         check(lost_seen[132] == 1, "fill_lost pulse reported as one lost pulse with its tag");
 
+        // -------------------------------------------------------------------
+        // Largest report beside profile bursts at the link peak
+        // -------------------------------------------------------------------
+        // Two small occasions give a root every 208 cycles while the next
+        // occasion's Bins arrive at 94 Mword/s. The report of 128 entries
+        // is chosen as the first root of the second one starts, when the
+        // queue passes the room test, and meets that root's profiles in the
+        // queue. The FIFO then falls to its queue reserve, after which the
+        // queue drains at only 6 Mword/s.
+        header_a     = header_of(16'd410, 4'd6, 1'b1, 5'd2, 4'd1);
+        header_b     = header_of(16'd413, 4'd6, 1'b1, 5'd16, 4'd2);
+        hold_seen    = 0;
+        bins_dropped = 0;
+        open_occasion(8'd135, header_a);
+        send_bins(32'd210, 9'd0, 9'd2);
+        wait_status(8'd135, recorded);
+        check(recorded, "occasion of the largest report recorded");
+        send_profiles(8'd135, 32'd210, 4'd1);
+        open_occasion(8'd136, header_of(16'd411, 4'd6, 1'b1, 5'd2, 4'd1));
+        wait_status(8'd136, recorded);
+        open_occasion(8'd137, header_of(16'd412, 4'd6, 1'b1, 5'd2, 4'd1));
+        wait_status(8'd137, recorded);
+        open_occasion(8'd138, header_b);
+        wait_status(8'd138, recorded);
+        quiet;
+        waits_before = builder_waits;
+        report_sent  = 1'b0;
+        peak_rate    = 1'b1;
+        root_gap     = 14;
+        msg_gap      = 3;
+        fork
+            send_bins(32'd213, 9'd0, 9'd32);
+            begin
+                send_profiles(8'd136, 32'd211, 4'd8);
+                send_profiles(8'd137, 32'd212, 4'd8);
+            end
+            begin
+                @(posedge core_clk);
+                while (!(red_start && red_tag == 8'd137 && red_root == 3'd0))
+                    @(posedge core_clk);
+                fifo_low = 512;
+                if (queue_room >= 10'd12 + 10'd256 + 10'd1 + 10'd4) begin
+                    report_sent = 1'b1;
+                    send_report(8'd135, 32'd210, 12'd268);
+                    decide(8'd135, 1'b1, 1'b1, 4'd0);
+                end else begin
+                    decide(8'd135, 1'b0, 1'b1, 4'd0);
+                end
+            end
+        join
+        peak_rate = 1'b0;
+        msg_gap   = 0;
+        root_gap  = 7;
+        check(report_sent, "largest report passes the room test as a root starts");
+        check(fifo_low <= 128, "FIFO falls to its queue reserve during the largest report");
+        check(builder_waits == waits_before, "largest report never waits for the queue beside profile bursts");
+        check(hold_seen == 0 && bins_dropped == 0, "no hold and no Bin dropped beside the largest report");
+        check(lost_seen[135] == 0 && lost_seen[136] == 1 && lost_seen[137] == 1,
+              "profiles of both small occasions lost, none of the report's");
+        for (i = 136; i < 139; i = i + 1)
+            decide(i[7:0], 1'b0, 1'b1, 4'd0);
+        quiet;
+        settle_status;
+        check(prof_written[136] >= 192 && prof_written[136] < 8 * 192 && prof_written[137] < 8 * 192,
+              "profiles of both small occasions dropped");
+        check(slots_kept == 32'h3F && capture_status[5:0] == 6'd26, "largest report kept in slot 5");
+        check_slot(5'd5, header_a, 32'd210, 9'd2, 4'd1, 12'd268, 1'b1, 4'd0);
+
+        // -------------------------------------------------------------------
+        // Long sram reset under store and builder traffic
+        // -------------------------------------------------------------------
+        // Forty Opens, spare Bins, four roots of profiles and a report all
+        // arrive while the sram side is held in reset for 3,500 core
+        // cycles. The tags so far are closed first, because the reset voids
+        // their counts.
+        close_all;
+        writes_before = model.writes;
+        misses_before = order_misses;
+        waits_before  = builder_waits;
+        stale_watch   = 1'b1;
+        @(posedge sram_clk_in);
+        sram_reset_in <= 1'b1;
+        @(posedge core_clk);
+        while (!core.sram_reset_seen)
+            @(posedge core_clk);
+        queue_low    = 512;
+        builder_done = 1'b0;
+        burst_on     = 1'b1;
+        root_gap     = 14;
+        fork
+            send_profiles(8'd190, 32'd901, 4'd4);
+            begin
+                repeat (300) @(posedge core_clk);
+                send_report(8'd191, 32'd902, 12'd300);
+                decide(8'd191, 1'b1, 1'b1, 4'd0);
+                builder_done = 1'b1;
+            end
+            begin
+                @(posedge core_clk);
+                while (burst_opens < BURST_OPENS || burst_cycle < BURST_CYCLES || burst_tail != burst_head)
+                    @(posedge core_clk);
+            end
+            begin
+                repeat (BURST_CYCLES + 200) @(posedge core_clk);
+                taken_in_reset = core.sram_reset_seen && builder_done && burst_opens == BURST_OPENS &&
+                                 burst_tail == burst_head;
+                sram_reset_in <= 1'b0;
+            end
+        join
+        burst_on = 1'b0;
+        root_gap = 7;
+        check(taken_in_reset, "every message of the long reset taken during the reset");
+        @(posedge core_clk);
+        while (core.sram_reset_seen)
+            @(posedge core_clk);
+        quiet;
+        settle_status;
+        check(burst_opens == BURST_OPENS && burst_overflows == 0 && burst_bins_lost == 0,
+              "cap_ready lets every store message through a long sram reset");
+        errors = 0;
+        for (i = 150; i < 150 + BURST_OPENS; i = i + 1)
+            if (!status_seen[i] || status_rec[i])
+                errors = errors + 1;
+        check(errors == 0, "every Open of the long reset answered not recorded");
+        check(order_misses == misses_before, "Opens of the long reset answered one Status each, in order");
+        check(builder_waits == waits_before && queue_low >= 289 && lost_seen[190] == 0,
+              "builder words and profiles taken during a long sram reset, queue never fills");
+        check(stale_arrivals == 0 && model.writes == writes_before,
+              "no message of the long reset reaches the sram side");
+
+        // a spare run after the reset starts in the lowest slot
+        spare_occasion(8'd192, header_of(16'd520, 4'd6, 1'b1, 5'd2, 4'd1), 32'd903, 9'd1, 9'd2, 5'd0);
+        check(slots_kept == 32'h1 && capture_status[5:0] == 6'd31, "spare run after a long sram reset kept in slot 0");
+
         check(store_waits == 0, "store words wait only for a pending entry, own words, an sram reset or the FIFO");
         check(store_breaches == 0, "store messages taken only above 16 free words");
         check(queue_breaches == 0, "queue words taken only above 128 free words");
         check(hold_errors == 0, "cap_hold set exactly below 64 free words");
+        check(builder_waits == 0, "builder words wait only while a profile word enters the queue");
+        check(order_misses == 0, "one Status for each Open, in the order of the Opens");
         close_all;
         check(prefix_errors == 0, "profiles of a tag reach the FIFO in order until the first dropped");
-        check(room_errors == 0, "profiles dropped only below 161 free queue words, and then always");
+        check(room_errors == 0, "profiles dropped only below 289 free queue words, and then always");
         check(lost_errors == 0, "one lost pulse for each profile loss and each fill_lost pulse");
         check(order_errors == 0, "Decide after every Bin, profile and Report word of its tag");
-        check(tags_dropped == 1, "profiles dropped for the small occasion only");
+        check(tags_dropped == 3, "profiles dropped for the three small occasions only");
         check(model.errors == 0, "no protocol error at the SRAM in the whole run");
         check(count_ahead == 0, "readout count never ahead of the FIFO head");
         check(offer_behind == 0, "no offer while a replay word waits for the store");
