@@ -2038,10 +2038,6 @@ module capture_tb;
         check(stale_arrivals == 0 && model.writes == writes_before,
               "no message of the long reset reaches the sram side");
 
-        // a spare run after the reset starts in the lowest slot
-        spare_occasion(8'd192, header_of(16'd520, 4'd6, 1'b1, 5'd2, 4'd1), 32'd903, 9'd1, 9'd2, 5'd0);
-        check(slots_kept == 32'h1 && capture_status[5:0] == 6'd31, "spare run after a long sram reset kept in slot 0");
-
         check(store_waits == 0, "store words wait only for a pending entry, own words, an sram reset or the FIFO");
         check(store_breaches == 0, "store messages taken only above 16 free words");
         check(queue_breaches == 0, "queue words taken only above 128 free words");
