@@ -2,6 +2,7 @@
 # ---------------------------------------------------------------------------
 # capture_mutants.py : planted faults that capture_tb must catch
 # ---------------------------------------------------------------------------
+import collections
 import concurrent.futures
 import os
 import re
@@ -21,7 +22,7 @@ LIBRARY = ["rtl/cdc/cdc_fifo.v", "rtl/cdc/cdc_gray.v", "rtl/cdc/cdc_handshake.v"
            "sim/ecp5/oddrx1f.v", "sim/ecp5/io_buffers.v",
            "tb/unit/capture_tb.v", "tb/unit/capture_tb_sram.v"]
 
-# name, file, original text, planted text
+# name, file, original text, planted text; a tuple of each plants several edits
 MUTANTS = [
     ("write_data_early", "rtl/sram/capture_pins.v", "dq_out_q <= data_stage1;", "dq_out_q <= data_stage0;"),
     ("oe_inverted",      "rtl/sram/capture_pins.v", "oe_n_q   <= write_pipe[1];", "oe_n_q   <= ~write_pipe[1];"),
@@ -57,22 +58,30 @@ MUTANTS = [
                                                     "queue_turn <= fifo_free > 10'd0;"),
     ("late_hold",        "rtl/core/capture_core.v", "cap_hold   <= fifo_free < HOLD;", "cap_hold   <= fifo_free < 10'd16;"),
     ("queue_first",      "rtl/core/capture_core.v",
-     "cap_valid && !(store_open && !pending_room);\n"
-     "    wire       cap_flush  = cap_data[`CAP_TYPE] == `CAP_FLUSH;\n\n"
-     "    assign take_queue = fifo_ready && queue_turn && !answering && !own_flush && !own_go && !cap_valid &&",
-     "cap_valid && !(store_open && !pending_room) &&\n"
-     "                            !(queue_out_valid && queue_turn);\n"
-     "    wire       cap_flush  = cap_data[`CAP_TYPE] == `CAP_FLUSH;\n\n"
-     "    assign take_queue = fifo_ready && queue_turn && !answering && !own_flush && !own_go &&"),
+     ("!own_go && cap_valid && !(store_open && !pending_room);",
+      "!own_flush && !own_go && !cap_valid &&"),
+     ("!own_go && cap_valid && !(store_open && !pending_room) && !(queue_out_valid && queue_turn);",
+      "!own_flush && !own_go &&")),
     ("profiles_kept",    "rtl/core/capture_core.v",
-     "float_drop  = float_valid && (!profile_room || (dropping && dropping_tag == float_tag));",
+     "float_drop  = float_valid && (!profile_room || !queue_ready || (dropping && dropping_tag == float_tag));",
      "float_drop  = 1'b0;"),
     ("drop_resumes",     "rtl/core/capture_core.v",
-     "float_drop  = float_valid && (!profile_room || (dropping && dropping_tag == float_tag));",
-     "float_drop  = float_valid && !profile_room;"),
-    ("profile_reserve",  "rtl/core/capture_core.v", "queue_used > PROFILE_RESERVE;", "queue_used > 10'd200;"),
+     "float_drop  = float_valid && (!profile_room || !queue_ready || (dropping && dropping_tag == float_tag));",
+     "float_drop  = float_valid && (!profile_room || !queue_ready);"),
+    ("profile_reserve",  "rtl/core/capture_core.v", "PROFILE_RESERVE = 10'd288;", "PROFILE_RESERVE = 10'd160;"),
     ("report_overwritten", "rtl/core/capture_core.v",
-     "msg_push    = !float_push && msg_valid && !queue_full;", "msg_push    = msg_valid && !queue_full;"),
+     "msg_push    = !float_push && msg_valid && queue_ready;", "msg_push    = msg_valid && queue_ready;"),
+    ("reset_takes_nothing", "rtl/core/capture_core.v",
+     "take_drop  = sram_reset_seen && cap_valid && !(store_open && !pending_room);", "take_drop  = 1'b0;"),
+    ("reset_keeps_queue", "rtl/core/capture_core.v",
+     "drop_queue = sram_reset_seen && queue_out_valid;", "drop_queue = 1'b0;"),
+    ("drop_after_reset", "rtl/core/capture_core.v",
+     "take_drop  = sram_reset_seen && cap_valid", "take_drop  = (sram_reset_seen || sram_reset_last) && cap_valid"),
+    ("room_after_ready", "rtl/core/capture_core.v",
+     "store_room <= fifo_free > STORE_RESERVE;", "store_room <= fifo_free > STORE_RESERVE && fifo_ready;"),
+    ("profiles_fill_queue", "rtl/core/capture_core.v", "profile_room <= queue_free > PROFILE_RESERVE;",
+                                                       "profile_room <= 1'b1;"),
+    ("queue_reserve_300", "rtl/core/capture_core.v", "QUEUE_RESERVE = 10'd128;", "QUEUE_RESERVE = 10'd300;"),
     ("no_fill_lost",     "rtl/core/capture_core.v", "lost_valid <= profile_lost | fill_lost | store_lost_owed;",
                                                     "lost_valid <= profile_lost | store_lost_owed;"),
     ("no_lost_owed",     "rtl/core/capture_core.v", "lost_valid <= profile_lost | fill_lost | store_lost_owed;",
@@ -93,9 +102,11 @@ def run(mutant):
     for unit in UNITS:
         text = open(os.path.join(ROOT, unit)).read()
         if unit == path:
-            if text.count(original) != 1:
-                return name, None, ["original text found %d times" % text.count(original)]
-            text = text.replace(original, planted)
+            pairs = zip(original, planted) if isinstance(original, tuple) else [(original, planted)]
+            for before, after in pairs:
+                if text.count(before) != 1:
+                    return name, ["original text found %d times" % text.count(before)], [], False
+                text = text.replace(before, after)
         copy = os.path.join(base, os.path.basename(unit))
         open(copy, "w").write(text)
         sources.append(copy)
@@ -104,31 +115,43 @@ def run(mutant):
                            + sources + [os.path.join(ROOT, f) for f in LIBRARY],
                            capture_output=True, text=True)
     if build.returncode != 0:
-        return name, None, build.stderr.splitlines()[:3]
+        return name, build.stderr.splitlines()[:3], [], False
     try:
-        result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=1800)
-        output = result.stdout
+        output = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=1800).stdout
     except subprocess.TimeoutExpired:
-        return name, 1, ["time-out"]
-    fails = [line for line in output.splitlines() if line.startswith("FAIL")]
-    summary = re.findall(r"^(\d+) passed, (\d+) failed$", output, re.M)
-    clean = bool(summary) and summary[-1][1] == "0"
-    if not clean and not fails:
-        fails = ["no clean result line"]
-    return name, 0 if clean else 1, fails
+        return name, None, ["time-out"], False
+    open(os.path.join(base, "log"), "w").write(output)
+    fails = [re.sub(r"^FAIL  (.*?)  \(t=\d+\)$", r"\1", line) for line in output.splitlines()
+             if line.startswith("FAIL")]
+    finished = bool(re.search(r"^\d+ passed, \d+ failed$", output, re.M)) and "capture_tb: time-out" not in output
+    if not finished:
+        fails.append("time-out or no result line")
+    return name, None, fails, finished
 
 
+# A mutant is caught by a check that fails on it but passes on the RTL as
+# it stands, so the checks that already fail there are taken from a run
+# without a mutant.
 def main():
     chosen = [m for m in MUTANTS if len(sys.argv) < 2 or m[0] in sys.argv[1:]]
+    _, error, known, finished = run(("unmutated", None, "", ""))
+    if error or not finished:
+        sys.exit("capture_mutants: the run without a mutant did not finish: %s" % (error or known))
+    print("unmutated %d failing checks" % len(known))
+    for line in sorted(set(known)):
+        print("         " + line)
+
     caught = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=int(os.environ.get("JOBS", "3"))) as pool:
-        for name, code, fails in pool.map(run, chosen):
-            if code is None:
-                print("ERROR  %-18s %s" % (name, fails))
+        for name, error, fails, finished in pool.map(run, chosen):
+            if error:
+                print("ERROR  %-18s %s" % (name, error))
                 continue
-            caught += code != 0
-            print("%-6s %-18s %d failing checks" % ("CAUGHT" if code else "MISSED", name, len(fails)))
-            for line in sorted(set(line.split("  ")[1] if "  " in line else line for line in fails))[:4]:
+            new = collections.Counter(fails) - collections.Counter(known)
+            caught += bool(new)
+            print("%-6s %-18s %d failing checks beyond the unmutated run" %
+                  ("CAUGHT" if new else "MISSED", name, sum(new.values())))
+            for line in sorted(new)[:4]:
                 print("         " + line)
     print("%d passed, %d failed" % (caught, len(chosen) - caught))
     sys.exit(0 if caught == len(chosen) else 1)
