@@ -446,8 +446,9 @@ module capture_core #(
                 status_recorded <= reply_data[8];
                 pending_read    <= pending_read + 1'b1;
             end else if (answering) begin
-                if (pending_empty && !sram_reset_seen) begin
-                    answering <= 1'b0;
+                if (pending_empty) begin
+                    if (!sram_reset_seen)
+                        answering <= 1'b0;
                 end else begin
                     status_valid    <= 1'b1;
                     status_tag      <= pending_head;
