@@ -591,7 +591,8 @@ were shown before their fixes.
      - Medium
      - Profiles stop at 288 free queue words, above the 269 words of a
        128-entry report.
-     - Capture testbench
+     - Capture testbench case of a 128-entry report beside profile
+       bursts at the link peak, which fails with the reserve at 160
      - passes
    * - K4
      - While the sram side is in reset, ``capture_core`` took nothing,
@@ -602,7 +603,19 @@ were shown before their fixes.
      - During an sram reset ``capture_core`` takes and drops the store's
        messages and the queue's words and answers each Open as not
        recorded.
-     - Capture testbench
+     - Capture testbench case of a long sram reset with 40 Opens, spare
+       Bins, profiles and a report, which fails with the store's messages
+       not taken during the reset
+     - passes
+   * - K6
+     - With the fix of K4, while the sram side was still in reset and no
+       Open waited, ``capture_core`` answered a not-recorded Status on
+       every cycle from stale entries of its Open table, so Statuses left
+       tag order and one recorded tag was answered again.
+     - Medium
+     - Nothing is answered while no Open waits.
+     - Capture testbench checks of one Status per Open in Open order,
+       which fail on e3d71b5's parent
      - passes
    * - K5
      - An sram reset that empties the FIFO of every spare Bin of an

@@ -335,9 +335,9 @@ words per job of at least 208 cycles, so the read side never waits. One
 buffer of a group holds ``ceil(192 / E)`` slots of 139 words, 3,892 words
 at E = 7 and 3,336 at E = 8.
 
-An SRAM slot holds 28,233 words of 36 bits (slot header, 26,688 bin words,
-1,536 profile words, 8 report words) and the SRAM holds 32 slots of 32,768
-words. Recording every occasion at 30 kHz averages 56.5 Mword/s, and the
+An SRAM slot holds up to 28,493 words of 36 bits (slot header, 26,688 bin
+words, 1,536 profile words and up to 268 report words) and the SRAM holds
+32 slots of 32,768 words. Recording every occasion at 30 kHz averages 56.5 Mword/s, and the
 bins arrive at up to 94 Mword/s while all eight lanes send. The store
 sends a Bin for every bin word it writes, and the reducer sends 192
 profile words for every root, whether or not the occasion is recorded.
