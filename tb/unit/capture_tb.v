@@ -654,14 +654,12 @@ module capture_tb;
     // core's own Flush or Replay go, an sram reset and its answers, or a
     // FIFO that is not ready. The thresholds on the free words are
     // compared a cycle late, and a queue word may wait in the write
-    // register for the FIFO. A builder word waits only while a profile
-    // word enters the queue. Each Open gets one Status, in the order of
+    // register for the FIFO. Each Open gets one Status, in the order of
     // the Opens, and a core reset discards the Opens still unanswered.
     integer    store_waits    = 0;
     integer    store_breaches = 0;
     integer    queue_breaches = 0;
     integer    hold_errors    = 0;
-    integer    builder_waits  = 0;
     integer    pending_count  = 0;
     integer    pending_before = 0;
     integer    free_before    = 512;
@@ -687,8 +685,6 @@ module capture_tb;
             queue_breaches = queue_breaches + 1;
         if (core_running && cap_hold !== (free_before < 64))
             hold_errors = hold_errors + 1;
-        if (core_running && msg_valid && !msg_ready && !core.float_push)
-            builder_waits = builder_waits + 1;
         if (message_free < fifo_low)
             fifo_low = message_free;
         if (queue_room < queue_low)
@@ -702,8 +698,12 @@ module capture_tb;
             if (status_valid) begin
                 if (opens_answered < opens_taken && open_order[opens_answered % 1024] === status_tag)
                     opens_answered = opens_answered + 1;
-                else
+                else begin
+                    if (order_misses == 0)
+                        $display("%t first Status out of order: tag %0d with %0d Opens unanswered", $time,
+                                 status_tag, opens_taken - opens_answered);
                     order_misses = order_misses + 1;
+                end
             end
             if (cap_valid && cap_ready && cap_data[`CAP_TYPE] == `CAP_OPEN) begin
                 open_order[opens_taken % 1024] = cap_data[51:44];
@@ -715,6 +715,45 @@ module capture_tb;
             free_taken = free_before;
         free_before  = message_free;
         core_running = !core_rst;
+    end
+
+    // -----------------------------------------------------------------------
+    // Builder words
+    // -----------------------------------------------------------------------
+    // The builder's words pass a register stage with a registered ready, so
+    // a builder word waits only in the cycle after the stage output was held
+    // by a profile word or a full queue. Every word taken enters the queue
+    // once and in order, never in the cycle it is taken, and never finds
+    // the queue full.
+    reg  [55:0] builder_word [0:1023];
+    integer     builder_taken  = 0;
+    integer     builder_queued = 0;
+    integer     builder_errors = 0;
+    integer     builder_waits  = 0;
+    integer     full_meets     = 0;
+    reg         stage_held     = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst && msg_valid && !msg_ready && !stage_held)
+            builder_waits = builder_waits + 1;
+        if (!core_rst && core.held_valid && !core.queue_ready)
+            full_meets = full_meets + 1;
+        stage_held = core.float_push || !core.queue_ready;
+
+        if (core_rst) begin
+            builder_taken  = 0;
+            builder_queued = 0;
+        end else begin
+            if (core.queue.wr_valid && core.queue.wr_ready && core.queue.wr_data[`CAP_TYPE] != `CAP_PROFILE) begin
+                if (builder_queued >= builder_taken || core.queue.wr_data !== builder_word[builder_queued % 1024])
+                    builder_errors = builder_errors + 1;
+                builder_queued = builder_queued + 1;
+            end
+            if (msg_valid && msg_ready) begin
+                builder_word[builder_taken % 1024] = msg_data;
+                builder_taken = builder_taken + 1;
+            end
+        end
     end
 
     // -----------------------------------------------------------------------
@@ -943,8 +982,8 @@ module capture_tb;
             empty = 0;
             while (empty < 4) begin
                 @(posedge core_clk);
-                empty = (message_free == 10'd512 && queue_room == 10'd512 && !cap_valid && !msg_valid) ?
-                        empty + 1 : 0;
+                empty = (message_free == 10'd512 && queue_room == 10'd512 && !cap_valid && !msg_valid &&
+                         !core.held_valid) ? empty + 1 : 0;
             end
             repeat (40) @(posedge sram_clk_in);
         end
@@ -1348,6 +1387,7 @@ module capture_tb;
     integer     kept_count;
     integer     free_slots;
     integer     waits_before;
+    integer     full_before;
     integer     misses_before;
     integer     errors;
     integer     early_cycles;
@@ -1934,6 +1974,7 @@ module capture_tb;
         wait_status(8'd138, recorded);
         quiet;
         waits_before = builder_waits;
+        full_before  = full_meets;
         report_sent  = 1'b0;
         peak_rate    = 1'b1;
         root_gap     = 14;
@@ -1963,7 +2004,8 @@ module capture_tb;
         root_gap  = 7;
         check(report_sent, "largest report passes the room test as a root starts");
         check(fifo_low <= 128, "FIFO falls to its queue reserve during the largest report");
-        check(builder_waits == waits_before, "largest report never waits for the queue beside profile bursts");
+        check(builder_waits == waits_before && full_meets == full_before,
+              "largest report never waits for the queue beside profile bursts");
         check(hold_seen == 0 && bins_dropped == 0, "no hold and no Bin dropped beside the largest report");
         check(lost_seen[135] == 0 && lost_seen[136] == 1 && lost_seen[137] == 1,
               "profiles of both small occasions lost, none of the report's");
@@ -1987,6 +2029,7 @@ module capture_tb;
         writes_before = model.writes;
         misses_before = order_misses;
         waits_before  = builder_waits;
+        full_before   = full_meets;
         stale_watch   = 1'b1;
         @(posedge sram_clk_in);
         sram_reset_in <= 1'b1;
@@ -2033,7 +2076,7 @@ module capture_tb;
                 errors = errors + 1;
         check(errors == 0, "every Open of the long reset answered not recorded");
         check(order_misses == misses_before, "Opens of the long reset answered one Status each, in order");
-        check(builder_waits == waits_before && queue_low >= 289 && lost_seen[190] == 0,
+        check(builder_waits == waits_before && full_meets == full_before && queue_low >= 289 && lost_seen[190] == 0,
               "builder words and profiles taken during a long sram reset, queue never fills");
         check(stale_arrivals == 0 && model.writes == writes_before,
               "no message of the long reset reaches the sram side");
@@ -2042,7 +2085,10 @@ module capture_tb;
         check(store_breaches == 0, "store messages taken only above 16 free words");
         check(queue_breaches == 0, "queue words taken only above 128 free words");
         check(hold_errors == 0, "cap_hold set exactly below 64 free words");
-        check(builder_waits == 0, "builder words wait only while a profile word enters the queue");
+        check(builder_waits == 0, "builder words wait only after a profile word or a full queue held the stage");
+        check(full_meets == 0, "builder words never find the queue full");
+        check(builder_errors == 0 && builder_queued == builder_taken,
+              "every builder word taken enters the queue once, in order");
         check(order_misses == 0, "one Status for each Open, in the order of the Opens");
         close_all;
         check(prefix_errors == 0, "profiles of a tag reach the FIFO in order until the first dropped");
