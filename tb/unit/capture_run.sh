@@ -49,16 +49,6 @@ for run in private_2 private_1 shared_2 shared_1; do
 done
 wait
 
-# Checks that fail on the RTL as it stands stay in as listed misses.
-# During an sram reset capture_core answers from its table of Opens even
-# when the table is empty, so Statuses of old tags leave in every cycle of
-# the reset and the read pointer passes the write pointer. A run passes
-# when its failures are exactly these, and fails once one of them passes.
-misses="open offered during the reset is answered not recorded, in tag order
-Opens of the long reset answered one Status each, in order
-one Status for each Open, in the order of the Opens"
-listed=$(printf '%s\n' "$misses" | wc -l | tr -d ' ')
-
 for run in private_2 private_1 shared_2 shared_1; do
     model=${run%_*}
     edge=${run#*_}
@@ -67,19 +57,10 @@ for run in private_2 private_1 shared_2 shared_1; do
     [ -s "$out/capture_tb_$run.build" ] && cat "$out/capture_tb_$run.build"
     result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" 2>/dev/null | tail -1)
     echo "capture_tb $model model, read edge $edge: ${result:-no result line} (exit $rc)"
-    fails=$(grep '^FAIL' "$log" 2>/dev/null | sed 's/^FAIL  //; s/  (t=[0-9]*)$//')
-    printf '%s\n' "$fails" | grep -v '^$' | while IFS= read -r line; do
-        if printf '%s\n' "$misses" | grep -qxF "$line"; then
-            echo "    MISS  $line"
-        else
-            echo "    FAIL  $line"
-        fi
-    done
-    printf '%s\n' "$misses" | while IFS= read -r line; do
-        printf '%s\n' "$fails" | grep -qxF "$line" || echo "    listed miss passes: $line"
-    done
-    [ "$rc" = 0 ] || status=1
-    [ "$result" = "${result%% passed*} passed, $listed failed" ] || status=1
-    [ "$(printf '%s\n' "$fails" | sort -u)" = "$(printf '%s\n' "$misses" | sort -u)" ] || status=1
+    grep '^FAIL' "$log" 2>/dev/null | sed 's/^/    /'
+    case "$result" in
+        *" passed, 0 failed") [ "$rc" = 0 ] || status=1 ;;
+        *) status=1 ;;
+    esac
 done
 exit $status
