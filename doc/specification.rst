@@ -478,22 +478,22 @@ slice row supersedes. ``ctrl_top`` has no out-of-context figure, because
 its synthesis alone crashes inside ABC.
 
 These runs place each unit alone, so they do not see the routes between
-units. The routed whole device is given below for the release run of
-``runs/release-1.0.md``, the netlist of commit de39326 at grade 8 with the
-floorplan and router1, on four seeds. On run 14 of ``runs/pnr-grade8.md``
-(bdd174c) the core reached 103.8 to 107.4 MHz and eth_tx 106.0 to
-112.8 MHz, and on run 17 (dba39a3) the core reached 121.0 and 107.3 MHz
-on seeds 1 and 2.
+units. The routed whole device is given below for the sign-off of
+``runs/signoff-e3d71b5.md``, the netlist of commit e3d71b5 at grade 8 with
+the floorplan and router1. Seed 4 did not finish routing. The release run
+of de39326 reached 96.4 to 103.2 MHz on the core clock and met every other
+clock on four seeds (``runs/release-1.0.md``), and run 17 of
+``runs/pnr-grade8.md`` (dba39a3) reached 121.0 and 107.3 MHz on the core.
 
 ==============  ===========  ================================  =======
-Clock           Target, MHz  Fmax, seeds 1 to 4, MHz           Met on
+Clock           Target, MHz  Fmax, seeds 1 to 3, MHz           Met on
 ==============  ===========  ================================  =======
-core            125.0        98.6, 103.2, 100.7, 96.4          none
-link_sclk       120.0        162.9, 172.3, 172.7, 160.9        all
-eth_rx          125.0        176.0, 192.6, 167.8, 180.5        all
-eth_tx          125.0        145.6, 139.2, 145.6, 149.9        all
-sram            100.0        127.7, 129.1, 116.7, 124.2        all
-ctrl            50.0         91.5, 99.2, 99.4, 93.5            all
+core            125.0        124.8, 120.8, 121.5               none
+link_sclk       120.0        175.0, 160.5, 165.3               all
+eth_rx          125.0        180.1, 188.2, 195.0               all
+eth_tx          125.0        130.4, 148.3, 138.7               all
+sram            100.0        79.2, 120.9, 108.6                2, 3
+ctrl            50.0         96.4, 98.5, 91.5                  all
 ==============  ===========  ================================  =======
 
 No seed has a hold violation in nextpnr's model. The grade-7 netlist of
