@@ -537,6 +537,7 @@ module occasion_store #(
     reg         s3_not_newer_last;
     reg  [1:0]  s3_match_fill;
     reg         s3_match_cfg;
+    reg         s3_sane;
 
     wire [1:0]  eq_bank;
     wire [1:0]  not_newer_bank;
@@ -615,6 +616,7 @@ module occasion_store #(
         s3_not_newer_last  <= (s2_number == last_now) | older(last_now, s2_number);
         s3_match_fill      <= match_bank;
         s3_match_cfg       <= header_match(s2_sane, s2_format, s2_scs, s2_streams, s2_reps, header_of(cfg_q[13:0]));
+        s3_sane            <= s2_sane;
     end
 
     // =======================================================================
@@ -776,10 +778,32 @@ module occasion_store #(
     wire        start_now   = replay_offer & ~replay_reading & ~fill_valid & spare_ok & room_one &
                               ~s3_deciding & ~s2_deciding & ~s1_deciding;
 
-    // HDR1 target: the filling buffer for its own frames, else the spare
+    // HDR1 target: the filling buffer for its own frames, else the spare.
+    // A frame that can open an occasion is written whatever the committed
+    // set, because its open is decided against the set at its END. Frames
+    // of one S never write the same vector from two lanes, but frames of
+    // two headers can, so a vector has one writer at a time. A frame that
+    // agrees with the filling copy or the committed set takes the vector
+    // and stops the other writer, and any other frame waits its turn by
+    // not being written.
+    wire [8:0]  vector_busy;
+    wire [8:0]  busy_fill;
+    wire [8:0]  busy_spare;
+
+    genvar c;
+    generate
+        for (c = 0; c < 9; c = c + 1) begin : vector_owner
+            assign vector_busy[c] = lane_write[c] & ~lane_stop[c] & ~s3_hot[c] & (lane_vector[c] == s3_vector);
+            assign busy_fill[c]   = vector_busy[c] & (lane_target[c] == fill_buffer);
+            assign busy_spare[c]  = vector_busy[c] & (lane_target[c] == spare_now);
+        end
+    endgenerate
+
     wire        hdr1_target = is_fill ? fill_buffer : spare_now;
+    wire        hdr1_claim  = is_fill | match_cfg;
     wire        hdr1_write  = is_fill ? (match_fill & ~dup & ~timeout_fire) :
-                                        (~s3_replay & ~is_late & spare_ok & match_cfg);
+                                        (~s3_replay & ~is_late & spare_ok & s3_sane & (match_cfg | ~|busy_spare));
+    wire [8:0]  hdr1_stops  = word_hdr1 & hdr1_write & hdr1_claim ? (is_fill ? busy_fill : busy_spare) : 9'd0;
     wire [3:0]  rest_sum    = {1'b0, s3_high_rest} + {1'b0, s3_low_rest};
     wire        rest_wrap   = rest_sum >= E;
     // the top bits are 0 whenever the vector index is below 192
@@ -1098,6 +1122,10 @@ module occasion_store #(
                 for (l = 0; l < 8; l = l + 1)
                     if (lane_target[l] == spare_now)
                         lane_write[l] <= 1'b0;
+
+            for (l = 0; l < 9; l = l + 1)
+                if (hdr1_stops[l])
+                    lane_write[l] <= 1'b0;
 
             for (l = 0; l < 9; l = l + 1)
                 if (s3_hot[l]) begin

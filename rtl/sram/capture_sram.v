@@ -166,17 +166,17 @@ module capture_sram #(
     wire [7:0]  a_n     = a_word[39:32];
 
     // -----------------------------------------------------------------------
-    // Stage B : word offset and tag match
+    // Stage M : word offset and tag match, registered
     // -----------------------------------------------------------------------
-    reg         b_valid;
-    reg  [3:0]  b_type;
-    reg  [7:0]  b_tag;
-    reg  [31:0] b_payload;
-    reg         b_spare;
-    reg         b_first;
-    reg  [14:0] b_offset;
-    reg         b_in_range;
-    reg  [31:0] b_match;
+    reg         m_valid;
+    reg  [3:0]  m_type;
+    reg  [7:0]  m_tag;
+    reg  [31:0] m_payload;
+    reg         m_spare;
+    reg         m_first;
+    reg  [14:0] m_offset;
+    reg         m_in_range;
+    reg  [31:0] m_match;
 
     reg  [15:0] a_offset;
     reg         a_in_range;
@@ -201,33 +201,73 @@ module capture_sram #(
 
     always @(posedge clk or posedge rst) begin
         if (rst)
-            b_valid <= 1'b0;
+            m_valid <= 1'b0;
         else if (advance)
-            b_valid <= a_valid;
+            m_valid <= a_valid;
     end
 
     always @(posedge clk) begin
         if (advance) begin
-            b_type     <= a_type;
-            b_tag      <= a_tag;
-            b_payload  <= a_word[31:0];
-            b_spare    <= a_word[43];
-            b_first    <= a_word[42];
-            b_offset   <= a_offset[14:0];
-            b_in_range <= a_in_range;
+            m_type     <= a_type;
+            m_tag      <= a_tag;
+            m_payload  <= a_word[31:0];
+            m_spare    <= a_word[43];
+            m_first    <= a_word[42];
+            m_offset   <= a_offset[14:0];
+            m_in_range <= a_in_range;
         end
     end
 
-    wire [31:0] a_match;
+    // -----------------------------------------------------------------------
+    // Stage B : hit search
+    // -----------------------------------------------------------------------
+    reg         b_valid;
+    reg  [3:0]  b_type;
+    reg  [7:0]  b_tag;
+    reg  [31:0] b_payload;
+    reg         b_spare;
+    reg         b_first;
+    reg  [14:0] b_offset;
+    reg         b_in_range;
+    reg  [31:0] b_match;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            b_valid <= 1'b0;
+        else if (advance)
+            b_valid <= m_valid;
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            b_type     <= m_type;
+            b_tag      <= m_tag;
+            b_payload  <= m_payload;
+            b_spare    <= m_spare;
+            b_first    <= m_first;
+            b_offset   <= m_offset;
+            b_in_range <= m_in_range;
+        end
+    end
+
+    // An Open that takes a slot writes its tag at the edge where the words
+    // behind it register their matches against the old tag. The slot's bit
+    // of those matches is taken from the Open's tag instead, or a word of
+    // the slot's previous tag would match two recording slots.
+    wire        allocate;
+    wire [4:0]  open_slot;
+    wire [31:0] open_bypass = allocate ? 32'd1 << open_slot : 32'd0;
+    wire        a_open_tag  = a_tag == b_tag;
+    wire        m_open_tag  = m_tag == b_tag;
 
     genvar s;
     generate
         for (s = 0; s < 32; s = s + 1) begin : tag_match
-            assign a_match[s] = slot_tag[s] == a_tag;
-
             always @(posedge clk)
-                if (advance)
-                    b_match[s] <= a_match[s];
+                if (advance) begin
+                    m_match[s] <= open_bypass[s] ? a_open_tag : slot_tag[s] == a_tag;
+                    b_match[s] <= open_bypass[s] ? m_open_tag : m_match[s];
+                end
         end
     endgenerate
 
@@ -237,7 +277,7 @@ module capture_sram #(
     reg         hit;
     reg  [4:0]  hit_slot;
 
-    wire [31:0] a_hits = a_match & recording_vector;
+    wire [31:0] m_hits = m_match & recording_vector;
     wire [31:0] b_hits = b_match & recording_vector;
 
     always @(posedge clk or posedge rst) begin
@@ -246,9 +286,9 @@ module capture_sram #(
             hit        <= 1'b0;
             hit_slot   <= 5'd0;
         end else begin
-            hit_vector <= advance ? a_hits : b_hits;
-            hit        <= advance ? a_hits != 32'd0 : b_hits != 32'd0;
-            hit_slot   <= advance ? one_hot_index(a_hits) : one_hot_index(b_hits);
+            hit_vector <= advance ? m_hits : b_hits;
+            hit        <= advance ? m_hits != 32'd0 : b_hits != 32'd0;
+            hit_slot   <= advance ? one_hot_index(m_hits) : one_hot_index(b_hits);
         end
     end
 
@@ -270,7 +310,7 @@ module capture_sram #(
     // pending slot follows, so it is not recorded and leaves that slot.
     wire        open_mixed = b_spare;
     wire        record     = record_enable && two_free && !pending_lost && !open_mixed;
-    wire [4:0]  open_slot  = pending_valid ? pending_slot : free_slot;
+    assign open_slot = pending_valid ? pending_slot : free_slot;
 
     wire        is_open    = b_valid && b_type == `CAP_OPEN;
     wire        is_bin     = b_valid && b_type == `CAP_BIN;
@@ -293,7 +333,7 @@ module capture_sram #(
     assign advance = ~stall;
 
     wire        open_now   = is_open & advance;
-    wire        allocate   = open_now & record;
+    assign allocate = open_now & record;
     wire        decide_now = is_decide & advance & hit;
     wire        flush_now  = is_flush & advance;
     wire        spare_now  = is_spare & advance;
@@ -666,7 +706,7 @@ module capture_sram #(
 `ifndef SYNTHESIS
     always @(posedge clk)
         if (!rst && b_valid && !table_stale && (hit_vector & (hit_vector - 32'd1)) != 32'd0)
-            $display("%t capture_sram: tag %0d matches two recording slots", $time, b_tag);
+            $display("ERROR: capture_sram tag %0d matches two recording slots at %0t", b_tag, $time);
 `endif
 
 endmodule
