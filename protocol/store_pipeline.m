@@ -556,7 +556,8 @@ begin
       hdr1_write := match & !dup & !timeout_fire;
       hdr1_target := fill_buffer;
     else
-      hdr1_write := !is_late & spare_valid & match;
+      -- written whatever the committed set, which the open checks later
+      hdr1_write := !is_late & spare_valid;
       if spare_valid then hdr1_target := spare_buffer; end;
     end;
   end;
