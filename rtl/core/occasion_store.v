@@ -538,6 +538,8 @@ module occasion_store #(
     reg  [1:0]  s3_match_fill;
     reg         s3_match_cfg;
     reg         s3_sane;
+    reg  [8:0]  s3_same_fill;
+    reg  [8:0]  s3_same_spare;
 
     wire [1:0]  eq_bank;
     wire [1:0]  not_newer_bank;
@@ -786,24 +788,30 @@ module occasion_store #(
     // agrees with the filling copy or the committed set takes the vector
     // and stops the other writer, and any other frame waits its turn by
     // not being written.
-    wire [8:0]  vector_busy;
-    wire [8:0]  busy_fill;
-    wire [8:0]  busy_spare;
+    // The lanes on the vector of an HDR1 are found one cycle ahead, in
+    // stage 3. The word in stage 4 then decides nothing, so no vector,
+    // target, filling buffer or open changes at that edge, and the spare
+    // is the one that the spare register takes. Only write enables can
+    // clear, so they are applied here.
+    wire        spare_next = spare_keep ? spare_buffer : ~buffer_free[0];
 
-    genvar c;
-    generate
-        for (c = 0; c < 9; c = c + 1) begin : vector_owner
-            assign vector_busy[c] = lane_write[c] & ~lane_stop[c] & ~s3_hot[c] & (lane_vector[c] == s3_vector);
-            assign busy_fill[c]   = vector_busy[c] & (lane_target[c] == fill_buffer);
-            assign busy_spare[c]  = vector_busy[c] & (lane_target[c] == spare_now);
+    always @(posedge clk) begin : vector_lanes
+        integer l;
+        for (l = 0; l < 9; l = l + 1) begin
+            s3_same_fill[l]  <= ~s2_hot[l] & (lane_vector[l] == s2_vector) & (lane_target[l] == fill_buffer);
+            s3_same_spare[l] <= ~s2_hot[l] & (lane_vector[l] == s2_vector) & (lane_target[l] == spare_next);
         end
-    endgenerate
+    end
+
+    wire [8:0]  busy_fill   = lane_write & s3_same_fill;
+    wire [8:0]  busy_spare  = lane_write & s3_same_spare;
+    wire        claim_fill  = is_fill & match_fill;
+    wire        claim_spare = ~is_fill & ~s3_replay & match_cfg;
 
     wire        hdr1_target = is_fill ? fill_buffer : spare_now;
-    wire        hdr1_claim  = is_fill | match_cfg;
     wire        hdr1_write  = is_fill ? (match_fill & ~dup & ~timeout_fire) :
                                         (~s3_replay & ~is_late & spare_ok & s3_sane & (match_cfg | ~|busy_spare));
-    wire [8:0]  hdr1_stops  = word_hdr1 & hdr1_write & hdr1_claim ? (is_fill ? busy_fill : busy_spare) : 9'd0;
+    wire [8:0]  hdr1_stops  = {9{word_hdr1}} & (({9{claim_fill}} & busy_fill) | ({9{claim_spare}} & busy_spare));
     wire [3:0]  rest_sum    = {1'b0, s3_high_rest} + {1'b0, s3_low_rest};
     wire        rest_wrap   = rest_sum >= E;
     // the top bits are 0 whenever the vector index is below 192
@@ -1466,6 +1474,20 @@ module occasion_store #(
     always @(posedge clk)
         if (message_valid && cap_count == CAP_DEPTH && !cap_pop)
             $display("ERROR: occasion_store capture FIFO overflow at %0t", $time);
+
+    // the lanes found in stage 3 against the state of the deciding cycle
+    always @(posedge clk) begin : vector_lanes_check
+        integer l;
+        reg [8:0] on_vector;
+        for (l = 0; l < 9; l = l + 1)
+            on_vector[l] = lane_write[l] & ~s3_hot[l] & (lane_vector[l] == s3_vector);
+        if (word_hdr1 && !took_buffer &&
+                (busy_fill != (on_vector & (fill_buffer ? lane_target : ~lane_target)) ||
+                 (spare_ok && busy_spare != (on_vector & (spare_now ? lane_target : ~lane_target)))))
+            $display("ERROR: occasion_store lanes on the vector of an HDR1 found stale at %0t", $time);
+        if (word_hdr1 && took_buffer)
+            $display("ERROR: occasion_store HDR1 decided in the cycle after an open at %0t", $time);
+    end
 `endif
 
 endmodule
