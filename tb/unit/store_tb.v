@@ -278,6 +278,31 @@ module store_tb;
         end
     endtask
 
+    // bins first to last - 1 of a frame with its own S and R, the headers
+    // before bin 0 and END_OK, or END_BAD when bad is set, after bin 138
+    task frame_span;
+        input integer lane;
+        input [15:0]  seq;
+        input [4:0]   streams;
+        input [3:0]   reps;
+        input [7:0]   p;
+        input [7:0]   s;
+        input integer first;
+        input integer last;
+        input         bad;
+        integer k;
+        begin
+            if (first == 0) begin
+                put(lane, `LW_HDR0, {seq, cfg_format, 3'b000, cfg_scs, 3'd0, streams});
+                put(lane, `LW_HDR1, {4'd0, reps, p, s, 8'd0});
+            end
+            for (k = first; k < last; k = k + 1)
+                put(lane, `LW_BIN, bin_value(seq, p, s, k[7:0]));
+            if (last == 139)
+                put(lane, bad ? `LW_END_BAD : `LW_END_OK, 32'd0);
+        end
+    endtask
+
     // Y = 31 begins vector 0 in the spare, then X = 30 opens there on vector 1
     task x_opens_across_y;
         begin
@@ -2038,6 +2063,155 @@ module store_tb;
         expect_hand(2, 16'd5, 8'd3);
         expect_totals(3, 1);
         expect_counters(5, 0, 0, 0);
+
+        // R committed as 2 within the opening frame, whose header has R = 2
+        start_case("commit in the opening frame");
+        set_cfg(5'd4, 4'd1, FMT_B4, 1'b1, 8'd250);
+        frame_span(0, 16'd700, 5'd4, 4'd2, 8'd0, 8'd0, 0, 70, 0);
+        wait_drained;
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd251);
+        frame_span(0, 16'd700, 5'd4, 4'd2, 8'd0, 8'd0, 70, 139, 0);
+        wait_drained;
+        for (n = 1; n < 8; n = n + 1)
+            frame(n % 4, 16'd700, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+        wait_idle;
+        expect_hand(0, 16'd700, 8'd0);
+        check(n_hand > 0 && h_cfg[0] == cfg, "copy of the set committed within the opening frame");
+        expect_totals(1, 0);
+        expect_counters(0, 0, 0, 0);
+        expect_capture(1, 0);
+        expect_open(0, 8'd0, 16'd700, 8);
+        check(slots_checked == 1, "slot of the occasion checked");
+
+        // R committed as 1 within the opening frame, whose header has R = 2
+        start_case("commit in the opening frame, old set");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd252);
+        frame_span(0, 16'd710, 5'd4, 4'd2, 8'd0, 8'd0, 0, 70, 0);
+        wait_drained;
+        set_cfg(5'd4, 4'd1, FMT_B4, 1'b1, 8'd253);
+        frame_span(0, 16'd710, 5'd4, 4'd2, 8'd0, 8'd0, 70, 139, 0);
+        wait_drained;
+        occasion(16'd711, -1, -1, 0);
+        wait_idle;
+        expect_drop(0, 16'd710, 8'd0, `DROP_HEADER);
+        check(n_drop > 0 && d_hdr[0] == {FMT_B4, 1'b1, 5'd4, 4'd1}, "drop header from the set committed at the open");
+        expect_hand(0, 16'd711, 8'd1);
+        expect_totals(1, 1);
+        expect_counters(0, 0, 0, 1);
+        expect_capture(2, 0);
+        expect_open(1, 8'd1, 16'd711, 4);
+        check(n_open == 2 && o_mixed[0] && !o_mixed[1], "Open of the mismatched occasion flagged mixed");
+        check(slots_checked == 1, "slot of the next occasion checked");
+
+        // as above with the first frames of the occasion on four lanes
+        start_case("commit in four opening frames");
+        set_cfg(5'd4, 4'd1, FMT_B4, 1'b1, 8'd254);
+        for (n = 0; n < 4; n = n + 1)
+            frame_span(n, 16'd720, 5'd4, 4'd2, 8'd0, n, 0, 70, 0);
+        wait_drained;
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd255);
+        for (n = 0; n < 4; n = n + 1)
+            frame_span(n, 16'd720, 5'd4, 4'd2, 8'd0, n, 70, 139, 0);
+        wait_drained;
+        for (n = 4; n < 8; n = n + 1)
+            frame(n % 4, 16'd720, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+        wait_idle;
+        expect_hand(0, 16'd720, 8'd0);
+        check(n_hand > 0 && h_cfg[0] == cfg, "copy of the set committed within the opening frames");
+        expect_totals(1, 0);
+        expect_counters(0, 0, 0, 0);
+        expect_capture(1, 0);
+        expect_open(0, 8'd0, 16'd720, 8);
+        check(slots_checked == 1, "slot of the occasion checked");
+
+        // The first END drops the occasion for its header, and the other
+        // three frames end after it closed, so they are late.
+        start_case("commit in four opening frames, old set");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd1);
+        for (n = 0; n < 4; n = n + 1)
+            frame_span(n, 16'd730, 5'd4, 4'd2, 8'd0, n, 0, 70, 0);
+        wait_drained;
+        set_cfg(5'd4, 4'd1, FMT_B4, 1'b1, 8'd2);
+        for (n = 0; n < 4; n = n + 1)
+            frame_span(n, 16'd730, 5'd4, 4'd2, 8'd0, n, 70, 139, 0);
+        wait_drained;
+        occasion(16'd731, -1, -1, 0);
+        wait_idle;
+        expect_drop(0, 16'd730, 8'd0, `DROP_HEADER);
+        expect_hand(0, 16'd731, 8'd1);
+        expect_totals(1, 1);
+        expect_counters(3, 0, 0, 1);
+        expect_capture(2, 1);
+        expect_open(1, 8'd1, 16'd731, 4);
+        check(n_open == 2 && o_mixed[0] && !o_mixed[1], "Open of the mismatched occasion flagged mixed");
+        check(slots_checked == 1, "slot of the next occasion checked");
+
+        // Vector 4 is p = 1, s = 0 at S = 4 on lane 0, and p = 1, s = 1 at
+        // S = 3 on lane 1. The frame at S = 3 ends bad and must not write
+        // over the first 70 bins of the agreeing frame.
+        start_case("one writer, agreeing frame first");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd3);
+        frame_span(0, 16'd740, 5'd4, 4'd2, 8'd1, 8'd0, 0, 70, 0);
+        wait_drained;
+        frame_span(1, 16'd741, 5'd3, 4'd2, 8'd1, 8'd1, 0, 139, 1);
+        wait_drained;
+        frame_span(0, 16'd740, 5'd4, 4'd2, 8'd1, 8'd0, 70, 139, 0);
+        wait_drained;
+        for (n = 0; n < 8; n = n + 1)
+            if (n != 4)
+                frame(n % 4, 16'd740, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+        wait_idle;
+        expect_hand(0, 16'd740, 8'd0);
+        expect_totals(1, 0);
+        expect_counters(0, 1, 0, 0);
+        expect_capture(1, 0);
+        expect_open(0, 8'd0, 16'd740, 8);
+        check(slots_checked == 1, "slot of the occasion checked");
+
+        // the frame at S = 3 begins first, and the agreeing frame takes vector 4
+        start_case("one writer, other frame first");
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd4);
+        frame_span(1, 16'd751, 5'd3, 4'd2, 8'd1, 8'd1, 0, 30, 0);
+        wait_drained;
+        frame_span(0, 16'd750, 5'd4, 4'd2, 8'd1, 8'd0, 0, 100, 0);
+        wait_drained;
+        frame_span(1, 16'd751, 5'd3, 4'd2, 8'd1, 8'd1, 30, 139, 1);
+        wait_drained;
+        frame_span(0, 16'd750, 5'd4, 4'd2, 8'd1, 8'd0, 100, 139, 0);
+        wait_drained;
+        for (n = 0; n < 8; n = n + 1)
+            if (n != 4)
+                frame(n % 4, 16'd750, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+        wait_idle;
+        expect_hand(0, 16'd750, 8'd0);
+        expect_totals(1, 0);
+        expect_counters(0, 1, 0, 0);
+        expect_capture(1, 0);
+        expect_open(0, 8'd0, 16'd750, 8);
+        check(slots_checked == 1, "slot of the occasion checked");
+
+        // as above, with the frame at S = 3 begun under a set of S = 3
+        start_case("one writer across a commit");
+        set_cfg(5'd3, 4'd2, FMT_B4, 1'b1, 8'd6);
+        frame_span(1, 16'd761, 5'd3, 4'd2, 8'd1, 8'd1, 0, 30, 0);
+        wait_drained;
+        set_cfg(5'd4, 4'd2, FMT_B4, 1'b1, 8'd7);
+        frame_span(0, 16'd760, 5'd4, 4'd2, 8'd1, 8'd0, 0, 100, 0);
+        wait_drained;
+        frame_span(1, 16'd761, 5'd3, 4'd2, 8'd1, 8'd1, 30, 139, 1);
+        wait_drained;
+        frame_span(0, 16'd760, 5'd4, 4'd2, 8'd1, 8'd0, 100, 139, 0);
+        wait_drained;
+        for (n = 0; n < 8; n = n + 1)
+            if (n != 4)
+                frame(n % 4, 16'd760, FMT_B4, 1'b1, 8'd4, 8'd2, n / 4, n % 4, 0, 32'd0);
+        wait_idle;
+        expect_hand(0, 16'd760, 8'd0);
+        expect_totals(1, 0);
+        expect_counters(0, 1, 0, 0);
+        expect_capture(1, 0);
+        expect_open(0, 8'd0, 16'd760, 8);
+        check(slots_checked == 1, "slot of the occasion checked");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
