@@ -1253,15 +1253,17 @@ module capture_tb;
     reg  [39:0] replay_word [0:8191];
     integer     replay_words = 0;
     reg         replay_random = 1'b0;
-    reg         replay_hold   = 1'b0;
+    integer     replay_limit  = 32'h7FFFFFFF;
 
+    // rp_ready is registered, so the word limit is applied here. A hold set
+    // by the sequence once the count is reached lets two more words through.
     always @(posedge core_clk) begin
         if (rp_valid && rp_ready) begin
             if (replay_words < 8192)
                 replay_word[replay_words] = rp_data;
             replay_words = replay_words + 1;
         end
-        rp_ready <= replay_hold ? 1'b0 : replay_random ? $random : 1'b1;
+        rp_ready <= (replay_words >= replay_limit) ? 1'b0 : replay_random ? $random : 1'b1;
     end
 
     // An Offer must not reach the store while a replay word waits for it
@@ -1634,16 +1636,17 @@ module capture_tb;
         // an Offer behind the last words of a replay waits for the store
         replay_random = 1'b0;
         replay_words  = 0;
+        replay_limit  = 32 * 142 - 2;
         host_command(`CAPTURE_REPLAY, 5'd2, 15'd0, 16'd0, 3'd1);
         wait_offer;
         run_replay(32 * 142 - 2);
-        replay_hold = 1'b1;
         settle_status;
         check(!capture_status[10], "replay of slot 2 sent while the store holds its last words");
         host_command(`CAPTURE_REPLAY, 5'd2, 15'd0, 16'd0, 3'd1);
         repeat (400) @(posedge core_clk);
+        check(replay_words == 32 * 142 - 2, "store holds the last two words of the replay");
         check(!replay_offer && rp_valid, "offer waits behind the replay words");
-        replay_hold = 1'b0;
+        replay_limit = 32'h7FFFFFFF;
         wait_offer;
         check(replay_words == 32 * 142, "every word of the first replay taken before the offer");
         replay_words = 0;
