@@ -1070,6 +1070,81 @@ module capture_tb;
         end
     endtask
 
+    // slot words kept aside, to show that a slot is not written
+    reg  [35:0] slot_copy [0:32767];
+
+    task copy_slot;
+        input [4:0] slot;
+        integer     n;
+        for (n = 0; n < 32768; n = n + 1)
+            slot_copy[n] = model.mem[{slot, n[14:0]}];
+    endtask
+
+    task check_unchanged;
+        input [4:0]      slot;
+        input [8*80-1:0] message;
+        integer          n;
+        integer          changes;
+        begin
+            changes = 0;
+            for (n = 0; n < 32768; n = n + 1)
+                if (model.mem[{slot, n[14:0]}] !== slot_copy[n])
+                    changes = changes + 1;
+            check(changes == 0, message);
+            if (changes != 0)
+                $display("      slot %0d: %0d words changed", slot, changes);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Word right behind an Open in the sram pipeline
+    // -----------------------------------------------------------------------
+    // A word enters the pipeline on every edge that advances it, so the
+    // message taken on the next such edge after the Open of watched_open
+    // (or none) is the one right behind it.
+    reg     open_ahead   = 1'b0;
+    integer watched_open = -1;
+    integer behind_type  = -1;
+    integer behind_tag   = -1;
+
+    always @(posedge sram_clk_in)
+        if (unit.sram_message_ready === 1'b1) begin
+            if (open_ahead) begin
+                behind_type = unit.sram_message_valid ? unit.sram_message_data[`CAP_TYPE] : -1;
+                behind_tag  = unit.sram_message_valid ? unit.sram_message_data[51:44] : -1;
+            end
+            open_ahead = unit.sram_message_valid && unit.sram_message_data[`CAP_TYPE] == `CAP_OPEN &&
+                         unit.sram_message_data[51:44] == watched_open;
+        end
+
+    // The Open of next_tag is sent within a root of profiles of tag, which
+    // queue up in the FIFO since it drains slower than they come.
+    task open_among_profiles;
+        input [7:0]  tag;
+        input [31:0] seed;
+        input [7:0]  next_tag;
+        input [29:0] next_header;
+        reg          taken;
+        begin
+            watched_open = next_tag;
+            behind_type  = -1;
+            behind_tag   = -1;
+            fork
+                send_profiles(tag, seed, 4'd2);
+                begin
+                    @(posedge core_clk);
+                    while (!(profile_valid && profile_index == 8'd96))
+                        @(posedge core_clk);
+                    open_occasion(next_tag, next_header);
+                end
+            join
+            wait_status(next_tag, taken);
+            check(taken, "open among the profiles of a recording tag is recorded");
+            check(behind_type == `CAP_PROFILE && behind_tag == tag, "profile of the recording tag right behind the Open");
+            watched_open = -1;
+        end
+    endtask
+
     // =======================================================================
     // Readout frames through the transmit MAC
     // =======================================================================
@@ -1423,6 +1498,85 @@ module capture_tb;
         float_agrees(48'hFFFFFFFFFFFF);
         for (i = 0; i < 12; i = i + 1)
             float_agrees({$random, $random} >> ($unsigned($random) % 48));
+
+        // -------------------------------------------------------------------
+        // Open of a slot whose old tag is that of the words behind it
+        // -------------------------------------------------------------------
+        // Every slot's tag is 0 after the reset. Tag 1 takes slot 1 while
+        // the profiles of tag 0 pass its Open, and they must reach slot 0
+        // only.
+        record_enable = 1'b1;
+        settle_status;
+        header_a = header_of(16'd90, 4'd6, 1'b1, 5'd2, 4'd1);
+        header_b = header_of(16'd91, 4'd6, 1'b1, 5'd2, 4'd1);
+        copy_slot(5'd1);
+        open_occasion(8'd0, header_a);
+        send_bins(32'd3, 9'd0, 9'd2);
+        wait_status(8'd0, recorded);
+        check(recorded, "first open after the reset recorded");
+        open_among_profiles(8'd0, 32'd3, 8'd1, header_b);
+        send_report(8'd0, 32'd3, 12'd14);
+        decide(8'd0, 1'b1, 1'b1, 4'd0);
+        quiet;
+        settle_status;
+        check(slots_kept == 32'h1 && capture_status[5:0] == 6'd30, "Decide of tag 0 keeps slot 0, slot 1 records");
+        check_slot(5'd0, header_a, 32'd3, 9'd2, 4'd2, 12'd14, 1'b1, 4'd0);
+        check_unchanged(5'd1, "slot of tag 1 untouched by the words of tag 0");
+
+        // Tag 1 is freed from slot 1 and comes round again in slot 0, once
+        // released by tag 0. Tag 2 then takes slot 1 among its profiles.
+        header_c = header_of(16'd92, 4'd6, 1'b1, 5'd2, 4'd1);
+        decide(8'd1, 1'b0, 1'b1, 4'd0);
+        quiet;
+        host_command(`CAPTURE_RELEASE, 5'd0, 15'd0, 16'd0, 3'd1);
+        open_occasion(8'd1, header_c);
+        send_bins(32'd4, 9'd0, 9'd2);
+        wait_status(8'd1, recorded);
+        check(recorded, "tag 1 recorded again");
+        settle_status;
+        copy_slot(5'd1);
+        open_among_profiles(8'd1, 32'd4, 8'd2, header_of(16'd93, 4'd6, 1'b1, 5'd2, 4'd1));
+        send_report(8'd1, 32'd4, 12'd14);
+        decide(8'd1, 1'b1, 1'b1, 4'd0);
+        quiet;
+        settle_status;
+        check(slots_kept == 32'h1 && capture_status[5:0] == 6'd30, "Decide of tag 1 keeps slot 0, slot 1 records");
+        check_slot(5'd0, header_c, 32'd4, 9'd2, 4'd2, 12'd14, 1'b1, 4'd0);
+        check_unchanged(5'd1, "freed slot taken by tag 2 untouched by the words of tag 1");
+
+        // Tag 2 is kept in slot 1 and comes round again in slot 0, once
+        // released by tag 1. Slot 1 is released with tag 2 in it, and tag 3
+        // takes it among the profiles of tag 2.
+        header_d = header_of(16'd94, 4'd6, 1'b1, 5'd2, 4'd1);
+        decide(8'd2, 1'b1, 1'b1, 4'd0);
+        quiet;
+        host_command(`CAPTURE_RELEASE, 5'd0, 15'd0, 16'd0, 3'd1);
+        open_occasion(8'd2, header_d);
+        send_bins(32'd5, 9'd0, 9'd2);
+        wait_status(8'd2, recorded);
+        check(recorded, "tag 2 recorded again");
+        host_command(`CAPTURE_RELEASE, 5'd1, 15'd0, 16'd0, 3'd1);
+        settle_status;
+        copy_slot(5'd1);
+        open_among_profiles(8'd2, 32'd5, 8'd3, header_of(16'd95, 4'd6, 1'b1, 5'd2, 4'd1));
+        send_report(8'd2, 32'd5, 12'd14);
+        decide(8'd2, 1'b1, 1'b1, 4'd0);
+        quiet;
+        settle_status;
+        check(slots_kept == 32'h1 && capture_status[5:0] == 6'd30, "Decide of tag 2 keeps slot 0, slot 1 records");
+        check_slot(5'd0, header_d, 32'd5, 9'd2, 4'd2, 12'd14, 1'b1, 4'd0);
+        check_unchanged(5'd1, "released slot taken by tag 3 untouched by the words of tag 2");
+
+        // an sram reset returns the table to its reset state
+        @(posedge sram_clk_in);
+        sram_reset_in <= 1'b1;
+        repeat (16) @(posedge ctrl_clk);
+        sram_reset_in <= 1'b0;
+        record_enable = 1'b0;
+        repeat (40) @(posedge core_clk);
+        settle_status;
+        check(slots_kept == 32'd0 && capture_status[5:0] == 6'd32 && capture_status[23:12] == 12'd0,
+              "every slot free after the sram reset");
 
         // -------------------------------------------------------------------
         // Recording disabled
