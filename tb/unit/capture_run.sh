@@ -62,5 +62,11 @@ for run in private_2 private_1 shared_2 shared_1; do
         *" passed, 0 failed") [ "$rc" = 0 ] || status=1 ;;
         *) status=1 ;;
     esac
+
+    # the RTL's own simulation checks print ERROR lines
+    if grep -q '^ERROR' "$log" 2>/dev/null; then
+        grep -m 3 '^ERROR' "$log" | sed 's/^/    /'
+        status=1
+    fi
 done
 exit $status

@@ -36,5 +36,11 @@ for e in 7 8; do
         *" passed, 0 failed") [ "$rc" = 0 ] || status=1 ;;
         *) status=1 ;;
     esac
+
+    # the RTL's own simulation checks print ERROR lines
+    if grep -q '^ERROR' "$out/store_e$e.log" 2>/dev/null; then
+        grep -m 3 '^ERROR' "$out/store_e$e.log" | sed 's/^/    /'
+        status=1
+    fi
 done
 exit $status
