@@ -628,3 +628,77 @@ were shown before their fixes.
        reset would close it.
      - Reasoned from the RTL only
      - open
+
+8. Findings After the Sign-off of e3d71b5
+=========================================
+
+The faults below were shown on the signed-off RTL of e3d71b5 by cases
+run through its ports. Row L3 was found by reasoning while the fix of L2
+was written, and L4 is a closure miss of that sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 14 7
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - Recording enabled from power-up. Occasion 100 (S = 2, R = 1, tag
+       0) closes, and occasion 101 opens about 9 us later while the
+       profiles of 100 go to the SRAM. The Open of 101 writes slot 1's
+       tag, but the profile word of tag 0 right behind it was compared
+       with slot 1's old tag, also 0, so it matched slots 0 and 1 and
+       was written into slot 1. Slot 0 was kept without that word. A
+       Decide in that place would decide both slots.
+     - High
+     - The tag compare is registered in a stage of its own, and the
+       allocated slot's bit of the two compares behind the Open is taken
+       against the Open's tag.
+     - Capture testbench cases of an Open among the profiles of a
+       recording tag (old tag 0 from reset, of a freed slot and of a
+       released slot), which fail on e3d71b5
+     - passes
+   * - L2
+     - Occasion 300 reported, then the staged set S = 1, R = 2 is
+       committed 1 us after the HDR1 of occasion 301's first frame, whose
+       header has S = 1, R = 2. The store decided at HDR1 against the old
+       set not to write the frame, then opened 301 at its END against the
+       new set, found the header agreeing and the bins missing, and
+       dropped 301 with reason 5.
+     - High
+     - A frame that can open an occasion is written whatever the
+       committed set, and its open is decided at its END (specification
+       Section 5.1).
+     - Store testbench cases ``commit in the opening frame`` and
+       ``commit in four opening frames``, which fail on e3d71b5, and
+       their ``old set`` variants
+     - passes
+   * - L3
+     - With the fix of L2, frames of two headers can write one vector of
+       a buffer from two lanes at once, since the vector index uses each
+       frame's own S. A frame of another header over a vector of an
+       agreeing frame would leave mixed bins in an occasion that then
+       completes.
+     - Medium
+     - One writer per vector. A frame that agrees with the filling copy
+       or the committed set takes the vector and stops the other writer,
+       and any other frame is not written (specification Section 5.1).
+     - Store testbench cases ``one writer, agreeing frame first``,
+       ``one writer, other frame first`` and ``one writer across a
+       commit`` (the last fails on e3d71b5, the first two on copies of
+       the fixed store with one half of the rule removed)
+     - passes
+   * - L4
+     - In the sign-off of e3d71b5 the sram clock reached 79.2 MHz on the
+       committed seed, on the path from stage A of ``capture_sram``
+       through the 32 tag compares and the hit search, 7 levels with nets
+       of up to 3.2 ns.
+     - Medium
+     - The tag compare is registered (as for L1), so the hit search starts
+       from registers.
+     - Place and route of the sign-off (``runs/signoff-0e09bef.md``)
+     - see run

@@ -987,10 +987,28 @@ after its header is treated as END_BAD.
 The bins of a frame are written as they arrive into the buffer that the
 frame will use. This is the filling occasion's buffer when the header's
 number equals it, and otherwise the spare buffer, a free buffer that stays
-chosen until an occasion opens in it. When no buffer is free the writes go
+chosen until an occasion opens in it. A frame of the filling occasion is
+written when its header agrees with the occasion's copy. Any other frame
+is written into the spare when its indices are in range (``p < R``,
+``s < S``, S at most 16, R at most 12, lane ``s mod 8``) and it is not
+late, whatever the committed set, because
+its open is decided against the committed set at its END. A commit that
+the core takes between the HDR1 and the END of an occasion's first frame
+therefore applies to that occasion. When no buffer is free the writes go
 nowhere and the open becomes an overrun. An END_OK frame of the filling
 occasion whose bins could not be written drops it with reason 5. The
 valid bits of a buffer are clear whenever no occasion fills it.
+
+Frames of one S never write one vector from two lanes, but frames of two
+headers can, since each frame's vector index uses its own S. A vector of
+a buffer therefore has one writer at a time. A frame that agrees with the
+filling occasion's copy, or with the committed set when it is not a frame
+of the filling occasion, takes its vector from any frame writing it into
+the same buffer, and that frame's writes stop. Any other frame that finds
+its vector being written is not written at all. A frame that was stopped
+or not written leaves its occasion without its bins, so its END_OK drops
+the occasion with reason 5 unless the header disagrees (reason 4). With
+one header on the link this rule never acts.
 
 The spare is a buffer that is free when the HDR1 is decided. The spare
 register follows an open one cycle late, so in the cycle after an open the
@@ -2314,7 +2332,9 @@ fills the drop queue.
 
 The model leaves out the items below, to finish within 300 s.
 
-* Header mismatches (reason 4). Every header agrees with the copy.
+* Header mismatches (reason 4). Every header agrees with the copy, so
+  the one-writer rule for frames of two headers (Section 5.1) never acts
+  and is checked by the store testbench only.
 * LOSS words. Link loss is modelled, but a lane that loses alignment is
   not.
 * END_BAD before the bin. A bad frame always carries its bin.
@@ -2436,7 +2456,10 @@ rest of a frame of another occasion written into the filling buffer
 leave words in the pending or recording slot that the store buffer holds
 as well. A vector arrives only on lane ``s mod 8``, so such a word at the
 offset of vector ``j`` is always followed by the complete occasion's own
-frame of ``j`` on that lane, which overwrites it in both. A dropped
+frame of ``j`` on that lane, which overwrites it in both. A frame of
+another header can write vector ``j`` from another lane, but the
+one-writer rule of Section 5.1 lets the occasion's own frame of ``j``
+write only after that frame's last word, or else drops the occasion. A dropped
 occasion's slot may keep such older words, which the slot layout leaves
 undefined anyway (interface guide Section 5).
 
@@ -2468,7 +2491,13 @@ Bits      Field
 The sram side executes at most one message per cycle. Its searches over
 the 32 slots (the lowest free slot, two free slots and the recording slot
 of a tag) are registered, so it stands still for one cycle after every
-message or command that changes the slot table. An Open or Flush also
+message or command that changes the slot table. The tag compare against
+the 32 slots is registered in a stage of its own ahead of the hit search.
+An Open that takes a slot writes the slot's tag at the edge where the two
+words behind it register their compares, so those words take the slot's
+match from the Open's tag. Otherwise a word carrying the slot's previous
+tag, which is 0 for every slot after reset, would match two recording
+slots. An Open or Flush also
 waits while the previous control reply is still held, and a host command
 is checked over two cycles while the messages wait. A readout frame is
 written into the readout FIFO once the FIFO has room for the frame and
