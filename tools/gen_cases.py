@@ -70,7 +70,9 @@ MIN_FRAME_GAP = 8
 SEGMENT_GAP_US = 20000.0
 
 # The merge of the eight lanes can reorder frame ends by up to about 8 us, so
-# frame ends that the rules tell apart are kept at least 10 us apart.
+# frame ends that the rules tell apart are kept at least 10 us apart. A
+# segment that never fills the link FIFO may set a smaller margin, because
+# its frame ends keep their order when more than 61.5 ns apart.
 ORDER_MARGIN_US = 10.0
 
 # A commit inside a segment is requested one microsecond after the last
@@ -101,8 +103,9 @@ def occasion(sequence, users=(), snr_db=None, signal_rms=2000.0, seed=1, gap=200
             "kept": kept, "removed": list(removed), "config": config, "frame_gap": frame_gap}
 
 
-def segment(config, occasions, stop_us=None):
-    return {"config": config, "occasions": occasions, "stop_us": stop_us}
+def segment(config, occasions, stop_us=None, order_margin_us=ORDER_MARGIN_US):
+    return {"config": config, "occasions": occasions, "stop_us": stop_us,
+            "order_margin_us": order_margin_us}
 
 
 # ---------------------------------------------------------------------------
@@ -366,16 +369,17 @@ def place_segment(seg):
     for encoder in encoders:
         encoder.idle(length - len(encoder.codes))
     records.sort(key=lambda record: record[2])
-    check_order([item for item in events if isinstance(item, Frame)])
+    check_order([item for item in events if isinstance(item, Frame)],
+                seg["order_margin_us"])
     return encoders, records, events, bins_of, length, commits
 
 
-def check_order(events):
+def check_order(events, margin_us=ORDER_MARGIN_US):
     """Frame ends of different occasions, or of good and bad frames, must not be close."""
     ordered = sorted(events, key=lambda item: item.time)
     for i, first in enumerate(ordered):
         for second in ordered[i + 1:]:
-            if second.time - first.time >= ORDER_MARGIN_US:
+            if second.time - first.time >= margin_us:
                 break
             if (first.sequence, first.crc_ok) != (second.sequence, second.crc_ok):
                 raise SystemExit("frame ends at %.2f and %.2f us are too close to order"

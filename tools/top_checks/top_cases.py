@@ -16,12 +16,12 @@ import gen_cases                                   # noqa: E402
 import top_plan                                    # noqa: E402
 import unit_cases                                  # noqa: E402
 from top_plan import (CAPTURE_CMD, CNT_ALIGN_LOSSES, CNT_CODE_ERRORS, CNT_DISCARDED,  # noqa: E402
-                      CNT_DROPS, CNT_OCCASIONS, CNT_REQUESTS, CFG_CAPTURE, CFG_CAPTURE_ARG,
+                      CNT_DROPS, CNT_OCCASIONS, CNT_OVERRUNS, CNT_REQUESTS, CFG_CAPTURE, CFG_CAPTURE_ARG,
                       CFG_FORMAT, CFG_SEARCH, CONTROL, HOST_MAC_HI, HOST_SOURCE, ID, READOUT_COUNT,
                       READOUT_OFFSET, SLOTS_KEPT, START_US, STATUS, VERSION, new_plan, read,
                       segment_us, write, write_case)
-from prach_model import capture, ethernet           # noqa: E402
-from prach_model.detector import DEFAULT_ROOTS      # noqa: E402
+from prach_model import capture, ethernet, fixed    # noqa: E402
+from prach_model.detector import DEFAULT_ROOTS, Config  # noqa: E402
 from prach_model.generator import User              # noqa: E402
 
 GENERATED = ("short", "shift_sweep", "uplink_spacing", "ncs_zero", "idle_slices", "bad_crc",
@@ -634,6 +634,147 @@ def link_under_profiles_capture():
 
 
 # ---------------------------------------------------------------------------
+# Recording opened while the profiles of the one before are written
+# ---------------------------------------------------------------------------
+# Every slot tag is 0 after reset, and so is the tag of 100, the first
+# occasion. Lane 0 holds its frame of 100 until lane 1 has sent its own,
+# and lane 1 sends its frame of 101 a gap after that, so 101 opens into slot
+# 1 while the profiles of 100 pass to slot 0. The Open meets those profile
+# words for gaps of about 7 to 10 us at grade 8 and 8.5 to 12 us at grade 7,
+# so 9 us serves both grades and one more case of each grade sits nearer the
+# middle of its own range.
+FRAME_CHARS = 570
+OPEN_GAPS_US = {"capture_open_profiles": 9.0, "capture_open_profiles_grade7": 9.0,
+                "capture_open_profiles_early": 8.0, "capture_open_profiles_late_grade7": 11.0}
+
+
+def capture_open_profiles(name, gap_us):
+    config = gen_cases.case_config(2, 1, DEFAULT_ROOTS[:2], c2=Config().c2)
+    gap = round(gap_us * gen_cases.CHARS_PER_US)
+    lane0_done = 2 * FRAME_CHARS + gen_cases.MIN_FRAME_GAP
+    occasions = [
+        gen_cases.occasion(100, [User(3, 0.02)], snr_db=0.0, seed=101,
+                           skews=[FRAME_CHARS] + [0] * 7, frame_gap=gen_cases.MIN_FRAME_GAP),
+        gen_cases.occasion(101, [User(9, 0.04)], snr_db=0.0, seed=102, gap=0,
+                           skews=[0, FRAME_CHARS + gap - lane0_done] + [0] * 6,
+                           frame_gap=gen_cases.MIN_FRAME_GAP)]
+
+    # Only lanes 0 and 1 carry frames, so the link FIFO never fills and
+    # frame ends some 9 us apart keep their order.
+    folder, case = write_case(name, "Occasion 101 opens %.1f us after 100 closes, while the "
+                              "profiles of 100 are recorded." % gap_us,
+                              [gen_cases.segment(config, occasions, order_margin_us=2.0)])
+    frames = case["segments"][0]["frames"]
+    lane1 = sorted(f for f in frames if f[0] == 1)
+    lane0 = sorted(f for f in frames if f[0] == 0)
+    if lane1[1][1] - lane1[0][2] - 1 != gap or lane0[0][1] != lane1[0][2] + 1:
+        raise SystemExit("%s: frames not placed as intended: %s" % (name, frames))
+
+    plan = new_plan(name, folder)
+    reports = case["report_frames"]
+    for frame in reports:
+        plan.report(unit_cases.flagged(frame, capture.FLAG_CAPTURED))
+    plan.profiles = list(case["profile_values"])
+    unit_cases.start(plan, case, capture.TRIGGER_ALWAYS | unit_cases.RECORD | unit_cases.CONTINUOUS)
+    top_plan.play_segment(plan, case, 0, len(reports))
+    plan.access([unit_cases.status_read(free=capture.SLOTS - 2), read(SLOTS_KEPT, 0x3)])
+    read_slots(plan, config, occasions, reports)
+    top_plan.final_counters(plan, 2, 0, 0, 0, 0)
+    plan.command("finish", 1000)
+    return plan
+
+
+# Two 8 x 1 occasions on eight roots back to back on every lane. 121 opens
+# about 12 us after 120 closes, while the 1,536 profile words of 120 are
+# recorded.
+def capture_back_to_back():
+    name = "capture_back_to_back"
+    config = gen_cases.case_config(8, 1, DEFAULT_ROOTS, c2=Config().c2)
+    occasions = [
+        gen_cases.occasion(120, [User(3, 0.02), User(40, 0.05, -6.0)], snr_db=0.0, seed=120,
+                           frame_gap=gen_cases.MIN_FRAME_GAP),
+        gen_cases.occasion(121, [User(17, 0.01)], snr_db=0.0, seed=121, gap=0,
+                           frame_gap=gen_cases.MIN_FRAME_GAP)]
+    folder, case = write_case(name, "Two 8 x 1 occasions on eight roots back to back, both "
+                              "recorded.", [gen_cases.segment(config, occasions)])
+    plan = new_plan(name, folder)
+    reports = case["report_frames"]
+    for frame in reports:
+        plan.report(unit_cases.flagged(frame, capture.FLAG_CAPTURED))
+    plan.profiles = list(case["profile_values"])
+    unit_cases.start(plan, case, capture.TRIGGER_ALWAYS | unit_cases.RECORD | unit_cases.CONTINUOUS)
+    top_plan.play_segment(plan, case, 0, len(reports))
+    plan.access([unit_cases.status_read(free=capture.SLOTS - 2), read(SLOTS_KEPT, 0x3)])
+    read_slots(plan, config, occasions, reports)
+    top_plan.final_counters(plan, 2, 0, 0, 0, 0)
+    plan.command("finish", 1000)
+    return plan
+
+
+def read_slots(plan, config, occasions, reports):
+    """Bins, then profiles and report, of each occasion from slot 0 on."""
+    for slot, (occ, frame) in enumerate(zip(occasions, reports)):
+        bins, result = unit_cases.occasion_result(config, occ)
+        unit_cases.slot_readout(plan, slot, occ["sequence"], config, bins, result, frame,
+                                count=capture.BINS_OFFSET + fixed.NZC * config.vectors)
+        plan.command("wait_readouts", len(plan.readouts), 4000)
+        unit_cases.slot_readout(plan, slot, occ["sequence"], config, bins, result, frame,
+                                offset=capture.PROFILES_OFFSET)
+        plan.command("wait_readouts", len(plan.readouts), 4000)
+
+
+# ---------------------------------------------------------------------------
+# Commit while the first frame of the next occasion is on the link
+# ---------------------------------------------------------------------------
+# The staged set of 301 is written ahead without the commit bit. A request
+# takes about 2.1 us from its first byte on the RGMII pins to its first
+# operation, so the commit request starts COMMIT_LEAD_CHARS before the first
+# frame of 301 and the commit lands about 1 us into that frame, after its
+# header has reached the store. The core holds the set before the frame
+# ends, so 301 opens with it and its header agrees. 302 does the same with
+# its first frames on lanes 0 to 3 at once.
+COMMIT_LEAD_CHARS = 50
+COMMIT_SETTLE_US = 2
+
+
+def commit_first_frame(name):
+    defaults = Config()
+    sets = [gen_cases.case_config(2, 1, DEFAULT_ROOTS[:2], c2=defaults.c2),
+            gen_cases.case_config(1, 2, DEFAULT_ROOTS[:1], c2=defaults.c2),
+            gen_cases.case_config(4, 2, DEFAULT_ROOTS[:2], c2=defaults.c2)]
+    folder, case = write_case(name, "Commits of 301 and 302 while their first frames are on "
+                              "the link.", [
+        gen_cases.segment(sets[0], [gen_cases.occasion(300, [User(2, 0.01)], snr_db=0.0, seed=30)]),
+        gen_cases.segment(sets[1], [gen_cases.occasion(301, [User(5, 0.02)], snr_db=0.0, seed=31)]),
+        gen_cases.segment(sets[2], [gen_cases.occasion(302, [User(7, 0.03)], snr_db=0.0, seed=32)])])
+    plan = new_plan(name, folder)
+    for frame in case["report_frames"]:
+        plan.report(frame)
+    plan.profiles = list(case["profile_values"])
+
+    plan.command("wait_us", START_US)
+    top_plan.commit_segment(plan, case, 0)
+    top_plan.play_segment(plan, case, 0, 1)
+    for k in (1, 2):
+        plan.access([write(address, value) for address, value in sets[k].registers()])
+        plan.access([read(STATUS, 0, 1 << 14)])
+        plan.command("wait_aligned", 1500)
+        plan.command("segment", k)
+        opening = min((f for f in case["segments"][k]["frames"] if f[0] == 0), key=lambda f: f[1])
+        plan.command("wait_chars", opening[1] - COMMIT_LEAD_CHARS, 200)
+        plan.access([write(CONTROL, 1), read(STATUS, 1 << 14, 1 << 14)])
+        plan.command("wait_us", COMMIT_SETTLE_US)
+        plan.access([read(STATUS, *top_plan.STATUS_SETTLED)])
+        plan.command("expect_chars_below", opening[2] + 1)
+        plan.command("wait_segment", segment_us(case, k))
+        plan.command("wait_reports", k + 1, 1000)
+        plan.access([read(CNT_OVERRUNS, 0)])
+    top_plan.final_counters(plan, 3, 0, 0, 0, 0)
+    plan.command("finish", 1000)
+    return plan
+
+
+# ---------------------------------------------------------------------------
 # One short occasion for the netlist
 # ---------------------------------------------------------------------------
 def smoke():
@@ -691,6 +832,12 @@ def build(names):
             plans.append(smoke())
         elif name == "commit_ratio":
             plans.append(commit_ratio())
+        elif name in OPEN_GAPS_US:
+            plans.append(capture_open_profiles(name, OPEN_GAPS_US[name]))
+        elif name == "capture_back_to_back":
+            plans.append(capture_back_to_back())
+        elif name in ("commit_first_frame", "commit_first_frame_grade7"):
+            plans.append(commit_first_frame(name))
         else:
             raise SystemExit("unknown case " + name)
     for plan in plans:
@@ -700,15 +847,18 @@ def build(names):
 
 CI = list(GENERATED) + ["restart_zero", "clock_stop_frame", "stall", "header", "overrun", "link_down", "short_fast",
                         "bad_crc_slow", "retry", "registers", "commit_twice"] + ["reset_" + d for d in DOMAINS] \
-    + list(unit_cases.CASES) + ["commit_ratio"]
+    + list(unit_cases.CASES) + ["commit_ratio", "commit_first_frame"]
 
 
 # Link frames taken while the capture path is busy, in checks of their own at
 # grade 8 and grade 7. The grade-7 run of link_under_profiles has a name of its
 # own, so that its plan and log do not meet those of the grade-8 run.
 GROUPS = {"ci": CI, "new": [name for name in unit_cases.CASES if name not in CI],
-          "link": ["link_under_profiles", "link_under_profiles_capture"],
-          "link7": ["link_back_to_back", "link_under_profiles_grade7"]}
+          "link": ["link_under_profiles", "link_under_profiles_capture", "capture_open_profiles",
+                   "capture_open_profiles_early", "capture_back_to_back"],
+          "link7": ["link_back_to_back", "link_under_profiles_grade7",
+                    "capture_open_profiles_grade7", "capture_open_profiles_late_grade7",
+                    "commit_first_frame_grade7"]}
 
 
 def main():
