@@ -750,6 +750,9 @@ Commit while an occasion is processed         The occasion keeps its own copy. T
                                               next occasion that opens after the core holds it.                   commit_ratio
 Commit while an occasion is filling           The filling occasion keeps the copy taken when its first frame      overrun
                                               opened it.
+Commit while the first frame of an occasion   The set that the core holds when that frame ends is copied into     commit_first_frame
+is on the link                                the occasion and checks the frame's header. The bins of that frame
+                                              are stored whatever set was committed when they arrived.
 Write of a staged register and a commit       Operations run in request order. A commit copies the staged values  commit_twice
                                               of that moment, and a later write waits for the next commit.
 Commit while one is pending                   Applied after the pending one, with the staged values of the last   commit_twice
@@ -882,6 +885,8 @@ Open with fewer than two free slots           Not recorded, and the report has t
 Recording while small occasions follow at     Link frames are taken at the full rate. Bins or profiles that find  link_under_profiles_capture
 the full link rate                            the capture path full are dropped, the occasion that lost them is
                                               not kept, and its report has the captured flag clear.
+Open of a recording while the profiles of     Every profile word goes to the slot of its own occasion, and the    capture_open_profiles,
+the occasion before are written               slot just opened takes none of them.                                capture_back_to_back
 Capture command during an sram reset          The command waits in ctrl until the sram domain has left reset,     reset_sram_capture
                                               and a later command replaces it. A command inside the handshake
                                               when the reset starts is lost. Result and count read 0 after the

@@ -640,9 +640,9 @@ def link_under_profiles_capture():
 # occasion. Lane 0 holds its frame of 100 until lane 1 has sent its own,
 # and lane 1 sends its frame of 101 a gap after that, so 101 opens into slot
 # 1 while the profiles of 100 pass to slot 0. The Open meets those profile
-# words for gaps of about 7 to 10 us at grade 8 and 8.5 to 12 us at grade 7,
-# so 9 us serves both grades and one more case of each grade sits nearer the
-# middle of its own range.
+# words for gaps of about 6.5 to 10 us at grade 8 and 8.5 to 12 us at
+# grade 7, so 9 us serves both grades and one more case of each grade sits
+# nearer the middle of its own range.
 FRAME_CHARS = 570
 OPEN_GAPS_US = {"capture_open_profiles": 9.0, "capture_open_profiles_grade7": 9.0,
                 "capture_open_profiles_early": 8.0, "capture_open_profiles_late_grade7": 11.0}
