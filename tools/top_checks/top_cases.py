@@ -670,18 +670,7 @@ def capture_open_profiles(name, gap_us):
     if lane1[1][1] - lane1[0][2] - 1 != gap or lane0[0][1] != lane1[0][2] + 1:
         raise SystemExit("%s: frames not placed as intended: %s" % (name, frames))
 
-    plan = new_plan(name, folder)
-    reports = case["report_frames"]
-    for frame in reports:
-        plan.report(unit_cases.flagged(frame, capture.FLAG_CAPTURED))
-    plan.profiles = list(case["profile_values"])
-    unit_cases.start(plan, case, capture.TRIGGER_ALWAYS | unit_cases.RECORD | unit_cases.CONTINUOUS)
-    top_plan.play_segment(plan, case, 0, len(reports))
-    plan.access([unit_cases.status_read(free=capture.SLOTS - 2), read(SLOTS_KEPT, 0x3)])
-    read_slots(plan, config, occasions, reports)
-    top_plan.final_counters(plan, 2, 0, 0, 0, 0)
-    plan.command("finish", 1000)
-    return plan
+    return play_recorded(name, folder, case, config, occasions)
 
 
 # Two 8 x 1 occasions on eight roots back to back on every lane. 121 opens
@@ -697,6 +686,11 @@ def capture_back_to_back():
                            frame_gap=gen_cases.MIN_FRAME_GAP)]
     folder, case = write_case(name, "Two 8 x 1 occasions on eight roots back to back, both "
                               "recorded.", [gen_cases.segment(config, occasions)])
+    return play_recorded(name, folder, case, config, occasions)
+
+
+def play_recorded(name, folder, case, config, occasions):
+    """Both occasions recorded and kept, then both slots read back."""
     plan = new_plan(name, folder)
     reports = case["report_frames"]
     for frame in reports:
