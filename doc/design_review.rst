@@ -660,7 +660,9 @@ was written, and L4 is a closure miss of that sign-off.
        against the Open's tag.
      - Capture testbench cases of an Open among the profiles of a
        recording tag (old tag 0 from reset, of a freed slot and of a
-       released slot), which fail on e3d71b5
+       released slot), top-level cases ``capture_open_profiles`` (gaps
+       of 8 and 9 us at grade 8, 9 and 11 us at grade 7) and
+       ``capture_back_to_back``, all of which fail on e3d71b5
      - passes
    * - L2
      - Occasion 300 reported, then the staged set S = 1, R = 2 is
@@ -674,8 +676,9 @@ was written, and L4 is a closure miss of that sign-off.
        committed set, and its open is decided at its END (specification
        Section 5.1).
      - Store testbench cases ``commit in the opening frame`` and
-       ``commit in four opening frames``, which fail on e3d71b5, and
-       their ``old set`` variants
+       ``commit in four opening frames`` and top-level cases
+       ``commit_first_frame`` and ``commit_first_frame_grade7``, which
+       fail on e3d71b5, and the store cases' ``old set`` variants
      - passes
    * - L3
      - With the fix of L2, frames of two headers can write one vector of

@@ -994,7 +994,9 @@ is written into the spare when its indices are in range (``p < R``,
 late, whatever the committed set, because
 its open is decided against the committed set at its END. A commit that
 the core takes between the HDR1 and the END of an occasion's first frame
-therefore applies to that occasion. When no buffer is free the writes go
+therefore applies to that occasion (store testbench cases ``commit in the
+opening frame`` and ``commit in four opening frames``, top-level case
+``commit_first_frame``). When no buffer is free the writes go
 nowhere and the open becomes an overrun. An END_OK frame of the filling
 occasion whose bins could not be written drops it with reason 5. The
 valid bits of a buffer are clear whenever no occasion fills it.
@@ -1008,7 +1010,9 @@ the same buffer, and that frame's writes stop. Any other frame that finds
 its vector being written is not written at all. A frame that was stopped
 or not written leaves its occasion without its bins, so its END_OK drops
 the occasion with reason 5 unless the header disagrees (reason 4). With
-one header on the link this rule never acts.
+one header on the link this rule never acts (store testbench cases ``one
+writer, agreeing frame first``, ``one writer, other frame first`` and
+``one writer across a commit``).
 
 The spare is a buffer that is free when the HDR1 is decided. The spare
 register follows an open one cycle late, so in the cycle after an open the
@@ -2494,11 +2498,13 @@ of a tag) are registered, so it stands still for one cycle after every
 message or command that changes the slot table. The tag compare against
 the 32 slots is registered in a stage of its own ahead of the hit search.
 An Open that takes a slot writes the slot's tag at the edge where the two
-words behind it register their compares, so those words take the slot's
-match from the Open's tag. Otherwise a word carrying the slot's previous
-tag, which is 0 for every slot after reset, would match two recording
-slots. An Open or Flush also
-waits while the previous control reply is still held, and a host command
+words behind it register their compares, so for those words the slot's
+bit is compared with the Open's tag instead. Otherwise a word carrying
+the slot's previous tag, which is 0 for every slot after reset, would
+match two recording slots (capture testbench cases of an Open among the
+profiles of a recording tag, top-level cases ``capture_open_profiles``
+and ``capture_back_to_back``). An Open or Flush also waits while the
+previous control reply is still held, and a host command
 is checked over two cycles while the messages wait. A readout frame is
 written into the readout FIFO once the FIFO has room for the frame and
 one word more.
