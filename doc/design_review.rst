@@ -703,5 +703,6 @@ was written, and L4 is a closure miss of that sign-off.
      - Medium
      - The tag compare is registered (as for L1), so the hit search starts
        from registers.
-     - Place and route of the sign-off (``runs/signoff-0e09bef.md``)
-     - see run
+     - Sign-off of 0e09bef (``runs/signoff-0e09bef.md``), sram clock
+       118.6, 132.4, 120.3 and 127.8 MHz on seeds 1 to 4
+     - met

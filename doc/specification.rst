@@ -440,13 +440,13 @@ Unit, clock                                 Target, MHz  Met  Fmax by seed, MHz 
 ==========================================  ===========  ===  ==========================  =======  ====================
 Engine slice (lane, ZC, IDFT, accumulator)  167          yes  181.0, 173.0                309ce63  ooc-pipelining.md 1
 IDFT engine                                 167          yes  172.5, 175.3, 173.4, 171.6  c8a3942  ooc-idft-engine.md 2
-Occasion store, E = 7                       167          yes  180.9, 181.6                541f3c7  ooc-pipelining.md 2
-Occasion store, E = 8                       155          yes  179.4, 167.4, 180.0         4cae2c7  ooc-store.md
+Occasion store, E = 7                       167          yes  182.1, 178.0, 182.0         4cfdb3a  signoff-0e09bef.md
+Occasion store, E = 8                       155          yes  168.4, 167.1, 172.5         4cfdb3a  signoff-0e09bef.md
 Dispatcher                                  167          yes  220.2, 220.2                037d6bd  ooc-pipelining.md 2
 Peak search                                 167          yes  178.0, 178.5                b4f882e  ooc-pipelining.md 2
 Report builder                              167          yes  177.9, 173.1, 170.1, 168.3  ee6cc4e  ooc-pipelining.md 2
 Reducer, E = 7                              167          yes  278 to 290                  389f585  none
-Capture unit, sram                          133          yes  141.6, 143.6                f09bcb6  ooc-capture.md 2
+Capture unit, sram                          133          yes  142.1, 139.8                55899b3  signoff-0e09bef.md
 Capture unit, eth_tx                        167          yes  189.9, 191.9                f09bcb6  ooc-capture.md 2
 Capture unit, core                          167          yes  207.9, 209.2                f09bcb6  ooc-capture.md 2
 Capture path wrapper, core                  167          yes  200.5, 207.0                f09bcb6  ooc-capture.md 2
@@ -468,9 +468,7 @@ and reply FIFOs and the reply stage of ``prach_top``, which neither unit
 run holds, and it is not committed. The whole design of f09bcb6 has not
 been routed, because its synthesis aborts in ABC. The IDFT engine was not
 placed alone again after the multipliers took their own registers in
-309ce63, which the slice row includes. The store was not placed again
-after 541f3c7 at E = 7 or after 4cae2c7 at E = 8, so its capture path of
-ff47180 and the mixed Open of 893465f are not in its figures. The reducer
+309ce63, which the slice row includes. The reducer
 figure was given with commit 389f585 and has no run record, and neither
 have the figures of that commit for the correlator lane (174.9 to
 178.4 MHz) and the profile accumulator (179.9 to 181.4 MHz), which the
@@ -479,21 +477,21 @@ its synthesis alone crashes inside ABC.
 
 These runs place each unit alone, so they do not see the routes between
 units. The routed whole device is given below for the sign-off of
-``runs/signoff-e3d71b5.md``, the netlist of commit e3d71b5 at grade 8 with
-the floorplan and router1. Seed 4 did not finish routing. The release run
-of de39326 reached 96.4 to 103.2 MHz on the core clock and met every other
-clock on four seeds (``runs/release-1.0.md``), and run 17 of
-``runs/pnr-grade8.md`` (dba39a3) reached 121.0 and 107.3 MHz on the core.
+``runs/signoff-0e09bef.md``, the netlist of commit 0e09bef at grade 8 with
+the floorplan and router1. The sign-off of e3d71b5 reached 124.8, 120.8
+and 121.5 MHz on the core and 79.2 MHz on the sram clock of seed 1
+(``runs/signoff-e3d71b5.md``), and the release run of de39326 reached 96.4
+to 103.2 MHz on the core (``runs/release-1.0.md``).
 
 ==============  ===========  ================================  =======
-Clock           Target, MHz  Fmax, seeds 1 to 3, MHz           Met on
+Clock           Target, MHz  Fmax, seeds 1 to 4, MHz           Met on
 ==============  ===========  ================================  =======
-core            125.0        124.8, 120.8, 121.5               none
-link_sclk       120.0        175.0, 160.5, 165.3               all
-eth_rx          125.0        180.1, 188.2, 195.0               all
-eth_tx          125.0        130.4, 148.3, 138.7               all
-sram            100.0        79.2, 120.9, 108.6                2, 3
-ctrl            50.0         96.4, 98.5, 91.5                  all
+core            125.0        111.8, 116.7, 121.5, 112.0        none
+link_sclk       120.0        163.5, 164.4, 170.6, 158.4        all
+eth_rx          125.0        183.0, 177.2, 168.2, 180.2        all
+eth_tx          125.0        139.0, 145.6, 141.0, 139.6        all
+sram            100.0        118.6, 132.4, 120.3, 127.8        all
+ctrl            50.0         73.1, 81.7, 86.7, 87.9            all
 ==============  ===========  ================================  =======
 
 No seed has a hold violation in nextpnr's model. The grade-7 netlist of

@@ -23,10 +23,10 @@ make test
 This is what CI runs (`.ci/run` installs the Python packages first). It
 lints the RTL, runs the model's pytest suite, every unit testbench, the
 board models' self-tests, the formal proof of `cdc_fifo`, the crossing and
-path report cases and the top-level testbench (41 cases through the pins,
+path report cases and the top-level testbench (42 cases through the pins,
 with the SRAM model at the typical board timing of the interface budget,
-and the four link-rate cases in two checks of their own, one built at
-grade 7),
+and 10 cases of link rate, capture at the link peak and commits in a
+first frame in two checks of their own, one built at grade 7),
 synthesizes the whole design with Yosys, packs it with nextpnr and checks
 that the planted faults are caught. `tests/checks.txt` lists the checks,
 six at a time in parallel, and a check that is known to fail is listed
@@ -67,26 +67,29 @@ Stages rerun when the content of their inputs changes (`tools/stage.py`).
 
 ## Status
 
-### Sign-off of e3d71b5
+### Sign-off of 0e09bef
 
-Commit e3d71b5 mends link frames that were cut while profile bursts held
-the capture path off. The capture path no longer holds link words back,
-and an occasion whose capture messages find no room is not kept
-(specification Sections 2.6 and 11.6, `runs/capture-hold-off.md`). Its
-sign-off (`make release`) was run from a clean clone of that commit with
-an empty `build/`, and `runs/signoff-e3d71b5.md` records every part. The
-later commits change only testbenches, documents and run records. The
-netlist smoke test, the threshold check, the full-size latency runs, the
-SRAM corners, coverage, the four-state run, the Murphi models and the
-`cdc_fifo` release proofs passed. The core clock reached 120.8 to
-124.8 MHz against 125 on seeds 1 to 3, and seed 4 was stopped while
-router1 still left a few hundred arcs unrouted (known issue 2). The sram
-clock missed on seed 1 (79.2 MHz against 100), and every other clock met
-on seeds 1 to 3. No hold violation was reported, and the crossing check
-bounded every crossing of seeds 1 to 3.
-The sign-off therefore fails at grade 8 on the core clock and on the
-committed seed's sram clock (known issue 1), as Release 1.0 failed on the
-core clock. The VERSION register still reads 0x00010000.
+Commit 0e09bef mends three faults found on the sign-off of e3d71b5
+(design review Section 8). A profile word right behind an Open that took
+a capture slot could match two slots and be written into the wrong one,
+a commit that the core took during the first frame of an occasion
+dropped that occasion with reason 5, and the sram clock missed on the
+committed seed. `capture_sram` now registers its tag compare in a stage
+of its own and takes the new slot's bit from the Open's tag, and the
+store writes a frame that can open an occasion whatever the committed
+set, with one writer per vector of a buffer (specification Sections 5.1
+and 11.6). Its sign-off (`make release`) was run from a clean clone of
+that commit with an empty `build/`, and `runs/signoff-0e09bef.md` records
+every part. The later commits change only testbenches, test scripts,
+documents and run records. The netlist smoke test, the threshold check,
+the full-size latency runs, the SRAM corners, coverage, the four-state
+run, the Murphi models and the `cdc_fifo` release proofs passed. All four
+seeds routed. The sram clock met on every seed (118.6 to 132.4 MHz
+against 100), as did every other clock but the core clock, which reached
+111.8 to 121.5 MHz against 125. No hold violation was reported, and the
+crossing check bounded every crossing of the four seeds. The sign-off
+therefore fails at grade 8 on the core clock (known issue 1), as Release
+1.0 did. The VERSION register still reads 0x00010000.
 
 ### Release 1.0
 
@@ -104,7 +107,7 @@ Commit 0a15b00, after the release, raised the core clock to 121.0 MHz on
 one seed (run 17 of `runs/pnr-grade8.md`).
 
 Figures below name the run or commit they come from. `runs/` holds the
-records: `signoff-e3d71b5.md`, `capture-hold-off.md`, `release-1.0.md`, `pnr-grade8.md` (whole-device place and route,
+records: `signoff-0e09bef.md`, `signoff-e3d71b5.md`, `capture-hold-off.md`, `release-1.0.md`, `pnr-grade8.md` (whole-device place and route,
 runs 1 to 17), `pnr-grade7.md` (the first grade-7 run),
 `floorplan.md`, `latency.md` (full-size latency), `hold.md`,
 `cdc-delays.md`, `cdc-fifo-proof.md`, the out-of-context records
@@ -121,27 +124,28 @@ routed run, with nextpnr's own delays.
 |---|---|
 | Bit-exact model with generator, link stimulus, capture slots and expected frames | `model/`, 370 pytest cases written from the specification |
 | Whole design at full width: 8 lanes, 7 slices (8 at grade 7), 192-point IDFT, 2 peak search units, cross-root rule, report builder, MAC, register access, SRAM capture, readout and replay, MDIO, flash parameters, clock monitor | RTL under `rtl/`, every unit testbench passes |
-| RTL matches the model bit for bit at the profiles, reports, replies and readout frames | top-level testbench, 41 CI cases through the real pins and 4 link-rate cases, 2 of them at grade 7 |
+| RTL matches the model bit for bit at the profiles, reports, replies and readout frames | top-level testbench, 42 CI cases through the real pins and 10 cases of link rate, capture at the link peak and commits in a first frame, 5 of them at grade 7 |
 | Link frames never held back or cut by the capture path, at both grades, with recording enabled or disabled | top-level cases `link_under_profiles`, `link_under_profiles_capture`, `link_under_profiles_grade7` and `link_back_to_back`, which fail on 9a48f4b and pass on e3d71b5; the store testbench takes every link word with `cap_hold` at random and with capture stalled (`runs/capture-hold-off.md`) |
-| Report within one slot at both spacings and both grades, full size, worst case the design reaches | sign-off of e3d71b5, as in the release run on de39326: 64 entries, 8 windows searched on every root, a 256-word readout frame on the wire when the report is ready, last bin to the report's last byte 404.6 us at grade 8 and 435.4 us at grade 7 against 500 us (30 kHz) and 1 ms (15 kHz), processing 377.6 us and 405.4 us (`runs/signoff-e3d71b5.md`, `runs/latency.md`) |
+| A capture slot holds only its own occasion's words, and a commit that the core takes during an occasion's first frame applies to that occasion, at both grades | top-level cases `capture_open_profiles` (gaps of 8 and 9 us at grade 8, 9 and 11 us at grade 7), `capture_back_to_back`, `commit_first_frame` and `commit_first_frame_grade7`, with the store and capture testbench cases of design review rows L1 to L3, which fail on e3d71b5 and pass on 0e09bef |
+| Report within one slot at both spacings and both grades, full size, worst case the design reaches | sign-off of 0e09bef, as in the release run on de39326: 64 entries, 8 windows searched on every root, a 256-word readout frame on the wire when the report is ready, last bin to the report's last byte 404.6 us at grade 8 and 435.4 us at grade 7 against 500 us (30 kHz) and 1 ms (15 kHz), processing 377.6 us and 405.4 us (`runs/signoff-0e09bef.md`, `runs/latency.md`) |
 | Root overlap on the slices | processing is 4 + q + 208 x 8 J + 574 cycles at both grades, plus the one cycle of the dispatcher's registered `slice_done` (`runs/latency.md`) |
 | Root-boundary allowances on the real lane and engine | largest gap that keeps the 208-cycle period 67, 136 and 341 cycles at J = 1, 2 and 8 to 28, every gap swept on 252bec3 (`runs/root-boundary.md`), CI check `boundary_tb` |
 | Peak search within 3,000 cycles per root | 2,479 cycles at the worst setting on b4f882e, asserted by the search testbench |
-| False entries at most 0.1 % of occasions at 16 x 12 (95 % confidence) with noise alone and one user from -14 to +10 dB, default roots and roots 1 and 132 | sign-off of e3d71b5: `model/thresholds.py --check` with C1 2.0, C2 1.75, leakage margin 6 and K 0x2800, no false entry in 3,000 occasions at each of 52 points (`runs/thresholds.md`) |
-| SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture`, `link_under_profiles_capture`; every bin of a complete recorded occasion in its slot, checked by the store testbench's slot model on e3d71b5, also with Bins dropped |
-| SRAM interface budget met with the clock forwarded inverted, assumed figures marked | `doc/interface_timing.rst` Section 6: write setup and hold 2.547 and 4.101 ns, read 6.277 and 0.321 ns at grade 8; the SRAM cases pass with the model at the budget's figures at corners 0 to 2 (sign-off of e3d71b5) |
+| False entries at most 0.1 % of occasions at 16 x 12 (95 % confidence) with noise alone and one user from -14 to +10 dB, default roots and roots 1 and 132 | sign-off of 0e09bef: `model/thresholds.py --check` with C1 2.0, C2 1.75, leakage margin 6 and K 0x2800, no false entry in 3,000 occasions at each of 52 points (`runs/thresholds.md`) |
+| SRAM capture of occasion n while n+1 fills, readout, replay equal to the original report | top-level cases `capture_replay`, `no_free_slot`, `readout_live`, `replay_live`, `capture_refusals`, `reset_sram_capture`, `link_under_profiles_capture`; every bin of a complete recorded occasion in its slot, checked by the store testbench's slot model on 0e09bef, also with Bins dropped and with frames of two headers |
+| SRAM interface budget met with the clock forwarded inverted, assumed figures marked | `doc/interface_timing.rst` Section 6: write setup and hold 2.547 and 4.101 ns, read 6.277 and 0.321 ns at grade 8; the SRAM cases pass with the model at the budget's figures at corners 0 to 2 (sign-off of 0e09bef) |
 | MDIO link polling, PHY access, flash parameters, clock monitor | top-level cases `mdio_link`, `reset_ctrl_mdio`, `flash_valid`, `flash_outcomes`, `clock_monitor`, `clock_stops` |
 | Every domain reset alone in mid-traffic with a transfer in the first cycle after it | top-level cases `reset_link` to `reset_ctrl`, `reset_sram_capture`, `reset_ctrl_mdio` |
-| Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz, store 175.1-175.6 MHz (E = 7, a1fee02), dispatcher 219.3-233.4 MHz (743d634), peak search 178.0-178.5 MHz, report builder 170.2-173.9 MHz (c81481a), `capture_core` with its queue 181.5-182.8 MHz (d281005), capture unit core side 207.9-209.2 MHz, sram side 141.6-143.6 MHz (target 133) and eth_tx side 189.9-191.9 MHz (f09bcb6), receive MAC 175.8-198.3 MHz (3a108a8), link units 179.5-217 MHz (specification 2.8 and the `runs/ooc-*.md` records) |
-| Protocol models | sign-off of e3d71b5: store and slot ownership with the replay tag taken at close (12.9 M states, 72 s) and the store pipeline cycle by cycle with the capture messages, the pending slot and the spacing rule (3.3 M states, 56 s), no error |
+| Out-of-context unit timing at 4/3 of the clock | engine slice 173.0-181.0 MHz, store 178.0-182.1 MHz at E = 7 and 167.1-172.5 MHz at E = 8 against 155 (4cfdb3a), dispatcher 219.3-233.4 MHz (743d634), peak search 178.0-178.5 MHz, report builder 170.2-173.9 MHz (c81481a), `capture_core` with its queue 181.5-182.8 MHz (d281005), capture unit core side 207.9-209.2 MHz and eth_tx side 189.9-191.9 MHz (f09bcb6), sram side 139.8-142.1 MHz (target 133, 55899b3), receive MAC 175.8-198.3 MHz (3a108a8), link units 179.5-217 MHz (specification 2.8 and the `runs/ooc-*.md` records) |
+| Protocol models | sign-off of 0e09bef: store and slot ownership with the replay tag taken at close (12.9 M states, 73 s) and the store pipeline cycle by cycle with the capture messages, the pending slot and the spacing rule (3.3 M states, 57 s), no error |
 | Every port has its ball and I/O standard | `tools/check_constraints.py`, interface guide Section 7 |
-| Line coverage of the RTL by the CI cases | 97.8 %, 2,031 of 2,076 lines, sign-off of e3d71b5 |
-| Four-state run, no unknown control output after reset | sign-off of e3d71b5: 33,334 samples of 48 output bits, none X or Z, and 51 core control bits never X from the second core edge after either of two core resets, whose 18 reset copies asserted together and released on one edge |
-| Netlist smoke test on the signed-off netlist | sign-off of e3d71b5: Verilator, 4 passed, 1,138.8 us simulated, build 675 s and run 289 s; fails on a netlist with one LUT inverted (`runs/netlist-smoke.md`) |
+| Line coverage of the RTL by the CI cases | 97.8 %, 2,047 of 2,092 lines, sign-off of 0e09bef |
+| Four-state run, no unknown control output after reset | sign-off of 0e09bef: 33,334 samples of 48 output bits, none X or Z, and 51 core control bits never X from the second core edge after either of two core resets, whose 18 reset copies asserted together and released on one edge |
+| Netlist smoke test on the signed-off netlist | sign-off of 0e09bef: Verilator, 4 passed, 1,138.8 us simulated, build 706 s and run 204 s; fails on a netlist with one LUT inverted (`runs/netlist-smoke.md`) |
 | Planted faults caught by CI | `tests/planted_faults.txt` |
-| `cdc_fifo` proved at any clock ratio: no overflow, no underflow, words in order and unchanged, both resets | `formal/run_cdc_fifo.py`: in CI by one-step induction with invariants of the FIFO state at three sizes up to WIDTH 3, ADDR_BITS 4; release proofs WIDTH 4, ADDR_BITS 5 by induction (305.6 s) and the port properties alone by PDR at WIDTH 2, ADDR_BITS 2 (331.2 s) on 69563ed, and again in the sign-off of e3d71b5 (317.4 s and 807.7 s); three planted faults fail both ways (`runs/cdc-fifo-proof.md`) |
-| Every crossing listed, synchronized and bounded in the routed delays | `tools/check_cdc_delays.py`, each crossing timed from registers of its source clock only (specification 10.1): every crossing bounded on seeds 1 to 3 of the sign-off of e3d71b5, the capture replies among them (2.083 ns against 8.0 on seed 2) |
-| eth_tx, rgmii_rxc, link and ctrl clocks met at grade 8 with no hold violation, sram met on all seeds but seed 1 | seeds 1 to 3 of the sign-off of e3d71b5 (`runs/signoff-e3d71b5.md`): eth_tx 130.4-148.3 MHz, rgmii_rxc 180.1-195.0, link 160.5-175.0, sram 108.6-120.9 (79.2 on seed 1), ctrl 91.5-98.5, worst same-clock hold margin 0.327 ns against the assumed 0.30 ns of skew |
+| `cdc_fifo` proved at any clock ratio: no overflow, no underflow, words in order and unchanged, both resets | `formal/run_cdc_fifo.py`: in CI by one-step induction with invariants of the FIFO state at three sizes up to WIDTH 3, ADDR_BITS 4; release proofs WIDTH 4, ADDR_BITS 5 by induction (305.6 s) and the port properties alone by PDR at WIDTH 2, ADDR_BITS 2 (331.2 s) on 69563ed, and again in the sign-off of 0e09bef (396.8 s and 434.8 s); three planted faults fail both ways (`runs/cdc-fifo-proof.md`) |
+| Every crossing listed, synchronized and bounded in the routed delays | `tools/check_cdc_delays.py`, each crossing timed from registers of its source clock only (specification 10.1): every crossing bounded on seeds 1 to 4 of the sign-off of 0e09bef |
+| eth_tx, rgmii_rxc, link, sram and ctrl clocks met at grade 8 on four seeds with no hold violation | seeds 1 to 4 of the sign-off of 0e09bef (`runs/signoff-0e09bef.md`): eth_tx 139.0-145.6 MHz, rgmii_rxc 168.2-183.0, link 158.4-170.6, sram 118.6-132.4, ctrl 73.1-87.9, worst same-clock hold margin 0.327 ns against the assumed 0.30 ns of skew |
 
 ### Known issues
 
@@ -163,23 +167,25 @@ routed run, with nextpnr's own delays.
    counter, whose load enable comes from `all_ready` over 2.8 to 2.9 ns of
    route from the `ready_seen` register beside slice 2, and on seed 2 by
    the store (-0.593 ns). Seeds 3 and 4 of that netlist were not run. The
-   sign-off of e3d71b5 reached 124.8, 120.8 and 121.5 MHz on seeds 1 to 3, seed 4 not finished
-   (`runs/signoff-e3d71b5.md`). It is held by the report FIFO's ready
-   through the builder's byte hand-off (-0.012 ns on seed 1, -0.277 ns on
-   seed 2) and by the builder's tag through the store's drop-queue compare
-   (-0.228 ns on seed 3, 11 levels). On seed 1 of that sign-off the sram
-   clock also missed, at 79.2 MHz against 100, on the tag match and hit
-   search of `capture_sram` (7 levels, nets up to 3.2 ns), because no
-   region holds the sram-side logic beside the SRAM banks. Seeds 2 and 3
-   met it.
+   sign-off of e3d71b5 reached 124.8, 120.8 and 121.5 MHz on seeds 1 to 3
+   (`runs/signoff-e3d71b5.md`), held by the report FIFO's ready through
+   the builder's byte hand-off and by the builder's tag through the
+   store's drop-queue compare. The sign-off of 0e09bef reached 111.8,
+   116.7, 121.5 and 112.0 MHz on seeds 1 to 4 (`runs/signoff-0e09bef.md`).
+   Every seed is held first by the dispatcher's `ready_seen` register,
+   which sits beside a slice and feeds the reducer bank choice over 2.4 to
+   2.8 ns of route (-0.228 to -0.946 ns), and then by the store's
+   `link_lost` copy and capture message register (-0.342 to -0.787 ns).
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), so the flow uses router1. Router1 converged on every seed of run 14
    and on seeds 2 to 4 of the release run in 21 to 26 minutes of routing.
    Seed 1 of the release run took 47 minutes, with its remaining arcs near
    256,000 for about 25 minutes first. In the sign-off of e3d71b5, seed 4
    came down to a few hundred arcs after 50 minutes of routing and then
-   oscillated between 132 and 652 for half an hour, and it was stopped. The heap placer cannot legalise
-   block RAMs held in regions (run 13).
+   oscillated between 132 and 652 for half an hour, and it was stopped. In
+   the sign-off of 0e09bef all four seeds finished, seeds 2 and 4 after
+   10 to 12 minutes on their last few hundred arcs. The heap placer cannot
+   legalise block RAMs held in regions (run 13).
 3. Grade 7 is not closed. Its first routed run, the E = 8 netlist of
    5d71103 at speed 7 (`runs/pnr-grade7.md`), reached 81.8 MHz on the core
    clock against 100, eth_tx 81.8 and rgmii_rxc 116.0 against 125 and sram
@@ -187,8 +193,8 @@ routed run, with nextpnr's own delays.
    with the sram slot table spread across the die because no region holds
    the sram-side logic beside the SRAM banks. Its hold margin at the engine
    bank inputs (0.237 ns) is below the assumed 0.30 ns of skew. Neither the
-   Release 1.0 netlist nor that of e3d71b5 was placed at speed 7. Their
-   grade-7 latency is met in the full-size runs (435.4 us).
+   Release 1.0 netlist nor those of e3d71b5 and 0e09bef were placed at
+   speed 7. Their grade-7 latency is met in the full-size runs (435.4 us).
 4. Hold rests on an assumption. nextpnr checks hold only between
    registers of one global clock, with a fixed clock-network delay, and
    `tools/check_timing.py`, run after every place and route, adds a
@@ -201,7 +207,11 @@ routed run, with nextpnr's own delays.
    not recorded, because its Open is flagged mixed (specification 11.6).
    Its report says not captured. This needs the frames of two occasions
    interleaved on the link. No top-level case gives it; the store and
-   capture testbenches and `store_pipeline.m` do.
+   capture testbenches and `store_pipeline.m` do. Likewise, when frames of
+   two headers share a vector of a buffer, the frame that agrees takes
+   it and a frame stopped or left unwritten drops its occasion with reason
+   5 (specification 5.1). That needs two headers on the link at once, and
+   only the store testbench gives it.
 7. A 16 x 12 replay under full live traffic at grade 7 and 30 kHz takes
    about 600 us and times out (specification 11.6.1).
 8. The search defaults that meet the false-entry target (C2 = 1.75,
@@ -223,9 +233,9 @@ routed run, with nextpnr's own delays.
    figures, marked there, and the SRAM bus turnaround is not budgeted.
 10. Out of context, eth_tx of `eth_top` with the readout FIFO reached 154.5
     to 156.9 MHz against 167 on 3a108a8, held inside the report FIFO's read
-    side (`runs/ooc-eth.md`, Section 5). The store at E = 7 and E = 8, the
-    IDFT engine alone and the merged `eth_top` were not timed out of
-    context after their last changes, and `ctrl_top` alone crashes inside
+    side (`runs/ooc-eth.md`, Section 5). The IDFT engine alone and the
+    merged `eth_top` were not timed out of context after their last
+    changes, and `ctrl_top` alone crashes inside
     ABC, so the ctrl domain has no out-of-context figures.
 11. The netlist smoke test checks the replies and the report but not the
     profiles, does not reach the SRAM pads, runs at grade 8 only, and is
@@ -233,14 +243,15 @@ routed run, with nextpnr's own delays.
 12. The ownership model checks deadlock freedom but not liveness and its
     sram-reset part is cut (specification 11.3 and 11.5). The store
     pipeline model does not drop Bins, so the mixed Open after a dropped
-    spare Bin is checked by the store testbench only (specification
-    11.5.3).
+    spare Bin is checked by the store testbench only, and its headers
+    always agree, so the one-writer rule for frames of two headers is also
+    checked by the store testbench only (specification 11.5.3).
 13. ABC's `&mfs` aborted on the flattened top of the netlists of runs 16
     and 17. `flow/synth.sh` then maps again without `&mfs`. The Release 1.0
     netlist did not need it, and the netlist signed off on e3d71b5 did.
     The cause inside ABC was not found.
-14. The store testbench takes about 5 minutes and the dispatcher
-    testbench about 3 minutes in CI (local run of e5dae9f).
+14. The store testbench takes about 2 to 5 minutes and the dispatcher
+    testbench about 3 minutes in CI (local runs of e5dae9f and 0e09bef).
 15. Weak tests: cutting the frame-start guard of `eth_readout` from three
     steady cycles to one or two is not caught (`runs/ooc-eth.md`, Section
     5.5). The report testbench no longer measures the cross-root pass
@@ -251,7 +262,13 @@ routed run, with nextpnr's own delays.
     with two faults together. Case `link_restart` sends its first occasion
     1.5 ms after the link clock returns, earlier than the 3.2 ms of idles
     that interface guide Section 2.4 now asks for, and passes because its
-    lanes align sooner than that bound.
+    lanes align sooner than that bound. The capture testbench's check that
+    a Decide acts on its own slot only passes on the capture unit of
+    e3d71b5 too, because its Decide never follows the Open at once. The
+    `capture_open_profiles` cases catch that unit's fault only for gaps of
+    6.5 to 10 us at grade 8 and 8.5 to 12 us at grade 7, so four gaps in
+    those ranges are run. The store testbench's `old set` variants of the
+    commit cases pass on every store tried, fixed, faulty or cut down.
 16. An sram reset that empties the FIFO of every spare Bin of an
     occasion's first frame while its Open is still in the store leaves no
     spare Bin after the reset, so the Open records into a fresh slot that
