@@ -33,9 +33,8 @@ six at a time in parallel, and a check that is known to fail is listed
 with its reason in `tests/known_failures.txt` (at present
 `cdc_delay_core_paths`, known issue 9). The runner prints one line per
 check and closes with `N passed, N failed, N skipped`, where skipped
-counts listed known failures. A clean clone of commit e5dae9f ran
-`.ci/run` in 8 min 38 s here on a loaded machine: 36 passed, 0 failed,
-1 skipped.
+counts listed known failures. A clean clone of commit bd17bf0 ran
+`.ci/run` in 5 min 21 s here: 36 passed, 0 failed, 1 skipped.
 
 Other targets, run outside CI:
 
