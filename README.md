@@ -174,7 +174,8 @@ routed run, with nextpnr's own delays.
    Every seed is held first by the dispatcher's `ready_seen` register,
    which sits beside a slice and feeds the reducer bank choice over 2.4 to
    2.8 ns of route (-0.228 to -0.946 ns), and then by the store's
-   `link_lost` copy and capture message register (-0.342 to -0.787 ns).
+   `link_lost` copy and capture message register on seeds 1, 2 and 4
+   (-0.342 to -0.787 ns).
 2. Router2 diverges on the whole design on every seed tried (runs 10 and
    12), so the flow uses router1. Router1 converged on every seed of run 14
    and on seeds 2 to 4 of the release run in 21 to 26 minutes of routing.
